@@ -1,0 +1,41 @@
+# ============================================================
+# dxe_channel.limits.toml    Channel partition sign-off limits
+# ============================================================
+
+kind  = "block"
+kit   = "ihp-sg13g2"
+cells = 34000                  # twice the 17,000-cell estimate
+
+[limits]
+size_ratio  = 1.0              # the ceiling is the figure above
+ir_drop_pct = 0.6              # partition share of 1.6% at workload power, 2% at 1.25 times
+
+[timing]
+max_delay_ns = 8.5             # asynchronous inputs
+
+# ------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------
+
+[[timing.clock]]
+name           = "core_clk"
+modes          = ["func", "mbist"]
+period_ns      = 8.569         # 116.7 MHz
+uncertainty_ns = [0.05, 0.258]
+
+[[timing.clock]]
+name           = "core_clk"
+modes          = ["scan_shift"]
+period_ns      = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+# ------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------
+
+[routing]
+top_layer        = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[decks]
+density = true
