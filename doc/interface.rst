@@ -37,11 +37,11 @@ The block has three clocks, asynchronous to each other.
    ========== ======== =========================================
 
 Core edges are numbered by the order of the rising edges of ``core_clk``. An
-input "sampled at edge N" must meet the input budget of section 9 against
-edge N at the port. Inside the block the ``pat_`` and ``frm_`` inputs are
-captured by falling-edge registers and then by rising-edge registers at edge
-N, so a testbench that changes these inputs right after a rising edge sees the
-behaviour described here.
+input "sampled at edge N" is captured by a rising-edge register at edge N and
+must meet the input budget of section 9 against that edge. The budgets count
+from the mean arrival of the clock at the block's registers, so the clock
+insertion delay inside the block does not enter them. A testbench changes the
+inputs right after a rising edge.
 
 The command sampled at edge C has the time ``8*C + stamp`` device clocks,
 where ``stamp`` is ``pat_stamp`` (0 to 7). The frame sampled at edge F holds
@@ -113,7 +113,7 @@ names unchanged.
    cfg_addr       in    5     register address (table 8)
    cfg_data       in    16    register data
    fail_valid     out   1     a fail record is present
-   fail_record    out   94    the record (table 11)
+   fail_record    out   94    the record (table 10)
    fail_dq        out   16    DQ lines that failed in the record's miscompare
    fail_compared  out   1     one expected burst was compared in this cycle
    sof_fail       out   1     the record requests a stop
@@ -163,8 +163,8 @@ in the following table.
    9    CFG    configuration packet, channel 0 only (section 8.1)
    ==== ====== ===================================================
 
-Codes 10 to 15 are illegal (rule 1). CFG on channels 1 to 3 is illegal
-(rule 1). On channel 0, CFG has no effect on the channel's own model.
+Codes 10 to 15 are illegal (rule 1). CFG has no effect on the model of any
+channel, and the top decodes it from channel 0 only.
 
 5.2 Burst Length and Addresses
 ------------------------------
@@ -346,7 +346,7 @@ The log word is given in the following table.
    [127:126] channel number
    [125:94]  stamp: value of the cycle counter at the edge the top
              sampled the record
-   [93:0]    the channel's fail record (table 11)
+   [93:0]    the channel's fail record (table 10)
    ========= =====================================================
 
 The cycle counter is 32 bits wide, is 0 at the first edge after reset at which
@@ -368,13 +368,13 @@ the following table.
 
 .. table:: CFG packet fields
 
-   ================== ===================================================
-   Field              Meaning
-   ================== ===================================================
+   ==================== ===================================================
+   Field                Meaning
+   ==================== ===================================================
    ch0_pat_wdata[15:0]  register data
    ch0_pat_wdata[20:16] register address (table 8)
    ch0_pat_wdata[27:24] channel select, bit K selects channel K
-   ================== ===================================================
+   ==================== ===================================================
 
 A packet sampled at edge P applies to the commands of every selected channel
 sampled from edge P+4. The commands sampled at edges up to P+3 are checked
