@@ -286,12 +286,24 @@ than 0 straddles two frames. The second half of a BL32 read starts at
 -----------------
 
 The arrival queue holds the expected bursts of reads in flight. It has
-``AQ_DEPTH`` entries. Each BL16 read takes one entry and each BL32 read two.
-An entry holds the DBI enable and DQ mask in force when its read was sampled,
-so a configuration change never applies to reads already issued. The queue
-covers one read per cycle up to the longest arrival given in section 8.3; a
-configuration beyond it is refused. A read that finds the queue full is lost
-and reported as a queue overflow.
+``AQ_DEPTH`` entries (3 in this design). Each BL16 read takes one entry and
+each BL32 read two, one for each half. An entry holds the DBI enable and DQ
+mask in force when its read was sampled, so a configuration change never
+applies to reads already issued. A read sampled at edge C whose last frame is
+sampled at edge N holds an entry from edge C+5 to edge N+2, and one with
+N = C+3 is compared without entering the queue, so at one read per cycle
+N-C-3 entries are busy. The queue therefore covers one read per cycle up to
+the longest arrival A_MAX of section 8.3, and a configuration beyond it is
+refused. A read that finds the queue full is lost and reported as a queue
+overflow, which the range check of section 8.3 makes unreachable.
+
+A read of a burst whose valid bit is clear (an unknown burst) keeps its place
+in read order and its queue entry, but is not compared, gives no record and
+gives no ``fail_compared`` pulse. Each half of a BL32 read is judged on its
+own. Bursts are compared in read order, one per frame edge. If a latency
+change makes a later read's data arrive in or before an earlier read's last
+frame, the later burst is compared at the next free edge against the frames
+present then.
 
 6.4 Compare
 -----------
@@ -302,7 +314,10 @@ With read DBI enabled, a captured byte whose DBI bit is high is inverted
 before the compare, and the DBI bit itself must equal 1 exactly when the
 expected byte has more than four bits set. The DBI bit of a byte is not
 checked when all eight of its lines are masked. Every beat that lies in a
-frame with ``frm_valid`` low fails on every unmasked line.
+frame with ``frm_valid`` low fails on every unmasked line, its DBI bits are
+not checked, and the record sets ``mc_nodata``. A wrong DBI bit fails its beat
+in ``mc_beats`` and sets its byte in ``mc_dbi``, but is not a DQ line fail by
+itself.
 
 A burst fails when any beat fails. Its record gives the failing beats
 (``mc_beats``), the failing DQ lines (``mc_dq``, also on ``fail_dq``), and the
@@ -421,11 +436,14 @@ enabled.
 ------------------
 
 A write to ``t_rl`` or ``t_dqsck`` is refused when the new arrival range is
-outside what the arrival queue covers at one read per cycle. Covered are
-``32 <= 2*t_rl + t_dqsck`` and ``2*(7 + t_rl) + t_dqsck <= A_MAX`` (beats),
-where A_MAX is given with the arrival queue depth in the specification. A
-refused write leaves the register unchanged and gives a record with
-``ev_cfg_refused`` and the register address.
+outside what the pipeline and the arrival queue cover at one read per cycle.
+Covered are ``33 <= 2*t_rl + t_dqsck`` and ``2*(7 + t_rl) + t_dqsck <=
+A_MAX``, in beats, with ``A_MAX = 16*(AQ_DEPTH + 3)``, which is 96 at
+``AQ_DEPTH`` 3. The LPDDR4X-1866 worst case (``t_rl`` 22, ``t_dqsck`` 7,
+stamp 7) arrives at 65. A refused write leaves the register unchanged and
+gives a record with ``ev_cfg_refused`` and the register address after edge
+E+2, where E is the edge at which the partition samples the ``cfg_`` write
+(P+3 for a packet sampled at P).
 
 9. Port Timing
 ==============
