@@ -169,9 +169,9 @@ channel, and the top decodes it from channel 0 only.
 5.2 Burst Length and Addresses
 ------------------------------
 
-A column command (RD, WR, MWR) has burst length 32 when ``pat_bl32`` is high
-and the on-the-fly control bit is set, and otherwise the length selected by
-the control register (table 8). Its burst time BT is 8 device clocks for BL16
+A column command (RD, WR, MWR) has burst length 32 when ``bl_fixed32`` is
+set, or when ``bl_otf`` is set and ``pat_bl32`` is high (table 8); otherwise
+it has burst length 16. Its burst time BT is 8 device clocks for BL16
 and 16 for BL32.
 
 The shadow holds bursts of 256 bits. The stored burst address of a BL16
@@ -240,13 +240,32 @@ lowest code is reported.
    6    column address not allowed for the command (5.2)
    ==== =====================================================
 
-PRE to a closed bank is legal and has no effect. Every command, legal or not,
-updates the bank state: ACT opens the bank at ``pat_row``, PRE closes it, PREA
-closes every bank.
+PRE to a closed bank is legal and has no effect on the bank state or the
+timing model. PREA acts only on the banks that it closes, for its checks and
+for the constraints it writes, so a PREA with every bank closed has no effect.
+When a PREA is early for several banks, the rule of the lowest-numbered early
+bank is reported, and ``il_bank`` is the PREA's own bank field. REFAB is
+checked against one channel-wide entry, which equals the latest entry of all
+banks. Every command, legal or not, updates the bank state: ACT opens the bank
+at ``pat_row``, PRE closes it and PREA closes every bank. After reset every
+bank is closed and no constraint is pending.
+
+When two rules set an entry to the same time in one command, the lower code
+is kept (``t_rrd`` against ``t_faw`` gives 7, ``t_rfcpb`` against
+``t_pbr2pbr`` on the same bank gives 17). Between commands, an entry takes
+the rule of a new constraint only when that constraint ends strictly later.
+Entries count up to 1023 device clocks from the start of the current core
+cycle, so a constraint that ends more than 1,031 device clocks after its
+command's cycle start is shortened to that bound. A change of ``t_faw``
+applies to ACT commands sampled after it.
 
 A refresh is overdue when a bank has had no REFPB to it and no REFAB for
-``ref_limit`` core cycles. The overdue bank is reported once (section 6.5) and
-its count starts again with its next refresh.
+``ref_limit`` core cycles. Every REFPB and REFAB counts, legal or not, and the
+count runs from reset, also while BIST holds the channel. A write of
+``ref_limit`` applies at once. Overdue banks are reported one per cycle,
+lowest first, each once until its next refresh. A report waits while BIST
+holds the channel and in a cycle whose record carries an illegal command,
+since both use the ``il_bank`` field.
 
 5.4 Same-Address and Same-Resource Cases
 -----------------------------------------
