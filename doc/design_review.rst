@@ -15,7 +15,10 @@ They worked concrete cases through it step by step, recomputed its budgets,
 and reported only faults that they could show with a failing case. The plan
 was fixed for every finding, and the fixes are part of the Vizela-DXE
 Specification. Rows 1 to 11 are the findings of that review. Rows 12 to 17
-came from a second reading of the fixed plan.
+came from a second reading of the fixed plan. Rows 15 and 17 were found not to
+hold when the RTL was written, because the port budgets count from the mean
+clock arrival at the registers (Vizela-DXE Specification, section 3.1). Their
+fixes were withdrawn.
 
 Tests are runs of the top-level testbench, selected with ``+test=NAME``, and
 runs are flow or sign-off runs. The status column says "not yet run" where the
@@ -45,13 +48,14 @@ The findings are listed in the following table.
        so a depth of 3 or 4 overflows on a legal pattern, stops the pattern
        and misses the full rate.
      - high
-     - An entry is written when the shadow data returns and freed when the
-       compare takes it. The depth nearest the size is taken only if it
-       covers one read per cycle at that latency, else the smallest depth
-       that does. The covered range is stated and a write beyond it is
-       refused.
-     - ``workload``, ``queue``, ``config``
-     - first synthesis size check
+     - An entry is written when the shadow data returns (C+5) and freed when
+       the compare takes it (N+2), so N-C-3 entries are busy at one read per
+       cycle. ``AQ_DEPTH`` is 3, which covers arrivals from 33 to 96 beats.
+       The LPDDR4X-1866 worst case of 65 beats keeps two entries busy. A
+       write beyond the range is refused.
+     - ``queue`` (1866 latency and the longest covered latency at one read
+       per cycle, one beat beyond refused)
+     -
      - not yet run
    * - 2
      - One burst time for BL16 and BL32. In the sequence RD BL16 at 0, RD
@@ -168,7 +172,8 @@ The findings are listed in the following table.
      - Size ratio 1.0, so the ceiling is twice the estimate, and a goal of
        29.87 Gb/s against the full 29.875 Gb/s.
      - ``workload`` (throughput of the lowest channel)
-     - first synthesis size check
+     - size check at sign-off (the ORFS synthesis has 28,160 cells per
+       partition)
      - not yet run
    * - 11
      - Stop-on-fail edge count. The frame with the last beat is launched at
@@ -220,12 +225,16 @@ The findings are listed in the following table.
        8.569 - 3.4 - 0.258 = 4.911 ns must hold the clock insertion, the
        clock-to-output delay and the output path, while the planned
        insertion is about 4.25 to 4.5 ns after derates.
-     - high
-     - An early clock branch of at most 3.7 ns is planned for the
-       ``sof_stop`` register, with every other flip-flop within 0.8 ns of it
-       and the merge-to-output path budgeted with that skew.
+     - none
+     - Does not hold under the budget convention. The output budget counts
+       from the mean clock arrival at the registers, so the ``sof_stop``
+       register has 4.911 ns from its own clock edge for the clock-to-output
+       delay and the output path. An early clock branch would also move a
+       port register further from the mean arrival than the specification
+       allows (3% of the period or 500 ps). No change.
      -
-     - top clock tree and sign-off timing
+     - sign-off timing of the output path at the slow corner (setup) and
+       the fast corner (hold), with propagated clocks
      - planned
    * - 16
      - Two fail events in one cycle. An illegal command and a miscompare
@@ -242,11 +251,14 @@ The findings are listed in the following table.
      - Hold on every pattern and frame input. A minimum input delay of 0 ns
        against about 4.5 ns of clock insertion needs about 5 ns of hold delay
        on each of about 2,500 input bits, thousands of delay cells.
-     - high
-     - Falling-edge capture registers at the partition pins and at the top's
-       configuration decoder, ahead of the rising-edge input registers. They
-       add no latency and cut the hold need to about 0.5 ns (Interface
-       Description, section 2).
+     - none
+     - Does not hold under the budget convention. The input budgets count
+       from the mean clock arrival at the registers, so the insertion
+       cancels out and the rising-edge input registers need only a small
+       hold repair. A falling-edge register would leave half a period for an
+       input delay of 3.9 or 4.3 ns and fail setup. The falling-edge capture
+       was dropped.
      -
-     - partition and top timing at the fast corner
+     - sign-off timing of the input paths at the slow corner (setup) and
+       the fast corner (hold), with propagated clocks, at both levels
      - planned

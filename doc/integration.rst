@@ -99,9 +99,16 @@ asynchronous to each other.
    ============ ========================================== ================================ ======================
 
 The pattern streams, the captured frames and ``sof_stop`` are timed against
-``core_clk`` at the pins of the block (Interface Description, section 9). The
-block needs no device clock, because every command carries its device clock as
-a stamp. Memory BIST runs on ``core_clk`` at 116.7 MHz.
+``core_clk`` with the budgets of Interface Description, section 9. These
+budgets count from the mean arrival of ``core_clk`` at the block's registers,
+not from its clock pin, and every register on these paths is rising-edge. The
+chip must therefore launch the inputs and capture ``sof_stop`` against the
+clock as it arrives inside the block, which is the clock pin plus the block's
+insertion delay of at most 5.1 ns. The block's Liberty model gives the
+resulting arcs at the clock pin.
+
+The block needs no device clock, because every command carries its device
+clock as a stamp. Memory BIST runs on ``core_clk`` at 116.7 MHz.
 
 5. Resets
 =========
@@ -137,7 +144,9 @@ The power-up sequence is given in the following table.
 
 After reset every bank is closed in the model and no timing constraint is
 pending. ``drain_valid`` stays low until both domains are out of reset and the
-log holds a record.
+log holds a record. When ``core_rst_n`` asserts during a drain, ``drain_valid``
+falls within 3 ``host_clk`` cycles, and a word offered before it falls can
+still be taken.
 
 6. Supply
 =========
@@ -222,8 +231,8 @@ Description, section 5.2), so a packet should not follow a BL32 write there.
 ==============
 
 Memory BIST is run through the TAP with the steps in the following table. It
-tests all 20 SRAMs with March C- and takes less than 6,000 core cycles
-(51.4 us at 116.7 MHz, about 1,290 TCK cycles at 25 MHz).
+tests all 20 SRAMs with March C- and takes 5,192 core cycles from its start
+(44.5 us at 116.7 MHz, about 1,110 TCK cycles at 25 MHz).
 
 .. list-table:: BIST sequence
    :header-rows: 1
@@ -234,7 +243,8 @@ tests all 20 SRAMs with March C- and takes less than 6,000 core cycles
    * - 1
      - Drain the log if its records are needed, because BIST empties it.
        ``core_clk`` and ``host_clk`` must run, because the drain is stopped
-       by a handshake on ``host_clk``.
+       by a handshake on ``host_clk``. If ``host_clk`` stops while
+       ``host_rst_n`` is high, BIST waits at its start with ``busy`` set.
    * - 2
      - Load instruction BIST_RUN (0x2), shift a 1 into its data register and
        pass Update-DR. BIST starts within eight core cycles. The channels
@@ -263,9 +273,10 @@ The block has the following limitations.
   drop counters count them and stop at 0xffff.
 - A burst is compared only after an unmasked WR to it since the last ACT of
   its bank. A burst written only by masked writes is not compared.
-- Read arrivals are covered up to ``A_MAX``, which is set with the depth of
-  the arrival queue (Vizela-DXE Specification, section 3.3). A longer latency
-  is refused.
+- Read arrivals ``2*(stamp + t_rl) + t_dqsck`` are covered from 33 to 96
+  beats, the range of the arrival queue depth of 3 (Vizela-DXE
+  Specification, section 3.3). A ``t_rl`` or ``t_dqsck`` write outside it is
+  refused. The LPDDR4X-1866 worst case arrives at 65 beats.
 - The block is configured only through CFG packets on channel 0, with one
   register write per packet.
 - The log stamp wraps after 2^32 core cycles, about 36.8 s at 116.7 MHz. The
@@ -273,5 +284,3 @@ The block has the following limitations.
 - An overdue refresh is reported once per bank until the next refresh of that
   bank.
 - The TAP has no boundary-scan register.
-- The timing of ``sof_stop`` relies on an early clock branch that is planned
-  and not yet built.

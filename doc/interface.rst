@@ -468,7 +468,8 @@ E+2, where E is the edge at which the partition samples the ``cfg_`` write
 ==============
 
 The input and output budgets at the top ports are given in the following
-table, against the rising edge of the named clock at the port.
+table. They count from the mean arrival of the named clock at the block's
+registers (section 2).
 
 .. table:: Port budgets
 
@@ -547,14 +548,24 @@ select BYPASS.
    0xf  BYPASS       -      1     bypass
    ==== ============ ====== ===== =============================================
 
+BIST_RUN and CLEAR capture 0, FMAP_SEL captures the selected line, and
+``tdo`` is 0 outside the Shift states. BIST_STATUS bit 19+J is the log SRAM
+that holds bits [32J+31:32J] of the log word. The STATUS occupancy is the
+write side's count of the log.
+
 Read registers are copied from the core domain after each Update-IR and each
-Update-DR. The host must keep at least six TCK cycles in Run-Test/Idle
+Update-DR. A read register captured before its copy is ready reads 0. The host must keep at least six TCK cycles in Run-Test/Idle
 between an Update and the next Capture-DR of a read register. A write takes
 effect in the core domain within eight core cycles of its Update-DR.
 
 The fail map holds, for each of the 64 DQ lines (16 per channel), a sticky
 fail bit and a count of miscompare records in which the line failed, which
-stops at 0xffff. The drop counters stop at 0xffff. The compared-burst
+stops at 0xffff. It counts every record that the top samples, including
+records that are later dropped. The drop counters stop at 0xffff, and a drop
+counter can rise by 2 in one cycle (a full buffer and a full log). A CLEAR
+that takes effect in the same cycle as a fail-map hit or a drop wins. Records
+that reach the top while BIST runs or while the log is cleared after a host
+reset are dropped and counted. The compared-burst
 counters wrap.
 
 12. Memory BIST
@@ -596,5 +607,8 @@ the following table.
 Let R be the first ``core_clk`` edge at which ``core_rst_n`` is sampled high.
 The first command and the first CFG packet accepted are those sampled at edge
 R+4; earlier inputs are ignored. No port accepts a transfer while the logic
-behind it is in reset: ``drain_valid`` is low while either domain of the log
-is in reset, and ``tdo`` shifts nothing while ``trst_n`` is low.
+behind it is in reset: ``drain_valid`` is low while ``host_rst_n`` is low,
+and ``tdo`` shifts nothing while ``trst_n`` is low. A core reset reaches the
+drain side through a synchronizer, so ``drain_valid`` falls within three
+``host_clk`` cycles after ``core_rst_n`` is asserted. A word taken in those
+cycles is a complete record written before the reset.

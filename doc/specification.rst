@@ -48,96 +48,124 @@ fail log and the test logic. The module names also name the sign-off
 configuration and the limits of each level.
 
 The size of each level is given in the following table. The estimates were
-made before the RTL. Values shown as *set at the first synthesis*, here and
-below, are entered from that run.
+made before the RTL, and the other counts are of the committed RTL. The
+generic count is the yosys ``stat`` count after ``synth -flatten``, in generic
+gates before mapping, with the SRAMs and kit cells as black boxes (at the top,
+the partitions too). The ORFS count is the yosys ``stat`` count of the ORFS
+synthesis (``ABC_AREA``), mapped to SG13G2 cells, with buffers and SRAMs
+included.
 
 .. table:: Levels
 
-   =============== ========= =============== ============================ =========================================
-   Level           Instances Cells, estimate Cells, synthesized           SRAMs
-   =============== ========= =============== ============================ =========================================
-   ``dxe_channel`` 4         17,000 each     *set at the first synthesis* 4 x RM_IHPSG13_1P_512x64_c2_bm_bist each
-   ``dxe_top``     1         11,000 own      *set at the first synthesis* 4 x RM_IHPSG13_2P_512x32_c2_bm_bist
-   Total                     79,000          *set at the first synthesis* 20
-   =============== ========= =============== ============================ =========================================
+   =============== ========= =============== ============== ============== ======
+   Level           Instances Cells, estimate Cells, generic Cells, ORFS    SRAMs
+   =============== ========= =============== ============== ============== ======
+   ``dxe_channel`` 4         17,000 each     23,751 each    28,160 each    4 each
+   ``dxe_top``     1         11,000 own      13,800 own     not yet run    4
+   Total                     79,000          108,800                       20
+   =============== ========= =============== ============== ============== ======
+
+The ORFS synthesis of the partition has 5,495 flip-flops and 473,000 um2 of
+standard cells, and its 28,160 cells include about 2,300 buffers. Both counts
+of the partition are above the estimate and below the ceiling of 34,000 cells
+(section 10). The top has 3,616 flip-flops and 76 clock gates of its own.
 
 2.2 Channel Partition
 ---------------------
 
-The units of the channel partition are listed in the following table. Each
-unit is one module in its own file.
+The units of the channel partition and their modules are listed in the
+following table.
 
 .. list-table:: Channel partition units
    :header-rows: 1
-   :widths: 22 78
+   :widths: 16 30 54
 
    * - Unit
+     - Modules
      - Function
-   * - Input capture
-     - Falling-edge registers at the ``pat_`` and ``frm_`` pins, followed by
-       the rising-edge input registers (section 3.1).
-   * - Command decoder
-     - Registers one command per cycle with its stamp, forms the command time
-       in device clocks and selects the burst time of a column command.
-   * - Timing model
-     - Per-bank timing table for ACT, RD, WR, PRE, REFPB and REFAB, the
-       channel-wide limits, the open row of each bank and the refresh
-       tracking. Flags every illegal command and predicts the arrival of each
-       read (section 3.2).
-   * - Shadow
-     - Open-row shadow of 8 banks x 64 bursts x 256 bits in four SRAMs, with a
-       valid bit for each burst (section 3.3).
-   * - Arrival queue
-     - ``AQ_DEPTH`` expected bursts of reads in flight (section 3.3).
-   * - Compare lane
-     - Aligns each expected burst to the captured frames at beat granularity
-       and applies BL16 or BL32, the wrapped beat order, read DBI and the DQ
-       mask (section 3.4).
-   * - Fail record
-     - Forms the 94-bit record of each cycle with an event and raises the stop
-       request (section 3.6).
+   * - Command path
+     - ``dxe_ch_command_path``
+     - Sample stage, decode, verdict and the outputs to the data side
+       (section 3.2).
    * - Configuration
-     - Registers written over the ``cfg_`` bus, and the range check of
-       ``t_rl`` and ``t_dqsck`` writes (section 3.5).
+     - ``dxe_ch_cmd_config``
+     - Registers written over the ``cfg_`` bus, their reset values and the
+       range check of ``t_rl`` and ``t_dqsck`` writes (section 3.5).
+   * - Timing model
+     - ``dxe_ch_cmd_constraint``, ``dxe_ch_cmd_timing_table``,
+       ``dxe_ch_cmd_timing_entry``, ``dxe_ch_cmd_age``
+     - Constraint value of each entry type with the four-activate window, 40
+       per-bank entries and one REFAB entry, precharge gating, check and rule
+       selection (section 3.2).
+   * - Bank state and refresh
+     - ``dxe_ch_cmd_bank_state``, ``dxe_ch_cmd_refresh``
+     - Open bank bits and open rows, and the overdue counter of each bank.
+   * - Shadow
+     - ``dxe_ch_data_shadow``
+     - Four SRAM wrappers, byte-mask expansion, the BL32 second-half address,
+       512 valid bits and the SRAM read data register, which BIST shares
+       (section 3.3).
+   * - Arrival queue
+     - ``dxe_ch_data_arrival_queue``
+     - Read stage, data stage, ``AQ_DEPTH`` entries, frame counter, lane
+       scheduling and overflow (section 3.3).
+   * - Compare lane
+     - ``dxe_ch_data_align``, ``dxe_ch_data_compare``
+     - Current and previous frame, beat alignment, wrapped order, DBI
+       de-inversion and check, XOR, DQ mask and reduction (section 3.4).
+   * - Fail record
+     - ``dxe_ch_data_fail_record``
+     - Merges every event of a cycle into the output registers (section 3.6).
    * - BIST collar
+     - ``dxe_ch_data_bist_collar``
      - Drives the BIST ports of the four SRAMs from the ``mbist_`` bus and
        compares their read data locally (section 9.2).
 
 2.3 Top Level
 -------------
 
-The units of the top level are listed in the following table.
+The units of the top level and their modules are listed in the following
+table.
 
 .. list-table:: Top-level units
    :header-rows: 1
-   :widths: 22 78
+   :widths: 16 30 54
 
    * - Unit
+     - Modules
      - Function
-   * - Configuration decoder
-     - Captures channel 0's pattern stream with falling-edge registers,
-       decodes CFG packets and forwards each write to the selected partitions
-       through equal register stages (section 3.5).
    * - Reset distribution
-     - One synchronizer for ``core_rst_n`` and equal register stages to the
-       top's logic and every partition, and the synchronizer of
-       ``host_rst_n`` (section 5.2).
+     - ``dxe_top_reset``
+     - Synchronizers of the three resets, and two register stages with one
+       flip-flop per destination from the ``core_rst_n`` synchronizer to the
+       top's logic and every partition (section 5.2).
+   * - Configuration decoder
+     - ``dxe_top_cfg_decode``
+     - Decodes the CFG packets of channel 0 and forwards each write to the
+       selected partitions through equal register stages (section 3.5).
    * - Merge
+     - ``dxe_top_merge``, ``dxe_top_merge_buffer``,
+       ``dxe_top_compare_count``
      - Two-entry buffer per channel, round-robin arbiter, cycle counter, drop
        counters and compared-burst counters (section 3.6).
    * - Fail log
+     - ``dxe_top_log_write``, ``dxe_top_log_read``
      - 512 records of 128 bits in four two-port SRAMs, written on
-       ``core_clk`` and drained on ``host_clk`` with Gray-coded pointers.
+       ``core_clk`` and drained on ``host_clk`` (section 5.3).
    * - Fail map
+     - ``dxe_top_fail_map``, ``dxe_top_fmap_line``
      - A sticky bit and a saturating 16-bit count for each of the 64 DQ lines.
    * - Stop-on-fail
+     - ``dxe_top_stop``
      - Merges the four ``sof_fail`` bits and drives ``sof_stop`` from a
        register at the west end of the spine (section 3.4).
    * - Memory BIST controller
+     - ``dxe_top_bist``
      - March C- test of all 20 SRAMs, with the quiesce handshake and the
        clearing of the log and the shadow valid bits (section 9.2).
    * - Test access port
-     - IEEE 1149.1 TAP with handshakes into the core domain (section 9.3).
+     - ``dxe_top_tap``, ``dxe_top_tap_bridge``
+     - IEEE 1149.1 TAP and its handshakes into the core domain (section 9.3).
 
 2.4 Wrappers
 ------------
@@ -152,8 +180,8 @@ wrappers in the following table.
    ===================== =============================== ===============================================
    ``dxe_sram_shadow``   RM_IHPSG13_1P_512x64_c2_bm_bist shadow quarter, functional and BIST ports
    ``dxe_sram_log``      RM_IHPSG13_2P_512x32_c2_bm_bist log slice, port B clock mux, read data register
-   ``dxe_clock_gate``    sg13g2_slgcp_1                  clock gate with test enable
-   ``dxe_clock_inv``     sg13g2_inv_4                    clock of the falling-edge capture registers
+   ``dxe_clock_gate``    sg13g2_slgcp_1                  clock gate, test enable on ``scan_mode``
+   ``dxe_clock_inv``     sg13g2_inv_4                    inverted ``tck`` for the ``tdo`` register
    ``dxe_clock_mux``     sg13g2_mux2_2                   static clock select of log port B
    ``dxe_sync``          two flip-flops per bit          level synchronizer
    ``dxe_reset_sync``    two flip-flops                  reset synchronizer, bypassed in scan
@@ -162,17 +190,26 @@ wrappers in the following table.
 3. Pipelines
 ============
 
-3.1 Input Capture
------------------
+3.1 Input Capture and Port Budgets
+----------------------------------
 
-Every ``pat_`` and ``frm_`` input bit is captured by a falling-edge register
-at the partition pin, and then by the rising-edge input register at edge N.
-The top's configuration decoder captures its channel 0 inputs in the same way.
-With a minimum input delay of 0 ns and about 4.5 ns of clock insertion, a
-rising-edge register at the pin would need about 5 ns of hold delay on each of
-about 2,500 input bits. The falling-edge register is clocked half a period
-earlier, which cuts the hold need to about 0.5 ns and adds no latency
-(Interface Description, section 2).
+Every ``pat_`` and ``frm_`` input bit is captured by a rising-edge register at
+edge N, in the sample stage of its partition. The configuration decoder
+captures channel 0's pattern stream at the top in the same way.
+
+The port budgets of Interface Description, section 9, count from the mean
+arrival of the clock at the registers of the level (Interface Description,
+section 2). The clock insertion delay therefore cancels out of every port
+path. A pattern input has 8.569 - 3.9 - 0.258 = 4.411 ns from the pin to its
+register, and a frame input 4.011 ns. With the minimum input delay of 0 ns,
+the input registers need only a small hold repair at the fast corner. A
+falling-edge capture register would leave half a period for the same input
+delays and fail setup, and none is used. The only falling-edge register of
+the design is the ``tdo`` register of the TAP, since ``tdo`` changes on the
+falling edge of ``tck``.
+
+The registers on port paths must be clocked close to the mean arrival
+(section 10), so no port register has a clock branch of its own.
 
 3.2 Command Path and Timing Table
 ---------------------------------
@@ -180,88 +217,141 @@ earlier, which cuts the hold need to about 0.5 ns and adds no latency
 The command path is given edge by edge in the following table, for a command
 sampled at edge C.
 
-.. table:: Command path
+.. list-table:: Command path
+   :header-rows: 1
+   :widths: 8 12 80
 
-   ====== ========= ==================================================================
-   Edge   Level     Stage
-   ====== ========= ==================================================================
-   C      partition input register, command time 8*C + stamp
-   C+1    partition decode, burst time, constraint sums, arrival of a read
-   C+2    partition timing-table update and legality compare
-   C+3    partition state and timing verdict, fail record output registers
-   C+4    top       merge register
-   C+5    top       ``sof_stop`` register
-   ====== ========= ==================================================================
+   * - Edge
+     - Level
+     - Registered at the edge
+   * - C
+     - partition
+     - Sample stage, command time ``8*C + stamp``.
+   * - C+1
+     - partition
+     - Decoded command, rules 1 and 6, effective burst length, constraint
+       values with the four-activate window merged, read arrival, DBI enable
+       and DQ mask of a read, refresh counters.
+   * - C+2
+     - partition
+     - Timing table with the command, verdict, bank state, and the outputs to
+       the data side (``col_``, ``act_``, ``ill_``, ``overdue_``,
+       ``refused_``).
+   * - C+3
+     - partition
+     - Fail record output registers, and ``col_second`` of a BL32 command.
+   * - C+4
+     - top
+     - Merge register.
+   * - C+5
+     - top
+     - ``sof_stop`` register.
 
-The timing table holds, for each bank and each command type, the number of
-device clocks from the start of the current core cycle during which that
-command is illegal. Every core cycle each entry is reduced by 8 and stops at
-zero. A command with stamp s is illegal when s is less than its entry. Every
-command, legal or not, raises each entry that it constrains to the larger of
-the entry and s plus the constraint. Since the entries count down instead of
-holding absolute times, no entry can wrap in a long run. The largest value is
-7 + 16 + 1023 = 1046 device clocks, so an entry has 11 bits.
-
-The channel-wide limits are held in the same form. The four-activate window
-keeps the remaining time of the last four ACT commands, and the read-to-write,
-write-to-read and column-to-column distances are channel entries. The refresh
-tracking counts core cycles since the last REFPB or REFAB of each bank against
-``ref_limit``.
+The timing table holds, for each bank and each command type, the earliest
+legal time of the next command in device clocks from the start of the current
+core cycle. It has 40 per-bank entries (8 banks and five command types) and
+one REFAB entry. A command with stamp s is illegal when s is less than its
+entry. Every command, legal or not, raises each entry that it constrains to
+the larger of the entry and its constraint value, which is s plus the
+parameter, plus the burst time for a column command. Every core cycle each
+entry is reduced by 8 and stops at zero. Since the entries count down instead
+of holding absolute times, no entry can wrap in a long run. A constraint value
+is at most 7 + 16 + 1023 = 1046 device clocks (11 bits), and the reduced entry
+is held at 1023 (10 bits).
 
 The update is a loop of one cycle, because a column command can follow in the
 next cycle and must be checked against the entries that the command before it
-wrote. The sums of stamp, parameter and burst time are formed at C+1, outside
-the loop, so the loop holds only the bank select, the compare, the
-keep-the-later choice and the reduction by 8. Each column command adds its own
-burst time (8 device clocks for BL16, 16 for BL32) to the constraints that it
-writes. The legality verdict is registered after the loop and never feeds it.
+wrote. At edge C+1 the table holds every command up to C-1. In the cycle that
+follows, the loop holds only the compare, the bank select, the keep-the-later
+choice and the reduction by 8. The verdict of command C is formed beside the
+loop from the same entries and registered at C+2, state rules first, then
+timing rules, with the lowest code reported. The constraint add sits in the
+sample stage, outside the loop, and the verdict never feeds it. Each column
+command adds its own burst time (8 device clocks for BL16, 16 for BL32) to
+the constraints that it writes.
 
-3.3 Shadow and Arrival Queue
-----------------------------
+The four-activate window keeps the remaining time of the last four ACT
+commands. The refresh tracking counts core cycles since the last REFPB or
+REFAB of each bank against ``ref_limit``.
+
+3.3 Shadow, Read Path and Arrival Queue
+---------------------------------------
 
 The shadow holds 8 banks x 64 bursts x 256 bits in four single-port SRAMs.
 SRAM q holds the 64-bit quarter q of each burst (beats 4q to 4q+3) at the
 address {bank, burst}. A legal WR or MWR writes its burst with the byte mask
 expanded to the bit mask of the SRAM, and a legal RD reads its burst. The
-shadow is accessed after the legality verdict and in command order, so a read
+shadow is accessed at C+3, after the verdict and in command order, so a read
 returns the data of a write sampled one cycle before it. A BL32 command holds
 the shadow for two cycles. The timing rules keep the second cycle free,
 because a column command in the cycle after a BL32 command is illegal.
 
-Each burst has a valid bit, 512 flip-flops in all. An ACT clears the valid
-bits of its bank, and only an unmasked WR sets a valid bit. An MWR writes its
-bytes and leaves the valid bit as it was, because the bytes that it does not
-write may still hold the data of the row that was open before. A read of a
-burst whose valid bit is clear is not compared.
+Each burst has a valid bit, 512 flip-flops in all, with one clock gate per
+bank. An ACT clears the valid bits of its bank, and only an unmasked WR sets
+a valid bit. An MWR writes its bytes and leaves the valid bit as it was,
+because the bytes that it does not write may still hold the data of the row
+that was open before. A read of a burst whose valid bit is clear is not
+compared.
 
-The arrival queue holds ``AQ_DEPTH`` entries. Each entry holds an expected
-256-bit burst with its arrival frame, beat offset, BL32 half, wrap start,
-address and unknown flag, and the DBI enable and DQ mask in force at its read.
-An entry is written when the shadow data returns and is freed when the compare
-stage takes the last beat of its burst. At one read per cycle, the number of
-entries in use equals the number of cycles that an entry is held, which grows
-with the arrival offset A - 16*C of Interface Description, section 6.2.
+The read path of a legal RD sampled at edge C is given in the following
+table.
+
+.. list-table:: Read path
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Edge
+     - Registered at the edge
+   * - C+2
+     - ``col_`` fields from the command side.
+   * - C+3
+     - SRAM access sampled by the macros, valid bit looked up, read item
+       registered.
+   * - C+4
+     - SRAM read data, in the register beside the macros (access 6.4 ns at
+       the slow corner).
+   * - C+5
+     - Read item with its expected burst, written to a queue entry unless the
+       compare lane has already taken it.
+
+The arrival queue holds ``AQ_DEPTH`` entries, each with one clock gate. An
+entry holds an expected 256-bit burst with its arrival frame, beat offset,
+BL32 half, wrap start, address and unknown flag, and the DBI enable and DQ
+mask in force at its read. A read sampled at edge C whose last beat lies in
+the frame sampled at edge N holds an entry from C+5 to N+2. A read with
+N = C+3 is taken by the lane before it enters the queue.
+
+The covered arrival range follows from these edges. With the first-beat
+offset a = A - 16*C of Interface Description, section 6.2, the last frame is
+N = C + floor((a + 15) / 16), and at one read per cycle N-C-3 entries are
+busy. The queue covers one BL16 read per cycle while N-C-3 is at most
+``AQ_DEPTH``, and the read path needs N to be at least C+3. The covered range
+is therefore 33 <= a <= ``A_MAX``, with ``A_MAX = 16*(AQ_DEPTH + 3)`` beats.
+Within it the queue never fills at one read per cycle, so the overflow event
+cannot occur for an accepted configuration.
+
+The longest LPDDR4X-1866 arrival has stamp 7, RL 22 device clocks with read
+DBI and tDQSCK of 3.5 ns (7 beats of 0.536 ns), an offset of
+2*(7 + 22) + 7 = 65 beats. It has N = C+5 and keeps two entries busy.
 
 ``AQ_DEPTH`` is a default of ``dxe_channel``, since the top instantiates the
-partition without a parameter override. It is set at the first synthesis to
-the depth from 3 to 6 whose partition cell count comes nearest 17,000,
-provided that this depth covers one BL16 read per cycle at the longest
-LPDDR4X-1866 arrival. That arrival has stamp 7, RL 22 device clocks with read
-DBI, and tDQSCK of 3.5 ns (7 beats of 0.536 ns), which is an offset of
-2*(7 + 22) + 7 = 65 beats. If the nearest depth does not cover it, the
-smallest depth that does is taken and the cell estimate is corrected.
+partition without a parameter override. It was set at the first synthesis to
+the depth from 3 to 6 whose partition count comes nearest 17,000, provided
+that the depth covers the 65-beat arrival. The count grows with the depth and
+lies above 17,000 at every depth, so the depth is 3, which covers arrivals up
+to 96 beats. The range and the generic cell count of the partition (section
+2.1) at each allowed depth are given in the following table.
 
-The depth and the longest covered offset ``A_MAX`` of Interface Description,
-section 8.3, are given in the following table.
+.. table:: Arrival queue depth
 
-.. table:: Arrival queue
-
-   ============ ===============================================================
-   Quantity     Value
-   ============ ===============================================================
-   ``AQ_DEPTH`` *set at the first synthesis* (3 to 6)
-   ``A_MAX``    *set at the first synthesis* with ``AQ_DEPTH``, at least 65 beats
-   ============ ===============================================================
+   ============ ================= ============================
+   ``AQ_DEPTH`` ``A_MAX`` (beats) Partition cells, generic
+   ============ ================= ============================
+   3 (used)     96                23,751
+   4            112               24,669
+   5            128               25,744
+   6            144               26,610
+   ============ ================= ============================
 
 3.4 Frame Path and Stop-on-Fail Budget
 --------------------------------------
@@ -270,43 +360,89 @@ section 8.3, are given in the following table.
 beat of a failing burst enters. The frame that holds the last beat is launched
 by the capture logic at edge N-1 and sampled at the ``frm_`` inputs at edge N.
 The pattern generator captures ``sof_stop`` one edge after its output
-register, so that register must load at edge N+6 at the latest. The planned
-stages are given in the following table, and they leave one edge of margin.
+register, so that register must load at edge N+6 at the latest. The stages
+are given in the following table, and they leave one edge of margin.
 
-.. table:: Frame path and stop-on-fail budget
+.. list-table:: Frame path and stop-on-fail budget
+   :header-rows: 1
+   :widths: 8 12 80
 
-   ====== ========= ===================================================================
-   Edge   Level     Stage
-   ====== ========= ===================================================================
-   N-1    outside   capture logic launches the frame with the last beat
-   N      partition frame input register, current and previous frame kept
-   N+1    partition beat alignment over the previous and current frame, 288 bits
-   N+2    partition DBI de-inversion, wrapped order of the expected burst, XOR compare
-   N+3    partition mask and reduce, ``fail_`` and ``sof_fail`` output registers
-   N+4    top       merge register at the spine centre
-   N+5    top       ``sof_stop`` register at the west end of the spine
-   N+6    top       latest edge allowed for the ``sof_stop`` register
-   N+7    outside   pattern generator captures ``sof_stop`` (limit)
-   ====== ========= ===================================================================
+   * - Edge
+     - Level
+     - Stage
+   * - N-1
+     - outside
+     - Capture logic launches the frame with the last beat.
+   * - N
+     - partition
+     - Current and previous frame registers.
+   * - N+1
+     - partition
+     - The lane takes the oldest untaken item if it is due, and registers
+       288 aligned bits and the 16 frame-valid bits of the beats.
+   * - N+2
+     - partition
+     - Expected burst from the queue head, or from the data stage when the
+       queue is empty, in wrapped order. DBI de-inversion, expected DBI and
+       XOR registered, entry freed.
+   * - N+3
+     - partition
+     - Mask and reduction, merge with the command-side events, ``fail_`` and
+       ``sof_fail`` output registers.
+   * - N+4
+     - top
+     - Merge register at the spine centre.
+   * - N+5
+     - top
+     - ``sof_stop`` register at the west end of the spine.
+   * - N+6
+     - top
+     - Latest edge allowed for the ``sof_stop`` register.
+   * - N+7
+     - outside
+     - Pattern generator captures ``sof_stop`` (limit).
 
-The compare takes the expected burst from the queue entry whose last beat lies
-in frame N. A burst that starts inside a frame straddles two frames, and the
-alignment stage takes its beats from both. The path from the merge register at
-the spine centre to the ``sof_stop`` register crosses about 2 mm and is
-budgeted with the clock skew of section 7.
+A burst that starts inside a frame straddles two frames, and the alignment
+stage takes its beats from both. The second half of a BL32 read runs one edge
+later through every stage. The longest path of the partition is estimated at
+about 6 ns, from the queue head through the wrap and the DBI bit count to the
+XOR register (N+1 to N+2). The 512-to-1 valid-bit lookup is estimated at
+about 4 ns.
 
 3.5 Configuration Path
 ----------------------
 
-The configuration decoder at the spine centre decodes the CFG packets of
-channel 0. A packet sampled at edge P reaches the ``cfg_`` pins of every
-selected partition at edge P+3 through an equal number of register stages,
-and a partition applies a write sampled at edge E to the commands sampled from
-E+1. The effect cycle is therefore P+4 on all four channels (Interface
-Description, section 8.1). Each queue entry keeps the DBI enable and the DQ
-mask of its read, so a change never applies to a read in flight. The
-partition checks a write to ``t_rl`` or ``t_dqsck`` against the covered range
-before it applies it.
+The configuration path is given in the following table, for a CFG packet
+sampled on channel 0 at edge P.
+
+.. list-table:: Configuration path
+   :header-rows: 1
+   :widths: 8 12 80
+
+   * - Edge
+     - Level
+     - Registered at the edge
+   * - P
+     - top
+     - Decoder input register.
+   * - P+1
+     - top
+     - Decoded write, in the spine register.
+   * - P+2
+     - top
+     - One copy of the write for each partition.
+   * - P+3
+     - partition
+     - ``cfg_`` write sampled (edge E of Interface Description, section 8.3).
+   * - P+4
+     - partition
+     - First command checked with the new value.
+
+The effect cycle P+4 holds on all four channels (Interface Description,
+section 8.1). Each queue entry keeps the DBI enable and the DQ mask of its
+read, so a change never applies to a read in flight. The partition checks a
+write to ``t_rl`` or ``t_dqsck`` against the covered range of section 3.3
+before it applies it. CFG packets are ignored while BIST holds the channels.
 
 3.6 Fail Records and Merge
 --------------------------
@@ -320,9 +456,14 @@ edge N+4. Each channel has a buffer of two records, and a round-robin arbiter
 writes one record per cycle into the log, with the channel number and the
 32-bit cycle stamp added. The partitions cannot be stalled. A record that
 finds the buffer of its channel full, or that the arbiter takes while the log
-is full, is dropped and counted in the drop counter of its channel. The fail
-map is updated from ``fail_dq`` of every miscompare record at the merge
-register, before any drop.
+is full, is dropped and counted in the drop counter of its channel. Both can
+happen in one cycle, and the counter then rises by 2. Records that arrive
+during BIST or while the drain side clears the log are dropped and counted in
+the same way. The cycle counter keeps running during BIST.
+
+The fail map is updated from ``fail_dq`` of every miscompare record at the
+merge register, before any drop. A CLEAR in the same cycle as a fail-map hit
+or a drop takes effect, and the hit or the drop is not counted.
 
 4. Memories
 ===========
@@ -393,23 +534,89 @@ Each clock domain has its own reset (``core_rst_n``, ``host_rst_n`` and
 each reset alone is given in Interface Description, section 13.
 
 ``core_rst_n`` is synchronized once, at the top. The released reset reaches
-the top's logic and the ``core_rst_n`` pin of every partition through the
-same number of ``core_clk`` register stages, timed as ordinary paths, so all
-five release on one edge. The number of stages sets the first accepted command
-and CFG packet of Interface Description, section 13.
+the top's logic and the ``core_rst_n`` pin of every partition through two
+``core_clk`` register stages with one flip-flop per destination, kept from
+merging in synthesis and timed as ordinary paths, so all five release on one
+edge. The release is given edge by edge in the following table, where R is
+the first edge at which ``core_rst_n`` is sampled high.
+
+.. table:: Core reset release
+
+   ====== =============================================================
+   Edge   Stage
+   ====== =============================================================
+   R      first synchronizer stage
+   R+1    second synchronizer stage
+   R+2    first distribution stage, one flip-flop per destination
+   R+3    second distribution stage, all five destinations released
+   R+4    first command and CFG packet accepted, cycle counter at 0
+   ====== =============================================================
+
+``host_rst_n`` and ``trst_n`` each have a synchronizer on their own clock, and
+``core_rst_n`` has a second one on ``tck`` for the flip-flops of the TAP
+handshake. In scan, ``scan_mode`` bypasses every reset synchronizer, so the
+partitions and the top take the resets straight from their pins.
 
 Each side of the fail log is cleared asynchronously only by its own reset. The
-reset of the other domain reaches it through a synchronizer as a level that is
-held until the other side acknowledges it, and acts there as a synchronous
-clear. A reset of either domain therefore empties the log without a
-metastable pointer, and ``drain_valid`` falls on a ``host_clk`` edge. Unread
+reset of the other domain reaches it as a clear request held until the other
+side acknowledges it (section 5.3), and acts there as a synchronous clear, so
+no pointer goes metastable. A core reset sets the core-side clear request. The
+writer runs from the first record after reset and treats the read pointer as
+0 until the handshake ends. Until the request reaches the drain side, up to 3
+``host_clk`` cycles after ``core_rst_n`` asserts, a word already offered can
+still be transferred. A host reset makes the write side clear its pointer and
+drop and count every record until the handshake ends. In both cases unread
 records are lost, and ``drain_valid`` stays low until both sides are out of
 reset.
 
-In scan, ``scan_mode`` bypasses every reset synchronizer, so the resets come
-straight from their pins.
+5.3 Clock-Domain Crossings
+--------------------------
 
-5.3 Modes
+Every signal that crosses between ``core_clk``, ``host_clk`` and ``tck`` is
+listed with its scheme in the following table.
+
+.. list-table:: Clock-domain crossings
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Signal
+     - From, to
+     - Scheme
+   * - ``core_rst_n``, ``host_rst_n``, ``trst_n``
+     - pin, own clock
+     - ``dxe_reset_sync`` on the clock of each domain, and for
+       ``core_rst_n`` a second one on ``tck``.
+   * - Log write pointer
+     - ``core_clk``, ``host_clk``
+     - 10-bit Gray code through ``dxe_sync``.
+   * - Log read pointer
+     - ``host_clk``, ``core_clk``
+     - 10-bit Gray code through ``dxe_sync``.
+   * - Core-side clear request and host acknowledge
+     - ``core_clk``, ``host_clk`` and back
+     - Four-phase levels, one ``dxe_sync`` each way.
+   * - Host-side clear request and core acknowledge
+     - ``host_clk``, ``core_clk`` and back
+     - Four-phase levels, one ``dxe_sync`` each way. The request is sent
+       inverted, so that the reset value of the synchronizer reads as a
+       pending request.
+   * - Log words
+     - ``core_clk``, ``host_clk``
+     - Through the log SRAMs, ordered by the Gray pointers.
+   * - TAP snapshot, BIST_RUN and CLEAR requests
+     - ``tck``, ``core_clk``
+     - Toggles through one 3-bit ``dxe_sync``. The instruction and the
+       fail-map line are held data, stable while a toggle crosses.
+   * - Snapshot acknowledge and the 128-bit snapshot
+     - ``core_clk``, ``tck``
+     - Toggle through ``dxe_sync``. The snapshot is held data, loaded when the
+       acknowledge toggle matches the request.
+   * - ``bist_mode``
+     - ``core_clk``, log port B clock
+     - Static select of the clock multiplexer, switched while both ports are
+       idle.
+
+5.4 Modes
 ---------
 
 The design is timed in three modes, each with its own SDC, as given in the
@@ -454,9 +661,13 @@ buffers, spare cells and decap.
    Core area                    (600,410 + 510,000) / 0.52                    2.135 mm2
    Core outline, 3:2            width sqrt(1.5 x area), height width / 1.5    1.790 x 1.193 mm
    Die outline, planned         core and a 5 um margin on each side           1.80 x 1.20 mm
-   Cell area, synthesized       from the first synthesis                      *set at the first synthesis*
-   Die outline, from synthesis  same derivation                               *set at the first synthesis*
+   Cell area, ORFS synthesis    before scan, clock tree and repair            473,000 um2
+   Die outline, final           same derivation, placed cell area             *set at the first placement*
    ============================ ============================================= ============================
+
+The cell area of the ORFS synthesis is already 93% of the estimate, which
+includes scan, clock tree, repair buffers, spare cells and decap. The final
+outline is therefore derived again from the placed cell area.
 
 The four shadow SRAMs are stacked in one column along the west edge of the
 core, in orientation R0, with a keep-out of 10 um on their west, east and
@@ -503,7 +714,7 @@ table.
    my               pin stubs and the edge supply straps               0.04 mm
    mx               (1.5 x 0.40 + 3 x 0.04 - 0.04) / 2                 0.34 mm
    Die              2 x 1.80 + 0.04 + 0.68 by 2 x 1.20 + 0.40 + 0.08   4.32 x 2.88 mm
-   Die, synthesized same derivation                                    *set at the first synthesis*
+   Die, final       same derivation with the final partition die       *set at the first placement*
    ================ ================================================== ============================
 
 The planned positions of the partitions and the log SRAMs are given in the
@@ -572,18 +783,14 @@ following table.
    partition clock pin to its flip-flops             at most 2.0 ns        0.35 ns
    top flip-flops against partition flip-flops                             0.25 ns
    whole block                                       at most 4.5 ns        0.80 ns
-   ``sof_stop`` register, early branch               at most 3.7 ns        every other flip-flop within
-                                                                           0.8 ns of it
    ================================================= ===================== ============================
 
-The early branch is needed because the output budget of ``sof_stop`` counted
-from the clock port is 8.569 - 3.4 - 0.258 = 4.911 ns, while the derated
-insertion of the other flip-flops is about 4.25 to 4.5 ns. The branch is taken
-from the trunk where it passes the west end of the spine. At 3.7 ns, or 3.9 ns
-with the late derate, it leaves about 1 ns for the clock-to-output delay and
-the output path. The path from the merge register to the ``sof_stop`` register
-is budgeted with the full skew, at 8.569 - 0.258 - 0.8 = 7.5 ns before
-derates.
+The ``sof_stop`` register is clocked from the spine tree like every other
+register of the top. Its output budget counts from the mean clock arrival
+(section 3.1), which leaves 8.569 - 3.4 - 0.258 = 4.911 ns from its own clock
+edge for the clock-to-output delay and the route to the west edge. The path
+from the merge register at the spine centre to the ``sof_stop`` register
+crosses about 2 mm in one cycle.
 
 ``host_clk`` also enters at the southwest corner and runs along the spine to
 the drain logic and the port B multiplexers of the log macros. ``tck`` enters
@@ -639,41 +846,81 @@ connected to the top-level scan ports as given in the following table.
 
 .. table:: Scan chains
 
-   ========================= ========================== ============ ===============================
-   Top ports                 Chains                     Clock        Length
-   ========================= ========================== ============ ===============================
-   ``scan_in[7:0]``          ``u_ch0``, chains 0 to 7   ``core_clk`` *set at the first synthesis*
-   ``scan_in[15:8]``         ``u_ch1``, chains 0 to 7   ``core_clk`` *set at the first synthesis*
-   ``scan_in[23:16]``        ``u_ch2``, chains 0 to 7   ``core_clk`` *set at the first synthesis*
-   ``scan_in[31:24]``        ``u_ch3``, chains 0 to 7   ``core_clk`` *set at the first synthesis*
-   ``scan_in[37:32]``        top, chains 0 to 5         ``core_clk`` *set at the first synthesis*
-   ``scan_in[39:38]``        top, chains 6 and 7        ``host_clk`` *set at the first synthesis*
-   ========================= ========================== ============ ===============================
+   ========================= ========================== ============
+   Top ports                 Chains                     Clock
+   ========================= ========================== ============
+   ``scan_in[7:0]``          ``u_ch0``, chains 0 to 7   ``core_clk``
+   ``scan_in[15:8]``         ``u_ch1``, chains 0 to 7   ``core_clk``
+   ``scan_in[23:16]``        ``u_ch2``, chains 0 to 7   ``core_clk``
+   ``scan_in[31:24]``        ``u_ch3``, chains 0 to 7   ``core_clk``
+   ``scan_in[37:32]``        top, chains 0 to 5         ``core_clk``
+   ``scan_in[39:38]``        top, chains 6 and 7        ``host_clk``
+   ========================= ========================== ============
 
-``scan_out`` bits follow the same numbering. The chains of one level and clock
-are balanced in length. The falling-edge capture registers sit at the head of
-their chains, ahead of every rising-edge register, so that a bit moves one
-place per shift cycle. No chain ends on the first stage of a synchronizer. The
-TAP is not scanned. Clock gates are sg13g2_slgcp_1 behind ``dxe_clock_gate``,
-with the test enable driven by ``scan_en``, so every gated register shifts.
+``scan_out`` bits follow the same numbering, so bits 8K to 8K+7 belong to
+partition K. The chains of one level and clock are balanced in length at scan
+insertion. No chain ends on the first stage of a synchronizer. The TAP is not
+scanned, and with it the ``tdo`` register, the only falling-edge register of
+the design. Clock gates are sg13g2_slgcp_1 behind ``dxe_clock_gate``, with the
+test enable on ``scan_mode``. ``scan_mode`` is held high through shift and
+capture, so every gated register is clocked in scan.
 
 9.2 Memory BIST
 ---------------
 
 The BIST controller at the top runs a March C- test of all 20 SRAMs in
 parallel (Interface Description, section 12). It reaches each partition over
-the ``mbist_`` bus, which has a register stage at the partition pins. The
-collar in each partition writes the background to all 64 bits, compares the
-read data locally and keeps a sticky fail bit for each SRAM. The log SRAMs are
+the ``mbist_`` bus, which has a register stage at the top and one at the
+partition pins. The collar in each partition writes the background to all 64
+bits, compares the read data locally against the expected background on
+``mbist_data``, and keeps a sticky fail bit for each SRAM. The log SRAMs are
 compared at the top.
 
-The test runs only on a quiet engine. On entry the controller stops the
-channels (``mbist_hold``), the log writer and the drain through a synchronized
-request and acknowledge, and keeps every macro idle for one cycle before and
-after its BIST enable changes, as the macro datasheets require. On exit it
-clears both log pointers and every shadow valid bit. March C- takes 10
-operations per word, 5,120 cycles for 512 words, which with the handshakes and
-idle cycles stays below the 6,000 cycles given there.
+The test runs only on a quiet engine. The sequence is given in the following
+table, with the core cycles of each step.
+
+.. list-table:: BIST sequence
+   :header-rows: 1
+   :widths: 6 80 14
+
+   * - Step
+     - Action
+     - Cycles
+   * - 1
+     - Hold the channels (``mbist_hold``), which clears every shadow valid
+       bit, stop the drain and pulse ``mbist_clear``. Wait for the
+       drain-stopped acknowledge and an empty merge.
+     - 32 or more
+   * - 2
+     - Switch ``bist_mode``, which moves log port B to ``core_clk``.
+     - 4
+   * - 3
+     - Raise the SRAM BIST enable.
+     - 4
+   * - 4
+     - March C-, 10 operations per word on 512 words, one per cycle on all
+       20 macros at once.
+     - 5,120
+   * - 5
+     - Let the last reads settle and latch the results.
+     - 16
+   * - 6
+     - Drop the SRAM BIST enable.
+     - 4
+   * - 7
+     - Switch ``bist_mode`` back to ``host_clk``.
+     - 4
+   * - 8
+     - Clear the log write pointer and release the channels, then release
+       the drain and set ``done``.
+     - 8
+   * - Total
+     -
+     - 5,192
+
+The idle steps give every macro at least two idle cycles on each side of a
+change of its BIST enable or of its port B clock. If ``host_clk`` stops while
+``host_rst_n`` is high, BIST waits in step 1 with ``busy`` set.
 
 Memory BIST and the TAP must pass in simulation on the final netlist.
 
@@ -682,8 +929,20 @@ Memory BIST and the TAP must pass in simulation on the final netlist.
 
 The TAP follows IEEE 1149.1 with the instructions of Interface Description,
 section 11. It has no boundary-scan register. It starts BIST and reads its
-result, the fail map and the status counters through request and acknowledge
-handshakes into the core domain.
+result, the fail map and the status counters through the handshakes of
+section 5.3.
+
+The update registers load on the rising ``tck`` edge that leaves Update-IR or
+Update-DR. A read snapshot is ready at most 3 ``tck`` cycles after that edge,
+and a write acts about 4 core cycles after it. The TAP also behaves as
+follows.
+
+- BIST_RUN and CLEAR capture 0, and FMAP_SEL captures the current line.
+- A read register captured before its snapshot is ready reads 0.
+- ``tdo`` is 0 outside the Shift states.
+- Bit 19+j of BIST_STATUS is log macro ``u_logj``, which holds bits
+  [32j+31:32j] of the log word.
+- The log occupancy in STATUS is the write side's view of the log.
 
 10. Budgets
 ===========
@@ -710,6 +969,9 @@ hold also at the fast corner.
      - input and output delay 0 to 9 ns on ``host_clk``
    * - Other ports
      - 40% of their clock period outside the block
+   * - Port budget reference
+     - mean clock arrival at the registers of the level, every register on a
+       port path within 3% of the period or 500 ps of it (levels with SRAMs)
    * - Crossings and asynchronous inputs
      - ``set_max_delay`` of at most 8.5 ns
    * - Clock insertion and skew
@@ -718,7 +980,8 @@ hold also at the fast corner.
      - worst setup slack no worse than -0.43 ns (5% of the period) at the
        slow corner, with scan, clock gates, derates and uncertainty
    * - Stop-on-fail
-     - ``sof_stop`` register loaded at edge N+6 at the latest, planned N+5
+     - ``sof_stop`` register loaded at edge N+6 at the latest, N+5 in the
+       design
    * - Throughput
      - one command and one 256-bit burst per cycle per channel, 29.875 Gb/s,
        at least 29.87 Gb/s on the lowest channel of the workload

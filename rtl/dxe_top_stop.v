@@ -20,8 +20,7 @@ module dxe_top_stop (
     end
   end
 
-  // Edge N+5. This flop drives the port with no gate after it, so that the
-  // flow can give it an early clock branch at the west edge.
+  // edge N+5, west edge
   always @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       sof_stop <= 1'b0;
