@@ -193,13 +193,17 @@ command that cycle carries.
 5.3 Timing Rules
 ----------------
 
-Every command updates the timing model, whether it is legal or not. The model
-holds, for each bank and command type, the earliest legal time of the next
-command, and every command raises each entry that it constrains to the later
-of its old value and the command's own time plus the constraint. A command is
-illegal when its time is earlier than its entry; the rule reported is the one
-that set the entry last. The rules are given in the following table, with
-their codes. The parameters are registers of table 8, in device clocks.
+Every command updates the timing model, whether it is legal or not, so the
+checks after a flagged command assume that it was carried out. The model holds
+an entry for each bank and each of ACT, RD, WR (with MWR), PRE (with PREA) and
+REFPB, and one REFAB entry for the channel. An entry holds the earliest legal
+time of its commands and the rule that set it. Every command raises each entry
+that it constrains to the later of its old value and the command's own time
+plus the distance of the rule. A command is illegal when its time is earlier
+than its entry, and the entry's rule is reported. REFAB is checked against the
+channel entry, which every rule that holds REFAB on any bank raises. The rules
+are given in the following table, with their codes. The parameters are
+registers of table 8, in device clocks.
 
 .. table:: Timing rules
 
@@ -223,7 +227,11 @@ their codes. The parameters are registers of table 8, in device clocks.
    9    PRE, PREA       REFPB, REFAB   same bank   t_rp (PREA: t_rpab)
    ==== =============== ============== =========== =====================
 
-BT is the burst time of the earlier command. The bank state rules are given
+BT is the burst time of the earlier command. Rule 8 counts every ACT, legal
+or not, and is kept in the ACT entries: each ACT raises the ACT entry of every
+bank to the time of the third ACT before it plus ``t_faw``. At the reset
+values ``4*t_rrd`` exceeds ``t_faw``, so rule 8 is reported only after a
+flagged ACT or with ``t_rrd`` set lower. The bank state rules are given
 in the following table. They are checked before the timing rules, and the
 lowest code is reported.
 
@@ -277,7 +285,9 @@ The cases where two requests meet are settled as follows.
 - A column command in the cycle after a BL32 command breaks rule 12, 13 or 14.
   It is flagged and has no effect on the shadow, and its read is not compared.
 - An illegal RD, WR or MWR has no effect on the shadow or the arrival queue.
-- An ACT, legal or not, marks every burst of its bank as unknown.
+- An ACT, legal or not, marks every burst of its bank as unknown. An ACT in
+  the cycle after a BL32 write to its bank (rule 2) also leaves the write's
+  second half unknown.
 
 6. Channel Behaviour
 ====================
@@ -509,7 +519,7 @@ that does not belong to an event of the record is zero.
    [66:65] mc_dbi             bytes with a wrong DBI bit
    [67]    mc_nodata          a frame of the burst had frm_valid low
    [71:68] il_op              command code of the illegal command
-   [74:72] il_bank            its bank; for an overdue refresh, the bank
+   [74:72] il_bank            its ``pat_bank``; for an overdue refresh, the bank
    [79:75] il_rule            rule code (section 5.3)
    [82:80] il_stamp           its stamp
    [88:83] il_burst           its C[9:4]
