@@ -134,6 +134,7 @@ module dxe_top (
 
   wire         bist_start;
   wire         bist_mode;
+  wire         log_clock_select;
   wire         drain_stop;
   wire         log_clear;
   wire         mbist_hold;
@@ -438,10 +439,15 @@ module dxe_top (
     .idle            (write_idle)
   );
 
+  // log port B clock select
+  // Scan shift keeps port B and the host_clk chains on host_clk, since
+  // bist_mode is itself a scan flip-flop.
+  assign log_clock_select = bist_mode & ~scan_mode;
+
   dxe_sram_log u_log0 (
     .core_clk    (core_clk),
     .host_clk    (host_clk),
-    .bist_mode   (bist_mode),
+    .bist_mode   (log_clock_select),
     .a_men       (log_write),
     .a_wen       (log_write),
     .a_addr      (log_addr),
@@ -465,7 +471,7 @@ module dxe_top (
   dxe_sram_log u_log1 (
     .core_clk    (core_clk),
     .host_clk    (host_clk),
-    .bist_mode   (bist_mode),
+    .bist_mode   (log_clock_select),
     .a_men       (log_write),
     .a_wen       (log_write),
     .a_addr      (log_addr),
@@ -489,7 +495,7 @@ module dxe_top (
   dxe_sram_log u_log2 (
     .core_clk    (core_clk),
     .host_clk    (host_clk),
-    .bist_mode   (bist_mode),
+    .bist_mode   (log_clock_select),
     .a_men       (log_write),
     .a_wen       (log_write),
     .a_addr      (log_addr),
@@ -513,7 +519,7 @@ module dxe_top (
   dxe_sram_log u_log3 (
     .core_clk    (core_clk),
     .host_clk    (host_clk),
-    .bist_mode   (bist_mode),
+    .bist_mode   (log_clock_select),
     .a_men       (log_write),
     .a_wen       (log_write),
     .a_addr      (log_addr),

@@ -1,0 +1,310 @@
+=========================================
+Vizela-DXE Top-Level Constraints and Flow
+=========================================
+
+1. Top-Level Design
+===================
+
+``dxe_top`` holds the four channel partitions ``u_ch0`` to ``u_ch3`` as
+hardened macros, the four fail log SRAMs (RM_IHPSG13_2P_512x32_c2_bm_bist)
+and its own logic, planned at about 11,000 cells. The partitions are timed at the top
+by their Liberty views and placed from their abstract LEF. The top is built
+by ORFS up to synthesis and by its own OpenROAD stages from the floorplan to
+placement.
+
+2. Clocks
+=========
+
+The three clocks are named after their ports and are asynchronous to each
+other. Their periods and uncertainties are given in the following table. The
+setup uncertainty is 3% of the functional period (rounded up for
+``core_clk``) and 1.2 ns in scan shift. The hold uncertainty is 0.05 ns for
+every clock.
+
+.. table:: Clocks
+
+   ========== ======== ============== ============== ================ ============
+   Clock      Port     Period, func   Period,        Setup            Setup
+                       and mbist      scan_shift     uncertainty,     uncertainty,
+                                                     func and mbist   scan_shift
+   ========== ======== ============== ============== ================ ============
+   core_clk   core_clk 8.569 ns       40 ns          0.258 ns         1.2 ns
+   host_clk   host_clk 20 ns          40 ns          0.6 ns           1.2 ns
+   tck        tck      40 ns          40 ns          1.2 ns           1.2 ns
+   ========== ======== ============== ============== ================ ============
+
+Clocks are ideal until the clock tree is built. The constraints can be read
+again after the tree with ``::clock_tree_built`` set to 1, which makes every
+clock propagated and moves the port budgets to the mean clock arrival at the
+registers (section 4).
+
+3. Modes
+========
+
+Each mode has its own SDC file, and the three share one file of common
+constraints. ``func`` is the main mode and is also the mode the flow reads.
+The case analysis of each mode is given in the following table.
+
+.. table:: Case analysis by mode
+
+   ============ ========== ========== ==================== ====================================
+   Mode         scan_en    scan_mode  Log clock mux select Purpose
+   ============ ========== ========== ==================== ====================================
+   func         free       0          0 (host_clk)         functional operation
+   mbist        free       0          1 (core_clk)         memory BIST at the core clock
+   scan_shift   1          1          0 (host_clk)         scan shift at 25 MHz
+   ============ ========== ========== ==================== ====================================
+
+The log clock mux select is the ``S`` pin of the sg13g2_mux2_2 cell in the
+``dxe_clock_mux`` of each ``dxe_sram_log`` wrapper, which feeds ``B_CLK`` and
+``B_BIST_CLK`` of its macro. The pins are found by the wrapper's instance
+names. ``scan_en`` is low in functional operation, but it is left free in
+``func`` and ``mbist`` so that the shift paths are timed at the core period
+and get hold repair in the flow. In ``scan_shift`` the flip-flops take their
+scan input, and the functional paths from the ports into the registers are
+blocked.
+
+4. Port Budgets
+===============
+
+Every input and output delay is set against the mean clock arrival at the
+registers of its clock, through ``at_mean_arrival`` of the sign-off tool's
+SDC helper. Before the tree this is the ideal clock edge. Every minimum delay
+is 0. The maximum delays are given in the following table.
+
+.. table:: Maximum port delays
+
+   ======================================== ========= ============ ============
+   Ports                                    Clock     func, mbist  scan_shift
+   ======================================== ========= ============ ============
+   ``ch*_pat_*`` inputs                     core_clk  3.9 ns       16 ns
+   ``ch*_frm_*`` inputs                     core_clk  4.3 ns       16 ns
+   ``sof_stop`` output                      core_clk  3.4 ns       16 ns
+   ``drain_ready`` input                    host_clk  9.0 ns       16 ns
+   ``drain_valid``, ``drain_data`` outputs  host_clk  9.0 ns       16 ns
+   ``tms``, ``tdi`` inputs                  tck       16 ns        16 ns
+   ``tdo`` output                           tck       16 ns        16 ns
+   ``scan_in[37:0]``, ``scan_out[37:0]``    core_clk  3.43 ns      16 ns
+   ``scan_in[39:38]``, ``scan_out[39:38]``  host_clk  8.0 ns       16 ns
+   ``scan_en``, ``scan_mode`` inputs        core_clk  3.43 ns      16 ns
+   ``core_rst_n``                           core_clk  0            0
+   ``host_rst_n``                           host_clk  0            0
+   ``trst_n``                               tck       0            0
+   ======================================== ========= ============ ============
+
+Ports without a budget of their own get 40% of their clock's period. Scan
+bits 0 to 31 carry the partition chains (bits 8K to 8K+7 to partition K) and
+bits 32 to 37 the top's core_clk chains, so they are timed on ``core_clk``.
+Bits 38 and 39 carry the top's two ``host_clk`` chains and are timed on
+``host_clk``. ``tdo`` is launched on the falling edge of ``tck`` and captured
+outside on the rising edge, which leaves 4 ns less the setup uncertainty
+from the falling edge to the port. The resets have no budget of their own, because each is bounded from
+the port by a maximum delay (section 5).
+
+Every input except the clocks is driven by sg13g2_buf_4 and the clock ports
+by sg13g2_buf_8. Every output drives 20 fF. Cell and net delays are derated
+by 0.95 early and 1.05 late.
+
+5. Exceptions
+=============
+
+Each exception is written with its reason directly above it in the SDC. No
+clock groups are used, so every crossing keeps a bound. The exceptions are
+listed in the following table.
+
+.. table:: Timing exceptions
+
+   ============================ =========================== ==========================================
+   Paths                        Exception                   Reason
+   ============================ =========================== ==========================================
+   from ``core_rst_n``          max delay 8.5 ns, no hold   asserted asynchronously, released through
+                                                            the core reset synchronizer
+   from ``host_rst_n``          max delay 8.5 ns, no hold   asserted asynchronously, released through
+                                                            the host reset synchronizer
+   from ``trst_n``              max delay 8.5 ns, no hold   asserted asynchronously, released while
+                                                            ``tck`` is stopped
+   ``core_clk`` to ``host_clk`` max delay 8.5 ns, no hold   Gray-coded write pointer and reset
+                                                            handshake, two-stage synchronizers
+   ``host_clk`` to ``core_clk`` max delay 8.5 ns, no hold   Gray-coded read pointer and reset
+                                                            handshake, two-stage synchronizers
+   ``core_clk`` to ``tck``      max delay 8.5 ns, no hold   TAP read registers, copied after an update
+                                                            and stable for six TCK cycles
+   ``tck`` to ``core_clk``      max delay 8.5 ns, no hold   TAP requests, two-stage synchronizers
+   log clock mux select         case analysis               section 3
+   ``scan_en``, ``scan_mode``   case analysis               section 3
+   ============================ =========================== ==========================================
+
+Every maximum delay is set with ``-ignore_clock_latency``, so it bounds the
+data path alone, before and after the clock tree.
+
+6. Floorplan
+============
+
+6.1 Outline
+-----------
+
+The partitions sit 2x2 around a horizontal spine. With partitions of width
+Wp and height Hp, a spine of height S, a channel c between the partitions of
+a row and margins mx and my at the die edges, the die is 2Wp + c + 2mx wide
+and 2Hp + S + 2my high. A 3:2 outline then needs c + 2mx = 1.5S + 3my. The
+flow takes Wp and Hp from the partition's abstract, fixes S, c and my, and
+derives mx. The sizes for the planned partition are given in the following
+table.
+
+.. table:: Outline
+
+   ============================ ============
+   Quantity                     Value
+   ============================ ============
+   Partition, Wp x Hp           1800 x 1200 um
+   Spine, S                     400 um
+   Channel, c                   40 um
+   North and south margin, my   40 um
+   East and west margin, mx     340 um
+   Die                          4320 x 2880 um
+   Core                         30 um inside the die
+   ============================ ============
+
+The core stops 30 um inside the die edge. The supply ring lies in that strip.
+Partition and macro origins are placed on the site and row grid, which moves
+them by less than one row from the figures above.
+
+6.2 Macros
+----------
+
+``u_ch0`` (northwest) and ``u_ch1`` (northeast) are placed R0, and ``u_ch2``
+(southwest) and ``u_ch3`` (southeast) MX, so the outer edge of every
+partition, with its ``pat_`` and ``frm_`` pins, faces the die edge and its
+inner edge faces the spine.
+
+The four log macros are single macros along the north side of the spine, 30 um
+below the north partitions, with their pins facing south into the logic band.
+Gaps between them are centred on the west and east partitions' inner-edge
+pins and on the channel mouth (about x = 1.24, 2.16 and 3.08 mm), so no net
+of a partition has to pass a macro, which blocks Metal1 to Metal4. For a
+685.49 um macro the gaps are 234 um wide. Log word bits 32k to 32k+31 are in
+macro k, counted from the west. Rows are cut 4.8 um beside every macro and
+7.56 um above and below it, and a placement blockage 12 um deep keeps cells
+off the log macros' pin edge.
+
+The merge and the configuration decoder are placed at the spine centre by
+the placer, the drain logic at the east end and the stop-on-fail stage and
+test logic at the west end, drawn there by their ports. No regions or fences
+are used. A soft blockage over each channel between the partitions of a row
+keeps logic out of it, while repair buffers may still be placed there.
+
+6.3 Pins
+--------
+
+Each channel's pattern and frame ports are placed at the die edge straight
+above the partition pin they drive (Metal2, north edge for channels 0 and 1,
+south edge for channels 2 and 3). The remaining ports are on Metal3 as given
+in the following table.
+
+.. table:: Pin sides
+
+   ===== ===================================== ==============================================
+   Edge  Position                              Ports
+   ===== ===================================== ==============================================
+   west  40 to 80 um from the south corner     ``core_clk``, ``host_clk``, ``core_rst_n``,
+                                               ``host_rst_n``
+   west  spine centre                          ``sof_stop``
+   west  above the spine centre                ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
+   west  lower half of the spine               ``scan_en``, ``scan_mode``, ``scan_in``,
+                                               ``scan_out``
+   east  along the spine                       ``drain_ready``, ``drain_valid``, ``drain_data``
+   ===== ===================================== ==============================================
+
+7. Power Grid
+=============
+
+The top's grid is built for VDD and VSS, each with the straps in the
+following table.
+
+.. table:: Grid layers
+
+   ============ ============ ======== ======== =======================================
+   Layer        Direction    Width    Pitch    Use
+   ============ ============ ======== ======== =======================================
+   Metal1       east-west    0.44 um  rows     cell rails
+   Metal5       east-west    2 um     24 um    over the log macros, to their Metal4
+                                               pins
+   TopMetal1    north-south  9 um     30 um    spine, channels and margins
+   TopMetal2    east-west    10 um    32 um    whole die, over the partitions
+   ring         both         12 um             TopMetal2 north and south, TopMetal1
+                                               east and west
+   ============ ============ ======== ======== =======================================
+
+TopMetal1 is left out over the partitions, whose TopMetal1 straps are their
+supply pins. The top's TopMetal2 crosses those straps and is joined to them by
+vias alone. The stacks from the Metal1 rails to TopMetal1 are at most two cuts
+wide, so that most Metal2 and Metal4 tracks under a strap stay free.
+TopMetal1 carries the current from the north and south taps to the
+partitions and the spine and sets the drop, so its pitch is the densest that
+keeps TopMetal1 within its 70% density limit next to the ring.
+
+Supply enters at three TopMetal2 taps a rail on each of the north and south
+ring sides: in the west and east margins and at the channel mouth, where
+TopMetal1 runs south from the ring. Each tap is a supply pin of the top, and
+their coordinates are written to ``build/dxe_top/reports/supply_taps.txt`` for
+the sign-off configuration. The static drop budget of the top is 1.0% of
+1.2 V at workload power.
+
+8. Scan, Spares and Decap
+=========================
+
+The top's flip-flops are swapped for their scan equivalents before the power
+grid is built, except those clocked by ``tck`` (the test access port and its
+reset synchronizers). After global placement
+they are stitched by location into the chains in the following table.
+
+.. table:: Top-level scan chains
+
+   ========= ============= ========== ================================================
+   Chains    Scan bits     Clock      Order
+   ========= ============= ========== ================================================
+   0 to 5    32 to 37      core_clk   by x band, falling-edge flip-flops first
+   6, 7      38, 39        host_clk   by x band, falling-edge flip-flops first
+   ========= ============= ========== ================================================
+
+A chain never mixes clocks and never ends on a synchronizer's first stage.
+The partition chains pass through, bits 8K to 8K+7 to partition K.
+
+Spare-cell groups of eight kinds of gate, with their inputs tied low, are
+seeded after global placement so that every cell lies within 130 um of a seed,
+and the stage fails if any cell ends more than 150 um from a group's centre
+after legalization. The groups hold at least 1.6% of the top's instances. They
+contain no flip-flop, because a spare flip-flop with a tied clock would be an
+unclocked register. Decap cells (sg13g2_decap_8) of about 3.2% of the
+standard-cell area are spread beside the logic before detailed placement.
+
+9. Flow
+=======
+
+The stages are run from the checkout root by ``make``, and each stage is redone
+only when the content of its inputs changes. The stages are given in the
+following table.
+
+.. table:: Flow stages
+
+   ============== ================= ================================================
+   Target         Database          Content
+   ============== ================= ================================================
+   top-synth      synth.v           ORFS synthesis, partitions and log macros as
+                                    black boxes
+   top-floorplan  floorplan.odb     outline, macros, rows, pins, ABC buffers removed
+   top-scan       scan.odb          scan flip-flop swap
+   top-pdn        pdn.odb           ring, straps, macro connections, supply taps
+   top-place      placed.odb        global placement, scan stitching, repair,
+                                    decap, spares, detailed placement
+   top-png        dxe_top.png       placement picture
+   ============== ================= ================================================
+
+Every stage runs on four threads, and a run repeats exactly. Timing at
+placement uses the slow corner, the derates and uncertainties above and the
+partitions' slow Liberty view. Signals route on Metal1 to Metal5. The global
+route at placement, which gives the congestion report, plans Metal2 to Metal5
+and leaves Metal1 to pin access.
+The flow stops with an error on a constraint name that matches nothing, an
+unconstrained endpoint, an illegal macro placement or an unconnected supply
+pin. Reports are written to ``build/dxe_top/reports``.

@@ -1,0 +1,251 @@
+# ============================================================
+# place.tcl    Placement, scan stitching, spares and decap
+# ============================================================
+
+source flow/dxe_top/setup.tcl
+
+read_stage pdn
+read_top_sdc
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Signals route on Metal1 to Metal5. Global routing plans Metal2 to
+# Metal5 and leaves Metal1 to pin access.
+set_routing_layers -signal Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# ------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------
+
+# the platform's dont-use cells
+set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_slgcp_1 */sg13g2_sighold */sg13g2_dfrbp_2}]
+
+global_placement -density 0.60 -timing_driven -routability_driven
+
+# ------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------
+
+source flow/dxe_top/stitch.tcl
+
+# ------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+estimate_parasitics -placement
+repair_timing -setup
+
+# ------------------------------------------------------------
+# Decap
+# ------------------------------------------------------------
+
+proc cell_area {} {
+  set area 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match sg13g2_decap* [$master getName]]} continue
+    set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+  }
+  return [expr {$area / $::dbu / $::dbu}]
+}
+
+# Decap cells are spread over the logic, one beside every n-th cell, and
+# come to 3.2% of the standard-cell area (the target is 3%).
+set logic {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"} {
+    lappend logic [$inst getName]
+  }
+}
+set logic [lsort $logic]
+
+set decap_master [[ord::get_db] findMaster sg13g2_decap_8]
+set decap_area   [expr {[$decap_master getWidth] * double([$decap_master getHeight]) / $dbu / $dbu}]
+set decap_count  [expr {int(ceil(0.032 * [cell_area] / $decap_area))}]
+set stride       [expr {max(1, [llength $logic] / $decap_count)}]
+for {set index 0} {$index < $decap_count} {incr index} {
+  set near [$block findInst [lindex $logic [expr {($index * $stride) % [llength $logic]}]]]
+  set decap [odb::dbInst_create $block $decap_master "decap_$index"]
+  $decap setLocation {*}[$near getLocation]
+  $decap setPlacementStatus PLACED
+}
+
+# ------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------
+
+# Groups are seeded at logic cells until every cell is within 130 um of
+# a seed, which leaves 20 um for legalization against the 150 um rule.
+# The groups hold at least 1.6% of the instances (the target is 1.5%).
+set spare_masters {
+  sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_buf_1
+  sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_xor2_1
+}
+set reach [expr {130.0 * $dbu}]
+
+set seeds {}
+foreach name $logic {
+  lassign [[$block findInst $name] getLocation] x y
+  set covered 0
+  foreach seed $seeds {
+    lassign $seed sx sy
+    if {hypot($x - $sx, $y - $sy) <= $reach} { set covered 1; break }
+  }
+  if {!$covered} { lappend seeds [list $x $y] }
+}
+
+set instance_count [llength [$block getInsts]]
+set spare_count    [expr {int(ceil(0.016 * $instance_count / (1 - 0.016)))}]
+set group_size     [expr {int(ceil(double($spare_count) / [llength $seeds]))}]
+set tie_master     [[ord::get_db] findMaster sg13g2_tielo]
+
+set group 0
+foreach seed $seeds {
+  lassign $seed x y
+  set tie [odb::dbInst_create $block $tie_master "spare_${group}_tie"]
+  $tie setLocation $x $y
+  $tie setPlacementStatus PLACED
+  set tie_net [odb::dbNet_create $block "spare_${group}_low"]
+  [$tie findITerm L_LO] connect $tie_net
+  for {set index 0} {$index < $group_size} {incr index} {
+    set master [[ord::get_db] findMaster [lindex $spare_masters [expr {$index % [llength $spare_masters]}]]]
+    set spare [odb::dbInst_create $block $master "spare_${group}_$index"]
+    $spare setLocation $x $y
+    $spare setPlacementStatus PLACED
+    foreach iterm [$spare getITerms] {
+      if {[$iterm isInputSignal]} { $iterm connect $tie_net }
+    }
+  }
+  incr group
+}
+
+# ------------------------------------------------------------
+# Detailed placement
+# ------------------------------------------------------------
+
+# global_connect passes over dont_touch cells, so the spares are marked after it
+global_connect
+set_dont_touch [get_cells spare_*]
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------
+
+check_macros
+check_supplies
+estimate_parasitics -placement
+check_endpoints
+
+# every logic cell within 150 um of a spare group's centre
+set centres {}
+for {set index 0} {$index < $group} {incr index} {
+  set xs {}
+  set ys {}
+  foreach inst [$block getInsts] {
+    if {[string match "spare_${index}_*" [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  lappend centres [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] \
+    [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]]
+}
+set farthest 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  set nearest 1e12
+  foreach centre $centres {
+    lassign $centre cx cy
+    set nearest [expr {min($nearest, hypot($x - $cx, $y - $cy))}]
+  }
+  set farthest [expr {max($farthest, $nearest)}]
+}
+set farthest [expr {$farthest / $dbu}]
+if {$farthest > 150.0} {
+  error "a cell lies [format %.1f $farthest] um from the nearest spare group"
+}
+
+# spares against the instance count and decap against the cell area
+set spares 0
+set decaps 0
+set instances 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  incr instances
+  if {[string match spare_*_tie [$inst getName]]} continue
+  if {[string match spare_* [$inst getName]]} { incr spares }
+  if {[string match decap_* [$inst getName]]} { incr decaps }
+}
+if {$spares < 0.015 * $instances} {
+  error "$spares spare cells are under 1.5% of $instances instances"
+}
+if {$decaps * $decap_area < 0.03 * [cell_area]} {
+  error "decap is under 3% of the standard-cell area"
+}
+
+write_stage placed
+
+# ------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------
+
+set logic_area [cell_area]
+set core       [$block getCoreArea]
+set core_area  [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+  }
+}
+set all_cell_area [expr {$logic_area + $decaps * $decap_area}]
+
+set report [open $build/reports/place_summary.txt w]
+puts $report [format "%-32s %12.0f um2" "core area" $core_area]
+puts $report [format "%-32s %12.0f um2" "macro area" $macro_area]
+puts $report [format "%-32s %12.1f %%" "utilization, cells and macros" \
+  [expr {100.0 * ($all_cell_area + $macro_area) / $core_area}]]
+puts $report [format "%-32s %12.1f %%" "utilization outside macros" \
+  [expr {100.0 * $all_cell_area / ($core_area - $macro_area)}]]
+puts $report [format "%-32s %12d" "standard-cell instances" $instances]
+puts $report [format "%-32s %12.0f um2" "standard-cell area, no decap" $logic_area]
+puts $report [format "%-32s %12d (%.2f%%)" "spare cells" $spares [expr {100.0 * $spares / $instances}]]
+puts $report [format "%-32s %12d" "spare groups" $group]
+puts $report [format "%-32s %12.1f um" "farthest cell from a group" $farthest]
+puts $report [format "%-32s %12d (%.2f%% of cell area)" "decap cells" $decaps \
+  [expr {100.0 * $decaps * $decap_area / $logic_area}]]
+close $report
+
+report_design_area
+report_worst_slack -max
+report_tns
+report_wns
+with_output_to_variable timing {
+  report_wns
+  report_tns
+  report_worst_slack -max
+  report_worst_slack -min
+  report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end
+  report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+    -fields {slew cap fanout}
+}
+set file [open $build/reports/place_timing.rpt w]
+puts $file $timing
+close $file
+
+# Congestion from a global route of the placed database, which is
+# already written without it
+global_route -congestion_iterations 10 -allow_congestion -verbose \
+  -congestion_report_file $build/reports/place_congestion.rpt
