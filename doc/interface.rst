@@ -91,7 +91,8 @@ The top-level ports are listed in the following table. ``chK_`` stands for
 
 ``scan_en`` and ``scan_mode`` must be low in functional operation and in
 memory BIST. Bit 0 of a data beat is DQ0 of the channel. DBI bit ``2j`` covers
-DQ[7:0] of beat j and bit ``2j+1`` covers DQ[15:8].
+DQ[7:0] of beat j and bit ``2j+1`` covers DQ[15:8], and the write mask bits
+of ``pat_wmask`` are ordered the same way.
 
 4. Partition Ports
 ==================
@@ -229,7 +230,8 @@ registers of table 8, in device clocks.
 
 BT is the burst time of the earlier command. Rule 8 counts every ACT, legal
 or not, and is kept in the ACT entries: each ACT raises the ACT entry of every
-bank to the time of the third ACT before it plus ``t_faw``. At the reset
+bank to the time of the third ACT before it plus the ``t_faw`` in force
+when that ACT was sampled. At the reset
 values ``4*t_rrd`` exceeds ``t_faw``, so rule 8 is reported only after a
 flagged ACT or with ``t_rrd`` set lower. The bank state rules are given
 in the following table. They are checked before the timing rules, and the
@@ -393,8 +395,10 @@ The log word is given in the following table.
    [93:0]    the channel's fail record (table 10)
    ========= =====================================================
 
-The cycle counter is 32 bits wide, is 0 at the first edge after reset at which
-the top accepts records, and counts every core cycle.
+The log holds 512 records in its SRAMs, and the drain side holds up to three
+more that it has read ahead, so up to 515 records are kept before a full log
+drops. The cycle counter is 32 bits wide, is 0 at edge R+4 (section 13), and
+counts every core cycle.
 
 ``drain_valid`` and ``drain_data`` are registered on ``host_clk``. A word is
 transferred at each rising edge of ``host_clk`` with both ``drain_valid`` and
