@@ -42,3 +42,13 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched after floorplan"
+
+# ------------------------------------------------------------
+# Power
+# ------------------------------------------------------------
+
+# the mixed read and write phase of the workload run
+[power]
+workload = "test=workload"
+from_ns  = "peak_start_ns"
+to_ns    = "peak_end_ns"
