@@ -1,0 +1,162 @@
+# ============================================================
+# Makefile    Vizela-DXE partition and top flows
+# ============================================================
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -eo pipefail -c
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT  ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
+.PHONY: FORCE
+FORCE:
+
+# A stage is redone when the content of its inputs changes, not their
+# dates: every stage output depends on a key file, which stage_key.sh
+# rewrites only when the inputs' hashes, the settings or the tools
+# differ from the last run.
+STAGE_KEY := flow/common/stage_key.sh
+
+# ------------------------------------------------------------
+# Channel partition
+# ------------------------------------------------------------
+
+CHANNEL_BUILD    ?= build/dxe_channel
+CHANNEL_FLOW     := flow/dxe_channel
+CHANNEL_SETTINGS := $(CHANNEL_FLOW)/settings.tcl
+CHANNEL_THREADS  := 6
+CHANNEL_KEYS     := $(CHANNEL_BUILD)/keys
+CHANNEL_ORFS     := $(CHANNEL_BUILD)/orfs
+CHANNEL_RESULTS  := $(CHANNEL_ORFS)/results/ihp-sg13g2/dxe_channel/base
+CHANNEL_VIEWS    := $(CHANNEL_BUILD)/views
+
+include $(CHANNEL_FLOW)/sources.mk
+
+CHANNEL_SDC      := $(wildcard sdc/dxe_channel_*.sdc)
+CHANNEL_COMMON   := flow/common/session.tcl $(CHANNEL_SETTINGS) $(CHANNEL_SDC)
+CHANNEL_ENV      := BUILD=$(CHANNEL_BUILD) SETTINGS=$(CHANNEL_SETTINGS) THREADS=$(CHANNEL_THREADS) \
+                    PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2
+CHANNEL_OPENROAD := $(CHANNEL_ENV) openroad -no_init -no_splash -threads $(CHANNEL_THREADS) -exit
+
+channel_inputs_synth     := $(CHANNEL_RTL) $(CHANNEL_FLOW)/config.mk $(CHANNEL_FLOW)/sources.mk \
+                            $(CHANNEL_SDC)
+channel_inputs_floorplan := $(CHANNEL_BUILD)/1_synth.odb $(CHANNEL_FLOW)/floorplan.tcl $(CHANNEL_COMMON)
+channel_inputs_scan      := $(CHANNEL_BUILD)/2_floorplan.odb $(CHANNEL_FLOW)/scan.tcl $(CHANNEL_COMMON)
+channel_inputs_pdn       := $(CHANNEL_BUILD)/2_scan.odb $(CHANNEL_FLOW)/pdn.tcl $(CHANNEL_COMMON)
+channel_inputs_place     := $(CHANNEL_BUILD)/2_pdn.odb $(CHANNEL_FLOW)/place.tcl $(CHANNEL_COMMON) \
+                            flow/common/scan_chains.tcl flow/common/spare_cells.tcl
+channel_inputs_check     := $(CHANNEL_BUILD)/3_place.odb scripts/check_floorplan.tcl $(CHANNEL_SETTINGS)
+channel_inputs_image     := $(CHANNEL_BUILD)/3_place.odb $(CHANNEL_FLOW)/image.tcl
+channel_inputs_views     := $(CHANNEL_BUILD)/3_place.odb $(CHANNEL_FLOW)/views.tcl $(CHANNEL_COMMON)
+
+.PRECIOUS: $(CHANNEL_KEYS)/%.key
+$(CHANNEL_KEYS)/%.key: $$(channel_inputs_$$*) FORCE
+	@$(STAGE_KEY) $@ threads=$(CHANNEL_THREADS) -- $(channel_inputs_$*)
+
+# $(call channel_stage,NAME,COMMAND) runs one stage into its log and
+# records its run time.
+define channel_stage
+	@mkdir -p $(CHANNEL_BUILD)/logs $(CHANNEL_BUILD)/reports
+	@echo "channel $(1): running, log in $(CHANNEL_BUILD)/logs/$(1).log"
+	@start=$$(date +%s); \
+	if ! $(2) >$(CHANNEL_BUILD)/logs/$(1).log 2>&1; then \
+	  tail -n 30 $(CHANNEL_BUILD)/logs/$(1).log; \
+	  echo "channel $(1): failed, see $(CHANNEL_BUILD)/logs/$(1).log"; \
+	  exit 1; \
+	fi; \
+	seconds=$$(( $$(date +%s) - start )); \
+	printf '%-10s %6d s\n' $(1) $$seconds >$(CHANNEL_BUILD)/reports/runtime_$(1).txt; \
+	echo "channel $(1): done in $$seconds s"
+endef
+
+# Synthesis in ORFS, started clean so that its own dates skip nothing.
+# ORFS runs as a plain make, so that make -n here starts nothing.
+ORFS_MAKE := make --no-print-directory
+
+$(CHANNEL_BUILD)/1_synth.odb: $(CHANNEL_KEYS)/synth.key
+	@rm -rf $(CHANNEL_ORFS)
+	$(call channel_stage,synth,$(ORFS_MAKE) -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(abspath $(CHANNEL_FLOW)/config.mk) WORK_HOME=$(abspath $(CHANNEL_ORFS)) \
+	  NUM_CORES=$(CHANNEL_THREADS) synth)
+	@cp $(CHANNEL_RESULTS)/1_2_yosys.v $(CHANNEL_BUILD)/1_synth.v
+	@cp $(CHANNEL_ORFS)/reports/ihp-sg13g2/dxe_channel/base/synth_stat.txt $(CHANNEL_BUILD)/reports/
+	@cp $(CHANNEL_RESULTS)/1_synth.odb $@
+
+$(CHANNEL_BUILD)/2_floorplan.odb: $(CHANNEL_KEYS)/floorplan.key
+	$(call channel_stage,floorplan,$(CHANNEL_OPENROAD) $(CHANNEL_FLOW)/floorplan.tcl)
+
+$(CHANNEL_BUILD)/2_scan.odb: $(CHANNEL_KEYS)/scan.key
+	$(call channel_stage,scan,$(CHANNEL_OPENROAD) $(CHANNEL_FLOW)/scan.tcl)
+
+$(CHANNEL_BUILD)/2_pdn.odb: $(CHANNEL_KEYS)/pdn.key
+	$(call channel_stage,pdn,$(CHANNEL_OPENROAD) $(CHANNEL_FLOW)/pdn.tcl)
+
+$(CHANNEL_BUILD)/3_place.odb: $(CHANNEL_KEYS)/place.key
+	$(call channel_stage,place,$(CHANNEL_OPENROAD) $(CHANNEL_FLOW)/place.tcl)
+
+$(CHANNEL_BUILD)/reports/check_floorplan.txt: $(CHANNEL_KEYS)/check.key
+	$(call channel_stage,check,$(CHANNEL_OPENROAD) scripts/check_floorplan.tcl)
+
+$(CHANNEL_BUILD)/reports/dxe_channel_place.png: $(CHANNEL_KEYS)/image.key
+	$(call channel_stage,image,$(CHANNEL_ENV) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads $(CHANNEL_THREADS) -gui -exit $(CHANNEL_FLOW)/image.tcl)
+
+# Each corner's timing view in a session of its own, because with
+# several corners loaded every view gets the slow clock-to-output.
+$(CHANNEL_VIEWS)/dxe_channel.lef: $(CHANNEL_KEYS)/views.key
+	$(call channel_stage,views,for corner in slow typ fast; do \
+	  CORNER=$$corner $(CHANNEL_OPENROAD) $(CHANNEL_FLOW)/views.tcl || exit 1; done)
+
+$(CHANNEL_VIEWS)/dxe_channel_slow.lib $(CHANNEL_VIEWS)/dxe_channel_typ.lib \
+$(CHANNEL_VIEWS)/dxe_channel_fast.lib: $(CHANNEL_VIEWS)/dxe_channel.lef
+
+# The checker must fail on a settings file that breaks two targets.
+.PHONY: channel-check-bad
+channel-check-bad: $(CHANNEL_BUILD)/3_place.odb
+	@mkdir -p $(CHANNEL_BUILD)/logs
+	@if SETTINGS_OVERRIDE=tests/cases/check_floorplan_bad.tcl REPORT=$(CHANNEL_BUILD)/logs/check_bad.txt \
+	    $(CHANNEL_OPENROAD) scripts/check_floorplan.tcl >$(CHANNEL_BUILD)/logs/check_bad.log 2>&1; then \
+	  echo "channel check-bad: the checker passed a bad case"; exit 1; \
+	fi
+	@grep -q "^FAIL scan_chains" $(CHANNEL_BUILD)/logs/check_bad.log
+	@grep -q "^FAIL utilization" $(CHANNEL_BUILD)/logs/check_bad.log
+	@echo "channel check-bad: the checker failed the bad case, as it must"
+
+.PHONY: channel-early
+channel-early: $(CHANNEL_BUILD)/3_place.odb signoff/dxe_channel.toml
+	signoff run signoff/dxe_channel.toml -j $(CHANNEL_THREADS) \
+	  --early $(CHANNEL_BUILD)/3_place.odb --out build/signoff_early_channel
+
+.PHONY: channel-synth channel-floorplan channel-scan channel-pdn channel-place
+.PHONY: channel-check channel-png channel-views channel clean-channel
+channel-synth:     $(CHANNEL_BUILD)/1_synth.odb
+channel-floorplan: $(CHANNEL_BUILD)/2_floorplan.odb
+channel-scan:      $(CHANNEL_BUILD)/2_scan.odb
+channel-pdn:       $(CHANNEL_BUILD)/2_pdn.odb
+channel-place:     $(CHANNEL_BUILD)/3_place.odb
+channel-check:     $(CHANNEL_BUILD)/reports/check_floorplan.txt channel-check-bad
+channel-png:       $(CHANNEL_BUILD)/reports/dxe_channel_place.png
+channel-views:     $(CHANNEL_VIEWS)/dxe_channel.lef
+channel:           channel-check channel-png channel-views
+
+clean-channel:
+	rm -rf $(CHANNEL_BUILD)
+
+# ------------------------------------------------------------
+# Top level and models
+# ------------------------------------------------------------
+
+include flow/dxe_top/top.mk
+-include flow/dxe_channel/backend.mk
+include scripts/checks.mk
+-include model/model.mk
+
+# The top reads the partition's abstract and timing views.
+top-synth: channel-views
+
+.PHONY: all
+all: channel top

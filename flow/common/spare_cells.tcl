@@ -1,0 +1,253 @@
+# ============================================================
+# spare_cells.tcl    Spare-cell groups and decap insertion
+# ============================================================
+
+set spare_group_cells {
+  sg13g2_inv_2   sg13g2_inv_2   sg13g2_nand2_1 sg13g2_nand2_1
+  sg13g2_nor2_1  sg13g2_nor2_1  sg13g2_a21oi_1 sg13g2_o21ai_1
+  sg13g2_mux2_1  sg13g2_xor2_1  sg13g2_buf_4   sg13g2_dfrbpq_1
+}
+
+# ------------------------------------------------------------
+# Spare-cell groups
+# ------------------------------------------------------------
+
+# Inputs are tied low, at most eight to a tie cell. The flip-flop is
+# clocked, so that it stays a constrained register.
+proc add_spare_group {index x y clock} {
+  global spare_group_cells
+  set block [ord::get_db_block]
+  set db    [ord::get_db]
+  set tie_master [$db findMaster sg13g2_tielo]
+  set inputs {}
+  set cells  {}
+  set offset 0
+  foreach master_name $spare_group_cells {
+    set master [$db findMaster $master_name]
+    set inst [odb::dbInst_create $block $master "spare_${index}_[llength $cells]"]
+    $inst setLocation [expr {$x + $offset}] $y
+    $inst setPlacementStatus PLACED
+    set offset [expr {$offset + [$master getWidth]}]
+    lappend cells $inst
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        $iterm connect $clock
+      } elseif {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+  }
+  for {set first 0} {$first < [llength $inputs]} {incr first 8} {
+    set tie [odb::dbInst_create $block $tie_master "spare_${index}_tie_[expr {$first / 8}]"]
+    $tie setLocation [expr {$x + $offset}] $y
+    $tie setPlacementStatus PLACED
+    set offset [expr {$offset + [$tie_master getWidth]}]
+    set net [odb::dbNet_create $block "spare_${index}_tie_[expr {$first / 8}]"]
+    [$tie findITerm L_LO] connect $net
+    foreach iterm [lrange $inputs $first [expr {$first + 7}]] {
+      $iterm connect $net
+    }
+    lappend cells $tie
+  }
+  return $cells
+}
+
+proc blocked {x y} {
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc on_row {x y} {
+  if {[blocked $x $y]} {
+    return 0
+  }
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc spare_distance {x y centres} {
+  set best inf
+  foreach centre $centres {
+    lassign $centre cx cy
+    set best [expr {min($best, hypot($x - $cx, $y - $cy))}]
+  }
+  return $best
+}
+
+proc standard_cells {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match spare_* [$inst getName]]} continue
+    if {[string match sg13g2_decap* [$master getName]] || [string match sg13g2_fill* [$master getName]]} continue
+    lappend found $inst
+  }
+  return $found
+}
+
+proc place_spare_groups {pitch reach clock_port} {
+  set block [ord::get_db_block]
+  set clock [[$block findBTerm $clock_port] getNet]
+  set core  [$block getCoreArea]
+  set step  [ord::microns_to_dbu $pitch]
+  set centres {}
+  for {set y [expr {[$core yMin] + $step / 2}]} {$y < [$core yMax]} {incr y $step} {
+    for {set x [expr {[$core xMin] + $step / 2}]} {$x < [$core xMax]} {incr x $step} {
+      if {[on_row $x $y]} {
+        lappend centres [list $x $y]
+      }
+    }
+  }
+
+  # Cells beyond the reach of every point get a group of their own.
+  set limit [ord::microns_to_dbu $reach]
+  foreach inst [standard_cells] {
+    lassign [$inst getLocation] x y
+    if {[spare_distance $x $y $centres] > 0.9 * $limit} {
+      lappend centres [list $x $y]
+    }
+  }
+
+  set index 0
+  foreach centre $centres {
+    add_spare_group $index {*}$centre $clock
+    incr index
+  }
+
+  # Supplies are joined before dont_touch, which global_connect skips.
+  # The flip-flop stays free, because a dont_touch flip-flop stops the
+  # clock tree builder.
+  global_connect
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && ![string match *dfrbp* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+
+  return $index
+}
+
+# Largest distance from a cell to the centre of the nearest group.
+proc spare_reach {} {
+  set groups [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^spare_(\d+)_} [$inst getName] -> index]} continue
+    lassign [$inst getLocation] x y
+    dict lappend groups $index [list $x $y]
+  }
+  set centres {}
+  dict for {index points} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+      incr sum_x [lindex $point 0]
+      incr sum_y [lindex $point 1]
+    }
+    lappend centres [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+  }
+  set worst 0
+  foreach inst [standard_cells] {
+    lassign [$inst getLocation] x y
+    set worst [expr {max($worst, [spare_distance $x $y $centres])}]
+  }
+  return [ord::dbu_to_microns [expr {int($worst)}]]
+}
+
+# ------------------------------------------------------------
+# Decap
+# ------------------------------------------------------------
+
+# Fills a share of every gap in the rows with decap cells, so that
+# they spread evenly and are legal where they stand.
+proc insert_decap_cells {fraction} {
+  set block  [ord::get_db_block]
+  set db     [ord::get_db]
+  set large  [$db findMaster sg13g2_decap_8]
+  set small  [$db findMaster sg13g2_decap_4]
+  set cell_area 0.0
+  set occupied [dict create]
+  foreach inst [standard_cells] {
+    set box [$inst getBBox]
+    set cell_area [expr {$cell_area + double([$box getDX]) * [$box getDY]}]
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set blocked {}
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      lappend blocked [$blockage getBBox]
+    }
+  }
+  set target [expr {$fraction * $cell_area}]
+
+  set gaps {}
+  set free 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set spans [expr {[dict exists $occupied [$box yMin]] ? [dict get $occupied [$box yMin]] : {}}]
+    foreach area $blocked {
+      if {[$area yMin] < [$box yMax] && [$area yMax] > [$box yMin]} {
+        lappend spans [list [$area xMin] [$area xMax]]
+      }
+    }
+    set cursor [$box xMin]
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span left right
+      if {$right <= [$box xMin] || $left >= [$box xMax]} continue
+      if {$left > $cursor} {
+        lappend gaps [list $row $cursor $left]
+        set free [expr {$free + $left - $cursor}]
+      }
+      set cursor [expr {max($cursor, $right)}]
+    }
+    if {$cursor < [$box xMax]} {
+      lappend gaps [list $row $cursor [$box xMax]]
+      set free [expr {$free + [$box xMax] - $cursor}]
+    }
+  }
+  set share [expr {$target / ($free * [[[lindex [$block getRows] 0] getSite] getHeight])}]
+
+  # The carry starts one cell ahead, so that rounding ends above the
+  # target rather than below it.
+  set added 0
+  set area 0.0
+  set carry [expr {double([$large getWidth])}]
+  set inserted {}
+  foreach gap $gaps {
+    lassign $gap row left right
+    set carry [expr {$carry + $share * ($right - $left)}]
+    set y [[$row getBBox] yMin]
+    foreach master [list $large $small] {
+      set width [$master getWidth]
+      while {$carry >= $width && $left + $width <= $right} {
+        set inst [odb::dbInst_create $block $master "decap_$added"]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $left $y
+        $inst setPlacementStatus PLACED
+        lappend inserted $inst
+        set left  [expr {$left + $width}]
+        set carry [expr {$carry - $width}]
+        set area  [expr {$area + double($width) * [$master getHeight]}]
+        incr added
+      }
+    }
+  }
+  global_connect
+  foreach inst $inserted {
+    $inst setDoNotTouch 1
+  }
+  return [list $added [expr {$area / $cell_area}]]
+}

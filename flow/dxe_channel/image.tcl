@@ -1,0 +1,25 @@
+# ============================================================
+# image.tcl    Placement picture of the channel partition
+# ============================================================
+
+read_db $::env(BUILD)/3_place.odb
+
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Misc/Instances/*" visible false
+gui::set_display_controls "Misc/Scale bar" visible true
+
+# TopMetal1 straps would hide the cells under them
+gui::set_display_controls "Layers/TopMetal1" visible false
+gui::set_display_controls "Layers/TopVia1" visible false
+
+set die [[ord::get_db_block] getDieArea]
+set area [lmap dbu [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $dbu }]
+set image $::env(BUILD)/reports/dxe_channel_place.png
+file delete $image
+save_image -area $area -width 1200 $image
+if {![file exists $image]} {
+  error "no picture written to $image"
+}

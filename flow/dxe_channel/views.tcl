@@ -1,0 +1,25 @@
+# ============================================================
+# views.tcl    Channel partition abstract and timing view, one corner
+# ============================================================
+
+source flow/common/session.tcl
+source $::env(SETTINGS)
+set build  $::env(BUILD)
+set corner $::env(CORNER)
+set views  $build/views
+file mkdir $views
+
+read_libraries $sram_master $corner
+read_db $build/3_place.odb
+
+# The view's SDC leaves the clock port undriven, because the model
+# would count the driver's delay into every arc.
+set ::timing_view 1
+read_constraints sdc/dxe_channel_func.sdc
+set_parasitics
+estimate_parasitics -placement
+
+write_timing_model -library_name dxe_channel_$corner $views/dxe_channel_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/dxe_channel.lef
+}
