@@ -33,6 +33,11 @@ sdc  = ["sdc/dxe_channel_mbist.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# the log SRAMs of the top, for the top's testbench in which the partition
+# is tested where it stands
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
 # ------------------------------------------------------------
 # Test logic added in the flow
 # ------------------------------------------------------------
