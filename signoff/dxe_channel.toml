@@ -27,6 +27,31 @@ name = "mbist"
 sdc  = ["sdc/dxe_channel_mbist.sdc"]
 
 # ------------------------------------------------------------
+# Port budgets, derived from the top's in doc/constraints.rst
+# ------------------------------------------------------------
+
+# The same budgets hold in scan_shift, where they are tighter than 40% of
+# the shift period and the functional paths are blocked by scan_en.
+[[timing.port]]
+name     = ["pat_*"]
+input_ns = [0.1, 4.4]          # top budget 3.9 ns and 0.5 ns of top route
+
+[[timing.port]]
+name     = ["frm_*"]
+input_ns = [0.1, 4.8]          # top budget 4.3 ns and 0.5 ns of top route
+
+[[timing.port]]
+name   = ["core_clk"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name       = ["*"]
+input_pct  = [0.0, 40.0]       # register-to-register ports, and every port in scan_shift
+output_pct = [0.0, 40.0]
+driver     = "sg13g2_buf_4"
+load_ff    = 20.0
+
+# ------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------
 
