@@ -298,7 +298,8 @@ stage is always followed by its second.
 Every stage through placement stops with an error on any of the following:
 
 - a warning while the SDC is read, such as a name that matches nothing
-- an unclean ``check_setup``, including an unconstrained endpoint
+- an unclean ``check_setup``, or an output port or register input in the
+  unconstrained path group of ``report_checks``
 - a macro outside the core, off the manufacturing or site grid, or
   overlapping another, and an unclean ``check_placement``
 - a supply pin that is not on its supply net, and a failing

@@ -87,6 +87,28 @@ proc check_constraints {report} {
     puts $output
     error "check_setup is not clean, see $report"
   }
+
+  # check_setup passes outputs and register inputs that no delay
+  # reaches, which the unconstrained path group shows. That group also
+  # holds clock pins behind the clock gates, macro pins that their
+  # Liberty does not check, and unloaded spare outputs, which are
+  # skipped.
+  utl::redirectStringBegin
+  report_checks -unconstrained -path_group unconstrained -format end -group_path_count 1000000
+  set output [utl::redirectStringEnd]
+  set loose {}
+  foreach line [split $output \n] {
+    if {![regexp {^(\S+) \((\S+)\)\s+INF} $line -> name cell]} continue
+    if {$cell ne "output"} {
+      set pin [get_pins $name]
+      if {[get_property $pin direction] ne "input" || [get_property $pin is_clock] ||
+          [[[ord::get_db] findMaster $cell] isBlock]} continue
+    }
+    lappend loose $name
+  }
+  if {[llength $loose]} {
+    error "[llength $loose] unconstrained endpoints, first [lindex $loose 0]"
+  }
 }
 
 # Every supply pin must sit on a special net of its own kind.

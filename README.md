@@ -49,8 +49,11 @@ Each figure names the run that made it; the run records are in `runs/`.
 The sign-off of this project is the installed `signoff` command (version
 1.6d), configured in `signoff/dxe_channel.toml` and `signoff/dxe_top.toml`.
 The specification's limits are in `signoff/*.limits.toml` and are not
-edited. Only `SIGNOFF PASS` at both levels signs the design off. What is
-not met yet is listed in `signoff/pending`.
+edited. Only `SIGNOFF PASS` at both levels signs the design off. So far
+the function checks (lock, design, bench, mutants) and the early checks of
+both levels have been run, and they pass; no whole run has been made yet.
+Each miss of the first whole run will stand in `signoff/pending` with its
+figure.
 
 The project's own short checks cover what the command does not measure:
 `make checks` runs the four-state simulation, memory BIST through the TAP
