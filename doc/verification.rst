@@ -146,8 +146,9 @@ Design Review, section 2, that each answers.
        read or write to precharge. Every timing register at a value other
        than its reset value, ``t_faw`` changed inside a window, the rules
        between banks on every bank, state rules 1 to 6 and the lowest code,
-       PREA on closed banks and the lowest early bank, both tie rules, and a
-       constraint shortened to 1,031 clocks.
+       PREA on closed banks and the lowest early bank, both tie rules, a
+       constraint shortened to 1,031 clocks, a ``t_faw`` of 200 and a PRE in
+       the core cycle after the ACT of its bank, on every bank.
      - 2, 16
      - Each probe gives the rule code intended, in the model and in the
        drained record.
@@ -156,11 +157,13 @@ Design Review, section 2, that each answers.
        bursts straddling two frames, read DBI with wrong DBI bits over right
        and wrong data, DQ mask with a fully masked byte, ``frm_valid`` low,
        DBI off, an unwritten burst, and a miscompare sharing a record with an
-       illegal command.
+       illegal command, and a miscompare in each of the eight banks, each
+       opened at its own row.
      - 11, 16
      - Every field of every record as injected; ``sof_stop`` low at N+4, high
        at N+5 and low at N+6 for BL16, BL32 and straddling bursts on every
-       channel, checked by the bench on its own.
+       channel, checked by the bench on its own, and ``mc_row`` equal to
+       the row of the bank read.
    * - ``config``
      - A packet and traffic at once, reads at P+3 and P+4 around changes of
        DBI, mask, ``t_rl`` and ``t_dqsck`` on channel 0 with channel 1, 2 or
@@ -248,7 +251,7 @@ Design Review, section 2, that each answers.
 
 The runs were made with Verilator 5.046 against the RTL of this checkout,
 through the sign-off command's bench, coverage and mutant checks of
-``dxe_top``, and against the model standing in place of the design. The
+``dxe_top``, its mutant check of the ``dxe_channel`` partition, and against the model standing in place of the design. The
 results are given in the following table.
 
 .. table:: Results
@@ -256,10 +259,11 @@ results are given in the following table.
    ==================== =========================================================
    Check                Result
    ==================== =========================================================
-   bench                12 of 12 runs pass, 6.4 s of processor time in all
+   bench                12 of 12 runs pass, 5.5 s of processor time in all
    ``channel_gbps``     29.875 on every channel (goal 29.87)
    coverage             99.6 % of lines and 98.4 % of branches
-   mutants              27 of 30 caught, and 19 of 20 in control logic
+   mutants, top         27 of 30 caught, and 19 of 20 in control logic
+   mutants, partition   29 of 30 caught, and 20 of 20 in control logic
    random seeds         seeds 1 to 30 pass
    other core periods   7.5, 10 and 12.3 ns pass for five runs
    start values         runs from all-one and from random start values pass
@@ -268,11 +272,32 @@ results are given in the following table.
 
 The lines not covered are the reset bypass of ``scan_mode``, the default
 state of the BIST controller and the saturation of a drop counter, which
-needs 65,536 drops. Of the surviving mutants, a BIST address bit held at 0
-and a BIST memory enable held at 0 in one channel cannot show at the ports
-with fault-free SRAM models. A missing reset of the acknowledge of the host's
-log clear, and a queue hold held inactive, showed no effect at the ports in
-these runs.
+needs 65,536 drops.
+
+The surviving mutants that are left are given in the following table, with
+the reason that no port check catches them.
+
+.. table:: Surviving mutants
+
+   ================================ =============================================
+   Mutant                           Reason
+   ================================ =============================================
+   BIST address bit 4 held at 0     A March C- test of a fault-free memory passes
+                                    with aliased addresses, and the bench cannot
+                                    plant a memory fault.
+   BIST memory enable of one        BIST still passes with fault-free SRAM
+   channel held at 0                models, and the bench cannot plant a memory
+                                    fault.
+   clear of the sticky BIST fail    The fail bits never set with fault-free SRAM
+   bits held inactive               models, so there is nothing to clear.
+   arrival queue hold held          It lets the channel compare a burst already
+   inactive                         in flight in the first cycle of the BIST
+                                    hold, which the open point on bursts compared
+                                    at BIST start allows.
+   no reset of the acknowledge of   It only delays the acknowledge to the drain
+   the host's log clear             side until the core reset ends, and the drain
+                                    latency is not specified.
+   ================================ =============================================
 
 Gate-level simulation of the runs on the synthesized and the final netlist
 has not been run, since neither netlist exists yet. The partition is tested

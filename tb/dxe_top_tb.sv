@@ -1486,6 +1486,18 @@ module dxe_top_tb;
     add("t_wtr tied with a later t_rcd", '{at_step(0, CMD_ACT, 1), at_step(17, CMD_WR, 1), at_step(29, CMD_ACT, 0),
                                           at_step(46, CMD_RD, 0)}, 14);
 
+    // a t_faw of 128 or more, so the window values use their upper bits
+    add_set("t_faw 200",      '{setting(REG_T_RRD, 8), setting(REG_T_FAW, 200)},
+            '{at_step(0, CMD_ACT, 0), at_step(8, CMD_ACT, 1), at_step(16, CMD_ACT, 2), at_step(24, CMD_ACT, 3),
+              at_step(200, CMD_ACT, 4)}, 8);
+
+    // PRE in the core cycle after the ACT of its bank, on every bank
+    for (int bank = 0; bank < 8; bank++) begin
+      add($sformatf("PRE to bank %0d in the next cycle", bank),
+          '{at_step(0, CMD_ACT, bank), at_step(8, CMD_PRE, bank)}, 11, 0, 0);
+      scenarios[$].rotate = 0;
+    end
+
     foreach (scenarios[i]) boundary(scenarios[i], i);
 
     // RD at stamp 7 with t_rtw 1020 would hold WR off for 1,035 clocks from its cycle
@@ -1673,6 +1685,24 @@ module dxe_top_tb;
         both[79:75]      = 1;
         both[82:80]      = 5;
         expect_record(c, '1, both, "miscompare and illegal command in one record");
+      end
+    end
+
+    // every bank open at its own row, then a miscompare in each bank, so an ACT
+    // that writes the row of another bank shows in mc_row
+    for (int bank = 0; bank < 8; bank++)
+      if (bank != 1) open_banks(4'hf, bank, 1, 'h4000 + 'h1111 * bank);
+    for (int bank = 0; bank < 8; bank++) fill_bursts(4'hf, bank, 0, 1);
+    for (int bank = 7; bank >= 0; bank--) begin
+      for (int c = 0; c < 4; c++) begin
+        flip(c, 0, bank, c + 4);
+        issue_read(c, bank, 'h000, 0, 2);
+      end
+      tick(14);
+      for (int c = 0; c < 4; c++) begin
+        int row = (bank == 1) ? 'h1abc0 + c : 'h4000 + 'h1111 * bank + c;
+        expect_record(c, 94'h1ffffe0, 94'(bank << 5) | 94'(row << 8),
+                      $sformatf("open row of bank %0d", bank));
       end
     end
   endtask
