@@ -21,9 +21,10 @@ clock arrival at the registers (Vizela-DXE Specification, section 3.1). Their
 fixes were withdrawn.
 
 Tests are runs of the top-level testbench, selected with ``+test=NAME``, and
-runs are flow or sign-off runs. The status column says "not yet run" where the
-covering test or run has not run, and "planned" where it needs a stage of the
-flow beyond placement that is not built yet. A later change of the
+runs are flow or sign-off runs. The status column says "passes" where every
+covering test passes on the RTL (bench at commit fc9b8e4), and "planned"
+where the covering run needs a stage of the flow beyond placement that is not
+built yet. A later change of the
 architecture is reviewed in the same way and added to this table.
 
 2. Findings
@@ -56,7 +57,7 @@ The findings are listed in the following table.
      - ``queue`` (1866 latency and the longest covered latency at one read
        per cycle, one beat beyond refused)
      -
-     - not yet run
+     - passes
    * - 2
      - One burst time for BL16 and BL32. In the sequence RD BL16 at 0, RD
        BL16 at 8, RD BL32 at 16 and RD BL16 at 24 device clocks, the last
@@ -68,7 +69,7 @@ The findings are listed in the following table.
        constraint that it writes, selected before the one-cycle loop.
      - ``timing_rules``
      -
-     - not yet run
+     - passes
    * - 3
      - Log SRAM row blocks the spine. Four 685 um macros in a row are 2.74 mm
        long and cover the spine centre and the inner-edge pins of one
@@ -80,7 +81,8 @@ The findings are listed in the following table.
      -
      - top placement and global route (no overflow at the gaps, partition
        clock pin latencies within the skew split)
-     - planned
+     - placed (run 003); the global route overflows at the spine centre,
+       open
    * - 4
      - Reset of one domain corrupts the log pointers. A core reset during a
        drain sets the write pointer to 0 with six Gray bits changing at once,
@@ -94,7 +96,7 @@ The findings are listed in the following table.
      - ``reset_core``, ``reset_host`` (each reset alone in mid-drain, then
        an access in the first cycle after it ends)
      -
-     - not yet run
+     - passes
    * - 5
      - Log port B timed from the wrong clock in ``mbist``. The Liberty view
        times ``B_DOUT`` only from ``B_CLK``, so a BIST read through
@@ -110,7 +112,7 @@ The findings are listed in the following table.
      - ``tap_bist``
      - mbist-mode timing at the slow corner, BIST simulation on the
        final netlist
-     - test not yet run, runs planned
+     - test passes; runs planned
    * - 6
      - Entering or leaving ``mbist`` during traffic. The macros forbid any
        access one cycle before and after a BIST enable change. BIST started
@@ -124,7 +126,7 @@ The findings are listed in the following table.
      - ``tap_bist`` (BIST started through the TAP in mid-traffic with
        records waiting, then traffic resumed with no false fail)
      -
-     - not yet run
+     - passes
    * - 7
      - Five reset synchronizers release on different edges. With
        ``core_rst_n`` synchronized at the top and in each partition, 1 ns of
@@ -136,7 +138,7 @@ The findings are listed in the following table.
        logic and every partition, timed as ordinary paths.
      - ``reset_core`` (first command and first CFG packet after reset)
      - reset distribution timing in every mode
-     - test not yet run, run planned
+     - test passes; run planned
    * - 8
      - Configuration writes against reads in flight. When a read at cycle C
        with read DBI on is followed by a CFG packet at C+1 that turns DBI
@@ -149,7 +151,7 @@ The findings are listed in the following table.
      - ``config`` (reads at P+3 and P+4 around a change of DBI, mask and
        latency, on channel 0 and on another channel)
      -
-     - not yet run
+     - passes
    * - 9
      - Records lost without a count. Two channels failing in every cycle give
        two records a cycle against one log write, and the partitions cannot
@@ -162,7 +164,7 @@ The findings are listed in the following table.
      - ``log`` (two and four channels failing in every cycle, with the
        drained records and the drop counts adding up to the fails sent)
      -
-     - not yet run
+     - passes
    * - 10
      - Limits looser than intended. A cell limit of twice the estimate with
        the default size ratio of 1.5 lets a partition reach three times its
@@ -172,9 +174,9 @@ The findings are listed in the following table.
      - Size ratio 1.0, so the ceiling is twice the estimate, and a goal of
        29.87 Gb/s against the full 29.875 Gb/s.
      - ``workload`` (throughput of the lowest channel)
-     - size check at sign-off (the ORFS synthesis has 28,160 cells per
-       partition)
-     - not yet run
+     - size check at sign-off
+     - passes: 29.875 Gb/s; size 25,840 and 13,608 logic cells
+       (``--only size``)
    * - 11
      - Stop-on-fail edge count. The frame with the last beat is launched at
        edge N-1 and the pattern generator captures ``sof_stop`` one edge
@@ -184,7 +186,7 @@ The findings are listed in the following table.
      - ``compare`` (assertion on the edge count for BL16, BL32 and a
        straddling burst, on every channel)
      -
-     - not yet run
+     - passes
    * - 12
      - Masked write marks a burst valid. After ACT of a new row, a masked
        write of one byte sets the single valid bit of its burst while 31
@@ -195,7 +197,7 @@ The findings are listed in the following table.
        leaves the bit as it was (Interface Description, section 6.1).
      - ``shadow``
      -
-     - not yet run
+     - passes
    * - 13
      - Reset of one domain clears running logic of the other. The core reset
        clearing the read side (read pointer, ``drain_valid``), or the host
@@ -209,7 +211,7 @@ The findings are listed in the following table.
        a ``host_clk`` edge.
      - ``reset_core``, ``reset_host``
      - crossing check at sign-off
-     - tests not yet run, check planned
+     - tests pass; check planned
    * - 14
      - Absolute times wrap. A timing table of absolute device-clock times
        wraps in a long run, and an old entry then looks like a future time,
@@ -219,7 +221,7 @@ The findings are listed in the following table.
        and stopped at zero. The channel-wide limits are held the same way.
      - ``refresh`` (long run)
      -
-     - not yet run
+     - passes
    * - 15
      - No time left for the ``sof_stop`` output. From the clock port,
        8.569 - 3.4 - 0.258 = 4.911 ns must hold the clock insertion, the
@@ -246,7 +248,7 @@ The findings are listed in the following table.
        Description, section 10).
      - ``random``, ``timing_rules``, ``compare``
      -
-     - not yet run
+     - passes
    * - 17
      - Hold on every pattern and frame input. A minimum input delay of 0 ns
        against about 4.5 ns of clock insertion needs about 5 ns of hold delay

@@ -28,7 +28,10 @@ size limit counts them.
    dxe_top       14,502   13,647       3,616  11,000      22,000      --
    ============= ======== ============ ====== =========== =========== =========
 
-The partition area excludes its four SRAMs (600,408 um2).
+The partition area excludes its four SRAMs (600,408 um2). The sign-off size
+check (``signoff run ... --only size``) passes at both levels, with its own
+counts of 25,840 logic cells for the partition and 13,608 for the top, which
+leaves out a few cells more than the table does.
 
 3. Arrival Queue Depth
 ======================
