@@ -28,8 +28,8 @@ Each figure names the run that made it; the run records are in `runs/`.
 |---|---|---|---|
 | Core clock | 116.7 MHz (8.569 ns) | constrained at 8.569 ns in every mode | SDC, `signoff --early` |
 | Throughput per channel | 29.87 Gb/s or more | 29.875 Gb/s, every channel | bench `workload` at 742d938 |
-| Partition size | 34,000 cells at most (17,000 estimate) | 25,840 logic cells | 001 |
-| Top size | 22,000 cells at most (11,000 estimate) | 13,647 logic cells | 001 |
+| Partition size | 34,000 cells at most (17,000 estimate) | 25,840 logic cells (sign-off size check) | 001 |
+| Top size | 22,000 cells at most (11,000 estimate) | 13,608 logic cells (sign-off size check) | 001 |
 | Partition utilization | 52%, outline 3:2 | 51.9%, 1916.64 x 1277.64 um | 002 |
 | Partition placed setup slack | -0.43 ns or better (slow corner) | -0.357 ns | 002 |
 | Top placed setup slack | -0.43 ns or better (slow corner) | 0.00 ns (worst path +0.44 ns) | 003 |
@@ -41,7 +41,7 @@ Each figure names the run that made it; the run records are in `runs/`.
 | Static IR drop | 2% at 1.25 x workload power | not measured yet | |
 | DRC, LVS, antenna, density | zero errors, fill in windows | not run yet | |
 | Coverage | 90% lines and branches | 99.6% lines, 98.4% branches | bench at 742d938 |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | bench at 742d938 |
+| Mutants | 26 of 30, 14 of 20 control | top 27 of 30 and 19 of 20; partition 29 of 30 and 20 of 20 | bench at fc9b8e4 |
 | Memory BIST and TAP | pass in simulation on the final netlist | pass on RTL and on the placed netlists | `make check-bist-tap` |
 
 ## Sign-off
