@@ -16,11 +16,15 @@ The documents are listed in the following table.
 
 .. table:: Documents
 
-   ============================================= ==================================================================
-   Document                                      Content
-   ============================================= ==================================================================
-   `Specification <specification.html>`_         structure, pipelines, floorplan, clocking, power grid, test, budgets
-   `Interface Description <interface.html>`_     ports, registers, formats and cycle timing, the binding contract
-   `Integration Notes <integration.html>`_       views, instantiation, clocks, resets, supply, pins, configuration
-   `Design Review <design_review.html>`_         review findings, their fixes and the tests that cover them
-   ============================================= ==================================================================
+   ================================================= ==================================================================
+   Document                                          Content
+   ================================================= ==================================================================
+   `Specification <specification.html>`_             structure, pipelines, floorplan, clocking, power grid, test, budgets
+   `Interface Description <interface.html>`_         ports, registers, formats and cycle timing, the binding contract
+   `Integration Notes <integration.html>`_           views, instantiation, clocks, resets, supply, pins, configuration
+   `Design Review <design_review.html>`_             review findings, their fixes and the tests that cover them
+   `Partition Constraints <constraints.html>`_       partition modes, port budgets, exceptions, floorplan derivation
+   `Top-Level Constraints <constraints_top.html>`_   top modes, budgets, exceptions, floorplan, power grid
+   `Verification <verification.html>`_               testbench, reference model, test plan, own checks, results
+   `Protocol Models <protocol_models.html>`_         Murphi models of the command protocol and the table pipeline
+   ================================================= ==================================================================
