@@ -14,6 +14,7 @@ means that the stage did not produce the figure.
    001   both, first synthesis        synthesis   --       --        --       --        --    473,000 um2 cells
    002   dxe_channel, placement       placement   -0.357   -6.47     --       1,303     --    1916.64 x 1277.64
    003   dxe_top, placement           placement   0.00     0.00      -0.63    8,652     --    4552.92 x 3035.28
+   004   dxe_channel, back end        global rte  -0.724   --        0.067    0         --    1916.64 x 1277.64
    ===== ============================ =========== ======== ========= ======== ========= ===== =================
 
 The pictures of the placed levels are ``dxe_channel_place.png`` and
