@@ -34,7 +34,7 @@ Each figure names the run that made it; the run records are in `runs/`.
 | Partition placed setup slack | -0.43 ns or better (slow corner) | -0.357 ns | 002 |
 | Top placed setup slack | -0.43 ns or better (slow corner) | 0.00 ns (worst path +0.44 ns) | 003 |
 | Top outline | 3:2, channels 40 um or less | 4552.92 x 3035.28 um, 40 um channels | 003 |
-| Partition clock insertion, skew | 2.0 ns, 0.35 ns | 2.03 ns mean, 0.28 ns spread (slow corner, first tree, not yet routed) | back end in progress |
+| Partition clock insertion, skew | 2.0 ns, 0.35 ns | 2.03 ns mean, 0.28 ns spread (slow corner, first tree, not yet routed) | 004 |
 | Insertion and skew to every flop | 5.1 ns, 0.8 ns | not measured yet | |
 | Spare cells | 1.5% of instances, 150 um reach | 2.8%, 136 um (partition); 1.8%, 128 um (top) | 002, 003 |
 | Decap | 3% of cell area | 3.0% (partition); 3.17% (top) | 002, 003 |
@@ -94,8 +94,13 @@ content of its inputs changes.
 
 ## Open items
 
-- Clock tree, routing, fill, GDS and views of the partition, then of the
-  top; the whole sign-off run of each level in every mode.
+- Partition back end: the clock tree and a global route without overflow
+  are made (run 004); detailed routing, fill, GDS and views are scripted
+  but not yet run to the end. Then the top, and the whole sign-off run of
+  each level in every mode.
+- The top's global route overflows at the spine centre (run 003).
+- The placed partition's worst path is the BIST background register that
+  drives 256 SRAM pins (run 002).
 - Flat timing across the hierarchy, insertion and skew to every flip-flop,
   static IR drop across both levels.
 - RTL freeze is not declared.
