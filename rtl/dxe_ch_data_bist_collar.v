@@ -26,7 +26,7 @@ module dxe_ch_data_bist_collar (
   output reg          bist_wen,
   output reg          bist_ren,
   output reg  [8:0]   bist_addr,
-  output wire [63:0]  bist_din,
+  output wire [255:0] bist_din,
   output wire         bist_read,
 
   // shadow read data register
@@ -63,7 +63,25 @@ module dxe_ch_data_bist_collar (
     background <= mbist_data;
   end
 
-  assign bist_din  = {64{background}};
+  // The write background reaches 256 data pins spread along the SRAM
+  // column, so each SRAM gets its own copy of the register, placed
+  // beside it. Synthesis keeps the copies apart only as separate
+  // modules (SYNTH_KEEP_MODULES), since it merges equal registers.
+  genvar c;
+  generate
+    for (c = 0; c < 4; c = c + 1) begin : g_background
+      wire copy;
+
+      dxe_ch_data_bist_background u_background (
+        .clk  (clk),
+        .d    (mbist_data),
+        .q    (copy)
+      );
+
+      assign bist_din[64*c+63:64*c] = {64{copy}};
+    end
+  endgenerate
+
   assign bist_read = bist_en & bist_men & bist_ren;
 
   // ------------------------------------------------------------
@@ -110,6 +128,22 @@ module dxe_ch_data_bist_collar (
     end else begin
       mbist_fail <= (mbist_fail & {4{!clear}}) | mismatch;
     end
+  end
+
+endmodule
+
+// ============================================================
+// BIST write background copy for one SRAM
+// ============================================================
+
+module dxe_ch_data_bist_background (
+  input  wire clk,
+  input  wire d,
+  output reg  q
+);
+
+  always @(posedge clk) begin
+    q <= d;
   end
 
 endmodule

@@ -28,7 +28,7 @@ module dxe_ch_data_shadow (
   input  wire         bist_wen,
   input  wire         bist_ren,
   input  wire [8:0]   bist_addr,
-  input  wire [63:0]  bist_din,
+  input  wire [255:0] bist_din,
   input  wire         bist_read,
 
   // read results
@@ -84,7 +84,7 @@ module dxe_ch_data_shadow (
         .bist_wen  (bist_wen),
         .bist_ren  (bist_ren),
         .bist_addr (bist_addr),
-        .bist_din  (bist_din),
+        .bist_din  (bist_din[64*q+63:64*q]),
         .bist_bm   ({64{1'b1}})
       );
     end

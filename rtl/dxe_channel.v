@@ -82,7 +82,7 @@ module dxe_channel #(
   wire         bist_wen;
   wire         bist_ren;
   wire [8:0]   bist_addr;
-  wire [63:0]  bist_din;
+  wire [255:0] bist_din;
   wire         bist_read;
   wire [255:0] read_data;
 

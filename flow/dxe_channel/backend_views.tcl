@@ -17,8 +17,7 @@ read_db $build/6_final.odb
 set ::timing_view 1
 set ::clock_tree_built 1
 read_constraints sdc/dxe_channel_func.sdc
-set_parasitics
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+read_spef $build/6_final.spef
 
 write_timing_model -library_name dxe_channel_$corner $views/dxe_channel_$corner.lib
 if {$corner eq "slow"} {

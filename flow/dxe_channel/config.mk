@@ -41,4 +41,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 8569
 export ABC_AREA               = 1
 export SYNTH_ARGS             = -noabc
 export REMOVE_ABC_BUFFERS     = 1
-export NUM_CORES              = 6
+export NUM_CORES              = 8
+
+# Copies of one register that synthesis would merge
+export SYNTH_KEEP_MODULES     = dxe_ch_data_bist_background

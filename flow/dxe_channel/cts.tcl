@@ -32,6 +32,111 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -buf_list                 $clock_buffers \
   -apply_ndr none
 
+# ------------------------------------------------------------
+# Early SRAM clock
+# ------------------------------------------------------------
+
+# The tree delays the SRAM clock pins to the registers' mean arrival
+# through a chain of delay buffers. The read path from the SRAM to its
+# data register has far less slack than the paths into the SRAM (about
+# 0.2 ns short against 2.7 ns spare after the first tree), so the SRAMs
+# are taken off the chain and fed from the net ahead of it, by a trunk
+# buffer and one buffer at each SRAM's channel mouth.
+proc early_macro_clock {prefix locate} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  set taps [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      set tap ""
+      while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set buffer [$driver getInst]
+        if {![string match delaybuf_* [$buffer getName]]} {
+          set input [[[$buffer findITerm A] getNet] getFirstOutput]
+          if {$input eq "NULL" || ![string match delaybuf_* [[$input getInst] getName]]} break
+        }
+        set net [[$buffer findITerm A] getNet]
+        set tap $net
+      }
+      if {$tap ne ""} {
+        dict lappend taps [$tap getName] [$inst getName] $iterm
+      }
+    }
+  }
+
+  set count 0
+  set moved 0
+  dict for {name sinks} $taps {
+    set trunk     [odb::dbInst_create $block $master ${prefix}_trunk_$count]
+    set trunk_net [odb::dbNet_create $block ${prefix}_trunk_$count]
+    $trunk_net setSigType CLOCK
+    [$trunk findITerm A] connect [$block findNet $name]
+    [$trunk findITerm X] connect $trunk_net
+    set xs {}
+    set ys {}
+    foreach {inst_name iterm} $sinks {
+      dict lappend by_inst $inst_name $iterm
+    }
+    dict for {inst_name iterms} $by_inst {
+      set leaf [odb::dbInst_create $block $master ${prefix}_$moved]
+      set feed [odb::dbNet_create $block ${prefix}_$moved]
+      $feed setSigType CLOCK
+      [$leaf findITerm A] connect $trunk_net
+      [$leaf findITerm X] connect $feed
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $feed
+      }
+      lassign [$locate [$block findInst $inst_name]] x y
+      $leaf setLocation $x $y
+      $leaf setPlacementStatus PLACED
+      lappend xs $x
+      lappend ys $y
+      incr moved [llength $iterms]
+    }
+    $trunk setLocation [lindex $xs 0] [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    $trunk setPlacementStatus PLACED
+    unset by_inst
+    incr count
+  }
+
+  # Leaf buffers and delay chains left without loads
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![string match delaybuf_* [$inst getName]] && ![string match clkbuf_* [$inst getName]]} continue
+      set out [[$inst findITerm X] getNet]
+      if {$out ne "NULL" && [llength [$out getITerms]] > 1} continue
+      odb::dbInst_destroy $inst
+      if {$out ne "NULL" && [llength [$out getITerms]] == 0} {
+        odb::dbNet_destroy $out
+      }
+      set removed 1
+    }
+  }
+  return $moved
+}
+
+# The channel mouth of an SRAM, at the east edge of the blocked column
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft] && [[$blockage getBBox] xMin] == [[$block getCoreArea] xMin]} {
+    set mouth_x [[$blockage getBBox] xMax]
+  }
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+proc channel_mouth {sram} {
+  global mouth_x row_height sram_channel_rows
+  list $mouth_x [expr {[[$sram getBBox] yMin] - $sram_channel_rows * $row_height / 2}]
+}
+puts "SRAM clock pins moved ahead of the delay chain: [early_macro_clock sram_clock channel_mouth]"
+
 # Port budgets move to the mean register arrival once the tree exists.
 set ::clock_tree_built 1
 read_constraints sdc/dxe_channel_flow.sdc

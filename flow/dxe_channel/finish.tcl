@@ -8,7 +8,7 @@ set build   $::env(BUILD)
 set reports $build/reports
 
 read_libraries $sram_master
-read_db $build/5_route.odb
+read_db $build/5_eco.odb
 
 # ------------------------------------------------------------
 # Filler cells
@@ -24,6 +24,26 @@ check_supplies
 check_grid
 
 # ------------------------------------------------------------
+# Net names
+# ------------------------------------------------------------
+
+# The SRAM feed buffers and their output nets share names, which a
+# Verilog module can't hold, so such a net takes a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  set new_name ${name}_net
+  while {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} {
+    append new_name _
+  }
+  $net rename $new_name
+  incr renamed
+}
+puts "nets renamed apart from their instances: $renamed"
+
+# ------------------------------------------------------------
 # Database and DEF
 # ------------------------------------------------------------
 
@@ -35,10 +55,14 @@ write_def $build/6_final.def
 # Timing on extracted parasitics
 # ------------------------------------------------------------
 
+# Timing reads the extraction back from its SPEF, which the views use
+# too.
 set ::clock_tree_built 1
 read_constraints sdc/dxe_channel_flow.sdc
 set_parasitics
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+write_spef $build/6_final.spef
+read_spef $build/6_final.spef
 
 set file [open $reports/6_final_timing.txt w]
 foreach corner {slow fast} {

@@ -64,34 +64,25 @@ for cell in final.each_cell():
         errors += 1
 
 # ------------------------------------------------------------
-# Metal fill
+# Fill
 # ------------------------------------------------------------
-
-# Rectangles on the filler datatype in the top cell, where no shape
-# of the same layer lies within the keep-out. Metal1 to Metal4 stay
-# off the SRAMs, whose arrays fill those layers already. Metal1 fill
-# sits between the rails, so its grid follows the rows.
-row_origin = 11.34 + 3.78 / 2 - 0.8
-fill_layers = [
-    # layer  width  height  x pitch  y pitch  y origin    keep-out  over SRAM
-    (8,      2.0,   1.6,    2.6,     3.78,    row_origin, 0.5,      False),
-    (10,     2.0,   2.0,    3.0,     3.0,     0.0,        0.6,      False),
-    (30,     2.0,   2.0,    3.0,     3.0,     0.0,        0.6,      False),
-    (50,     2.0,   2.0,    3.0,     3.0,     0.0,        0.6,      False),
-    (67,     2.0,   2.0,    3.0,     3.0,     0.0,        0.6,      True),
-    (126,    7.0,   7.0,    10.5,    10.5,    0.0,        3.2,      True),
-]
-edge_margin = 2.0
 
 top = final.cell(top_name)
 dbu = final.dbu
 die = top.bbox()
+edge_margin = 2.0
+inside = pya.Region(die).sized(-round(edge_margin / dbu))
+
 srams = [cell.cell_index() for cell in final.each_cell() if cell.name.startswith("RM_IHPSG13_")]
 sram_boxes = pya.Region()
 for instance in top.each_inst():
     if instance.cell.name.startswith("RM_IHPSG13_") and not instance.cell.is_empty():
         sram_boxes.insert(instance.bbox())
-inside = pya.Region(die).sized(-int(edge_margin / dbu))
+
+
+def grid(value):
+    """Microns to database units on the 5 nm drawing grid."""
+    return int(round(value / dbu / 5.0)) * 5
 
 
 def shapes_of(layer_number):
@@ -106,44 +97,84 @@ def shapes_of(layer_number):
     return found
 
 
+def tiles(region, layer_number, sizes, space):
+    """Rectangles on the filler datatype, the largest first, each size
+    in what the larger ones left, all space apart."""
+    layer = final.layer(layer_number, 22)
+    holder = final.create_cell("fill_holder")
+    half = grid(space / 2)
+    for width, height in sizes:
+        cell = final.create_cell(f"fill_{layer_number}_{grid(width)}_{grid(height)}")
+        cell.shapes(layer).insert(pya.Box(0, 0, grid(width), grid(height)))
+        footprint = pya.Box(-half, -half, grid(width) + half, grid(height) + half)
+        left = pya.Region()
+        holder.fill_region(region, cell.cell_index(), footprint, pya.Point(0, 0), left,
+                           pya.Vector(0, 0), None, pya.Box())
+        region = left
+    placed = pya.Region()
+    placed.insert(holder.begin_shapes_rec(layer))
+    final.prune_cell(holder.cell_index(), -1)
+    return placed
+
+
 def rectangles(width, height, x_pitch, y_pitch, y_origin):
-    grid = pya.Region()
-    x_size, y_size = int(width / dbu), int(height / dbu)
-    x_step, y_step = int(round(x_pitch / dbu)), int(round(y_pitch / dbu))
-    for x in range(die.left, die.right - x_size, x_step):
-        for y in range(die.bottom + int(round(y_origin / dbu)), die.top - y_size, y_step):
-            grid.insert(pya.Box(x, y, x + x_size, y + y_size))
-    return grid
+    found = pya.Region()
+    x_size, y_size = grid(width), grid(height)
+    for x in range(die.left, die.right - x_size, grid(x_pitch)):
+        for y in range(die.bottom + grid(y_origin), die.top - y_size, grid(y_pitch)):
+            found.insert(pya.Box(x, y, x + x_size, y + y_size))
+    return found
 
 
-for layer_number, width, height, x_pitch, y_pitch, y_origin, keep_out, over_sram in fill_layers:
-    blocked = shapes_of(layer_number).sized(int(keep_out / dbu))
-    if not over_sram:
-        blocked += sram_boxes.sized(int(keep_out / dbu))
-    candidates = rectangles(width, height, x_pitch, y_pitch, y_origin).inside(inside)
-    placed = candidates.not_interacting(blocked)
+# Metal1 sits between the rails, so its rectangles follow the rows.
+# Metal1 to Metal4 stay off the SRAMs, whose arrays fill those layers
+# already. Over the SRAMs Metal5 is kept sparse, so that the SRAM
+# column stays below the local limit of 75%.
+row_origin = 11.34 + 3.78 / 2 - 0.8
+metal1 = rectangles(2.0, 1.6, 2.6, 3.78, row_origin).inside(inside)
+metal1 = metal1.not_interacting(shapes_of(8).sized(grid(0.5)) + sram_boxes.sized(grid(0.5)))
+top.shapes(final.layer(8, 22)).insert(metal1)
+print(f"[INFO] fill 8/22: {metal1.count()} shapes")
+
+# Bars along each layer's routing direction fill the gaps between
+# wires that squares miss.
+square = [(3.0, 3.0), (1.5, 1.5)]
+upright = square + [(1.0, 4.0), (1.0, 2.0), (1.0, 1.0)]
+flat = square + [(4.0, 1.0), (2.0, 1.0), (1.0, 1.0)]
+metal_fill = [
+    # layer  sizes         space  keep-out  where
+    (10,     upright,      0.5,   0.2,      "cells"),
+    (30,     flat,         0.5,   0.2,      "cells"),
+    (50,     upright,      0.5,   0.2,      "cells"),
+    (67,     flat,         0.5,   0.2,      "cells"),
+    (67,     [(2.0, 2.0)], 1.0,   0.5,      "srams"),
+    (126,    [(7.0, 7.0)], 3.5,   1.5,      "all"),
+]
+for layer_number, sizes, space, keep_out, where in metal_fill:
+    blocked = shapes_of(layer_number)
+    filled = final.find_layer(layer_number, 22)
+    if filled is not None:
+        blocked.insert(top.shapes(filled))
+    region = inside - blocked.sized(grid(keep_out))
+    if where == "cells":
+        region -= sram_boxes.sized(grid(0.5))
+    elif where == "srams":
+        region &= sram_boxes
+    placed = tiles(region, layer_number, sizes, space)
     top.shapes(final.layer(layer_number, 22)).insert(placed)
-    print(f"[INFO] fill {layer_number}/22: {placed.count()} shapes")
+    print(f"[INFO] fill {layer_number}/22 over the {where}: {placed.count()} shapes")
 
-# ------------------------------------------------------------
-# Active and poly fill
-# ------------------------------------------------------------
-
-# Only where no cell stands: the blocked column's channels, the strip
-# above the SRAMs and the corridor. Poly bars sit in the gaps between
-# the active squares, so that no fill forms a gate.
-cell_keep_out = 1.7
+# Active fill only where no cell stands, at the SRAMs' keep-outs and
+# the die edge, clear of the cells' poly and n-well. Poly needs no
+# fill.
 occupied = pya.Region()
 for instance in top.each_inst():
     if not instance.cell.name.startswith("VIA_"):
         occupied.insert(instance.bbox())
-occupied.merge()
-open_area = inside - occupied.sized(int(cell_keep_out / dbu))
-active = rectangles(3.4, 3.4, 5.0, 5.0, 0.0).inside(open_area)
-poly = rectangles(0.8, 3.4, 5.0, 5.0, 0.0).moved(int(3.8 / dbu), 0).inside(open_area)
+open_area = pya.Region(die).sized(-grid(1.0)) - occupied.sized(grid(1.4))
+active = tiles(open_area, 1, [(3.4, 3.4), (2.0, 2.0), (1.0, 1.0)], 0.45)
 top.shapes(final.layer(1, 22)).insert(active)
-top.shapes(final.layer(5, 22)).insert(poly)
-print(f"[INFO] fill 1/22: {active.count()} shapes, 5/22: {poly.count()} shapes")
+print(f"[INFO] fill 1/22: {active.count()} shapes")
 
 final.write(out)
 print(f"[INFO] wrote {out}, top cell {top_name}, {errors} errors")

@@ -126,3 +126,9 @@ write_db $build/5_route.odb
 if {![design_is_routed]} {
   error "the partition has unrouted nets"
 }
+
+# Parasitics for the repair that follows, extracted only after the
+# database is written, by the rules that sign-off uses
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/5_route.spef
