@@ -601,6 +601,9 @@ module dxe_top_tb;
 
   localparam int EDGE_LIMIT = 1 << 18;
 
+  // SRAMs with a stuck cell in the first BIST of +sram_faults, numbered as in BIST_STATUS
+  localparam bit [19:0] SRAM_STUCK_SET = 20'h56969;
+
   localparam bit [3:0] IR_IDCODE      = 4'h1;
   localparam bit [3:0] IR_BIST_RUN    = 4'h2;
   localparam bit [3:0] IR_BIST_STATUS = 4'h3;
@@ -619,6 +622,7 @@ module dxe_top_tb;
   int           seed;
   real          period_ns;
   bit           started      = 0;
+  bit           sram_faults  = $test$plusargs("sram_faults");
 
   logic         core_clk;
   logic         host_clk;
@@ -2220,6 +2224,29 @@ module dxe_top_tb;
   // Run: TAP and BIST
   // ============================================================
 
+  // BIST on SRAM models with stuck cells in the SRAMs of a mask; BIST_STATUS must
+  // give exactly those fail bits
+  task automatic bist_with_faults(input bit [19:0] mask, input string cells);
+    bit [127:0] status;
+    longint     start_edge;
+    bit         busy_seen = 0;
+    drain_forbidden = 1;
+    tap_write(IR_BIST_RUN, 1);
+    start_edge = edge_count;
+    forever begin
+      tick(400);
+      tap_read(IR_BIST_STATUS, status);
+      if (status[1:0] == 2'b01) busy_seen = 1;
+      else if (status[1:0] == 2'b10) break;
+      else fail($sformatf("BIST status reads %b", status[22:0]));
+      if (edge_count - start_edge > 6400) fail("BIST did not end within 6,000 cycles");
+    end
+    if (!busy_seen) fail("BIST was never seen busy");
+    if (status[22:0] != {mask, 3'b010})
+      fail($sformatf("BIST with stuck cells %s reads status %b", cells, status[22:0]));
+    drain_forbidden = 0;
+  endtask
+
   task automatic run_tap_bist();
     bit [3:0]   codes [10] = '{IR_IDCODE, IR_BIST_RUN, IR_BIST_STATUS, IR_FMAP_SEL, IR_FMAP_READ, IR_STATUS,
                                IR_CLEAR, IR_COMPARED, IR_BYPASS, 4'ha};
@@ -2279,6 +2306,15 @@ module dxe_top_tb;
       tap_dr(17, '0, value);
       if (value[16:0] != {model.fmap_sticky[0], model.fmap_count[0]})
         fail($sformatf("an empty instruction scan did not select FMAP_READ, the register reads %h", value[16:0]));
+    end
+
+    // With the SRAM models of tests/cases, the first BIST finds a cell stuck at 1 at
+    // address 511 in half of the SRAMs and the second a cell stuck at 0 at address 0 in
+    // the others. Each half has SRAMs in every channel and in the log, so every fail bit
+    // sets once and clears at the next start (the second half at the BIST below).
+    if (sram_faults) begin
+      bist_with_faults(SRAM_STUCK_SET, "at address 511");
+      bist_with_faults(~SRAM_STUCK_SET, "at address 0");
     end
 
     // fail map and CLEAR
