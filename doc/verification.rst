@@ -35,6 +35,16 @@ DBI applied when the read had it enabled, and random data for unknown bursts
 and empty beat positions. Faults are injected per read as bit flips, DBI bit
 flips or a frame with ``frm_valid`` low.
 
+Memory BIST can only fail on an SRAM model that fails. The models
+``tests/cases/sram_1p_512x64_stuck_cells.v`` and
+``tests/cases/sram_2p_512x32_stuck_cells.v`` behave as the kit's models of
+the two macros, and in a run with ``+sram_faults`` they read one stuck cell in
+chosen SRAMs during the first two BIST sessions (``tap_bist`` in section 3).
+They take the kit's place only where a sign-off configuration names them as
+the macro's model. The bench cannot plant the fault itself, since the design
+check refuses a ``bind`` into the kit's models as reaching inside the design,
+and the kit's models are read before the bench's files.
+
 The checks made in every run are given in the following table.
 
 .. table:: Checks
@@ -210,17 +220,21 @@ Design Review, section 2, that each answers.
    * - ``tap_bist``
      - IDCODE after reset, BYPASS, an unlisted code, ``trst_n`` and the TMS
        reset, the length of every data register, scans through Pause-IR and
-       Pause-DR and scans that shift nothing; counts of 1 to 4 on every
-       one of the 64 fail-map lines, drops, and CLEAR; BIST started through
-       the TAP in mid-traffic
-       with records waiting and the drain running, ``trst_n`` during BIST, a
-       CFG packet during BIST, then reads without precharge and traffic after
-       PREA.
+       Pause-DR and scans that shift nothing. With ``+sram_faults``, two BIST
+       runs on the stuck-cell models, first with a cell stuck at 1 at
+       address 511 in the SRAMs of fail bits 0x56969, then with a cell stuck
+       at 0 at address 0 in the other ten. Counts of 1 to 4 on every one of
+       the 64 fail-map lines, drops, and CLEAR. BIST started through the TAP
+       in mid-traffic with records waiting and the drain running, ``trst_n``
+       during BIST, a CFG packet during BIST, then reads without precharge
+       and traffic after PREA.
      - 5, 6
-     - IDCODE 0x1D4E0001, BIST status busy and then 110 (done, pass, no SRAM
-       fail) within 6,000 cycles, no word during BIST, log empty after it,
-       reads after it not compared, no false fail, and ``t_rcd`` unchanged by
-       the ignored packet.
+     - IDCODE 0x1D4E0001. Each stuck-cell run ends done, without pass, with
+       a fail bit for exactly the SRAMs that have a stuck cell. The BIST in
+       mid-traffic shows busy and then 110 (done, pass, no SRAM fail) within
+       6,000 cycles, so every fail bit set before has cleared. No word during
+       BIST, log empty after it, reads after it not compared, no false fail,
+       and ``t_rcd`` unchanged by the ignored packet.
    * - ``shadow``
      - MWR to an unwritten burst, MWR over a full write, a read in the next
        legal cycle after a write, a BL32 write whose second half comes under
@@ -249,59 +263,105 @@ Design Review, section 2, that each answers.
 4. Results
 ==========
 
-The runs were made with Verilator 5.046 against the RTL of this checkout,
-through the sign-off command's bench, coverage and mutant checks of
-``dxe_top``, its mutant check of the ``dxe_channel`` partition, and against the model standing in place of the design. The
+The sign-off command's bench, coverage and mutant checks were run with
+Verilator 5.046 on the RTL of commit efc3289 with the bench that adds ``+sram_faults``, for ``dxe_top`` with ``--out
+build/bench_top_2`` and for the ``dxe_channel`` partition, tested where it
+stands as ``u_ch0``, with ``--out build/bench_channel_2``. The further runs of
+the bench binary of ``build/bench_top_2`` are in ``build/bench_extra``. The
 results are given in the following table.
 
 .. table:: Results
 
-   ==================== =========================================================
-   Check                Result
-   ==================== =========================================================
-   bench                12 of 12 runs pass, 5.5 s of processor time in all
-   ``channel_gbps``     29.875 on every channel (goal 29.87)
-   coverage             99.6 % of lines and 98.4 % of branches
-   mutants, top         27 of 30 caught, and 19 of 20 in control logic
-   mutants, partition   29 of 30 caught, and 20 of 20 in control logic
-   random seeds         seeds 1 to 30 pass
-   other core periods   7.5, 10 and 12.3 ns pass for five runs
-   start values         runs from all-one and from random start values pass
-   model as design      12 of 12 runs pass
-   ==================== =========================================================
+   ==================== ============================================== =======================
+   Check                Result                                         Run
+   ==================== ============================================== =======================
+   bench, top           12 of 12 runs pass, 4.9 s of processor time    build/bench_top_2
+   bench, partition     12 of 12 runs pass, 5.1 s of processor time    build/bench_channel_2
+   ``channel_gbps``     29.875 on every channel (goal 29.87)           build/bench_top_2
+   coverage, top        99.6 % of lines (1,009 of 1,013) and 98.4 %    build/bench_top_2
+                        of branches (495 of 503)
+   coverage, partition  100 % of 490 lines and of 225 branches         build/bench_channel_2
+   mutants, top         27 of 30 caught, and 19 of 20 in control logic build/bench_top_2
+   mutants, partition   29 of 30 caught, and 20 of 20 in control logic build/bench_channel_2
+   random seeds         ``random`` with seeds 1 to 30 passes           build/bench_extra
+   other core periods   7.5, 10 and 12.3 ns pass for ``workload``,     build/bench_extra
+                        ``compare``, ``config``, ``queue`` and
+                        ``random``
+   start values         all 12 runs pass from all-one and from random  build/bench_extra
+                        start values (``+verilator+rand+reset+1`` and
+                        ``+2``)
+   stuck-cell check     ``tap_bist`` with ``+sram_faults`` on the       build/bench_extra
+                        kit's models fails at the first BIST, as it
+                        must
+   ==================== ============================================== =======================
 
 The lines not covered are the reset bypass of ``scan_mode``, the default
 state of the BIST controller and the saturation of a drop counter, which
 needs 65,536 drops.
 
-The surviving mutants that are left are given in the following table, with
-the reason that no port check catches them.
+The sign-off configurations still name the kit's SRAM models, so the
+stuck-cell runs of ``tap_bist`` are not part of the figures above. They were
+made with copies of ``signoff/dxe_top.toml`` and ``signoff/dxe_channel.toml``
+that add ``model = ["tests/cases/sram_1p_512x64_stuck_cells.v"]`` and
+``model = ["tests/cases/sram_2p_512x32_stuck_cells.v"]`` to the two
+``[[macro]]`` entries and run ``tap_bist`` as ``+test=tap_bist
++sram_faults``. The mutants caught with each set of models are given in the
+following table.
+
+.. table:: Mutants caught, by SRAM model
+
+   ==================== ========================= =========================
+   SRAM models          dxe_top                   dxe_channel
+   ==================== ========================= =========================
+   kit                  27 of 30, 19 of 20        29 of 30, 20 of 20
+                        (build/bench_top_2)       (build/bench_channel_2)
+   stuck cells          28 of 30, 19 of 20        30 of 30, 20 of 20
+                        (build/bench_top_faults)  (build/bench_channel_faults)
+   ==================== ========================= =========================
+
+The surviving mutants are given in the following table, with the reason that
+no port check catches them. The two that the stuck-cell models catch survive
+in the sign-off runs only because those models are not yet configured.
 
 .. table:: Surviving mutants
 
    ================================ =============================================
    Mutant                           Reason
    ================================ =============================================
-   BIST address bit 4 held at 0     A March C- test of a fault-free memory passes
-                                    with aliased addresses, and the bench cannot
-                                    plant a memory fault.
-   BIST memory enable of one        BIST still passes with fault-free SRAM
-   channel held at 0                models, and the bench cannot plant a memory
-                                    fault.
-   clear of the sticky BIST fail    The fail bits never set with fault-free SRAM
-   bits held inactive               models, so there is nothing to clear.
-   arrival queue hold held          It lets the channel compare a burst already
-   inactive                         in flight in the first cycle of the BIST
-                                    hold, which the open point on bursts compared
-                                    at BIST start allows.
-   no reset of the acknowledge of   It only delays the acknowledge to the drain
-   the host's log clear             side until the core reset ends, and the drain
-                                    latency is not specified.
+   top, ``host_clear_ack`` of the   The register follows the request that the
+   log write side without reset     core reset sets, so it is set at the first
+                                    ``core_clk`` edge in reset, and the reset
+                                    synchronizer keeps the core in reset for at
+                                    least two edges. Until then
+                                    ``core_clear_req``, which is reset, already
+                                    holds the drain side blocked, so no port
+                                    changes.
+   top, BIST address bit 4 held at  It changes the BIST address only while the
+   0 in the wait before the March   controller waits between BIST enable and the
+   (``dxe_top_bist``)               first March operation. No SRAM is enabled
+                                    then, and the address is set to 0 when the
+                                    March starts, so no model, faulty or not,
+                                    can show it.
+   top, BIST memory enable of       The SRAMs of channel 3 are never accessed,
+   channel 3 held at 0              and BIST passes on fault-free models. The
+                                    stuck-cell run catches it
+                                    (build/bench_top_faults).
+   top, arrival queue of channel 1  A burst can still be taken in the first
+   takes a burst during the BIST    cycles of the hold, but the fail record
+   hold                             drops every event and the compared pulse
+                                    while the hold is high. The hold lasts the
+                                    whole BIST and the queue is empty before it
+                                    ends, so no timing of a read around the
+                                    hold shows it at a port.
+   partition, clear of the sticky   The fail bits never set on fault-free
+   BIST fail bits held inactive     models. The stuck-cell run catches it
+                                    (build/bench_channel_faults).
    ================================ =============================================
 
-Gate-level simulation of the runs on the synthesized and the final netlist
-has not been run, since neither netlist exists yet. The partition is tested
-only where it stands in the top, through its instance ``u_ch0`` to ``u_ch3``.
+The reference model standing in place of the design and gate-level
+simulation (the gatesim check) were not run on this tree. The partition is
+tested only where it stands in the top, through its instances ``u_ch0`` to
+``u_ch3``.
 
 5. Project Checks
 =================
@@ -315,6 +375,16 @@ with one line giving PASS, FAIL or ERROR. A fault exits with 1. A check that
 cannot run (a missing tool, file, report or netlist, a parse failure or a
 time-out) exits with 2. Each check has a bad case that it must fail, run by
 the make target of the same name with ``-bad`` appended.
+
+Four more checks read the layout of both levels: flat timing across the
+hierarchy, the clock arrival at every flip-flop, utilization with spare cells
+and decap, and static IR drop at 1.25 times the workload power. They run in
+OpenSTA 3.1.0 and OpenROAD 26Q2 with three threads (``scripts/check_*.tcl``),
+one session for each level, mode or corner. A session ends its report with the
+same PASS, FAIL or ERROR line and exit status. The make target takes a
+session's word only when the exit status agrees with it, so a crash or a
+report cut short counts as ERROR. ``make checks-layout`` runs all four and
+their bad cases.
 
 5.1 Four-State Simulation
 -------------------------
@@ -435,8 +505,183 @@ copy of a netlist, since Icarus rejects it.
 The four-state and BIST checks take netlist files, or a file that lists them,
 in place of the RTL (``XPROP_NETLIST`` and ``BIST_TAP_NETLIST`` in make).
 
-5.5 Results
------------
+5.5 Flat Timing
+---------------
+
+The check links ``dxe_top`` from the top's final netlist and the partition's,
+with ``u_ch0`` to ``u_ch3`` as instances of ``dxe_channel``. It reads the
+top's SPEF, then the partition's SPEF once for each instance (``read_spef
+-path``), and then the SDC of one mode. A session is run for each mode
+(``func``, ``scan_shift``, ``mbist``) and each corner (slow, fast), with the
+kit's Liberty of that corner for the cells and both SRAMs and the clocks
+propagated. The top's mode constraints serve unchanged, because they name top
+ports and top cells only, and the partition's ports become nets inside the
+flat design. Case analysis on ``scan_mode`` reaches the partitions through
+their ports. The top does not hold ``mbist_en`` as the partition's own
+``func`` constraints do, so the BIST paths inside the partitions are timed in
+``func`` too, at the same period.
+
+The items of a session are given in the following table.
+
+.. table:: Flat timing items
+
+   =================== ======================================================
+   Item                Passes when
+   =================== ======================================================
+   ``constraints``     every register input and output is constrained and
+                       ``check_setup`` finds no missing clock, input or
+                       output delay, loop or generated clock fault
+   ``setup_slack``     the worst setup slack, recovery included, is 0 or more
+   ``hold_slack``      the worst hold slack, removal included, is 0 or more
+   =================== ======================================================
+
+The worst endpoint of each path group and the number of register clock pins
+that ``check_setup -multiple_clock`` lists are printed as figures. That count
+is not judged. It holds the fail log's port B registers and macro pins
+(132 pins), whose clock multiplexer select is held by case analysis in every
+mode, while their paths were timed on one clock only. The ten worst endpoints and three full paths of
+each kind go to ``flat_timing/MODE_CORNER_paths.rpt``.
+
+The session stops with ERROR on any warning while the Liberty, netlists, SPEFs
+or SDC are read, and on a net that has loads but no parasitics. Outputs that
+drive no net, such as those of spare cells and unused SRAM ports, are left
+out. Note that OpenSTA reads an internal SPEF node ``NAME:N`` as a pin of an
+instance when a net and an instance are both called ``NAME``, and drops the
+node. The partition's flow gives the tie nets of its spare groups and its
+SRAM feed nets the names of their driving cells (342 nets in the clock tree
+database), so a final SPEF of the partition stops this check until those nets
+are renamed.
+
+The bad case, ``tests/cases/flat_timing_bad.tcl``, reads no SPEF for
+``u_ch2``, and the check must stop on drivers without parasitics.
+
+5.6 Clock Insertion and Skew
+----------------------------
+
+From the ``func`` session of each corner, the check takes every flip-flop that
+``core_clk`` clocks, in the four partitions and at the top. The SRAMs are not
+counted. For each flip-flop it takes the late arrival of its active clock edge
+(5% late derate included), less the time of the edge at the port. The check
+fails when the latest arrival is above 5.1 ns or the latest less the earliest
+is above 0.8 ns. It prints the count, minimum, mean, maximum and spread of
+each partition instance, of the top's own flip-flops and of all, the three
+latest and earliest pins, and writes every pin's arrival to
+``clock_tree/CORNER_pins.txt``. The fail log's 128 port B registers, which run
+on ``host_clk`` in ``func`` but which ``all_registers -clock core_clk``
+also returns, are counted apart. A flip-flop that no clock
+reaches stops the check with ERROR.
+
+The bad case, ``tests/cases/clock_tree_bad.tcl``, sets the skew limit to
+0.02 ns, and the check must fail on skew.
+
+5.7 Utilization, Spare Cells and Decap
+--------------------------------------
+
+The check reads each level's final database in OpenROAD. Spare cells are
+found by their names, ``spare_GROUP_INDEX``, which both levels' flows give
+them. Their tie cells (``spare_GROUP_tie`` and ``spare_GROUP_tie_INDEX``) are
+counted as ordinary instances. Decap cells are the kit's ``sg13g2_decap_*``
+and fill cells its ``sg13g2_fill_*``. The items are given in the following
+table.
+
+.. table:: Utilization, spare and decap items
+
+   ==================== =====================================================
+   Item                 Passes when
+   ==================== =====================================================
+   ``outline``          die width over height is 1.5, within 0.01
+   ``utilization``      standard cells (decap in, fill out) and macros over
+                        the core are 52%, within 2 points, for
+                        ``dxe_channel``; the top has no target and is
+                        reported
+   ``spare_share``      spare cells are at least 1.5% of the standard-cell
+                        instances other than fill and decap
+   ``spare_reach``      no standard cell has its centre more than 150 um
+                        from the centre of the nearest spare group, which is
+                        the mean of its cells' centres
+   ``decap_share``      decap area is at least 3% of the standard-cell area
+                        without decap and fill
+   ==================== =====================================================
+
+The standard-cell utilization outside the macros, the areas and the number of
+spare groups are printed as figures. Note that the standard-cell area includes
+the spare cells, while the partition's flow sizes its decap against the area
+without them.
+
+The bad case, ``tests/cases/physical_bad.tcl``, removes from the partition
+every spare group that has a cell within 170 um of the logic cell nearest the
+core's centre. The check must fail on ``spare_reach``.
+
+5.8 Static IR Drop
+------------------
+
+The check analyses VDD and VSS with OpenROAD's ``analyze_power_grid`` at the
+typical corner (1.20 V), the partition first and then the top. Each instance
+draws 1.25 times its own power at workload activity, which OpenSTA computes
+and ``psm::set_inst_power`` hands to the solver. The partition is fed at its
+TopMetal1 supply pins, at one point every 32 um along each pin, where the
+top's TopMetal2 straps cross them. The top is fed at the six taps a rail in
+``reports/supply_taps.txt``, each of which must lie on a supply pin of the
+database. At the top each partition instance draws the total of the
+partition's own analysis, since its timing view holds no power. The drop of
+each rail is the top's worst plus the partition's worst, and it must not
+exceed 2% of 1.20 V (24 mV). The partition's share is printed against its
+budget of 0.75% at this power.
+
+The activity is a SAIF record of the peak window of the ``workload`` run
+(``peak_start_ns`` to ``peak_end_ns``) on the netlists of both levels.
+``scripts/workload_activity`` builds the testbench around them in Verilator,
+with cell models that Yosys writes from the typical Liberty, its own model of
+the clock gate ``sg13g2_slgcp_1`` and the kit's SRAM models, and refuses a run
+that does not end with ``BENCH PASS``. Verilator counts transitions from the
+start of the trace, so the run is recorded twice, from time 0 to each end of
+the window, and ``scripts/saif_window.py`` keeps the difference. The partition
+reads the record under ``dut/u_ch0``, and the top under ``dut``. A record
+that is missing, or that annotates fewer pins than nine tenths of the
+netlist's nets, stops the check with ERROR. Only in an estimate run
+(section 5.9) can ``CHECK_ACTIVITY`` be left empty, and the pattern and frame
+inputs then make 0.5 transitions a cycle while the other inputs are held.
+
+The bad case, ``tests/cases/ir_bad.tcl``, lowers the limit to 0.05%, and the
+top's session must fail on the VDD drop.
+
+5.9 Inputs
+----------
+
+The checks read the final files of both levels by default. The make variables
+that name them are given in the following table, and a sign-off run's
+``OUT/layout/final.v`` and ``OUT/parasitics/CORNER.spef`` can be named in
+their place.
+
+.. table:: Layout check inputs
+
+   ============================== ============================================
+   Variable                       Default
+   ============================== ============================================
+   ``CHECK_CHANNEL_FINAL``        ``build/dxe_channel/6_final.odb``
+   ``CHECK_TOP_FINAL``            ``build/dxe_top/6_final.odb``
+   ``CHECK_CHANNEL_NETLIST``      ``build/dxe_channel/6_final.v``
+   ``CHECK_TOP_NETLIST``          ``build/dxe_top/6_final.v``
+   ``CHECK_CHANNEL_SPEF_slow``    ``build/dxe_channel/6_final.spef``, also for
+                                  ``_fast`` and ``_typ``
+   ``CHECK_TOP_SPEF_slow``        ``build/dxe_top/6_final.spef``, also for
+                                  ``_fast`` and ``_typ``
+   ``CHECK_SUPPLY_TAPS``          ``build/dxe_top/reports/supply_taps.txt``
+   ``CHECK_CHANNEL_VIEW``         ``build/dxe_channel/final_views/dxe_channel_typ.lib``
+   ``CHECK_ACTIVITY``             ``build/checks/activity/workload.saif``,
+                                  which ``make check-activity`` writes
+   ``CHECK_CLOCK_TREE_BUILT``     1; 0 times a database without a tree with
+                                  ideal clocks
+   ============================== ============================================
+
+With ``CHECK_ESTIMATE=1`` the databases stand in for the final files.
+``make check-estimates`` writes a netlist of each and a SPEF whose wires are
+estimated from the placement (``estimate_parasitics -placement``), in which
+the nets that share a name with an instance are renamed. Every figure of such
+a run is an estimate, and the IR check says so on its last line.
+
+5.10 Results
+------------
 
 The results of the runs made so far are given in the following table. The
 netlist runs used the placed databases of both levels, before clock tree
@@ -460,3 +705,82 @@ synthesis.
 
 The final netlists have not been simulated yet, and the bad cases were run on
 the RTL and the placed partition only.
+
+No routed database of either level existed when the layout checks were
+written, so they were run on copies of the databases of the time: the
+partition after placement (``3_place.odb``) and after clock tree synthesis
+(``4_cts.odb``), and the top after placement (``placed.odb``, built with
+the partition's views from its clock tree database), named to make by
+``CHECK_CHANNEL_FINAL`` and ``CHECK_TOP_FINAL``. The timing and IR runs were
+estimate runs (``make check-estimates`` and the checks with
+``CHECK_ESTIMATE=1``), so every timing and IR figure below rests on wires
+estimated from the placement. The top had no clock tree, so the flat timing
+took its clocks as ideal (``CHECK_CLOCK_TREE_BUILT=0``), while the clock
+check propagated them along its untreed clock net. The results are given in
+the following table.
+
+.. table:: Layout check results, estimates
+
+   ===================== ================================ ===================================
+   Target                Input                            Result
+   ===================== ================================ ===================================
+   check-physical        placed partition                 fails: decap 2.93% of cell area
+                                                          (3%); utilization 52.3%, spares
+                                                          2.76%, reach 137.4 um pass
+   check-physical        partition after the tree         fails: utilization 56.2% (52 +- 2),
+                                                          decap 2.55%; spares 2.56%, reach
+                                                          139.2 um pass
+   check-physical        placed top                       passes: spares 1.71%, reach
+                                                          124.8 um, decap 3.18%, utilization
+                                                          80.6% with no target
+   check-physical-bad    partition, ten groups removed    fails on reach (235.2 um)
+   check-flat-timing     partition after the tree, placed fails in every session, see below
+                         top, ideal clocks
+   check-flat-timing-bad ``u_ch2`` without SPEF           stops on 39,802 drivers without
+                                                          parasitics
+   check-clock-tree      partition after the tree, placed fails: the top's clock net has no
+                         top                              tree yet (56.0 ns slow)
+   check-clock-tree-bad  skew limit 0.02 ns               fails on skew
+   check-ir              partition after the tree, placed passes: VDD 15.2 mV (1.26%), VSS
+                         top, workload record             12.9 mV (1.07%), limit 24 mV
+   check-ir              placed partition and top,        passes: VDD 9.2 mV, VSS 8.5 mV
+                         workload record
+   check-ir-bad          limit 0.05%                      fails on the VDD drop
+   ===================== ================================ ===================================
+
+The worst slack of each flat session is given in the following table. Every
+session found every endpoint constrained.
+
+.. table:: Flat timing, estimates with ideal top clocks
+
+   ================ ========= ========= ======================================
+   Session          Setup, ns Hold, ns  Worst setup path
+   ================ ========= ========= ======================================
+   func slow        -1.798    -0.647    ``scan_en`` into the partitions' scan
+                                        flip-flops (SCE), which ``func``
+                                        leaves free
+   scan_shift slow  -1.669    -0.647    bound of 8.5 ns from ``core_rst_n``
+                                        to the partitions' reset pins
+   mbist slow       -6.770    -0.647    bound of 8.5 ns into a fail log
+                                        macro's ``B_MEN``
+   func fast        +1.587    -0.263
+   scan_shift fast  +2.582    -0.263
+   mbist fast       -3.167    -0.263    as mbist slow
+   ================ ========= ========= ======================================
+
+Every hold miss is at the fail log macros' inputs (``A_DIN``, ``B_ADDR``),
+which the top repairs after its clock tree. Inside each partition the clock
+arrivals spread by 0.326 to 0.340 ns at the slow corner and 0.260 to 0.264 ns
+at the fast one, which agrees with the partition's own report after its tree
+(0.346 and 0.263 ns).
+
+The workload run passed (``BENCH PASS``) on both sets of netlists. From its
+record the partition drew 75.2 mW after its clock tree (51.8 mW after
+placement), and the top 306.1 mW with its four partitions, before the factor
+of 1.25. The partition's share of the drop after its tree was 7.6 mV on VDD
+and 7.1 mV on VSS, within its budget of 0.75% (9 mV). With random pattern and
+frame data in place of the record, the placed databases drew 75.2 and
+330.8 mW, and the VSS drop of 26.9 mV failed. The partition's share of it
+(15.1 mV) lay at its east edge, where the last VSS TopMetal1 strap stands
+68 um inside the core (the last VDD strap 31 um). The final files have not
+been checked.

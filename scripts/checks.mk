@@ -1,5 +1,5 @@
 # ============================================================
-# checks.mk    Scan, four-state and BIST simulation checks
+# checks.mk    Simulation and layout checks
 # ============================================================
 
 # Each check exits 1 when it finds a fault and 2 when it cannot run.
@@ -58,6 +58,212 @@ check-scan-shift-top: check-scan-shift
 	  --stub dxe_channel=$(CHECK_CHANNEL_CHAINS) \
 	  $(foreach first, 0 8 16 24, --report $(CHECK_CHANNEL_CHAINS)@$(first)) \
 	  --report $(CHECK_TOP_CHAINS)
+
+# ------------------------------------------------------------
+# Layout checks: inputs
+# ------------------------------------------------------------
+
+# The final databases, netlists and parasitics of both levels. A
+# sign-off run's OUT/layout/final.v and OUT/parasitics/CORNER.spef can
+# be named in their place.
+CHECK_BUILD             := build/checks
+CHECK_THREADS           := 3
+CHECK_CORNERS           ?= slow fast
+CHECK_MODES             ?= func scan_shift mbist
+CHECK_CHANNEL_FINAL     ?= $(CHECK_CHANNEL_BUILD)/6_final.odb
+CHECK_TOP_FINAL         ?= $(CHECK_TOP_BUILD)/6_final.odb
+CHECK_CHANNEL_NETLIST   ?= $(CHECK_CHANNEL_BUILD)/6_final.v
+CHECK_TOP_NETLIST       ?= $(CHECK_TOP_BUILD)/6_final.v
+CHECK_CHANNEL_SPEF_slow ?= $(CHECK_CHANNEL_BUILD)/6_final.spef
+CHECK_CHANNEL_SPEF_fast ?= $(CHECK_CHANNEL_BUILD)/6_final.spef
+CHECK_TOP_SPEF_slow     ?= $(CHECK_TOP_BUILD)/6_final.spef
+CHECK_TOP_SPEF_fast     ?= $(CHECK_TOP_BUILD)/6_final.spef
+CHECK_CLOCK_TREE_BUILT  ?= 1
+
+# Power comes from a record of the workload run on the final netlists
+# (SAIF or VCD), under the scope of each level. An empty CHECK_ACTIVITY
+# in an estimate run takes random data at the inputs instead.
+CHECK_ACTIVITY          ?= $(CHECK_BUILD)/activity/workload.saif
+CHECK_CHANNEL_SCOPE     ?= dut/u_ch0
+CHECK_TOP_SCOPE         ?= dut
+CHECK_SUPPLY_TAPS       ?= $(CHECK_TOP_BUILD)/reports/supply_taps.txt
+CHECK_CHANNEL_VIEW      ?= $(CHECK_CHANNEL_BUILD)/final_views/dxe_channel_typ.lib
+
+# With CHECK_ESTIMATE=1 the databases stand in for the final files.
+# Netlists are written from them and the wires are estimated from the
+# placement, so every figure is an estimate. The netlists for activity
+# keep the databases' net names.
+CHECK_ESTIMATE          ?= 0
+CHECK_ESTIMATES         := $(CHECK_BUILD)/estimate
+CHECK_ACTIVITY_CHANNEL   = $(CHECK_CHANNEL_NETLIST)
+CHECK_ACTIVITY_TOP       = $(CHECK_TOP_NETLIST)
+ifeq ($(CHECK_ESTIMATE),1)
+CHECK_CHANNEL_NETLIST   := $(CHECK_ESTIMATES)/dxe_channel.v
+CHECK_TOP_NETLIST       := $(CHECK_ESTIMATES)/dxe_top.v
+CHECK_ACTIVITY_CHANNEL   = $(CHECK_ESTIMATES)/dxe_channel_odb.v
+CHECK_ACTIVITY_TOP       = $(CHECK_ESTIMATES)/dxe_top_odb.v
+CHECK_CHANNEL_SPEF_slow := $(CHECK_ESTIMATES)/dxe_channel.spef
+CHECK_CHANNEL_SPEF_fast := $(CHECK_ESTIMATES)/dxe_channel.spef
+CHECK_TOP_SPEF_slow     := $(CHECK_ESTIMATES)/dxe_top.spef
+CHECK_TOP_SPEF_fast     := $(CHECK_ESTIMATES)/dxe_top.spef
+endif
+
+CHECK_KIT      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_TYP_LIBS := $(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                  $(CHECK_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+                  $(CHECK_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+CHECK_OPENROAD := openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
+CHECK_STA      := sta -no_init -no_splash -threads $(CHECK_THREADS) -exit
+
+# $(call check_session,REPORT,COMMAND) runs one session of a check, with
+# its output in REPORT's .log. The word on the last line of REPORT must
+# agree with the exit status (PASS 0, FAIL 1, ERROR 2), or the session
+# counts as an error, which covers a crash or a report cut short. The
+# shell variable worst keeps the highest status so far.
+define check_session
+rm -f $(1); status=0; $(2) >$(basename $(1)).log 2>&1 || status=$$?; \
+word=$$(tail -n 1 $(1) 2>/dev/null | grep -o ': [A-Z]*' | head -n 1 || true); \
+case "$$status$$word" in \
+  "0: PASS"|"1: FAIL"|"2: ERROR") cat $(1) ;; \
+  *) echo "$(1): status $$status without its verdict, see $(basename $(1)).log"; status=2 ;; \
+esac; \
+if [ $$status -gt $$worst ]; then worst=$$status; fi;
+endef
+
+# $(call check_bad,REPORT,PATTERN) passes when the session failed and
+# its report holds PATTERN, the expected reason.
+define check_bad
+if [ $$worst -eq 0 ]; then echo "$(1): the check passed a bad case"; exit 1; fi; \
+if ! grep -q '$(2)' $(1); then echo "$(1): failed, but not on '$(2)'"; exit 1; fi; \
+echo "$(1): the check failed the bad case, as it must"
+endef
+
+# Netlists and estimated parasitics from the databases, for a run with
+# CHECK_ESTIMATE=1. The databases are not prerequisites, because make
+# would rebuild them through the flow's own rules.
+.PHONY: check-estimates
+check-estimates:
+	@mkdir -p $(CHECK_ESTIMATES)
+	ODB=$(CHECK_CHANNEL_FINAL) OUTPUT=$(CHECK_ESTIMATES)/dxe_channel LIBS="$(CHECK_TYP_LIBS)" \
+	  $(CHECK_OPENROAD) scripts/estimate_parasitics.tcl >$(CHECK_ESTIMATES)/dxe_channel.log 2>&1
+	ODB=$(CHECK_TOP_FINAL) OUTPUT=$(CHECK_ESTIMATES)/dxe_top LIBS="$(CHECK_TYP_LIBS)" \
+	  $(CHECK_OPENROAD) scripts/estimate_parasitics.tcl >$(CHECK_ESTIMATES)/dxe_top.log 2>&1
+
+# $(call flat_inputs,CORNER) names the flat session's inputs.
+flat_inputs = CORNER=$(1) CHANNEL_NETLIST=$(CHECK_CHANNEL_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+              CHANNEL_SPEF=$(CHECK_CHANNEL_SPEF_$(1)) TOP_SPEF=$(CHECK_TOP_SPEF_$(1)) \
+              ESTIMATE=$(CHECK_ESTIMATE) CLOCK_TREE_BUILT=$(CHECK_CLOCK_TREE_BUILT)
+
+# ------------------------------------------------------------
+# Flat timing
+# ------------------------------------------------------------
+
+# One sta session for each mode and corner
+.PHONY: check-flat-timing check-flat-timing-bad
+check-flat-timing:
+	@mkdir -p $(CHECK_BUILD)/flat_timing; worst=0; \
+	$(foreach corner, $(CHECK_CORNERS), $(foreach mode, $(CHECK_MODES), \
+	  $(call check_session,$(CHECK_BUILD)/flat_timing/$(mode)_$(corner).txt, \
+	    $(call flat_inputs,$(corner)) MODE=$(mode) REPORT=$(CHECK_BUILD)/flat_timing/$(mode)_$(corner).txt \
+	    $(CHECK_STA) scripts/check_flat_timing.tcl))) \
+	exit $$worst
+
+check-flat-timing-bad:
+	@mkdir -p $(CHECK_BUILD)/bad; worst=0; \
+	$(call check_session,$(CHECK_BUILD)/bad/flat_timing.txt, \
+	  $(call flat_inputs,slow) MODE=func REPORT=$(CHECK_BUILD)/bad/flat_timing.txt \
+	  CHECK_OVERRIDE=tests/cases/flat_timing_bad.tcl $(CHECK_STA) scripts/check_flat_timing.tcl) \
+	$(call check_bad,$(CHECK_BUILD)/bad/flat_timing.txt,without parasitics)
+
+# ------------------------------------------------------------
+# Clock insertion and skew
+# ------------------------------------------------------------
+
+.PHONY: check-clock-tree check-clock-tree-bad
+check-clock-tree:
+	@mkdir -p $(CHECK_BUILD)/clock_tree; worst=0; \
+	$(foreach corner, $(CHECK_CORNERS), \
+	  $(call check_session,$(CHECK_BUILD)/clock_tree/$(corner).txt, \
+	    $(call flat_inputs,$(corner)) REPORT=$(CHECK_BUILD)/clock_tree/$(corner).txt \
+	    $(CHECK_STA) scripts/check_clock_tree.tcl)) \
+	exit $$worst
+
+check-clock-tree-bad:
+	@mkdir -p $(CHECK_BUILD)/bad; worst=0; \
+	$(call check_session,$(CHECK_BUILD)/bad/clock_tree.txt, \
+	  $(call flat_inputs,slow) REPORT=$(CHECK_BUILD)/bad/clock_tree.txt \
+	  CHECK_OVERRIDE=tests/cases/clock_tree_bad.tcl $(CHECK_STA) scripts/check_clock_tree.tcl) \
+	$(call check_bad,$(CHECK_BUILD)/bad/clock_tree.txt,^FAIL skew)
+
+# ------------------------------------------------------------
+# Utilization, spare cells and decap
+# ------------------------------------------------------------
+
+.PHONY: check-physical check-physical-bad
+check-physical:
+	@mkdir -p $(CHECK_BUILD)/physical; worst=0; \
+	$(call check_session,$(CHECK_BUILD)/physical/dxe_channel.txt, \
+	  LEVEL=dxe_channel ODB=$(CHECK_CHANNEL_FINAL) REPORT=$(CHECK_BUILD)/physical/dxe_channel.txt \
+	  $(CHECK_OPENROAD) scripts/check_physical.tcl) \
+	$(call check_session,$(CHECK_BUILD)/physical/dxe_top.txt, \
+	  LEVEL=dxe_top ODB=$(CHECK_TOP_FINAL) REPORT=$(CHECK_BUILD)/physical/dxe_top.txt \
+	  $(CHECK_OPENROAD) scripts/check_physical.tcl) \
+	exit $$worst
+
+check-physical-bad:
+	@mkdir -p $(CHECK_BUILD)/bad; worst=0; \
+	$(call check_session,$(CHECK_BUILD)/bad/physical.txt, \
+	  LEVEL=dxe_channel ODB=$(CHECK_CHANNEL_FINAL) REPORT=$(CHECK_BUILD)/bad/physical.txt \
+	  CHECK_OVERRIDE=tests/cases/physical_bad.tcl $(CHECK_OPENROAD) scripts/check_physical.tcl) \
+	$(call check_bad,$(CHECK_BUILD)/bad/physical.txt,^FAIL spare_reach)
+
+# ------------------------------------------------------------
+# Static IR drop
+# ------------------------------------------------------------
+
+# The workload run on both netlists, recorded over its peak window
+.PHONY: check-activity
+check-activity:
+	scripts/workload_activity --channel $(CHECK_ACTIVITY_CHANNEL) --top $(CHECK_ACTIVITY_TOP) \
+	  --out $(CHECK_BUILD)/activity --jobs $(CHECK_THREADS)
+
+# The partition is analysed first. The top takes its power for each
+# partition instance and adds its drop to the top's own.
+check_ir_inputs = SPEF=$(if $(filter 1,$(CHECK_ESTIMATE)),,$(CHECK_$(1)_SPEF_typ)) \
+                  ACTIVITY=$(CHECK_ACTIVITY) ESTIMATE=$(CHECK_ESTIMATE) FLOW_HOME=$(FLOW_HOME)
+CHECK_CHANNEL_SPEF_typ ?= $(CHECK_CHANNEL_BUILD)/6_final.spef
+CHECK_TOP_SPEF_typ     ?= $(CHECK_TOP_BUILD)/6_final.spef
+
+.PHONY: check-ir check-ir-bad
+check-ir:
+	@mkdir -p $(CHECK_BUILD)/ir; worst=0; \
+	$(call check_session,$(CHECK_BUILD)/ir/dxe_channel.txt, \
+	  LEVEL=dxe_channel ODB=$(CHECK_CHANNEL_FINAL) SDC=sdc/dxe_channel_func.sdc \
+	  LIBS="$(CHECK_TYP_LIBS)" ACTIVITY_SCOPE=$(CHECK_CHANNEL_SCOPE) $(call check_ir_inputs,CHANNEL) \
+	  REPORT=$(CHECK_BUILD)/ir/dxe_channel.txt $(CHECK_OPENROAD) scripts/check_ir.tcl) \
+	if [ $$worst -eq 0 ]; then \
+	$(call check_session,$(CHECK_BUILD)/ir/dxe_top.txt, \
+	  LEVEL=dxe_top ODB=$(CHECK_TOP_FINAL) SDC=sdc/dxe_top_func.sdc VSRC=$(CHECK_SUPPLY_TAPS) \
+	  LIBS="$(CHECK_TYP_LIBS) $(CHECK_CHANNEL_VIEW)" ACTIVITY_SCOPE=$(CHECK_TOP_SCOPE) \
+	  CHANNEL_REPORT=$(CHECK_BUILD)/ir/dxe_channel.txt $(call check_ir_inputs,TOP) \
+	  REPORT=$(CHECK_BUILD)/ir/dxe_top.txt $(CHECK_OPENROAD) scripts/check_ir.tcl) \
+	fi; \
+	exit $$worst
+
+# The top's session alone, on the partition's figures from check-ir
+check-ir-bad:
+	@mkdir -p $(CHECK_BUILD)/bad; worst=0; \
+	$(call check_session,$(CHECK_BUILD)/bad/ir.txt, \
+	  LEVEL=dxe_top ODB=$(CHECK_TOP_FINAL) SDC=sdc/dxe_top_func.sdc VSRC=$(CHECK_SUPPLY_TAPS) \
+	  LIBS="$(CHECK_TYP_LIBS) $(CHECK_CHANNEL_VIEW)" ACTIVITY_SCOPE=$(CHECK_TOP_SCOPE) \
+	  CHANNEL_REPORT=$(CHECK_BUILD)/ir/dxe_channel.txt $(call check_ir_inputs,TOP) \
+	  CHECK_OVERRIDE=tests/cases/ir_bad.tcl REPORT=$(CHECK_BUILD)/bad/ir.txt \
+	  $(CHECK_OPENROAD) scripts/check_ir.tcl) \
+	$(call check_bad,$(CHECK_BUILD)/bad/ir.txt,^FAIL VDD_drop)
+
+.PHONY: checks-layout
+checks-layout: check-flat-timing check-flat-timing-bad check-clock-tree check-clock-tree-bad \
+               check-physical check-physical-bad check-activity check-ir check-ir-bad
 
 # ------------------------------------------------------------
 # All

@@ -1,0 +1,111 @@
+# ============================================================
+# check_flat_timing.tcl    Setup and hold across both levels
+# ============================================================
+
+set check_name check_flat_timing
+set results {}
+
+proc judge {item passed value target} {
+  lappend ::results [format "%-4s %-24s %-34s %s" [expr {$passed ? "PASS" : "FAIL"}] $item $value $target]
+}
+
+proc figure {item value} {
+  lappend ::results [format "%-4s %-24s %s" "" $item $value]
+}
+
+proc finish {verdict {message ""}} {
+  global report results check_name
+  set title "$check_name $::env(MODE) $::env(CORNER)"
+  set lines [concat [list $title] $results \
+    [list "$title: $verdict[expr {$message eq "" ? "" : " ($message)"}]"]]
+  file mkdir [file dirname $report]
+  set file [open $report w]
+  puts $file [join $lines \n]
+  close $file
+  puts [join $lines \n]
+  exit [dict get {PASS 0 FAIL 1 ERROR 2} $verdict]
+}
+
+source scripts/flat_session.tcl
+figure parasitics "$parasitics, $clocks clocks"
+
+# ------------------------------------------------------------
+# Constraint coverage
+# ------------------------------------------------------------
+
+# A register input or an output that no clocked path reaches. Clock
+# pins, pins in the clock network and SRAM pins that their Liberty
+# does not check have no check to make, and are left out.
+set registers [dict create]
+foreach cell [all_registers -cells] {
+  dict set registers [get_full_name $cell] 1
+}
+set unchecked [captured "unconstrained endpoints" {
+  report_checks -unconstrained -path_group unconstrained -format end -group_path_count 1000000
+}]
+set loose {}
+foreach line [split $unchecked \n] {
+  if {![regexp {^(\S+) \((\S+)\)\s+INF} $line -> name cell]} continue
+  if {$cell ne "output"} {
+    set pin [get_pins $name]
+    if {[get_property $pin direction] ne "input" || [get_property $pin is_clock]} continue
+    if {[string match RM_IHPSG13_* $cell]} continue
+    if {![dict exists $registers [get_full_name [get_cells -of_objects $pin]]]} continue
+  }
+  lappend loose $name
+}
+set setup_check [captured check_setup {
+  check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay \
+    -loops -generated_clocks
+}]
+set setup_lines [regexp -all -inline -line {^\S.*$} $setup_check]
+judge constraints [expr {![llength $loose] && ![llength $setup_lines]}] \
+  [expr {[llength $loose] ? "[llength $loose] unconstrained, [lindex $loose 0]" :
+         ([llength $setup_lines] ? [lindex $setup_lines 0] : "clean")}] \
+  "every endpoint constrained"
+
+# This count includes the registers behind the fail log's clock
+# multiplexers, whose select is held in every mode and whose paths are
+# timed on one clock. It is given, not judged.
+set multiple [captured "multiple clocks" { check_setup -multiple_clock }]
+figure multiple_clocks [expr {[regexp {There are (\d+) register} $multiple -> count] ? "$count register clock pins" : "none"}]
+
+# ------------------------------------------------------------
+# Setup and hold
+# ------------------------------------------------------------
+
+set paths [file rootname $report]_paths.rpt
+set file [open $paths w]
+close $file
+foreach {side label} {max setup min hold} {
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+  set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+  if {$worst eq "INF" || $worst > 1e20} {
+    judge ${label}_slack 0 "no $label check" ">= 0"
+    continue
+  }
+  judge ${label}_slack [expr {$worst >= 0.0}] \
+    [format "%.3f ns, TNS %.3f ns" $worst $total] ">= 0"
+
+  # worst endpoint of each path group
+  set groups [captured "worst $label paths" {
+    report_checks -path_delay $side -group_path_count 1 -format end
+  }]
+  foreach {- group endpoint slack} [regexp -all -inline -line \
+      {group ([^\n]+)\n(?:.*\n){4}(\S+) \(\S+\)\s+\S+\s+\S+\s+(\S+)} $groups] {
+    figure "$label $group" [format "%7.3f %s" $slack $endpoint]
+  }
+  report_checks -path_delay $side -group_path_count 10 -sort_by_slack -format end >> $paths
+  report_checks -path_delay $side -group_path_count 3 -sort_by_slack -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 3 >> $paths
+}
+
+# ------------------------------------------------------------
+# Verdict
+# ------------------------------------------------------------
+
+set failed [llength [lsearch -all $results FAIL*]]
+if {$failed} {
+  finish FAIL "$failed items"
+}
+finish PASS

@@ -1,0 +1,127 @@
+# ============================================================
+# flat_session.tcl    Flat dxe_top timing session for the checks
+# ============================================================
+
+# The caller defines judge, figure and finish, and sets check_name.
+
+set corner  $::env(CORNER)
+set mode    $::env(MODE)
+set report  $::env(REPORT)
+set partition_instances {u_ch0 u_ch1 u_ch2 u_ch3}
+set spef_instances      $partition_instances
+if {[info exists ::env(CHECK_OVERRIDE)] && $::env(CHECK_OVERRIDE) ne ""} {
+  source $::env(CHECK_OVERRIDE)
+}
+
+set cell_corner(slow) slow_1p08V_125C
+set cell_corner(fast) fast_1p32V_m40C
+set sram_corner(slow) slow_1p08V_125C
+set sram_corner(fast) fast_1p32V_m55C
+
+set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set libs     [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib]
+foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
+  lappend libs $kit/sg13g2_sram/lib/${sram}_$sram_corner($corner).lib
+}
+set netlists [list $::env(CHANNEL_NETLIST) $::env(TOP_NETLIST)]
+set spefs    [list $::env(TOP_SPEF) $::env(CHANNEL_SPEF)]
+set sdc      sdc/dxe_top_$mode.sdc
+
+foreach file [concat $libs $netlists $spefs [list $sdc]] {
+  if {![file isfile $file]} {
+    finish ERROR "missing input $file"
+  }
+}
+
+# The output of a script, which must not fail
+proc captured {what script} {
+  sta::redirect_string_begin
+  set failed [catch {uplevel 1 $script} message]
+  set output [sta::redirect_string_end]
+  if {$failed} {
+    finish ERROR "$what: $message"
+  }
+  return $output
+}
+
+# Every warning while the design and its parasitics are read is taken
+# as unread input.
+proc read_quietly {what script} {
+  set output [uplevel 1 [list captured $what $script]]
+  set warnings [regexp -all -inline -line {^(Warning|Error).*$} $output]
+  if {[regexp {pin (\S+):\d+ not found} [lindex $warnings 0] -> name]} {
+    finish ERROR "$what: [llength $warnings] warnings, first for $name, a net named like an instance"
+  }
+  if {[llength $warnings]} {
+    finish ERROR "$what: [llength $warnings] warnings, first: [lindex $warnings 0]"
+  }
+}
+
+# ------------------------------------------------------------
+# Libraries and netlists
+# ------------------------------------------------------------
+
+foreach lib $libs {
+  read_quietly "read_liberty [file tail $lib]" { read_liberty $lib }
+}
+foreach netlist $netlists {
+  read_quietly "read_verilog $netlist" { read_verilog $netlist }
+}
+read_quietly "link_design dxe_top" { link_design -no_black_boxes dxe_top }
+
+foreach instance $partition_instances {
+  set cell [get_cells -quiet $instance]
+  if {![llength $cell] || [get_property $cell ref_name] ne "dxe_channel"} {
+    finish ERROR "$instance is not a dxe_channel instance in the top netlist"
+  }
+}
+
+# ------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------
+
+# The top's own nets first, then each partition instance's nets under
+# its path.
+read_quietly "read_spef [file tail $::env(TOP_SPEF)]" { read_spef $::env(TOP_SPEF) }
+foreach instance $spef_instances {
+  read_quietly "read_spef -path $instance" { read_spef -path $instance $::env(CHANNEL_SPEF) }
+}
+
+set annotation [captured report_parasitic_annotation { report_parasitic_annotation -report_unannotated }]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
+    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  finish ERROR "report_parasitic_annotation gave no count"
+}
+
+# Outputs that drive no net, such as those of spare cells and unused
+# SRAM ports, have nothing to annotate.
+set missing {}
+set open_outputs 0
+foreach line [regexp -all -inline -line {^ \S+$} $annotation] {
+  set name [string trim $line]
+  set pin  [get_pins -quiet $name]
+  if {[llength $pin]} {
+    set net [$pin net]
+    if {$net eq "NULL" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+      incr open_outputs
+      continue
+    }
+  }
+  lappend missing $name
+}
+if {[llength $missing] || $partial > 0} {
+  finish ERROR "[expr {[llength $missing] + $partial}] drivers without parasitics, first [lindex $missing 0]"
+}
+figure unloaded_outputs $open_outputs
+
+# ------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------
+
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled      1
+set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] ? $::env(CLOCK_TREE_BUILT) : 1}]
+read_quietly "read_sdc $sdc" { read_sdc $sdc }
+
+set parasitics [expr {[info exists ::env(ESTIMATE)] && $::env(ESTIMATE) ? "placement estimate" : "extracted"}]
+set clocks     [expr {$::clock_tree_built ? "propagated" : "ideal"}]
