@@ -160,3 +160,26 @@ top-synth: channel-views
 
 .PHONY: all
 all: channel top
+
+# ------------------------------------------------------------
+# Sign-off of both levels
+# ------------------------------------------------------------
+
+# Both levels from the committed files to GDS, the sign-off command at
+# each level (the partition's run must be in build/signoff, where the
+# top's levels check reads it), then the project's own checks on the
+# final netlists and layouts. A failing step does not stop the later
+# ones, and the exit status is 1 if any step failed.
+SIGNOFF_NETLISTS := $(CHANNEL_BUILD)/6_final.v $(TOP_BUILD)/6_final.v
+
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) channel-backend || status=1; \
+	signoff run signoff/dxe_channel.toml -j $(CHANNEL_THREADS) || status=1; \
+	$(MAKE) top-backend TOP_CHANNEL_VIEWS=$(CHANNEL_FINAL_VIEWS) || status=1; \
+	signoff run signoff/dxe_top.toml -j $(CHANNEL_THREADS) || status=1; \
+	$(MAKE) checks checks-layout check-scan-shift-top CHECK_CHANNEL_ODB=$(CHANNEL_BUILD)/6_final.odb \
+	  CHECK_TOP_ODB=$(TOP_BUILD)/6_final.odb XPROP_NETLIST="$(SIGNOFF_NETLISTS)" \
+	  BIST_TAP_NETLIST="$(SIGNOFF_NETLISTS)" || status=1; \
+	exit $$status

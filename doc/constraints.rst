@@ -260,6 +260,21 @@ stays a constrained register. Decap cells fill a share of every gap in the
 rows after detailed placement, until they reach 3% of the cell area, and are
 dont_touch.
 
+4.6 Clock Tree
+--------------
+
+The tree is built by ``clock_tree_synthesis`` from ``sg13g2_buf_4``,
+``sg13g2_buf_8`` and ``sg13g2_buf_16``, with leaf clusters of at most eight
+sinks and a buffer every 100 um, because Liberty's fanout limit of 8 binds
+clock nets too. The SRAM clock pins do not take the registers' mean
+arrival. The read path from an SRAM to its data register carries about
+0.14 pF of wire from the SRAM's bottom edge to the logic and has the least
+slack in the partition, while the paths into the SRAMs have about 2 ns to
+spare, so the SRAMs are clocked about 0.85 ns early. After the tree is
+built, their clock pins leave the delay chain that the tree builder puts
+ahead of them and hang on the net before it, through a trunk buffer and one
+``sg13g2_buf_16`` at each SRAM's channel mouth (run 005).
+
 5. Channel Partition Flow
 =========================
 
@@ -271,21 +286,27 @@ inputs changes. The stages are given in the following table.
 
 .. table:: Partition flow stages
 
-   ===================== =================== =============================================================
-   Target                Database            Content
-   ===================== =================== =============================================================
-   ``channel-synth``     ``1_synth.odb``     ORFS synthesis, mapped at the slow corner
-   ``channel-floorplan`` ``2_floorplan.odb`` tie cells, outline, SRAM column, channels, feed buffers, pins
-   ``channel-scan``      ``2_scan.odb``      scan flip-flops, ahead of the grid
-   ``channel-pdn``       ``2_pdn.odb``       power grid
-   ``channel-place``     ``3_place.odb``     placement, scan chains, spare cells, repair, decap
-   ``channel-check``                         floorplan and scan targets, and the bad case
-   ``channel-png``                           picture of the placed partition
-   ``channel-views``     ``views/``          abstract LEF, Liberty at slow, typical and fast
-   ``channel-early``                         early sign-off run on the placed database
-   ===================== =================== =============================================================
+   ======================= =================== =============================================================
+   Target                  Database            Content
+   ======================= =================== =============================================================
+   ``channel-synth``       ``1_synth.odb``     ORFS synthesis, mapped at the slow corner
+   ``channel-floorplan``   ``2_floorplan.odb`` tie cells, outline, SRAM column, channels, feed buffers, pins
+   ``channel-scan``        ``2_scan.odb``      scan flip-flops, ahead of the grid
+   ``channel-pdn``         ``2_pdn.odb``       power grid
+   ``channel-place``       ``3_place.odb``     placement, scan chains, spare cells, repair, decap
+   ``channel-check``                           floorplan and scan targets, and the bad case
+   ``channel-png``                             picture of the placed partition
+   ``channel-views``       ``views/``          abstract LEF, Liberty at slow, typical and fast
+   ``channel-early``                           early sign-off run on the placed database
+   ``channel-cts``         ``4_cts.odb``       clock tree, early SRAM clock, setup and hold repair
+   ``channel-route``       ``5_route.odb``     global route, antenna diodes, detailed route, SPEF
+   ``channel-eco``         ``5_eco.odb``       repair on the extracted parasitics, incremental route
+   ``channel-finish``      ``6_final.odb``     filler cells, DEF, final SPEF and timing
+   ``channel-gds``         ``6_final.gds``     GDS with cell and SRAM layouts, metal and active fill
+   ``channel-final-views`` ``final_views/``    routed abstract LEF, Liberty at slow, typical and fast
+   ======================= =================== =============================================================
 
-Every OpenROAD session runs on 6 threads. The scan flip-flops are swapped
+Every OpenROAD session runs on 8 threads. The scan flip-flops are swapped
 before the grid is built, because ``scan_replace`` fails on IHP once the grid
 exists. The eight chains are stitched after global placement, in a serpentine
 order over bands of four rows, and are balanced in length. Falling-edge

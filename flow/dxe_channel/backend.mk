@@ -10,7 +10,8 @@ CHANNEL_GDS_INPUTS  := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
 channel_inputs_cts         := $(CHANNEL_BUILD)/3_place.odb $(CHANNEL_FLOW)/cts.tcl $(CHANNEL_COMMON)
 channel_inputs_route       := $(CHANNEL_BUILD)/4_cts.odb $(CHANNEL_FLOW)/route.tcl $(CHANNEL_COMMON)
 channel_inputs_eco         := $(CHANNEL_BUILD)/5_route.odb $(CHANNEL_FLOW)/route_eco.tcl $(CHANNEL_COMMON)
-channel_inputs_finish      := $(CHANNEL_BUILD)/5_eco.odb $(CHANNEL_FLOW)/finish.tcl $(CHANNEL_COMMON)
+channel_inputs_close       := $(CHANNEL_BUILD)/5_eco.odb $(CHANNEL_FLOW)/route_close.tcl $(CHANNEL_COMMON)
+channel_inputs_finish      := $(CHANNEL_BUILD)/5_close.odb $(CHANNEL_FLOW)/finish.tcl $(CHANNEL_COMMON)
 channel_inputs_gds         := $(CHANNEL_BUILD)/6_final.def $(CHANNEL_FLOW)/gds.py $(CHANNEL_GDS_INPUTS)
 channel_inputs_final_views := $(CHANNEL_BUILD)/6_final.odb $(CHANNEL_BUILD)/6_final.spef $(CHANNEL_FLOW)/backend_views.tcl $(CHANNEL_COMMON)
 channel_inputs_route_image := $(CHANNEL_BUILD)/6_final.odb $(CHANNEL_FLOW)/route_image.tcl
@@ -33,10 +34,14 @@ $(CHANNEL_BUILD)/5_route.spef: $(CHANNEL_BUILD)/5_route.odb
 $(CHANNEL_BUILD)/5_eco.odb: $(CHANNEL_KEYS)/eco.key $(CHANNEL_BUILD)/5_route.spef
 	$(call channel_stage,eco,$(CHANNEL_OPENROAD) $(CHANNEL_FLOW)/route_eco.tcl)
 
+# Setup and hold on the extraction scaled as sign-off scales it
+$(CHANNEL_BUILD)/5_close.odb: $(CHANNEL_KEYS)/close.key
+	$(call channel_stage,close,$(CHANNEL_OPENROAD) $(CHANNEL_FLOW)/route_close.tcl)
+
 $(CHANNEL_BUILD)/6_final.odb: $(CHANNEL_KEYS)/finish.key
 	$(call channel_stage,finish,$(CHANNEL_OPENROAD) $(CHANNEL_FLOW)/finish.tcl)
 
-$(CHANNEL_BUILD)/6_final.def $(CHANNEL_BUILD)/6_final.spef: $(CHANNEL_BUILD)/6_final.odb
+$(CHANNEL_BUILD)/6_final.def $(CHANNEL_BUILD)/6_final.spef $(CHANNEL_BUILD)/6_final.v: $(CHANNEL_BUILD)/6_final.odb
 
 # ------------------------------------------------------------
 # Layout
@@ -73,11 +78,12 @@ $(CHANNEL_FINAL_VIEWS)/dxe_channel_fast.lib: $(CHANNEL_FINAL_VIEWS)/dxe_channel.
 channel-signoff: $(CHANNEL_BUILD)/6_final.odb $(CHANNEL_BUILD)/6_final.gds signoff/dxe_channel.toml
 	signoff run signoff/dxe_channel.toml -j $(CHANNEL_THREADS) --out build/signoff_channel
 
-.PHONY: channel-cts channel-route channel-eco channel-finish channel-gds channel-final-views
+.PHONY: channel-cts channel-route channel-eco channel-close channel-finish channel-gds channel-final-views
 .PHONY: channel-route-png channel-backend
 channel-cts:         $(CHANNEL_BUILD)/4_cts.odb
 channel-route:       $(CHANNEL_BUILD)/5_route.odb
 channel-eco:         $(CHANNEL_BUILD)/5_eco.odb
+channel-close:       $(CHANNEL_BUILD)/5_close.odb
 channel-finish:      $(CHANNEL_BUILD)/6_final.odb
 channel-gds:         $(CHANNEL_BUILD)/6_final.gds
 channel-final-views: $(CHANNEL_FINAL_VIEWS)/dxe_channel.lef

@@ -8,7 +8,7 @@ set build   $::env(BUILD)
 set reports $build/reports
 
 read_libraries $sram_master
-read_db $build/5_eco.odb
+read_db $build/5_close.odb
 
 # ------------------------------------------------------------
 # Filler cells
@@ -50,6 +50,7 @@ puts "nets renamed apart from their instances: $renamed"
 # Written ahead of extraction, which drops the router's patches.
 write_db  $build/6_final.odb
 write_def $build/6_final.def
+write_verilog $build/6_final.v
 
 # ------------------------------------------------------------
 # Timing on extracted parasitics

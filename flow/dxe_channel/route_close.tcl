@@ -1,0 +1,154 @@
+# ============================================================
+# route_close.tcl    Channel partition timing closure on the routed wires
+# ============================================================
+
+source flow/common/session.tcl
+source $::env(SETTINGS)
+set build   $::env(BUILD)
+set reports $build/reports
+
+read_libraries $sram_master
+read_db $build/5_eco.odb
+set ::clock_tree_built 1
+read_constraints sdc/dxe_channel_flow.sdc
+set_parasitics
+set_dont_use $dont_use_cells
+set_routing_layers -signal [join $signal_layers -]
+foreach {layer adjustment} {Metal2 0.4 Metal3 0.3 Metal4 0.0 Metal5 0.0} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# The SRAM feed buffers and their output nets share names, and a net
+# named like an instance loses its parasitics in the timer, so such a
+# net takes a suffix.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  set new_name ${name}_net
+  while {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} {
+    append new_name _
+  }
+  $net rename $new_name
+}
+
+# Sign-off takes the kit's nominal extraction rules with capacitance
+# scaled by 1.12 at the slow corner and 0.88 at the fast one, so the
+# repair reads the same scaling, written into each SPEF's unit line.
+proc read_scaled_spef {spef} {
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set scaled [file rootname $spef]_$corner.spef
+    set input  [open $spef r]
+    set output [open $scaled w]
+    while {[gets $input line] >= 0} {
+      if {[string match {\*C_UNIT 1 PF} $line]} {
+        set line "*C_UNIT $scale PF"
+      }
+      puts $output $line
+    }
+    close $input
+    close $output
+    read_spef -corner $corner $scaled
+  }
+}
+
+set setup_margin 0.05
+set hold_margin  0.05
+set rcx_rules    $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set drt_report   $reports/5_close_drc.rpt
+
+proc slack_summary {label} {
+  format "%-8s hold slow %7.3f  fast %7.3f  setup slow %7.3f  tns %9.3f" $label \
+    [sta::time_sta_ui [sta::worst_slack_scene slow min]] \
+    [sta::time_sta_ui [sta::worst_slack_scene fast min]] \
+    [sta::time_sta_ui [sta::worst_slack_scene slow max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd slow max]]
+}
+
+# ------------------------------------------------------------
+# Repair on scaled parasitics
+# ------------------------------------------------------------
+
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/5_close_before.spef
+read_scaled_spef $build/5_close_before.spef
+set before [slack_summary before]
+puts $before
+global_route -start_incremental
+
+set cells [dict create]
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
+detailed_placement -max_displacement {1000 500}
+optimize_mirroring
+
+# Every net at a new, moved or resized cell loses its wires and is
+# routed anew.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $cells $name] && [dict get $cells $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "nets routed again after repair: [dict size $touched]"
+global_route -end_incremental
+global_connect
+
+detailed_route -output_drc $drt_report -drc_report_iter_step 5 -verbose 1
+
+# ------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------
+
+for {set round 1} {$round <= 3} {incr round} {
+  set antennas [check_antennas -report_file $reports/5_close_antenna.rpt]
+  if {!$antennas} break
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+  global_connect
+  detailed_route -output_drc $drt_report -drc_report_iter_step 5 -verbose 1
+}
+
+# ------------------------------------------------------------
+# Checks and database
+# ------------------------------------------------------------
+
+check_legal $reports/5_close_legal.rpt
+check_supplies
+set antennas [check_antennas -report_file $reports/5_close_antenna.rpt]
+set markers 0
+if {[file exists $drt_report]} {
+  set markers [llength [regexp -all -inline -line {^\s*violation type:} [read [open $drt_report]]]]
+}
+report_design_area
+write_db $build/5_close.odb
+if {![design_is_routed]} {
+  error "the partition has unrouted nets"
+}
+
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/5_close.spef
+read_scaled_spef $build/5_close.spef
+set after [slack_summary after]
+set file [open $reports/5_close_summary.txt w]
+puts $file $before
+puts $file $after
+puts $file "nets_rerouted       [dict size $touched]"
+puts $file "drc_markers         $markers"
+puts $file "antenna_violations  $antennas"
+close $file
