@@ -15,7 +15,19 @@ means that the stage did not produce the figure.
    002   dxe_channel, placement       placement   -0.357   -6.47     --       1,303     --    1916.64 x 1277.64
    003   dxe_top, placement           placement   0.00     0.00      -0.63    8,652     --    4552.92 x 3035.28
    004   dxe_channel, back end        global rte  -0.724   --        0.067    0         --    1916.64 x 1277.64
+   005   dxe_channel, BIST copies,    tree        -0.001   -0.001    0.068    1,255     --    52.3% placed
+         early SRAM clock
+   006   dxe_channel, routed, whole   sign-off    -0.120   -0.290    0.063    0         3     55.9% routed
+         sign-off (second run)
+   007   dxe_top, spine congestion,   global rte  -1.450   -620      -0.075   0         --    4552.92 x 3035.28
+         tree, global route
    ===== ============================ =========== ======== ========= ======== ========= ===== =================
 
 The pictures of the placed levels are ``dxe_channel_place.png`` and
-``dxe_top_place.png``.
+``dxe_top_place.png``, and that of the routed partition is
+``dxe_channel_route.png``. Each is written by the flow's picture target
+(``make channel-png``, ``make top-png``, ``make channel-route-png``) and
+reduced to 900 pixels with ImageMagick (``convert -resize 900x -colors 64``).
+Figures of run 006 on WNS and TNS are sign-off's, on the extraction
+scaled as the sign-off scales it; the DRC column counts sign-off's
+violations of the first whole run. The overflow of run 005 is that of the global route at placement.

@@ -6,6 +6,7 @@ source flow/dxe_top/setup.tcl
 
 read_stage pdn
 read_top_sdc
+model_partition_latency
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -13,9 +14,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # Signals route on Metal1 to Metal5. Global routing plans Metal2 to
 # Metal5 and leaves Metal1 to pin access.
 set_routing_layers -signal Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_route_adjustments
 
 # ------------------------------------------------------------
 # Global placement
@@ -40,6 +39,11 @@ estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement
 repair_timing -setup
+
+# The logic is legalized before decap and spares are seeded beside it.
+# Without this pass, a gate that legalization moved 1 mm along a
+# channel ended outside every spare group's reach.
+detailed_placement
 
 # ------------------------------------------------------------
 # Decap
@@ -173,6 +177,7 @@ foreach inst [$block getInsts] {
 }
 set farthest [expr {$farthest / $dbu}]
 if {$farthest > 150.0} {
+  write_db $build/placed_failed.odb
   error "a cell lies [format %.1f $farthest] um from the nearest spare group"
 }
 

@@ -8,6 +8,7 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_log RM_IHPSG13_2P_512x32_c2_bm_bist
 set flow_sdc sdc/dxe_top_func.sdc
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # ------------------------------------------------------------
 # Views
@@ -37,10 +38,101 @@ proc read_stage {name} {
   source $platform/setRC.tcl
 }
 
+# From the clock tree on, hold is repaired at the fast corner, so the
+# slow and fast views are read into one session.
+proc read_top_corners {} {
+  global platform sram_dir sram_log views
+  define_corners slow fast
+  foreach {corner cells rams} {
+    slow sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C
+    fast sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C
+  } {
+    read_liberty -corner $corner $platform/lib/$cells.lib
+    read_liberty -corner $corner $sram_dir/lib/${sram_log}_$rams.lib
+    read_liberty -corner $corner $views/dxe_channel_$corner.lib
+  }
+}
+
+proc read_backend_stage {name} {
+  global build platform
+  read_top_corners
+  read_db $build/$name.odb
+  source $platform/setRC.tcl
+}
+
 proc write_stage {name} {
   global build
   write_db $build/$name.tmp.odb
   file rename -force $build/$name.tmp.odb $build/$name.odb
+}
+
+# ------------------------------------------------------------
+# Partition clock latency
+# ------------------------------------------------------------
+
+# A partition's flops see its clock pin's arrival plus its internal
+# insertion delay, which its Liberty view gives as the min and max
+# clock tree path of core_clk. A view written with ideal clocks reads
+# a minimum of zero and carries no insertion delay.
+proc partition_insertion {corner} {
+  global views
+  set file [open $views/dxe_channel_$corner.lib]
+  set text [read $file]
+  close $file
+  set paths {}
+  foreach kind {min max} {
+    set start [string first "${kind}_clock_tree_path" $text]
+    if {$start < 0 || ![regexp {values\s*\(\s*"([-0-9.eE+]+)} \
+        [string range $text $start [expr {$start + 200}]] -> value]} {
+      error "dxe_channel_$corner.lib gives no ${kind}_clock_tree_path for core_clk"
+    }
+    dict set paths $kind $value
+  }
+  if {[dict get $paths min] <= 0.0} {
+    set paths {min 0.0 max 0.0}
+  }
+  return $paths
+}
+
+# Before the tree, the partitions' clock pins get a latency of minus
+# their maximum insertion delay, which is that of their registers (the
+# minimum is that of their early SRAM clocks). The tree later drives
+# the pins that much early, so ideal-clock timing already sees the
+# partition flops in step with the top's.
+proc model_partition_latency {} {
+  set paths [partition_insertion slow]
+  set latency [expr {-[dict get $paths max]}]
+  set pins [get_pins -of_objects [get_cells u_ch*] -filter "lib_pin_name == core_clk"]
+  if {[llength $pins] != 4} {
+    error "expected four partition clock pins, found [llength $pins]"
+  }
+  if {$latency != 0.0} {
+    set_clock_latency $latency $pins
+  }
+  puts [format "partition clock pins at %.3f ns before the tree" $latency]
+}
+
+# From the clock tree on, clock nets route on Metal4 and Metal5 and are
+# estimated with Metal5's resistance and capacitance. With the
+# platform's mean clock wire (2.5 ohm/um) and buffers every 150 um,
+# the 4.9 mm trunk from the southwest corner put the top's flip-flops
+# at 4.7 to 5.3 ns, over the 5.1 ns limit.
+proc set_clock_layers {} {
+  set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+  set_wire_rc -clock -layer Metal5
+}
+
+# Global route adjustments, the same from placement to routing. The
+# spine carries every wire between the partitions, the log macros and
+# the ports along its length, on Metal3 and Metal5 alone where the
+# macros stand. With the adjustments of a dense block (0.65, 0.5, 0.15
+# and 0.15 on Metal2 to Metal5) its horizontal tracks overflowed by
+# 8,487 on a free placement and by 28,122 on one with the merge held
+# at the centre. With these the latter left 959 and the free one none.
+proc set_route_adjustments {} {
+  foreach {layer adjustment} {Metal2 0.3 Metal3 0.15 Metal4 0.0 Metal5 0.0} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
 }
 
 # ------------------------------------------------------------

@@ -1,10 +1,14 @@
 # ============================================================
-# top.mk    dxe_top flow targets, synthesis to placement
+# top.mk    dxe_top flow targets, synthesis to GDS
 # ============================================================
 
+# The partition's placed views serve the top's early runs. The back end
+# is built from the routed partition's, with
+# TOP_CHANNEL_VIEWS=build/dxe_channel/final_views from synthesis on.
 TOP_BUILD         ?= build/dxe_top
 TOP_FLOW          := flow/dxe_top
 TOP_CHANNEL_VIEWS ?= build/dxe_channel/views
+TOP_CHANNEL_GDS   ?= build/dxe_channel/6_final.gds
 TOP_THREADS       := 4
 
 TOP_RTL ?= $(sort $(wildcard rtl/dxe_top.v rtl/dxe_top_*.v)) \
@@ -28,6 +32,7 @@ TOP_OPENROAD := $(TOP_ENV) openroad -no_init -no_splash -threads $(TOP_THREADS) 
 # Each stage checks its own inputs' content, so the targets are phony
 # and only order the stages.
 .PHONY: top-synth top-floorplan top-scan top-pdn top-place top-png top
+.PHONY: top-cts top-route top-eco top-finish top-gds top-route-png top-backend
 
 top-synth:
 	@$(TOP_STAGE) synth $(TOP_BUILD) $(TOP_BUILD)/synth.v $(TOP_RTL) $(TOP_VIEWS) \
@@ -59,4 +64,51 @@ top-png: top-place
 	  $(TOP_ENV) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(TOP_THREADS) \
 	  -gui -exit $(TOP_FLOW)/image.tcl
 
-top: top-png
+# ------------------------------------------------------------
+# Back end
+# ------------------------------------------------------------
+
+TOP_BACKEND := $(TOP_SDC) $(TOP_VIEWS) $(TOP_FLOW)/setup.tcl
+
+top-cts: top-place
+	@$(TOP_STAGE) cts $(TOP_BUILD) $(TOP_BUILD)/cts.odb $(TOP_BUILD)/placed.odb $(TOP_BACKEND) \
+	  $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_report.tcl -- \
+	  $(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl
+
+# Detailed routing starts only from a global route without overflow.
+top-route: top-cts
+	@$(TOP_STAGE) route $(TOP_BUILD) $(TOP_BUILD)/route.odb $(TOP_BUILD)/cts.odb $(TOP_BACKEND) \
+	  $(TOP_FLOW)/route.tcl -- \
+	  $(TOP_OPENROAD) $(TOP_FLOW)/route.tcl
+
+top-eco: top-route
+	@$(TOP_STAGE) eco $(TOP_BUILD) $(TOP_BUILD)/eco.odb $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef \
+	  $(TOP_BACKEND) $(TOP_FLOW)/eco.tcl -- \
+	  $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl
+
+top-finish: top-eco
+	@$(TOP_STAGE) finish $(TOP_BUILD) $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/eco.odb $(TOP_BACKEND) \
+	  $(TOP_FLOW)/finish.tcl $(TOP_FLOW)/clock_report.tcl -- \
+	  $(TOP_OPENROAD) $(TOP_FLOW)/finish.tcl
+
+TOP_GDS_INPUTS := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
+                  $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
+                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+
+top-gds: top-finish
+	@$(TOP_STAGE) gds $(TOP_BUILD) $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.def \
+	  $(TOP_CHANNEL_GDS) $(TOP_CHANNEL_VIEWS)/dxe_channel.lef $(TOP_GDS_INPUTS) $(TOP_FLOW)/gds.py -- \
+	  klayout -b -r $(TOP_FLOW)/gds.py -rd in_def=$(TOP_BUILD)/6_final.def -rd out=$(TOP_BUILD)/6_final.gds \
+	  -rd tech=$(word 1,$(TOP_GDS_INPUTS)) -rd cells=$(word 2,$(TOP_GDS_INPUTS)) \
+	  -rd macros=$(word 3,$(TOP_GDS_INPUTS)) -rd partition=$(TOP_CHANNEL_GDS) \
+	  -rd partition_lef=$(TOP_CHANNEL_VIEWS)/dxe_channel.lef
+
+top-route-png: top-finish
+	@$(TOP_STAGE) route_png $(TOP_BUILD) $(TOP_BUILD)/dxe_top_route.png $(TOP_BUILD)/6_final.odb \
+	  $(TOP_FLOW)/route_image.tcl -- \
+	  $(TOP_ENV) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(TOP_THREADS) \
+	  -gui -exit $(TOP_FLOW)/route_image.tcl
+
+top-backend: top-gds top-route-png
+
+top: top-png top-backend

@@ -1,0 +1,126 @@
+# ============================================================
+# eco.tcl    Setup and hold repair on the routed dxe_top
+# ============================================================
+
+source flow/dxe_top/setup.tcl
+
+read_backend_stage route
+set ::clock_tree_built 1
+read_top_sdc
+
+set block [ord::get_db_block]
+
+set_clock_layers
+set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_slgcp_1 */sg13g2_sighold */sg13g2_dfrbp_2}]
+set_route_adjustments
+
+# The margin covers the difference between this extraction and the
+# sign-off's minimum-RC one at the fast corner.
+set hold_margin 0.1
+set drc_report  $build/reports/eco_drc.rpt
+
+proc slack_summary {label} {
+  format "%-8s setup slow %7.3f  hold slow %7.3f  hold fast %7.3f" $label \
+    [sta::time_sta_ui [sta::worst_slack_scene slow max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene slow min]] \
+    [sta::time_sta_ui [sta::worst_slack_scene fast min]]
+}
+
+# ------------------------------------------------------------
+# Repair on extracted parasitics
+# ------------------------------------------------------------
+
+estimate_parasitics -placement
+read_spef $build/route.spef
+set before [slack_summary before]
+puts $before
+
+global_route -start_incremental
+
+set cells [dict create]
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+unset_dont_touch [get_cells spare_*]
+repair_design
+repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -repair_tns 100
+# as after the tree, the nets between the edge pins and the partitions
+# get no hold buffers
+set edge_nets [get_nets {ch*_pat_* ch*_frm_*}]
+set_dont_touch $edge_nets
+repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
+unset_dont_touch $edge_nets
+detailed_placement
+optimize_mirroring
+set_dont_touch [get_cells spare_*]
+
+# Every net at a new, moved or resized cell loses its wires and is
+# routed again.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $cells $name] && [dict get $cells $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "nets routed again after repair: [dict size $touched]"
+global_route -end_incremental
+global_connect
+
+detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
+
+# ------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------
+
+# After detailed routing a repair takes one iteration, and each round
+# routes again.
+for {set round 1} {$round <= 3} {incr round} {
+  set antennas [check_antennas -report_file $build/reports/eco_antenna.rpt]
+  if {!$antennas} break
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+  global_connect
+  detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
+}
+
+# ------------------------------------------------------------
+# Checks and database
+# ------------------------------------------------------------
+
+check_placement -verbose
+check_macros
+check_supplies 0
+set antennas [check_antennas -report_file $build/reports/eco_antenna.rpt]
+set markers 0
+if {[file exists $drc_report]} {
+  set markers [llength [regexp -all -inline -line {^\s*violation type:} [read [open $drc_report]]]]
+}
+write_stage eco
+if {![design_is_routed]} {
+  error "dxe_top has unrouted nets after the repair"
+}
+
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/eco.spef
+read_spef $build/eco.spef
+set after [slack_summary after]
+puts $after
+
+set file [open $build/reports/eco_summary.txt w]
+puts $file $before
+puts $file $after
+puts $file [format "%-24s %8d" "nets routed again" [dict size $touched]]
+puts $file [format "%-24s %8d" "drc markers" $markers]
+puts $file [format "%-24s %8d" "antenna violations" $antennas]
+close $file

@@ -1,0 +1,195 @@
+# ============================================================
+# route.tcl    Antenna cells, global and detailed routing
+# ============================================================
+
+source flow/dxe_top/setup.tcl
+
+read_backend_stage cts
+set ::clock_tree_built 1
+read_top_sdc
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set_clock_layers
+set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_slgcp_1 */sg13g2_sighold */sg13g2_dfrbp_2}]
+set_route_adjustments
+
+# ------------------------------------------------------------
+# Antenna cells at the partitions
+# ------------------------------------------------------------
+
+# The partitions' abstract states no gate area, so the router's
+# antenna check can't see the gates behind their input pins, nor the
+# missing diffusion behind their outputs. A diode is placed beside
+# every partition input pin and beside every gate that a partition
+# output drives, before the global route.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_width  [$diode_master getWidth]
+set row_height   [$diode_master getHeight]
+
+proc add_diode {name net x y} {
+  global block diode_master
+  set diode [odb::dbInst_create $block $diode_master $name]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  return $diode
+}
+
+# The north row's outer pins face the core's edge across the rows cut
+# beside the partitions, so no row lies there. A diode for such a pin
+# would be legalized hundreds of um away, and its wire overflowed the
+# 40 um margin (29,031 overflow, all on pattern and frame nets). Those
+# pins get none, and are counted.
+set reach [expr {round(10.0 * $dbu)}]
+proc row_near {x y} {
+  global block reach
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$x >= [$box xMin] - $reach && $x <= [$box xMax] + $reach &&
+        $y >= [$box yMin] - $reach && $y <= [$box yMax] + $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set pin_diodes  0
+set pins_bare   0
+set gate_diodes 0
+set gates_seen  [dict create]
+foreach partition [$block getInsts] {
+  if {[[$partition getMaster] getName] ne "dxe_channel"} continue
+  set box [$partition getBBox]
+  foreach iterm [$partition getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+
+    if {[$iterm isInputSignal]} {
+      # just outside the partition edge nearest the pin
+      lassign [$iterm getAvgXY] found x y
+      set to_west  [expr {$x - [$box xMin]}]
+      set to_east  [expr {[$box xMax] - $x}]
+      set to_south [expr {$y - [$box yMin]}]
+      set to_north [expr {[$box yMax] - $y}]
+      set nearest [tcl::mathfunc::min $to_west $to_east $to_south $to_north]
+      if {$nearest == $to_south} {
+        set y [expr {[$box yMin] - 2 * $row_height}]
+      } elseif {$nearest == $to_north} {
+        set y [expr {[$box yMax] + $row_height}]
+      } elseif {$nearest == $to_west} {
+        set x [expr {[$box xMin] - 2 * $diode_width}]
+      } else {
+        set x [expr {[$box xMax] + $diode_width}]
+      }
+      if {![row_near $x $y]} {
+        incr pins_bare
+        continue
+      }
+      add_diode "antenna_pin_$pin_diodes" $net $x $y
+      incr pin_diodes
+      continue
+    }
+
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {![$load isInputSignal] || [[$inst getMaster] isBlock]} continue
+      set key [$inst getName]/[[$load getMTerm] getName]
+      if {[dict exists $gates_seen $key]} continue
+      dict set gates_seen $key 1
+      lassign [$inst getLocation] x y
+      add_diode "antenna_gate_$gate_diodes" $net $x $y
+      incr gate_diodes
+    }
+  }
+}
+puts "antenna cells: $pin_diodes at partition inputs ($pins_bare inputs without a row beside them), $gate_diodes at gates driven by partitions"
+
+global_connect
+detailed_placement
+check_placement -verbose
+
+set file [open $build/reports/route_partition_diodes.txt w]
+puts $file [format "%-32s %6d" "diodes at partition inputs" $pin_diodes]
+puts $file [format "%-32s %6d" "inputs with no row beside them" $pins_bare]
+puts $file [format "%-32s %6d" "diodes at driven gates" $gate_diodes]
+close $file
+
+# ------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------
+
+pin_access
+
+# Without -allow_congestion the router stops on any overflow left
+# after its iterations, and the congestion report is the result.
+utl::teeFileBegin $build/reports/route_global.txt
+set congested [catch {
+  global_route -verbose -congestion_iterations 50 \
+    -congestion_report_file $build/reports/route_congestion.rpt
+} message]
+utl::teeFileEnd
+if {$congested} {
+  write_stage route_global_failed
+  error "global route overflows: $message"
+}
+
+estimate_parasitics -global_routing
+set file [open $build/reports/route_global_timing.txt w]
+foreach corner {slow fast} {
+  puts $file [format "%-5s setup_worst_slack_ns  %8.3f" $corner [sta::time_sta_ui [sta::worst_slack_scene $corner max]]]
+  puts $file [format "%-5s hold_worst_slack_ns   %8.3f" $corner [sta::time_sta_ui [sta::worst_slack_scene $corner min]]]
+}
+close $file
+puts [read [open $build/reports/route_global_timing.txt]]
+
+# ------------------------------------------------------------
+# Antennas of the top's own nets
+# ------------------------------------------------------------
+
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+global_connect
+check_placement -verbose
+write_stage route_global
+
+# ------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------
+
+set drc_report $build/reports/route_drc.rpt
+detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
+
+# one more round where long wires broke a ratio again
+if {[check_antennas -report_file $build/reports/route_antenna_first.rpt]} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  global_connect
+  detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
+}
+
+# ------------------------------------------------------------
+# Checks and database
+# ------------------------------------------------------------
+
+set antennas [check_antennas -report_file $build/reports/route_antenna.rpt]
+set markers 0
+if {[file exists $drc_report]} {
+  set markers [llength [regexp -all -inline -line {^\s*violation type:} [read [open $drc_report]]]]
+}
+set file [open $build/reports/route_summary.txt w]
+puts $file [format "%-24s %8d" "drc markers" $markers]
+puts $file [format "%-24s %8d" "antenna violations" $antennas]
+close $file
+
+check_placement -verbose
+check_supplies 0
+write_stage route
+if {![design_is_routed]} {
+  error "dxe_top has unrouted nets"
+}
+
+# Extraction comes after the database is written, because it drops
+# the router's patches.
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/route.spef
