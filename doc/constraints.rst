@@ -183,9 +183,23 @@ as measured at placement.
    ===================== ========================================== ================
 
 Every flip-flop has a reset pin, so each register without a reset gets a tie
-cell for it. The clock tree, hold repair and routing repair add about 8% more
-cell area later, which brings the final utilization to about 54%. The planned
-outline was 1.80 x 1.20 mm, from an estimate of 510,000 um2 of cells.
+cell for it. The planned outline was 1.80 x 1.20 mm, from an estimate of
+510,000 um2 of cells.
+
+The measured utilization is given in the following table. The tree, the
+SRAM pin buffers, hold repair and the routed repairs added about 13% to the
+placed cell area, against the 8% allowed for above, so the routed
+partition stands at 55.9%, outside 52 +- 2%. The outline that meets 52% on
+the routed cell area is about 1.99 x 1.33 mm, and is to be set at RTL freeze.
+
+.. table:: Measured partition utilization
+
+   ================ ===================== ============ ===========
+   Database         Outline               Utilization  Run
+   ================ ===================== ============ ===========
+   placed           1916.64 x 1277.64 um  52.3%        005
+   routed           1916.64 x 1277.64 um  55.9%        006
+   ================ ===================== ============ ===========
 
 4.2 SRAM Column
 ---------------

@@ -99,7 +99,9 @@ def shapes_of(layer_number):
 
 def tiles(region, layer_number, sizes, space):
     """Rectangles on the filler datatype, the largest first, each size
-    in what the larger ones left, all space apart."""
+    in what the larger ones left, all space apart. Without a common
+    origin each free polygon gets its own raster, which fills the narrow
+    gaps between wires that one raster misses."""
     layer = final.layer(layer_number, 22)
     holder = final.create_cell("fill_holder")
     half = grid(space / 2)
@@ -108,7 +110,7 @@ def tiles(region, layer_number, sizes, space):
         cell.shapes(layer).insert(pya.Box(0, 0, grid(width), grid(height)))
         footprint = pya.Box(-half, -half, grid(width) + half, grid(height) + half)
         left = pya.Region()
-        holder.fill_region(region, cell.cell_index(), footprint, pya.Point(0, 0), left,
+        holder.fill_region(region, cell.cell_index(), footprint, None, left,
                            pya.Vector(0, 0), None, pya.Box())
         region = left
     placed = pya.Region()
@@ -143,10 +145,10 @@ upright = square + [(1.0, 4.0), (1.0, 2.0), (1.0, 1.0)]
 flat = square + [(4.0, 1.0), (2.0, 1.0), (1.0, 1.0)]
 metal_fill = [
     # layer  sizes         space  keep-out  where
-    (10,     upright,      0.5,   0.2,      "cells"),
-    (30,     flat,         0.5,   0.2,      "cells"),
-    (50,     upright,      0.5,   0.2,      "cells"),
-    (67,     flat,         0.5,   0.2,      "cells"),
+    (10,     upright,      0.42,  0.2,      "cells"),
+    (30,     flat,         0.42,  0.2,      "cells"),
+    (50,     upright,      0.42,  0.2,      "cells"),
+    (67,     flat,         0.42,  0.2,      "cells"),
     (67,     [(2.0, 2.0)], 1.0,   0.5,      "srams"),
     (126,    [(7.0, 7.0)], 3.5,   1.5,      "all"),
 ]
