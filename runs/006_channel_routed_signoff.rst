@@ -96,7 +96,26 @@ Its setup miss is -0.120 ns on 6 endpoints (TNS -0.290 ns), the same
 figure that the close stage read on its scaled extraction, and hold is
 +0.063 ns at the fast corner. The SRAM pin limits still fail (slew up to
 1.79 ns on ``A_BIST_DIN`` of the top SRAM, load up to 107 fF on
-``A_DOUT``). Every other check but drc passes, gatesim and lvs included.
+``A_DOUT``). Every other check but drc passes, gatesim and lvs included,
+and the density rules of the first run are met. The fill, however, stood
+0.41 um from the wires (keep-out 0.2 um plus half of its own 0.42 um
+spacing), against the 0.42 um of MxFil.c, which the old 0.5 um spacing had
+met. The DRC results are given in the following table.
+
+.. table:: DRC of the partition, second whole run
+
+   ========= ================================================ ==========
+   Rule      Result                                           Count
+   ========= ================================================ ==========
+   M2Fil.c   Metal2 fill closer than 0.42 um to Metal2         68,008
+   M3Fil.c   Metal3 fill closer than 0.42 um to Metal3         80,576
+   M4Fil.c   Metal4 fill closer than 0.42 um to Metal4         56,669
+   M5Fil.c   Metal5 fill closer than 0.42 um to Metal5         78,378
+   TM2.c     no TopMetal2 in the partition (the top's layer)   1
+   ========= ================================================ ==========
+
+The fill keep-out is now 0.25 um, which gives 0.46 um. The GDS was written
+again with it, and its DRC is run alone (``--only drc``).
 
 The own physical check on the final database (``scripts/check_physical.tcl``)
 gives the figures in the following table.

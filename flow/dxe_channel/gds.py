@@ -143,12 +143,14 @@ print(f"[INFO] fill 8/22: {metal1.count()} shapes")
 square = [(3.0, 3.0), (1.5, 1.5)]
 upright = square + [(1.0, 4.0), (1.0, 2.0), (1.0, 1.0)]
 flat = square + [(4.0, 1.0), (2.0, 1.0), (1.0, 1.0)]
+# A fill shape stands 0.42 um from any wire (MxFil.c): the keep-out
+# plus half the spacing of the fill's own footprint.
 metal_fill = [
     # layer  sizes         space  keep-out  where
-    (10,     upright,      0.42,  0.2,      "cells"),
-    (30,     flat,         0.42,  0.2,      "cells"),
-    (50,     upright,      0.42,  0.2,      "cells"),
-    (67,     flat,         0.42,  0.2,      "cells"),
+    (10,     upright,      0.42,  0.25,     "cells"),
+    (30,     flat,         0.42,  0.25,     "cells"),
+    (50,     upright,      0.42,  0.25,     "cells"),
+    (67,     flat,         0.42,  0.25,     "cells"),
     (67,     [(2.0, 2.0)], 1.0,   0.5,      "srams"),
     (126,    [(7.0, 7.0)], 3.5,   1.5,      "all"),
 ]
