@@ -115,7 +115,11 @@ met. The DRC results are given in the following table.
    ========= ================================================ ==========
 
 The fill keep-out is now 0.25 um, which gives 0.46 um. The GDS was written
-again with it, and its DRC is run alone (``--only drc``).
+again with it, and ``signoff run signoff/dxe_channel.toml --only drc
+--out build/signoff_channel_drc`` (3,110 s at 8 jobs) found only TM2.c,
+which stays in ``signoff/pending``. Metal2 and Metal3 stand at 39.9% and
+38.6% globally, and the worst 800 um Metal2 window at 27.6% (own measure
+with KLayout on the same GDS).
 
 The own physical check on the final database (``scripts/check_physical.tcl``)
 gives the figures in the following table.
