@@ -44,11 +44,12 @@ CHANNEL_OPENROAD := $(CHANNEL_ENV) openroad -no_init -no_splash -threads $(CHANN
 
 channel_inputs_synth     := $(CHANNEL_RTL) $(CHANNEL_FLOW)/config.mk $(CHANNEL_FLOW)/sources.mk \
                             $(CHANNEL_SDC)
-channel_inputs_floorplan := $(CHANNEL_BUILD)/1_synth.odb $(CHANNEL_FLOW)/floorplan.tcl $(CHANNEL_COMMON)
+channel_inputs_floorplan := $(CHANNEL_BUILD)/1_synth.odb $(CHANNEL_FLOW)/floorplan.tcl $(CHANNEL_COMMON) \
+                            flow/common/macro_feeds.tcl flow/common/spare_cells.tcl
 channel_inputs_scan      := $(CHANNEL_BUILD)/2_floorplan.odb $(CHANNEL_FLOW)/scan.tcl $(CHANNEL_COMMON)
 channel_inputs_pdn       := $(CHANNEL_BUILD)/2_scan.odb $(CHANNEL_FLOW)/pdn.tcl $(CHANNEL_COMMON)
 channel_inputs_place     := $(CHANNEL_BUILD)/2_pdn.odb $(CHANNEL_FLOW)/place.tcl $(CHANNEL_COMMON) \
-                            flow/common/scan_chains.tcl flow/common/spare_cells.tcl
+                            flow/common/scan_chains.tcl flow/common/spare_cells.tcl flow/common/macro_feeds.tcl
 channel_inputs_check     := $(CHANNEL_BUILD)/3_place.odb scripts/check_floorplan.tcl $(CHANNEL_SETTINGS)
 channel_inputs_image     := $(CHANNEL_BUILD)/3_place.odb $(CHANNEL_FLOW)/image.tcl
 channel_inputs_views     := $(CHANNEL_BUILD)/3_place.odb $(CHANNEL_FLOW)/views.tcl $(CHANNEL_COMMON)

@@ -186,11 +186,13 @@ Every flip-flop has a reset pin, so each register without a reset gets a tie
 cell for it. The planned outline was 1.80 x 1.20 mm, from an estimate of
 510,000 um2 of cells.
 
-The measured utilization is given in the following table. The tree, the
-SRAM pin buffers, hold repair and the routed repairs added about 13% to the
-placed cell area, against the 8% allowed for above, so the routed
-partition stands at 55.9%, outside 52 +- 2%. The outline that meets 52% on
-the routed cell area is about 1.99 x 1.33 mm, and is to be set at RTL freeze.
+The measured utilization is given in the following table. The tree, hold
+repair and the routed repairs added about 13% to the placed cell area,
+against the 8% allowed for above, so the routed partition of run 006 stood
+at 55.9%, outside 52 +- 2%. From run 008 the outline is 1992.00 x 1330.56 um:
+the routed cell area of run 006 (about 995,000 um2), with the SRAM pin
+buffers (about 15,000 um2) and the decap top-up (about 5,000 um2), comes to
+51.3% of it.
 
 .. table:: Measured partition utilization
 
@@ -231,7 +233,28 @@ Later repair removes no buffer.
 
 Each SRAM has about 164 distinct nets at its pins. A channel of 68 um
 (18 rows) gives about 220 horizontal tracks on Metal3 and Metal5 after the
-global-route adjustments, where 50 um would give about 160.
+global-route adjustments, where 50 um would give about 160. From run 008 the
+channel is 75.6 um (20 rows), for the pin buffers below.
+
+The SRAM pins' Liberty limits, 0.595 ns of slew at every input and 64 fF
+of load on ``A_DOUT``, cannot be met by a wire from the channel's mouth,
+about 400 um on average and up to 800 um: run 006 read up to 1.79 ns at
+``A_BIST_DIN`` and ``A_BM`` and 107 fF on ``A_DOUT``. From run 008 every
+signal pin of an SRAM, clock pins and tied pins aside, gets its own buffer in
+the floorplan stage (``buffer_macro_pins`` in ``flow/common/macro_feeds.tcl``):
+``sg13g2_buf_2`` driving each input, ``sg13g2_buf_4`` on each output. The
+buffers stand FIRM in the three rows nearest the SRAM's pin edge, each as
+near its pin as the rows allow, 1,124 in all. The net between a buffer and
+its pin is dont_touch, so that repair can neither remove the buffer nor
+buffer that net again. A dont_touch buffer would stop timing-driven
+placement with RSZ-3006 where it wants a buffer ahead of the buffer's input.
+
+The hard blockages leave out exactly the footprints of the pin buffers and
+of the channel's spare groups (section 4.5), 1,097 rectangles in all. The
+legalizer counts a fixed cell under a hard blockage as out of its rows, and
+moves other cells into a soft one: a trial with soft blockages over these
+rows drew 142 of the write data's port buffers into the top channel, and
+global routing then overflowed by 4,367 over the SRAMs.
 
 The logic lies east of the column, on a region of about 1.05 x 1.25 mm.
 
@@ -266,13 +289,21 @@ TopMetal1, so it carries no straps over the cells.
 
 Spare-cell groups stand on a 200 um grid over the rows, with a group added
 wherever a cell lies more than 135 um from the grid, so that every cell lies
-within 150 um of a group. A group holds two inverters, two NAND2, two NOR2,
+within 150 um of a group. The SRAM pin buffers stand in the blocked
+channels, so from run 008 each channel holds four groups of its own, placed
+FIRM in the floorplan stage on the fifth row below its SRAM, one every
+200 um along it and numbered from 1000. Their flip-flops become scan
+flip-flops in the scan stage, so each group leaves room for the wider scan
+cell. A group holds two inverters, two NAND2, two NOR2,
 an AOI21, an OAI21, a multiplexer, an XOR2, a buffer and a flip-flop, with
 their inputs tied low at most eight to a tie cell. Every spare cell but the
 flip-flop is dont_touch. The flip-flop is clocked by ``core_clk``, so that it
 stays a constrained register. Decap cells fill a share of every gap in the
 rows after detailed placement, until they reach 3% of the cell area, and are
-dont_touch.
+dont_touch. The tree and repair grow the cell area, which took decap from 3%
+to 2.5% in run 006, so from run 008 the route stage tops decap up to 3.4%
+before global routing, above the target by the growth that the routed
+repair still brings.
 
 4.6 Clock Tree
 --------------
@@ -300,9 +331,9 @@ inputs changes. The stages are given in the following table.
 
 .. table:: Partition flow stages
 
-   ======================= =================== =============================================================
+   ======================= =================== ====================================================================
    Target                  Database            Content
-   ======================= =================== =============================================================
+   ======================= =================== ====================================================================
    ``channel-synth``       ``1_synth.odb``     ORFS synthesis, mapped at the slow corner
    ``channel-floorplan``   ``2_floorplan.odb`` tie cells, outline, SRAM column, channels, feed buffers, pins
    ``channel-scan``        ``2_scan.odb``      scan flip-flops, ahead of the grid
@@ -313,12 +344,12 @@ inputs changes. The stages are given in the following table.
    ``channel-views``       ``views/``          abstract LEF, Liberty at slow, typical and fast
    ``channel-early``                           early sign-off run on the placed database
    ``channel-cts``         ``4_cts.odb``       clock tree, early SRAM clock, setup and hold repair
-   ``channel-route``       ``5_route.odb``     global route, antenna diodes, detailed route, SPEF
-   ``channel-eco``         ``5_eco.odb``       repair on the extracted parasitics, incremental route
+   ``channel-route``       ``5_route.odb``     decap top-up, global route, antenna diodes, detailed route, SPEF
+   ``channel-close``       ``5_close.odb``     repair on the scaled extraction, incremental route
    ``channel-finish``      ``6_final.odb``     filler cells, DEF, final SPEF and timing
    ``channel-gds``         ``6_final.gds``     GDS with cell and SRAM layouts, metal and active fill
    ``channel-final-views`` ``final_views/``    routed abstract LEF, Liberty at slow, typical and fast
-   ======================= =================== =============================================================
+   ======================= =================== ====================================================================
 
 Every OpenROAD session runs on 8 threads. The scan flip-flops are swapped
 before the grid is built, because ``scan_replace`` fails on IHP once the grid

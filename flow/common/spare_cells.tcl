@@ -14,7 +14,9 @@ set spare_group_cells {
 
 # Inputs are tied low, at most eight to a tie cell. The flip-flop is
 # clocked, so that it stays a constrained register.
-proc add_spare_group {index x y clock} {
+# With a row, the group stands FIRM on it in the row's orientation, for
+# groups inside a placement blockage, which the legalizer would move.
+proc add_spare_group {index x y clock {row ""}} {
   global spare_group_cells
   set block [ord::get_db_block]
   set db    [ord::get_db]
@@ -25,9 +27,8 @@ proc add_spare_group {index x y clock} {
   foreach master_name $spare_group_cells {
     set master [$db findMaster $master_name]
     set inst [odb::dbInst_create $block $master "spare_${index}_[llength $cells]"]
-    $inst setLocation [expr {$x + $offset}] $y
-    $inst setPlacementStatus PLACED
-    set offset [expr {$offset + [$master getWidth]}]
+    place_spare_cell $inst [expr {$x + $offset}] $y $row
+    set offset [expr {$offset + [spare_width $master]}]
     lappend cells $inst
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
@@ -39,8 +40,7 @@ proc add_spare_group {index x y clock} {
   }
   for {set first 0} {$first < [llength $inputs]} {incr first 8} {
     set tie [odb::dbInst_create $block $tie_master "spare_${index}_tie_[expr {$first / 8}]"]
-    $tie setLocation [expr {$x + $offset}] $y
-    $tie setPlacementStatus PLACED
+    place_spare_cell $tie [expr {$x + $offset}] $y $row
     set offset [expr {$offset + [$tie_master getWidth]}]
     set net [odb::dbNet_create $block "spare_${index}_tie_[expr {$first / 8}]"]
     [$tie findITerm L_LO] connect $net
@@ -50,6 +50,27 @@ proc add_spare_group {index x y clock} {
     lappend cells $tie
   }
   return $cells
+}
+
+# The orientation is set ahead of the location, which is the lower left
+# corner of the turned cell.
+# A flip-flop placed ahead of the scan stage is swapped for its scan
+# twin there, so it is given the twin's width.
+proc spare_width {master} {
+  set width [$master getWidth]
+  set twin [[ord::get_db] findMaster [regsub {^sg13g2_} [$master getName] sg13g2_s]]
+  if {$twin ne "NULL"} {
+    set width [expr {max($width, [$twin getWidth])}]
+  }
+  return $width
+}
+
+proc place_spare_cell {inst x y row} {
+  if {$row ne ""} {
+    $inst setOrient [$row getOrient]
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus [expr {$row eq "" ? "PLACED" : "FIRM"}]
 }
 
 proc blocked {x y} {
@@ -95,12 +116,15 @@ proc standard_cells {} {
   return $found
 }
 
+# Groups placed before, such as those in the SRAM channels, count
+# towards the reach. Returns the number of groups in all.
 proc place_spare_groups {pitch reach clock_port} {
   set block [ord::get_db_block]
   set clock [[$block findBTerm $clock_port] getNet]
   set core  [$block getCoreArea]
   set step  [ord::microns_to_dbu $pitch]
-  set centres {}
+  set centres [spare_centres]
+  set placed_before [llength $centres]
   for {set y [expr {[$core yMin] + $step / 2}]} {$y < [$core yMax]} {incr y $step} {
     for {set x [expr {[$core xMin] + $step / 2}]} {$x < [$core xMax]} {incr x $step} {
       if {[on_row $x $y]} {
@@ -119,7 +143,7 @@ proc place_spare_groups {pitch reach clock_port} {
   }
 
   set index 0
-  foreach centre $centres {
+  foreach centre [lrange $centres $placed_before end] {
     add_spare_group $index {*}$centre $clock
     incr index
   }
@@ -134,11 +158,11 @@ proc place_spare_groups {pitch reach clock_port} {
     }
   }
 
-  return $index
+  return [expr {$placed_before + $index}]
 }
 
-# Largest distance from a cell to the centre of the nearest group.
-proc spare_reach {} {
+# Centres of the spare groups in the design
+proc spare_centres {} {
   set groups [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp {^spare_(\d+)_} [$inst getName] -> index]} continue
@@ -155,6 +179,12 @@ proc spare_reach {} {
     }
     lappend centres [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
   }
+  return $centres
+}
+
+# Largest distance from a cell to the centre of the nearest group.
+proc spare_reach {} {
+  set centres [spare_centres]
   set worst 0
   foreach inst [standard_cells] {
     lassign [$inst getLocation] x y
@@ -169,7 +199,7 @@ proc spare_reach {} {
 
 # Fills a share of every gap in the rows with decap cells, so that
 # they spread evenly and are legal where they stand.
-proc insert_decap_cells {fraction} {
+proc insert_decap_cells {fraction {prefix decap}} {
   set block  [ord::get_db_block]
   set db     [ord::get_db]
   set large  [$db findMaster sg13g2_decap_8]
@@ -233,7 +263,7 @@ proc insert_decap_cells {fraction} {
     foreach master [list $large $small] {
       set width [$master getWidth]
       while {$carry >= $width && $left + $width <= $right} {
-        set inst [odb::dbInst_create $block $master "decap_$added"]
+        set inst [odb::dbInst_create $block $master "${prefix}_$added"]
         $inst setOrient [$row getOrient]
         $inst setLocation $left $y
         $inst setPlacementStatus PLACED
@@ -250,4 +280,32 @@ proc insert_decap_cells {fraction} {
     $inst setDoNotTouch 1
   }
   return [list $added [expr {$area / $cell_area}]]
+}
+
+# Decap area over the standard-cell area, spares and fill aside
+proc decap_share {} {
+  set cell_area 0.0
+  foreach inst [standard_cells] {
+    set box [$inst getBBox]
+    set cell_area [expr {$cell_area + double([$box getDX]) * [$box getDY]}]
+  }
+  set decap_area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_decap* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set decap_area [expr {$decap_area + double([$box getDX]) * [$box getDY]}]
+  }
+  expr {$decap_area / $cell_area}
+}
+
+# Adds decap until it covers the fraction again, after the tree and
+# repair have grown the cell area. Returns the cells added and the
+# share reached.
+proc top_up_decap_cells {fraction prefix} {
+  set missing [expr {$fraction - [decap_share]}]
+  if {$missing <= 0} {
+    return [list 0 [decap_share]]
+  }
+  lassign [insert_decap_cells $missing $prefix] added share
+  list $added [decap_share]
 }

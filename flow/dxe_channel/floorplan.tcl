@@ -4,6 +4,7 @@
 
 source flow/common/session.tcl
 source flow/common/macro_feeds.tcl
+source flow/common/spare_cells.tcl
 source $::env(SETTINGS)
 set build $::env(BUILD)
 
@@ -73,22 +74,94 @@ foreach inst $srams {
 }
 set column_right [ord::dbu_to_microns [[[lindex $srams 0] getBBox] xMax]]
 
-# Nothing below Metal5 crosses an SRAM, and Metal5 runs east to west,
-# so a net between two channels must go round the column. A placement
-# blockage keeps every cell out of the column, its channels and the
-# strip above it, so that each channel carries only its own SRAM's
-# nets in from the east. It ends in a corridor east of the column,
-# which carries those nets north and south.
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 set corridor    [ord::microns_to_dbu $column_corridor]
 set site        [$row getSite]
 set column_edge [expr {[[[lindex $srams 0] getBBox] xMax] + $corridor}]
 set column_edge [expr {[$core xMin] + int(ceil(double($column_edge - [$core xMin]) / [$site getWidth])) * [$site getWidth]}]
-odb::dbBlockage_create $block [$core xMin] [$core yMin] $column_edge [$core yMax]
 
 # One buffer for each SRAM on every net that reaches several, so that
 # no net spans two channels
 puts "SRAM feed buffers: [split_macro_nets sram_feed]"
+
+# The SRAM pins' Liberty limits (0.595 ns slew, 64 fF on A_DOUT) can't
+# be met by a wire from the column's mouth, about 400 um on average.
+# Each signal pin gets its own buffer in the channel below it.
+puts "SRAM pin buffers: [buffer_macro_pins sram_pin $srams sg13g2_buf_2 sg13g2_buf_4 $sram_pin_rows]"
+
+# The pin buffers stand in the channels, out of reach of the spare
+# groups on the open rows, so each channel gets groups of its own, on
+# a row below the buffers', one every spare_pitch along the SRAM. They
+# are numbered from 1000, apart from those placed later.
+proc channel_rows {sram} {
+  global block
+  set box [$sram getBBox]
+  set rows {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] > [$box yMin] || [$row_box xMax] <= [$box xMin] || [$row_box xMin] >= [$box xMax]} continue
+    lappend rows [list [$row_box yMin] $row]
+  }
+  lmap pair [lsort -integer -decreasing -index 0 $rows] { lindex $pair 1 }
+}
+
+set clock_net [[$block findBTerm core_clk] getNet]
+set group 1000
+foreach sram $srams {
+  set box  [$sram getBBox]
+  set row  [lindex [channel_rows $sram] $sram_spare_row]
+  set site_width [[$row getSite] getWidth]
+  set origin [[$row getBBox] xMin]
+  set step [ord::microns_to_dbu $spare_pitch]
+  for {set x [expr {[$box xMin] + $step / 2}]} {$x < [$box xMax]} {incr x $step} {
+    set x [expr {$origin + (($x - $origin) / $site_width) * $site_width}]
+    add_spare_group $group $x [[$row getBBox] yMin] $clock_net $row
+    incr group
+  }
+}
+puts "SRAM channel spare groups: [expr {$group - 1000}]"
+
+# Nothing below Metal5 crosses an SRAM, and Metal5 runs east to west,
+# so a net between two channels must go round the column. Hard
+# blockages keep every other cell out of the column, its channels and
+# the strip above it, so that each channel carries only its own SRAM's
+# nets in from the east. They end in a corridor east of the column,
+# which carries those nets north and south. In the rows of the pin
+# buffers and channel spares they cover only the gaps between those
+# cells, since the legalizer counts a fixed cell under a blockage as
+# out of its rows, and lets other cells into a soft one.
+set occupied [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "FIRM" || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend occupied [$box yMin] [list [$box xMin] [expr {[$box xMin] + [spare_width [$inst getMaster]]}]]
+}
+set bottom  [$core yMin]
+set blocked 0
+foreach row [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [$block getRows]] {
+  set row_box [$row getBBox]
+  if {[$row_box xMin] >= $column_edge || ![dict exists $occupied [$row_box yMin]]} continue
+  if {[$row_box yMin] > $bottom} {
+    odb::dbBlockage_create $block [$core xMin] $bottom $column_edge [$row_box yMin]
+    incr blocked
+  }
+  set cursor [$core xMin]
+  foreach span [lsort -integer -index 0 [dict get $occupied [$row_box yMin]]] {
+    lassign $span left right
+    if {$left > $cursor} {
+      odb::dbBlockage_create $block $cursor [$row_box yMin] $left [$row_box yMax]
+      incr blocked
+    }
+    set cursor [expr {max($cursor, $right)}]
+  }
+  if {$cursor < $column_edge} {
+    odb::dbBlockage_create $block $cursor [$row_box yMin] $column_edge [$row_box yMax]
+    incr blocked
+  }
+  set bottom [$row_box yMax]
+}
+odb::dbBlockage_create $block [$core xMin] $bottom $column_edge [$core yMax]
+puts "column blockages: [incr blocked]"
 
 # ------------------------------------------------------------
 # Pins

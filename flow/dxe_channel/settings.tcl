@@ -6,8 +6,8 @@
 # Outline
 # ------------------------------------------------------------
 
-set die_width             1916.64
-set die_height            1277.64
+set die_width             1992.00
+set die_height            1330.56
 set core_margin           {10.08 11.34}
 set utilization_target      52.0
 set utilization_tolerance    2.0
@@ -19,7 +19,9 @@ set utilization_tolerance    2.0
 set sram_master           RM_IHPSG13_1P_512x64_c2_bm_bist
 set sram_count            4
 set sram_orientation      R0
-set sram_channel_rows     18
+set sram_channel_rows     20
+set sram_pin_rows          3
+set sram_spare_row         4
 set sram_halo             10.0
 set column_corridor       60.0
 
@@ -45,5 +47,6 @@ set spare_pitch           200.0
 set spare_reach           150.0
 set spare_fraction        0.015
 set decap_fraction        0.03
+set decap_route_fraction  0.034
 set setup_goal           -0.43
 set dont_use_cells        {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
