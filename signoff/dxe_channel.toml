@@ -5,10 +5,14 @@
 include = "signoff/dxe_channel.limits.toml"
 design  = "designs/dxe_channel.json"
 
+# The build folder; another run's is named with -D build=FOLDER.
+[vars]
+build = "build/dxe_channel"
+
 [files]
-synth = "build/dxe_channel/1_synth.v"
-odb   = "build/dxe_channel/6_final.odb"
-gds   = "build/dxe_channel/6_final.gds"
+synth = "$build/1_synth.v"
+odb   = "$build/6_final.odb"
+gds   = "$build/6_final.gds"
 
 # ------------------------------------------------------------
 # Modes

@@ -8,9 +8,9 @@ CHANNEL_GDS_INPUTS  := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
                        $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
 
 channel_inputs_cts         := $(CHANNEL_BUILD)/3_place.odb $(CHANNEL_FLOW)/cts.tcl $(CHANNEL_COMMON)
-channel_inputs_route       := $(CHANNEL_BUILD)/4_cts.odb $(CHANNEL_FLOW)/route.tcl $(CHANNEL_COMMON)
-channel_inputs_eco         := $(CHANNEL_BUILD)/5_route.odb $(CHANNEL_FLOW)/route_eco.tcl $(CHANNEL_COMMON)
-channel_inputs_close       := $(CHANNEL_BUILD)/5_eco.odb $(CHANNEL_FLOW)/route_close.tcl $(CHANNEL_COMMON)
+channel_inputs_route       := $(CHANNEL_BUILD)/4_cts.odb $(CHANNEL_FLOW)/route.tcl $(CHANNEL_COMMON) \
+                              flow/common/spare_cells.tcl
+channel_inputs_close       := $(CHANNEL_BUILD)/5_route.odb $(CHANNEL_FLOW)/route_close.tcl $(CHANNEL_COMMON)
 channel_inputs_finish      := $(CHANNEL_BUILD)/5_close.odb $(CHANNEL_FLOW)/finish.tcl $(CHANNEL_COMMON)
 channel_inputs_gds         := $(CHANNEL_BUILD)/6_final.def $(CHANNEL_FLOW)/gds.py $(CHANNEL_GDS_INPUTS)
 channel_inputs_final_views := $(CHANNEL_BUILD)/6_final.odb $(CHANNEL_BUILD)/6_final.spef $(CHANNEL_FLOW)/backend_views.tcl $(CHANNEL_COMMON)
@@ -30,11 +30,8 @@ $(CHANNEL_BUILD)/5_route.odb: $(CHANNEL_KEYS)/route.key
 
 $(CHANNEL_BUILD)/5_route.spef: $(CHANNEL_BUILD)/5_route.odb
 
-# Hold repair on the routed wires, with antenna rounds after it
-$(CHANNEL_BUILD)/5_eco.odb: $(CHANNEL_KEYS)/eco.key $(CHANNEL_BUILD)/5_route.spef
-	$(call channel_stage,eco,$(CHANNEL_OPENROAD) $(CHANNEL_FLOW)/route_eco.tcl)
-
-# Setup and hold on the extraction scaled as sign-off scales it
+# Setup and hold on the extraction scaled as sign-off scales it. One
+# routed repair stage: each costs a detailed route of about an hour.
 $(CHANNEL_BUILD)/5_close.odb: $(CHANNEL_KEYS)/close.key
 	$(call channel_stage,close,$(CHANNEL_OPENROAD) $(CHANNEL_FLOW)/route_close.tcl)
 
@@ -78,11 +75,10 @@ $(CHANNEL_FINAL_VIEWS)/dxe_channel_fast.lib: $(CHANNEL_FINAL_VIEWS)/dxe_channel.
 channel-signoff: $(CHANNEL_BUILD)/6_final.odb $(CHANNEL_BUILD)/6_final.gds signoff/dxe_channel.toml
 	signoff run signoff/dxe_channel.toml -j $(CHANNEL_THREADS) --out build/signoff_channel
 
-.PHONY: channel-cts channel-route channel-eco channel-close channel-finish channel-gds channel-final-views
+.PHONY: channel-cts channel-route channel-close channel-finish channel-gds channel-final-views
 .PHONY: channel-route-png channel-backend
 channel-cts:         $(CHANNEL_BUILD)/4_cts.odb
 channel-route:       $(CHANNEL_BUILD)/5_route.odb
-channel-eco:         $(CHANNEL_BUILD)/5_eco.odb
 channel-close:       $(CHANNEL_BUILD)/5_close.odb
 channel-finish:      $(CHANNEL_BUILD)/6_final.odb
 channel-gds:         $(CHANNEL_BUILD)/6_final.gds

@@ -52,6 +52,25 @@ if {$tree_slack < $setup_floor} {
 }
 
 # ------------------------------------------------------------
+# Decap
+# ------------------------------------------------------------
+
+# The tree and repair grow the cell area by about a fifth, which took
+# the decap placed at placement from 3% to 2.5% in run 006. It is
+# topped up here, above the target by the growth that the routed
+# repair stages still bring, while the rows have room and before the
+# router sees the cells.
+source flow/common/spare_cells.tcl
+lassign [top_up_decap_cells $decap_route_fraction decap_route] decap_added decap_reached
+set file [open $reports/5_decap.txt w]
+puts $file [format "decap_cells_added   %d" $decap_added]
+puts $file [format "decap_share         %.4f" $decap_reached]
+close $file
+if {$decap_reached < $decap_route_fraction} {
+  error [format "decap covers %.2f%% of the cell area after the top-up" [expr {100 * $decap_reached}]]
+}
+
+# ------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------
 

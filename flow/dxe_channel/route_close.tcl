@@ -8,7 +8,7 @@ set build   $::env(BUILD)
 set reports $build/reports
 
 read_libraries $sram_master
-read_db $build/5_eco.odb
+read_db $build/5_route.odb
 set ::clock_tree_built 1
 read_constraints sdc/dxe_channel_flow.sdc
 set_parasitics
