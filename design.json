@@ -92,7 +92,7 @@
       "+test=log",
       "+test=reset_core",
       "+test=reset_host",
-      "+test=tap_bist",
+      "+test=tap_bist +sram_faults",
       "+test=shadow",
       "+test=refresh",
       "+test=random +seed=1"

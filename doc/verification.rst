@@ -40,8 +40,12 @@ Memory BIST can only fail on an SRAM model that fails. The models
 ``tests/cases/sram_2p_512x32_stuck_cells.v`` behave as the kit's models of
 the two macros, and in a run with ``+sram_faults`` they read one stuck cell in
 chosen SRAMs during the first two BIST sessions (``tap_bist`` in section 3).
-They take the kit's place only where a sign-off configuration names them as
-the macro's model. The bench cannot plant the fault itself, since the design
+Both sign-off configurations name them as the macros' models, and the
+``tap_bist`` run carries ``+sram_faults``. A session opens at a rising edge
+of ``A_BIST_EN`` only after at least 64 BIST accesses in the one before, so
+that an enable pulse from a random start, cut short by reset, takes no
+session; counted at every edge, it made the channel's gate-level run from
+seed 1 read the address-0 faults in the wrong SRAMs. The bench cannot plant the fault itself, since the design
 check refuses a ``bind`` into the kit's models as reaching inside the design,
 and the kit's models are read before the bench's files.
 
@@ -299,14 +303,13 @@ The lines not covered are the reset bypass of ``scan_mode``, the default
 state of the BIST controller and the saturation of a drop counter, which
 needs 65,536 drops.
 
-The sign-off configurations still name the kit's SRAM models, so the
-stuck-cell runs of ``tap_bist`` are not part of the figures above. They were
-made with copies of ``signoff/dxe_top.toml`` and ``signoff/dxe_channel.toml``
-that add ``model = ["tests/cases/sram_1p_512x64_stuck_cells.v"]`` and
-``model = ["tests/cases/sram_2p_512x32_stuck_cells.v"]`` to the two
-``[[macro]]`` entries and run ``tap_bist`` as ``+test=tap_bist
-+sram_faults``. The mutants caught with each set of models are given in the
-following table.
+The figures above were made on the kit's SRAM models, before the
+sign-off configurations named the stuck-cell models. The trial that led to
+naming them ran bench, gatesim and mutants with copies of both
+configurations, with ``tap_bist`` as ``+test=tap_bist +sram_faults``: bench
+and gatesim passed (the channel's 24 gate-level runs and the top's 12 on
+its synthesized netlist; the top's final netlist did not exist yet). The
+mutants caught with each set of models are given in the following table.
 
 .. table:: Mutants caught, by SRAM model
 
@@ -320,8 +323,9 @@ following table.
    ==================== ========================= =========================
 
 The surviving mutants are given in the following table, with the reason that
-no port check catches them. The two that the stuck-cell models catch survive
-in the sign-off runs only because those models are not yet configured.
+no port check catches them. The two that the stuck-cell models catch (the channel's
+``u_bist_collar.clear`` and the top's ``u_ch3.u_bist_collar.bist_men``,
+each stuck at 0) survived only on the kit's models.
 
 .. table:: Surviving mutants
 

@@ -60,12 +60,14 @@ load_ff    = 20.0
 # ------------------------------------------------------------
 
 [[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+name  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tests/cases/sram_1p_512x64_stuck_cells.v"]
 
 # the log SRAMs of the top, for the top's testbench in which the partition
 # is tested where it stands
 [[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+name  = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tests/cases/sram_2p_512x32_stuck_cells.v"]
 
 # ------------------------------------------------------------
 # Test logic added in the flow

@@ -5,7 +5,7 @@
 // Behaves as the kit's model until a run carries +sram_faults. Then the
 // SRAMs of STUCK_SET read 1 on one bit of address 511 in the first BIST
 // session, and the others read 0 on one bit of address 0 in the second.
-// A session starts at each rising edge of A_BIST_EN, and the SRAM number
+// A session starts at a rising edge of A_BIST_EN, and the SRAM number
 // (4*K + M, as in BIST_STATUS) comes from the instance path.
 
 `timescale 1ns/1ps
@@ -63,16 +63,20 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
 
   integer    index;
   integer    session;
+  integer    bist_accesses;
+  integer    session_start;
   reg        armed;
   reg        bist_read;
   reg [8:0]  bist_address;
   reg [63:0] cell_bit;
 
   initial begin
-    armed    = $test$plusargs("sram_faults");
-    index    = -1;
-    session  = 0;
-    cell_bit = 64'd0;
+    armed         = $test$plusargs("sram_faults");
+    index         = -1;
+    session       = 0;
+    cell_bit      = 64'd0;
+    bist_accesses = 0;
+    session_start = -64;
     for (integer k = 0; k < 4; k++)
       for (integer m = 0; m < 4; m++)
         if (contains($sformatf("%m"), $sformatf("u_ch%0d", k)) &&
@@ -88,7 +92,16 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
     return 1'b0;
   endfunction
 
-  always @(posedge A_BIST_EN) session = session + 1;
+  // An enable that ends within 64 BIST accesses, such as one from a random
+  // start that reset cuts short, opens no session of its own.
+  always @(posedge A_BIST_CLK) begin
+    if (A_BIST_EN && A_BIST_MEN) bist_accesses <= bist_accesses + 1;
+  end
+
+  always @(posedge A_BIST_EN) begin
+    if (bist_accesses - session_start >= 64) session = session + 1;
+    session_start = bist_accesses;
+  end
 
   always @(posedge clock) begin
     if (enable && read) begin

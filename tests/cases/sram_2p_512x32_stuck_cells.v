@@ -104,16 +104,20 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
 
   integer    index;
   integer    session;
+  integer    bist_accesses;
+  integer    session_start;
   reg        armed;
   reg        bist_read;
   reg [8:0]  bist_address;
   reg [31:0] cell_bit;
 
   initial begin
-    armed    = $test$plusargs("sram_faults");
-    index    = -1;
-    session  = 0;
-    cell_bit = 32'd0;
+    armed         = $test$plusargs("sram_faults");
+    index         = -1;
+    session       = 0;
+    cell_bit      = 32'd0;
+    bist_accesses = 0;
+    session_start = -64;
     for (integer j = 0; j < 4; j++)
       if (contains($sformatf("%m"), $sformatf("u_log%0d", j))) index = 16 + j;
     if (armed && index < 0) $fatal(1, "%m: no SRAM number in the instance path");
@@ -126,7 +130,16 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     return 1'b0;
   endfunction
 
-  always @(posedge A_BIST_EN) session = session + 1;
+  // An enable that ends within 64 BIST accesses, such as one from a random
+  // start that reset cuts short, opens no session of its own.
+  always @(posedge A_BIST_CLK) begin
+    if (A_BIST_EN && A_BIST_MEN) bist_accesses <= bist_accesses + 1;
+  end
+
+  always @(posedge A_BIST_EN) begin
+    if (bist_accesses - session_start >= 64) session = session + 1;
+    session_start = bist_accesses;
+  end
 
   always @(posedge b_clock) begin
     if (b_enable && b_read) begin
