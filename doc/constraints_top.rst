@@ -50,17 +50,22 @@ The case analysis of each mode is given in the following table.
    ============ ========== ========== ==================== ====================================
    Mode         scan_en    scan_mode  Log clock mux select Purpose
    ============ ========== ========== ==================== ====================================
-   func         free       0          0 (host_clk)         functional operation
-   mbist        free       0          1 (core_clk)         memory BIST at the core clock
+   func         0 (free)   0          0 (host_clk)         functional operation
+   mbist        0 (free)   0          1 (core_clk)         memory BIST at the core clock
    scan_shift   1          1          0 (host_clk)         scan shift at 25 MHz
    ============ ========== ========== ==================== ====================================
 
 The log clock mux select is the ``S`` pin of the sg13g2_mux2_2 cell in the
 ``dxe_clock_mux`` of each ``dxe_sram_log`` wrapper, which feeds ``B_CLK`` and
 ``B_BIST_CLK`` of its macro. The pins are found by the wrapper's instance
-names. ``scan_en`` is low in functional operation, but it is left free in
-``func`` and ``mbist`` so that the shift paths are timed at the core period
-and get hold repair in the flow. In ``scan_shift`` the flip-flops take their
+names. ``scan_en`` is low in functional operation and in memory BIST. The
+flow reads ``func`` with ``scan_en`` free (the bracket in the table), so that
+the shift paths are timed at the core period and get hold repair; sign-off's
+``func`` and ``mbist`` modes add ``sdc/dxe_top_scan_off.sdc``, which holds
+it at 0, as the partition's constraints do in those modes. Left free there,
+``scan_en`` read 1.5 ns short at the top's host_clk flip-flops, which the
+crossing bound of 8.5 ns times from the port's budget (run 007, tree
+database). In ``scan_shift`` the flip-flops take their
 scan input, and the functional paths from the ports into the registers are
 blocked.
 

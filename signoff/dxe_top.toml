@@ -20,7 +20,7 @@ gds   = "build/dxe_top/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["sdc/dxe_top_func.sdc"]
+sdc  = ["sdc/dxe_top_func.sdc", "sdc/dxe_top_scan_off.sdc"]
 
 [[mode]]
 name = "scan_shift"
@@ -28,17 +28,19 @@ sdc  = ["sdc/dxe_top_scan_shift.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc  = ["sdc/dxe_top_mbist.sdc"]
+sdc  = ["sdc/dxe_top_mbist.sdc", "sdc/dxe_top_scan_off.sdc"]
 
 # ------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------
 
 [[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+name  = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tests/cases/sram_2p_512x32_stuck_cells.v"]
 
 [[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+name  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tests/cases/sram_1p_512x64_stuck_cells.v"]
 
 # The routed partition's views, which the top is built with. CI's early
 # run names the placed partition's views instead (-D views=...).

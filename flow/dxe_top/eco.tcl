@@ -14,9 +14,30 @@ set_clock_layers
 set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_slgcp_1 */sg13g2_sighold */sg13g2_dfrbp_2}]
 set_route_adjustments
 
-# The margin covers the difference between this extraction and the
-# sign-off's minimum-RC one at the fast corner.
-set hold_margin 0.1
+# Sign-off takes the kit's nominal extraction rules with capacitance
+# scaled by 1.12 at the slow corner and 0.88 at the fast one, so the
+# repair reads the same scaling, written into each SPEF's unit line,
+# as the partition's close stage does.
+proc read_scaled_spef {spef} {
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set scaled [file rootname $spef]_$corner.spef
+    set input  [open $spef r]
+    set output [open $scaled w]
+    while {[gets $input line] >= 0} {
+      if {[string match {\*C_UNIT 1 PF} $line]} {
+        set line "*C_UNIT $scale PF"
+      }
+      puts $output $line
+    }
+    close $input
+    close $output
+    read_spef -corner $corner $scaled
+  }
+}
+
+# The margin covers what the scaled extraction still misses at the
+# fast corner.
+set hold_margin 0.06
 set drc_report  $build/reports/eco_drc.rpt
 
 proc slack_summary {label} {
@@ -30,8 +51,10 @@ proc slack_summary {label} {
 # Repair on extracted parasitics
 # ------------------------------------------------------------
 
-estimate_parasitics -placement
-read_spef $build/route.spef
+# The route stage's extraction is read, because an extraction in this
+# session leaves wires that the router then refuses (DRT-1010, a
+# non-orthogonal Metal3 wire on scan_out[22]).
+read_scaled_spef $build/route.spef
 set before [slack_summary before]
 puts $before
 
@@ -111,9 +134,21 @@ if {![design_is_routed]} {
   error "dxe_top has unrouted nets after the repair"
 }
 
+# A net named like an instance loses its parasitics in the timer, so
+# such a net takes a suffix before the final extraction.
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  set new_name ${name}_net
+  while {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} {
+    append new_name _
+  }
+  $net rename $new_name
+}
+
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build/eco.spef
-read_spef $build/eco.spef
+read_scaled_spef $build/eco.spef
 set after [slack_summary after]
 puts $after
 
