@@ -10,7 +10,8 @@ CHANNEL_GDS_INPUTS  := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
 channel_inputs_cts         := $(CHANNEL_BUILD)/3_place.odb $(CHANNEL_FLOW)/cts.tcl $(CHANNEL_COMMON)
 channel_inputs_route       := $(CHANNEL_BUILD)/4_cts.odb $(CHANNEL_FLOW)/route.tcl $(CHANNEL_COMMON) \
                               flow/common/spare_cells.tcl
-channel_inputs_close       := $(CHANNEL_BUILD)/5_route.odb $(CHANNEL_FLOW)/route_close.tcl $(CHANNEL_COMMON)
+channel_inputs_close       := $(CHANNEL_BUILD)/5_route.odb $(CHANNEL_FLOW)/route_names.tcl $(CHANNEL_FLOW)/route_close.tcl \
+                              $(CHANNEL_COMMON)
 channel_inputs_finish      := $(CHANNEL_BUILD)/5_close.odb $(CHANNEL_FLOW)/finish.tcl $(CHANNEL_COMMON)
 channel_inputs_gds         := $(CHANNEL_BUILD)/6_final.def $(CHANNEL_FLOW)/gds.py $(CHANNEL_GDS_INPUTS)
 channel_inputs_final_views := $(CHANNEL_BUILD)/6_final.odb $(CHANNEL_BUILD)/6_final.spef $(CHANNEL_FLOW)/backend_views.tcl $(CHANNEL_COMMON)
@@ -33,7 +34,8 @@ $(CHANNEL_BUILD)/5_route.spef: $(CHANNEL_BUILD)/5_route.odb
 # Setup and hold on the extraction scaled as sign-off scales it. One
 # routed repair stage: each costs a detailed route of about an hour.
 $(CHANNEL_BUILD)/5_close.odb: $(CHANNEL_KEYS)/close.key
-	$(call channel_stage,close,$(CHANNEL_OPENROAD) $(CHANNEL_FLOW)/route_close.tcl)
+	$(call channel_stage,close,( $(CHANNEL_OPENROAD) $(CHANNEL_FLOW)/route_names.tcl && \
+	  $(CHANNEL_OPENROAD) $(CHANNEL_FLOW)/route_close.tcl ))
 
 $(CHANNEL_BUILD)/6_final.odb: $(CHANNEL_KEYS)/finish.key
 	$(call channel_stage,finish,$(CHANNEL_OPENROAD) $(CHANNEL_FLOW)/finish.tcl)

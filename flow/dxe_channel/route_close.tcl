@@ -8,7 +8,7 @@ set build   $::env(BUILD)
 set reports $build/reports
 
 read_libraries $sram_master
-read_db $build/5_route.odb
+read_db $build/5_named.odb
 set ::clock_tree_built 1
 read_constraints sdc/dxe_channel_flow.sdc
 set_parasitics
@@ -18,19 +18,7 @@ foreach {layer adjustment} {Metal2 0.4 Metal3 0.3 Metal4 0.0 Metal5 0.0} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# The SRAM feed buffers and their output nets share names, and a net
-# named like an instance loses its parasitics in the timer, so such a
-# net takes a suffix.
 set block [ord::get_db_block]
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] eq "NULL"} continue
-  set new_name ${name}_net
-  while {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} {
-    append new_name _
-  }
-  $net rename $new_name
-}
 
 # Sign-off takes the kit's nominal extraction rules with capacitance
 # scaled by 1.12 at the slow corner and 0.88 at the fast one, so the
@@ -69,9 +57,7 @@ proc slack_summary {label} {
 # Repair on scaled parasitics
 # ------------------------------------------------------------
 
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build/5_close_before.spef
-read_scaled_spef $build/5_close_before.spef
+read_scaled_spef $build/5_named.spef
 set before [slack_summary before]
 puts $before
 global_route -start_incremental
