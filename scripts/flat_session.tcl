@@ -25,9 +25,13 @@ foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
 }
 set netlists [list $::env(CHANNEL_NETLIST) $::env(TOP_NETLIST)]
 set spefs    [list $::env(TOP_SPEF) $::env(CHANNEL_SPEF)]
-set sdc      sdc/dxe_top_$mode.sdc
+# The constraints of each sign-off mode, as signoff/dxe_top.toml lists them
+set sdcs     [list sdc/dxe_top_$mode.sdc]
+if {$mode in {func mbist}} {
+  lappend sdcs sdc/dxe_top_scan_off.sdc
+}
 
-foreach file [concat $libs $netlists $spefs [list $sdc]] {
+foreach file [concat $libs $netlists $spefs $sdcs] {
   if {![file isfile $file]} {
     finish ERROR "missing input $file"
   }
@@ -121,7 +125,9 @@ figure unloaded_outputs $open_outputs
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled      1
 set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] ? $::env(CLOCK_TREE_BUILT) : 1}]
-read_quietly "read_sdc $sdc" { read_sdc $sdc }
+foreach sdc $sdcs {
+  read_quietly "read_sdc $sdc" { read_sdc $sdc }
+}
 
 set parasitics [expr {[info exists ::env(ESTIMATE)] && $::env(ESTIMATE) ? "placement estimate" : "extracted"}]
 set clocks     [expr {$::clock_tree_built ? "propagated" : "ideal"}]
