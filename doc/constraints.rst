@@ -201,6 +201,8 @@ buffers (about 15,000 um2) and the decap top-up (about 5,000 um2), comes to
    ================ ===================== ============ ===========
    placed           1916.64 x 1277.64 um  52.3%        005
    routed           1916.64 x 1277.64 um  55.9%        006
+   placed           1992.00 x 1330.56 um  48.2%        008
+   routed           1992.00 x 1330.56 um  51.1%        008
    ================ ===================== ============ ===========
 
 4.2 SRAM Column
@@ -318,7 +320,9 @@ slack in the partition, while the paths into the SRAMs have about 2 ns to
 spare, so the SRAMs are clocked about 0.85 ns early. After the tree is
 built, their clock pins leave the delay chain that the tree builder puts
 ahead of them and hang on the net before it, through a trunk buffer and one
-``sg13g2_buf_16`` at each SRAM's channel mouth (run 005).
+``sg13g2_buf_16`` at each SRAM's channel mouth (run 005). On the outline of
+run 008, sign-off reads a mean register arrival of 1.969 ns and a skew of
+0.371 ns at the slow corner, the skew over the plan's 0.35 ns.
 
 5. Channel Partition Flow
 =========================

@@ -21,13 +21,18 @@ means that the stage did not produce the figure.
          sign-off (second run)
    007   dxe_top, spine congestion,   global rte  -1.450   -620      -0.075   0         --    4552.92 x 3035.28
          tree, global route
+   008   dxe_channel, SRAM pin        sign-off    +0.098   0.00      0.048    0         1     51.1% routed
+         buffers, new outline
+   009   dxe_top, detailed route,     route       --       --        --       0         0     4552.92 x 3035.28
+         eco
    ===== ============================ =========== ======== ========= ======== ========= ===== =================
 
 The pictures of the placed levels are ``dxe_channel_place.png`` and
 ``dxe_top_place.png``, and that of the routed partition is
-``dxe_channel_route.png``. Each is written by the flow's picture target
+``dxe_channel_route.png``, the partition's from run 008. Each is written by the flow's picture target
 (``make channel-png``, ``make top-png``, ``make channel-route-png``) and
 reduced to 900 pixels with ImageMagick (``convert -resize 900x -colors 64``).
-Figures of run 006 on WNS and TNS are sign-off's, on the extraction
-scaled as the sign-off scales it; the DRC column counts sign-off's
-violations of the first whole run. The overflow of run 005 is that of the global route at placement.
+Figures of runs 006 and 008 on WNS and TNS are sign-off's, on the
+extraction scaled as the sign-off scales it; the DRC column counts
+sign-off's violated rules (run 006: its first whole run). Run 009 stopped
+in the eco stage; its figures are those of the route stage. The overflow of run 005 is that of the global route at placement.

@@ -101,21 +101,59 @@ puts "nets routed again after repair: [dict size $touched]"
 global_route -end_incremental
 global_connect
 
-detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
+# Antennas are repaired on the global route, ahead of the one detailed
+# route, since each later round would route every net again.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+global_connect
 
-# ------------------------------------------------------------
-# Antennas
-# ------------------------------------------------------------
-
-# After detailed routing a repair takes one iteration, and each round
-# routes again.
-for {set round 1} {$round <= 3} {incr round} {
-  set antennas [check_antennas -report_file $build/reports/eco_antenna.rpt]
-  if {!$antennas} break
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
-  global_connect
-  detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
+# The router's fifth iteration, the first on guide tiles, ran over 40
+# minutes on the last 90 violations without an end (run 009), also with
+# -droute_end_iter 5. The call stops after iterations 0 to 4, and what is
+# left is counted below. A second call routes every net again from its
+# guides, about 45 minutes at this size.
+#
+# The router can also stop with DRT-1231, a pin without an access point,
+# on nets that the repair left alone (run 009). Their wires are then
+# destroyed too, and the route is run again.
+proc route_rounds {report} {
+  global block
+  file delete $report
+  utl::redirectStringBegin
+  set failed [catch {detailed_route -output_drc $report -droute_end_iter 4 -verbose 1} message]
+  set output [utl::redirectStringEnd]
+  puts $output
+  if {!$failed} {
+    return
+  }
+  set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $output]
+  if {![llength $pins]} {
+    error "detailed route: $message"
+  }
+  set nets [dict create]
+  foreach {line pin} $pins {
+    set split [string last / $pin]
+    set name  [string range $pin 0 [expr {$split - 1}]]
+    set inst  [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "detailed route: no instance for $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  dict for {name net} $nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "pins without access: [expr {[llength $pins] / 2}], nets routed again: [dict size $nets]"
+  file delete $report
+  detailed_route -output_drc $report -droute_end_iter 4 -verbose 1
 }
+
+route_rounds $drc_report
 
 # ------------------------------------------------------------
 # Checks and database

@@ -16,12 +16,15 @@ access port).
 
 ![Placed top level](runs/dxe_top_place.png)
 
-**Status: not signed off.** The partition is routed to filled GDS and has had
-its whole sign-off run, which ends FAIL on setup (-0.120 ns on six
-endpoints), on SRAM pin slew and load, and on one density rule that belongs
-to the top (run 006, `signoff/pending`). The top is placed with the routed
-partition's views; its tree, routing and GDS are in progress (run 007).
-RTL is frozen at commit efc3289 (section "RTL freeze").
+**Status: not signed off.** The partition's second pass (run 008) is routed
+to filled GDS with a buffer at every SRAM pin and the outline of 1992.00 x
+1330.56 um. Its whole sign-off run passes setup and hold in every mode,
+LVS, gate-level simulation and IR; what fails stands in `signoff/pending`:
+one port buffer's load, 1.6% over its limit, and the global TopMetal2
+density that belongs to the top. The top is detailed-routed with the views
+of the partition's first pass (run 006); its eco, GDS and whole sign-off
+run are open (run 009). RTL is frozen at commit efc3289 (section "RTL
+freeze").
 
 ## Targets and measured results
 
@@ -31,21 +34,21 @@ Each figure names the run that made it; the run records are in `runs/`.
 |---|---|---|---|
 | Core clock | 116.7 MHz (8.569 ns) | constrained at 8.569 ns in every mode | SDC, sign-off `sdc` check |
 | Throughput per channel | 29.87 Gb/s or more | 29.875 Gb/s, every channel | sign-off bench, 006 |
-| Partition size | 34,000 cells at most (17,000 estimate) | 25,920 logic cells | 006 |
+| Partition size | 34,000 cells at most (17,000 estimate) | 25,920 logic cells, 40,328 placed with buffers, spares, decap and ties | 008 |
 | Top size | 22,000 cells at most (11,000 estimate) | 13,608 logic cells (sign-off size check) | 001 |
-| Partition utilization | 52%, outline 3:2 | 52.3% placed, 55.9% routed, 1916.64 x 1277.64 um | 005, 006 |
-| Partition setup, hold | 0 ns or better, every mode and corner | setup -0.120 ns (slow, func and mbist), hold +0.063 ns (fast) | 006 |
-| Partition clock insertion, skew | 2.0 ns, 0.35 ns | 1.995 ns, 0.358 ns (slow, sign-off figures) | 006 |
+| Partition utilization | 52%, outline 3:2 | 48.2% placed, 51.1% routed, 1992.00 x 1330.56 um (run 006: 55.9% on 1916.64 x 1277.64 um) | 008 |
+| Partition setup, hold | 0 ns or better, every mode and corner | setup +0.098 ns, hold +0.048 ns (sign-off, every mode and corner) | 008 |
+| Partition clock insertion, skew | 2.0 ns, 0.35 ns | 1.969 ns, 0.371 ns (slow, sign-off figures): skew over the plan | 008 |
 | Top placed setup slack | -0.43 ns or better (slow corner) | 0.00 ns (worst path +0.44 ns) | 003 |
 | Top outline | 3:2, channels 40 um or less | 4552.92 x 3035.28 um, 40 um channels | 003 |
 | Insertion and skew to every flop | 5.1 ns, 0.8 ns | partitions 0.33 to 0.34 ns spread each; top tree not measured yet | own check, estimate |
-| Spare cells | 1.5% of instances, 150 um reach | 2.8%, 135 um (partition); 1.7%, 125 um (top, placed) | 005, own check |
-| Decap | 3% of cell area | 3.0% placed, 2.55% after the tree (partition, fails); 3.18% (top, placed) | 005, own check |
-| Static IR drop | 2% at 1.25 x workload power | partition alone 0.11% at workload (sign-off); both levels 1.26% VDD, 1.07% VSS at 1.25x (estimate on placed data) | 006, own check |
-| Power | | partition 76.7 mW at the workload | 006 |
-| DRC, LVS, antenna | zero errors | partition: LVS, routing and antenna clean; DRC clean but for the global TopMetal2 density, the top's layer | 006 |
-| Coverage | 90% lines and branches | top 99.6% lines, 98.4% branches; partition 100% | bench, 006 |
-| Mutants | 26 of 30, 14 of 20 control | top 27 of 30 and 19 of 20; partition 29 of 30 and 20 of 20 | bench, 006 |
+| Spare cells | 1.5% of instances, 150 um reach | 2.59%, 130.2 um (partition, final); 1.7%, 125 um (top, placed) | 008, own check |
+| Decap | 3% of cell area | 3.31% (partition, final); 3.18% (top, placed) | 008, own check |
+| Static IR drop | 2% at 1.25 x workload power | partition alone 0.10% at workload (sign-off, 008); both levels 1.26% VDD, 1.07% VSS at 1.25x (estimate on placed data, 006 era) | 008, own check |
+| Power | | partition 75.3 mW at the workload | 008 |
+| DRC, LVS, antenna | zero errors | partition: LVS, routing and antenna clean; DRC clean but for the global TopMetal2 density, the top's layer; top: route stage with no DRC marker and 5 nets over the antenna ratio | 008, 009 |
+| Coverage | 90% lines and branches | top 99.6% lines, 98.4% branches; partition 100% | bench, 008 |
+| Mutants | 26 of 30, 14 of 20 control | top 28 of 30 and 19 of 20; partition 30 of 30 and 20 of 20, with the stuck-cell SRAM models | bench, 008 |
 | Memory BIST and TAP | pass in simulation on the final netlist | pass on RTL and on the placed netlists | `make check-bist-tap` |
 
 ## Sign-off
@@ -55,8 +58,9 @@ The sign-off of this project is the installed `signoff` command (version
 It is a tool that this project needs, and only `SIGNOFF PASS` at both
 levels signs the design off. The specification's limits are in
 `signoff/*.limits.toml` and are not edited. Each miss of a whole run stands
-in `signoff/pending` with its figure and reason. The partition's first
-whole runs are recorded in run 006; the top's whole run has not been made.
+in `signoff/pending` with its figure and reason. The partition's whole
+runs are recorded in runs 006 and 008; the top's whole run has not been
+made.
 
 The project's own short checks cover what the command does not measure,
 each with a bad case that must fail (doc/verification.rst, section 5):
@@ -73,9 +77,10 @@ levels to GDS from a clean checkout and runs the command and all of these.
 The RTL is frozen at commit efc3289, the last change being one BIST
 background register for each shadow SRAM (run 005). A later RTL change
 needs a reason from a report, a review or a failing test, recorded in
-`runs/`. The outline is not yet final: the routed partition stands at 55.9%
-utilization against 52 +- 2%, and the next pass takes it to about 1.99 x
-1.33 mm (doc/constraints.rst, section 4.1).
+`runs/`. The partition's outline is set at 1992.00 x 1330.56 um (51.1%
+routed utilization, run 008; doc/constraints.rst, section 4.1). The top's
+outline follows from it and is set when the top is rebuilt with the
+partition of run 008.
 
 ## Building
 
@@ -88,7 +93,7 @@ KLayout, Rumur (for `make model` only) and the IHP SG13G2 PDK (`PDK_ROOT`).
 | `make channel-place` | partition: synthesis, floorplan, scan, power grid, placement |
 | `make channel` | the placed partition, its checks, picture and views |
 | `make top-png` | top: synthesis with the partition views, floorplan, grid, placement, picture |
-| `make channel-backend` | partition: clock tree, routing, routed repairs, fill, GDS, routed views, picture |
+| `make channel-backend` | partition: clock tree, routing, routed repair, fill, GDS, routed views, picture |
 | `make top-backend` | top: clock tree, routing, repair, fill, GDS, picture |
 | `make checks` | the project's own simulations and their bad cases |
 | `make checks-layout` | the project's own layout checks and their bad cases |
@@ -116,21 +121,21 @@ content of its inputs changes.
 
 In the order they are to be taken:
 
-- Partition SRAM pins: every SRAM signal pin gets its own buffer in the
-  channel beside it at the floorplan stage, for the Liberty slew and load
-  limits that sign-off fails (run 006). This needs a new placement.
-- Partition outline: about 1.99 x 1.33 mm, so that the routed utilization
-  meets 52 +- 2% (55.9% now), together with decap topped up to 3% after the
-  tree and spare groups that reach the cells in the SRAM channels.
-- Partition setup: the arrival queue's read select reaches the compare
-  through a chain of eight `sg13g2_buf_1` from timing-driven placement
-  (-0.120 ns at sign-off); to be rebuilt as a tree at placement.
-- Top: detailed routing did not complete; eco, finish, GDS, views and the
-  top's whole sign-off run have not been run (run 007). `scan_en` needs its
-  own buffer tree in func, the partitions' frame and pattern inputs miss
-  hold at the fast corner by up to 0.054 ns, and 1,232 outer partition
-  inputs have no row for an antenna diode.
-- Own layout checks have run only on placed and clock-tree data (estimates);
-  they are to be run on both final levels by `make signoff`.
-- The stuck-cell SRAM models catch two more mutants but are not named in
-  the sign-off configurations until they are tried on a netlist.
+- Top: rebuild with the partition of run 008 (its outline is larger), then
+  eco, finish, GDS, views and the top's whole sign-off run. The eco stage
+  of run 009 did not complete: its detailed route hung in the router's
+  first guide-tile iteration on the last 90 violations, and stopped at
+  that iteration with DRT-1231 (pins without an access point near the hold
+  buffers and diodes). `scan_en` reaches the top's flip-flops through a
+  chain of repair buffers, 1,232 outer partition inputs have no row for an
+  antenna diode, and five nets were over the antenna ratio after the route
+  stage.
+- Partition: the port buffer of `pat_stamp[1]` drives 304.8 fF against
+  300 fF at the slow corner, to be resized by an ECO stage; the clock skew
+  of 0.371 ns is over the plan's 0.35 ns.
+- Own layout checks across both levels (flat timing, clock insertion and
+  skew to every flip-flop, IR of both levels) have run only on placed and
+  clock-tree data (estimates). The partition's physical check passes on
+  its final database (run 008).
+- Sign-off TM2.c at the partition: the global TopMetal2 density belongs to
+  the top's grid and is met only at the top.
