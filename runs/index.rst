@@ -25,6 +25,8 @@ means that the stage did not produce the figure.
          buffers, new outline
    009   dxe_top, detailed route,     route       --       --        --       0         0     4552.92 x 3035.28
          eco
+   010   dxe_top on the partition of  tree        -1.453   -578      -0.136   0         --    4711.68 x 3141.12
+         run 008
    ===== ============================ =========== ======== ========= ======== ========= ===== =================
 
 The pictures of the placed levels are ``dxe_channel_place.png`` and
@@ -35,4 +37,5 @@ reduced to 900 pixels with ImageMagick (``convert -resize 900x -colors 64``).
 Figures of runs 006 and 008 on WNS and TNS are sign-off's, on the
 extraction scaled as the sign-off scales it; the DRC column counts
 sign-off's violated rules (run 006: its first whole run). Run 009 stopped
-in the eco stage; its figures are those of the route stage. The overflow of run 005 is that of the global route at placement.
+in the eco stage; its figures are those of the route stage. The WNS of
+runs 007 and 010 is the flow's, on ``scan_en``, which sign-off holds at 0. The overflow of run 005 is that of the global route at placement.

@@ -23,7 +23,8 @@ LVS, gate-level simulation and IR; what fails stands in `signoff/pending`:
 one port buffer's load, 1.6% over its limit, and the global TopMetal2
 density that belongs to the top. The top is detailed-routed with the views
 of the partition's first pass (run 006); its eco, GDS and whole sign-off
-run are open (run 009). RTL is frozen at commit efc3289 (section "RTL
+run are open (run 009). Rebuilt on the partition of run 008, the top is
+placed and has its clock tree (run 010). RTL is frozen at commit efc3289 (section "RTL
 freeze").
 
 ## Targets and measured results
@@ -40,8 +41,8 @@ Each figure names the run that made it; the run records are in `runs/`.
 | Partition setup, hold | 0 ns or better, every mode and corner | setup +0.098 ns, hold +0.048 ns (sign-off, every mode and corner) | 008 |
 | Partition clock insertion, skew | 2.0 ns, 0.35 ns | 1.969 ns, 0.371 ns (slow, sign-off figures): skew over the plan | 008 |
 | Top placed setup slack | -0.43 ns or better (slow corner) | 0.00 ns (worst path +0.44 ns) | 003 |
-| Top outline | 3:2, channels 40 um or less | 4552.92 x 3035.28 um, 40 um channels | 003 |
-| Insertion and skew to every flop | 5.1 ns, 0.8 ns | partitions 0.33 to 0.34 ns spread each; top tree not measured yet | own check, estimate |
+| Top outline | 3:2, channels 40 um or less | 4711.68 x 3141.12 um, 40 um channels | 010 |
+| Insertion and skew to every flop | 5.1 ns, 0.8 ns | top tree 3.551 ns insertion, 0.482 ns spread of the top's flip-flops and partition registers at their views' maximum path (after the tree, estimate); partition skew 0.371 ns (sign-off) comes on top; flat check not run on final data | 010, 008 |
 | Spare cells | 1.5% of instances, 150 um reach | 2.59%, 130.2 um (partition, final); 1.7%, 125 um (top, placed) | 008, own check |
 | Decap | 3% of cell area | 3.31% (partition, final); 3.18% (top, placed) | 008, own check |
 | Static IR drop | 2% at 1.25 x workload power | partition alone 0.10% at workload (sign-off, 008); both levels 1.26% VDD, 1.07% VSS at 1.25x (estimate on placed data, 006 era) | 008, own check |
@@ -121,8 +122,9 @@ content of its inputs changes.
 
 In the order they are to be taken:
 
-- Top: rebuild with the partition of run 008 (its outline is larger), then
-  eco, finish, GDS, views and the top's whole sign-off run. The eco stage
+- Top: route the rebuild on the partition of run 008 (run 010, placed and
+  clock-treed), then eco, finish, GDS, views and the top's whole sign-off
+  run. The eco stage
   of run 009 did not complete: its detailed route hung in the router's
   first guide-tile iteration on the last 90 violations, and stopped at
   that iteration with DRT-1231 (pins without an access point near the hold
