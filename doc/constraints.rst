@@ -62,18 +62,24 @@ insertion split of the Specification (section 7) does not enter the budgets.
 ----------------------------
 
 The ``pat_`` and ``frm_`` ports pass through the top without a register. A
-bit runs from the top port through the top's port buffer and at most about
-0.3 mm of wire to the partition's outer edge, which faces the die edge in both
-orientations. That share is taken as 0.5 ns at most and 0.1 ns at least. The
-partition's input delay is the top port's budget plus that share.
+bit runs from the top port over about 40 um of top wire to the partition's
+outer edge, which faces the die edge in both orientations, and the
+partition's own port buffer is the first cell on it. That share is taken as
+0.5 ns at most and 0 ns at least. The partition's input delay is the top
+port's budget plus that share.
+
+Up to run 008 the least share was taken as 0.1 ns, for a top port buffer
+that the top does not have. The top of run 010 then read the partitions'
+frame inputs 0.136 ns short of hold at the fast corner (tree stage, on the
+partition's views), and the least share is 0 ns from run 011 on.
 
 .. table:: Pattern and frame input delay
 
    ========= =============== ============= ===================== ========================
    Ports     Top port budget Top share     Partition input delay Left inside, slow corner
    ========= =============== ============= ===================== ========================
-   ``pat_*`` 0 to 3.9 ns     0.1 to 0.5 ns 0.1 to 4.4 ns         3.91 ns
-   ``frm_*`` 0 to 4.3 ns     0.1 to 0.5 ns 0.1 to 4.8 ns         3.51 ns
+   ``pat_*`` 0 to 3.9 ns     0 to 0.5 ns   0 to 4.4 ns           3.91 ns
+   ``frm_*`` 0 to 4.3 ns     0 to 0.5 ns   0 to 4.8 ns           3.51 ns
    ========= =============== ============= ===================== ========================
 
 The last column is the period less the input delay and the setup uncertainty

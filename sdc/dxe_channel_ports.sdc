@@ -21,10 +21,12 @@ set_load 0.020 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# pat_ and frm_ come straight from the top ports, through the top's
-# port buffer and wire. The other ports meet a register at the top.
-set pattern_delay  {0.1 4.4}
-set frame_delay    {0.1 4.8}
+# pat_ and frm_ come straight from the top ports over 40 um of top wire,
+# with no top cell between (doc/constraints.rst, section 2.2), so the
+# least delay is the top port's own, 0 ns. The other ports meet a
+# register at the top.
+set pattern_delay  {0.0 4.4}
+set frame_delay    {0.0 4.8}
 set register_delay [list 0.0 [expr {0.4 * $core_period}]]
 
 # Pattern stream and captured frames

@@ -38,11 +38,11 @@ sdc  = ["sdc/dxe_channel_mbist.sdc"]
 # the shift period and the functional paths are blocked by scan_en.
 [[timing.port]]
 name     = ["pat_*"]
-input_ns = [0.1, 4.4]          # top budget 3.9 ns and 0.5 ns of top route
+input_ns = [0.0, 4.4]          # top budget 0 to 3.9 ns, and up to 0.5 ns of top route
 
 [[timing.port]]
 name     = ["frm_*"]
-input_ns = [0.1, 4.8]          # top budget 4.3 ns and 0.5 ns of top route
+input_ns = [0.0, 4.8]          # top budget 0 to 4.3 ns, and up to 0.5 ns of top route
 
 [[timing.port]]
 name   = ["core_clk"]

@@ -6,13 +6,17 @@ include  = "signoff/dxe_top.limits.toml"
 design   = "design.json"
 patience = 4
 
+# The build folders; another run's are named with -D build=FOLDER,
+# -D channel=FOLDER and -D views=FOLDER.
 [vars]
-views = "build/dxe_channel/final_views"
+build   = "build/dxe_top"
+channel = "build/dxe_channel"
+views   = "build/dxe_channel/final_views"
 
 [files]
-synth = "build/dxe_top/synth.v"
-odb   = "build/dxe_top/6_final.odb"
-gds   = "build/dxe_top/6_final.gds"
+synth = "$build/synth.v"
+odb   = "$build/6_final.odb"
+gds   = "$build/6_final.gds"
 
 # ------------------------------------------------------------
 # Modes
@@ -47,7 +51,7 @@ model = ["tests/cases/sram_1p_512x64_stuck_cells.v"]
 [[macro]]
 name = "dxe_channel"
 lef  = "$views/dxe_channel.lef"
-gds  = "build/dxe_channel/6_final.gds"
+gds  = "$channel/6_final.gds"
 lib  = { slow = "$views/dxe_channel_slow.lib", typical = "$views/dxe_channel_typ.lib", fast = "$views/dxe_channel_fast.lib" }
 
 # ------------------------------------------------------------

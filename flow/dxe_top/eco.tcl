@@ -58,102 +58,144 @@ read_scaled_spef $build/route.spef
 set before [slack_summary before]
 puts $before
 
-global_route -start_incremental
-
-set cells [dict create]
-foreach inst [$block getInsts] {
-  dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+# Hold is repaired ahead of the detailed route in the route stage. The
+# repair here runs only where the extraction still shows a miss that it
+# can mend: a hold miss on a path from any start but the pattern and
+# frame ports, whose nets get no buffers, or a setup miss with scan_en
+# held low as sign-off holds it in func.
+proc worst_hold_inside {corner} {
+  set worst 1e30
+  set edge  0
+  foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 \
+                  -endpoint_path_count 1 -sort_by_slack -slack_max 0.0] {
+    set start [get_full_name [get_property $path startpoint]]
+    if {[regexp {^ch[0-3]_(pat|frm)_} $start]} {
+      incr edge
+      continue
+    }
+    set worst [expr {min($worst, [sta::time_sta_ui [$path slack]])}]
+  }
+  return [list $worst $edge]
 }
+lassign [worst_hold_inside slow] hold_slow edge_slow
+lassign [worst_hold_inside fast] hold_fast edge_fast
+set_case_analysis 0 [get_ports scan_en]
+set setup_func [sta::time_sta_ui [sta::worst_slack_scene slow max]]
+unset_case_analysis [get_ports scan_en]
+set repair [expr {$hold_slow < 0.0 || $hold_fast < 0.0 || $setup_func < 0.0}]
+set decision [format "%-8s setup slow %7.3f with scan_en 0; hold misses off the edge ports: slow %s, fast %s; edge-port hold misses (first 1000 paths): slow %d, fast %d; repair %s" \
+  decision $setup_func \
+  [expr {$hold_slow < 1e29 ? [format %.3f $hold_slow] : "none"}] \
+  [expr {$hold_fast < 1e29 ? [format %.3f $hold_fast] : "none"}] \
+  $edge_slow $edge_fast [expr {$repair ? "yes" : "no"}]]
+puts $decision
 
-unset_dont_touch [get_cells spare_*]
-repair_design
-repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -repair_tns 100
-# as after the tree, the nets between the edge pins and the partitions
-# get no hold buffers
-set edge_nets [get_nets {ch*_pat_* ch*_frm_*}]
-set_dont_touch $edge_nets
-repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
-unset_dont_touch $edge_nets
-detailed_placement
-optimize_mirroring
-set_dont_touch [get_cells spare_*]
-
-# Every net at a new, moved or resized cell loses its wires and is
-# routed again.
 set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $cells $name] && [dict get $cells $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set touched [$net getName] $net
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "nets routed again after repair: [dict size $touched]"
-global_route -end_incremental
-global_connect
+set markers 0
+if {$repair} {
+  global_route -start_incremental
 
-# Antennas are repaired on the global route, ahead of the one detailed
-# route, since each later round would route every net again.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-global_connect
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
 
-# The router's fifth iteration, the first on guide tiles, ran over 40
-# minutes on the last 90 violations without an end (run 009), also with
-# -droute_end_iter 5. The call stops after iterations 0 to 4, and what is
-# left is counted below. A second call routes every net again from its
-# guides, about 45 minutes at this size.
-#
-# The router can also stop with DRT-1231, a pin without an access point,
-# on nets that the repair left alone (run 009). Their wires are then
-# destroyed too, and the route is run again.
-proc route_rounds {report} {
-  global block
-  file delete $report
-  utl::redirectStringBegin
-  set failed [catch {detailed_route -output_drc $report -droute_end_iter 4 -verbose 1} message]
-  set output [utl::redirectStringEnd]
-  puts $output
-  if {!$failed} {
-    return
-  }
-  set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $output]
-  if {![llength $pins]} {
-    error "detailed route: $message"
-  }
-  set nets [dict create]
-  foreach {line pin} $pins {
-    set split [string last / $pin]
-    set name  [string range $pin 0 [expr {$split - 1}]]
-    set inst  [$block findInst $name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $name]]
-    }
-    if {$inst eq "NULL"} {
-      error "detailed route: no instance for $pin"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      dict set nets [$net getName] $net
+  unset_dont_touch [get_cells spare_*]
+  repair_design
+  # setup as sign-off times func, with scan_en low
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -repair_tns 100
+  unset_case_analysis [get_ports scan_en]
+  # as after the tree, the nets between the edge pins and the partitions
+  # get no hold buffers
+  set edge_nets [get_nets {ch*_pat_* ch*_frm_*}]
+  set_dont_touch $edge_nets
+  repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
+  unset_dont_touch $edge_nets
+  detailed_placement
+  optimize_mirroring
+  set_dont_touch [get_cells spare_*]
+
+  # Every net at a new, moved or resized cell loses its wires and is
+  # routed again.
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $cells $name] && [dict get $cells $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set touched [$net getName] $net
     }
   }
-  dict for {name net} $nets {
-    odb::dbWire_destroy [$net getWire]
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
-  puts "pins without access: [expr {[llength $pins] / 2}], nets routed again: [dict size $nets]"
-  file delete $report
-  detailed_route -output_drc $report -droute_end_iter 4 -verbose 1
-}
+  puts "nets routed again after repair: [dict size $touched]"
+  global_route -end_incremental
+  global_connect
 
-route_rounds $drc_report
+  # Antennas are repaired on the global route, ahead of the one detailed
+  # route, since each later round would route every net again.
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  global_connect
+
+  # The router's fifth iteration, the first on guide tiles, ran over 40
+  # minutes on the last 90 violations without an end (run 009), also with
+  # -droute_end_iter 5. The call stops after iterations 0 to 4, and what is
+  # left is counted below. A second call routes every net again from its
+  # guides, about 45 minutes at this size.
+  #
+  # The router can also stop with DRT-1231, a pin without an access point,
+  # on nets that the repair left alone (run 009). Their wires are then
+  # destroyed too, and the route is run again.
+  proc route_rounds {report} {
+    global block
+    file delete $report
+    utl::redirectStringBegin
+    set failed [catch {detailed_route -output_drc $report -droute_end_iter 4 -verbose 1} message]
+    set output [utl::redirectStringEnd]
+    puts $output
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $output]
+    if {![llength $pins]} {
+      error "detailed route: $message"
+    }
+    set nets [dict create]
+    foreach {line pin} $pins {
+      set split [string last / $pin]
+      set name  [string range $pin 0 [expr {$split - 1}]]
+      set inst  [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $name]]
+      }
+      if {$inst eq "NULL"} {
+        error "detailed route: no instance for $pin"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+    dict for {name net} $nets {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "pins without access: [expr {[llength $pins] / 2}], nets routed again: [dict size $nets]"
+    file delete $report
+    detailed_route -output_drc $report -droute_end_iter 4 -verbose 1
+  }
+
+  route_rounds $drc_report
+  if {[file exists $drc_report]} {
+    set markers [llength [regexp -all -inline -line {^\s*violation type:} [read [open $drc_report]]]]
+  }
+}
 
 # ------------------------------------------------------------
 # Checks and database
@@ -163,10 +205,6 @@ check_placement -verbose
 check_macros
 check_supplies 0
 set antennas [check_antennas -report_file $build/reports/eco_antenna.rpt]
-set markers 0
-if {[file exists $drc_report]} {
-  set markers [llength [regexp -all -inline -line {^\s*violation type:} [read [open $drc_report]]]]
-}
 write_stage eco
 if {![design_is_routed]} {
   error "dxe_top has unrouted nets after the repair"
@@ -192,6 +230,7 @@ puts $after
 
 set file [open $build/reports/eco_summary.txt w]
 puts $file $before
+puts $file $decision
 puts $file $after
 puts $file [format "%-24s %8d" "nets routed again" [dict size $touched]]
 puts $file [format "%-24s %8d" "drc markers" $markers]

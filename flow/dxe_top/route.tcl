@@ -146,6 +146,47 @@ close $file
 puts [read [open $build/reports/route_global_timing.txt]]
 
 # ------------------------------------------------------------
+# Repair on the global route
+# ------------------------------------------------------------
+
+# Hold is repaired here, ahead of the detailed route. Repaired after it
+# (run 009), 466 hold buffers left the router's incremental passes
+# without an end, and then without access points at pins near them
+# (DRT-1231). The global route's parasitics read hold about 0.07 ns
+# better than the scaled extraction did in run 009 (route stage -0.075 ns
+# fast, eco stage -0.148 ns fast on the same database), so the margin
+# is wider than the eco stage's.
+set hold_margin 0.12
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+
+# As after the tree, the nets between the edge pins and the partitions
+# get no hold buffers: no row lies beside the north partitions' outer
+# pins.
+set edge_nets [get_nets {ch*_pat_* ch*_frm_*}]
+set_dont_touch $edge_nets
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/route_congestion_hold.rpt
+unset_dont_touch $edge_nets
+check_placement -verbose
+
+estimate_parasitics -global_routing
+set file [open $build/reports/route_global_timing.txt a]
+puts $file "after repair_design and hold repair (margin $hold_margin ns)"
+foreach corner {slow fast} {
+  puts $file [format "%-5s setup_worst_slack_ns  %8.3f" $corner [sta::time_sta_ui [sta::worst_slack_scene $corner max]]]
+  puts $file [format "%-5s hold_worst_slack_ns   %8.3f" $corner [sta::time_sta_ui [sta::worst_slack_scene $corner min]]]
+}
+close $file
+puts [read [open $build/reports/route_global_timing.txt]]
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 > $build/reports/route_global_hold_paths.rpt
+
+# ------------------------------------------------------------
 # Antennas of the top's own nets
 # ------------------------------------------------------------
 
