@@ -55,7 +55,13 @@ utl::teeFileEnd
 set hold_margin 0.08
 
 repair_design
+# Setup is repaired as sign-off times func, with scan_en low. Left free,
+# scan_en into the scan enables is the worst path and the repair spends
+# itself on it (run 010), while a functional path 1.9 ns short went
+# unrepaired to the routed database.
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_buffer_removal -repair_tns 100
+unset_case_analysis [get_ports scan_en]
 
 # The pattern and frame nets run 40 um from the die edge to the
 # partitions' outer pins, where no row lies, so a hold buffer on them

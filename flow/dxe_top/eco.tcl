@@ -97,7 +97,7 @@ if {$repair} {
 
   set cells [dict create]
   foreach inst [$block getInsts] {
-    dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    dict set cells [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
   }
 
   unset_dont_touch [get_cells spare_*]
@@ -112,16 +112,17 @@ if {$repair} {
   set_dont_touch $edge_nets
   repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
   unset_dont_touch $edge_nets
+  # No mirroring here: optimize_mirroring flipped 10,289 routed cells
+  # in run 010, whose wires then missed their pins (DRT-1231).
   detailed_placement
-  optimize_mirroring
   set_dont_touch [get_cells spare_*]
 
-  # Every net at a new, moved or resized cell loses its wires and is
-  # routed again.
+  # Every net at a new, moved, flipped or resized cell loses its wires
+  # and is routed again.
   set touched [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    set now [list [$inst getLocation] [[$inst getMaster] getName]]
+    set now [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
     if {[dict exists $cells $name] && [dict get $cells $name] eq $now} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -155,14 +156,24 @@ if {$repair} {
   # destroyed too, and the route is run again.
   proc route_rounds {report} {
     global block
-    file delete $report
-    utl::redirectStringBegin
-    set failed [catch {detailed_route -output_drc $report -droute_end_iter 4 -verbose 1} message]
-    set output [utl::redirectStringEnd]
-    puts $output
-    if {!$failed} {
-      return
+    for {set attempt 1} {$attempt <= 8} {incr attempt} {
+      file delete $report
+      utl::redirectStringBegin
+      set failed [catch {detailed_route -output_drc $report -droute_end_iter 4 -verbose 1} message]
+      set output [utl::redirectStringEnd]
+      puts $output
+      if {!$failed} {
+        return
+      }
+      destroy_unreachable $output $message $attempt
     }
+    error "detailed route: pins without access point after $attempt attempts"
+  }
+
+  # Each attempt stopped on one or two new pins in run 010, so the
+  # nets at the pins named are unrouted and the route is run again.
+  proc destroy_unreachable {output message attempt} {
+    global block
     set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $output]
     if {![llength $pins]} {
       error "detailed route: $message"
@@ -183,15 +194,35 @@ if {$repair} {
         dict set nets [$net getName] $net
       }
     }
+    if {![dict size $nets]} {
+      error "detailed route: pins without access point on nets with no wires left: $message"
+    }
     dict for {name net} $nets {
       odb::dbWire_destroy [$net getWire]
     }
-    puts "pins without access: [expr {[llength $pins] / 2}], nets routed again: [dict size $nets]"
-    file delete $report
-    detailed_route -output_drc $report -droute_end_iter 4 -verbose 1
+    puts "attempt $attempt: pins without access: [expr {[llength $pins] / 2}], nets routed again: [dict size $nets]"
   }
 
   route_rounds $drc_report
+  if {[file exists $drc_report]} {
+    set markers [llength [regexp -all -inline -line {^\s*violation type:} [read [open $drc_report]]]]
+  }
+}
+
+# ------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------
+
+# The route stage repairs antennas twice and leaves what the second
+# detailed route broke again (9 nets up to a ratio of 861 in run 010).
+# A third round here is the route stage's own: diodes by the detailed
+# wires, then the router on the nets that changed.
+set antennas_routed [check_antennas -report_file $build/reports/eco_antenna_before.rpt]
+if {$antennas_routed > 0} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  global_connect
+  file delete $drc_report
+  detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
   if {[file exists $drc_report]} {
     set markers [llength [regexp -all -inline -line {^\s*violation type:} [read [open $drc_report]]]]
   }
@@ -234,5 +265,6 @@ puts $file $decision
 puts $file $after
 puts $file [format "%-24s %8d" "nets routed again" [dict size $touched]]
 puts $file [format "%-24s %8d" "drc markers" $markers]
+puts $file [format "%-24s %8d" "antenna nets before" $antennas_routed]
 puts $file [format "%-24s %8d" "antenna violations" $antennas]
 close $file

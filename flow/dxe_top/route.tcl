@@ -163,6 +163,19 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/route_congestion_repair.rpt
 estimate_parasitics -global_routing
 
+# Setup with scan_en low, as sign-off times func. In run 010 the
+# extraction read a log write path (weak drivers on wires of 0.26 to
+# 0.32 pF) 1.9 ns short, which the global route's estimate had hidden
+# under scan_en; the margin covers that estimate's optimism.
+set setup_margin 0.3
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns 100
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/route_congestion_setup.rpt
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -global_routing
+
 # As after the tree, the nets between the edge pins and the partitions
 # get no hold buffers: no row lies beside the north partitions' outer
 # pins.
@@ -177,11 +190,14 @@ check_placement -verbose
 
 estimate_parasitics -global_routing
 set file [open $build/reports/route_global_timing.txt a]
-puts $file "after repair_design and hold repair (margin $hold_margin ns)"
+puts $file "after repair_design, setup repair with scan_en 0 (margin $setup_margin ns) and hold repair (margin $hold_margin ns)"
 foreach corner {slow fast} {
   puts $file [format "%-5s setup_worst_slack_ns  %8.3f" $corner [sta::time_sta_ui [sta::worst_slack_scene $corner max]]]
   puts $file [format "%-5s hold_worst_slack_ns   %8.3f" $corner [sta::time_sta_ui [sta::worst_slack_scene $corner min]]]
 }
+set_case_analysis 0 [get_ports scan_en]
+puts $file [format "%-5s setup_worst_slack_ns  %8.3f  (scan_en 0)" slow [sta::time_sta_ui [sta::worst_slack_scene slow max]]]
+unset_case_analysis [get_ports scan_en]
 close $file
 puts [read [open $build/reports/route_global_timing.txt]]
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 > $build/reports/route_global_hold_paths.rpt
