@@ -68,10 +68,15 @@ partition's own port buffer is the first cell on it. That share is taken as
 0.5 ns at most and 0 ns at least. The partition's input delay is the top
 port's budget plus that share.
 
-Up to run 008 the least share was taken as 0.1 ns, for a top port buffer
-that the top does not have. The top of run 010 then read the partitions'
-frame inputs 0.136 ns short of hold at the fast corner (tree stage, on the
-partition's views), and the least share is 0 ns from run 011 on.
+Up to run 008 the least share was taken as 0.1 ns, for a top port buffer.
+The top of run 010 has none on these ports: no row lies beside the north
+partitions' outer pins. Its tree stage then read the partitions' frame
+inputs 0.136 ns short of hold at the fast corner, on the partition's views
+and the flow's port reference, and the least share is 0 ns from run 011
+on, so that the partition holds with or without a top buffer. Sign-off of
+the routed top of run 010 read that path at +0.036 ns, and failed the top's
+electrical check on the missing buffers (2,613 ports), so the top is still
+to buffer these ports.
 
 .. table:: Pattern and frame input delay
 

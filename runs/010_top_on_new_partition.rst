@@ -10,8 +10,11 @@ views and GDS of run 008, at 4 threads, with ``make -o channel-views
 top-route TOP_BUILD=build/dxe_top_b
 TOP_CHANNEL_VIEWS=build/dxe_channel_b/final_views
 TOP_CHANNEL_GDS=build/dxe_channel_b/6_final.gds``. No top script changed
-for it. Placement and the tree are done; the route stage was still
-running when this record was written.
+for the placement and the tree. The route and eco stages were then
+changed as sections 3 and 4 give, and the top was taken to GDS in
+``build/dxe_top_b`` with ``make -o channel-views -o top-route -o top-cts
+top-backend`` and the same variables (the ``-o`` options keep make from
+redoing stages whose scripts changed after they ran).
 
 2. Results
 ==========
@@ -42,3 +45,137 @@ misses are the partitions' frame inputs (``ch1_frm_data``), as in run 007:
 their nets run from the die edge to the partitions' outer pins, where no
 row holds a hold buffer. The spread of the top's flip-flops grew by 90 ps
 over run 007 and is to be read again on the routed database.
+
+3. Route Stage
+==============
+
+The route stage now repairs on the global route before the detailed route:
+``repair_design``, then hold with a margin of 0.12 ns, the pattern and
+frame nets left out as after the tree. It inserted 20 buffers for slew,
+capacitance and fanout and 316 hold buffers. Every hold path off the edge
+ports then read +0.12 ns or better; the edge ports kept -0.177 ns at the
+fast corner (``ch1_frm_data``, section 2). The stage took 4,655 s. The
+detailed router went from 7,872 violations to none in seven iterations,
+after two antenna rounds (84 nets, 149 diodes), and 9 nets were left over
+the antenna ratio (up to 861).
+
+.. code-block:: text
+
+   fast  hold_worst_slack_ns     -0.177     before the repair
+   after repair_design and hold repair (margin 0.12 ns)
+   slow  hold_worst_slack_ns      0.188
+   fast  hold_worst_slack_ns     -0.177     (edge ports only)
+   violations by iteration   7872 574 451 16 10 10 0
+
+4. Eco Stage
+============
+
+On the route stage's extraction, scaled as sign-off scales it, the eco
+stage read three kinds of miss:
+
+.. code-block:: text
+
+   before   setup slow  -2.004  hold slow  -0.002  hold fast  -0.112
+   decision setup slow  -1.948 with scan_en 0; hold misses off the edge
+            ports: slow -0.002, fast -0.112; edge-port hold misses: fast 26
+
+- Setup, with ``scan_en`` held at 0 as sign-off holds it in ``func``:
+  -1.948 ns from ``u_merge.g_channel[0].u_buffer.fill[1]`` to
+  ``u_log_write.log_data[82]``. The path crosses the spine on weak
+  drivers: a ``nor2_2`` drives 0.258 pF (1.28 ns), a ``buf_1`` 0.315 pF
+  (1.47 ns) and a ``nor3_2`` 0.226 pF (1.94 ns). Liberty's limits
+  (0.3 pF, 2.5 ns) let ``repair_design`` pass them, and in the flow's own
+  timing, with ``scan_en`` free, ``scan_en`` hid the path (-1.28 ns on
+  the global route). The repair resized 55 cells and swapped pins on 26,
+  to +0.015 ns.
+- Hold off the edge ports: -0.112 ns (``scan_in[32]`` to its first
+  flip-flop) and -0.046 ns (``u_ch3`` outputs into ``u_merge``). The
+  repair inserted 136 buffers; -0.012 ns was left on ``u_ch0/frm_data[18]``.
+- Hold on the edge ports, which the repair leaves alone (26 paths at the
+  fast corner).
+
+The stage's first two attempts at the route stopped with DRT-1231, as in
+run 009. The cause was ``optimize_mirroring`` after the repair: it
+flipped 10,289 routed cells, and the stage rerouted only nets at moved or
+resized cells, so those cells' wires missed their pins. Without the
+mirroring, 1,042 nets were to be routed again, but the incremental route
+still stopped on one new pin without access point at each attempt, and
+its third attempt began with 253,878 violations. The stage now removes
+every signal wire and routes again from the guides: 18,256 violations to
+none in nine iterations, in about 45 minutes. A third antenna round then
+found 32 nets (56 diodes), and its route went from 38 violations to 1 by
+the sixth iteration.
+
+The tree and route stages now repair setup with ``scan_en`` held at 0, and
+the route stage repairs setup on the global route too, so that the path
+above is met before the detailed route (run 012).
+
+5. Finish, GDS and Sign-off
+===========================
+
+The eco stage took 5,539 s and ended with no DRC marker and 5 nets over
+the antenna ratio (its own timing, scan_en free: hold -0.010 ns fast). The
+finish took 113 s. The GDS stage's own fill of the top was still on its
+first metal layer after more than 40 minutes at one thread, so the top's
+DRC and LVS were not run. The top's sign-off was run on the final
+database in two parts, both at ``-j 6``, with ``-D build=build/dxe_top_b
+-D channel=build/dxe_channel_b -D views=build/dxe_channel_b/final_views``:
+the layout and timing checks (21 minutes, ``--out
+build/signoff_top_b_timing``) and the function, logic, power and project
+checks (10 minutes, ``--out build/signoff_top_b_rest``). Neither is a whole
+run: both end SIGNOFF FAIL with checks not run. Their results are given in
+the following table.
+
+.. table:: Top sign-off, run 010
+
+   =========== ====== =======================================================
+   Check       Result Figure
+   =========== ====== =======================================================
+   lock,       pass
+   design,
+   size
+   bench,      pass   lines 99.6%, branches 98.4%; mutants 28 of 30, 19 of 20
+   coverage,
+   mutants
+   crossings   pass   16 of 16
+   power       pass   320.7 mW at the workload (partitions at 75.32 mW each)
+   ir          pass   0.695% VDD, 0.788% VSS (1% allowed)
+   placement,  pass   utilization 81.5% of the core, partitions included
+   macros,
+   grid,
+   routing
+   corners,    pass
+   parasitics,
+   sdc,
+   constrained,
+   exceptions
+   structure   fail   ``clone_1_u_log1.u_b_clk_mux.u_cell`` A1 open
+   equiv, rtl  fail   ``u_log1.u_macro/B_CLK`` and ``B_BIST_CLK`` differ
+   gatesim     fail   23 of 24: ``tap_bist`` with stuck cells on the final
+                      netlist
+   slack       fail   func setup -0.856 ns; mbist setup -9.238 ns, hold
+                      -2.700 ns; scan_shift recovery -3.596 ns, setup
+                      -2.024 ns; func hold +0.036 ns
+   electrical  fail   2,613 ports with no top buffer; slew on 117 pins, load
+                      on 61, fanout 32 on 7 gated clock roots
+   clocks      fail   slew 176 ps on 3 pins (150 allowed); port registers
+                      within 0.43 ns of the mean arrival (0.5 allowed)
+   antenna     fail   5 nets, worst 506.5
+   levels      fail   the partition's run 008 ended FAIL
+   record      error  no ``dxe_top`` row in ``runs/signoff.csv``
+   drc, lvs    --     not run
+   =========== ====== =======================================================
+
+The structure, equiv, rtl and gatesim misses have one cause. The tree
+builder copies a clock gate or clock mux that drives both macros and
+registers, one copy for each kind (21 copied nets). The copy of u_log1's
+port B clock mux came without its A1 input:
+
+.. code-block:: text
+
+   sg13g2_mux2_2 \clone_1_u_log1.u_b_clk_mux.u_cell  (.A0(delaynet_41_host_clk),
+      .S(net11525),
+      .X(\clonenet_1_u_log1.b_clk ));
+
+The tree stage now checks each copy's inputs against its original's and
+joins what is missing. Each miss stands in ``signoff/pending``.

@@ -25,17 +25,24 @@ means that the stage did not produce the figure.
          buffers, new outline
    009   dxe_top, detailed route,     route       --       --        --       0         0     4552.92 x 3035.28
          eco
-   010   dxe_top on the partition of  tree        -1.453   -578      -0.136   0         --    4711.68 x 3141.12
-         run 008
+   010   dxe_top on the partition of  eco, GDS    see 010  --        -0.010   0         0     4711.68 x 3141.12
+         run 008, full eco reroute
+   011   dxe_channel, pattern and     sign-off    -0.196   -1.551    0.023    0         1     51.3% routed
+         frame inputs from 0 ns
+   012   dxe_top on the partition of  route       --       --        --       0         0     4711.68 x 3141.12
+         run 011
    ===== ============================ =========== ======== ========= ======== ========= ===== =================
 
 The pictures of the placed levels are ``dxe_channel_place.png`` and
-``dxe_top_place.png``, and that of the routed partition is
-``dxe_channel_route.png``, the partition's from run 008. Each is written by the flow's picture target
-(``make channel-png``, ``make top-png``, ``make channel-route-png``) and
+``dxe_top_place.png``; those of the routed levels are
+``dxe_channel_route.png`` (run 011) and ``dxe_top_route.png`` (run 010,
+the partitions shown by their abstracts). Each is written by the flow's picture target
+(``make channel-png``, ``make top-png``, ``make channel-route-png``, ``make top-route-png``) and
 reduced to 900 pixels with ImageMagick (``convert -resize 900x -colors 64``).
 Figures of runs 006 and 008 on WNS and TNS are sign-off's, on the
 extraction scaled as the sign-off scales it; the DRC column counts
 sign-off's violated rules (run 006: its first whole run). Run 009 stopped
 in the eco stage; its figures are those of the route stage. The WNS of
-runs 007 and 010 is the flow's, on ``scan_en``, which sign-off holds at 0. The overflow of run 005 is that of the global route at placement.
+run 007 is the flow's, on ``scan_en``, which sign-off holds at 0; run 010's
+sign-off figures by mode are in its record, and its hold column is the
+eco stage's own. Run 011's figures are sign-off's. The overflow of run 005 is that of the global route at placement.

@@ -153,20 +153,21 @@ reason = "TAP reset, asserted asynchronously and released through the TAP reset 
 
 # The mixed read and write phase of the workload run. Supply enters at
 # the three TopMetal2 taps a rail on each of the north and south ring
-# sides, which the power grid stage writes to reports/supply_taps.txt.
+# sides, which the power grid stage writes to reports/supply_taps.txt
+# (die of 4711.68 x 3141.12 um, runs 010 on).
 [power]
 workload = "test=workload"
 from_ns  = "peak_start_ns"
 to_ns    = "peak_end_ns"
-sources.VDD = [["TopMetal2",  185.040,    8.240],
-               ["TopMetal2", 4367.760,    8.240],
-               ["TopMetal2", 2276.400,    8.240],
-               ["TopMetal2",  185.040, 3023.320],
-               ["TopMetal2", 4367.760, 3023.320],
-               ["TopMetal2", 2276.400, 3023.320]]
-sources.VSS = [["TopMetal2",  185.040,   22.240],
-               ["TopMetal2", 4367.760,   22.240],
-               ["TopMetal2", 2276.400,   22.240],
-               ["TopMetal2",  185.040, 3009.320],
-               ["TopMetal2", 4367.760, 3009.320],
-               ["TopMetal2", 2276.400, 3009.320]]
+sources.VDD = [["TopMetal2",   186.960,     8.240],
+               ["TopMetal2",  4524.720,     8.240],
+               ["TopMetal2",  2355.840,     8.240],
+               ["TopMetal2",   186.960,  3129.160],
+               ["TopMetal2",  4524.720,  3129.160],
+               ["TopMetal2",  2355.840,  3129.160]]
+sources.VSS = [["TopMetal2",   186.960,    22.240],
+               ["TopMetal2",  4524.720,    22.240],
+               ["TopMetal2",  2355.840,    22.240],
+               ["TopMetal2",   186.960,  3115.160],
+               ["TopMetal2",  4524.720,  3115.160],
+               ["TopMetal2",  2355.840,  3115.160]]

@@ -34,6 +34,33 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -buf_list                 $clock_buffers \
   -apply_ndr                none
 
+# The tree builder clones a clock gate or clock mux that drives both
+# macros and registers, one copy for each kind. In run 010 the copy of
+# u_log1's port B clock mux came without its A1 input, which left the
+# log macro's port B without core_clk in memory BIST (sign-off: structure,
+# equiv, rtl and the tap_bist gate-level run failed). Each copy's
+# inputs are checked against its original's and joined where missing.
+set joined 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^clone_\d+_(.+)$} [$inst getName] -> original_name]} continue
+  set original [[ord::get_db_block] findInst $original_name]
+  if {$original eq "NULL"} {
+    error "clock tree copy [$inst getName] has no original $original_name"
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] ne "NULL"} continue
+    set pin [[$iterm getMTerm] getName]
+    set net [[$original findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      error "clock tree copy [$inst getName]: $pin is open on the original too"
+    }
+    $iterm connect $net
+    puts "clock tree copy [$inst getName]: $pin joined to [$net getName]"
+    incr joined
+  }
+}
+puts "clock tree copies: $joined open inputs joined"
+
 set ::clock_tree_built 1
 read_top_sdc
 estimate_parasitics -placement

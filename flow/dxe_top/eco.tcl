@@ -117,8 +117,8 @@ if {$repair} {
   detailed_placement
   set_dont_touch [get_cells spare_*]
 
-  # Every net at a new, moved, flipped or resized cell loses its wires
-  # and is routed again.
+  # Every net at a new, moved, flipped or resized cell is counted; the
+  # global route then routes them again.
   set touched [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -130,80 +130,34 @@ if {$repair} {
       dict set touched [$net getName] $net
     }
   }
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
   puts "nets routed again after repair: [dict size $touched]"
   global_route -end_incremental
   global_connect
 
-  # Antennas are repaired on the global route, ahead of the one detailed
-  # route, since each later round would route every net again.
+  # Antennas are repaired on the global route, ahead of the detailed
+  # route.
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
   global_connect
 
-  # The router's fifth iteration, the first on guide tiles, ran over 40
-  # minutes on the last 90 violations without an end (run 009), also with
-  # -droute_end_iter 5. The call stops after iterations 0 to 4, and what is
-  # left is counted below. A second call routes every net again from its
-  # guides, about 45 minutes at this size.
-  #
-  # The router can also stop with DRT-1231, a pin without an access point,
-  # on nets that the repair left alone (run 009). Their wires are then
-  # destroyed too, and the route is run again.
-  proc route_rounds {report} {
-    global block
-    for {set attempt 1} {$attempt <= 8} {incr attempt} {
-      file delete $report
-      utl::redirectStringBegin
-      set failed [catch {detailed_route -output_drc $report -droute_end_iter 4 -verbose 1} message]
-      set output [utl::redirectStringEnd]
-      puts $output
-      if {!$failed} {
-        return
-      }
-      destroy_unreachable $output $message $attempt
+  # The detailed route starts again from the guides, with every signal
+  # wire removed. An incremental route on the routed top did not
+  # complete in runs 009 and 010: it ran over 40 minutes in the fifth
+  # iteration without an end, or stopped with DRT-1231 (a pin without
+  # access point) on a new pin at each attempt, and its fourth attempt
+  # began with 253,878 violations. The full route converged in the route
+  # stage (seven iterations, about 50 minutes).
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr unrouted
     }
-    error "detailed route: pins without access point after $attempt attempts"
   }
-
-  # Each attempt stopped on one or two new pins in run 010, so the
-  # nets at the pins named are unrouted and the route is run again.
-  proc destroy_unreachable {output message attempt} {
-    global block
-    set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $output]
-    if {![llength $pins]} {
-      error "detailed route: $message"
-    }
-    set nets [dict create]
-    foreach {line pin} $pins {
-      set split [string last / $pin]
-      set name  [string range $pin 0 [expr {$split - 1}]]
-      set inst  [$block findInst $name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $name]]
-      }
-      if {$inst eq "NULL"} {
-        error "detailed route: no instance for $pin"
-      }
-      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        dict set nets [$net getName] $net
-      }
-    }
-    if {![dict size $nets]} {
-      error "detailed route: pins without access point on nets with no wires left: $message"
-    }
-    dict for {name net} $nets {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "attempt $attempt: pins without access: [expr {[llength $pins] / 2}], nets routed again: [dict size $nets]"
-  }
-
-  route_rounds $drc_report
+  puts "signal nets unrouted for the detailed route: $unrouted"
+  file delete $drc_report
+  detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
   if {[file exists $drc_report]} {
     set markers [llength [regexp -all -inline -line {^\s*violation type:} [read [open $drc_report]]]]
   }

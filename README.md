@@ -14,17 +14,21 @@ SRAMs of 512x64), hardened once and placed four times, and the top
 `dxe_top` (four log SRAMs of 512x32, memory BIST and an IEEE 1149.1 test
 access port).
 
-![Placed top level](runs/dxe_top_place.png)
+![Routed top level, run 010](runs/dxe_top_route.png)
 
-**Status: not signed off.** The partition's second pass (run 008) is routed
-to filled GDS with a buffer at every SRAM pin and the outline of 1992.00 x
-1330.56 um. Its whole sign-off run passes setup and hold in every mode,
-LVS, gate-level simulation and IR; what fails stands in `signoff/pending`:
-one port buffer's load, 1.6% over its limit, and the global TopMetal2
-density that belongs to the top. The top is detailed-routed with the views
-of the partition's first pass (run 006); its eco, GDS and whole sign-off
-run are open (run 009). Rebuilt on the partition of run 008, the top is
-placed and has its clock tree (run 010). RTL is frozen at commit efc3289 (section "RTL
+**Status: not signed off.** The partition's third pass (run 011) counts
+its pattern and frame inputs from 0 ns, the top port's own budget, since
+the top has no cell on those paths; it is routed to filled GDS, and its
+whole sign-off run passes hold, LVS, gate-level simulation and IR, and
+misses setup on eight BIST background paths (-0.196 ns) and the antenna
+ratio on seven input nets. The top on the partition of run 008 (run 010)
+is routed, repaired and filled; its sign-off run, made without DRC and LVS
+while its GDS was still being written, lists every class of miss in
+`signoff/pending`: a clock mux copy that the tree builder left with an
+open input, mode constraints in `mbist` and `scan_shift`, slew and load at
+the top, and five antenna nets. The top on the partition of run 011 (run
+012) meets hold at its frame inputs and is routed; its repair stage was
+running at the last commit. RTL is frozen at commit efc3289 (section "RTL
 freeze").
 
 ## Targets and measured results
@@ -37,20 +41,21 @@ Each figure names the run that made it; the run records are in `runs/`.
 | Throughput per channel | 29.87 Gb/s or more | 29.875 Gb/s, every channel | sign-off bench, 006 |
 | Partition size | 34,000 cells at most (17,000 estimate) | 25,920 logic cells, 40,328 placed with buffers, spares, decap and ties | 008 |
 | Top size | 22,000 cells at most (11,000 estimate) | 13,608 logic cells (sign-off size check) | 001 |
-| Partition utilization | 52%, outline 3:2 | 48.2% placed, 51.1% routed, 1992.00 x 1330.56 um (run 006: 55.9% on 1916.64 x 1277.64 um) | 008 |
-| Partition setup, hold | 0 ns or better, every mode and corner | setup +0.098 ns, hold +0.048 ns (sign-off, every mode and corner) | 008 |
-| Partition clock insertion, skew | 2.0 ns, 0.35 ns | 1.969 ns, 0.371 ns (slow, sign-off figures): skew over the plan | 008 |
+| Partition utilization | 52%, outline 3:2 | 51.3% routed (sign-off), 52.2% (own check), 1992.00 x 1330.56 um; run 008: 48.2% placed, 51.1% routed | 011, 008 |
+| Partition setup, hold | 0 ns or better, every mode and corner | setup -0.196 ns (8 BIST background paths, func and mbist), hold +0.023 ns, with pattern and frame inputs from 0 ns; run 008: +0.098 ns and +0.048 ns with those inputs from 0.1 ns | 011, 008 |
+| Partition clock insertion, skew | 2.0 ns, 0.35 ns | 1.961 ns, 0.383 ns (slow, sign-off figures): skew over the plan | 011 |
 | Top placed setup slack | -0.43 ns or better (slow corner) | 0.00 ns (worst path +0.44 ns) | 003 |
+| Top setup, hold | 0 ns or better, every mode and corner | func setup -0.856 ns; mbist setup -9.238 ns and hold -2.700 ns into the log macros' port B; scan_shift recovery -3.596 ns on core_rst_n (sign-off, routed top of run 010); func hold met | 010 |
 | Top outline | 3:2, channels 40 um or less | 4711.68 x 3141.12 um, 40 um channels | 010 |
-| Insertion and skew to every flop | 5.1 ns, 0.8 ns | top tree 3.551 ns insertion, 0.482 ns spread of the top's flip-flops and partition registers at their views' maximum path (after the tree, estimate); partition skew 0.371 ns (sign-off) comes on top; flat check not run on final data | 010, 008 |
-| Spare cells | 1.5% of instances, 150 um reach | 2.59%, 130.2 um (partition, final); 1.7%, 125 um (top, placed) | 008, own check |
-| Decap | 3% of cell area | 3.31% (partition, final); 3.18% (top, placed) | 008, own check |
-| Static IR drop | 2% at 1.25 x workload power | partition alone 0.10% at workload (sign-off, 008); both levels 1.26% VDD, 1.07% VSS at 1.25x (estimate on placed data, 006 era) | 008, own check |
-| Power | | partition 75.3 mW at the workload | 008 |
-| DRC, LVS, antenna | zero errors | partition: LVS, routing and antenna clean; DRC clean but for the global TopMetal2 density, the top's layer; top: route stage with no DRC marker and 5 nets over the antenna ratio | 008, 009 |
+| Insertion and skew to every flop | 5.1 ns, 0.8 ns | top: mean core_clk arrival 4.203 ns at the slow corner (4.301 ns in mbist), port registers within 0.43 ns of it (sign-off, routed top of run 010, partitions by their views); partition 1.961 ns and 0.383 ns inside (sign-off, 011); the flat check across both levels was not run on final data | 010, 011 |
+| Spare cells | 1.5% of instances, 150 um reach | partition 2.57%, reach 194.3 um by the north edge: a miss (run 011; run 008: 2.59%, 130.2 um); top 1.7%, 125 um (placed) | 011, 010, own check |
+| Decap | 3% of cell area | 3.31% (partition, final); 3.18% (top, placed) | 011, 010, own check |
+| Static IR drop | 2% at 1.25 x workload power | sign-off at the workload: partition 0.117% (011), top 0.695% VDD and 0.788% VSS from the six supply taps a rail (routed top of 010, within its 1% share); both levels at 1.25x by the own check: 1.26% VDD, 1.07% VSS (estimate on placed data, 006 era) | 011, 010, own check |
+| Power | | partition 75.7 mW at the workload (011); top 320.7 mW with each partition at its own run's 75.3 mW (010) | 011, 010 |
+| DRC, LVS, antenna | zero errors | partition: LVS and routing clean, DRC clean but for the global TopMetal2 density (the top's layer), 7 nets over the antenna ratio (011; run 008 had none); top: routing clean, 5 nets over the antenna ratio; the top's DRC and LVS not run, since its GDS was still being written | 011, 010 |
 | Coverage | 90% lines and branches | top 99.6% lines, 98.4% branches; partition 100% | bench, 008 |
-| Mutants | 26 of 30, 14 of 20 control | top 28 of 30 and 19 of 20; partition 30 of 30 and 20 of 20, with the stuck-cell SRAM models | bench, 008 |
-| Memory BIST and TAP | pass in simulation on the final netlist | pass on RTL and on the placed netlists | `make check-bist-tap` |
+| Mutants | 26 of 30, 14 of 20 control | top 28 of 30 and 19 of 20 (010); partition 30 of 30 and 20 of 20, with the stuck-cell SRAM models (008, 011) | bench, 010, 011 |
+| Memory BIST and TAP | pass in simulation on the final netlist | pass on RTL and on the placed netlists (own check); sign-off's gate-level tap_bist fails on the top's final netlist of run 010, through a clock mux copy with an open input | `make check-bist-tap`, 010 |
 
 ## Sign-off
 
@@ -60,8 +65,9 @@ It is a tool that this project needs, and only `SIGNOFF PASS` at both
 levels signs the design off. The specification's limits are in
 `signoff/*.limits.toml` and are not edited. Each miss of a whole run stands
 in `signoff/pending` with its figure and reason. The partition's whole
-runs are recorded in runs 006 and 008; the top's whole run has not been
-made.
+runs are recorded in runs 006, 008 and 011. The top's checks were run on
+its routed database of run 010 in two parts, without DRC and LVS, so the
+top's whole run has not been made.
 
 The project's own short checks cover what the command does not measure,
 each with a bad case that must fail (doc/verification.rst, section 5):
@@ -122,22 +128,27 @@ content of its inputs changes.
 
 In the order they are to be taken:
 
-- Top: route the rebuild on the partition of run 008 (run 010, placed and
-  clock-treed), then eco, finish, GDS, views and the top's whole sign-off
-  run. The eco stage
-  of run 009 did not complete: its detailed route hung in the router's
-  first guide-tile iteration on the last 90 violations, and stopped at
-  that iteration with DRT-1231 (pins without an access point near the hold
-  buffers and diodes). `scan_en` reaches the top's flip-flops through a
-  chain of repair buffers, 1,232 outer partition inputs have no row for an
-  antenna diode, and five nets were over the antenna ratio after the route
-  stage.
-- Partition: the port buffer of `pat_stamp[1]` drives 304.8 fF against
-  300 fF at the slow corner, to be resized by an ECO stage; the clock skew
-  of 0.371 ns is over the plan's 0.35 ns.
+- Top: rebuild from the tree stage, which now joins the open inputs of
+  the tree builder's clock gate and mux copies (the cause of the
+  structure, equiv, rtl and gate-level misses of run 010), on the
+  partition of run 011 (run 012 was routed before this fix).
+- Top: rows and a buffer for each of the 2,613 pattern and frame ports
+  (sign-off electrical), which also give the north partitions' outer
+  inputs their antenna diodes; slew and load at the top (117 and 61 pins),
+  and the gated clock roots of the log read path with a fanout of 32.
+- Top: the mbist paths into the log macros' port B (setup -9.2 ns, hold
+  -2.7 ns) and the scan_shift recovery on core_rst_n (-3.6 ns), to be
+  read as constraints first; func setup -0.856 ns on the merge drop count.
+- Top: the global route's estimate read setup over 1 ns better than the
+  extraction (run 012); compare the two net by net before adding margin.
+- Top: the GDS stage's fill is too slow at this size (over 40 minutes on
+  its first metal layer); then DRC and LVS of the top, DRC apart because
+  of its length, and one whole top run with `--record`.
+- Partition: setup on eight BIST background paths (-0.196 ns), seven
+  `pat_` input antennas, spare reach by the north edge (194.3 um), and the
+  routed repair stage's mirroring (run 011, section 5).
 - Own layout checks across both levels (flat timing, clock insertion and
   skew to every flip-flop, IR of both levels) have run only on placed and
-  clock-tree data (estimates). The partition's physical check passes on
-  its final database (run 008).
+  clock-tree data (estimates).
 - Sign-off TM2.c at the partition: the global TopMetal2 density belongs to
   the top's grid and is met only at the top.
