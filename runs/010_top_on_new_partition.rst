@@ -179,3 +179,47 @@ port B clock mux came without its A1 input:
 
 The tree stage now checks each copy's inputs against its original's and
 joins what is missing. Each miss stands in ``signoff/pending``.
+
+6. Own Layout Checks on the Final Data
+======================================
+
+The project's layout checks were run on the final databases, netlists and
+extractions of both levels (partition of run 008, top of run 010), with
+``make -k check-physical check-flat-timing check-clock-tree
+CHECK_CHANNEL_BUILD=build/dxe_channel_b CHECK_TOP_BUILD=build/dxe_top_b
+CHECK_BUILD=build/checks_b``. The flat sessions read the nominal
+extraction of each level at both corners. The static IR check, which
+needs the workload run on both final netlists, was not run. The results
+are given in the following table.
+
+.. table:: Own checks across both levels, runs 008 and 010
+
+   ============================ ====== ==================================================
+   Check                        Result Figure
+   ============================ ====== ==================================================
+   physical, partition          pass   utilization 52.0%, spares 2.59% within 130.2 um,
+                                       decap 3.31%
+   physical, top                fail   spares 1.39% of instances (1.5), a cell at
+                                       (4319, 32) 1,470 um from a spare group, decap
+                                       2.46% of cell area (3.0)
+   flat timing, func            fail   setup -0.649 ns (slow, merge drop count); hold
+                                       -0.139 ns slow, -0.175 ns fast, at the
+                                       partitions' frame input registers
+                                       (``u_ch*/u_align.current_data``)
+   flat timing, scan_shift      fail   setup -3.537 ns (slow); hold as in func
+   flat timing, mbist           fail   32 unconstrained endpoints (log read data);
+                                       setup -8.763 ns, hold -2.784 ns into the log
+                                       macros' port B
+   clock tree, slow             fail   insertion 4.647 ns (5.1); skew 0.919 ns (0.8):
+                                       partition flip-flops at 3.94 to 4.00 ns mean,
+                                       the top's at 4.31 ns with a spread of 0.71 ns
+   clock tree, fast             pass   insertion 2.359 ns, skew 0.375 ns
+   ============================ ====== ==================================================
+
+Flat, the top's own flip-flops are clocked about 0.33 ns later on average
+than the partitions' at the slow corner, and the partitions' frame input
+registers miss hold by up to 0.18 ns, which sign-off, reading the
+partitions by their views, did not show (+0.036 ns). The partition of run
+011, which counts those inputs from 0 ns, has about 0.1 ns more delay on
+them; the top's tree is to clock its own flip-flops no later than the
+partitions'.

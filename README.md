@@ -47,9 +47,9 @@ Each figure names the run that made it; the run records are in `runs/`.
 | Top placed setup slack | -0.43 ns or better (slow corner) | 0.00 ns (worst path +0.44 ns) | 003 |
 | Top setup, hold | 0 ns or better, every mode and corner | func setup -0.856 ns; mbist setup -9.238 ns and hold -2.700 ns into the log macros' port B; scan_shift recovery -3.596 ns on core_rst_n (sign-off, routed top of run 010); func hold met | 010 |
 | Top outline | 3:2, channels 40 um or less | 4711.68 x 3141.12 um, 40 um channels | 010 |
-| Insertion and skew to every flop | 5.1 ns, 0.8 ns | top: mean core_clk arrival 4.203 ns at the slow corner (4.301 ns in mbist), port registers within 0.43 ns of it (sign-off, routed top of run 010, partitions by their views); partition 1.961 ns and 0.383 ns inside (sign-off, 011); the flat check across both levels was not run on final data | 010, 011 |
-| Spare cells | 1.5% of instances, 150 um reach | partition 2.57%, reach 194.3 um by the north edge: a miss (run 011; run 008: 2.59%, 130.2 um); top 1.7%, 125 um (placed) | 011, 010, own check |
-| Decap | 3% of cell area | 3.31% (partition, final); 3.18% (top, placed) | 011, 010, own check |
+| Insertion and skew to every flop | 5.1 ns, 0.8 ns | flat across both final levels (own check): insertion 4.647 ns, skew 0.919 ns at the slow corner, a miss (the top's flip-flops 0.33 ns later than the partitions'); 2.359 ns and 0.375 ns at the fast corner | 010 with 008, own check |
+| Spare cells | 1.5% of instances, 150 um reach | partition 2.57%, reach 194.3 um by the north edge: a miss (run 011; run 008: 2.59%, 130.2 um); top 1.39%, reach 1,470 um: a miss (final database of run 010) | 011, 010, own check |
+| Decap | 3% of cell area | partition 3.31% (final); top 2.46% (final): a miss | 011, 010, own check |
 | Static IR drop | 2% at 1.25 x workload power | sign-off at the workload: partition 0.117% (011), top 0.695% VDD and 0.788% VSS from the six supply taps a rail (routed top of 010, within its 1% share); both levels at 1.25x by the own check: 1.26% VDD, 1.07% VSS (estimate on placed data, 006 era) | 011, 010, own check |
 | Power | | partition 75.7 mW at the workload (011); top 320.7 mW with each partition at its own run's 75.3 mW (010) | 011, 010 |
 | DRC, LVS, antenna | zero errors | partition: LVS and routing clean, DRC clean but for the global TopMetal2 density (the top's layer), 7 nets over the antenna ratio (011; run 008 had none); top: routing clean, 5 nets over the antenna ratio; the top's DRC and LVS not run, since its GDS was still being written | 011, 010 |
@@ -147,8 +147,10 @@ In the order they are to be taken:
 - Partition: setup on eight BIST background paths (-0.196 ns), seven
   `pat_` input antennas, spare reach by the north edge (194.3 um), and the
   routed repair stage's mirroring (run 011, section 5).
-- Own layout checks across both levels (flat timing, clock insertion and
-  skew to every flip-flop, IR of both levels) have run only on placed and
-  clock-tree data (estimates).
+- Own layout checks on the final data of runs 008 and 010 (run 010,
+  section 6): flat hold at the partitions' frame input registers (-0.18
+  ns), skew 0.919 ns at the slow corner with the top's flip-flops late,
+  the top's spares (1.39%, 1,470 um) and decap (2.46%); the IR check of
+  both levels on the final netlists was not run.
 - Sign-off TM2.c at the partition: the global TopMetal2 density belongs to
   the top's grid and is met only at the top.
