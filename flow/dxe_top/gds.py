@@ -129,7 +129,9 @@ def shapes_of(layer_number):
 
 def tiles(region, layer_number, sizes, space):
     """Rectangles on the filler datatype, the largest first, each size
-    in what the larger ones left, all space apart."""
+    in what the larger ones left, all space apart. Each free polygon gets
+    its own raster, as in the partition's fill: with one raster over the
+    die, the Metal2 step alone ran over an hour at this size (run 010)."""
     layer = final.layer(layer_number, 22)
     holder = final.create_cell("top_fill_holder")
     half = grid(space / 2)
@@ -138,7 +140,7 @@ def tiles(region, layer_number, sizes, space):
         cell.shapes(layer).insert(pya.Box(0, 0, grid(width), grid(height)))
         footprint = pya.Box(-half, -half, grid(width) + half, grid(height) + half)
         left = pya.Region()
-        holder.fill_region(region, cell.cell_index(), footprint, pya.Point(0, 0), left,
+        holder.fill_region(region, cell.cell_index(), footprint, None, left,
                            pya.Vector(0, 0), None, pya.Box())
         region = left
     placed = pya.Region()
