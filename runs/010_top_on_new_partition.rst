@@ -116,14 +116,18 @@ above is met before the detailed route (run 012).
 The eco stage took 5,539 s and ended with no DRC marker and 5 nets over
 the antenna ratio (its own timing, scan_en free: hold -0.010 ns fast). The
 finish took 113 s. The GDS stage's own fill of the top was still on its
-first metal layer after more than 40 minutes at one thread, so the top's
-DRC and LVS were not run. The top's sign-off was run on the final
+first metal layer after an hour at one thread; with a raster for each
+free polygon, as the partition's fill has, the stage then wrote the GDS
+in 14 minutes (249.6 MB, no error). The top's DRC was not run, as its
+length (the partition's takes 42 minutes at ``-j 6``, on a sixth of the
+top's area) would have outrun the session. The top's sign-off was run on the final
 database in two parts, both at ``-j 6``, with ``-D build=build/dxe_top_b
 -D channel=build/dxe_channel_b -D views=build/dxe_channel_b/final_views``:
 the layout and timing checks (21 minutes, ``--out
 build/signoff_top_b_timing``) and the function, logic, power and project
-checks (10 minutes, ``--out build/signoff_top_b_rest``). Neither is a whole
-run: both end SIGNOFF FAIL with checks not run. Their results are given in
+checks (10 minutes, ``--out build/signoff_top_b_rest``), and LVS once the
+GDS existed (18 minutes at ``-j 4``, ``--out build/signoff_top_b_lvs``).
+None is a whole run: each ends SIGNOFF FAIL with checks not run. Their results are given in
 the following table.
 
 .. table:: Top sign-off, run 010
@@ -163,7 +167,11 @@ the following table.
    antenna     fail   5 nets, worst 506.5
    levels      fail   the partition's run 008 ended FAIL
    record      error  no ``dxe_top`` row in ``runs/signoff.csv``
-   drc, lvs    --     not run
+   lvs         error  the top compares clean (203,649 instances, 24,429
+                      nets, 2,688 ports, no open or short); the partition
+                      inside counts as clean only after its own whole run
+                      passes on the same GDS
+   drc         --     not run
    =========== ====== =======================================================
 
 The structure, equiv, rtl and gatesim misses have one cause. The tree

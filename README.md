@@ -22,8 +22,8 @@ the top has no cell on those paths; it is routed to filled GDS, and its
 whole sign-off run passes hold, LVS, gate-level simulation and IR, and
 misses setup on eight BIST background paths (-0.196 ns) and the antenna
 ratio on seven input nets. The top on the partition of run 008 (run 010)
-is routed, repaired and filled; its sign-off run, made without DRC and LVS
-while its GDS was still being written, lists every class of miss in
+is routed, repaired and written to filled GDS; its sign-off checks, run in
+parts and all but DRC, list every class of miss in
 `signoff/pending`: a clock mux copy that the tree builder left with an
 open input, mode constraints in `mbist` and `scan_shift`, slew and load at
 the top, and five antenna nets. The top on the partition of run 011 (run
@@ -52,7 +52,7 @@ Each figure names the run that made it; the run records are in `runs/`.
 | Decap | 3% of cell area | partition 3.31% (final); top 2.46% (final): a miss | 011, 010, own check |
 | Static IR drop | 2% at 1.25 x workload power | sign-off at the workload: partition 0.117% (011), top 0.695% VDD and 0.788% VSS from the six supply taps a rail (routed top of 010, within its 1% share); both levels at 1.25x by the own check: 1.26% VDD, 1.07% VSS (estimate on placed data, 006 era) | 011, 010, own check |
 | Power | | partition 75.7 mW at the workload (011); top 320.7 mW with each partition at its own run's 75.3 mW (010) | 011, 010 |
-| DRC, LVS, antenna | zero errors | partition: LVS and routing clean, DRC clean but for the global TopMetal2 density (the top's layer), 7 nets over the antenna ratio (011; run 008 had none); top: routing clean, 5 nets over the antenna ratio; the top's DRC and LVS not run, since its GDS was still being written | 011, 010 |
+| DRC, LVS, antenna | zero errors | partition: LVS and routing clean, DRC clean but for the global TopMetal2 density (the top's layer), 7 nets over the antenna ratio (011; run 008 had none); top: routing clean, LVS of the top clean (no open or short; the partition inside counts only after its own run passes), 5 nets over the antenna ratio; the top's DRC not run | 011, 010 |
 | Coverage | 90% lines and branches | top 99.6% lines, 98.4% branches; partition 100% | bench, 008 |
 | Mutants | 26 of 30, 14 of 20 control | top 28 of 30 and 19 of 20 (010); partition 30 of 30 and 20 of 20, with the stuck-cell SRAM models (008, 011) | bench, 010, 011 |
 | Memory BIST and TAP | pass in simulation on the final netlist | pass on RTL and on the placed netlists (own check); sign-off's gate-level tap_bist fails on the top's final netlist of run 010, through a clock mux copy with an open input | `make check-bist-tap`, 010 |
@@ -66,8 +66,8 @@ levels signs the design off. The specification's limits are in
 `signoff/*.limits.toml` and are not edited. Each miss of a whole run stands
 in `signoff/pending` with its figure and reason. The partition's whole
 runs are recorded in runs 006, 008 and 011. The top's checks were run on
-its routed database of run 010 in two parts, without DRC and LVS, so the
-top's whole run has not been made.
+its routed database and GDS of run 010 in three parts, without DRC, so
+the top's whole run has not been made.
 
 The project's own short checks cover what the command does not measure,
 each with a bad case that must fail (doc/verification.rst, section 5):
@@ -141,9 +141,8 @@ In the order they are to be taken:
   read as constraints first; func setup -0.856 ns on the merge drop count.
 - Top: the global route's estimate read setup over 1 ns better than the
   extraction (run 012); compare the two net by net before adding margin.
-- Top: the GDS stage's fill is too slow at this size (over 40 minutes on
-  its first metal layer); then DRC and LVS of the top, DRC apart because
-  of its length, and one whole top run with `--record`.
+- Top: DRC of the top, apart because of its length, and one whole top
+  run with `--record`.
 - Partition: setup on eight BIST background paths (-0.196 ns), seven
   `pat_` input antennas, spare reach by the north edge (194.3 um), and the
   routed repair stage's mirroring (run 011, section 5).
