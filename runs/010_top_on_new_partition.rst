@@ -231,3 +231,16 @@ partitions by their views, did not show (+0.036 ns). The partition of run
 011, which counts those inputs from 0 ns, has about 0.1 ns more delay on
 them; the top's tree is to clock its own flip-flops no later than the
 partitions'.
+
+7. Stricter Antenna Deck on the Top's GDS
+=========================================
+
+The kit's antenna deck with diodes not counted (the stricter copy that
+the sign-off command's notes give) was run on the top's GDS in 37 minutes
+at 2 threads. It marks 24 gates (48 gate polygons, 214 items over the
+cumulative layers): 12 over a ratio of 220, the worst 508.1 at
+(3780, 1482), which is sign-off's worst antenna net (506.5, section 5).
+Inside the partition cell it marks only the one net that it marks in the
+partition's own GDS (200.7, run 011, section 4). None of the partitions'
+pattern and frame inputs is marked, so the 1,232 north partition inputs
+that have no diode beside them (run 007) break no antenna rule.

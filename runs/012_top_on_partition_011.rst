@@ -42,10 +42,38 @@ The partitions' frame and pattern inputs meet hold after the tree, since
 the partition now counts its input paths from 0 ns: the edge-port misses
 of run 010 are gone. The global route's estimate, however, read the
 setup and hold figures more than 1 ns and 0.15 ns better than the
-extraction did, so the eco stage repairs again and routes every signal
-net again from the guides. It was running when this record was written.
+extraction did, so the eco stage repaired again and routed every signal
+net again from the guides (6,274 s in all): no DRC marker, hold +0.132 ns
+slow and +0.026 ns fast on its own scaled extraction, edge ports
+included, and 5 nets over the antenna ratio after a third antenna round
+(50 nets before it). The finish took 97 s, and the GDS stage, with the
+new fill, wrote the GDS without error.
 
-3. Known Faults
+3. Sign-off
+===========
+
+The checks but DRC were run on the final database in parts, as for run
+010, with ``-D build=build/dxe_top_c -D channel=build/dxe_channel_c -D
+views=build/dxe_channel_c/final_views`` (``--out``
+``build/signoff_top_c_timing``, ``build/signoff_top_c_rest``,
+``build/signoff_top_c_lvs``). The misses are of the same kinds as in run
+010, and the rows of ``signoff/pending`` hold them:
+
+.. code-block:: text
+
+   setup/func/slow        -0.755 ns  u_merge.g_channel[0].u_buffer.fill[1] to
+                                     u_log_write.log_data[16], 44 endpoints
+   recovery/scan_shift    -4.180 ns  host_rst_n to u_log_read.drain_data[100]
+   setup/mbist/slow       -9.372 ns  drain_ready to u_log0.u_macro/B_MEN
+   hold/mbist/slow        -2.973 ns  u_bist.bus_addr[6] to u_log2 B_BIST_ADDR[6]
+   hold/func              met at every corner
+   electrical             slew on 111 pins, load on 60, fanout 32 on 8
+   antenna                5 nets, worst 709.7 (scan_mode at _20615_/S)
+   structure, equiv, rtl  clone_1_u_log1.u_b_clk_mux A1 open, as in run 010
+   gatesim                tap_bist with stuck cells fails on the final netlist
+   ir                     0.658% VDD, 0.789% VSS; power 321.5 mW
+
+4. Known Faults
 ===============
 
 - The tree builder clones a clock gate or clock mux that drives both

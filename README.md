@@ -133,9 +133,10 @@ In the order they are to be taken:
   structure, equiv, rtl and gate-level misses of run 010), on the
   partition of run 011 (run 012 was routed before this fix).
 - Top: rows and a buffer for each of the 2,613 pattern and frame ports
-  (sign-off electrical), which also give the north partitions' outer
-  inputs their antenna diodes; slew and load at the top (117 and 61 pins),
-  and the gated clock roots of the log read path with a fanout of 32.
+  (sign-off electrical); slew and load at the top (117 and 61 pins), and
+  the gated clock roots of the log read path with a fanout of 32. The
+  stricter antenna deck marks none of the partitions' inputs (run 010,
+  section 7).
 - Top: the mbist paths into the log macros' port B (setup -9.2 ns, hold
   -2.7 ns) and the scan_shift recovery on core_rst_n (-3.6 ns), to be
   read as constraints first; func setup -0.856 ns on the merge drop count.
