@@ -72,6 +72,10 @@ views=build/dxe_channel_c/final_views`` (``--out``
    structure, equiv, rtl  clone_1_u_log1.u_b_clk_mux A1 open, as in run 010
    gatesim                tap_bist with stuck cells fails on the final netlist
    ir                     0.658% VDD, 0.789% VSS; power 321.5 mW
+   clocks                 slew 498.7 ps on 6 pins (worst u_reset.stage2_ch1)
+   lvs                    the top clean: 204,065 instances, 24,455 nets,
+                          no open or short; the partition inside not yet
+                          shown clean by its own run
 
 4. Known Faults
 ===============

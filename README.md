@@ -25,10 +25,13 @@ ratio on seven input nets. The top on the partition of run 008 (run 010)
 is routed, repaired and written to filled GDS; its sign-off checks, run in
 parts and all but DRC, list every class of miss in
 `signoff/pending`: a clock mux copy that the tree builder left with an
-open input, mode constraints in `mbist` and `scan_shift`, slew and load at
-the top, and five antenna nets. The top on the partition of run 011 (run
-012) meets hold at its frame inputs and is routed; its repair stage was
-running at the last commit. RTL is frozen at commit efc3289 (section "RTL
+open input, setup and hold into the log macros' port B in `mbist` and
+reset recovery in `scan_shift` (not yet read apart), func setup on one
+merge path, the missing top buffers at 2,613 pattern and frame ports,
+slew and load at the top, and five antenna nets. The top on the partition of run 011 (run
+012) is also routed, repaired and written to GDS; it meets hold in func
+at every corner, and its sign-off checks but DRC show the same kinds of
+miss as run 010. The top's DRC has not been run. RTL is frozen at commit efc3289 (section "RTL
 freeze").
 
 ## Targets and measured results
