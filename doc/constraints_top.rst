@@ -92,8 +92,8 @@ is 0. The maximum delays are given in the following table.
    ``scan_in[37:0]``, ``scan_out[37:0]``    core_clk  3.43 ns      16 ns
    ``scan_in[39:38]``, ``scan_out[39:38]``  host_clk  8.0 ns       16 ns
    ``scan_en``, ``scan_mode`` inputs        core_clk  3.43 ns      16 ns
-   ``core_rst_n``                           core_clk  0            0
-   ``host_rst_n``                           host_clk  0            0
+   ``core_rst_n``                           core_clk  0            16 ns
+   ``host_rst_n``                           host_clk  0            16 ns
    ``trst_n``                               tck       0            0
    ======================================== ========= ============ ============
 
@@ -103,8 +103,14 @@ bits 32 to 37 the top's core_clk chains, so they are timed on ``core_clk``.
 Bits 38 and 39 carry the top's two ``host_clk`` chains and are timed on
 ``host_clk``. ``tdo`` is launched on the falling edge of ``tck`` and captured
 outside on the rising edge, which leaves 4 ns less the setup uncertainty
-from the falling edge to the port. The resets have no budget of their own, because each is bounded from
-the port by a maximum delay (section 5).
+from the falling edge to the port. Outside ``scan_shift`` the resets have no
+budget of their own, because each is bounded from the port by a maximum delay
+(section 5). In ``scan_shift``, ``scan_mode`` takes ``core_rst_n`` and
+``host_rst_n`` past their synchronizers straight to the registers, and the
+tester drives them as it drives ``scan_in``, so they carry the same budget
+and are timed for recovery and removal against their clocks at 40 ns. Up to
+run 012 the 8.5 ns bound of section 5 also applied in shift, where it bounds
+the whole reset tree of 3,300 registers: recovery missed by 4.18 ns there.
 
 Every input except the clocks is driven by sg13g2_buf_4 and the clock ports
 by sg13g2_buf_8. Every output drives 20 fF. Cell and net delays are derated
@@ -123,9 +129,9 @@ listed in the following table.
    Paths                        Exception                   Reason
    ============================ =========================== ==========================================
    from ``core_rst_n``          max delay 8.5 ns, no hold   asserted asynchronously, released through
-                                                            the core reset synchronizer
+                                (func, mbist)               the core reset synchronizer
    from ``host_rst_n``          max delay 8.5 ns, no hold   asserted asynchronously, released through
-                                                            the host reset synchronizer
+                                (func, mbist)               the host reset synchronizer
    from ``trst_n``              max delay 8.5 ns, no hold   asserted asynchronously, released while
                                                             ``tck`` is stopped
    ``core_clk`` to ``host_clk`` max delay 8.5 ns, no hold   Gray-coded write pointer and reset
@@ -135,12 +141,22 @@ listed in the following table.
    ``core_clk`` to ``tck``      max delay 8.5 ns, no hold   TAP read registers, copied after an update
                                                             and stable for six TCK cycles
    ``tck`` to ``core_clk``      max delay 8.5 ns, no hold   TAP requests, two-stage synchronizers
+   log macros' ``B_MEN``,       checks disabled (mbist)     in memory BIST the macros take port B
+   ``B_REN``, ``B_ADDR``                                    from their BIST pins and ignore these,
+                                                            and the drain is stopped
    log clock mux select         case analysis               section 3
    ``scan_en``, ``scan_mode``   case analysis               section 3
    ============================ =========================== ==========================================
 
 Every maximum delay is set with ``-ignore_clock_latency``, so it bounds the
 data path alone, before and after the clock tree.
+
+In ``mbist`` the log macros' setup and hold checks of ``B_MEN``, ``B_REN``
+and ``B_ADDR`` against ``B_CLK`` are disabled (``set_disable_timing``), since
+each macro then takes port B from its BIST pins. A false path there would
+leave the ``host_clk`` to ``core_clk`` crossing without a bound, and the
+8.5 ns bound cannot hold from ``drain_ready``, whose 9 ns host budget alone
+exceeds it: up to run 012 these paths missed by up to 9.37 ns in ``mbist``.
 
 6. Floorplan
 ============
@@ -190,7 +206,10 @@ of a partition has to pass a macro, which blocks Metal1 to Metal4. For a
 685.49 um macro the gaps are 234 um wide. Log word bits 32k to 32k+31 are in
 macro k, counted from the west. Rows are cut 4.8 um beside every macro and
 7.56 um above and below it, and a placement blockage 12 um deep keeps cells
-off the log macros' pin edge.
+off the log macros' pin edge. That cut leaves no row between the north
+partitions' outer edge and the core's edge, so from run 014 one row is made
+back over each partition's width, one row off its outer edge (north and
+south), for the pattern and frame port buffers (section 6.3).
 
 The merge and the configuration decoder are placed at the spine centre by
 the placer, the drain logic at the east end and the stop-on-fail stage and
@@ -203,7 +222,11 @@ keeps logic out of it, while repair buffers may still be placed there.
 
 Each channel's pattern and frame ports are placed at the die edge straight
 above the partition pin they drive (Metal2, north edge for channels 0 and 1,
-south edge for channels 2 and 3). The remaining ports are on Metal3 as given
+south edge for channels 2 and 3). From run 014 each of these 2,613 ports
+drives its partition pin through a top buffer (sg13g2_buf_1, ``portbuf_N``)
+in the row beside the partition's outer edge, which the buffers fill to
+about 63%; a port that also feeds top logic (the configuration decode) has
+all its loads behind that buffer. The remaining ports are on Metal3 as given
 in the following table.
 
 .. table:: Pin sides
@@ -278,10 +301,13 @@ The partition chains pass through, bits 8K to 8K+7 to partition K.
 Spare-cell groups of eight kinds of gate, with their inputs tied low, are
 seeded after global placement so that every cell lies within 130 um of a seed,
 and the stage fails if any cell ends more than 150 um from a group's centre
-after legalization. The groups hold at least 1.6% of the top's instances. They
-contain no flip-flop, because a spare flip-flop with a tied clock would be an
-unclocked register. Decap cells (sg13g2_decap_8) of about 3.2% of the
-standard-cell area are spread beside the logic before detailed placement.
+after legalization. The groups hold 1.9% of the top's instances at
+placement, and decap cells (sg13g2_decap_8) of 4.0% of the standard-cell
+area are spread beside the logic before detailed placement; the tree, the
+repairs and the antenna cells add to both counts later (run 010 ended at
+1.39% spares and 2.46% decap from 1.6% and 3.2% at placement), and the
+targets of 1.5% and 3% hold at the end. The groups contain no flip-flop,
+because a spare flip-flop with a tied clock would be an unclocked register.
 
 9. Flow
 =======

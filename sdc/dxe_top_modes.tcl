@@ -173,25 +173,37 @@ set_output_delay {*}$host_reference -max $host_outside $host_scan_out
 set_input_delay {*}$core_reference -min 0.0           [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core_reference -max $core_outside [get_ports {scan_en scan_mode}]
 
-# Resets carry no budget of their own. They are bounded below by a
-# maximum delay from the port.
-set_input_delay {*}$core_reference 0.0 [get_ports core_rst_n]
-set_input_delay {*}$host_reference 0.0 [get_ports host_rst_n]
+# Outside shift, resets carry no budget of their own. They are bounded
+# below by a maximum delay from the port. In shift, scan_mode takes the
+# core and host resets past their synchronizers straight to the
+# registers, and the tester drives them as it drives scan_in, so they
+# are timed with the same budget against their clocks.
+if {$top_mode eq "scan_shift"} {
+  set_input_delay {*}$core_reference -min 0.0           [get_ports core_rst_n]
+  set_input_delay {*}$core_reference -max $core_outside [get_ports core_rst_n]
+  set_input_delay {*}$host_reference -min 0.0           [get_ports host_rst_n]
+  set_input_delay {*}$host_reference -max $host_outside [get_ports host_rst_n]
+} else {
+  set_input_delay {*}$core_reference 0.0 [get_ports core_rst_n]
+  set_input_delay {*}$host_reference 0.0 [get_ports host_rst_n]
+}
 set_input_delay {*}$tck_reference  0.0 [get_ports trst_n]
 
 # ------------------------------------------------------------
 # Asynchronous resets
 # ------------------------------------------------------------
 
-# core_rst_n is asserted asynchronously and released through the core
-# reset synchronizer, so it is bounded like a crossing with no hold check.
-set_max_delay 8.5 -ignore_clock_latency -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]
+if {$top_mode ne "scan_shift"} {
+  # core_rst_n is asserted asynchronously and released through the core
+  # reset synchronizer, so it is bounded like a crossing with no hold check.
+  set_max_delay 8.5 -ignore_clock_latency -from [get_ports core_rst_n]
+  set_false_path -hold -from [get_ports core_rst_n]
 
-# host_rst_n is asserted asynchronously and released through the host
-# reset synchronizer, so it is bounded like a crossing with no hold check.
-set_max_delay 8.5 -ignore_clock_latency -from [get_ports host_rst_n]
-set_false_path -hold -from [get_ports host_rst_n]
+  # host_rst_n is asserted asynchronously and released through the host
+  # reset synchronizer, so it is bounded like a crossing with no hold check.
+  set_max_delay 8.5 -ignore_clock_latency -from [get_ports host_rst_n]
+  set_false_path -hold -from [get_ports host_rst_n]
+}
 
 # trst_n resets the test access port asynchronously and is released
 # while tck is stopped, so it is bounded with no hold check.
@@ -220,3 +232,28 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]
 # TAP requests into the core domain through two-stage synchronizers
 set_max_delay 8.5 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]
+
+# ------------------------------------------------------------
+# Log macro port B in memory BIST
+# ------------------------------------------------------------
+
+# In memory BIST each log macro takes port B from its BIST pins
+# (B_BIST_MEN, B_BIST_REN, B_BIST_ADDR) on core_clk and ignores B_MEN,
+# B_REN and B_ADDR, and the host_clk drain that drives them is stopped
+# before BIST starts. The macros' setup and hold checks of those pins
+# are disabled in mbist only; in func they are the drain's read port,
+# timed on host_clk. A false path would leave the host_clk to core_clk
+# crossing unbounded, and the 8.5 ns bound cannot hold from drain_ready,
+# whose 9 ns host budget alone exceeds it.
+if {$top_mode eq "mbist"} {
+  set port_b_ignored {B_MEN B_REN}
+  for {set bit 0} {$bit < 9} {incr bit} { lappend port_b_ignored "B_ADDR\[$bit\]" }
+  set log_macros [get_cells -hierarchical *u_log?.u_macro]
+  if {[llength $log_macros] != 4} {
+    error "expected four log macros, found [llength $log_macros]"
+  }
+  foreach pin $port_b_ignored {
+    # ignored by the macro in memory BIST, see above
+    set_disable_timing -from B_CLK -to $pin $log_macros
+  }
+}

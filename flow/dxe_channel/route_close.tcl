@@ -57,57 +57,91 @@ proc slack_summary {label} {
 # Repair on scaled parasitics
 # ------------------------------------------------------------
 
+# One round: repair on the scaled extraction, route again every net at
+# a new, moved or resized cell, then antenna rounds. Run 011's single
+# round went from -1.385 to -0.196 ns and left 8 BIST background paths
+# and 7 pattern input antennas, so a second round runs where the new
+# extraction still misses setup or hold, and the antenna rounds repair
+# with three iterations each, up to four times.
+proc repair_round {round} {
+  global block setup_margin hold_margin drt_report reports
+  global_route -start_incremental
+
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
+  # No mirroring: at the top, optimize_mirroring flipped 10,289 routed
+  # cells, whose wires then missed their pins (DRT-1231, run 010).
+  detailed_placement -max_displacement {1000 500}
+
+  # Every net at a new, moved or resized cell loses its wires and is
+  # routed anew.
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $cells $name] && [dict get $cells $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set touched [$net getName] $net
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "round $round: nets routed again after repair: [dict size $touched]"
+  global_route -end_incremental
+  global_connect
+
+  detailed_route -output_drc $drt_report -drc_report_iter_step 5 -verbose 1
+
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set antennas [check_antennas -report_file $reports/5_close_antenna.rpt]
+    puts "round $round, antenna pass $pass: $antennas nets"
+    if {!$antennas} break
+    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30
+    global_connect
+    detailed_route -output_drc $drt_report -drc_report_iter_step 5 -verbose 1
+  }
+  return [dict size $touched]
+}
+
 read_scaled_spef $build/5_named.spef
 set before [slack_summary before]
 puts $before
-global_route -start_incremental
+set touched [repair_round 1]
 
-set cells [dict create]
-foreach inst [$block getInsts] {
-  dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+# Extraction drops the router's patches from the database in memory,
+# so the first round's result is extracted in a session of its own.
+proc extract_apart {odb spef} {
+  global rcx_rules
+  set script [file rootname $spef]_extract.tcl
+  set file [open $script w]
+  puts $file "read_db $odb"
+  puts $file "extract_parasitics -ext_model_file $rcx_rules"
+  puts $file "write_spef $spef"
+  close $file
+  exec openroad -no_init -no_splash -threads $::env(THREADS) -exit $script >@ stdout 2>@ stderr
 }
-
-repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
-detailed_placement -max_displacement {1000 500}
-optimize_mirroring
-
-# Every net at a new, moved or resized cell loses its wires and is
-# routed anew.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $cells $name] && [dict get $cells $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set touched [$net getName] $net
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "nets routed again after repair: [dict size $touched]"
-global_route -end_incremental
-global_connect
-
-detailed_route -output_drc $drt_report -drc_report_iter_step 5 -verbose 1
-
-# ------------------------------------------------------------
-# Antennas
-# ------------------------------------------------------------
-
-for {set round 1} {$round <= 3} {incr round} {
-  set antennas [check_antennas -report_file $reports/5_close_antenna.rpt]
-  if {!$antennas} break
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
-  global_connect
-  detailed_route -output_drc $drt_report -drc_report_iter_step 5 -verbose 1
+write_db $build/5_close_round1.odb
+extract_apart $build/5_close_round1.odb $build/5_close.spef
+read_scaled_spef $build/5_close.spef
+set middle [slack_summary round1]
+puts $middle
+set rounds 1
+if {[sta::worst_slack_scene slow max] < 0 || [sta::worst_slack_scene slow min] < 0 ||
+    [sta::worst_slack_scene fast min] < 0} {
+  set touched [expr {$touched + [repair_round 2]}]
+  set rounds 2
 }
 
 # ------------------------------------------------------------
@@ -127,14 +161,17 @@ if {![design_is_routed]} {
   error "the partition has unrouted nets"
 }
 
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build/5_close.spef
-read_scaled_spef $build/5_close.spef
+if {$rounds > 1} {
+  extract_apart $build/5_close.odb $build/5_close.spef
+  read_scaled_spef $build/5_close.spef
+}
 set after [slack_summary after]
 set file [open $reports/5_close_summary.txt w]
 puts $file $before
+puts $file $middle
 puts $file $after
-puts $file "nets_rerouted       [dict size $touched]"
+puts $file "repair_rounds       $rounds"
+puts $file "nets_rerouted       $touched"
 puts $file "drc_markers         $markers"
 puts $file "antenna_violations  $antennas"
 close $file

@@ -61,8 +61,256 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "clock tree copies: $joined open inputs joined"
 
+# ------------------------------------------------------------
+# Fanout of the tree's own buffers
+# ------------------------------------------------------------
+
+# The builder gave each small gated tree (32 registers behind a log
+# read clock gate) one buffer, against the cells' fanout limit of 8
+# (run 012). Such a buffer's loads are split, in order of x, among
+# buffers of 8 loads at most.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+proc split_clock_fanout {cluster_size} {
+  global block dbu
+  set split 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]]} continue
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} { set output $iterm }
+    }
+    if {$output eq "" || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $x $y [$iterm getInst] [[$iterm getMTerm] getName]]
+      }
+    }
+    if {[llength $loads] <= $cluster_size} continue
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr {int(ceil([llength $loads] / double($cluster_size)))}]
+    set size   [expr {int(ceil([llength $loads] / double($groups)))}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      set pins {}
+      set xs 0
+      set ys 0
+      foreach load $group {
+        lassign $load x y load_inst mterm
+        lappend pins [sta::find_pin "[$load_inst getName]/$mterm"]
+        incr xs $x
+        incr ys $y
+      }
+      set location [list [expr {$xs / double([llength $group]) / $dbu}] [expr {$ys / double([llength $group]) / $dbu}]]
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $pins -location $location \
+        -buffer_name "clksplit_$split" -net_name "clksplit_net_$split"
+      incr split
+    }
+    puts "clock net [$net getName]: [llength $loads] loads split among $groups buffers"
+  }
+  puts "clock buffers added to split fanout: $split"
+}
+split_clock_fanout $cluster_size
+
+# ------------------------------------------------------------
+# Far sinks on the tree's upper nets
+# ------------------------------------------------------------
+
+# A register or clock gate hung on a net of the tree's upper levels can
+# lie far from its driver: u_reset.stage2_ch1 sat 1,357 um from it and
+# took its clock at a slew of 499 ps at the typical corner, against
+# 150 ps (run 012). Each sink more than 450 um from the driver of such
+# a net gets repeaters on its branch, one every 500 um or so.
+proc repeat_far_sinks {} {
+  global block dbu
+  set repeated 0
+  foreach net [$block getNets] {
+    set driver ""
+    set buffers 0
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+      if {[regexp {^(clkbuf|delaybuf|clksplit)_} [[$iterm getInst] getName]]} {
+        incr buffers
+      } elseif {[[[$iterm getInst] getMaster] getType] ne "BLOCK" &&
+                ![string match clkload* [[$iterm getInst] getName]] &&
+                ![regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+        lappend sinks $iterm
+      }
+    }
+    if {$driver eq "" || !$buffers || ![llength $sinks]} continue
+    if {![regexp {^(clkbuf|delaybuf|clksplit)_} [[$driver getInst] getName]]} continue
+    lassign [$driver getAvgXY] found dx dy
+    foreach sink $sinks {
+      lassign [$sink getAvgXY] found sx sy
+      set distance [expr {(abs($sx - $dx) + abs($sy - $dy)) / double($dbu)}]
+      if {$distance <= 450.0} continue
+      set count [expr {int(ceil($distance / 500.0)) - 1}]
+      set count [expr {max(1, $count)}]
+      set load_iterm $sink
+      # from the sink back toward the driver, each repeater driving the
+      # last; each takes its input from the original net
+      for {set step $count} {$step >= 1} {incr step -1} {
+        set fraction [expr {double($step) / ($count + 1)}]
+        set x [expr {($dx + $fraction * ($sx - $dx)) / double($dbu)}]
+        set y [expr {($dy + $fraction * ($sy - $dy)) / double($dbu)}]
+        set name "clkrepeat_$repeated"
+        set load [sta::find_pin "[[$load_iterm getInst] getName]/[[$load_iterm getMTerm] getName]"]
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] \
+          -load_pins [list $load] -location [list $x $y] -buffer_name $name -net_name "${name}_net"
+        # the new buffer drives the load now; its input is the next load
+        set repeater ""
+        foreach iterm [[$load_iterm getNet] getITerms] {
+          if {[$iterm isOutputSignal]} { set repeater [$iterm getInst] }
+        }
+        if {$repeater eq "" || [$repeater getName] eq [[$driver getInst] getName]} {
+          error "clock repeater for [[$sink getInst] getName] was not inserted"
+        }
+        set load_iterm [$repeater findITerm A]
+        incr repeated
+      }
+      puts [format "clock sink %s: %.0f um from its driver, %d repeaters" \
+        [[$sink getInst] getName] $distance $count]
+    }
+  }
+  puts "clock repeaters for far sinks: $repeated"
+}
+repeat_far_sinks
+
 set ::clock_tree_built 1
 read_top_sdc
+estimate_parasitics -placement
+
+# ------------------------------------------------------------
+# Port B clock of the log macros in memory BIST
+# ------------------------------------------------------------
+
+# In memory BIST each log macro's port B runs on core_clk through its
+# clock mux (A1). The builder fed A1 from the end of a 16-buffer delay
+# chain, so port B took core_clk 3.5 ns after the BIST bus registers
+# that drive its BIST pins (mbist hold -2.97 ns, run 012). A1 of every
+# copy of the mux is fed instead from the core_clk tree buffer within
+# 400 um (else 900 um) whose arrival is latest while the macro gets its clock
+# 0.25 ns ahead of the BIST registers' mean, and the chain left without
+# loads is removed. Func and scan_shift hold the mux at A0 (host_clk),
+# so this changes only mbist.
+proc slow_clock_time {pin clock side} {
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  dict for {key time} [::clock_arrival::edges $vertex rise $side] {
+    lassign $key key_clock corner edge
+    if {$key_clock eq $clock && $corner eq "slow" && $edge eq "rise"} { lappend times $time }
+  }
+  if {![llength $times]} { return "" }
+  return [sta::time_sta_ui [tcl::mathfunc::$side {*}$times]]
+}
+
+proc feed_port_b_clocks {cluster_size} {
+  global block dbu build
+  # arrivals are read after a timing update
+  sta::worst_slack_cmd max
+  set bist_times {}
+  foreach pin [get_pins -hierarchical u_bist.*/CLK] {
+    set time [slow_clock_time $pin core_clk max]
+    if {$time ne ""} { lappend bist_times $time }
+  }
+  if {[llength $bist_times] < 10} {
+    error "port B feed: core_clk reaches only [llength $bist_times] BIST register clock pins"
+  }
+  set bist_mean [expr {[tcl::mathop::+ {*}$bist_times] / [llength $bist_times]}]
+
+  # core_clk tree buffers as candidates: arrival, location, loads
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(clkbuf|delaybuf)_.*core_clk} [$inst getName]]} continue
+    set output ""
+    foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set output $iterm } }
+    if {$output eq "" || [$output getNet] eq "NULL"} continue
+    set pin [sta::find_pin "[$inst getName]/X"]
+    set time [slow_clock_time $pin core_clk max]
+    if {$time eq ""} continue
+    lassign [$output getAvgXY] found x y
+    lappend candidates [list $time $x $y [$output getNet] [expr {[llength [[$output getNet] getITerms]] - 1}]]
+  }
+
+  set feed_report [open $build/reports/cts_port_b_feed.txt w]
+  puts $feed_report [format "BIST register mean arrival, slow: %.3f ns" $bist_mean]
+  set fed 0
+  set log_macros {}
+  foreach cell [get_cells -hierarchical *u_log?.u_macro] { lappend log_macros [get_full_name $cell] }
+  foreach macro [lsort $log_macros] {
+    regexp {^(u_log\d)\.} $macro -> log
+    set muxes {}
+    foreach inst [$block getInsts] {
+      if {[regexp "^(clone_\\d+_)?${log}\\.u_b_clk_mux\\.u_cell\$" [$inst getName]]} { lappend muxes $inst }
+    }
+    if {![llength $muxes]} { error "port B feed: no clock mux for $macro" }
+    # host_clk from the mux output to the macro stands for the part of
+    # the tree after the mux
+    set at_macro [slow_clock_time [sta::find_pin $macro/B_CLK] host_clk max]
+    set after 1e9
+    foreach mux $muxes {
+      set time [slow_clock_time [sta::find_pin "[$mux getName]/X"] host_clk max]
+      if {$time ne "" && $at_macro ne ""} { set after [expr {min($after, $at_macro - $time)}] }
+    }
+    if {$after > 1e8} { error "port B feed: no host_clk arrival at $macro/B_CLK through its mux" }
+    set target [expr {$bist_mean - 0.25 - $after - 0.5}]
+    set old_time [slow_clock_time [sta::find_pin "[[lindex $muxes 0] getName]/A1"] core_clk max]
+    # each copy of the mux from the nearest ring of buffers that has one
+    # in time: 400 um, then 700
+    set chosen {}
+    foreach mux $muxes {
+      lassign [$mux getLocation] mx my
+      set best ""
+      foreach reach {400.0 700.0} {
+        foreach candidate $candidates {
+          lassign $candidate time x y net loads
+          if {$time > $target || $loads + [llength $muxes] > $cluster_size} continue
+          if {hypot($x - $mx, $y - $my) > $reach * $dbu} continue
+          if {$best eq "" || $time > [lindex $best 0]} { set best $candidate }
+        }
+        if {$best ne ""} break
+      }
+      if {$best eq ""} {
+        puts $feed_report "[$mux getName]: no tree buffer within 700 um arrives by [format %.3f $target] ns; left as built"
+        continue
+      }
+      set a1 [$mux findITerm A1]
+      if {[$a1 getNet] ne "NULL"} { $a1 disconnect }
+      $a1 connect [lindex $best 3]
+      lappend chosen [format "%s from %s at %.3f ns" [$mux getName] [[lindex $best 3] getName] [lindex $best 0]]
+      incr fed
+    }
+    puts $feed_report [format "%s: A1 at %.3f ns (target %.3f, after the mux %.3f); %s" \
+      $macro $old_time $target $after [join $chosen "; "]]
+  }
+
+  # tree buffers left driving nothing
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]]} continue
+      set output ""
+      foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set output $iterm } }
+      if {$output eq ""} continue
+      set net [$output getNet]
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} { odb::dbNet_destroy $net }
+      incr removed
+      set again 1
+    }
+  }
+  puts $feed_report "tree buffers removed with no load left: $removed"
+  close $feed_report
+}
+feed_port_b_clocks $cluster_size
+puts [read [open $build/reports/cts_port_b_feed.txt]]
 estimate_parasitics -placement
 
 source flow/dxe_top/clock_report.tcl
@@ -81,7 +329,7 @@ utl::teeFileEnd
 
 set hold_margin 0.08
 
-repair_design
+repair_design_all_modes
 # Setup is repaired as sign-off times func, with scan_en low. Left free,
 # scan_en into the scan enables is the worst path and the repair spends
 # itself on it (run 010), while a functional path 1.9 ns short went
@@ -91,14 +339,16 @@ repair_timing -setup -skip_buffer_removal -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 
 # The pattern and frame nets run 40 um from the die edge to the
-# partitions' outer pins, where no row lies, so a hold buffer on them
-# cannot be legalized anywhere near (DPL-0036 on 698 of the first
-# tree's 2,972 hold buffers). Their hold rests on the tree, which must
-# clock the partitions no later than the top's flip-flops, and the
-# repair leaves them alone.
-set edge_nets [get_nets {ch*_pat_* ch*_frm_*}]
+# partitions' outer pins through the port buffers, which fill 63% of the
+# one row there. Hold buffers on them would not fit that row (DPL-0036
+# on 698 of the first tree's 2,972 hold buffers, when the row was
+# missing), so their hold rests on the port buffer's delay and on the
+# tree, which must clock the partitions no later than the top's flops.
+set edge_nets [edge_port_nets]
 set_dont_touch $edge_nets
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
+# then hold as mbist times it, with port B of the log macros on core_clk
+repair_in_mbist -hold -hold_margin $hold_margin -skip_buffer_removal
 unset_dont_touch $edge_nets
 
 if {[catch {detailed_placement} message]} {

@@ -101,16 +101,18 @@ if {$repair} {
   }
 
   unset_dont_touch [get_cells spare_*]
-  repair_design
-  # setup as sign-off times func, with scan_en low
+  repair_design_all_modes
+  # setup as sign-off times func, with scan_en low, then as mbist does
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -repair_tns 100
   unset_case_analysis [get_ports scan_en]
+  repair_in_mbist -setup -setup_margin 0.05 -skip_buffer_removal -repair_tns 100
   # as after the tree, the nets between the edge pins and the partitions
   # get no hold buffers
-  set edge_nets [get_nets {ch*_pat_* ch*_frm_*}]
+  set edge_nets [edge_port_nets]
   set_dont_touch $edge_nets
   repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
+  repair_in_mbist -hold -hold_margin $hold_margin -skip_buffer_removal
   unset_dont_touch $edge_nets
   # No mirroring here: optimize_mirroring flipped 10,289 routed cells
   # in run 010, whose wires then missed their pins (DRT-1231).

@@ -149,6 +149,49 @@ foreach name [lsort -dictionary $logs] {
 # Rows are cut around every macro, with a wider keep-out than a cell
 # row along the log macros' pin edge.
 cut_rows -halo_width_x 4.8 -halo_width_y 7.56
+
+# The halo leaves no row between the north partitions' outer edge and
+# the core's edge, and one row, two rows off, at the south partitions'.
+# Each pattern and frame port needs a top buffer between the die edge
+# and its partition pin, so a row is made back one row off each
+# partition's outer edge, over the partition's width (2,613 buffers of
+# 1.92 um, 63% of the row beside each partition).
+set band_rows 0
+foreach name [dict keys $partition_sites] {
+  set box [[$block findInst $name] getBBox]
+  set sites [expr {int(round([um [expr {[$box xMax] - [$box xMin]}]] / $site_width))}]
+  if {[lindex [dict get $partition_sites $name] 2] eq "R0"} {
+    set row_y [expr {[um [$box yMax]] + $row_height}]
+    if {$row_y + $row_height > $core_y1 + 0.001} {
+      error "no room for a buffer row above $name"
+    }
+  } else {
+    set row_y [expr {[um [$box yMin]] - 2 * $row_height}]
+    if {$row_y < $core_y0 - 0.001} {
+      error "no room for a buffer row below $name"
+    }
+  }
+  # the margin rows at that height give the site and orientation
+  set taken 0
+  set like ""
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] != [dbu $row_y]} continue
+    set like $row
+    if {[$row_box xMin] <= [$box xMin] && [$row_box xMax] >= [$box xMax]} {
+      set taken 1
+    }
+  }
+  if {$taken} continue
+  if {$like eq ""} {
+    error "no margin row at [format %.2f $row_y] um to copy for $name"
+  }
+  odb::dbRow_create $block "ROW_band_$name" [$like getSite] [$box xMin] [dbu $row_y] \
+    [$like getOrient] HORIZONTAL $sites [dbu $site_width]
+  incr band_rows
+}
+puts "buffer rows beside the partitions' outer edges: $band_rows"
+
 foreach name $logs {
   set box [[$block findInst $name] getBBox]
   set keepout [odb::dbBlockage_create $block [$box xMin] [expr {[$box yMin] - [dbu 12.0]}] \

@@ -32,13 +32,93 @@ global_placement -density 0.60 -timing_driven -routability_driven
 source flow/dxe_top/stitch.tcl
 
 # ------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------
+
+# Each pattern and frame port meets its partition pin through a top
+# buffer in the row beside the partition's outer edge, so no partition
+# input hangs on a bare top port (sign-off's port_buffers), and the
+# top wire to the partition has a driver a few um from the pin.
+set port_buffers 0
+set shared_ports 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![regexp {^ch[0-3]_(pat|frm)_} $name]} continue
+  set net [$bterm getNet]
+  set target ""
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "dxe_channel"} { set target $iterm }
+  }
+  if {$target eq ""} {
+    error "port $name does not reach its partition pin"
+  }
+  # A port that also feeds top logic (the configuration decode) has
+  # all its loads behind the one buffer, and repair buffers the wire on.
+  if {[llength [$net getITerms]] > 1} { incr shared_ports }
+  set box [[$target getInst] getBBox]
+  lassign [$target getAvgXY] found x y
+  if {[[$target getInst] getOrient] eq "R0"} {
+    set y [expr {[$box yMax] + round(5.0 * $dbu)}]
+  } else {
+    set y [expr {[$box yMin] - round(6.0 * $dbu)}]
+  }
+  insert_buffer -buffer_cell sg13g2_buf_1 -net [$net getName] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name "portbuf_$port_buffers" -net_name "portnet_$port_buffers"
+  incr port_buffers
+}
+puts "pattern and frame port buffers: $port_buffers, $shared_ports of them also drive top logic"
+
+# Every other port but the clocks gets a buffer too (scan, drain, TAP,
+# resets, stop): sign-off counted 149 more that met a register or a
+# partition pin straight (run 012). buffer_ports passes over the nets
+# marked here and over scan_mode, which the func constraints hold, so
+# scan_mode's buffer is inserted as the pattern ports' are.
+set edge_port_nets [get_nets {ch*_pat_* ch*_frm_*}]
+set_dont_touch $edge_port_nets
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+unset_dont_touch $edge_port_nets
+
+# Every port but the clocks meets one buffer and nothing else. An input
+# that buffer_ports passed over (scan_mode, held by the func
+# constraints, and scan_en in run 014) gets its buffer as the pattern
+# ports do; an output left bare stops the stage.
+proc bare_ports {} {
+  set bare {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getName] in {core_clk host_clk tck} || [$bterm getSigType] in {POWER GROUND}} continue
+    set others 0
+    set buffers 0
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} { incr buffers } else { incr others }
+    }
+    if {$buffers != 1 || $others != 0} { lappend bare $bterm }
+  }
+  return $bare
+}
+set index 0
+foreach bterm [bare_ports] {
+  if {[$bterm getIoType] ne "INPUT"} continue
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [[$bterm getNet] getName] \
+    -buffer_name "portbuf_in_$index" -net_name "portnet_in_$index"
+  puts "input [$bterm getName]: buffered apart"
+  incr index
+}
+set bare [bare_ports]
+if {[llength $bare] > 0} {
+  set names {}
+  foreach bterm [lrange $bare 0 9] { lappend names [$bterm getName] }
+  error "[llength $bare] ports meet no single buffer: $names"
+}
+
+# ------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design
+repair_design_all_modes
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -skip_buffer_removal
 
 # The logic is legalized before decap and spares are seeded beside it.
 # Without this pass, a gate that legalization moved 1 mm along a
@@ -60,7 +140,9 @@ proc cell_area {} {
 }
 
 # Decap cells are spread over the logic, one beside every n-th cell, and
-# come to 3.2% of the standard-cell area (the target is 3%).
+# come to 4.0% of the standard-cell area at placement. The tree, repair
+# and antenna cells add about a third to the cell area by the end (run
+# 010 ended at 2.46% from 3.2% here), and 3% is the target at the end.
 set logic {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -71,7 +153,7 @@ set logic [lsort $logic]
 
 set decap_master [[ord::get_db] findMaster sg13g2_decap_8]
 set decap_area   [expr {[$decap_master getWidth] * double([$decap_master getHeight]) / $dbu / $dbu}]
-set decap_count  [expr {int(ceil(0.032 * [cell_area] / $decap_area))}]
+set decap_count  [expr {int(ceil(0.040 * [cell_area] / $decap_area))}]
 set stride       [expr {max(1, [llength $logic] / $decap_count)}]
 for {set index 0} {$index < $decap_count} {incr index} {
   set near [$block findInst [lindex $logic [expr {($index * $stride) % [llength $logic]}]]]
@@ -86,7 +168,9 @@ for {set index 0} {$index < $decap_count} {incr index} {
 
 # Groups are seeded at logic cells until every cell is within 130 um of
 # a seed, which leaves 20 um for legalization against the 150 um rule.
-# The groups hold at least 1.6% of the instances (the target is 1.5%).
+# The groups hold 1.9% of the instances at placement; the tree and
+# repair add cells later (run 010 ended at 1.39% from 1.6% here), and
+# 1.5% is the target at the end.
 set spare_masters {
   sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_buf_1
   sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_xor2_1
@@ -105,7 +189,7 @@ foreach name $logic {
 }
 
 set instance_count [llength [$block getInsts]]
-set spare_count    [expr {int(ceil(0.016 * $instance_count / (1 - 0.016)))}]
+set spare_count    [expr {int(ceil(0.019 * $instance_count / (1 - 0.019)))}]
 set group_size     [expr {int(ceil(double($spare_count) / [llength $seeds]))}]
 set tie_master     [[ord::get_db] findMaster sg13g2_tielo]
 

@@ -37,11 +37,12 @@ proc add_diode {name net x y} {
   return $diode
 }
 
-# The north row's outer pins face the core's edge across the rows cut
-# beside the partitions, so no row lies there. A diode for such a pin
-# would be legalized hundreds of um away, and its wire overflowed the
-# 40 um margin (29,031 overflow, all on pattern and frame nets). Those
-# pins get none, and are counted.
+# Pattern and frame pins are driven by their port buffers, in the row
+# beside each partition's outer edge, and need no diode. Any other
+# input pin with no row within 10 um gets none and is counted: a diode
+# legalized hundreds of um away overflowed the 40 um margin in run 009
+# (29,031 overflow, all on pattern and frame nets, before the rows and
+# port buffers).
 set reach [expr {round(10.0 * $dbu)}]
 proc row_near {x y} {
   global block reach
@@ -57,6 +58,7 @@ proc row_near {x y} {
 
 set pin_diodes  0
 set pins_bare   0
+set pins_buffered 0
 set gate_diodes 0
 set gates_seen  [dict create]
 foreach partition [$block getInsts] {
@@ -68,6 +70,16 @@ foreach partition [$block getInsts] {
     if {$net eq "NULL"} continue
 
     if {[$iterm isInputSignal]} {
+      # A pattern or frame pin is driven by its port buffer a few um
+      # away, whose diffusion guards the partition's gates.
+      set driven 0
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match portbuf_* [[$other getInst] getName]]} { set driven 1 }
+      }
+      if {$driven} {
+        incr pins_buffered
+        continue
+      }
       # just outside the partition edge nearest the pin
       lassign [$iterm getAvgXY] found x y
       set to_west  [expr {$x - [$box xMin]}]
@@ -105,7 +117,7 @@ foreach partition [$block getInsts] {
     }
   }
 }
-puts "antenna cells: $pin_diodes at partition inputs ($pins_bare inputs without a row beside them), $gate_diodes at gates driven by partitions"
+puts "antenna cells: $pin_diodes at partition inputs ($pins_bare inputs without a row beside them, $pins_buffered driven by port buffers), $gate_diodes at gates driven by partitions"
 
 global_connect
 detailed_placement
@@ -114,6 +126,7 @@ check_placement -verbose
 set file [open $build/reports/route_partition_diodes.txt w]
 puts $file [format "%-32s %6d" "diodes at partition inputs" $pin_diodes]
 puts $file [format "%-32s %6d" "inputs with no row beside them" $pins_bare]
+puts $file [format "%-32s %6d" "inputs driven by port buffers" $pins_buffered]
 puts $file [format "%-32s %6d" "diodes at driven gates" $gate_diodes]
 close $file
 
@@ -158,7 +171,7 @@ puts [read [open $build/reports/route_global_timing.txt]]
 # is wider than the eco stage's.
 set hold_margin 0.12
 global_route -start_incremental
-repair_design
+repair_design_all_modes
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/route_congestion_repair.rpt
 estimate_parasitics -global_routing
@@ -171,18 +184,22 @@ set setup_margin 0.3
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+# then setup as mbist times it, with port B of the log macros on core_clk
+repair_in_mbist -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns 100
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/route_congestion_setup.rpt
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
 
 # As after the tree, the nets between the edge pins and the partitions
-# get no hold buffers: no row lies beside the north partitions' outer
-# pins.
-set edge_nets [get_nets {ch*_pat_* ch*_frm_*}]
+# get no hold buffers: the port buffers fill most of the one row there.
+set edge_nets [edge_port_nets]
 set_dont_touch $edge_nets
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
+repair_in_mbist -hold -hold_margin $hold_margin -skip_buffer_removal
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/route_congestion_hold.rpt
 unset_dont_touch $edge_nets

@@ -218,3 +218,61 @@ proc check_supplies {{grid 1}} {
     }
   }
 }
+
+# ------------------------------------------------------------
+# Repair in every mode
+# ------------------------------------------------------------
+
+# The flow reads the func constraints, which hold scan_mode at 0, and
+# the timer gives a constant net no slew or load to repair. Left so,
+# scan_mode reached the log read clock gates' SCE at 7.5 ns in
+# scan_shift and mbist (run 012). The hold is lifted for the repair.
+#
+# The margins repair slew above half the cells' limit and load above
+# 80% of it. Without them, buf_1 repeaters placed early drove 146 and
+# 320 fF at a slew of 0.9 and 2.0 ns (under the limit of 2.5) on a log
+# write select path that then missed setup by 0.76 ns (run 012).
+proc repair_design_all_modes {args} {
+  set scan_mode [get_ports scan_mode]
+  unset_case_analysis $scan_mode
+  repair_design -slew_margin 50 -cap_margin 20 {*}$args
+  set_case_analysis 0 $scan_mode
+}
+
+# Setup and hold repair as mbist times the design, after the func
+# repair, in the same session: the log macros' port B clock muxes are
+# held at 1 (port B on core_clk) and scan_en at 0, and the checks of
+# B_MEN, B_REN and B_ADDR are disabled, since the macros take port B
+# from their BIST pins in memory BIST and mbist's constraints cut those
+# pins from the host_clk logic. Everything is set back afterwards, as
+# no command removes an exception once read.
+proc repair_in_mbist {args} {
+  set selects {}
+  foreach cell [get_cells -hierarchical *u_b_clk_mux?u_cell] {
+    lappend selects [get_pins -of_objects $cell -filter "direction == input && lib_pin_name == S"]
+  }
+  set macros [get_cells -hierarchical *u_log?.u_macro]
+  if {[llength $selects] < 4 || [llength $macros] != 4} {
+    error "mbist repair: found [llength $selects] clock mux selects and [llength $macros] log macros"
+  }
+  set ignored {B_MEN B_REN}
+  for {set bit 0} {$bit < 9} {incr bit} { lappend ignored "B_ADDR\[$bit\]" }
+  set_case_analysis 1 $selects
+  set_case_analysis 0 [get_ports scan_en]
+  foreach pin $ignored { set_disable_timing -from B_CLK -to $pin $macros }
+  set status [catch {repair_timing {*}$args} message]
+  foreach pin $ignored { unset_disable_timing -from B_CLK -to $pin $macros }
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 0 $selects
+  if {$status} { error "mbist repair: $message" }
+}
+
+# The pattern and frame ports' nets on both sides of their port buffers
+# (portbuf_N drives portnet_N), which the hold repair leaves alone.
+proc edge_port_nets {} {
+  set nets [get_nets {ch*_pat_* ch*_frm_*}]
+  foreach net [get_nets -quiet portnet_*] {
+    if {[regexp {^portnet_\d+$} [get_full_name $net]]} { lappend nets $net }
+  }
+  return $nets
+}
