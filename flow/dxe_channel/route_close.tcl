@@ -118,51 +118,6 @@ proc repair_round {round} {
 read_scaled_spef $build/5_named.spef
 set before [slack_summary before]
 puts $before
-
-# ------------------------------------------------------------
-# Spare groups for cells placed after the spares
-# ------------------------------------------------------------
-
-# The tree's and the repairs' cells came after the spare groups: run
-# 011 left a cell 194.3 um from the nearest group, 32 um below the north
-# edge, where the input paths' hold buffers stand. Ahead of the first
-# repair round, each cell beyond 0.9 of the reach from every group gets
-# a group of its own, legalized and routed with the round. These groups
-# have no flip-flop, whose clock would join the built tree.
-source flow/common/spare_cells.tcl
-proc add_late_spares {reach} {
-  global spare_group_cells
-  set block [ord::get_db_block]
-  set saved $spare_group_cells
-  set spare_group_cells [lsearch -all -inline -not -glob $spare_group_cells sg13g2_dfrbp*]
-  set centres [spare_centres]
-  set limit [ord::microns_to_dbu $reach]
-  set points {}
-  foreach inst [standard_cells] {
-    lassign [$inst getLocation] x y
-    if {[spare_distance $x $y $centres] > 0.9 * $limit} {
-      lappend centres [list $x $y]
-      lappend points [list $x $y]
-    }
-  }
-  set index 0
-  foreach inst [$block getInsts] {
-    if {[regexp {^spare_(\d+)_} [$inst getName] -> used]} { set index [expr {max($index, $used + 1)}] }
-  }
-  set added {}
-  foreach point $points {
-    lappend added {*}[add_spare_group $index {*}$point ""]
-    incr index
-  }
-  set spare_group_cells $saved
-  # supplies first: global_connect passes over dont_touch cells
-  global_connect
-  foreach inst $added { $inst setDoNotTouch 1 }
-  return [llength $points]
-}
-set late_groups [add_late_spares $spare_reach]
-puts "spare groups added ahead of the repair: $late_groups"
-
 set touched [repair_round 1]
 
 # Extraction drops the router's patches from the database in memory,
@@ -216,8 +171,6 @@ puts $file $before
 puts $file $middle
 puts $file $after
 puts $file "repair_rounds       $rounds"
-puts $file "late_spare_groups   $late_groups"
-puts $file "spare_reach_um      [spare_reach]"
 puts $file "nets_rerouted       $touched"
 puts $file "drc_markers         $markers"
 puts $file "antenna_violations  $antennas"
