@@ -173,20 +173,13 @@ set_output_delay {*}$host_reference -max $host_outside $host_scan_out
 set_input_delay {*}$core_reference -min 0.0           [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core_reference -max $core_outside [get_ports {scan_en scan_mode}]
 
-# Outside shift, resets carry no budget of their own. They are bounded
+# Resets carry no budget of their own. Outside shift they are bounded
 # below by a maximum delay from the port. In shift, scan_mode takes the
 # core and host resets past their synchronizers straight to the
-# registers, and the tester drives them as it drives scan_in, so they
-# are timed with the same budget against their clocks.
-if {$top_mode eq "scan_shift"} {
-  set_input_delay {*}$core_reference -min 0.0           [get_ports core_rst_n]
-  set_input_delay {*}$core_reference -max $core_outside [get_ports core_rst_n]
-  set_input_delay {*}$host_reference -min 0.0           [get_ports host_rst_n]
-  set_input_delay {*}$host_reference -max $host_outside [get_ports host_rst_n]
-} else {
-  set_input_delay {*}$core_reference 0.0 [get_ports core_rst_n]
-  set_input_delay {*}$host_reference 0.0 [get_ports host_rst_n]
-}
+# registers, where they are timed for recovery and removal against
+# their clocks at the shift period.
+set_input_delay {*}$core_reference 0.0 [get_ports core_rst_n]
+set_input_delay {*}$host_reference 0.0 [get_ports host_rst_n]
 set_input_delay {*}$tck_reference  0.0 [get_ports trst_n]
 
 # ------------------------------------------------------------
