@@ -90,18 +90,26 @@ is 0. The maximum delays are given in the following table.
    ``tms``, ``tdi`` inputs                  tck       16 ns        16 ns
    ``tdo`` output                           tck       16 ns        16 ns
    ``scan_in[37:0]``, ``scan_out[37:0]``    core_clk  3.43 ns      16 ns
-   ``scan_in[39:38]``, ``scan_out[39:38]``  host_clk  8.0 ns       16 ns
+   ``scan_in[39:38]``, ``scan_out[39:38]``  host_clk  8.0 ns (1)   16 ns
    ``scan_en``, ``scan_mode`` inputs        core_clk  3.43 ns      16 ns
    ``core_rst_n``                           core_clk  0            0
    ``host_rst_n``                           host_clk  0            0
    ``trst_n``                               tck       0            0
    ======================================== ========= ============ ============
 
+(1) In ``mbist``: 0 ns.
+
 Ports without a budget of their own get 40% of their clock's period. Scan
 bits 0 to 31 carry the partition chains (bits 8K to 8K+7 to partition K) and
 bits 32 to 37 the top's core_clk chains, so they are timed on ``core_clk``.
 Bits 38 and 39 carry the top's two ``host_clk`` chains and are timed on
-``host_clk``. ``tdo`` is launched on the falling edge of ``tck`` and captured
+``host_clk``. In ``mbist`` scan is off and the tester holds these ports,
+while the registers behind the log macros' port B clock muxes run on
+``core_clk`` and the drain's on ``host_clk``, so the ports carry no budget
+and their paths are bounded by the crossing bounds alone: a host budget of
+8 ns alone exceeded the 8.5 ns ``host_clk`` to ``core_clk`` bound (run 012,
+-4.65 ns), and the core chains' 3.43 ns on ``core_clk`` failed the reverse
+bound by 1.07 ns. ``tdo`` is launched on the falling edge of ``tck`` and captured
 outside on the rising edge, which leaves 4 ns less the setup uncertainty
 from the falling edge to the port. The resets have no budget of their own.
 Outside ``scan_shift`` each is bounded from the port by a maximum delay
