@@ -89,3 +89,39 @@ In the repair round's legalization the new group was moved away from the
 crowded north edge, and later cells stood farther from any group; the
 added cells also cost setup, which the second round did not recover.
 Spare reach by the north edge stays a miss of the partition's own check.
+
+4. Sign-off
+===========
+
+The whole run on build d took 42 minutes at ``-j 4`` (``signoff run
+signoff/dxe_channel.toml -D build=build/dxe_channel_d -j 4 --record --out
+build/signoff_channel_d``). Its verdict was ``SIGNOFF OPEN``: 27 checks
+passed, and the one open check is DRC, whose only rule is TopMetal2
+density (TM2.c), the top's layer, listed in ``signoff/pending``. A first
+whole run, stopped after its timing, had read the same slack; it was
+restarted once the pending rows for the repaired slack and antenna misses
+were removed, since sign-off fails a pending row under which nothing
+fails.
+
+.. table:: Partition sign-off, runs 013 and 011
+
+   ============================== ======================= =======================
+   Figure                         Run 013 (build d)       Run 011
+   ============================== ======================= =======================
+   verdict                        OPEN (DRC: TM2.c only)  FAIL
+   setup, slow, func and mbist    +0.031 ns               -0.196 ns (8 endpoints)
+   hold, fast                     +0.047 ns               +0.023 ns
+   scan_shift setup, hold         +19.46 ns, +0.047 ns    +19.49 ns, +0.023 ns
+   antenna                        none                    7 nets over
+   clock arrival, slow            1.961 ns                1.961 ns
+   clock skew (sign-off figure)   0.391 ns                0.383 ns
+   port register skew, slow       0.160 ns                0.162 ns
+   utilization                    51.28%                  51.28%
+   placed cells                   40,638                  40,646
+   wire length                    3.123 m                 3.093 m
+   power at the workload          75.86 mW                75.71 mW
+   static IR drop                 0.112%                  0.117%
+   ============================== ======================= =======================
+
+The figures were written to ``runs/signoff.csv`` by ``--record``. The
+own physical check fails spare reach alone (194.3 um, section 3).

@@ -31,6 +31,8 @@ means that the stage did not produce the figure.
          frame inputs from 0 ns
    012   dxe_top on the partition of  eco, GDS    -0.755   -10.79    0.026    0         0     4711.68 x 3141.12
          run 011
+   013   dxe_channel, close stage     sign-off    +0.031   0.00      0.047    0         1     51.3% routed
+         without mirroring
    ===== ============================ =========== ======== ========= ======== ========= ===== =================
 
 The pictures of the placed levels are ``dxe_channel_place.png`` and
@@ -45,6 +47,6 @@ sign-off's violated rules (run 006: its first whole run). Run 009 stopped
 in the eco stage; its figures are those of the route stage. The WNS of
 run 007 is the flow's, on ``scan_en``, which sign-off holds at 0; run 010's
 sign-off figures by mode are in its record, and its hold column is the
-eco stage's own. Run 011's figures are sign-off's; run 012's WNS and TNS are sign-off's
+eco stage's own. Run 011's and run 013's figures are sign-off's; run 012's WNS and TNS are sign-off's
 in ``func`` and its hold figure the eco stage's own (func hold met at
 sign-off). The overflow of run 005 is that of the global route at placement.
