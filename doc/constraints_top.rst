@@ -90,37 +90,36 @@ is 0. The maximum delays are given in the following table.
    ``tms``, ``tdi`` inputs                  tck       16 ns        16 ns
    ``tdo`` output                           tck       16 ns        16 ns
    ``scan_in[37:0]``, ``scan_out[37:0]``    core_clk  3.43 ns      16 ns
-   ``scan_in[39:38]``, ``scan_out[39:38]``  host_clk  8.0 ns (1)   16 ns
+   ``scan_in[39:38]``, ``scan_out[39:38]``  host_clk  8.0 ns       16 ns
    ``scan_en``, ``scan_mode`` inputs        core_clk  3.43 ns      16 ns
    ``core_rst_n``                           core_clk  0            0
    ``host_rst_n``                           host_clk  0            0
    ``trst_n``                               tck       0            0
    ======================================== ========= ============ ============
 
-(1) In ``mbist``: 0 ns.
-
 Ports without a budget of their own get 40% of their clock's period. Scan
 bits 0 to 31 carry the partition chains (bits 8K to 8K+7 to partition K) and
 bits 32 to 37 the top's core_clk chains, so they are timed on ``core_clk``.
 Bits 38 and 39 carry the top's two ``host_clk`` chains and are timed on
-``host_clk``. In ``mbist`` scan is off and the tester holds these ports,
-while the registers behind the log macros' port B clock muxes run on
-``core_clk`` and the drain's on ``host_clk``, so the ports carry no budget
-and their paths are bounded by the crossing bounds alone: a host budget of
-8 ns alone exceeded the 8.5 ns ``host_clk`` to ``core_clk`` bound (run 012,
--4.65 ns), and the core chains' 3.43 ns on ``core_clk`` failed the reverse
-bound by 1.07 ns. ``tdo`` is launched on the falling edge of ``tck`` and captured
+``host_clk``. In ``mbist`` the registers of these chains behind the log
+macros' port B clock muxes run on ``core_clk``, so a host budget of 8 ns
+alone exceeds the 8.5 ns ``host_clk`` to ``core_clk`` bound on the paths
+into them (run 012: -4.65 ns from ``scan_in[38]``). A smaller budget in
+``mbist`` (0 ns, or the core chains' on ``core_clk``) was tried in run 014 and
+failed sign-off's ``sdc`` check, which holds every port to 40% of its
+clock's period, so the budget stands and the miss is listed. ``tdo`` is launched on the falling edge of ``tck`` and captured
 outside on the rising edge, which leaves 4 ns less the setup uncertainty
-from the falling edge to the port. The resets have no budget of their own.
-Outside ``scan_shift`` each is bounded from the port by a maximum delay
-(section 5). In ``scan_shift``, ``scan_mode`` takes ``core_rst_n`` and
-``host_rst_n`` past their synchronizers straight to the registers, and they
-are timed for recovery and removal against their clocks at 40 ns, with no
-maximum delay. Up to run 012 the 8.5 ns bound of section 5 also applied in
-shift, where it bounds the whole reset tree of 3,300 registers: recovery
-missed by 4.18 ns there. A shift budget of 16 ns on the resets, tried
-first, failed recovery by 16.6 ns at the ``tck`` registers that
-``core_rst_n`` also resets, under the ``core_clk`` to ``tck`` bound.
+from the falling edge to the port. The resets have no budget of their own,
+because each is bounded from the port by a maximum delay (section 5), in
+every mode. In ``scan_shift``, ``scan_mode`` takes ``core_rst_n`` and
+``host_rst_n`` past their synchronizers straight to the registers, so the
+bound covers the whole reset tree of about 3,300 registers (run 012:
+recovery -4.18 ns). Two other forms were tried on run 012's database and
+set aside: a shift budget of 16 ns with no bound failed recovery by 16.6 ns
+at the ``tck`` registers that ``core_rst_n`` also resets, under the
+``core_clk`` to ``tck`` bound, and no budget with no bound failed
+sign-off's ``sdc`` check, which wants 40% of the period on every port
+without a bound.
 
 Every input except the clocks is driven by sg13g2_buf_4 and the clock ports
 by sg13g2_buf_8. Every output drives 20 fF. Cell and net delays are derated
@@ -139,9 +138,9 @@ listed in the following table.
    Paths                        Exception                   Reason
    ============================ =========================== ==========================================
    from ``core_rst_n``          max delay 8.5 ns, no hold   asserted asynchronously, released through
-                                (func, mbist)               the core reset synchronizer
+                                                            the core reset synchronizer
    from ``host_rst_n``          max delay 8.5 ns, no hold   asserted asynchronously, released through
-                                (func, mbist)               the host reset synchronizer
+                                                            the host reset synchronizer
    from ``trst_n``              max delay 8.5 ns, no hold   asserted asynchronously, released while
                                                             ``tck`` is stopped
    ``core_clk`` to ``host_clk`` max delay 8.5 ns, no hold   Gray-coded write pointer and reset

@@ -161,37 +161,20 @@ set host_scan_in  [get_ports {scan_in[38] scan_in[39]}]
 set host_scan_out [get_ports {scan_out[38] scan_out[39]}]
 set_input_delay  {*}$core_reference -min 0.0           $core_scan_in
 set_input_delay  {*}$core_reference -max $core_outside $core_scan_in
+set_input_delay  {*}$host_reference -min 0.0           $host_scan_in
+set_input_delay  {*}$host_reference -max $host_outside $host_scan_in
 set_output_delay {*}$core_reference -min 0.0           $core_scan_out
 set_output_delay {*}$core_reference -max $core_outside $core_scan_out
-
-# In memory BIST scan is off and the tester holds the scan ports, while
-# the registers of the host chains behind the log macros' port B clock
-# muxes run on core_clk and the drain's stay on host_clk. The host
-# chains' ports then carry no budget, and their paths into either kind
-# of register are bounded by the crossing bound alone: with the 8 ns
-# host budget, scan_in[38] missed the 8.5 ns host_clk to core_clk bound
-# by 4.65 ns (run 012), and with the core chains' 3.43 ns on core_clk,
-# scan_in[39] missed the core_clk to host_clk bound by 1.07 ns.
-if {$top_mode eq "mbist"} {
-  set host_scan_outside 0.0
-} else {
-  set host_scan_outside $host_outside
-}
-set_input_delay  {*}$host_reference -min 0.0                $host_scan_in
-set_input_delay  {*}$host_reference -max $host_scan_outside $host_scan_in
-set_output_delay {*}$host_reference -min 0.0                $host_scan_out
-set_output_delay {*}$host_reference -max $host_scan_outside $host_scan_out
+set_output_delay {*}$host_reference -min 0.0           $host_scan_out
+set_output_delay {*}$host_reference -max $host_outside $host_scan_out
 
 # scan_en and scan_mode are timed on core_clk. Their paths into the
 # host_clk flops are held by the core to host crossing bound below.
 set_input_delay {*}$core_reference -min 0.0           [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core_reference -max $core_outside [get_ports {scan_en scan_mode}]
 
-# Resets carry no budget of their own. Outside shift they are bounded
-# below by a maximum delay from the port. In shift, scan_mode takes the
-# core and host resets past their synchronizers straight to the
-# registers, where they are timed for recovery and removal against
-# their clocks at the shift period.
+# Resets carry no budget of their own. They are bounded below by a
+# maximum delay from the port.
 set_input_delay {*}$core_reference 0.0 [get_ports core_rst_n]
 set_input_delay {*}$host_reference 0.0 [get_ports host_rst_n]
 set_input_delay {*}$tck_reference  0.0 [get_ports trst_n]
@@ -200,17 +183,15 @@ set_input_delay {*}$tck_reference  0.0 [get_ports trst_n]
 # Asynchronous resets
 # ------------------------------------------------------------
 
-if {$top_mode ne "scan_shift"} {
-  # core_rst_n is asserted asynchronously and released through the core
-  # reset synchronizer, so it is bounded like a crossing with no hold check.
-  set_max_delay 8.5 -ignore_clock_latency -from [get_ports core_rst_n]
-  set_false_path -hold -from [get_ports core_rst_n]
+# core_rst_n is asserted asynchronously and released through the core
+# reset synchronizer, so it is bounded like a crossing with no hold check.
+set_max_delay 8.5 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
 
-  # host_rst_n is asserted asynchronously and released through the host
-  # reset synchronizer, so it is bounded like a crossing with no hold check.
-  set_max_delay 8.5 -ignore_clock_latency -from [get_ports host_rst_n]
-  set_false_path -hold -from [get_ports host_rst_n]
-}
+# host_rst_n is asserted asynchronously and released through the host
+# reset synchronizer, so it is bounded like a crossing with no hold check.
+set_max_delay 8.5 -ignore_clock_latency -from [get_ports host_rst_n]
+set_false_path -hold -from [get_ports host_rst_n]
 
 # trst_n resets the test access port asynchronously and is released
 # while tck is stopped, so it is bounded with no hold check.
