@@ -33,12 +33,15 @@ means that the stage did not produce the figure.
          run 011
    013   dxe_channel, close stage     sign-off    +0.031   0.00      0.047    0         1     51.3% routed
          without mirroring
+   014   dxe_top, port buffers, tree  sign-off,   -0.735   -10.38    0.039    0         --    4711.68 x 3141.12
+         mended, on the partition of  no DRC
+         run 013
    ===== ============================ =========== ======== ========= ======== ========= ===== =================
 
 The pictures of the placed levels are ``dxe_channel_place.png`` and
 ``dxe_top_place.png``; those of the routed levels are
-``dxe_channel_route.png`` (run 011) and ``dxe_top_route.png`` (run 010,
-the partitions shown by their abstracts). Each is written by the flow's picture target
+``dxe_channel_route.png`` (run 013) and ``dxe_top_route.png`` (run 014,
+the partitions shown by their abstracts); ``dxe_top_place.png`` is run 014's. Each is written by the flow's picture target
 (``make channel-png``, ``make top-png``, ``make channel-route-png``, ``make top-route-png``) and
 reduced to 900 pixels with ImageMagick (``convert -resize 900x -colors 64``).
 Figures of runs 006 and 008 on WNS and TNS are sign-off's, on the
@@ -47,6 +50,7 @@ sign-off's violated rules (run 006: its first whole run). Run 009 stopped
 in the eco stage; its figures are those of the route stage. The WNS of
 run 007 is the flow's, on ``scan_en``, which sign-off holds at 0; run 010's
 sign-off figures by mode are in its record, and its hold column is the
-eco stage's own. Run 011's and run 013's figures are sign-off's; run 012's WNS and TNS are sign-off's
+eco stage's own. Run 011's and run 013's figures are sign-off's, as are run 014's (func setup, the worst hold of
+every mode, DRC not run); run 012's WNS and TNS are sign-off's
 in ``func`` and its hold figure the eco stage's own (func hold met at
 sign-off). The overflow of run 005 is that of the global route at placement.

@@ -14,25 +14,23 @@ SRAMs of 512x64), hardened once and placed four times, and the top
 `dxe_top` (four log SRAMs of 512x32, memory BIST and an IEEE 1149.1 test
 access port).
 
-![Routed top level, run 010](runs/dxe_top_route.png)
+![Routed top level, run 014](runs/dxe_top_route.png)
 
-**Status: not signed off.** The partition's third pass (run 011) counts
-its pattern and frame inputs from 0 ns, the top port's own budget, since
-the top has no cell on those paths; it is routed to filled GDS, and its
-whole sign-off run passes hold, LVS, gate-level simulation and IR, and
-misses setup on eight BIST background paths (-0.196 ns) and the antenna
-ratio on seven input nets. The top on the partition of run 008 (run 010)
-is routed, repaired and written to filled GDS; its sign-off checks, run in
-parts and all but DRC, list every class of miss in
-`signoff/pending`: a clock mux copy that the tree builder left with an
-open input, setup and hold into the log macros' port B in `mbist` and
-reset recovery in `scan_shift` (not yet read apart), func setup on one
-merge path, the missing top buffers at 2,613 pattern and frame ports,
-slew and load at the top, and five antenna nets. The top on the partition of run 011 (run
-012) is also routed, repaired and written to GDS; it meets hold in func
-at every corner, and its sign-off checks but DRC show the same kinds of
-miss as run 010. The top's DRC has not been run. RTL is frozen at commit efc3289 (section "RTL
-freeze").
+**Status: not signed off.** The partition of run 013 signs off OPEN: its
+whole run passes 27 checks, with setup +0.031 ns and hold +0.047 ns in
+every mode and no antenna net, and its one open item is the global
+TopMetal2 density, the top's layer. The top of run 014, built on that
+partition's abstract, gives every pattern, frame and other port a top
+buffer in rows made for them, and its mended clock tree clears the
+structure, equivalence, RTL and gate-level misses of runs 010 and 012 and
+every hold miss. Its sign-off checks, run in parts on the final database
+and GDS, leave setup misses in func (-0.735 ns), mbist (-4.17 ns, a host
+scan port into a register that mbist clocks on core_clk) and scan_shift
+(reset recovery -3.25 ns under the 8.5 ns bound), slew and load on a few
+pins, clock slew on four TAP pins and two antenna nets; each is in
+`signoff/pending`. The top's DRC has not finished on any GDS: its whole
+run on run 012's database was still in DRC after two and a half hours.
+RTL is frozen at commit efc3289 (section "RTL freeze").
 
 ## Targets and measured results
 
@@ -42,23 +40,23 @@ Each figure names the run that made it; the run records are in `runs/`.
 |---|---|---|---|
 | Core clock | 116.7 MHz (8.569 ns) | constrained at 8.569 ns in every mode | SDC, sign-off `sdc` check |
 | Throughput per channel | 29.87 Gb/s or more | 29.875 Gb/s, every channel | sign-off bench, 006 |
-| Partition size | 34,000 cells at most (17,000 estimate) | 25,920 logic cells, 40,328 placed with buffers, spares, decap and ties | 008 |
+| Partition size | 34,000 cells at most (17,000 estimate) | 25,920 logic cells, 40,638 placed with buffers, spares, decap and ties | 013 |
 | Top size | 22,000 cells at most (11,000 estimate) | 13,608 logic cells (sign-off size check) | 001 |
-| Partition utilization | 52%, outline 3:2 | 51.3% routed (sign-off), 52.2% (own check), 1992.00 x 1330.56 um; run 008: 48.2% placed, 51.1% routed | 011, 008 |
-| Partition setup, hold | 0 ns or better, every mode and corner | setup -0.196 ns (8 BIST background paths, func and mbist), hold +0.023 ns, with pattern and frame inputs from 0 ns; run 008: +0.098 ns and +0.048 ns with those inputs from 0.1 ns | 011, 008 |
-| Partition clock insertion, skew | 2.0 ns, 0.35 ns | 1.961 ns, 0.383 ns (slow, sign-off figures): skew over the plan | 011 |
+| Partition utilization | 52%, outline 3:2 | 51.3% routed (sign-off), 52.2% (own check), 1992.00 x 1330.56 um | 013 |
+| Partition setup, hold | 0 ns or better, every mode and corner | setup +0.031 ns, hold +0.047 ns (sign-off, every mode and corner); run 011: -0.196 ns and +0.023 ns | 013 |
+| Partition clock insertion, skew | 2.0 ns, 0.35 ns | 1.961 ns, 0.391 ns (slow, sign-off figures; its clocks check passes): skew over the plan | 013 |
 | Top placed setup slack | -0.43 ns or better (slow corner) | 0.00 ns (worst path +0.44 ns) | 003 |
-| Top setup, hold | 0 ns or better, every mode and corner | func setup -0.856 ns; mbist setup -9.238 ns and hold -2.700 ns into the log macros' port B; scan_shift recovery -3.596 ns on core_rst_n (sign-off, routed top of run 010); func hold met | 010 |
-| Top outline | 3:2, channels 40 um or less | 4711.68 x 3141.12 um, 40 um channels | 010 |
-| Insertion and skew to every flop | 5.1 ns, 0.8 ns | flat across both final levels (own check): insertion 4.647 ns, skew 0.919 ns at the slow corner, a miss (the top's flip-flops 0.33 ns later than the partitions'); 2.359 ns and 0.375 ns at the fast corner | 010 with 008, own check |
-| Spare cells | 1.5% of instances, 150 um reach | partition 2.57%, reach 194.3 um by the north edge: a miss (run 011; run 008: 2.59%, 130.2 um); top 1.39%, reach 1,470 um: a miss (final database of run 010) | 011, 010, own check |
-| Decap | 3% of cell area | partition 3.31% (final); top 2.46% (final): a miss | 011, 010, own check |
-| Static IR drop | 2% at 1.25 x workload power | sign-off at the workload: partition 0.117% (011), top 0.695% VDD and 0.788% VSS from the six supply taps a rail (routed top of 010, within its 1% share); both levels at 1.25x by the own check: 1.26% VDD, 1.07% VSS (estimate on placed data, 006 era) | 011, 010, own check |
-| Power | | partition 75.7 mW at the workload (011); top 320.7 mW with each partition at its own run's 75.3 mW (010) | 011, 010 |
-| DRC, LVS, antenna | zero errors | partition: LVS and routing clean, DRC clean but for the global TopMetal2 density (the top's layer), 7 nets over the antenna ratio (011; run 008 had none); top: routing clean, LVS of the top clean (no open or short; the partition inside counts only after its own run passes), 5 nets over the antenna ratio; the top's DRC not run | 011, 010 |
+| Top setup, hold | 0 ns or better, every mode and corner | hold met in every mode and corner; setup: func -0.735 ns (TAP bridge snapshot), mbist -4.170 ns (`scan_in[38]` into a register that mbist clocks on core_clk) and -1.03 ns on the log macros' reads, scan_shift reset recovery -3.248 ns under the 8.5 ns bound (sign-off, routed top of run 014); run 012: func -0.755 ns, mbist setup -9.372 ns and hold -2.973 ns | 014 |
+| Top outline | 3:2, channels 40 um or less | 4711.68 x 3141.12 um, 40 um channels, 81.6% with macros | 014 |
+| Insertion and skew to every flop | 5.1 ns, 0.8 ns | flat across both final levels (own check): insertion 4.387 ns, skew 0.967 ns at the slow corner, a miss (top registers up to 4.39 ns, partition registers from 3.42 ns); 2.228 ns and 0.464 ns at the fast corner | 014 with 013, own check |
+| Spare cells | 1.5% of instances, 150 um reach | partition 2.57%, reach 194.3 um by the north edge: a miss (013); top 1.85%, reach 569.6 um at the core_clk root repeater in the west margin: a miss (014; run 010: 1.39%, 1,470 um) | 013, 014, own check |
+| Decap | 3% of cell area | partition 3.31%, top 3.14% (final databases) | 013, 014, own check |
+| Static IR drop | 2% at 1.25 x workload power | both final levels at 1.25x (own check): VDD 1.166%, VSS 1.584%; sign-off at the workload: partition 0.112% (013), top 0.608% VDD and 0.734% VSS (014, within its 1% share) | 013, 014, own check |
+| Power | | partition 75.86 mW at the workload (013); top 323.4 mW with each partition at its own run's 75.86 mW (014) | 013, 014 |
+| DRC, LVS, antenna | zero errors | partition: LVS and routing clean, DRC clean but for the global TopMetal2 density (the top's layer), no antenna net (013); top: routing clean, LVS of the top clean (the partition inside counts once its own run passes; it is OPEN), 2 nets over the antenna ratio (014); the top's DRC has not finished | 013, 014 |
 | Coverage | 90% lines and branches | top 99.6% lines, 98.4% branches; partition 100% | bench, 008 |
 | Mutants | 26 of 30, 14 of 20 control | top 28 of 30 and 19 of 20 (010); partition 30 of 30 and 20 of 20, with the stuck-cell SRAM models (008, 011) | bench, 010, 011 |
-| Memory BIST and TAP | pass in simulation on the final netlist | pass on RTL and on the placed netlists (own check); sign-off's gate-level tap_bist fails on the top's final netlist of run 010, through a clock mux copy with an open input | `make check-bist-tap`, 010 |
+| Memory BIST and TAP | pass in simulation on the final netlist | sign-off's gate-level benches, tap_bist with stuck SRAM cells included, pass on the top's final netlist (24 of 24, run 014) | 014 |
 
 ## Sign-off
 
@@ -68,9 +66,11 @@ It is a tool that this project needs, and only `SIGNOFF PASS` at both
 levels signs the design off. The specification's limits are in
 `signoff/*.limits.toml` and are not edited. Each miss of a whole run stands
 in `signoff/pending` with its figure and reason. The partition's whole
-runs are recorded in runs 006, 008 and 011. The top's checks were run on
-its routed database and GDS of run 010 in three parts, without DRC, so
-the top's whole run has not been made.
+runs are recorded in runs 006, 008, 011 and 013; run 013's verdict is
+`SIGNOFF OPEN`, its one open item the TopMetal2 density. The top's checks
+were run in parts on its routed database and GDS of run 014, all but DRC.
+A whole top run with `--record` was started on the database of run 012;
+it had not passed its DRC when this was written (run 014, section 5).
 
 The project's own short checks cover what the command does not measure,
 each with a bad case that must fail (doc/verification.rst, section 5):
@@ -89,8 +89,8 @@ background register for each shadow SRAM (run 005). A later RTL change
 needs a reason from a report, a review or a failing test, recorded in
 `runs/`. The partition's outline is set at 1992.00 x 1330.56 um (51.1%
 routed utilization, run 008; doc/constraints.rst, section 4.1). The top's
-outline follows from it and is set when the top is rebuilt with the
-partition of run 008.
+outline follows from it: 4711.68 x 3141.12 um from run 010 on, 81.6% of
+its core under cells and macros in run 014.
 
 ## Building
 
@@ -131,29 +131,33 @@ content of its inputs changes.
 
 In the order they are to be taken:
 
-- Top: rebuild from the tree stage, which now joins the open inputs of
-  the tree builder's clock gate and mux copies (the cause of the
-  structure, equiv, rtl and gate-level misses of run 010), on the
-  partition of run 011 (run 012 was routed before this fix).
-- Top: rows and a buffer for each of the 2,613 pattern and frame ports
-  (sign-off electrical); slew and load at the top (117 and 61 pins), and
-  the gated clock roots of the log read path with a fanout of 32. The
-  stricter antenna deck marks none of the partitions' inputs (run 010,
-  section 7).
-- Top: the mbist paths into the log macros' port B (setup -9.2 ns, hold
-  -2.7 ns) and the scan_shift recovery on core_rst_n (-3.6 ns), to be
-  read as constraints first; func setup -0.856 ns on the merge drop count.
-- Top: the global route's estimate read setup over 1 ns better than the
-  extraction (run 012); compare the two net by net before adding margin.
-- Top: DRC of the top, apart because of its length, and one whole top
-  run with `--record`.
-- Partition: setup on eight BIST background paths (-0.196 ns), seven
-  `pat_` input antennas, spare reach by the north edge (194.3 um), and the
-  routed repair stage's mirroring (run 011, section 5).
-- Own layout checks on the final data of runs 008 and 010 (run 010,
-  section 6): flat hold at the partitions' frame input registers (-0.18
-  ns), skew 0.919 ns at the slow corner with the top's flip-flops late,
-  the top's spares (1.39%, 1,470 um) and decap (2.46%); the IR check of
-  both levels on the final netlists was not run.
+- Top: DRC. On run 012's GDS the kit's decks ran for over two and a half
+  hours at `-j 4`, one of them alone for over two hours at 14 GB; run it
+  apart, early in a session, on the GDS of run 014.
+- Top: scan_shift reset recovery (-3.25 ns, 3,247 endpoints): the reset
+  tree from `core_rst_n` and `host_rst_n` must reach its registers within
+  the 8.5 ns bound when `scan_mode` bypasses the synchronizers. The flow
+  reads func, where `scan_mode` is 0, and never repairs these paths; add a
+  repair pass with `scan_mode` at 1.
+- Top: mbist setup from `scan_in[38]` (-4.17 ns): the host chains begin
+  on a register behind a log macro's port B clock mux, which mbist clocks
+  on core_clk, so the 8 ns host budget meets the 8.5 ns crossing bound.
+  Stitch the host chains so that they begin and end on registers that
+  stay on `host_clk`. Then the log macros' `B_DOUT` reads (-1.03 ns).
+- Top: func setup -0.735 ns (TAP bridge snapshot, 26 endpoints); the
+  global route's estimate read setup 1.67 ns better than the extraction
+  (run 014), through weak cells driving 128 to 218 fF; compare the
+  estimate's layer RC with the extraction, net by net, before adding
+  margin.
+- Top: slew on the SRAM BIST enables (1.089 ns against 1.0), load on 14
+  eco repeaters, clock slew 169 ps on 4 TAP pins, 2 antenna nets.
+- Spare reach: partition 194.3 um by the north edge (a group added there
+  in the close stage was legalized away, run 013 build e), top 569.6 um at
+  the core_clk root repeater in the west margin.
+- Skew to every flop, flat: 0.967 ns at the slow corner, the top's
+  registers up to 1 ns later than the partitions' (run 014 with 013).
+- Flat hold at the fast corner: -0.030 ns into the partitions' command
+  path (`u_ch3/u_command_path.sample_row`), which sign-off, reading the
+  partitions by their views, does not see.
 - Sign-off TM2.c at the partition: the global TopMetal2 density belongs to
   the top's grid and is met only at the top.
