@@ -786,5 +786,41 @@ and 7.1 mV on VSS, within its budget of 0.75% (9 mV). With random pattern and
 frame data in place of the record, the placed databases drew 75.2 and
 330.8 mW, and the VSS drop of 26.9 mV failed. The partition's share of it
 (15.1 mV) lay at its east edge, where the last VSS TopMetal1 strap stands
-68 um inside the core (the last VDD strap 31 um). The final files have not
-been checked.
+68 um inside the core (the last VDD strap 31 um). The final files are
+checked in section 5.11.
+
+5.11 Results on the Final Data
+------------------------------
+
+The checks were run on the final databases, netlists and SPEFs of the
+partition of run 013 and the top of run 014, with ``CHECK_BUILD=build/checks_d
+CHECK_CHANNEL_BUILD=build/dxe_channel_d CHECK_TOP_BUILD=build/dxe_top_d``.
+The results are given in the following table (runs/014_top_port_buffers.rst,
+section 5, gives the paths).
+
+.. table:: Project check results, final data of runs 013 and 014
+
+   ===================== ===================================================
+   Target                Result
+   ===================== ===================================================
+   check-physical        fails: partition spare reach 194.3 um at (683,
+                         1298); top spare reach 569.6 um at the
+                         ``core_clk`` root repeater in the west margin;
+                         spares 2.57% and 1.85%, decap 3.31% and 3.14%,
+                         partition utilization 52.2% pass
+   check-flat-timing     fails: slow setup func -0.550 ns, mbist -0.967 ns;
+                         fast hold -0.030 ns (TNS -0.228 ns) in func and
+                         scan_shift, -0.028 ns in mbist, into the
+                         partitions' command path; scan_shift slow passes
+   check-clock-tree      slow fails on skew (0.967 ns, insertion 4.387 ns
+                         passes); fast passes (2.228 ns, 0.464 ns)
+   check-activity,       passes: VDD 13.99 mV (1.166%), VSS 19.01 mV
+   check-ir              (1.584%) at 1.25 times the workload power; the
+                         partition's share 4.93 and 9.80 mV (VSS 0.817%, over
+                         its 0.75% budget, which the check reports and does
+                         not judge)
+   check-xprop           passes on both final netlists; the bad case fails
+   ===================== ===================================================
+
+The flat sessions read the SPEFs unscaled, where sign-off scales the
+capacitance by 1.12 at the slow corner and 0.88 at the fast one.
