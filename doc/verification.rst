@@ -820,6 +820,8 @@ section 5, gives the paths).
                          its 0.75% budget, which the check reports and does
                          not judge)
    check-xprop           passes on both final netlists; the bad case fails
+   check-bist-tap        passes on both final netlists (memory BIST with
+                         stuck cells through the TAP, records drained)
    ===================== ===================================================
 
 The flat sessions read the SPEFs unscaled, where sign-off scales the

@@ -198,6 +198,7 @@ On run 013's partition and this top (``CHECK_BUILD=build/checks_d``):
    check-activity,       VDD 13.99 mV (1.166%), VSS 19.01 mV (1.584%) at
    check-ir              1.25 times the workload power, within 2%: passes
    check-xprop           final netlists: passes; its bad case fails
+   check-bist-tap        final netlists: passes
    ===================== ===================================================
 
 The flat sessions read each level's ``6_final.spef`` unscaled, where
@@ -212,4 +213,10 @@ figures are therefore not sign-off's.
   decks for over two and a half hours when this was written, one of them
   alone over two hours at 14 GB.
 - The setup misses of section 4, the scan_shift reset tree first, which
-  the flow does not repair (README, open items).
+  the flow does not repair (README, open items). In sign-off's report of
+  the worst reset path, ``core_rst_n`` arrives at 4.196 ns: its input delay
+  of 0 is set against the clock pin of ``u_merge.g_channel[2].u_buffer.read_slot``
+  (``at_mean_arrival``), whose 4.178 ns of clock arrival the 8.5 ns bound
+  keeps despite ``-ignore_clock_latency``; the tree itself took 7.19 ns,
+  through ``sg13g2_buf_1`` and ``sg13g2_nand2_1`` stages at slews of 0.4 to
+  1.1 ns.

@@ -56,7 +56,7 @@ Each figure names the run that made it; the run records are in `runs/`.
 | DRC, LVS, antenna | zero errors | partition: LVS and routing clean, DRC clean but for the global TopMetal2 density (the top's layer), no antenna net (013); top: routing clean, LVS of the top clean (the partition inside counts once its own run passes; it is OPEN), 2 nets over the antenna ratio (014); the top's DRC has not finished | 013, 014 |
 | Coverage | 90% lines and branches | top 99.6% lines, 98.4% branches; partition 100% | bench, 008 |
 | Mutants | 26 of 30, 14 of 20 control | top 28 of 30 and 19 of 20 (010); partition 30 of 30 and 20 of 20, with the stuck-cell SRAM models (008, 011) | bench, 010, 011 |
-| Memory BIST and TAP | pass in simulation on the final netlist | sign-off's gate-level benches, tap_bist with stuck SRAM cells included, pass on the top's final netlist (24 of 24, run 014) | 014 |
+| Memory BIST and TAP | pass in simulation on the final netlist | pass on both final netlists (own check, `check-bist-tap`); sign-off's gate-level benches, tap_bist with stuck SRAM cells included, pass on the top's final netlist (24 of 24) | 014 with 013, own check |
 
 ## Sign-off
 
@@ -138,7 +138,11 @@ In the order they are to be taken:
   tree from `core_rst_n` and `host_rst_n` must reach its registers within
   the 8.5 ns bound when `scan_mode` bypasses the synchronizers. The flow
   reads func, where `scan_mode` is 0, and never repairs these paths; add a
-  repair pass with `scan_mode` at 1.
+  repair pass with `scan_mode` at 1. The reset's input delay is set
+  against a register's clock pin (`at_mean_arrival`), and the bound keeps
+  that pin's 4.18 ns of clock arrival despite `-ignore_clock_latency`, so
+  the tree has 4.3 ns, not 8.5 (sign-off's path report, run 014); read
+  this against the specification before any change.
 - Top: mbist setup from `scan_in[38]` (-4.17 ns): the host chains begin
   on a register behind a log macro's port B clock mux, which mbist clocks
   on core_clk, so the 8 ns host budget meets the 8.5 ns crossing bound.
