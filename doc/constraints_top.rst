@@ -335,10 +335,32 @@ following table.
    top-floorplan  floorplan.odb     outline, macros, rows, pins, ABC buffers removed
    top-scan       scan.odb          scan flip-flop swap
    top-pdn        pdn.odb           ring, straps, macro connections, supply taps
-   top-place      placed.odb        global placement, scan stitching, repair,
-                                    decap, spares, detailed placement
+   top-place      placed.odb        global placement, scan stitching, port
+                                    buffers, repair, decap, spares, detailed
+                                    placement
    top-png        dxe_top.png       placement picture
+   top-cts        cts.odb           clock trees, tree mending (below), repair of
+                                    slew, load, setup and hold
+   top-route      route.odb         antenna cells at the partitions, global route,
+                                    repair on it, antenna repair, detailed route
+   top-eco        eco.odb           repair on the scaled extraction where it still
+                                    misses, full detailed route from the guides,
+                                    antenna round
+   top-finish     6_final.odb       fill cells, final netlist, DEF, SPEF, reports
+   top-gds        6_final.gds       GDS with the partitions' and macros' layouts
    ============== ================= ================================================
+
+After the tree builder, the tree stage mends what sign-off found in runs
+010 and 012: it joins the open inputs of the builder's copies of clock
+gates and muxes, splits any tree buffer over a fanout of 8, puts repeaters
+on the branch of any sink more than 450 um from the driver of an upper tree
+net, and feeds each log macro's port B clock mux (``core_clk`` side) from
+the tree buffer whose arrival puts port B 0.25 ns ahead of the BIST
+registers, removing the delay chain that the builder had put there. Every
+``repair_design`` runs with ``scan_mode`` freed of its case analysis and with
+slew and load margins of 50% and 20%. Setup and hold are repaired as func
+times them and then as mbist does, with the port B muxes held at 1 and the
+port B control checks disabled for that pass (section 5).
 
 Every stage runs on four threads, and a run repeats exactly. Timing at
 placement uses the slow corner, the derates and uncertainties above and the
