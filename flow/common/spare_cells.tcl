@@ -13,7 +13,10 @@ set spare_group_cells {
 # ------------------------------------------------------------
 
 # Inputs are tied low, at most eight to a tie cell. The flip-flop is
-# clocked, so that it stays a constrained register.
+# clocked, so that it stays a constrained register, and its reset is
+# tied high: a spare placed ahead of the scan stage becomes a scan flop
+# in a chain, where a reset held on stopped the shift (chains 0, 1, 3
+# and 5 of runs 011 and 013).
 # With a row, the group stands FIRM on it in the row's orientation, for
 # groups inside a placement blockage, which the legalizer would move.
 proc add_spare_group {index x y clock {row ""}} {
@@ -22,6 +25,7 @@ proc add_spare_group {index x y clock {row ""}} {
   set db    [ord::get_db]
   set tie_master [$db findMaster sg13g2_tielo]
   set inputs {}
+  set releases {}
   set cells  {}
   set offset 0
   foreach master_name $spare_group_cells {
@@ -33,6 +37,8 @@ proc add_spare_group {index x y clock {row ""}} {
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
         $iterm connect $clock
+      } elseif {[[$iterm getMTerm] getName] in {RESET_B SET_B}} {
+        lappend releases $iterm
       } elseif {[$iterm isInputSignal]} {
         lappend inputs $iterm
       }
@@ -45,6 +51,17 @@ proc add_spare_group {index x y clock {row ""}} {
     set net [odb::dbNet_create $block "spare_${index}_tie_[expr {$first / 8}]"]
     [$tie findITerm L_LO] connect $net
     foreach iterm [lrange $inputs $first [expr {$first + 7}]] {
+      $iterm connect $net
+    }
+    lappend cells $tie
+  }
+  if {[llength $releases] > 0} {
+    set high_master [$db findMaster sg13g2_tiehi]
+    set tie [odb::dbInst_create $block $high_master "spare_${index}_tie_high"]
+    place_spare_cell $tie [expr {$x + $offset}] $y $row
+    set net [odb::dbNet_create $block "spare_${index}_tie_high"]
+    [$tie findITerm L_HI] connect $net
+    foreach iterm $releases {
       $iterm connect $net
     }
     lappend cells $tie
