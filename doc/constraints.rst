@@ -317,7 +317,9 @@ cell. A group holds two inverters, two NAND2, two NOR2,
 an AOI21, an OAI21, a multiplexer, an XOR2, a buffer and a flip-flop, with
 their inputs tied low at most eight to a tie cell. Every spare cell but the
 flip-flop is dont_touch. The flip-flop is clocked by ``core_clk``, so that it
-stays a constrained register. Decap cells fill a share of every gap in the
+stays a constrained register, and its reset is tied high by a tie cell of
+its own. The channel groups' flip-flops join the scan chains, where up to
+run 013 a reset tied low held them at 0 and stopped chains 0, 1, 3 and 5. Decap cells fill a share of every gap in the
 rows after detailed placement, until they reach 3% of the cell area, and are
 dont_touch. The tree and repair grow the cell area, which took decap from 3%
 to 2.5% in run 006, so from run 008 the route stage tops decap up to 3.4%

@@ -107,7 +107,9 @@ alone exceeds the 8.5 ns ``host_clk`` to ``core_clk`` bound on the paths
 into them (run 012: -4.65 ns from ``scan_in[38]``). A smaller budget in
 ``mbist`` (0 ns, or the core chains' on ``core_clk``) was tried in run 014 and
 failed sign-off's ``sdc`` check, which holds every port to 40% of its
-clock's period, so the budget stands and the miss is listed. ``tdo`` is launched on the falling edge of ``tck`` and captured
+clock's period, so the budget stands. From run 015 the host chains begin
+and end on registers that stay on ``host_clk`` in every mode (section 8).
+``tdo`` is launched on the falling edge of ``tck`` and captured
 outside on the rising edge, which leaves 4 ns less the setup uncertainty
 from the falling edge to the port. The resets have no budget of their own,
 because each is bounded from the port by a maximum delay (section 5), in
@@ -305,7 +307,13 @@ they are stitched by location into the chains in the following table.
    ========= ============= ========== ================================================
 
 A chain never mixes clocks and never ends on a synchronizer's first stage.
-The partition chains pass through, bits 8K to 8K+7 to partition K.
+The host chains begin and end on registers that stay on ``host_clk`` in
+``mbist``: the 128 registers behind the log macros' port B clock muxes run
+on ``core_clk`` there, and one at the head of chain 6 put the 8 ns host
+budget of ``scan_in[38]`` under the 8.5 ns crossing bound (run 014,
+-4.17 ns). Such a register, or a synchronizer's first stage at a chain's
+end, trades places with the nearest ordinary register of its edge. The
+partition chains pass through, bits 8K to 8K+7 to partition K.
 
 Spare-cell groups of eight kinds of gate, with their inputs tied low, are
 seeded after global placement so that every cell lies within 130 um of a seed,
@@ -360,11 +368,16 @@ registers, removing the delay chain that the builder had put there. Every
 ``repair_design`` runs with ``scan_mode`` freed of its case analysis and with
 slew and load margins of 50% and 20%. Setup and hold are repaired as func
 times them and then as mbist does, with the port B muxes held at 1 and the
-port B control checks disabled for that pass (section 5).
+port B control checks disabled for that pass (section 5). From run 015 setup
+is also repaired with ``scan_mode`` and ``scan_en`` at 1, after the tree, on
+the global route and in the eco stage. That pass sees the reset trees as
+``scan_shift`` times them, from the ports past the synchronizers under the
+8.5 ns bound, which the func constraints hide. The eco stage repeats its
+antenna round up to three times while a net stays over the ratio.
 
-Every stage runs on four threads, and a run repeats exactly. Timing at
-placement uses the slow corner, the derates and uncertainties above and the
-partitions' slow Liberty view. Signals route on Metal1 to Metal5. The global
+Every stage runs on eight threads (four up to run 014), and a run repeats
+exactly. Timing at placement uses the slow corner, the derates and
+uncertainties above and the partitions' slow Liberty view. Signals route on Metal1 to Metal5. The global
 route at placement, which gives the congestion report, plans Metal2 to Metal5
 and leaves Metal1 to pin access.
 The flow stops with an error on a constraint name that matches nothing, an

@@ -583,7 +583,8 @@ The bad case, ``tests/cases/clock_tree_bad.tcl``, sets the skew limit to
 
 The check reads each level's final database in OpenROAD. Spare cells are
 found by their names, ``spare_GROUP_INDEX``, which both levels' flows give
-them. Their tie cells (``spare_GROUP_tie`` and ``spare_GROUP_tie_INDEX``) are
+them. Their tie cells (``spare_GROUP_tie``, ``spare_GROUP_tie_INDEX`` and
+``spare_GROUP_tie_high``) are
 counted as ordinary instances. Decap cells are the kit's ``sg13g2_decap_*``
 and fill cells its ``sg13g2_fill_*``. The items are given in the following
 table.

@@ -55,6 +55,17 @@ gds  = "$channel/6_final.gds"
 lib  = { slow = "$views/dxe_channel_slow.lib", typical = "$views/dxe_channel_typ.lib", fast = "$views/dxe_channel_fast.lib" }
 
 # ------------------------------------------------------------
+# Layout decks
+# ------------------------------------------------------------
+
+# The kit's extra rules over the whole top ran for over two and a half
+# hours at -j 4 on run 012's GDS, one deck alone for two hours at 14 GB.
+# As the release bars do for a block of over 10,000 cells, the top runs
+# the main rules alone; each partition's own runs keep the extra rules.
+[decks]
+extra_rules = false
+
+# ------------------------------------------------------------
 # Test logic added in the flow
 # ------------------------------------------------------------
 

@@ -337,6 +337,10 @@ repair_design_all_modes
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_buffer_removal -repair_tns 100
 unset_case_analysis [get_ports scan_en]
+# then the reset trees as scan_shift times them
+puts [format "shift reset setup before repair: %.3f ns" [shift_setup_slack]]
+repair_in_shift -setup -skip_buffer_removal -repair_tns 100
+puts [format "shift reset setup after repair: %.3f ns" [shift_setup_slack]]
 
 # The pattern and frame nets run 40 um from the die edge to the
 # partitions' outer pins through the port buffers, which fill 63% of the

@@ -82,9 +82,10 @@ lassign [worst_hold_inside fast] hold_fast edge_fast
 set_case_analysis 0 [get_ports scan_en]
 set setup_func [sta::time_sta_ui [sta::worst_slack_scene slow max]]
 unset_case_analysis [get_ports scan_en]
-set repair [expr {$hold_slow < 0.0 || $hold_fast < 0.0 || $setup_func < 0.0}]
-set decision [format "%-8s setup slow %7.3f with scan_en 0; hold misses off the edge ports: slow %s, fast %s; edge-port hold misses (first 1000 paths): slow %d, fast %d; repair %s" \
-  decision $setup_func \
+set setup_shift [shift_setup_slack]
+set repair [expr {$hold_slow < 0.0 || $hold_fast < 0.0 || $setup_func < 0.0 || $setup_shift < 0.0}]
+set decision [format "%-8s setup slow %7.3f with scan_en 0, %7.3f with scan_mode 1; hold misses off the edge ports: slow %s, fast %s; edge-port hold misses (first 1000 paths): slow %d, fast %d; repair %s" \
+  decision $setup_func $setup_shift \
   [expr {$hold_slow < 1e29 ? [format %.3f $hold_slow] : "none"}] \
   [expr {$hold_fast < 1e29 ? [format %.3f $hold_fast] : "none"}] \
   $edge_slow $edge_fast [expr {$repair ? "yes" : "no"}]]
@@ -107,6 +108,7 @@ if {$repair} {
   repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -repair_tns 100
   unset_case_analysis [get_ports scan_en]
   repair_in_mbist -setup -setup_margin 0.05 -skip_buffer_removal -repair_tns 100
+  repair_in_shift -setup -setup_margin 0.05 -skip_buffer_removal -repair_tns 100
   # as after the tree, the nets between the edge pins and the partitions
   # get no hold buffers
   set edge_nets [edge_port_nets]
@@ -173,8 +175,10 @@ if {$repair} {
 # detailed route broke again (9 nets up to a ratio of 861 in run 010).
 # A third round here is the route stage's own: diodes by the detailed
 # wires, then the router on the nets that changed.
+# Run 014 left 2 nets after one round, so up to three are run.
 set antennas_routed [check_antennas -report_file $build/reports/eco_antenna_before.rpt]
-if {$antennas_routed > 0} {
+set antennas $antennas_routed
+for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
   global_connect
   file delete $drc_report
@@ -182,6 +186,8 @@ if {$antennas_routed > 0} {
   if {[file exists $drc_report]} {
     set markers [llength [regexp -all -inline -line {^\s*violation type:} [read [open $drc_report]]]]
   }
+  set antennas [check_antennas -report_file $build/reports/eco_antenna_round$round.rpt]
+  puts "antenna round $round: $antennas nets left"
 }
 
 # ------------------------------------------------------------

@@ -187,6 +187,8 @@ repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tn
 unset_case_analysis [get_ports scan_en]
 # then setup as mbist times it, with port B of the log macros on core_clk
 repair_in_mbist -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns 100
+# and the reset trees as scan_shift times them
+repair_in_shift -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns 100
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/route_congestion_setup.rpt
@@ -215,6 +217,7 @@ foreach corner {slow fast} {
 set_case_analysis 0 [get_ports scan_en]
 puts $file [format "%-5s setup_worst_slack_ns  %8.3f  (scan_en 0)" slow [sta::time_sta_ui [sta::worst_slack_scene slow max]]]
 unset_case_analysis [get_ports scan_en]
+puts $file [format "%-5s setup_worst_slack_ns  %8.3f  (scan_mode 1, scan_en 1)" slow [shift_setup_slack]]
 close $file
 puts [read [open $build/reports/route_global_timing.txt]]
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 > $build/reports/route_global_hold_paths.rpt

@@ -267,6 +267,34 @@ proc repair_in_mbist {args} {
   if {$status} { error "mbist repair: $message" }
 }
 
+# Setup repair as scan_shift times the resets: scan_mode at 1 bypasses
+# the reset synchronizers, so each reset port drives its tree directly
+# under the 8.5 ns bound. Its input delay counts from the core_clk
+# registers' mean clock arrival (4.2 ns in run 014), which leaves the
+# tree about 4.3 ns. The func constraints hold scan_mode at 0, so the
+# flow never saw these paths, and the tree took 7.2 ns (run 014).
+proc with_shift_resets {script} {
+  set scan_mode [get_ports scan_mode]
+  set scan_en   [get_ports scan_en]
+  unset_case_analysis $scan_mode
+  set_case_analysis 1 $scan_mode
+  set_case_analysis 1 $scan_en
+  set status [catch {uplevel 1 $script} result]
+  unset_case_analysis $scan_en
+  unset_case_analysis $scan_mode
+  set_case_analysis 0 $scan_mode
+  if {$status} { error "shift reset repair: $result" }
+  return $result
+}
+
+proc repair_in_shift {args} {
+  with_shift_resets [list repair_timing {*}$args]
+}
+
+proc shift_setup_slack {} {
+  with_shift_resets {sta::time_sta_ui [sta::worst_slack_scene slow max]}
+}
+
 # The pattern and frame ports' nets on both sides of their port buffers
 # (portbuf_N drives portnet_N), which the hold repair leaves alone.
 proc edge_port_nets {} {

@@ -51,6 +51,32 @@ foreach name [dict keys $scan_flops] {
   }
 }
 
+# Flops behind a log macro's port B clock mux run on core_clk in memory
+# BIST. A host chain that began there met the 8 ns host_clk budget of
+# its scan input under the 8.5 ns crossing bound in mbist (-4.17 ns in
+# run 014), so the host chains begin and end on flops that stay on
+# host_clk in every mode.
+set log_clock_select {}
+foreach cell [get_cells -hierarchical *u_b_clk_mux?u_cell] {
+  lappend log_clock_select [get_pins -of_objects $cell -filter "direction == input && lib_pin_name == S"]
+}
+if {[llength $log_clock_select] < 4} {
+  error "found [llength $log_clock_select] log clock mux selects, expected at least 4"
+}
+set_case_analysis 1 $log_clock_select
+set mbist_core_flops {}
+foreach cell [all_registers -edge_triggered -cells] {
+  set name [[sta::sta_to_db_inst $cell] getName]
+  if {![dict exists $flop_clock $name] || [dict get $flop_clock $name] ne "host_clk"} continue
+  set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+  set clocks [lmap clock [get_property $clock_pin clocks] {get_name $clock}]
+  if {"core_clk" in $clocks} {
+    dict set mbist_core_flops $name 1
+  }
+}
+set_case_analysis 0 $log_clock_select
+puts "host_clk scan flops on core_clk in mbist: [dict size $mbist_core_flops]"
+
 # ------------------------------------------------------------
 # Chain order
 # ------------------------------------------------------------
@@ -107,22 +133,25 @@ foreach {clock bits} $scan_chains {
     }
     set members [concat $falling $rising]
 
-    # A chain must not end on a synchronizer's first stage, so such a
-    # flop trades places with the nearest ordinary flop of its edge.
-    set end  [expr {[llength $members] - 1}]
-    set last [lindex $members $end]
-    if {[string match *sync_stage1* $last]} {
-      for {set other [expr {$end - 1}]} {$other >= 0} {incr other -1} {
+    # A chain must not end on a synchronizer's first stage, nor begin or
+    # end on a flop that mbist moves to core_clk, so such a flop trades
+    # places with the nearest ordinary flop of its edge.
+    set end [expr {[llength $members] - 1}]
+    foreach {place step} [list 0 1 $end -1] {
+      set flop [lindex $members $place]
+      set misplaced [dict exists $mbist_core_flops $flop]
+      if {$place == $end && [string match *sync_stage1* $flop]} { set misplaced 1 }
+      if {!$misplaced} continue
+      for {set other [expr {$place + $step}]} {$other >= 0 && $other <= $end} {incr other $step} {
         set name [lindex $members $other]
-        if {![string match *sync_stage1* $name] &&
-            [dict get $flop_edge $name] eq [dict get $flop_edge $last]} break
+        if {![string match *sync_stage1* $name] && ![dict exists $mbist_core_flops $name] &&
+            [dict get $flop_edge $name] eq [dict get $flop_edge $flop]} break
       }
-      if {$other < 0} {
-        error "chain on scan bit [lindex $bits $index] holds only synchronizer stages"
+      if {$other < 0 || $other > $end} {
+        error "chain on scan bit [lindex $bits $index] has no ordinary flop to trade with $flop"
       }
-      set moved [lindex $members $other]
-      lset members $other [lindex $members $end]
-      lset members $end $moved
+      lset members $place [lindex $members $other]
+      lset members $other $flop
     }
     dict set chains [lindex $bits $index] [list $clock $members]
   }
