@@ -16,6 +16,7 @@ channel_inputs_finish      := $(CHANNEL_BUILD)/5_close.odb $(CHANNEL_FLOW)/finis
 channel_inputs_gds         := $(CHANNEL_BUILD)/6_final.def $(CHANNEL_FLOW)/gds.py $(CHANNEL_GDS_INPUTS)
 channel_inputs_final_views := $(CHANNEL_BUILD)/6_final.odb $(CHANNEL_BUILD)/6_final.spef $(CHANNEL_FLOW)/backend_views.tcl $(CHANNEL_COMMON)
 channel_inputs_route_image := $(CHANNEL_BUILD)/6_final.odb $(CHANNEL_FLOW)/route_image.tcl
+channel_inputs_cts_views   := $(CHANNEL_BUILD)/4_cts.odb $(CHANNEL_FLOW)/cts_views.tcl $(CHANNEL_COMMON)
 
 # ------------------------------------------------------------
 # Clock tree, routing and fill
@@ -58,6 +59,21 @@ $(CHANNEL_BUILD)/reports/dxe_channel_route.png: $(CHANNEL_KEYS)/route_image.key
 	  openroad -no_init -no_splash -threads $(CHANNEL_THREADS) -gui -exit $(CHANNEL_FLOW)/route_image.tcl)
 
 # ------------------------------------------------------------
+# Views of the partition after the tree
+# ------------------------------------------------------------
+
+# The top can start from these while the partition routes. Sign-off
+# reads the routed views.
+CHANNEL_CTS_VIEWS := $(CHANNEL_BUILD)/cts_views
+
+$(CHANNEL_CTS_VIEWS)/dxe_channel.lef: $(CHANNEL_KEYS)/cts_views.key
+	$(call channel_stage,cts_views,for corner in slow typ fast; do \
+	  CORNER=$$corner $(CHANNEL_OPENROAD) $(CHANNEL_FLOW)/cts_views.tcl || exit 1; done)
+
+$(CHANNEL_CTS_VIEWS)/dxe_channel_slow.lib $(CHANNEL_CTS_VIEWS)/dxe_channel_typ.lib \
+$(CHANNEL_CTS_VIEWS)/dxe_channel_fast.lib: $(CHANNEL_CTS_VIEWS)/dxe_channel.lef
+
+# ------------------------------------------------------------
 # Views of the routed partition
 # ------------------------------------------------------------
 
@@ -78,12 +94,13 @@ channel-signoff: $(CHANNEL_BUILD)/6_final.odb $(CHANNEL_BUILD)/6_final.gds signo
 	signoff run signoff/dxe_channel.toml -j $(CHANNEL_THREADS) --out build/signoff_channel
 
 .PHONY: channel-cts channel-route channel-close channel-finish channel-gds channel-final-views
-.PHONY: channel-route-png channel-backend
+.PHONY: channel-route-png channel-backend channel-cts-views
 channel-cts:         $(CHANNEL_BUILD)/4_cts.odb
 channel-route:       $(CHANNEL_BUILD)/5_route.odb
 channel-close:       $(CHANNEL_BUILD)/5_close.odb
 channel-finish:      $(CHANNEL_BUILD)/6_final.odb
 channel-gds:         $(CHANNEL_BUILD)/6_final.gds
 channel-final-views: $(CHANNEL_FINAL_VIEWS)/dxe_channel.lef
+channel-cts-views:   $(CHANNEL_CTS_VIEWS)/dxe_channel.lef
 channel-route-png:   $(CHANNEL_BUILD)/reports/dxe_channel_route.png
 channel-backend:     channel-gds channel-final-views channel-route-png
