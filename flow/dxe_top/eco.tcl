@@ -51,6 +51,17 @@ proc slack_summary {label} {
 # Repair on extracted parasitics
 # ------------------------------------------------------------
 
+# Nets that the repair splits or moves lose their extracted parasitics.
+# Without an estimate they were timed with no wire at all, so run 014's
+# repair met setup that the next extraction missed by 0.74 ns. They are
+# estimated from placement, whose 0.173 fF/um matched the nominal
+# extraction within 3% on the 1,501 longest nets of run 015's routed
+# partition, scaled as the extraction is.
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  set_wire_rc -corner $corner -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * $scale}]
+}
+estimate_parasitics -placement
+
 # The route stage's extraction is read, because an extraction in this
 # session leaves wires that the router then refuses (DRT-1010, a
 # non-orthogonal Metal3 wire on scan_out[22]).
@@ -91,9 +102,10 @@ set decision [format "%-8s setup slow %7.3f with scan_en 0, %7.3f with scan_mode
   $edge_slow $edge_fast [expr {$repair ? "yes" : "no"}]]
 puts $decision
 
-set touched [dict create]
-set markers 0
-if {$repair} {
+# One round: repair on the parasitics read, then the full detailed route
+# from the guides. Returns the number of nets routed again.
+proc repair_round {} {
+  global block drc_report hold_margin markers
   global_route -start_incremental
 
   set cells [dict create]
@@ -103,7 +115,8 @@ if {$repair} {
 
   unset_dont_touch [get_cells spare_*]
   repair_design_all_modes
-  # setup as sign-off times func, with scan_en low, then as mbist does
+  # setup as sign-off times func, with scan_en low, then as mbist and
+  # scan_shift do
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -repair_tns 100
   unset_case_analysis [get_ports scan_en]
@@ -165,6 +178,15 @@ if {$repair} {
   if {[file exists $drc_report]} {
     set markers [llength [regexp -all -inline -line {^\s*violation type:} [read [open $drc_report]]]]
   }
+  return [dict size $touched]
+}
+
+set touched 0
+set markers 0
+set rounds 0
+if {$repair} {
+  set touched [repair_round]
+  set rounds 1
 }
 
 # ------------------------------------------------------------
@@ -176,18 +198,73 @@ if {$repair} {
 # A third round here is the route stage's own: diodes by the detailed
 # wires, then the router on the nets that changed.
 # Run 014 left 2 nets after one round, so up to three are run.
-set antennas_routed [check_antennas -report_file $build/reports/eco_antenna_before.rpt]
-set antennas $antennas_routed
-for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-  global_connect
-  file delete $drc_report
-  detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
-  if {[file exists $drc_report]} {
-    set markers [llength [regexp -all -inline -line {^\s*violation type:} [read [open $drc_report]]]]
+proc antenna_rounds {label} {
+  global build drc_report markers
+  set antennas [check_antennas -report_file $build/reports/eco_antenna_${label}.rpt]
+  set found $antennas
+  for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+    global_connect
+    file delete $drc_report
+    detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
+    if {[file exists $drc_report]} {
+      set markers [llength [regexp -all -inline -line {^\s*violation type:} [read [open $drc_report]]]]
+    }
+    set antennas [check_antennas -report_file $build/reports/eco_antenna_${label}_$round.rpt]
+    puts "antenna round $round after $label: $antennas nets left"
   }
-  set antennas [check_antennas -report_file $build/reports/eco_antenna_round$round.rpt]
-  puts "antenna round $round: $antennas nets left"
+  return $found
+}
+set antennas_routed [antenna_rounds first]
+
+# A net named like an instance loses its parasitics in the timer, so
+# such a net takes a suffix before each extraction.
+proc rename_instance_nets {} {
+  global block
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} continue
+    set new_name ${name}_net
+    while {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} {
+      append new_name _
+    }
+    $net rename $new_name
+  }
+}
+
+# Extraction drops the router's patches from the database in memory, so
+# the first round's result is extracted in a session of its own, as in
+# the partition's close stage. A second round runs where it still misses.
+proc extract_apart {odb spef} {
+  global rcx_rules
+  set script [file rootname $spef]_extract.tcl
+  set file [open $script w]
+  puts $file "read_db $odb"
+  puts $file "extract_parasitics -ext_model_file $rcx_rules"
+  puts $file "write_spef $spef"
+  close $file
+  exec openroad -no_init -no_splash -threads [sta::thread_count] -exit $script >@ stdout 2>@ stderr
+}
+set middle "round1   not run"
+if {$rounds == 1} {
+  rename_instance_nets
+  write_db $build/eco_round1.odb
+  extract_apart $build/eco_round1.odb $build/eco_round1.spef
+  read_scaled_spef $build/eco_round1.spef
+  set middle [slack_summary round1]
+  puts $middle
+  lassign [worst_hold_inside slow] hold_slow edge_slow
+  lassign [worst_hold_inside fast] hold_fast edge_fast
+  set_case_analysis 0 [get_ports scan_en]
+  set setup_func [sta::time_sta_ui [sta::worst_slack_scene slow max]]
+  unset_case_analysis [get_ports scan_en]
+  set setup_shift [shift_setup_slack]
+  puts [format "round1   setup %.3f with scan_en 0, %.3f with scan_mode 1" $setup_func $setup_shift]
+  if {$hold_slow < 0.0 || $hold_fast < 0.0 || $setup_func < 0.0 || $setup_shift < 0.0} {
+    incr touched [repair_round]
+    set rounds 2
+    antenna_rounds second
+  }
 }
 
 # ------------------------------------------------------------
@@ -203,17 +280,7 @@ if {![design_is_routed]} {
   error "dxe_top has unrouted nets after the repair"
 }
 
-# A net named like an instance loses its parasitics in the timer, so
-# such a net takes a suffix before the final extraction.
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] eq "NULL"} continue
-  set new_name ${name}_net
-  while {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} {
-    append new_name _
-  }
-  $net rename $new_name
-}
+rename_instance_nets
 
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build/eco.spef
@@ -224,8 +291,10 @@ puts $after
 set file [open $build/reports/eco_summary.txt w]
 puts $file $before
 puts $file $decision
+puts $file $middle
 puts $file $after
-puts $file [format "%-24s %8d" "nets routed again" [dict size $touched]]
+puts $file [format "%-24s %8d" "repair rounds" $rounds]
+puts $file [format "%-24s %8d" "nets routed again" $touched]
 puts $file [format "%-24s %8d" "drc markers" $markers]
 puts $file [format "%-24s %8d" "antenna nets before" $antennas_routed]
 puts $file [format "%-24s %8d" "antenna violations" $antennas]
