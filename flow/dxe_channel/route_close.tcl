@@ -115,6 +115,17 @@ proc repair_round {round} {
   return [dict size $touched]
 }
 
+# Nets that the repair splits or moves lose their extracted parasitics.
+# Without an estimate they were timed by wire load models (EST-0027), so
+# run 015's first round met setup on nets that its extraction then read
+# 0.85 ns short. They are estimated from placement, whose 0.173 fF/um
+# matched the nominal extraction within 3% on the 1,501 longest nets of
+# run 015's routed partition, scaled as the extraction is.
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  set_wire_rc -corner $corner -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * $scale}]
+}
+estimate_parasitics -placement
+
 read_scaled_spef $build/5_named.spef
 set before [slack_summary before]
 puts $before
