@@ -14,6 +14,82 @@ set_clock_layers
 set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_slgcp_1 */sg13g2_sighold */sg13g2_dfrbp_2}]
 set_route_adjustments
 
+# ------------------------------------------------------------
+# Partition obstructions of the views read here
+# ------------------------------------------------------------
+
+# The stages before this one may have read another abstract of the
+# partition than the routed one read here. Run 016's were written before
+# the partition's route, whose wires along its west edge (from 6.095 um)
+# its abstract then left open, and the top's own Metal4 clock trunk ran
+# there. The obstructions of the abstract read here are laid over each
+# partition as the top's own, so that the routes of this stage keep out
+# of them.
+proc partition_obstructions {lef} {
+  set file [open $lef]
+  set text [read $file]
+  close $file
+  set start [string first "OBS" $text]
+  if {$start < 0} { error "$lef has no OBS section" }
+  set rects {}
+  set layer ""
+  foreach line [split [string range $text $start [string first "END" $text $start]] "\n"] {
+    if {[regexp {LAYER\s+(\S+)\s*;} $line -> name]} { set layer $name }
+    if {[regexp {RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s*;} $line -> x0 y0 x1 y1]} {
+      lappend rects [list $layer $x0 $y0 $x1 $y1]
+    }
+  }
+  if {![llength $rects]} { error "$lef: no OBS rectangle read" }
+  return $rects
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set tech [ord::get_db_tech]
+set obstructions 0
+set laid {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] ne "dxe_channel"} continue
+  set box [$inst getBBox]
+  set height [$master getHeight]
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MX}} { error "partition [$inst getName] in orientation $orient" }
+  set held {}
+  foreach obstruction [$master getObstructions] {
+    dict lappend held [[$obstruction getTechLayer] getName] \
+      [list [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]]
+  }
+  # Only the part of each rectangle that the database's abstract leaves
+  # open is laid, west of the abstract's own, since a top obstruction
+  # over a partition pin would cut the pin's access.
+  foreach rect [partition_obstructions $views/dxe_channel.lef] {
+    lassign $rect layer x0 y0 x1 y1
+    lassign [list [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]] x0 y0 x1 y1
+    if {![dict exists $held $layer] || [llength [dict get $held $layer]] != 1} {
+      error "partition abstract in the database: not one obstruction on $layer"
+    }
+    lassign [lindex [dict get $held $layer] 0] hx0 hy0 hx1 hy1
+    if {$y0 != $hy0 || $y1 != $hy1 || $x1 != $hx1} {
+      error "partition obstruction on $layer differs other than at its west edge"
+    }
+    if {$x0 >= $hx0} continue
+    set x1 $hx0
+    set west [expr {[$box xMin] + $x0}]
+    set east [expr {[$box xMin] + $x1}]
+    if {$orient eq "R0"} {
+      set low  [expr {[$box yMin] + $y0}]
+      set high [expr {[$box yMin] + $y1}]
+    } else {
+      set low  [expr {[$box yMin] + $height - $y1}]
+      set high [expr {[$box yMin] + $height - $y0}]
+    }
+    lappend laid [odb::dbObstruction_create $block [$tech findLayer $layer] $west $low $east $high]
+    incr obstructions
+  }
+}
+puts "partition obstructions laid over the top: $obstructions"
+
 # Sign-off takes the kit's nominal extraction rules with capacitance
 # scaled by 1.12 at the slow corner and 0.88 at the fast one, so the
 # repair reads the same scaling, written into each SPEF's unit line,
@@ -94,8 +170,10 @@ set_case_analysis 0 [get_ports scan_en]
 set setup_func [sta::time_sta_ui [sta::worst_slack_scene slow max]]
 unset_case_analysis [get_ports scan_en]
 set setup_shift [shift_setup_slack]
-set repair [expr {$hold_slow < 0.0 || $hold_fast < 0.0 || $setup_func < 0.0 || $setup_shift < 0.0}]
-set decision [format "%-8s setup slow %7.3f with scan_en 0, %7.3f with scan_mode 1; hold misses off the edge ports: slow %s, fast %s; edge-port hold misses (first 1000 paths): slow %d, fast %d; repair %s" \
+# The obstructions need every route again, so the first round runs
+# whatever the slack.
+set repair 1
+set decision [format "%-8s setup slow %7.3f with scan_en 0, %7.3f with scan_mode 1; hold misses off the edge ports: slow %s, fast %s; edge-port hold misses (first 1000 paths): slow %d, fast %d; first round %s" \
   decision $setup_func $setup_shift \
   [expr {$hold_slow < 1e29 ? [format %.3f $hold_slow] : "none"}] \
   [expr {$hold_fast < 1e29 ? [format %.3f $hold_fast] : "none"}] \
@@ -150,6 +228,10 @@ proc repair_round {} {
   puts "nets routed again after repair: [dict size $touched]"
   global_route -end_incremental
   global_connect
+
+  # every net again, so that no guide crosses the partition obstructions
+  global_route -congestion_iterations 50 \
+    -congestion_report_file $::build/reports/eco_congestion.rpt
 
   # Antennas are repaired on the global route, ahead of the detailed
   # route.
@@ -245,6 +327,9 @@ proc extract_apart {odb spef} {
   close $file
   exec openroad -no_init -no_splash -threads [sta::thread_count] -exit $script >@ stdout 2>@ stderr
 }
+# Each round routes every net again (about 50 minutes at 8 threads), so
+# the number of rounds is set per run. Run 016 ran one.
+set eco_rounds 1
 set middle "round1   not run"
 if {$rounds == 1} {
   rename_instance_nets
@@ -260,7 +345,7 @@ if {$rounds == 1} {
   unset_case_analysis [get_ports scan_en]
   set setup_shift [shift_setup_slack]
   puts [format "round1   setup %.3f with scan_en 0, %.3f with scan_mode 1" $setup_func $setup_shift]
-  if {$hold_slow < 0.0 || $hold_fast < 0.0 || $setup_func < 0.0 || $setup_shift < 0.0} {
+  if {$eco_rounds > 1 && ($hold_slow < 0.0 || $hold_fast < 0.0 || $setup_func < 0.0 || $setup_shift < 0.0)} {
     incr touched [repair_round]
     set rounds 2
     antenna_rounds second
@@ -270,6 +355,11 @@ if {$rounds == 1} {
 # ------------------------------------------------------------
 # Checks and database
 # ------------------------------------------------------------
+
+# The partition obstructions served the routes alone.
+foreach obstruction $laid {
+  odb::dbObstruction_destroy $obstruction
+}
 
 check_placement -verbose
 check_macros
