@@ -23,8 +23,11 @@ set_route_adjustments
 # the partition's route, whose wires along its west edge (from 6.095 um)
 # its abstract then left open, and the top's own Metal4 clock trunk ran
 # there. The obstructions of the abstract read here are laid over each
-# partition as the top's own, so that the routes of this stage keep out
-# of them.
+# partition as the top's own, so that the detailed route of this stage
+# keeps out of them. The global route's guides are kept: a full global
+# route, tried first in run 016, sent nets of the spine round the
+# partitions through the die's south margin (1.4 pF on a 300 um net,
+# setup -14.7 ns).
 proc partition_obstructions {lef} {
   set file [open $lef]
   set text [read $file]
@@ -186,6 +189,7 @@ proc repair_round {} {
   global block drc_report hold_margin markers
   global_route -start_incremental
 
+
   set cells [dict create]
   foreach inst [$block getInsts] {
     dict set cells [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
@@ -229,9 +233,6 @@ proc repair_round {} {
   global_route -end_incremental
   global_connect
 
-  # every net again, so that no guide crosses the partition obstructions
-  global_route -congestion_iterations 50 \
-    -congestion_report_file $::build/reports/eco_congestion.rpt
 
   # Antennas are repaired on the global route, ahead of the detailed
   # route.
