@@ -827,3 +827,12 @@ section 5, gives the paths).
 
 The flat sessions read the SPEFs unscaled, where sign-off scales the
 capacitance by 1.12 at the slow corner and 0.88 at the fast one.
+
+On the partition of run 015 (``build/dxe_channel``), ``check_physical.tcl``
+passed (spares 2.59%, reach 135.9 um, decap 3.31%, utilization 52.2%), and
+``make check-scan-shift`` passed on the placed and the final databases,
+all eight chains and 5,515 of 5,515 scan flip-flops. On runs 011 and 013
+it had failed chains 0, 1, 3 and 5: sixteen spare flip-flops placed at
+floorplan, with their reset tied low, had been stitched into them
+(doc/constraints.rst, section 4.5). The checks that need the top's final
+data were not run on run 016, whose eco stage had not ended.

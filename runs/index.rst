@@ -36,12 +36,18 @@ means that the stage did not produce the figure.
    014   dxe_top, port buffers, tree  sign-off,   -0.735   -10.38    0.039    0         --    4711.68 x 3141.12
          mended, on the partition of  no DRC
          run 013
+   015   dxe_channel, spares that     sign-off    +0.060   0.00      0.021    0         1     51.3% routed
+         shift, close repair with an
+         estimate
+   016   dxe_top, shift reset repair, route,      -1.436   --        -0.005   0         --    4711.68 x 3141.12
+         host chain ends, eco on the  eco
+         routed views
    ===== ============================ =========== ======== ========= ======== ========= ===== =================
 
 The pictures of the placed levels are ``dxe_channel_place.png`` and
 ``dxe_top_place.png``; those of the routed levels are
-``dxe_channel_route.png`` (run 013) and ``dxe_top_route.png`` (run 014,
-the partitions shown by their abstracts); ``dxe_top_place.png`` is run 014's. Each is written by the flow's picture target
+``dxe_channel_route.png`` (run 015) and ``dxe_top_route.png`` (run 014,
+the partitions shown by their abstracts); ``dxe_top_place.png`` is run 016's. Each is written by the flow's picture target
 (``make channel-png``, ``make top-png``, ``make channel-route-png``, ``make top-route-png``) and
 reduced to 900 pixels with ImageMagick (``convert -resize 900x -colors 64``).
 Figures of runs 006 and 008 on WNS and TNS are sign-off's, on the
@@ -53,4 +59,7 @@ sign-off figures by mode are in its record, and its hold column is the
 eco stage's own. Run 011's and run 013's figures are sign-off's, as are run 014's (func setup, the worst hold of
 every mode, DRC not run); run 012's WNS and TNS are sign-off's
 in ``func`` and its hold figure the eco stage's own (func hold met at
-sign-off). The overflow of run 005 is that of the global route at placement.
+sign-off). The overflow of run 005 is that of the global route at placement. Run 015's figures are
+sign-off's (first whole run). Run 016's are the route stage's own on the
+global route's estimate with ``scan_en`` at 0; its eco stage is in its
+record.
