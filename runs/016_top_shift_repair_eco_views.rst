@@ -111,23 +111,42 @@ The eco stage was run again at 17:45 with the route stage's guides kept
 and the obstructions held only in the detailed route (commit b6f37d1).
 Marking the 31 nets whose guides cross the obstructions for the
 incremental global route, by taking a pin off and on, had left their
-guides unchanged in a trial, so the detailed router has to keep those
-nets out of the strips within their guides.
+guides unchanged in a trial. The repair was the same (5,092 nets), and the
+detailed route from the guides did not converge:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 26071.
+   [INFO DRT-0199]   Number of violations = 9029.
+   [INFO DRT-0199]   Number of violations = 8496.
+   Viol/Layer      Metal2 Metal3 Metal4 Metal5
+   Metal Spacing     1756     72    174    249
+   Short             2743   1835    224   1442
+
+The shorts lie on every layer, not in the strips alone. Run 014's eco
+stage rerouted 2,287 nets from the same kind of guides and converged; here
+the hold repair of the 0.26 ns earlier partition clock (669 endpoints)
+added the difference, and the incremental global route's guides overflow
+in the spine, which the first attempt's full global route had relieved
+only by detours. The attempt was stopped in its fourth iteration.
 
 4. Sign-off
 ===========
 
-No sign-off check was run on this top. The second eco attempt, the
-finish and GDS stages and the whole run were still to come when this
-record was written.
+No sign-off check was run on this top, which has no final database.
 
 5. Open
 =======
 
-- The second eco attempt's result; then the finish, GDS and a whole
-  ``signoff run`` of the top, with the kit's main DRC rules
-  (``extra_rules = false``).
-- A top built throughout on the routed partition's views (``make
-  signoff``), which needs no obstructions and is the flow's own order.
+- A top built throughout on the routed partition's views, the flow's own
+  order (``make signoff``), whose tree then takes the routed insertion delay
+  and whose abstract needs no obstructions. It was started in
+  ``build/dxe_top_final`` at 18:33 and was in its first stages when this
+  record was written; then finish, GDS and a whole ``signoff run`` of the
+  top, with the kit's main DRC rules (``extra_rules = false``).
+- Starting the top from the partition's views after its tree saved about
+  an hour but cost the eco stage: a top started early needs an abstract
+  that blocks what the partition's route will use (its whole outline on
+  the routing layers but at the pins), or the partition routed first.
 - The func path through ``u_log_write.log_data`` and the TAP bridge's
   line select, which the global route's estimate reads short.

@@ -39,8 +39,8 @@ means that the stage did not produce the figure.
    015   dxe_channel, spares that     sign-off    +0.060   0.00      0.021    0         1     51.3% routed
          shift, close repair with an
          estimate
-   016   dxe_top, shift reset repair, route,      -1.436   --        -0.005   0         --    4711.68 x 3141.12
-         host chain ends, eco on the  eco
+   016   dxe_top, shift reset repair, route;      -1.436   --        -0.005   0         --    4711.68 x 3141.12
+         host chain ends, eco on the  eco failed
          routed views
    ===== ============================ =========== ======== ========= ======== ========= ===== =================
 

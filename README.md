@@ -24,9 +24,11 @@ slew limit on one spare flip-flop's clock pin by 0.7 ps; its other open
 item is the global TopMetal2 density, the top's layer. The top of run 016
 adds a setup repair of the reset trees as scan_shift times them and host
 chains that stay on host_clk in mbist, and was routed on the partition's
-views after its tree; its eco stage on the routed views was running when
-this was written, after a first attempt whose full global route detoured
-the spine's nets. The last top with sign-off figures is run 014 (func
+views after its tree. Its eco stage on the routed views failed twice:
+a full global route detoured the spine's nets (setup -14.7 ns), and the
+route stage's guides did not converge in the detailed route (8,496
+violations), so run 016 has no final database. A top built throughout on
+the routed views was started. The last top with sign-off figures is run 014 (func
 setup -0.735 ns, mbist -4.17 ns, scan_shift reset recovery -3.25 ns, DRC
 not run). No whole top run has been made. RTL is frozen at commit efc3289 (section "RTL freeze").
 
@@ -135,11 +137,10 @@ content of its inputs changes.
 
 In the order they are to be taken:
 
-- Top: finish run 016 (its eco stage on the routed partition views, then
-  finish, GDS and a whole `signoff run`), or build the top throughout on
-  the routed partition's views with `make signoff`. The eco stage needs the
-  abstract that the route used; where they differ, it holds the routed
-  abstract's obstructions in its detailed route only (record 016).
+- Top: build it throughout on the routed partition's views (started in
+  `build/dxe_top_final`), then finish, GDS and a whole `signoff run`. Run
+  016, routed on the views after the partition's tree, could not be
+  closed on the routed ones (record 016).
 - Top: DRC of a final GDS, now on the main rules, for which the command
   gives 20 minutes on a 3 x 3 mm die.
 - Top: scan_shift reset recovery (run 014: -3.25 ns, 3,247 endpoints).
