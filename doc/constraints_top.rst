@@ -377,16 +377,19 @@ antenna round up to three times while a net stays over the ratio.
 
 The eco stage sets a placement estimate, scaled by 1.12 and 0.88 as the
 extraction is, before it reads the route stage's SPEF, so that the nets
-that its repair splits or moves are timed with a wire. It lays over each
-partition, as top obstructions, the part of the partition abstract's OBS
-rectangles that the database's abstract leaves open, routes every net
-globally again after the repair and then in detail from scratch, and
-removes the obstructions before it writes the database. This lets the
-stages up to the route read the partition's views after its tree
-(``make channel-cts-views``) while the partition routes, and the eco stage
-read the routed ones, whose abstract blocks its west edge from 6.095 um
-where the earlier one began at 10.08 um (run 016). A second repair round
-on the stage's own extraction is a setting of the stage.
+that its repair splits or moves are timed with a wire. A second repair
+round on the stage's own extraction is a setting of the stage.
+
+Every stage must read the routed partition's views. Run 016 placed and
+routed the top on the views written after the partition's tree (``make
+channel-cts-views``) and then ran the eco stage on the routed ones. Their
+abstract blocks the partition's west edge from 6.095 um, where the earlier
+one began at 10.08 um, and their insertion delay is 0.26 ns shorter. The
+eco stage lays the part of the routed abstract's obstructions that the
+database's abstract leaves open over each partition for its detailed route
+and removes it afterwards, but the repair of the resulting hold misses
+overflowed the spine and the route did not converge (record 016). In a
+build on the routed views throughout, the stage lays no obstruction.
 
 Every stage runs on eight threads (four up to run 014), and a run repeats
 exactly. Timing at placement uses the slow corner, the derates and
