@@ -125,8 +125,12 @@ and the scan shift through all eight chains, 5,515 of 5,515 flip-flops.
 =======
 
 - The clock slew on ``spare_1004_11/CLK`` (150.7 ps at the typical corner,
-  150 allowed), the one miss of this run besides the top's layer. It
-  needs a stronger leaf buffer or the spare moved closer to its leaf, and
-  a new GDS.
+  150 allowed), the one miss of this run besides the top's layer. The
+  final database puts that pin on ``clknet_7_8_0_core_clk_regs``, driven
+  by ``clkbuf_7_8_0_core_clk_regs`` at (860, 425) um, with the spares
+  1004, 1005 and 1006 of the SRAM channel at y = 327 um and x = 150, 350
+  and 550 um and spare 1011 on the same net. The westmost lies about
+  810 um from its driver. A repeater on that branch, as the top's tree
+  stage puts on sinks over 450 um from their driver, would clear it.
 - The second whole run, started after the pending row, had not ended when
   this record was written.

@@ -158,7 +158,9 @@ In the order they are to be taken:
   extraction within 3% on the partition's longest nets (run 015), where
   the global route read 31% low on nets over 1.2 mm.
 - Partition: clock slew 150.7 ps on `spare_1004_11/CLK` (run 015, 150
-  allowed).
+  allowed), a spare in an SRAM channel about 810 um from its tree buffer;
+  the partition's tree stage has no repeater for far sinks as the top's
+  has.
 - Top: slew on the SRAM BIST enables (1.089 ns against 1.0), load on 14
   eco repeaters, clock slew 169 ps on 4 TAP pins, 2 antenna nets (run 014).
 - Top spare reach: 569.6 um at the core_clk root repeater in the west
