@@ -91,8 +91,15 @@ began.
    SIGNOFF FAIL dxe_channel (not signed off): 26 passed; failed: clocks; open: drc
 
 With the row added, a run of the ``clocks`` check alone
-(``--out build/signoff_channel_clocks``) read it ``OPEN``. A second whole
-run was started with it (section 5). The figures of the first whole run
+(``--out build/signoff_channel_clocks``) read it ``OPEN``, and a second
+whole run on the same database and GDS (``--out build/signoff_channel``,
+started at 17:47) ended ``SIGNOFF OPEN``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN dxe_channel (not signed off): 26 passed; open: drc, clocks
+
+Its figures equal the first run's. The figures of the first whole run
 are given in the following table, with run 013's.
 
 .. table:: Partition sign-off figures, runs 015 and 013
@@ -132,5 +139,3 @@ and the scan shift through all eight chains, 5,515 of 5,515 flip-flops.
   and 550 um and spare 1011 on the same net. The westmost lies about
   810 um from its driver. A repeater on that branch, as the top's tree
   stage puts on sinks over 450 um from their driver, would clear it.
-- The second whole run, started after the pending row, had not ended when
-  this record was written.

@@ -21,7 +21,7 @@ flip-flops that shift in their scan chains and a close stage that
 estimates the nets its repair changes, passes 26 sign-off checks with
 setup +0.060 ns and hold +0.021 ns in every mode, and misses the clock
 slew limit on one spare flip-flop's clock pin by 0.7 ps; its other open
-item is the global TopMetal2 density, the top's layer. The top of run 016
+item is the global TopMetal2 density, the top's layer (`SIGNOFF OPEN`). The top of run 016
 adds a setup repair of the reset trees as scan_shift times them and host
 chains that stay on host_clk in mbist, and was routed on the partition's
 views after its tree. Its eco stage on the routed views failed twice:
@@ -67,9 +67,10 @@ It is a tool that this project needs, and only `SIGNOFF PASS` at both
 levels signs the design off. The specification's limits are in
 `signoff/*.limits.toml` and are not edited. Each miss of a whole run stands
 in `signoff/pending` with its figure and reason. The partition's whole
-runs are recorded in runs 006, 008, 011, 013 and 015; run 015's first
-verdict was `SIGNOFF FAIL` on one clock pin's slew, which had no pending
-row when it began, and its DRC is open on the TopMetal2 density. The
+runs are recorded in runs 006, 008, 011, 013 and 015. Run 015's verdict
+is `SIGNOFF OPEN`, with two open items: one clock pin's slew (150.7 ps
+against 150) and the TopMetal2 density (its first whole run read `SIGNOFF
+FAIL`, since the slew's pending row was added after it began). The
 top's checks were run in parts on its routed database and GDS of run 014,
 all but DRC; no whole top run has been made. The top's configuration runs
 the kit's main DRC rules without the extra ones (`[decks] extra_rules =
