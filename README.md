@@ -27,8 +27,8 @@ chains that stay on host_clk in mbist, and was routed on the partition's
 views after its tree. Its eco stage on the routed views failed twice:
 a full global route detoured the spine's nets (setup -14.7 ns), and the
 route stage's guides did not converge in the detailed route (8,496
-violations), so run 016 has no final database. A top built throughout on
-the routed views was started. The last top with sign-off figures is run 014 (func
+violations), so run 016 has no final database. The next top is built
+throughout on the routed views. The last top with sign-off figures is run 014 (func
 setup -0.735 ns, mbist -4.17 ns, scan_shift reset recovery -3.25 ns, DRC
 not run). No whole top run has been made. RTL is frozen at commit efc3289 (section "RTL freeze").
 
@@ -138,8 +138,8 @@ content of its inputs changes.
 
 In the order they are to be taken:
 
-- Top: build it throughout on the routed partition's views (started in
-  `build/dxe_top_final`), then finish, GDS and a whole `signoff run`. Run
+- Top: build it throughout on the routed partition's views, then finish,
+  GDS and a whole `signoff run`. Run
   016, routed on the views after the partition's tree, could not be
   closed on the routed ones (record 016).
 - Top: DRC of a final GDS, now on the main rules, for which the command
