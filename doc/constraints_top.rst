@@ -349,8 +349,10 @@ following table.
    top-png        dxe_top.png       placement picture
    top-cts        cts.odb           clock trees, tree mending (below), repair of
                                     slew, load, setup and hold
-   top-route      route.odb         antenna cells at the partitions, global route,
-                                    repair on it, antenna repair, detailed route
+   top-route-     route_global.odb  antenna cells at the partitions, global route,
+   global                           repair on it, antenna repair
+   top-route      route.odb         detailed route from the saved global route,
+                                    antenna round, extraction
    top-eco        eco.odb           repair on the scaled extraction where it still
                                     misses, full detailed route from the guides,
                                     antenna round

@@ -32,7 +32,7 @@ TOP_OPENROAD := $(TOP_ENV) openroad -no_init -no_splash -threads $(TOP_THREADS) 
 # Each stage checks its own inputs' content, so the targets are phony
 # and only order the stages.
 .PHONY: top-synth top-floorplan top-scan top-pdn top-place top-png top
-.PHONY: top-cts top-route top-eco top-finish top-gds top-route-png top-backend
+.PHONY: top-cts top-route-global top-route top-eco top-finish top-gds top-route-png top-backend
 
 top-synth:
 	@$(TOP_STAGE) synth $(TOP_BUILD) $(TOP_BUILD)/synth.v $(TOP_RTL) $(TOP_VIEWS) \
@@ -75,9 +75,15 @@ top-cts: top-place
 	  $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_report.tcl -- \
 	  $(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl
 
-# Detailed routing starts only from a global route without overflow.
-top-route: top-cts
-	@$(TOP_STAGE) route $(TOP_BUILD) $(TOP_BUILD)/route.odb $(TOP_BUILD)/cts.odb $(TOP_BACKEND) \
+# Detailed routing starts only from a global route without overflow,
+# and restarts from the saved global route.
+top-route-global: top-cts
+	@$(TOP_STAGE) route_global $(TOP_BUILD) $(TOP_BUILD)/route_global.odb $(TOP_BUILD)/cts.odb $(TOP_BACKEND) \
+	  $(TOP_FLOW)/route_global.tcl -- \
+	  $(TOP_OPENROAD) $(TOP_FLOW)/route_global.tcl
+
+top-route: top-route-global
+	@$(TOP_STAGE) route $(TOP_BUILD) $(TOP_BUILD)/route.odb $(TOP_BUILD)/route_global.odb $(TOP_BACKEND) \
 	  $(TOP_FLOW)/route.tcl -- \
 	  $(TOP_OPENROAD) $(TOP_FLOW)/route.tcl
 
