@@ -7,11 +7,13 @@ design   = "design.json"
 patience = 4
 
 # The build folders; another run's are named with -D build=FOLDER,
-# -D channel=FOLDER and -D views=FOLDER.
+# -D channel=FOLDER, -D views=FOLDER and -D channel_signoff=FOLDER
+# (the partition's whole sign-off run, which the levels check reads).
 [vars]
-build   = "build/dxe_top"
-channel = "build/dxe_channel"
-views   = "build/dxe_channel/final_views"
+build           = "build/dxe_top"
+channel         = "build/dxe_channel"
+views           = "build/dxe_channel/final_views"
+channel_signoff = "build/signoff/dxe_channel"
 
 [files]
 synth = "$build/synth.v"
@@ -52,6 +54,7 @@ model = ["tests/cases/sram_1p_512x64_stuck_cells.v"]
 name = "dxe_channel"
 lef  = "$views/dxe_channel.lef"
 gds  = "$channel/6_final.gds"
+report = "$channel_signoff/report.json"
 lib  = { slow = "$views/dxe_channel_slow.lib", typical = "$views/dxe_channel_typ.lib", fast = "$views/dxe_channel_fast.lib" }
 
 # ------------------------------------------------------------
