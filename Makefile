@@ -167,8 +167,8 @@ all: channel top
 # ------------------------------------------------------------
 
 # Both levels from the committed files to GDS, the sign-off command at
-# each level (the partition's run must be in build/signoff, where the
-# top's levels check reads it), then the project's own checks on the
+# each level (the partition's run must be in build/signoff/dxe_channel,
+# where the top's levels check reads it), then the project's own checks on the
 # final netlists and layouts. A failing step does not stop the later
 # ones, and the exit status is 1 if any step failed.
 SIGNOFF_NETLISTS := $(CHANNEL_BUILD)/6_final.v $(TOP_BUILD)/6_final.v

@@ -90,8 +90,9 @@ $(CHANNEL_FINAL_VIEWS)/dxe_channel_fast.lib: $(CHANNEL_FINAL_VIEWS)/dxe_channel.
 # ------------------------------------------------------------
 
 .PHONY: channel-signoff
+# Into build/signoff/dxe_channel, where the top's levels check reads it.
 channel-signoff: $(CHANNEL_BUILD)/6_final.odb $(CHANNEL_BUILD)/6_final.gds signoff/dxe_channel.toml
-	signoff run signoff/dxe_channel.toml -j $(CHANNEL_THREADS) --out build/signoff_channel
+	signoff run signoff/dxe_channel.toml -j $(CHANNEL_THREADS)
 
 .PHONY: channel-cts channel-route channel-close channel-finish channel-gds channel-final-views
 .PHONY: channel-route-png channel-backend channel-cts-views
