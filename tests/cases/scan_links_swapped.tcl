@@ -10,30 +10,37 @@ set block [ord::get_db_block]
 set net   [[$block findBTerm "scan_in\[2\]"] getNet]
 set chain {}
 
-# follow the chain through any buffer that repair put on it
-while {[llength $chain] < 100000} {
-  set next ""
+# Follow the chain through any buffer that repair put on it. A flop's Q
+# can also drive functional loads through buffers of their own, so every
+# buffer branch is searched for the next scan input (on the routed
+# partition, chain 2's 128th flop drives a fanout buffer beside the
+# chain's own).
+proc next_scan_flop {net depth} {
+  if {$depth > 16} { return "" }
+  set buffers {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    set pin  [[$iterm getMTerm] getName]
-    if {$pin eq "SCD"} {
-      set next [list flop $inst]
-      break
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      return $inst
     }
     if {[string match sg13g2_buf_* [[$inst getMaster] getName]] ||
         [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
-      set next [list buffer $inst]
+      lappend buffers $inst
     }
   }
-  if {$next eq ""} break
-  lassign $next kind inst
-  if {$kind eq "flop"} {
-    lappend chain $inst
-    set net [[$inst findITerm Q] getNet]
-  } else {
-    set net [[$inst findITerm X] getNet]
+  foreach buffer $buffers {
+    set found [next_scan_flop [[$buffer findITerm X] getNet] [expr {$depth + 1}]]
+    if {$found ne ""} { return $found }
   }
+  return ""
+}
+
+while {[llength $chain] < 100000} {
+  set inst [next_scan_flop $net 0]
+  if {$inst eq ""} break
+  lappend chain $inst
+  set net [[$inst findITerm Q] getNet]
 }
 if {[llength $chain] <= 300} {
   error "chain 2 holds [llength $chain] flip-flops, too few to swap the 100th and 300th"
