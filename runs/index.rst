@@ -42,11 +42,15 @@ means that the stage did not produce the figure.
    016   dxe_top, shift reset repair, route;      -1.436   --        -0.005   0         --    4711.68 x 3141.12
          host chain ends, eco on the  eco failed
          routed views
+   017   dxe_top, on the routed       sign-off    -0.524   -4.46     0.037    0         6     4711.68 x 3141.12
+         views throughout
+   018   dxe_channel, clock repeaters sign-off    +0.059   0.00      0.024    0         1     51.3% routed
+         for far spares
    ===== ============================ =========== ======== ========= ======== ========= ===== =================
 
 The pictures of the placed levels are ``dxe_channel_place.png`` and
 ``dxe_top_place.png``; those of the routed levels are
-``dxe_channel_route.png`` (run 015) and ``dxe_top_route.png`` (run 014,
+``dxe_channel_route.png`` (run 018) and ``dxe_top_route.png`` (run 017,
 the partitions shown by their abstracts); ``dxe_top_place.png`` is run 016's. Each is written by the flow's picture target
 (``make channel-png``, ``make top-png``, ``make channel-route-png``, ``make top-route-png``) and
 reduced to 900 pixels with ImageMagick (``convert -resize 900x -colors 64``).
@@ -62,4 +66,5 @@ in ``func`` and its hold figure the eco stage's own (func hold met at
 sign-off). The overflow of run 005 is that of the global route at placement. Run 015's figures are
 sign-off's (first whole run). Run 016's are the route stage's own on the
 global route's estimate with ``scan_en`` at 0; its eco stage is in its
-record.
+record. Runs 017 and 018 are sign-off's (017: func setup and its TNS, the
+worst hold of every mode).

@@ -14,23 +14,25 @@ SRAMs of 512x64), hardened once and placed four times, and the top
 `dxe_top` (four log SRAMs of 512x32, memory BIST and an IEEE 1149.1 test
 access port).
 
-![Routed top level, run 014](runs/dxe_top_route.png)
+![Routed top level, run 017](runs/dxe_top_route.png)
 
-**Status: not signed off.** The partition of run 015, rebuilt with spare
-flip-flops that shift in their scan chains and a close stage that
-estimates the nets its repair changes, passes 26 sign-off checks with
-setup +0.060 ns and hold +0.021 ns in every mode, and misses the clock
-slew limit on one spare flip-flop's clock pin by 0.7 ps; its other open
-item is the global TopMetal2 density, the top's layer (`SIGNOFF OPEN`). The top of run 016
-adds a setup repair of the reset trees as scan_shift times them and host
-chains that stay on host_clk in mbist, and was routed on the partition's
-views after its tree. Its eco stage on the routed views failed twice:
-a full global route detoured the spine's nets (setup -14.7 ns), and the
-route stage's guides did not converge in the detailed route (8,496
-violations), so run 016 has no final database. The next top is built
-throughout on the routed views. The last top with sign-off figures is run 014 (func
-setup -0.735 ns, mbist -4.17 ns, scan_shift reset recovery -3.25 ns, DRC
-not run). No whole top run has been made. RTL is frozen at commit efc3289 (section "RTL freeze").
+**Status: not signed off.** Both levels have filled GDS and a whole
+sign-off run. The partition of run 018 adds clock repeaters for the spare
+flip-flops far from their tree buffers and signs off `SIGNOFF OPEN`: 27
+checks pass, setup +0.059 ns and hold +0.024 ns in every mode, clock slew
+81.8 ps; its one open item is the global TopMetal2 density, the top's
+layer. The top of run 017, built throughout on the routed views of
+partition run 015, had its first whole run: `SIGNOFF FAIL`, 24 checks
+passing, the DRC failing on 6 rules found there first (fill spacing at the
+western partitions' edges, TopVia1 spacing in the spine, and off-grid pins
+inside the kit's SRAMs, a `tool:` item) and the clocks check only on a
+pending row that no longer failed. Its misses are setup in
+func (-0.524 ns, the TAP bridge's fail-map line select), in mbist
+(-1.180 ns, the log macros' port B reads) and in scan_shift (reset
+recovery -0.648 ns, from -3.248 ns in run 014), the load on 8 log macro
+data outputs, and the open partition inside (levels, LVS inside). Hold is
+met in every mode and corner. The next top is built on partition 018's
+views. RTL is frozen at commit efc3289 (section "RTL freeze").
 
 ## Targets and measured results
 
@@ -40,23 +42,23 @@ Each figure names the run that made it; the run records are in `runs/`.
 |---|---|---|---|
 | Core clock | 116.7 MHz (8.569 ns) | constrained at 8.569 ns in every mode | SDC, sign-off `sdc` check |
 | Throughput per channel | 29.87 Gb/s or more | 29.875 Gb/s, every channel | sign-off bench, 006 |
-| Partition size | 34,000 cells at most (17,000 estimate) | 25,920 logic cells, 40,778 placed with buffers, spares, decap and ties | 015 |
+| Partition size | 34,000 cells at most (17,000 estimate) | 25,920 logic cells, 40,784 placed with buffers, spares, decap and ties | 018 |
 | Top size | 22,000 cells at most (11,000 estimate) | 13,608 logic cells (sign-off size check) | 001 |
-| Partition utilization | 52%, outline 3:2 | 51.3% routed (sign-off), 52.2% (own check), 1992.00 x 1330.56 um | 015 |
-| Partition setup, hold | 0 ns or better, every mode and corner | setup +0.060 ns, hold +0.021 ns (sign-off, every mode and corner); run 013: +0.031 ns and +0.047 ns | 015 |
-| Partition clock insertion, skew | 2.0 ns, 0.35 ns | 1.953 ns, 0.307 ns (slow, sign-off figures); clock slew 150.7 ps on one spare flip-flop's clock pin against 150 ps, a miss | 015 |
+| Partition utilization | 52%, outline 3:2 | 51.3% routed (sign-off), 52.2% (own check, run 015), 1992.00 x 1330.56 um | 018, 015 |
+| Partition setup, hold | 0 ns or better, every mode and corner | setup +0.059 ns, hold +0.024 ns (sign-off, every mode and corner); run 015: +0.060 ns and +0.021 ns | 018 |
+| Partition clock insertion, skew | 2.0 ns, 0.35 ns | 1.953 ns, 0.312 ns (slow, sign-off figures); clock slew 81.8 ps (run 015: 150.7 ps on a far spare flip-flop, a miss) | 018 |
 | Top placed setup slack | -0.43 ns or better (slow corner) | 0.00 ns (worst path +0.44 ns) | 003 |
-| Top setup, hold | 0 ns or better, every mode and corner | hold met in every mode and corner; setup: func -0.735 ns (TAP bridge snapshot), mbist -4.170 ns (`scan_in[38]` into a register that mbist clocks on core_clk) and -1.03 ns on the log macros' reads, scan_shift reset recovery -3.248 ns under the 8.5 ns bound (sign-off, routed top of run 014); run 012: func -0.755 ns, mbist setup -9.372 ns and hold -2.973 ns | 014 |
-| Top outline | 3:2, channels 40 um or less | 4711.68 x 3141.12 um, 40 um channels, 81.6% with macros | 014 |
-| Insertion and skew to every flop | 5.1 ns, 0.8 ns | flat across both final levels (own check): insertion 4.387 ns, skew 0.967 ns at the slow corner, a miss (top registers up to 4.39 ns, partition registers from 3.42 ns); 2.228 ns and 0.464 ns at the fast corner | 014 with 013, own check |
-| Spare cells | 1.5% of instances, 150 um reach | partition 2.59%, reach 135.9 um (015; run 013: 194.3 um, a miss); top 1.85%, reach 569.6 um at the core_clk root repeater in the west margin: a miss (014; run 010: 1.39%, 1,470 um) | 015, 014, own check |
-| Decap | 3% of cell area | partition 3.31% (015), top 3.14% (014), final databases | 015, 014, own check |
-| Static IR drop | 2% at 1.25 x workload power | both final levels at 1.25x (own check): VDD 1.166%, VSS 1.584%; sign-off at the workload: partition 0.116% (015), top 0.608% VDD and 0.734% VSS (014, within its 1% share) | 015, 014, own check |
-| Power | | partition 75.92 mW at the workload (015); top 323.4 mW with each partition at run 013's 75.86 mW (014) | 015, 014 |
-| DRC, LVS, antenna | zero errors | partition: LVS and routing clean, DRC clean but for the global TopMetal2 density (the top's layer), no antenna net (015, as 013); top: routing clean, LVS of the top clean (the partition inside counts once its own run passes; it is OPEN), 2 nets over the antenna ratio (014); the top's DRC has not been run | 015, 014 |
+| Top setup, hold | 0 ns or better, every mode and corner | hold met in every mode and corner (+0.037 ns); setup: func -0.524 ns (TAP bridge line select), mbist -1.180 ns (log macros' port B reads), scan_shift reset recovery -0.648 ns and setup -0.416 ns (sign-off, run 017); run 014: func -0.735 ns, mbist -4.170 ns, scan_shift recovery -3.248 ns | 017 |
+| Top outline | 3:2, channels 40 um or less | 4711.68 x 3141.12 um, 40 um channels, 81.6% with macros (sign-off) | 017 |
+| Insertion and skew to every flop | 5.1 ns, 0.8 ns | flat across both final levels (own check): insertion 4.982 ns, skew 0.872 ns at the slow corner, a miss (top registers 4.40 to 4.98 ns, partition registers 4.11 to 4.49 ns); 2.656 ns and 0.373 ns at the fast corner | 017 with 015, own check |
+| Spare cells | 1.5% of instances, 150 um reach | partition 2.59%, reach 135.9 um (015); top 1.88%, reach 311.3 um at (333, 338), a miss (017; run 014: 569.6 um) | 015, 017, own check |
+| Decap | 3% of cell area | partition 3.31% (015), top 3.12% (017), final databases | 015, 017, own check |
+| Static IR drop | 2% at 1.25 x workload power | both final levels at 1.25x (own check): VDD 1.114%, VSS 2.142%, a miss (run 014: 1.584%); sign-off at the workload: partition 0.116% (018), top 0.750% (017, within its 1% share) | 018, 017, own check |
+| Power | | partition 75.96 mW at the workload (018); top 323.49 mW with each partition at run 015's 75.92 mW (017) | 018, 017 |
+| DRC, LVS, antenna | zero errors | partition: LVS, routing and antenna clean, DRC clean but for the global TopMetal2 density (the top's layer) (018); top: routing and antenna clean, LVS of the top clean (the partition inside counts once its own run passes; it is OPEN), DRC on the main rules: 6 rules broken (fill spacing at the western partitions' edges, TopVia1 spacing, off-grid pins inside the kit's SRAMs) | 018, 017 |
 | Coverage | 90% lines and branches | top 99.6% lines, 98.4% branches; partition 100% | bench, 008 |
 | Mutants | 26 of 30, 14 of 20 control | top 28 of 30 and 19 of 20 (010); partition 30 of 30 and 20 of 20, with the stuck-cell SRAM models (008, 011) | bench, 010, 011 |
-| Memory BIST and TAP | pass in simulation on the final netlist | pass on both final netlists (own check, `check-bist-tap`); sign-off's gate-level benches, tap_bist with stuck SRAM cells included, pass on the top's final netlist (24 of 24) | 014 with 013, own check |
+| Memory BIST and TAP | pass in simulation on the final netlist | pass on both final netlists (own check, `check-bist-tap`); sign-off's gate-level benches, tap_bist with stuck SRAM cells included, pass on the top's final netlist (24 of 24) | 017 with 015, own check |
 | Scan shift | every chain shifts | partition: 8 of 8 chains, 5,515 of 5,515 flip-flops on the final database (own check, 015); runs 011 and 013 stopped chains 0, 1, 3 and 5 at spare flip-flops with their reset tied low | 015, own check |
 
 ## Sign-off
@@ -67,16 +69,25 @@ It is a tool that this project needs, and only `SIGNOFF PASS` at both
 levels signs the design off. The specification's limits are in
 `signoff/*.limits.toml` and are not edited. Each miss of a whole run stands
 in `signoff/pending` with its figure and reason. The partition's whole
-runs are recorded in runs 006, 008, 011, 013 and 015. Run 015's verdict
-is `SIGNOFF OPEN`, with two open items: one clock pin's slew (150.7 ps
-against 150) and the TopMetal2 density (its first whole run read `SIGNOFF
-FAIL`, since the slew's pending row was added after it began). The
-top's checks were run in parts on its routed database and GDS of run 014,
-all but DRC; no whole top run has been made. The top's configuration runs
+runs are recorded in runs 006, 008, 011, 013, 015 and 018. Run 018's
+verdict is `SIGNOFF OPEN`, its one open item the TopMetal2 density. The
+top's first whole run (run 017, 107 minutes at `-j 8`) read `SIGNOFF
+FAIL`: its DRC, run there for the first time, broke 6 rules, and its
+clocks check failed only on a pending row that no longer failed; the rows
+now stand as that run found them. The top's configuration runs
 the kit's main DRC rules without the extra ones (`[decks] extra_rules =
 false`), as the release bars do over 10,000 cells: the extra deck alone
 ran for two hours at 14 GB on run 012's GDS. The partition's runs keep the
-extra rules.
+extra rules. The levels check reads the partition's whole run named by
+`-D channel_signoff=FOLDER` (default `build/signoff/dxe_channel`, where
+`make channel-signoff` and `make signoff` write it).
+
+One item is the command's own (`tool:` in `signoff/pending`): at the top,
+the DRC reads the kit's 512x64 SRAMs inside the partitions as drawn
+layout, where the partition's run takes them as the kit's black boxes, and
+all 16,384 off-grid markers of `metal1_pin_Offgrid` lie inside those 16
+macros (read from the marker file against the placements, record 017).
+No own check stands in for it yet.
 
 The project's own short checks cover what the command does not measure,
 each with a bad case that must fail (doc/verification.rst, section 5):
@@ -96,7 +107,7 @@ needs a reason from a report, a review or a failing test, recorded in
 `runs/`. The partition's outline is set at 1992.00 x 1330.56 um (51.1%
 routed utilization, run 008; doc/constraints.rst, section 4.1). The top's
 outline follows from it: 4711.68 x 3141.12 um from run 010 on, 81.6% of
-its core under cells and macros in run 014.
+its core under cells and macros in runs 014 and 017.
 
 ## Building
 
@@ -138,38 +149,32 @@ content of its inputs changes.
 
 In the order they are to be taken:
 
-- Top: build it throughout on the routed partition's views, then finish,
-  GDS and a whole `signoff run`. Run
-  016, routed on the views after the partition's tree, could not be
-  closed on the routed ones (record 016).
-- Top: DRC of a final GDS, now on the main rules, for which the command
-  gives 20 minutes on a 3 x 3 mm die.
-- Top: scan_shift reset recovery (run 014: -3.25 ns, 3,247 endpoints).
-  From run 016 a setup repair with `scan_mode` at 1 times these paths;
-  at the tree it took them from -2.42 to -0.08 ns. The reset's input delay
-  is set against a register's clock pin (`at_mean_arrival`), and the bound
-  keeps that pin's clock arrival (4.18 ns in run 014) despite
+- Top on partition run 018's views: the partition is rebuilt in
+  `build/dxe_channel` from this commit (its close stage adds the spare
+  clock repeaters), then the top throughout, with the fixes below.
+- Top DRC (run 017, main rules): fill and routing of the top inside the
+  western partitions' outlines (M2Fil.c to M4Fil.c in the 6 um west strip
+  that the routed abstract leaves open, TM1Fil.c where the top's fill keeps
+  1 um from the partition's shapes rather than 3 um from its outline), and
+  TV1.b in the spine's power grid, not yet traced.
+- Top mbist: the log macros' port B reads (-1.180 ns). The tree's copy of
+  each port B clock mux is fed from the end of a delay chain, so port B
+  takes core_clk 0.7 ns after the `b_dout` registers, and the SRAM takes
+  6.94 ns from clock to `B_DOUT` at the slow corner; `B_DOUT` also carries
+  up to 80 fF against the SRAM's 64 fF.
+- Top func: the TAP bridge's fail-map line select into its snapshot
+  (-0.524 ns), through `sg13g2_buf_1` fanout stages and a hold delay cell.
+- Top scan_shift: reset recovery -0.648 ns (1,646 endpoints) and setup
+  -0.416 ns into `u_ch1/core_rst_n`, under the 8.5 ns bound. The reset's
+  input delay is set against a register's clock pin (`at_mean_arrival`),
+  and the bound keeps that pin's clock arrival despite
   `-ignore_clock_latency`, so the tree has about 4.3 ns of the 8.5.
-- Top: mbist setup from `scan_in[38]` (run 014: -4.17 ns). From run 016
-  the host chains begin and end on registers that stay on `host_clk`.
-  Then the log macros' `B_DOUT` reads (-1.03 ns).
-- Top: func setup (run 014: -0.735 ns, TAP bridge snapshot; run 016's
-  global route: `u_log_write.log_data`). The eco stage now estimates the
-  nets that its repair changes from placement, which matched the
-  extraction within 3% on the partition's longest nets (run 015), where
-  the global route read 31% low on nets over 1.2 mm.
-- Partition: clock slew 150.7 ps on `spare_1004_11/CLK` (run 015, 150
-  allowed), a spare in an SRAM channel about 810 um from its tree buffer;
-  the partition's tree stage has no repeater for far sinks as the top's
-  has.
-- Top: slew on the SRAM BIST enables (1.089 ns against 1.0), load on 14
-  eco repeaters, clock slew 169 ps on 4 TAP pins, 2 antenna nets (run 014).
-- Top spare reach: 569.6 um at the core_clk root repeater in the west
-  margin (run 014).
-- Skew to every flop, flat: 0.967 ns at the slow corner, the top's
-  registers up to 1 ns later than the partitions' (run 014 with 013).
-- Flat hold at the fast corner: -0.030 ns into the partitions' command
-  path (`u_ch3/u_command_path.sample_row`), which sign-off, reading the
-  partitions by their views, does not see (run 014 with 013).
+- Own checks on run 017 with partition 015: flat skew 0.872 ns at the slow
+  corner (0.8 allowed), static IR on VSS 2.142% (2% allowed), top spare
+  reach 311.3 um at (333, 338), flat hold -0.116 ns at the input ports
+  into the partitions (the flat session's input delay reference lies
+  inside another partition); `check-scan-shift-top` on run 017.
+- The `tool:` DRC item: an own check that the off-grid markers lie only
+  inside the kit's SRAMs.
 - Sign-off TM2.c at the partition: the global TopMetal2 density belongs to
   the top's grid and is met only at the top.
