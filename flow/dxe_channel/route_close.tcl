@@ -19,6 +19,7 @@ foreach {layer adjustment} {Metal2 0.4 Metal3 0.3 Metal4 0.0 Metal5 0.0} {
 }
 
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
 # Sign-off takes the kit's nominal extraction rules with capacitance
 # scaled by 1.12 at the slow corner and 0.88 at the fast one, so the
@@ -54,6 +55,112 @@ proc slack_summary {label} {
 }
 
 # ------------------------------------------------------------
+# Clock repeaters for far spare flip-flops
+# ------------------------------------------------------------
+
+# Spare flip-flops far from their tree driver get a clock repeater.
+# The floorplan puts spare groups in the channels below the shadow SRAMs,
+# where no other register stands, so the tree builder hangs their
+# flip-flops on leaf nets whose other sinks lie up to 810 um away
+# (spare_1004_11 took its clock at 150.7 ps against 150, run 015).
+# The far spare flip-flops of each such net get one sg13g2_buf_8 at the
+# first legal point near half-way between the driver and their centre.
+proc legal_point {x y} {
+  global block dbu
+  set margin [expr {round(12.0 * $dbu)}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin &&
+        $y > [$box yMin] - $margin && $y < [$box yMax] + $margin} { return 0 }
+  }
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { return 0 }
+  }
+  set core [$block getCoreArea]
+  expr {$x > [$core xMin] && $x < [$core xMax] && $y > [$core yMin] && $y < [$core yMax]}
+}
+
+proc repeat_far_spare_clocks {limit_um} {
+  global block dbu
+  set far [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      lassign [$driver getAvgXY] found dx dy
+      lassign [$iterm getAvgXY] found sx sy
+      set distance [expr {(abs($sx - $dx) + abs($sy - $dy)) / double($dbu)}]
+      if {$distance > $limit_um} {
+        dict lappend far [$net getName] $iterm
+        puts [format "spare clock sink %s: %.0f um from %s" [$inst getName] $distance [[$driver getInst] getName]]
+      }
+    }
+  }
+  set count 0
+  dict for {name iterms} $far {
+    set net [$block findNet $name]
+    lassign [[$net getFirstOutput] getAvgXY] found dx dy
+    set cx 0.0
+    set cy 0.0
+    set pins {}
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found sx sy
+      set cx [expr {$cx + $sx / double([llength $iterms])}]
+      set cy [expr {$cy + $sy / double([llength $iterms])}]
+      lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    # Candidates at a fraction of the Manhattan way, on the straight
+    # line and on the two L-shaped paths, nearest half-way first.
+    set point ""
+    set run_x [expr {$cx - $dx}]
+    set run_y [expr {$cy - $dy}]
+    set length [expr {abs($run_x) + abs($run_y)}]
+    foreach fraction {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7} {
+      set along [expr {$fraction * $length}]
+      set candidates [list [list [expr {$dx + $fraction * $run_x}] [expr {$dy + $fraction * $run_y}]]]
+      foreach first {x y} {
+        if {$first eq "x"} {
+          set leg [expr {min($along, abs($run_x))}]
+          set x [expr {$dx + ($run_x < 0 ? -$leg : $leg)}]
+          set rest [expr {$along - $leg}]
+          set y [expr {$dy + ($run_y < 0 ? -$rest : $rest)}]
+        } else {
+          set leg [expr {min($along, abs($run_y))}]
+          set y [expr {$dy + ($run_y < 0 ? -$leg : $leg)}]
+          set rest [expr {$along - $leg}]
+          set x [expr {$dx + ($run_x < 0 ? -$rest : $rest)}]
+        }
+        lappend candidates [list $x $y]
+      }
+      foreach candidate $candidates {
+        lassign $candidate x y
+        set x [expr {round($x)}]
+        set y [expr {round($y)}]
+        if {[legal_point $x $y]} { set point [list $x $y]; break }
+      }
+      if {$point ne ""} break
+    }
+    if {$point eq ""} {
+      error "no legal point for the clock repeater of net $name"
+    }
+    set buffer "clkrepeat_spare_$count"
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $name -load_pins $pins \
+      -location [list [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}]] \
+      -buffer_name $buffer -net_name "${buffer}_net"
+    puts [format "%s* on %s at (%.1f, %.1f) um for %d spare flip-flops" $buffer $name \
+      [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}] [llength $pins]]
+    incr count
+  }
+  return $count
+}
+
+# ------------------------------------------------------------
 # Repair on scaled parasitics
 # ------------------------------------------------------------
 
@@ -64,7 +171,7 @@ proc slack_summary {label} {
 # extraction still misses setup or hold, and the antenna rounds repair
 # with three iterations each, up to four times.
 proc repair_round {round} {
-  global block setup_margin hold_margin drt_report reports
+  global block dbu setup_margin hold_margin drt_report reports
   global_route -start_incremental
 
   set cells [dict create]
@@ -72,6 +179,11 @@ proc repair_round {round} {
     dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
 
+  # The repeaters are inserted after the snapshot above, so that the
+  # clock nets they split are routed again with the repair's nets.
+  if {$round == 1} {
+    puts "round $round: clock repeaters for far spare flip-flops: [repeat_far_spare_clocks 450]"
+  }
   repair_design
   repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
