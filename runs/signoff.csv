@@ -2,15 +2,15 @@ name,figure,value
 dxe_channel,bench_channel_gbps,29.8751
 dxe_channel,bench_peak_end_ns,14857
 dxe_channel,bench_peak_start_ns,2516
-dxe_channel,cell_area_um2,722844
+dxe_channel,cell_area_um2,722908
 dxe_channel,core_area_um2,2.57893e+06
 dxe_channel,die_area_um2,2.65048e+06
 dxe_channel,excepted_endpoints,0
 dxe_channel,exceptions,7
-dxe_channel,hold_slack_ns,0.020715
+dxe_channel,hold_slack_ns,0.024495
 dxe_channel,period_ns,8.569
-dxe_channel,power_mw,75.9214
-dxe_channel,setup_slack_ns,0.060316
+dxe_channel,power_mw,75.9603
+dxe_channel,setup_slack_ns,0.059165
 dxe_channel,synth_cells,28267
 dxe_channel,timed_endpoints,40511
-dxe_channel,wire_length_um,3.13482e+06
+dxe_channel,wire_length_um,3.13518e+06
