@@ -183,4 +183,5 @@ signoff:
 	$(MAKE) checks checks-layout check-scan-shift-top CHECK_CHANNEL_ODB=$(CHANNEL_BUILD)/6_final.odb \
 	  CHECK_TOP_ODB=$(TOP_BUILD)/6_final.odb XPROP_NETLIST="$(SIGNOFF_NETLISTS)" \
 	  BIST_TAP_NETLIST="$(SIGNOFF_NETLISTS)" || status=1; \
+	$(MAKE) check-drc-macros check-drc-macros-bad || status=1; \
 	exit $$status

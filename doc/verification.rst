@@ -836,3 +836,60 @@ it had failed chains 0, 1, 3 and 5: sixteen spare flip-flops placed at
 floorplan, with their reset tied low, had been stitched into them
 (doc/constraints.rst, section 4.5). The checks that need the top's final
 data were not run on run 016, whose eco stage had not ended.
+
+
+On the top of run 017 with the partition of run 015 (``build/dxe_top_final``
+and ``build/dxe_channel``), ``make checks`` and ``make -k`` of the layout
+checks gave the following (record 017, section 4).
+
+.. table:: Project check results, final data of runs 017 and 015
+
+   ===================== ===================================================
+   Target                Result
+   ===================== ===================================================
+   check-xprop,          pass on both final netlists; their bad cases fail
+   check-bist-tap
+   check-scan-shift      passes on the final partition (8 of 8 chains,
+                         5,515 flip-flops) and, with ``-top``, on the top
+                         (40 chains, 25,504 flip-flops); the bad case fails
+                         after the fix below
+   check-flat-timing     fails: slow setup func -0.237 ns, mbist -1.104 ns,
+                         scan_shift -1.990 ns; fast hold -0.116 ns into
+                         ``u_ch3/u_align.current_dbi[18]`` from its input
+                         port
+   check-clock-tree      slow fails on skew (0.872 ns, insertion 4.982 ns
+                         passes); fast passes (2.656 ns, 0.373 ns)
+   check-physical        partition passes; top fails on spare reach
+                         (311.3 um at (333, 338)); spares 1.88%, decap 3.12%
+   check-ir              fails on VSS (2.142%); VDD 1.114%
+   check-drc-macros      passes: 16,384 off-grid markers, each inside a kit
+                         SRAM; its bad case fails (section 5.12)
+   ===================== ===================================================
+
+The bad case of the scan shift check, ``tests/cases/scan_links_swapped.tcl``,
+followed the first buffer on a flip-flop's output. On the routed partition
+chain 2's 128th flip-flop also drives a fanout buffer, so the case stopped
+there and could not be built (the check's ERROR). It now searches every
+buffer branch, and the check fails it on the placed and the routed
+partition.
+
+5.12 DRC Markers Inside the Kit's SRAMs
+---------------------------------------
+
+At the top, sign-off's DRC reads the kit's 512x64 SRAMs inside the
+partitions as drawn layout, where the partition's own run takes them as the
+kit's black boxes. Its ``metal1_pin_Offgrid`` markers stand in
+``signoff/pending`` as a ``tool:`` item, and ``scripts/check_drc_macros``
+stands in for the rule: it reads the top run's marker file
+(``drc/back.lyrdb``), the partitions' places in the top's DEF and the SRAMs'
+places in the partition's DEF, with the SRAM's size from the kit's LEF, and
+passes when every marker of the rule lies inside one of those SRAMs. A
+missing file, a rule absent from the marker file, an item without a value
+or a placement orientation it does not handle stops it with ERROR. The bad
+case, ``tests/cases/drc_offgrid_in_spine.lyrdb``, adds one marker inside an
+SRAM and one at the die centre in the spine; the check must fail on the
+latter. ``make check-drc-macros`` reads ``build/signoff/dxe_top`` unless
+``CHECK_DRC_MARKERS`` names another run. On run 017 it passed on all 16,384
+markers, 1,024 inside each of the 16 SRAMs, and with ``--rule TM1Fil.c`` it
+failed on all 262 of that rule's markers, which lie at the partitions'
+edges.

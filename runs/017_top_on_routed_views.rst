@@ -169,7 +169,10 @@ partition of run 015; ``make checks``, ``make -k`` of the layout checks):
    check-xprop           pass; its bad case fails
    check-bist-tap        pass; its bad case fails
    check-scan-shift      partition: 8 of 8 chains, 5,515 flip-flops; its
-                         bad case fails (after a fix of the case, below)
+                         bad case fails (after a fix of the case, below);
+                         top: 40 chains, 25,504 flip-flops
+   check-drc-macros      pass: 16,384 off-grid markers, each inside a kit
+                         SRAM; its bad case fails
    check-flat-timing     miss: setup -0.237 ns func, -1.104 ns mbist,
                          -1.990 ns scan_shift (slow); hold -0.116 ns fast
                          into ``u_ch3/u_align.current_dbi[18]``; the bad
@@ -195,7 +198,9 @@ on a flip-flop's output; on the routed partition chain 2's 128th flip-flop
 also drives a fanout buffer, so the case stopped at 128 flip-flops and
 could not be built. It now searches every buffer branch (commit after
 this run) and fails the check as it must on the placed and the routed
-partition. ``check-scan-shift-top`` was not run.
+partition. ``check-scan-shift-top`` passed on this top: 40 chains, 25,504
+of 25,504 scan flip-flops, the partitions' chains taken at their reported
+lengths.
 
 5. Open
 =======
@@ -214,4 +219,4 @@ partition. ``check-scan-shift-top`` was not run.
 - scan_shift reset recovery (-0.648 ns) under the 8.5 ns bound.
 - The next top is built on partition run 018's views (record 018).
 - Own checks: flat skew 0.872 ns slow, IR on VSS 2.142%, top spare reach
-  311.3 um, flat hold at the input ports; ``check-scan-shift-top``.
+  311.3 um, flat hold at the input ports.

@@ -59,7 +59,7 @@ Each figure names the run that made it; the run records are in `runs/`.
 | Coverage | 90% lines and branches | top 99.6% lines, 98.4% branches; partition 100% | bench, 008 |
 | Mutants | 26 of 30, 14 of 20 control | top 28 of 30 and 19 of 20 (010); partition 30 of 30 and 20 of 20, with the stuck-cell SRAM models (008, 011) | bench, 010, 011 |
 | Memory BIST and TAP | pass in simulation on the final netlist | pass on both final netlists (own check, `check-bist-tap`); sign-off's gate-level benches, tap_bist with stuck SRAM cells included, pass on the top's final netlist (24 of 24) | 017 with 015, own check |
-| Scan shift | every chain shifts | partition: 8 of 8 chains, 5,515 of 5,515 flip-flops on the final database (own check, 015); runs 011 and 013 stopped chains 0, 1, 3 and 5 at spare flip-flops with their reset tied low | 015, own check |
+| Scan shift | every chain shifts | partition: 8 of 8 chains, 5,515 of 5,515 flip-flops (own check, 015); top with the partitions: 40 chains, 25,504 of 25,504 flip-flops (own check, `check-scan-shift-top`, 017 with 015); runs 011 and 013 stopped chains 0, 1, 3 and 5 at spare flip-flops with their reset tied low | 015, 017, own check |
 
 ## Sign-off
 
@@ -87,7 +87,8 @@ the DRC reads the kit's 512x64 SRAMs inside the partitions as drawn
 layout, where the partition's run takes them as the kit's black boxes, and
 all 16,384 off-grid markers of `metal1_pin_Offgrid` lie inside those 16
 macros (read from the marker file against the placements, record 017).
-No own check stands in for it yet.
+`make check-drc-macros` stands in for it (doc/verification.rst, section
+5.12) and passes on run 017; its bad case fails.
 
 The project's own short checks cover what the command does not measure,
 each with a bad case that must fail (doc/verification.rst, section 5):
@@ -173,8 +174,6 @@ In the order they are to be taken:
   corner (0.8 allowed), static IR on VSS 2.142% (2% allowed), top spare
   reach 311.3 um at (333, 338), flat hold -0.116 ns at the input ports
   into the partitions (the flat session's input delay reference lies
-  inside another partition); `check-scan-shift-top` on run 017.
-- The `tool:` DRC item: an own check that the off-grid markers lie only
-  inside the kit's SRAMs.
+  inside another partition).
 - Sign-off TM2.c at the partition: the global TopMetal2 density belongs to
   the top's grid and is met only at the top.
