@@ -154,12 +154,20 @@ metal_fill = [
     (67,     [(2.0, 2.0)], 1.0,   0.5,      "srams"),
     (126,    [(7.0, 7.0)], 3.5,   1.5,      "all"),
 ]
+# The routing fill keeps 7 um from the outline. The routed abstract
+# leaves the strip along the edge open to the top's router (6.095 um on
+# the west side), and the top's TopMetal1 reaches about 1 um inside the
+# outline: fill in that strip stood within 0.42 um of the top's wires and
+# 3 um of its TopMetal1 (M2Fil.c to M4Fil.c and TM1Fil.c at the top,
+# run 017).
+routing_edge = 7.0
+routing_inside = pya.Region(die).sized(-grid(routing_edge))
 for layer_number, sizes, space, keep_out, where in metal_fill:
     blocked = shapes_of(layer_number)
     filled = final.find_layer(layer_number, 22)
     if filled is not None:
         blocked.insert(top.shapes(filled))
-    region = inside - blocked.sized(grid(keep_out))
+    region = routing_inside - blocked.sized(grid(keep_out))
     if where == "cells":
         region -= sram_boxes.sized(grid(0.5))
     elif where == "srams":
