@@ -153,11 +153,14 @@ In the order they are to be taken:
 - Top on partition run 018's views: the partition is rebuilt in
   `build/dxe_channel` from this commit (its close stage adds the spare
   clock repeaters), then the top throughout, with the fixes below.
-- Top DRC (run 017, main rules): fill and routing of the top inside the
-  western partitions' outlines (M2Fil.c to M4Fil.c in the 6 um west strip
-  that the routed abstract leaves open, TM1Fil.c where the top's fill keeps
-  1 um from the partition's shapes rather than 3 um from its outline), and
-  TV1.b in the spine's power grid, not yet traced.
+- Top DRC (run 017, main rules): the fill spacing markers (M2Fil.c to
+  M4Fil.c, TM1Fil.c) lie at the western partitions' edges, where the
+  partition's fill stood in the strip that the routed abstract leaves to
+  the top's router and within 3 um of the top's TopMetal1. From commit
+  b5067c2 the partition's routing fill keeps 7 um from its outline; the
+  partition's GDS of run 018 was rebuilt with it, and the DRC of it and of
+  run 017's layout with it had not ended when this was written. TV1.b in
+  the spine's power grid is not yet traced.
 - Top mbist: the log macros' port B reads (-1.180 ns). The tree's copy of
   each port B clock mux is fed from the end of a delay chain, so port B
   takes core_clk 0.7 ns after the `b_dout` registers, and the SRAM takes
