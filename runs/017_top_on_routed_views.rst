@@ -120,8 +120,10 @@ partitions: the top's TopMetal1 fill keeps 1 um from the bounding box of
 the partition's shapes, which starts about 2 um inside its outline, and
 the Metal2 to Metal4 markers lie in the strip from 1 to 6 um inside the
 outline, which the routed abstract leaves open to the top's router and
-where the partition has fill. TV1.b lies in the top's power grid in the
-spine and was not traced.
+where the partition has fill. The TV1.b markers are pairs of TopVia1 cuts
+0.18 um apart, 6 um off the west and east edges of ``u_log3``'s macro
+(x 3531.3 and 4228.6 um, y 1606 and 1629 um), in the power grid; they
+were not traced to the grid stage.
 
 .. table:: Top sign-off figures, run 017 (run 014 for comparison)
 
@@ -208,7 +210,7 @@ lengths.
 - The top's DRC: keep the top's fill and routing out of the partitions'
   outlines on every layer but TopMetal2 (an abstract that blocks the west
   strip, and fill kept from the outline by each layer's filler spacing,
-  3 um on TopMetal1), and trace TV1.b in the spine's power grid.
+  3 um on TopMetal1), and trace TV1.b beside ``u_log3`` in the power grid.
 - The mbist read of the log macros: feed the tree's copy of each port B
   clock mux as the original is fed, aim port B ahead of the
   ``b_dout`` registers by the read path's need, and buffer ``B_DOUT`` at

@@ -159,8 +159,10 @@ In the order they are to be taken:
   the top's router and within 3 um of the top's TopMetal1. From commit
   b5067c2 the partition's routing fill keeps 7 um from its outline; the
   partition's GDS of run 018 was rebuilt with it, and the DRC of it and of
-  run 017's layout with it had not ended when this was written. TV1.b in
-  the spine's power grid is not yet traced.
+  run 017's layout with it had not ended when this was written. TV1.b:
+  pairs of TopVia1 cuts 0.18 um apart in the power grid beside u_log3's
+  macro, apparently from two via arrays at one crossing, not yet traced to the grid
+  stage.
 - Top mbist: the log macros' port B reads (-1.180 ns). The tree's copy of
   each port B clock mux is fed from the end of a delay chain, so port B
   takes core_clk 0.7 ns after the `b_dout` registers, and the SRAM takes
