@@ -118,3 +118,8 @@ final database; their figures in the README are run 015's.
 - The own physical and scan shift checks on this final database.
 - The TopMetal2 density, which the partition cannot meet without the top's
   grid (pending row ``dxe_channel:drc:rule/TM2.c``).
+- After this run the partition's GDS stage keeps the routing fill 7 um
+  from the outline (commit b5067c2, for the top's fill spacing markers of
+  run 017), and this partition's GDS was rebuilt with it in
+  ``build/dxe_channel``; the sign-off above is of the GDS before that
+  change. A DRC run of the rebuilt GDS (``--only drc``) was started.
