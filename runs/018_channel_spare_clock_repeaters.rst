@@ -122,4 +122,6 @@ final database; their figures in the README are run 015's.
   from the outline (commit b5067c2, for the top's fill spacing markers of
   run 017), and this partition's GDS was rebuilt with it in
   ``build/dxe_channel``; the sign-off above is of the GDS before that
-  change. A DRC run of the rebuilt GDS (``--only drc``) was started.
+  change. The DRC of the rebuilt GDS (``signoff run signoff/dxe_channel.toml
+  --only drc -j 4 --out build/signoff_channel_drc_fill``, 3,048 s) read as
+  the whole run's: 3 of 4 items pass, TM2.c open (pending).

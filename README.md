@@ -158,8 +158,9 @@ In the order they are to be taken:
   partition's fill stood in the strip that the routed abstract leaves to
   the top's router and within 3 um of the top's TopMetal1. From commit
   b5067c2 the partition's routing fill keeps 7 um from its outline; the
-  partition's GDS of run 018 was rebuilt with it, and the DRC of it and of
-  run 017's layout with it had not ended when this was written. TV1.b:
+  partition's GDS of run 018 was rebuilt with it, and its DRC reads as
+  before (TM2.c alone, `--only drc`, record 018); the DRC of run 017's
+  layout with it had not ended when this was written. TV1.b:
   pairs of TopVia1 cuts 0.18 um apart in the power grid beside u_log3's
   macro, apparently from two via arrays at one crossing, not yet traced to the grid
   stage.
