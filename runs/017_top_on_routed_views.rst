@@ -207,10 +207,8 @@ lengths.
 5. Open
 =======
 
-- The top's DRC: keep the top's fill and routing out of the partitions'
-  outlines on every layer but TopMetal2 (an abstract that blocks the west
-  strip, and fill kept from the outline by each layer's filler spacing,
-  3 um on TopMetal1), and trace TV1.b beside ``u_log3`` in the power grid.
+- The top's DRC: trace TV1.b beside ``u_log3`` in the power grid. The fill
+  rules are met since commit b5067c2 (below).
 - The mbist read of the log macros: feed the tree's copy of each port B
   clock mux as the original is fed, aim port B ahead of the
   ``b_dout`` registers by the read path's need, and buffer ``B_DOUT`` at
@@ -222,3 +220,32 @@ lengths.
 - The next top is built on partition run 018's views (record 018).
 - Own checks: flat skew 0.872 ns slow, IR on VSS 2.142%, top spare reach
   311.3 um, flat hold at the input ports.
+
+6. Fill Keep-Out
+================
+
+After this run the partition's GDS stage keeps its routing fill 7 um from
+the outline (commit b5067c2): the markers of M2Fil.c to M4Fil.c lay in the
+strip that the routed abstract leaves to the top's router, where the
+partition's fill began at 2.21 um (Metal2 to Metal5) and 3.75 um
+(TopMetal1) from the outline, read from the partition's GDS. The
+partition's GDS of run 018 was rebuilt with it (fill from 7.21 and
+8.75 um), and this run's top GDS was written again from the same DEF with
+that partition GDS (``build/dxe_top_017f``, the top's ``gds.py`` by hand).
+Its DRC (``signoff run signoff/dxe_top.toml --only drc -D
+build=build/dxe_top_017f -D channel=build/dxe_channel -D
+views=build/dxe_channel/final_views -j 8``, 6,254 s) broke two rules:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 9 items passed, 6254 s
+     fail pending/rule/TM1Fil.c: nothing fails under the pending row dxe_top:drc:rule/TM1Fil.c: remove the row
+     (the same for M4Fil.c, M3Fil.c and M2Fil.c)
+     fail rule/TV1.b: 10 markers, as in the whole run
+     fail rule/metal1_pin_Offgrid: 16384 markers, as in the whole run
+
+The four fill rows were then removed. ``check-drc-macros`` on this run's
+marker file passed: every off-grid marker lies inside a kit SRAM. This
+layout mixes the top of run 017, built on run 015's views, with the
+partition GDS of run 018, whose abstract is the same file; it served the
+DRC alone.

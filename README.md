@@ -24,8 +24,9 @@ checks pass, setup +0.059 ns and hold +0.024 ns in every mode, clock slew
 layer. The top of run 017, built throughout on the routed views of
 partition run 015, had its first whole run: `SIGNOFF FAIL`, 24 checks
 passing, the DRC failing on 6 rules found there first (fill spacing at the
-western partitions' edges, TopVia1 spacing in the spine, and off-grid pins
-inside the kit's SRAMs, a `tool:` item) and the clocks check only on a
+western partitions' edges, met since by the partition's fill keep-out;
+TopVia1 spacing in the spine; and off-grid pins inside the kit's SRAMs, a
+`tool:` item) and the clocks check only on a
 pending row that no longer failed. Its misses are setup in
 func (-0.524 ns, the TAP bridge's fail-map line select), in mbist
 (-1.180 ns, the log macros' port B reads) and in scan_shift (reset
@@ -55,7 +56,7 @@ Each figure names the run that made it; the run records are in `runs/`.
 | Decap | 3% of cell area | partition 3.31% (015), top 3.12% (017), final databases | 015, 017, own check |
 | Static IR drop | 2% at 1.25 x workload power | both final levels at 1.25x (own check): VDD 1.114%, VSS 2.142%, a miss (run 014: 1.584%); sign-off at the workload: partition 0.116% (018), top 0.750% (017, within its 1% share) | 018, 017, own check |
 | Power | | partition 75.96 mW at the workload (018); top 323.49 mW with each partition at run 015's 75.92 mW (017) | 018, 017 |
-| DRC, LVS, antenna | zero errors | partition: LVS, routing and antenna clean, DRC clean but for the global TopMetal2 density (the top's layer) (018); top: routing and antenna clean, LVS of the top clean (the partition inside counts once its own run passes; it is OPEN), DRC on the main rules: 6 rules broken (fill spacing at the western partitions' edges, TopVia1 spacing, off-grid pins inside the kit's SRAMs) | 018, 017 |
+| DRC, LVS, antenna | zero errors | partition: LVS, routing and antenna clean, DRC clean but for the global TopMetal2 density (the top's layer) (018); top: routing and antenna clean, LVS of the top clean (the partition inside counts once its own run passes; it is OPEN), DRC on the main rules: 6 rules broken (fill spacing at the western partitions' edges, met since with the partition's fill keep-out, `--only drc`; TopVia1 spacing; off-grid pins inside the kit's SRAMs, a `tool:` item) | 018, 017 |
 | Coverage | 90% lines and branches | top 99.6% lines, 98.4% branches; partition 100% | bench, 008 |
 | Mutants | 26 of 30, 14 of 20 control | top 28 of 30 and 19 of 20 (010); partition 30 of 30 and 20 of 20, with the stuck-cell SRAM models (008, 011) | bench, 010, 011 |
 | Memory BIST and TAP | pass in simulation on the final netlist | pass on both final netlists (own check, `check-bist-tap`); sign-off's gate-level benches, tap_bist with stuck SRAM cells included, pass on the top's final netlist (24 of 24) | 017 with 015, own check |
@@ -153,17 +154,13 @@ In the order they are to be taken:
 - Top on partition run 018's views: the partition is rebuilt in
   `build/dxe_channel` from this commit (its close stage adds the spare
   clock repeaters), then the top throughout, with the fixes below.
-- Top DRC (run 017, main rules): the fill spacing markers (M2Fil.c to
-  M4Fil.c, TM1Fil.c) lie at the western partitions' edges, where the
-  partition's fill stood in the strip that the routed abstract leaves to
-  the top's router and within 3 um of the top's TopMetal1. From commit
-  b5067c2 the partition's routing fill keeps 7 um from its outline; the
-  partition's GDS of run 018 was rebuilt with it, and its DRC reads as
-  before (TM2.c alone, `--only drc`, record 018); the DRC of run 017's
-  layout with it had not ended when this was written. TV1.b:
-  pairs of TopVia1 cuts 0.18 um apart in the power grid beside u_log3's
-  macro, apparently from two via arrays at one crossing, not yet traced to the grid
-  stage.
+- Top DRC (run 017, main rules): TV1.b, pairs of TopVia1 cuts 0.18 um
+  apart in the power grid beside u_log3's macro, apparently from two via
+  arrays at one crossing, not yet traced to the grid stage. The fill
+  spacing rules (M2Fil.c to M4Fil.c, TM1Fil.c) at the western partitions'
+  edges are met from commit b5067c2, whose partition fill keeps 7 um from
+  the outline: the DRC of run 017's layout with the rebuilt partition GDS
+  (`--only drc`) found none of them (record 017).
 - Top mbist: the log macros' port B reads (-1.180 ns). The tree's copy of
   each port B clock mux is fed from the end of a delay chain, so port B
   takes core_clk 0.7 ns after the `b_dout` registers, and the SRAM takes
