@@ -37,5 +37,19 @@ uncertainty_ns = [0.05, 1.2]
 top_layer        = "Metal5"
 top_supply_layer = "TopMetal1"
 
-[decks]
-density = true
+# Fill density is judged in the top's GDS, which holds the four
+# partitions as drawn: TopMetal2 over a partition is the top's layer.
+
+# ------------------------------------------------------------
+# Outline, frozen with the RTL
+# ------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 2651000               # 1992.00 x 1330.56 um, 52% utilization
+
+[[goal]]
+figure = "die_aspect"
+value  = "die_width_um / die_height_um"
+min    = 1.49                  # 3:2
+max    = 1.51

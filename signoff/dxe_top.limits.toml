@@ -98,5 +98,15 @@ density = true
 # ------------------------------------------------------------
 
 [[goal]]
+figure = "die_area_um2"
+max    = 14800000              # 4711.68 x 3141.12 um, from the partitions' outline
+
+[[goal]]
+figure = "die_aspect"
+value  = "die_width_um / die_height_um"
+min    = 1.49                  # 3:2
+max    = 1.51
+
+[[goal]]
 figure = "bench_channel_gbps"  # lowest channel over the back-to-back read window
 min    = 29.87                 # 256 bits in 8.569 ns is 29.875 Gb/s
