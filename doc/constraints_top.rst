@@ -52,7 +52,8 @@ The case analysis of each mode is given in the following table.
    ============ ========== ========== ==================== ====================================
    func         0 (free)   0          0 (host_clk)         functional operation
    mbist        0 (free)   0          1 (core_clk)         memory BIST at the core clock
-   scan_shift   1          1          0 (host_clk)         scan shift at 25 MHz
+   scan_shift   1          1          0 (host_clk)         scan shift at 25 MHz, with
+                                                           ``core_rst_n`` and ``host_rst_n`` at 1
    ============ ========== ========== ==================== ====================================
 
 The log clock mux select is the ``S`` pin of the sg13g2_mux2_2 cell in the
@@ -112,16 +113,23 @@ and end on registers that stay on ``host_clk`` in every mode (section 8).
 ``tdo`` is launched on the falling edge of ``tck`` and captured
 outside on the rising edge, which leaves 4 ns less the setup uncertainty
 from the falling edge to the port. The resets have no budget of their own,
-because each is bounded from the port by a maximum delay (section 5), in
-every mode. In ``scan_shift``, ``scan_mode`` takes ``core_rst_n`` and
-``host_rst_n`` past their synchronizers straight to the registers, so the
-bound covers the whole reset tree of about 3,300 registers (run 012:
-recovery -4.18 ns). Two other forms were tried on run 012's database and
-set aside: a shift budget of 16 ns with no bound failed recovery by 16.6 ns
-at the ``tck`` registers that ``core_rst_n`` also resets, under the
-``core_clk`` to ``tck`` bound, and no budget with no bound failed
-sign-off's ``sdc`` check, which wants 40% of the period on every port
-without a bound.
+because each is bounded from the port by a maximum delay (section 5) in
+func and mbist. In ``scan_shift``, ``scan_mode`` takes ``core_rst_n`` and
+``host_rst_n`` past their synchronizers straight to about 3,300 registers.
+The tester holds both resets high from the start of a load to the end of
+its unload, as the scan shift simulation does, and may pulse them only in
+capture cycles with ``scan_en`` low, which no mode here times. The
+``scan_shift`` constraints therefore hold them at 1 by case analysis, and
+the reset trees carry no transition in shift. Up to run 017 the 8.5 ns
+bound was applied in ``scan_shift`` too. It timed the whole reset tree
+from a port arrival at the registers' mean clock arrival, which left the
+tree about 4.3 ns (run 017: recovery -0.648 ns at 1,646 registers, setup
+-0.416 ns into ``u_ch1/core_rst_n``). Two other forms were tried on run
+012's database and set aside: a shift budget of 16 ns with no bound failed
+recovery by 16.6 ns at the ``tck`` registers that ``core_rst_n`` also
+resets, under the ``core_clk`` to ``tck`` bound, and no budget with no
+bound failed sign-off's ``sdc`` check, which wants 40% of the period on
+every port without a bound.
 
 Every input except the clocks is driven by sg13g2_buf_4 and the clock ports
 by sg13g2_buf_8. Every output drives 20 fF. Cell and net delays are derated
@@ -157,6 +165,8 @@ listed in the following table.
                                                             and the drain is stopped
    log clock mux select         case analysis               section 3
    ``scan_en``, ``scan_mode``   case analysis               section 3
+   ``core_rst_n``,              case analysis (scan_shift)  held high by the tester through shift,
+   ``host_rst_n``                                           section 4
    ============================ =========================== ==========================================
 
 Every maximum delay is set with ``-ignore_clock_latency``, so it bounds the

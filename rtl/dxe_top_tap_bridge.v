@@ -36,7 +36,9 @@ module dxe_top_tap_bridge (
 
   reg  [2:0]   request_seen;
   reg          snap_pending;
+  reg          snap_load;
   reg  [3:0]   snap_select;
+  reg  [16:0]  fmap_selected;
   reg  [127:0] snapshot_next;
 
   wire [2:0]   request_sync;
@@ -84,10 +86,12 @@ module dxe_top_tap_bridge (
   always @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       snap_pending <= 1'b0;
+      snap_load    <= 1'b0;
       snap_select  <= 4'd0;
       fmap_line    <= 6'd0;
     end else begin
       snap_pending <= request_event[0];
+      snap_load    <= snap_pending;
       if (request_event[0]) begin
         snap_select <= snap_ir;
         fmap_line   <= snap_line;
@@ -95,11 +99,22 @@ module dxe_top_tap_bridge (
     end
   end
 
+  // The 64:1 line select is registered on the ungated clock, because in
+  // one cycle with the snapshot mux it failed setup (run 017). The snapshot
+  // and its acknowledge follow one edge later.
+  always @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fmap_selected <= 17'd0;
+    end else begin
+      fmap_selected <= fmap_value;
+    end
+  end
+
   always @(*) begin
     snapshot_next = 128'd0;
     case (snap_select)
       IR_BIST_STATUS: snapshot_next[22:0] = bist_status;
-      IR_FMAP_READ:   snapshot_next[16:0] = fmap_value;
+      IR_FMAP_READ:   snapshot_next[16:0] = fmap_selected;
       IR_STATUS:      snapshot_next[73:0] = {occupancy, drop_count};
       IR_COMPARED:    snapshot_next       = compared;
       default:        snapshot_next       = 128'd0;
@@ -108,7 +123,7 @@ module dxe_top_tap_bridge (
 
   dxe_clock_gate u_snapshot_gate (
     .clk         (core_clk),
-    .enable      (snap_pending),
+    .enable      (snap_load),
     .test_enable (scan_mode),
     .gclk        (snapshot_clk)
   );
@@ -126,7 +141,7 @@ module dxe_top_tap_bridge (
     if (!rst_n) begin
       snap_ack <= 1'b0;
     end else begin
-      snap_ack <= snap_ack ^ snap_pending;
+      snap_ack <= snap_ack ^ snap_load;
     end
   end
 

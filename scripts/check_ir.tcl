@@ -46,7 +46,8 @@ proc reported {file item} {
   return $value
 }
 
-set inputs [concat [list $database $::env(SDC)] $::env(LIBS)]
+set tech_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+set inputs [concat [list $database $::env(SDC) $tech_lef] $::env(LIBS)]
 foreach name {SPEF ACTIVITY VSRC CHANNEL_REPORT} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     lappend inputs $::env($name)
@@ -219,6 +220,49 @@ foreach rail $rails {
   close $file
   figure ${rail}_sources [llength $sources]
 }
+
+# ------------------------------------------------------------
+# Grid resistance
+# ------------------------------------------------------------
+
+# setRC.tcl fits the layer values to signal wires for timing, with
+# Metal1 at ten times its sheet resistance and the vias at a tenth of
+# theirs. The flow's databases keep them and PSM reads them, so the
+# grid is given the tech LEF's sheet and cut resistances again.
+set handle [open $tech_lef]
+set lef_ohms {}
+set lef_layer ""
+foreach line [split [read $handle] \n] {
+  set line [regsub {#.*} $line ""]
+  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+    set lef_layer $name
+  } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $lef_layer} {
+    set lef_layer ""
+  } elseif {$lef_layer ne "" && [regexp {^\s*RESISTANCE\s+(?:RPERSQ\s+)?(\S+)\s*;} $line -> ohms]} {
+    dict set lef_ohms $lef_layer $ohms
+  }
+}
+close $handle
+
+# set_layer_rc takes kilohms per micron of the layer's default width.
+foreach layer [[ord::get_db_tech] getLayers] {
+  set type [$layer getType]
+  if {$type ne "ROUTING" && $type ne "CUT"} continue
+  set name [$layer getName]
+  if {![dict exists $lef_ohms $name]} {
+    finish ERROR "no resistance for $name in $tech_lef"
+  }
+  set ohms [dict get $lef_ohms $name]
+  if {$type eq "CUT"} {
+    set_layer_rc -via $name -resistance [expr {$ohms / 1000.0}]
+  } else {
+    set_layer_rc -layer $name -resistance [expr {$ohms / ([$layer getWidth] / double($dbu)) / 1000.0}]
+  }
+  if {abs([$layer getResistance] - $ohms) > 0.001 * $ohms} {
+    finish ERROR [format "$name keeps %.4g ohms, not the tech LEF's %s" [$layer getResistance] $ohms]
+  }
+}
+figure grid_ohms [format "tech LEF, Metal1 %s per square, Via1 %s" [dict get $lef_ohms Metal1] [dict get $lef_ohms Via1]]
 
 # ------------------------------------------------------------
 # Analysis

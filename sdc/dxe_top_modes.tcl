@@ -80,6 +80,13 @@ if {$top_mode eq "scan_shift"} {
   # synchronizers and enables every clock gate
   set_case_analysis 1 [get_ports scan_mode]
 
+  # The tester holds core_rst_n and host_rst_n high from the start of
+  # a load to the end of its unload, and pulses them, if at all, only
+  # in capture cycles with scan_en low. The reset trees then carry no
+  # transition in shift. The 8.5 ns bound from each port stands in func
+  # and mbist.
+  set_case_analysis 1 [get_ports {core_rst_n host_rst_n}]
+
   # Port B stays on host_clk in shift, so that the two host_clk chains
   # never see core_clk. The mux select must be held low while scan_mode
   # is high.
@@ -90,7 +97,11 @@ if {$top_mode eq "scan_shift"} {
 # Drivers, loads and derates
 # ------------------------------------------------------------
 
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {core_clk host_clk tck}]
+# The timing views are written without the clock drivers, because
+# write_timing_model would fold their delay into every arc.
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {core_clk host_clk tck}]
+}
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
 set_load 0.020 [all_outputs]
 

@@ -183,6 +183,59 @@ repeat_far_sinks
 set ::clock_tree_built 1
 read_top_sdc
 estimate_parasitics -placement
+source flow/dxe_top/clock_report.tcl
+
+# ------------------------------------------------------------
+# Partition clock latency
+# ------------------------------------------------------------
+
+# The builder drives the partitions' clock pins early by the maximum
+# clock tree path of their view, which puts their latest registers in
+# step with the top flops' mean. The partition's own registers spread
+# 0.31 ns below that (partition run 018), and routing put the top flops
+# another 0.2 ns later against the partition pins (run 017: top flops
+# 4.40 to 4.98 ns, partition registers 4.11 to 4.49 ns, flat skew
+# 0.872 ns). Each partition pin gets repeaters ahead of it until its
+# latest registers lie 0.35 ns after the top flops' mean.
+proc top_flop_mean {} {
+  sta::worst_slack_cmd max
+  lassign [::clock_arrival::measure core_clk] name pins means
+  if {![dict exists $means slow]} { error "partition clock latency: no slow core_clk mean at the top flops" }
+  return [sta::time_sta_ui [dict get $means slow]]
+}
+
+proc delay_partition_clocks {lag} {
+  global block build
+  set paths  [partition_insertion slow]
+  set report [open $build/reports/cts_partition_delay.txt w]
+  set added 0
+  foreach partition {u_ch0 u_ch1 u_ch2 u_ch3} {
+    set inst [$block findInst $partition]
+    if {$inst eq "NULL"} { error "partition clock latency: no $partition" }
+    set pin_name "$partition/core_clk"
+    for {set count 0} {$count < 8} {incr count} {
+      set mean   [top_flop_mean]
+      set latest [expr {[sta::time_sta_ui [pin_arrival [sta::find_pin $pin_name] slow max]] + [dict get $paths max]}]
+      set short  [expr {$mean + $lag - $latest}]
+      puts $report [format "%s: top flops' mean %.3f ns, latest registers %.3f ns, short by %.3f ns" \
+        $partition $mean $latest $short]
+      if {$short < 0.06} break
+      set iterm [$inst findITerm core_clk]
+      lassign [$iterm getAvgXY] found x y
+      set name "clkdelay_${partition}_$count"
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [[$iterm getNet] getName] \
+        -load_pins [list [sta::find_pin $pin_name]] \
+        -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
+        -buffer_name $name -net_name "${name}_net"
+      estimate_parasitics -placement
+      incr added
+    }
+  }
+  puts $report "repeaters added ahead of the partition clock pins: $added"
+  close $report
+  puts [read [open $build/reports/cts_partition_delay.txt]]
+}
+delay_partition_clocks 0.35
 
 # ------------------------------------------------------------
 # Port B clock of the log macros in memory BIST
@@ -193,10 +246,18 @@ estimate_parasitics -placement
 # chain, so port B took core_clk 3.5 ns after the BIST bus registers
 # that drive its BIST pins (mbist hold -2.97 ns, run 012). A1 of every
 # copy of the mux is fed instead from the core_clk tree buffer within
-# 400 um (else 900 um) whose arrival is latest while the macro gets its clock
-# 0.25 ns ahead of the BIST registers' mean, and the chain left without
-# loads is removed. Func and scan_shift hold the mux at A0 (host_clk),
-# so this changes only mbist.
+# 400 um (else 700 um) whose arrival is latest in time for its target,
+# and the chain left without loads is removed. Func and scan_shift hold
+# the mux at A0 (host_clk), so this changes only mbist.
+#
+# The copy that clocks the macro aims port B 0.25 ns ahead of the BIST
+# registers' mean, and a copy that clocks only registers (the b_dout
+# capture registers among them) aims them at that mean. The delay after
+# each copy is counted from its A0 input, mux included: in run 017 it
+# was counted from the output of whichever copy gave the least, which
+# left the mux (0.51 ns into a long wire) out, and port B took core_clk
+# 0.7 ns after the b_dout registers (mbist -1.180 ns, with the read
+# data's 6.94 ns from B_CLK at the slow corner).
 proc slow_clock_time {pin clock side} {
   set vertex [lindex [$pin vertices] 0]
   set times {}
@@ -206,6 +267,27 @@ proc slow_clock_time {pin clock side} {
   }
   if {![llength $times]} { return "" }
   return [sta::time_sta_ui [tcl::mathfunc::$side {*}$times]]
+}
+
+# sink pins below a clock net, through the tree's buffers
+proc clock_sinks {driver} {
+  set sinks {}
+  set pending [list [$driver getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {![$master isBlock] && [regexp {^sg13g2_buf_} [$master getName]]} {
+        lappend pending [[[$iterm getInst] findITerm X] getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
 }
 
 proc feed_port_b_clocks {cluster_size} {
@@ -248,21 +330,38 @@ proc feed_port_b_clocks {cluster_size} {
       if {[regexp "^(clone_\\d+_)?${log}\\.u_b_clk_mux\\.u_cell\$" [$inst getName]]} { lappend muxes $inst }
     }
     if {![llength $muxes]} { error "port B feed: no clock mux for $macro" }
-    # host_clk from the mux output to the macro stands for the part of
-    # the tree after the mux
-    set at_macro [slow_clock_time [sta::find_pin $macro/B_CLK] host_clk max]
-    set after 1e9
-    foreach mux $muxes {
-      set time [slow_clock_time [sta::find_pin "[$mux getName]/X"] host_clk max]
-      if {$time ne "" && $at_macro ne ""} { set after [expr {min($after, $at_macro - $time)}] }
-    }
-    if {$after > 1e8} { error "port B feed: no host_clk arrival at $macro/B_CLK through its mux" }
-    set target [expr {$bist_mean - 0.25 - $after - 0.5}]
     set old_time [slow_clock_time [sta::find_pin "[[lindex $muxes 0] getName]/A1"] core_clk max]
     # each copy of the mux from the nearest ring of buffers that has one
     # in time: 400 um, then 700
     set chosen {}
+    set targets {}
     foreach mux $muxes {
+      # host_clk from A0 to the copy's sinks stands for the part of the
+      # tree after the mux
+      set at_mux [slow_clock_time [sta::find_pin "[$mux getName]/A0"] host_clk max]
+      if {$at_mux eq ""} { error "port B feed: no host_clk arrival at [$mux getName]/A0" }
+      set sinks [clock_sinks [$mux findITerm X]]
+      set macro_pin ""
+      set register_times {}
+      foreach sink $sinks {
+        set name "[[$sink getInst] getName]/[[$sink getMTerm] getName]"
+        if {$name eq "$macro/B_CLK"} { set macro_pin $name; continue }
+        if {[[[$sink getInst] getMaster] isBlock]} continue
+        set time [slow_clock_time [sta::find_pin $name] host_clk max]
+        if {$time ne ""} { lappend register_times $time }
+      }
+      if {$macro_pin ne ""} {
+        set after [expr {[slow_clock_time [sta::find_pin $macro_pin] host_clk max] - $at_mux}]
+        set target [expr {$bist_mean - 0.25 - $after}]
+        set aim "macro"
+      } elseif {[llength $register_times]} {
+        set after [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times] - $at_mux}]
+        set target [expr {$bist_mean - $after}]
+        set aim "[llength $register_times] registers"
+      } else {
+        error "port B feed: [$mux getName] reaches neither $macro/B_CLK nor a register"
+      }
+      lappend targets [format "%s to the %s, after the mux %.3f, target %.3f" [$mux getName] $aim $after $target]
       lassign [$mux getLocation] mx my
       set best ""
       foreach reach {400.0 700.0} {
@@ -284,8 +383,8 @@ proc feed_port_b_clocks {cluster_size} {
       lappend chosen [format "%s from %s at %.3f ns" [$mux getName] [[lindex $best 3] getName] [lindex $best 0]]
       incr fed
     }
-    puts $feed_report [format "%s: A1 at %.3f ns (target %.3f, after the mux %.3f); %s" \
-      $macro $old_time $target $after [join $chosen "; "]]
+    puts $feed_report [format "%s: A1 at %.3f ns; %s; %s" \
+      $macro $old_time [join $targets "; "] [join $chosen "; "]]
   }
 
   # tree buffers left driving nothing
@@ -313,7 +412,6 @@ feed_port_b_clocks $cluster_size
 puts [read [open $build/reports/cts_port_b_feed.txt]]
 estimate_parasitics -placement
 
-source flow/dxe_top/clock_report.tcl
 write_clock_report $build/reports/cts_clock_pre_repair.txt
 
 utl::teeFileBegin $build/reports/cts_pre_repair.txt

@@ -58,7 +58,12 @@ add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 # VDD!, VDDARRAY! and VSS! run north to south on Metal4. Metal5 straps
 # cross them and reach the top's TopMetal1 above. Metal5 is the only
 # signal layer over the macros, so the straps take a sixth of it.
-define_pdn_grid -name log -macro -cells $sram_log -grid_over_boundary
+#
+# The straps span the supply pins alone. Drawn over the macro boundary,
+# they put a TopVia1 array on a TopMetal1 strap that straddled the edge,
+# 0.18 um from the top's stack on a Metal1 rail beside the halo (TV1.b,
+# u_log3 in run 017).
+define_pdn_grid -name log -macro -cells $sram_log -grid_over_pg_pins
 add_pdn_stripe  -grid log -layer Metal5 -width 2.0 -pitch 24.0 -offset 6.0
 add_pdn_connect -grid log -layers {Metal4 Metal5}
 add_pdn_connect -grid log -layers {Metal5 TopMetal1}

@@ -26,6 +26,80 @@ set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_slgcp_1 */sg13g2_sighold *
 global_placement -density 0.60 -timing_driven -routability_driven
 
 # ------------------------------------------------------------
+# Log read data registers
+# ------------------------------------------------------------
+
+# Each b_dout register is moved under its macro's B_DOUT pin, just past
+# the halo. The read data leaves the macro 6.94 ns after B_CLK at the
+# slow corner, and timing-driven placement had put these registers
+# where their loads are, 1.6 ns of repeaters away (mbist -1.180 ns and
+# 80 fF on B_DOUT against 64, run 017). The placer's repair buffers
+# between the pin and the register are removed first.
+proc read_data_path {pin} {
+  set buffers {}
+  set net [$pin getNet]
+  while 1 {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+    }
+    if {[llength $loads] != 1} {
+      error "[[$pin getInst] getName]/[[$pin getMTerm] getName] reaches [llength $loads] loads on [$net getName]"
+    }
+    set load [lindex $loads 0]
+    if {![regexp {^sg13g2_buf_} [[$load getMaster] getName]]} break
+    lappend buffers [$load getName]
+    set net [[$load findITerm X] getNet]
+  }
+  if {![string match "*b_dout*" [$load getName]]} {
+    error "[[$pin getInst] getName]/[[$pin getMTerm] getName] reaches [$load getName], not its read data register"
+  }
+  return [list $buffers [$load getName]]
+}
+
+set log_macros [lmap cell [get_cells -hierarchical *u_log?.u_macro] {$block findInst [get_full_name $cell]}]
+set placer_buffers {}
+foreach macro $log_macros {
+  for {set bit 0} {$bit < 32} {incr bit} {
+    set pin [$macro findITerm "B_DOUT\[$bit\]"]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+      error "[$macro getName]/B_DOUT\[$bit\] is not connected"
+    }
+    lappend placer_buffers {*}[lindex [read_data_path $pin] 0]
+  }
+}
+if {[llength $placer_buffers]} {
+  remove_buffers {*}$placer_buffers
+}
+puts "repair buffers removed from the log read data: [llength $placer_buffers]"
+
+set moved 0
+foreach macro $log_macros {
+  set box [$macro getBBox]
+  for {set bit 0} {$bit < 32} {incr bit} {
+    set pin [$macro findITerm "B_DOUT\[$bit\]"]
+    lassign [read_data_path $pin] buffers name
+    if {[llength $buffers]} {
+      error "[$macro getName]/B_DOUT\[$bit\] still passes [join $buffers {, }]"
+    }
+    set register [$block findInst $name]
+    lassign [$pin getAvgXY] found px py
+    if {$py - [$box yMin] < [$box yMax] - $py} {
+      set y [expr {[$box yMin] - round(10.0 * $dbu)}]
+    } else {
+      set y [expr {[$box yMax] + round(10.0 * $dbu)}]
+    }
+    $register setLocation [expr {$px - [[$register getMaster] getWidth] / 2}] $y
+    $register setPlacementStatus PLACED
+    incr moved
+  }
+}
+if {$moved != 128} {
+  error "moved $moved read data registers, expected 128"
+}
+puts "log read data registers placed at their macro pins: $moved"
+
+# ------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------
 
@@ -188,9 +262,28 @@ foreach name $logic {
   if {!$covered} { lappend seeds [list $x $y] }
 }
 
+# The rows are seeded too, every 40 um along them, because the tree,
+# port and repair buffers of the margins come after this stage (run
+# 017: a cell 311 um from the nearest group at (333, 338)).
+set logic_seeds [llength $seeds]
+set step [expr {round(40.0 * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  for {set x [expr {[$box xMin] + $step / 2}]} {$x < [$box xMax]} {incr x $step} {
+    set y [$box yMin]
+    set covered 0
+    foreach seed $seeds {
+      lassign $seed sx sy
+      if {hypot($x - $sx, $y - $sy) <= $reach} { set covered 1; break }
+    }
+    if {!$covered} { lappend seeds [list $x $y] }
+  }
+}
+puts "spare groups: $logic_seeds at the logic, [expr {[llength $seeds] - $logic_seeds}] more along the rows"
+
 set instance_count [llength [$block getInsts]]
 set spare_count    [expr {int(ceil(0.019 * $instance_count / (1 - 0.019)))}]
-set group_size     [expr {int(ceil(double($spare_count) / [llength $seeds]))}]
+set group_size     [expr {max(4, int(ceil(double($spare_count) / [llength $seeds])))}]
 set tie_master     [[ord::get_db] findMaster sg13g2_tielo]
 
 set group 0

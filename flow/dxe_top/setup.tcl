@@ -267,23 +267,26 @@ proc repair_in_mbist {args} {
   if {$status} { error "mbist repair: $message" }
 }
 
-# Setup repair as scan_shift times the resets: scan_mode at 1 bypasses
-# the reset synchronizers, so each reset port drives its tree directly
-# under the 8.5 ns bound. Its input delay counts from the core_clk
-# registers' mean clock arrival (4.2 ns in run 014), which leaves the
-# tree about 4.3 ns. The func constraints hold scan_mode at 0, so the
-# flow never saw these paths, and the tree took 7.2 ns (run 014).
+# Setup repair as scan_shift times the design: scan_mode and scan_en at
+# 1, and core_rst_n and host_rst_n held high, as the tester holds them
+# through shift. Up to run 017 the resets drove their trees under the
+# 8.5 ns bound here, which left each tree about 4.3 ns (run 014: 7.2 ns
+# taken, run 017: recovery -0.648 ns); the shift constraints now hold
+# them at 1 instead (doc/constraints_top.rst, section 4).
 proc with_shift_resets {script} {
   set scan_mode [get_ports scan_mode]
   set scan_en   [get_ports scan_en]
+  set resets    [get_ports {core_rst_n host_rst_n}]
   unset_case_analysis $scan_mode
   set_case_analysis 1 $scan_mode
   set_case_analysis 1 $scan_en
+  set_case_analysis 1 $resets
   set status [catch {uplevel 1 $script} result]
+  unset_case_analysis $resets
   unset_case_analysis $scan_en
   unset_case_analysis $scan_mode
   set_case_analysis 0 $scan_mode
-  if {$status} { error "shift reset repair: $result" }
+  if {$status} { error "shift repair: $result" }
   return $result
 }
 
