@@ -155,6 +155,7 @@ include flow/dxe_top/top.mk
 -include flow/dxe_channel/backend.mk
 include scripts/checks.mk
 -include model/model.mk
+include flow/handoff/handoff.mk
 
 # The top reads the partition's abstract and timing views.
 top-synth: channel-views

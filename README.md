@@ -128,6 +128,7 @@ KLayout, Rumur (for `make model` only) and the IHP SG13G2 PDK (`PDK_ROOT`).
 | `make checks` | the project's own simulations and their bad cases |
 | `make checks-layout` | the project's own layout checks and their bad cases |
 | `make signoff` | both levels to GDS, the sign-off command at each, and every own check |
+| `make handoff` | both levels' final databases, then their hand-off views (GDS, LEF, Liberty at three corners, Verilog, CDL, SPEF, SDC by mode) and their read-back, in `build/handoff/` |
 | `make model` | the Murphi models of the command protocol and the table pipeline |
 | `bash .ci/run` | what CI runs |
 
