@@ -14,7 +14,7 @@ channel_inputs_close       := $(CHANNEL_BUILD)/5_route.odb $(CHANNEL_FLOW)/route
                               $(CHANNEL_COMMON)
 channel_inputs_finish      := $(CHANNEL_BUILD)/5_close.odb $(CHANNEL_FLOW)/finish.tcl $(CHANNEL_COMMON)
 channel_inputs_gds         := $(CHANNEL_BUILD)/6_final.def $(CHANNEL_FLOW)/gds.py $(CHANNEL_GDS_INPUTS)
-channel_inputs_final_views := $(CHANNEL_BUILD)/6_final.odb $(CHANNEL_BUILD)/6_final.spef $(CHANNEL_FLOW)/backend_views.tcl $(CHANNEL_COMMON)
+channel_inputs_final_views := $(CHANNEL_BUILD)/6_final.odb $(CHANNEL_FLOW)/backend_views.tcl flow/common/cut_resistance.tcl $(CHANNEL_COMMON)
 channel_inputs_route_image := $(CHANNEL_BUILD)/6_final.odb $(CHANNEL_FLOW)/route_image.tcl
 channel_inputs_cts_views   := $(CHANNEL_BUILD)/4_cts.odb $(CHANNEL_FLOW)/cts_views.tcl $(CHANNEL_COMMON)
 

@@ -3,6 +3,7 @@
 # ============================================================
 
 source flow/common/session.tcl
+source flow/common/cut_resistance.tcl
 source $::env(SETTINGS)
 set build  $::env(BUILD)
 set corner $::env(CORNER)
@@ -17,7 +18,16 @@ read_db $build/6_final.odb
 set ::timing_view 1
 set ::clock_tree_built 1
 read_constraints sdc/dxe_channel_func.sdc
-read_spef $build/6_final.spef
+
+# The view is timed on an extraction as sign-off makes it: the LEF's
+# via resistances and the corner's capacitance scale. Up to run 018 it
+# read the flow's SPEF, unscaled and with a tenth of the via resistance.
+set_lef_cut_resistances
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+write_spef $views/dxe_channel_$corner.nominal.spef
+set scaled [scaled_spef $views/dxe_channel_$corner.nominal.spef $corner]
+read_spef $scaled
+file delete $views/dxe_channel_$corner.nominal.spef $scaled
 
 write_timing_model -library_name dxe_channel_$corner $views/dxe_channel_$corner.lib
 if {$corner eq "slow"} {

@@ -322,7 +322,9 @@ proc extract_apart {odb spef} {
   global rcx_rules
   set script [file rootname $spef]_extract.tcl
   set file [open $script w]
+  puts $file "source flow/common/cut_resistance.tcl"
   puts $file "read_db $odb"
+  puts $file "set_lef_cut_resistances"
   puts $file "extract_parasitics -ext_model_file $rcx_rules"
   puts $file "write_spef $spef"
   close $file

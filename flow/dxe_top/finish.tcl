@@ -55,6 +55,7 @@ write_verilog $build/6_final.v
 
 set ::clock_tree_built 1
 read_top_sdc
+set_lef_cut_resistances
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build/6_final.spef
 read_spef $build/6_final.spef

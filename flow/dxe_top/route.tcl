@@ -54,5 +54,6 @@ if {![design_is_routed]} {
 
 # Extraction comes after the database is written, because it drops
 # the router's patches.
+set_lef_cut_resistances
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build/route.spef

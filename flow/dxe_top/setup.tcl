@@ -9,6 +9,7 @@ set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_log RM_IHPSG13_2P_512x32_c2_bm_bist
 set flow_sdc sdc/dxe_top_func.sdc
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+source flow/common/cut_resistance.tcl
 
 # ------------------------------------------------------------
 # Views

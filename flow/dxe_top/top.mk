@@ -68,7 +68,7 @@ top-png: top-place
 # Back end
 # ------------------------------------------------------------
 
-TOP_BACKEND := $(TOP_SDC) $(TOP_VIEWS) $(TOP_FLOW)/setup.tcl
+TOP_BACKEND := $(TOP_SDC) $(TOP_VIEWS) $(TOP_FLOW)/setup.tcl flow/common/cut_resistance.tcl
 
 top-cts: top-place
 	@$(TOP_STAGE) cts $(TOP_BUILD) $(TOP_BUILD)/cts.odb $(TOP_BUILD)/placed.odb $(TOP_BACKEND) \
