@@ -2,121 +2,464 @@
 .. integration.rst    Integration notes for the chip team
 .. ============================================================
 
-=============================
+============================
 Vizela-DXE Integration Notes
-=============================
+============================
 
 1. Block
 ========
 
-Vizela-DXE is delivered as one hard block, ``dxe_top``, which contains the
-four channel partitions ``u_ch0`` to ``u_ch3``. The chip sees only the ports
-of ``dxe_top`` (Interface Description, section 3), its supply taps and its
-outline. The planned outline is 4.32 x 2.88 mm (Vizela-DXE Specification,
-section 6.2). Sizes and positions in these notes are planned values until the
-first placed top is built, and the delivered LEF is authoritative.
+Vizela-DXE is delivered as one hard block, ``dxe_top``, of 4711.68 x
+3141.12 um. It contains the four channel partitions ``u_ch0`` to ``u_ch3``
+(each a hardened ``dxe_channel`` of 1992.00 x 1330.56 um), the four fail log
+SRAMs and the top's own logic. The chip sees only the ports of ``dxe_top``
+(Interface Description, section 3), its twelve supply taps and its outline.
 
-The block uses every routing layer up to TopMetal2. Signals use Metal1 to
-Metal5, and the supply grid uses TopMetal1 and TopMetal2. The chip must route
-nothing over the block and reaches it only at its pins and supply taps.
+The chip instantiates ``dxe_top`` once, with no parameter. The partitions
+need no instance of their own at the chip level. ``AQ_DEPTH`` is a module
+default of ``dxe_channel`` and must not be overridden, because the hardened
+partition is built with it.
 
-2. Views Delivered
-==================
+Signals inside the block route on Metal1 to Metal5. The supply grid uses
+TopMetal1 and TopMetal2, and TopMetal2 covers the whole die. The chip must
+route nothing over the block and reaches it only at its pins and supply taps.
 
-The views are built by the repository's Makefile from a clean checkout, for
-``dxe_top`` and for ``dxe_channel``. They are listed in the following table.
+Figures in these notes come from top run 017 and partition run 018 unless
+another run is named. Top run 017 was built on the views of partition run
+015, whose abstract is the same file as run 018's. The top in the repository
+differs from run 017 in the points listed in section 12, so its figures stand
+until the next top run is recorded. The block is not signed off (section 12).
 
-.. list-table:: Views
+2. Hand-off Views
+=================
+
+``make handoff`` builds both levels' final databases and writes the views of
+each level to ``build/handoff/dxe_top/`` and ``build/handoff/dxe_channel/``,
+then reads each view back. The views of ``dxe_top`` are listed in the
+following table.
+
+.. list-table:: Views of dxe_top
    :header-rows: 1
-   :widths: 20 16 64
+   :widths: 30 14 56
 
-   * - View
+   * - File
      - Format
      - Content
-   * - Layout
+   * - ``dxe_top.gds``
      - GDS
-     - Final layout with fill. The top's GDS contains the four partitions.
-   * - Abstract
+     - final layout with fill, the partitions' and SRAMs' layouts included
+   * - ``dxe_top.lef``
      - LEF
-     - Outline, pins, routing obstructions and the supply taps.
-   * - Timing model
+     - abstract: outline, pins, supply taps and obstructions
+   * - ``dxe_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - Liberty
-     - One file per corner: slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
-       fast (1.32 V, -40 C).
-   * - Netlist
+     - timing model at 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and -40 C
+   * - ``dxe_top.v``
      - Verilog
-     - Final netlist, for gate-level simulation.
-   * - LVS netlist
-     - SPICE
-     - The netlist that the layout was compared with.
-   * - Parasitics
+     - final netlist without fill and decap, for gate-level simulation
+   * - ``dxe_top.cdl``
+     - CDL
+     - LVS netlist with fill and decap
+   * - ``dxe_top_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - SPEF
-     - Extracted from the final layout, one file per corner.
-   * - Constraints
+     - extracted parasitics, capacitance scaled for each corner
+   * - ``dxe_top_func.sdc``, ``_scan_shift.sdc``, ``_mbist.sdc``
      - SDC
-     - One file per mode: ``func``, ``scan_shift`` and ``mbist``.
-   * - Spare-cell map
-     - text
-     - Position and contents of every spare-cell group.
-   * - IR results
-     - report
-     - Static drop on each rail at the workload power.
-   * - BIST simulation
-     - log
-     - March C- and TAP simulation on the final netlist.
+     - constraints of each mode (section 5.4)
 
 For RTL simulation of the chip, the block is simulated from its RTL with the
 PDK's SRAM models (``sg13g2_sram``) and standard-cell models, since the
 wrappers instantiate kit cells.
 
-3. Instantiation
-================
+3. Floorplan
+============
 
-The chip instantiates ``dxe_top`` once, with no parameter. The partitions need
-no instance of their own at the chip level. ``AQ_DEPTH`` is a module default
-of ``dxe_channel`` and must not be overridden, because the hardened partition
-is built with it.
+3.1 Partitions
+--------------
 
-The abstract is drawn in orientation R0, with the clock and reset pins at the
-southwest corner. The block should be placed with that corner toward the
-timing generator. In a mirrored placement every pin moves with its edge. MX,
-for example, puts channels 0 and 1 on the south side.
+The four partitions sit 2x2 around a horizontal spine that runs from the west
+edge to the east edge. Each partition's outer edge, which holds its pattern
+and frame pins, faces the die edge, and its inner edge, with the clock, reset,
+configuration, fail and test pins, faces the spine. The abstract of every
+partition is drawn in R0 with the outer edge north, so the north row is placed
+R0 and the south row MX. The placements are given in the following table
+(``build/dxe_top_final/reports/floorplan.txt``, run 017).
 
-4. Clocks
+.. table:: Partition placements
+
+   ========== ========= ===================== ===================== =============
+   Instance   Position  Lower left, um        Upper right, um       Orientation
+   ========== ========= ===================== ===================== =============
+   ``u_ch0``  northwest 343.68, 1769.04       2335.68, 3099.60      R0
+   ``u_ch1``  northeast 2376.00, 1769.04      4368.00, 3099.60      R0
+   ``u_ch2``  southwest 343.68, 41.58         2335.68, 1372.14      MX
+   ``u_ch3``  southeast 2376.00, 41.58        4368.00, 1372.14      MX
+   ========== ========= ===================== ===================== =============
+
+MX mirrors a partition about its horizontal axis, so its pins keep their x
+positions and its inner edge becomes its north edge. The resulting spaces are
+given in the following table.
+
+.. table:: Spaces between the partitions and the die edge
+
+   ============================================ ===========
+   Space                                        Size
+   ============================================ ===========
+   spine, between the rows                      396.90 um
+   channel, between the partitions of a row     40.32 um
+   west and east margins                        343.68 um
+   north margin                                 41.52 um
+   south margin                                 41.58 um
+   ============================================ ===========
+
+The die follows from the partition's abstract. Its height is twice the
+partition height plus a spine of 400 um and two margins of 40 um, and its
+width is 1.5 times the height. The flow snaps every origin to the site and row
+grid, which moves it by less than one row or site from these figures.
+
+3.2 Log SRAMs
+-------------
+
+The four log SRAMs (RM_IHPSG13_2P_512x32_c2_bm_bist, 685.49 x 219.77 um) lie
+in R0 along the north side of the spine, about 33 um below the north partitions,
+with their pins facing south into the spine's logic band. Log word bits
+[32k+31:32k] are held in ``u_logk``. The placements are given in the
+following table.
+
+.. table:: Log SRAM placements
+
+   ================== ===================== =====================
+   Instance           Lower left, um        Upper right, um
+   ================== ===================== =====================
+   ``u_log0.u_macro`` 489.12, 1515.78       1174.61, 1735.55
+   ``u_log1.u_macro`` 1504.80, 1515.78      2190.29, 1735.55
+   ``u_log2.u_macro`` 2520.96, 1515.78      3206.45, 1735.55
+   ``u_log3.u_macro`` 3537.12, 1515.78      4222.61, 1735.55
+   ================== ===================== =====================
+
+The gaps of about 330 um between the macros are centred on the inner-edge pins
+of the west and east partitions (x = 1339.68 and 3372.00 um) and on the
+channel mouth (x = 2355.84 um), so no partition net has to pass a macro, which
+blocks Metal1 to Metal4.
+
+4. Pins
+=======
+
+4.1 Sides
+---------
+
+Every signal pin of ``dxe_top`` is a rectangle of 0.26 x 1.0 um at the die
+edge. The side of each group is given in the following table.
+
+.. table:: Pin sides
+
+   ======================= ======== ===================================================
+   Side                    Layer    Ports
+   ======================= ======== ===================================================
+   north, west half        Metal2   ``ch0_pat_*``, ``ch0_frm_*``
+   north, east half        Metal2   ``ch1_pat_*``, ``ch1_frm_*``
+   south, west half        Metal2   ``ch2_pat_*``, ``ch2_frm_*``
+   south, east half        Metal2   ``ch3_pat_*``, ``ch3_frm_*``
+   west, southwest corner  Metal3   ``core_clk``, ``host_clk``, ``core_rst_n``,
+                                    ``host_rst_n``
+   west, spine             Metal3   ``scan_en``, ``scan_mode``, ``scan_in``,
+                                    ``scan_out``, ``sof_stop``, ``tck``, ``tms``,
+                                    ``tdi``, ``tdo``, ``trst_n``
+   east, spine             Metal3   ``drain_ready``, ``drain_valid``, ``drain_data``
+   ======================= ======== ===================================================
+
+The positions in the following sections are those of run 017's final DEF. The
+floorplan stage derives them from the partition's abstract and the outline,
+which the top in the repository keeps.
+
+4.2 Pattern and Frame Pins
+--------------------------
+
+Each pattern and frame pin lies at the die edge straight above (or, in the
+south row, below) the partition pin that it feeds, and drives it through one
+top buffer (``sg13g2_buf_1``) in the row beside the partition's outer edge.
+The order within each group is ascending bit number from west to east. The
+groups of channel 0 are given in the following table. Channel 1 lies
+2032.32 um further east, and channels 2 and 3 take the x positions of
+channels 0 and 1 on the south edge.
+
+.. table:: Pattern and frame pins of channel 0, north edge
+
+   ================== ===== ===================== ========
+   Group              Count x, um                 Pitch
+   ================== ===== ===================== ========
+   ``ch0_pat_wdata``  256   401.76 to 1013.76     2.40 um
+   ``ch0_pat_wmask``  32    1016.16 to 1090.56    2.40 um
+   ``ch0_pat_bank``   3     1187.52 to 1194.24    3.36 um
+   ``ch0_pat_bl32``   1     1197.60
+   ``ch0_pat_cmd``    4     1200.96 to 1211.04    3.36 um
+   ``ch0_pat_col``    10    1214.40 to 1244.64    3.36 um
+   ``ch0_pat_row``    17    1248.00 to 1301.76    3.36 um
+   ``ch0_pat_stamp``  3     1305.12 to 1311.84    3.36 um
+   ``ch0_pat_valid``  1     1315.20
+   ``ch0_frm_data``   256   1318.56 to 2175.36    3.36 um
+   ``ch0_frm_dbi``    32    2178.72 to 2282.88    3.36 um
+   ``ch0_frm_valid``  1     2286.24
+   ================== ===== ===================== ========
+
+Each channel has 616 pins (327 pattern, 289 frame), 2,464 in all. The write
+data and mask lie above the partition's SRAM column and the command and frame
+pins above its logic.
+
+4.3 West and East Pins
+----------------------
+
+The west and east pins are given in the following table, in their order from
+south to north. The positions are heights above the die's south edge. Pins
+of one group are spread evenly and snapped to a 0.42 um grid, so the pitch
+is a mean.
+
+.. table:: West and east pins
+
+   ====== ================================= ===== ===================== ========
+   Side   Ports, south to north             Count y, um                 Pitch
+   ====== ================================= ===== ===================== ========
+   west   ``core_clk``, ``host_clk``,       4     44.94 to 75.18        10.08 um
+          ``core_rst_n``, ``host_rst_n``
+   west   ``scan_en``, ``scan_mode``        2     1383.06, 1385.58
+   west   ``scan_in[0]`` to ``[39]``        40    1387.68 to 1472.52    2.2 um
+   west   ``scan_out[0]`` to ``[39]``       40    1474.62 to 1559.46    2.2 um
+   west   ``sof_stop``                      1     1570.80
+   west   ``tck``, ``tms``, ``tdi``,        5     1583.40 to 1607.76    6.1 um
+          ``tdo``, ``trst_n``
+   east   ``drain_ready``, ``drain_valid``  2     1383.48, 1386.42
+   east   ``drain_data[0]`` to ``[127]``    128   1389.36 to 1757.70    2.9 um
+   ====== ================================= ===== ===================== ========
+
+Every port but the clocks meets exactly one top buffer and nothing else. The
+clock ports are constrained as driven by ``sg13g2_buf_8``, the other inputs by
+``sg13g2_buf_4``, and every output as driving 20 fF.
+
+4.4 Partition Pins
+------------------
+
+Inside the block, each partition has 616 pins on its outer edge and 175 on its
+inner edge. They are given in the following table, with the order from west
+to east, which MX keeps.
+
+.. table:: Partition pins
+
+   ===== ============ ===== ===========================================================
+   Edge  Layer        Count Order, west to east
+   ===== ============ ===== ===========================================================
+   outer Metal4       288   ``pat_wdata[0]`` to ``[255]``, ``pat_wmask[0]`` to ``[31]``,
+                            above the SRAM column
+   outer Metal4       328   ``pat_bank``, ``pat_bl32``, ``pat_cmd``, ``pat_col``,
+                            ``pat_row``, ``pat_stamp``, ``pat_valid``, ``frm_data``,
+                            ``frm_dbi``, ``frm_valid``, above the logic
+   inner Metal4 and   61    ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``,
+         Metal2             ``mbist_*``, ``cfg_*``, ``core_rst_n``
+   inner Metal4       1     ``core_clk``, at the centre of the edge
+   inner Metal4 and   113   ``sof_fail``, ``fail_valid``, ``fail_compared``,
+         Metal2             ``fail_dq``, ``fail_record``
+   ===== ============ ===== ===========================================================
+
+The inner pins alternate between Metal4 and Metal2 at a pitch of 0.96 um, so
+the row spans 168 um, centred on ``core_clk`` at x = 996.00 um from the
+partition's west edge. The ``core_clk`` pin of ``u_ch0`` and ``u_ch2`` lies at
+x = 1339.68 um and that of ``u_ch1`` and ``u_ch3`` at x = 3372.00 um.
+
+5. Clocks
 =========
 
-The clocks and their sources are given in the following table. They are
-asynchronous to each other.
+5.1 Clocks and Modes
+--------------------
+
+The three clocks are asynchronous to each other. They are given in the
+following table.
 
 .. table:: Clocks
 
-   ============ ========================================== ================================ ======================
-   Clock        Source                                     Frequency                        Pin
-   ============ ========================================== ================================ ======================
-   ``core_clk`` tester timing generator, device clock / 8  116.7 MHz, 25 MHz in scan shift  west edge, southwest
-   ``host_clk`` host                                       50 MHz, 25 MHz in scan shift     west edge, southwest
-   ``tck``      test controller                            up to 25 MHz                     west edge
-   ============ ========================================== ================================ ======================
-
-The pattern streams, the captured frames and ``sof_stop`` are timed against
-``core_clk`` with the budgets of Interface Description, section 9. These
-budgets count from the mean arrival of ``core_clk`` at the block's registers,
-not from its clock pin, and every register on these paths is rising-edge. The
-chip must therefore launch the inputs and capture ``sof_stop`` against the
-clock as it arrives inside the block, which is the clock pin plus the block's
-insertion delay of at most 5.1 ns. The block's Liberty model gives the
-resulting arcs at the clock pin.
+   ============ ========================================== ============== ============== ===================
+   Clock        Source                                     func, mbist    scan_shift     Pin
+   ============ ========================================== ============== ============== ===================
+   ``core_clk`` tester timing generator, device clock / 8  8.569 ns       40 ns          west, southwest
+   ``host_clk`` host                                       20 ns          40 ns          west, southwest
+   ``tck``      test controller                            40 ns          40 ns          west, spine
+   ============ ========================================== ============== ============== ===================
 
 The block needs no device clock, because every command carries its device
-clock as a stamp. Memory BIST runs on ``core_clk`` at 116.7 MHz.
+clock as a stamp. Memory BIST runs on ``core_clk`` at 116.7 MHz. ``scan_en``
+and ``scan_mode`` must be low in functional operation and in memory BIST.
 
-5. Resets
+5.2 Clock Entry
+---------------
+
+``core_clk`` enters on the west edge 44.94 um above the southwest corner. The
+top's tree carries it to the four partition clock pins at the centres of
+their inner edges, to the top's own registers and to port A of the log SRAMs.
+The farthest sink, ``u_ch1/core_clk``, lies about 5.1 mm from the port along
+the routing directions. Each partition takes ``core_clk`` at its one clock pin
+and has a tree of its own. The top's tree reads each partition's internal
+insertion delay from its Liberty view. In the repository the tree stage adds
+repeaters ahead of each partition clock pin until the partition's latest
+registers lie 0.35 ns after the mean arrival at the top's flip-flops, which
+run 017 did not have.
+
+``host_clk`` enters beside ``core_clk`` and runs to the drain logic at the
+east end of the spine and to the port B clock multiplexers of the log SRAMs.
+In ``mbist`` those multiplexers switch port B to ``core_clk``. ``tck`` enters
+at the west end of the spine and stays there.
+
+5.3 Insertion Delay
+-------------------
+
+The insertion delay of ``core_clk`` must be at most 5.1 ns and its skew at
+most 0.8 ns to every flip-flop, partitions included, at the slow corner. The
+figures at each level are given in the following table, at the slow corner
+unless stated. The own check (``make check-clock-tree``) times both levels'
+final netlists and parasitics flat, with the 5% late derate.
+
+.. list-table:: Clock insertion delay of core_clk
+   :header-rows: 1
+   :widths: 36 12 34 18
+
+   * - Segment
+     - Plan or limit
+     - Measured
+     - Run
+   * - port to the four partition clock pins
+     - 2.5 ns, 0.20 ns between the pins
+     - 2.136 to 2.428 ns, fast 1.303 to 1.489 ns
+     - 017, final clock report
+   * - partition clock pin to its flip-flops
+     - 2.0 ns, skew 0.35 ns
+     - mean 1.953 ns, skew 0.312 ns
+     - 018, sign-off
+   * - port to the top's flip-flops
+     -
+     - mean 4.569 ns (sign-off), 4.400 to 4.982 ns (own check)
+     - 017, and 017 with 015
+   * - port to the partitions' flip-flops
+     -
+     - 4.110 to 4.492 ns
+     - 017 with 015, own check
+   * - port to the log SRAMs' ``A_CLK``
+     -
+     - 4.575 to 4.703 ns
+     - 017, final clock report
+   * - port to every flip-flop
+     - 5.1 ns, skew 0.8 ns
+     - 4.982 ns, skew 0.872 ns (a miss), fast 2.656 ns and 0.373 ns
+     - 017 with 015, own check
+
+The skew miss comes from the top's flip-flops lying up to 0.5 ns later than
+the partitions' (run 017). The partition clock pin repeaters of section 5.2
+are its fix.
+
+5.4 Port Budgets
+----------------
+
+Every input and output budget of ``dxe_top`` counts from the mean arrival of
+its clock at the block's registers, not from the clock pin. In the SDC each
+delay is set against the register whose clock arrives nearest that mean
+(``at_mean_arrival`` of the sign-off tool's SDC helper), taken over the top's
+own registers (2,999 on ``core_clk``, 445 on ``host_clk`` and 172 on ``tck``).
+Before the clock tree is built the reference is the ideal clock edge. Every
+register on the port paths is rising-edge, except ``tdo``, which is launched on
+the falling edge of ``tck``. The budgets are given in the following table.
+
+.. table:: Port budgets
+
+   ========================================= ========== ================ ============
+   Ports                                     Clock      func, mbist      scan_shift
+   ========================================= ========== ================ ============
+   ``ch*_pat_*`` inputs                      core_clk   0 to 3.9 ns      0 to 16 ns
+   ``ch*_frm_*`` inputs                      core_clk   0 to 4.3 ns      0 to 16 ns
+   ``sof_stop`` output                       core_clk   0 to 3.4 ns      0 to 16 ns
+   ``drain_*`` inputs and outputs            host_clk   0 to 9.0 ns      0 to 16 ns
+   ``scan_in[37:0]``, ``scan_out[37:0]``     core_clk   0 to 3.43 ns     0 to 16 ns
+   ``scan_in[39:38]``, ``scan_out[39:38]``   host_clk   0 to 8.0 ns      0 to 16 ns
+   ``scan_en``, ``scan_mode``                core_clk   0 to 3.43 ns     0 to 16 ns
+   ``tms``, ``tdi``, ``tdo``                 tck        0 to 16 ns       0 to 16 ns
+   ========================================= ========== ================ ============
+
+The resets have no budget of their own. Each is bounded from its port by a
+maximum delay of 8.5 ns in ``func`` and ``mbist`` (section 6.1).
+
+Referred to the clock pin, every budget moves later by the mean arrival L of
+its clock. An input budget of 0 to D means that the input may change from L to
+L + D after an edge at the clock pin. An output budget of 0 to D means that
+the output changes no earlier than L after the edge at the clock pin that
+launches it, and settles no later than L + T - D after that edge, where T is
+the period. The chip must therefore launch the inputs and capture
+``sof_stop`` against the clock as it arrives inside the block. The mean
+arrivals at sign-off are given in the following table (run 017, ``func``).
+
+.. table:: Mean clock arrival at the top's registers
+
+   ============ ========= ========= =========
+   Clock        Slow      Typical   Fast
+   ============ ========= ========= =========
+   ``core_clk`` 4.569 ns  3.093 ns  2.238 ns
+   ``host_clk`` 3.181 ns  2.151 ns  1.539 ns
+   ``tck``      1.717 ns  1.153 ns  0.822 ns
+   ============ ========= ========= =========
+
+At the slow corner, for example, a pattern input may change from 4.569 to
+8.469 ns after an edge at the ``core_clk`` pin, and ``sof_stop`` settles
+within 9.738 ns of the edge that launches it. The block's Liberty model gives
+the resulting arcs at the clock pins, and the hand-off SDC of each mode
+states the reference pin of each delay.
+
+6. Resets
 =========
 
+6.1 Synchronizers
+-----------------
+
 Each clock domain has its own active-low reset, asserted asynchronously and
-released synchronously inside the block. The effect of each reset alone is
-given in Interface Description, section 13. A reset of one domain can be
-applied at any time while the other domain runs.
+released synchronously inside the block (``rtl/dxe_top_reset.v``). Each
+synchronizer is a ``dxe_reset_sync`` of two flip-flops, which are cleared
+asynchronously by the reset pin and shift a 1 in on their clock. The
+synchronizers are given in the following table.
+
+.. table:: Reset synchronizers
+
+   ============================ ============ ============ ==================================
+   Instance                     Reset in     Clock        Resets
+   ============================ ============ ============ ==================================
+   ``u_reset.u_core_sync``      core_rst_n   core_clk     the top's core logic and the four
+                                                          partitions, through two more stages
+   ``u_reset.u_host_sync``      host_rst_n   host_clk     the drain side of the fail log
+   ``u_reset.u_tap_sync``       trst_n       tck          the TAP state machine and registers
+   ``u_reset.u_link_sync``      core_rst_n   tck          the TAP side of the core handshakes
+   ============================ ============ ============ ==================================
+
+The core reset passes two further ``core_clk`` stages after its synchronizer,
+with one flip-flop per destination (the top and each partition), kept apart in
+synthesis and timed as ordinary paths, so all five destinations release on
+one edge. The partitions have no synchronizer of their own. The TAP side of
+the core handshakes follows ``core_rst_n``, not ``trst_n``, so that a TAP
+reset never makes a request toggle that the core would take as a command.
+
+The release is given edge by edge in the following table, where R is the
+first ``core_clk`` edge at which ``core_rst_n`` is sampled high.
+
+.. table:: Core reset release
+
+   ====== =============================================================
+   Edge   Stage
+   ====== =============================================================
+   R      first synchronizer stage
+   R+1    second synchronizer stage
+   R+2    first distribution stage, one flip-flop per destination
+   R+3    second distribution stage, all five destinations released
+   R+4    first command and CFG packet accepted, cycle counter at 0
+   ====== =============================================================
+
+The effect of each reset alone is given in Interface Description, section 13.
+A reset of one domain can be applied at any time while the other domain runs.
+Each reset is bounded from its port by a maximum delay of 8.5 ns, without a
+hold check, in ``func`` and ``mbist``.
+
+6.2 Power-Up Sequence
+---------------------
 
 The power-up sequence is given in the following table.
 
@@ -133,11 +476,10 @@ The power-up sequence is given in the following table.
        reset is asserted, so that the clear of the fail log completes on both
        sides within the reset.
    * - 3
-     - Release ``core_rst_n`` and ``host_rst_n``, in either order. Let R be
-       the first ``core_clk`` edge at which ``core_rst_n`` is sampled high.
+     - Release ``core_rst_n`` and ``host_rst_n``, in either order.
    * - 4
-     - Send the first command or CFG packet at edge R+4 or later
-       (Interface Description, section 13). Earlier inputs are ignored.
+     - Send the first command or CFG packet at edge R+4 or later. Earlier
+       inputs are ignored.
    * - 5
      - Release ``trst_n`` at any time. Five TCK cycles with ``tms`` high also
        reset the TAP.
@@ -148,42 +490,122 @@ log holds a record. When ``core_rst_n`` asserts during a drain, ``drain_valid``
 falls within 3 ``host_clk`` cycles, and a word offered before it falls can
 still be taken.
 
-6. Supply
-=========
+6.3 Resets in Scan
+------------------
 
-The block has two rails, ``VDD`` (1.20 V nominal) and ``VSS``. Each rail
-enters through three TopMetal2 taps on the north edge and three on the south
-edge. On each edge the taps sit at x of about 0.17, 2.16 and 4.15 mm from the
-west edge, with a ``VDD`` tap and a ``VSS`` tap side by side at each position.
-The chip grid must connect every tap.
+With ``scan_mode`` high every synchronizer and the two core distribution
+stages are bypassed, so the registers take ``core_rst_n``, ``host_rst_n`` and
+``trst_n`` straight from their pins. The tester must hold ``core_rst_n`` and
+``host_rst_n`` high from the start of a load to the end of its unload. It may
+pulse them only in capture cycles with ``scan_en`` low, which no mode times.
+The ``scan_shift`` constraints hold both resets at 1 by case analysis.
 
-The static IR-drop budget of the block, 2% at 1.25 times the workload power,
-counts from the taps inward. The drop of the chip grid up to the taps is
-outside it and must be budgeted by the chip.
+7. Power
+========
 
-7. Pins
-=======
+7.1 Rails and Supply Taps
+-------------------------
 
-The side of each group of pins is given in the following table.
+The block has two rails, ``VDD`` (1.20 V nominal) and ``VSS``. The SRAM pins
+``VDD!`` and ``VDDARRAY!`` are on ``VDD`` and ``VSS!`` on ``VSS``. Supply
+enters through three TopMetal2 taps per rail on each of the north and south
+sides of the supply ring, in the west and east margins and at the mouth of the
+channel between the partitions. Each tap is a supply pin of 12 x 12 um on the
+ring. The chip grid must connect every tap. The tap centres are given in the
+following table (``build/dxe_top_final/reports/supply_taps.txt``, run 017).
 
-.. table:: Pin sides
+.. table:: Supply taps, TopMetal2
 
-   ======================= ===============================================================
-   Edge                    Ports
-   ======================= ===============================================================
-   north, west half        ``ch0_pat_*``, ``ch0_frm_*``
-   north, east half        ``ch1_pat_*``, ``ch1_frm_*``
-   south, west half        ``ch2_pat_*``, ``ch2_frm_*``
-   south, east half        ``ch3_pat_*``, ``ch3_frm_*``
-   east                    ``drain_valid``, ``drain_data``, ``drain_ready``
-   west                    ``sof_stop``, ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``,
-                           ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
-   west, southwest corner  ``core_clk``, ``host_clk``, ``core_rst_n``, ``host_rst_n``
-   ======================= ===============================================================
+   ====== ====== ============================ ==========
+   Rail   Side   x, um                        y, um
+   ====== ====== ============================ ==========
+   VDD    south  186.96, 2355.84, 4524.72     8.24
+   VSS    south  186.96, 2355.84, 4524.72     22.24
+   VSS    north  186.96, 2355.84, 4524.72     3115.16
+   VDD    north  186.96, 2355.84, 4524.72     3129.16
+   ====== ====== ============================ ==========
 
-The pattern and frame pins of each channel lie over the outer edge of its
-partition, 40 um from it, so each input net is a short stub from the die edge
-to the partition pin.
+The ring is 12 um wide on TopMetal1 and TopMetal2, with 2 um between the rails
+and 2 um from the core, ``VDD`` outside and ``VSS`` inside. The block drew
+323.49 mW at the workload and the typical corner (run 017, with each
+partition at run 015's 75.92 mW). That is about 270 mA per rail at 1.20 V,
+and 337 mA at 1.25 times that power.
+
+7.2 Grid Layers
+---------------
+
+The top's grid (``flow/dxe_top/pdn.tcl``) is given in the following table.
+TopMetal1 carries the current from the north and south taps through the
+margins, the channels and the spine, and TopMetal2 carries it east to west
+over the partitions.
+
+.. table:: Top grid
+
+   ============ ============ ======== ======== ============================================
+   Layer        Direction    Width    Pitch    Extent
+   ============ ============ ======== ======== ============================================
+   Metal1       east-west    0.44 um  rows     the top's cell rows
+   Metal5       east-west    2 um     24 um    over each log SRAM's supply pins only
+   TopMetal1    north-south  9 um     30 um    spine, channels and margins, left out over
+                                               the partitions
+   TopMetal2    east-west    10 um    32 um    whole die
+   ring         both         12 um             TopMetal2 north and south, TopMetal1 east
+                                               and west
+   ============ ============ ======== ======== ============================================
+
+The stacks from the Metal1 rails to TopMetal1 are at most two cuts wide. The
+log SRAMs' Metal4 supply pins join the Metal5 straps, and those join
+TopMetal1. Each partition's TopMetal1 straps are its supply pins, and the
+top's TopMetal2 straps cross them and join them by vias alone.
+
+The partition's grid (``flow/dxe_channel/pdn.tcl``) is given in the following
+table.
+
+.. table:: Partition grid
+
+   ============ ============ ======== ======== ============================================
+   Layer        Direction    Width    Pitch    Extent
+   ============ ============ ======== ======== ============================================
+   Metal1       east-west    0.44 um  rows     the partition's cell rows
+   Metal5       east-west    2 um     20 um    over each shadow SRAM
+   TopMetal1    north-south  2.2 um   75.6 um  whole partition, its supply pins
+   ============ ============ ======== ======== ============================================
+
+Metal5 runs parallel to the rails and would cut their stacks to TopMetal1, so
+it carries no straps over the partition's cells.
+
+7.3 IR Drop
+-----------
+
+The static IR-drop limit is 2% per rail at 1.25 times the workload power,
+counted from the taps inward. The drops of the two levels add, so the limit is
+shared between them as given in the following table (``ir_drop_pct`` in
+``signoff/*.limits.toml``). The drop of the chip grid up to the taps is
+outside this budget and must be budgeted by the chip.
+
+.. table:: IR-drop shares and sign-off figures
+
+   =============================================== ============== ============== ============ =====
+   Level                                           Share at       Share at 1.25  Sign-off,    Run
+                                                   workload       x workload     worst rail
+   =============================================== ============== ============== ============ =====
+   ``dxe_top``, from the taps to partition pins    1.0%           1.25%          0.750%       017
+   ``dxe_channel``, from its TopMetal1 pins        0.6%           0.75%          0.116%       018
+   Sum                                             1.6%           2.0%           0.866%
+   =============================================== ============== ============== ============ =====
+
+Both sign-off figures are estimates, because the SRAMs enter the analysis by
+their abstracts, with their current at their supply pins, and the top draws
+each partition as its abstract with the power of its own run. The top's
+worst rail was VSS, and its VDD drop was 0.609% (run 017).
+
+The own check (``make check-ir``) analyses both levels at 1.25 times the
+workload power and adds the worst drop of each. On run 017 with partition
+run 015 it read VDD 13.37 mV (1.114%) and VSS 25.70 mV (2.142%, a miss),
+of which the partition's share was 5.11 and 15.30 mV. The check reads the
+grid resistances of the kit's technology LEF in the repository, where run
+017's check read those that the flow's databases hold, so its figures will be
+refreshed with the next top run.
 
 8. Configuration after Reset
 ============================
@@ -227,12 +649,89 @@ DQ mask of their own cycle. Note that a CFG packet in the cycle after a BL32
 write on channel 0 also supplies the second half of the write data (Interface
 Description, section 5.2), so a packet should not follow a BL32 write there.
 
-9. Memory BIST
-==============
+9. Test
+=======
 
-Memory BIST is run through the TAP with the steps in the following table. It
-tests all 20 SRAMs with March C- and takes 5,192 core cycles from its start
-(44.5 us at 116.7 MHz, about 1,110 TCK cycles at 25 MHz).
+9.1 Scan Chains
+---------------
+
+The block has 40 scan chains, eight in each partition and eight of the top's
+own. Each chain has its own ``scan_in`` and ``scan_out`` bit, and a chain never
+mixes clocks. The chains are given in the following table.
+
+.. table:: Scan chains
+
+   ========================== ============================ ============ ============== =========
+   Ports                      Chains                       Clock        Flip-flops     Run
+   ========================== ============================ ============ ============== =========
+   ``scan_in/out[7:0]``       ``u_ch0``, chains 0 to 7     ``core_clk`` 689 to 690     015, 018
+   ``scan_in/out[15:8]``      ``u_ch1``, chains 0 to 7     ``core_clk`` 689 to 690     015, 018
+   ``scan_in/out[23:16]``     ``u_ch2``, chains 0 to 7     ``core_clk`` 689 to 690     015, 018
+   ``scan_in/out[31:24]``     ``u_ch3``, chains 0 to 7     ``core_clk`` 689 to 690     015, 018
+   ``scan_in/out[37:32]``     top, chains 0 to 5           ``core_clk`` 499 to 500     017
+   ``scan_in/out[39:38]``     top, chains 6 and 7          ``host_clk`` 222 to 223     017
+   ========================== ============================ ============ ============== =========
+
+The chains hold 25,504 scan flip-flops, 5,515 in each partition and 3,444 at
+the top (own check ``check-scan-shift-top``, run 017 with partition run 015).
+The TAP and the two synchronizers on ``tck`` are not scanned. The top's
+chains are stitched by location after placement, so their lengths change with
+each top run.
+
+9.2 Scan Protocol
+-----------------
+
+Shift is run with ``scan_mode`` and ``scan_en`` high, and ``core_clk`` and
+``host_clk`` pulsed together at 25 MHz. ``scan_mode`` is held high through
+shift and capture. It holds every clock gate (sg13g2_slgcp_1 behind
+``dxe_clock_gate``) open and bypasses the reset synchronizers, and the resets
+are held high as given in section 6.3. A load takes as many shift cycles as
+the longest chain, 690. The shift check holds every reset high, shifts a
+pattern through each chain and compares its length with the flow's chain
+report.
+
+9.3 Test Access Port
+--------------------
+
+The TAP follows the IEEE 1149.1 state machine with a 4-bit instruction
+register, which captures 0101. ``trst_n`` and five ``tck`` cycles with ``tms``
+high both reset it and select IDCODE. ``tdo`` changes on the falling edge of
+``tck`` and is 0 outside the Shift states. There is no boundary-scan register.
+The instructions are given in the following table. Unlisted codes select
+BYPASS.
+
+.. table:: TAP instructions
+
+   ==== ============ ====== ===== =============================================
+   Code Name         Access Width Data register
+   ==== ============ ====== ===== =============================================
+   0x1  IDCODE       read   32    0x1D4E0001
+   0x2  BIST_RUN     write  1     Update-DR with 1 starts memory BIST
+   0x3  BIST_STATUS  read   23    [0] busy, [1] done, [2] pass,
+                                  [18:3] shadow SRAM fail, bit 3+4K+M for
+                                  SRAM M of channel K, [22:19] log SRAM fail
+   0x4  FMAP_SEL     write  6     fail-map line, 16K + DQ
+   0x5  FMAP_READ    read   17    [15:0] fail count, [16] sticky fail bit
+   0x6  STATUS       read   74    [16K+15:16K] drop counter of channel K,
+                                  [73:64] log occupancy (0 to 512)
+   0x7  CLEAR        write  1     Update-DR with 1 clears the fail map and
+                                  the drop counters
+   0x8  COMPARED     read   128   [32K+31:32K] bursts compared by channel K
+   0xf  BYPASS       none   1     bypass
+   ==== ============ ====== ===== =============================================
+
+Read registers are copied from the core domain after each Update-IR and each
+Update-DR. A read register captured before its copy is ready reads 0, so the
+controller must keep at least six ``tck`` cycles in Run-Test/Idle between an
+Update and the next Capture-DR of a read register. A write takes effect in the
+core domain within eight core cycles of its Update-DR.
+
+9.4 Memory BIST through the TAP
+-------------------------------
+
+Memory BIST tests all 20 SRAMs with March C- and takes 5,192 core cycles from
+its start (44.5 us at 116.7 MHz, about 1,110 ``tck`` cycles at 25 MHz). It is
+run with the steps in the following table.
 
 .. list-table:: BIST sequence
    :header-rows: 1
@@ -252,18 +751,142 @@ tests all 20 SRAMs with March C- and takes 5,192 core cycles from its start
    * - 3
      - Wait at least 6,000 core cycles.
    * - 4
-     - Load instruction BIST_STATUS (0x3), keep six TCK cycles in
+     - Load instruction BIST_STATUS (0x3), keep six ``tck`` cycles in
        Run-Test/Idle, then capture and shift out its 23 bits. Repeat until
-       ``done`` is 1.
+       ``done`` is 1, with six cycles in Run-Test/Idle after each Update-DR.
    * - 5
-     - Read ``pass`` and the fail bit of each SRAM (Interface Description,
-       section 11).
+     - Read ``pass`` and the fail bit of each SRAM (section 9.3).
    * - 6
      - Precharge every bank before the next read. The log is empty and every
        shadow valid bit is clear, so no burst is compared until it is
        written again.
 
-10. Known Limitations
+The sequence is the one that the own check ``check-bist-tap`` drives on the
+final netlists. It passed on the netlists of top run 017 and partition run
+015, and its bad case, a stuck bit in shadow SRAM 2 of channel 1, failed on
+exactly that SRAM.
+
+10. Spare Cells and Metal-Only ECO
+==================================
+
+10.1 Spare Cells
+----------------
+
+Spare-cell groups are placed at both levels, with their inputs tied low and
+every cell within 150 um of a group's centre. Their cells are named
+``spare_GROUP_INDEX``, with their tie cells ``spare_GROUP_tie*``, and every
+spare but a flip-flop is dont_touch. The groups are given in the following
+table.
+
+.. list-table:: Spare-cell groups
+   :header-rows: 1
+   :widths: 14 40 30 16
+
+   * - Level
+     - Group
+     - Figures
+     - Run
+   * - ``dxe_channel``
+     - two inverters, two NAND2, two NOR2, AOI21, OAI21, MUX2, XOR2, buffer
+       and a flip-flop on ``core_clk`` with its reset tied high
+       (``flow/common/spare_cells.tcl``)
+     - 88 groups, 1,056 cells, 2.59% of instances, reach 135.9 um
+     - 015, own check
+   * - ``dxe_top``
+     - NAND2, NOR2, inverter and buffer, then MUX2, AOI21, OAI21 and XOR2
+       once a group takes more than four cells, and no flip-flop
+       (``flow/dxe_top/place.tcl``)
+     - 121 groups of four cells, 484 cells, 1.88% of instances, reach
+       311.3 um at (333, 338), a miss
+     - 017, own check
+
+The partition's groups stand on a 200 um grid over its rows, with a group
+added wherever a cell lies more than 135 um from the grid, and four groups in
+each SRAM channel. The 16 flip-flops of the SRAM channel groups are scan
+flip-flops on the chains, and the other 72 are plain flip-flops. The top's
+groups are seeded at its logic so that every cell lies within 130 um of a
+seed. In the repository they are also seeded every 40 um along the rows, for
+the tree, port and repair buffers in the margins that run 017's groups did not
+reach. The groups are read from the final DEF by their names. Decap cells make
+3.31% of the partition's cell area (run 015) and 3.12% of the top's (run 017).
+
+10.2 Metal-Only ECO
+-------------------
+
+A metal-only ECO changes the netlist by connecting spare cells that are
+already placed, and changes only the routing layers and their vias. Every
+cell, filler and decap keeps its place, so the base layers stay as taped out.
+No metal-only ECO has been made on either level, and the steps below have not
+been run. They use the flow's own session and scripts on a copy of the final
+database.
+
+.. list-table:: Metal-only ECO on dxe_top
+   :header-rows: 1
+   :widths: 6 94
+
+   * - Step
+     - Action
+   * - 1
+     - Make the same change in the RTL and record its reason in ``runs/``,
+       as the RTL freeze requires. Sign-off's ``equiv`` and ``rtl`` checks
+       compare the final netlist with the RTL.
+   * - 2
+     - Copy the final build folder of the top to a folder of its own, and
+       open its ``6_final.odb`` in OpenROAD with ``TOP_BUILD`` naming the
+       copy and ``TOP_CHANNEL_VIEWS`` the partition's final views: ``source
+       flow/dxe_top/setup.tcl``, ``read_backend_stage 6_final``, ``set
+       ::clock_tree_built 1`` and ``read_top_sdc``.
+   * - 3
+     - Choose the nearest group with the gates needed. ``spare_centres`` and
+       ``spare_reach`` in ``flow/common/spare_cells.tcl`` give the groups'
+       centres.
+   * - 4
+     - Start an incremental global route (``global_route
+       -start_incremental``). Lift the dont_touch of the chosen cells,
+       disconnect their inputs from the tie net and connect them and their
+       outputs to the logic nets with the OpenDB calls that the flow uses
+       (``dbITerm disconnect`` and ``connect``). Run no placement,
+       ``repair_design``, ``repair_timing`` or ``repair_antennas``, because
+       each of them adds or moves cells.
+   * - 5
+     - End the global route (``global_route -end_incremental``) and run
+       ``detailed_route``. If the route does not converge, remove every
+       signal wire and route again from the guides, as the eco stage does.
+       That is still a metal-only change, but it changes the mask of every
+       routing layer.
+   * - 6
+     - ``check_antennas`` must find no net. A violation is mended by routing
+       the net up to a higher layer near its gate, since a diode is a cell.
+   * - 7
+     - Run ``check_placement``, ``check_supplies 0`` and
+       ``design_is_routed``, then write the database, DEF and netlist and
+       extract the SPEF as ``flow/dxe_top/finish.tcl`` does, writing the
+       database before the extraction.
+   * - 8
+     - Write the GDS with ``flow/dxe_top/gds.py`` and the arguments of the
+       ``top-gds`` recipe in ``flow/dxe_top/top.mk``, which refills the
+       spine, channels and margins.
+   * - 9
+     - Compare the base layers of the old and new GDS in KLayout (Activ,
+       GatPoly, Cont, the implants and NWell). Their XOR must be empty.
+   * - 10
+     - Run the whole sign-off on the copy (``signoff run
+       signoff/dxe_top.toml -D build=FOLDER``) and the own checks with
+       ``CHECK_TOP_FINAL``, ``CHECK_TOP_NETLIST`` and the SPEF variables
+       naming the copy, then record the run.
+
+An ECO inside the partition follows the same steps on the partition's final
+database, in a session opened as its stages open theirs
+(``flow/common/session.tcl`` and ``flow/dxe_channel/settings.tcl``), and
+changes all four instances.
+The partition's final views and GDS are then written again, and the top's GDS
+is assembled with the new partition GDS. The top's routing stays while the
+partition's abstract is unchanged, but the top is timed and signed off again
+with the new timing views. A spare flip-flop of an SRAM channel group is on a
+scan chain, so using it changes that chain. The 72 plain spare flip-flops
+are used instead.
+
+11. Known Limitations
 =====================
 
 The block has the following limitations.
@@ -284,3 +907,84 @@ The block has the following limitations.
 - An overdue refresh is reported once per bank until the next refresh of that
   bank.
 - The TAP has no boundary-scan register.
+
+12. Open Items
+==============
+
+The block is not signed off. Top run 017 ended ``SIGNOFF FAIL`` (24 checks
+passed, DRC and a stale clocks row failed) and partition run 018 ended
+``SIGNOFF OPEN``. The open items are given in the following table, in the
+order in which they are to be taken, with the change that the repository
+holds for each. The changes are not yet built into a top (record 019).
+
+.. list-table:: Open items
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Item
+     - Figure and run
+     - Change in the repository
+   * - Top built on partition run 018's views
+     - run 017 was built on run 015's views. The partition is rebuilt from
+       the current commit, then the top throughout.
+     - none needed
+   * - Top DRC, TV1.b
+     - 10 markers, TopVia1 cut pairs 0.18 um apart beside ``u_log3`` (017)
+     - the log SRAM grid spans the SRAMs' supply pins only
+   * - Top DRC, ``metal1_pin_Offgrid``
+     - 16,384 markers, all inside the kit's 512x64 SRAMs in the partitions
+       (017), a ``tool:`` item
+     - ``make check-drc-macros`` stands in and passes on run 017
+   * - Top ``mbist`` setup
+     - -1.180 ns on 81 endpoints, the log SRAMs' port B reads into
+       ``u_log*.b_dout``, where port B took ``core_clk`` 0.7 ns after those
+       registers (017)
+     - ``b_dout`` registers placed at the SRAM pins, and the port B feed
+       counted from the clock multiplexer's input
+   * - Top electrical
+     - load on 8 log SRAM ``B_DOUT`` pins, up to 79.98 fF against 64 fF (017)
+     - the same ``b_dout`` placement
+   * - Top ``func`` setup
+     - -0.524 ns on 32 endpoints, the TAP bridge's fail-map line select into
+       its snapshot (017)
+     - the selected line is registered (``fmap_selected``), and the snapshot
+       loads one edge later (record 019)
+   * - Top ``scan_shift``
+     - reset recovery -0.648 ns on 1,646 endpoints, setup -0.416 ns into
+       ``u_ch1/core_rst_n`` (017)
+     - ``core_rst_n`` and ``host_rst_n`` held at 1 by case analysis in
+       ``scan_shift`` (section 6.3)
+   * - Flat clock skew
+     - 0.872 ns against 0.8 ns, slow corner (017 with 015, own check)
+     - partition clock pin repeaters (section 5.2)
+   * - Static IR drop, own check
+     - VSS 2.142% against 2% at 1.25 times the workload (017 with 015)
+     - the check reads the technology LEF's grid resistances (section 7.3)
+   * - Top spare reach
+     - 311.3 um at (333, 338) against 150 um (017, own check)
+     - spare groups also seeded along the rows (section 10.1)
+   * - Flat hold at the input ports
+     - -0.116 ns into ``u_ch3/u_align.current_dbi[18]``, fast corner (017
+       with 015, own check)
+     - the flat session takes its port reference from the top's registers
+       only, as sign-off does
+   * - Top levels and LVS inside
+     - the partition inside counts once its own whole run passes. Runs 015
+       and 018 ended ``OPEN`` on the global TopMetal2 density (TM2.c),
+       which belongs to the top's grid
+     - the partition's limits leave fill density to the top's GDS
+   * - Partition own checks on run 018
+     - ``check-physical`` and ``check-scan-shift`` were not run on run 018's
+       final database, and the figures given are run 015's
+     - none, to be run
+   * - Channel width
+     - 40.32 um between the partitions of a row, against at most 40 um (017,
+       floorplan report), because both partition origins are snapped to the
+       0.48 um site grid, the west one down and the east one up
+     - none yet
+   * - Spare-cell map
+     - no hand-off file lists the spare groups, which are read from the
+       final DEF by name
+     - none yet
+
+The last two items are not yet in the README or in ``signoff/pending``.

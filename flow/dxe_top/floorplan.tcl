@@ -69,8 +69,11 @@ make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
 proc snap_x {x} { expr {$::core_x0 + round(($x - $::core_x0) / $::site_width) * $::site_width} }
 proc snap_y {y} { expr {$::core_y0 + round(($y - $::core_y0) / $::row_height) * $::row_height} }
 
+# The east column is set back to the site below, so the channel stays
+# within 40 um (rounding to the nearest site made it 40.32 um up to run
+# 017).
 set west_x  [snap_x $margin_x]
-set east_x  [snap_x [expr {$margin_x + $partition_width + $channel_width}]]
+set east_x  [expr {$west_x + $partition_width + floor($channel_width / $site_width) * $site_width}]
 set south_y [snap_y $margin_y]
 set north_y [snap_y [expr {$margin_y + $partition_height + $spine_height}]]
 
@@ -325,7 +328,7 @@ set report [open $build/reports/floorplan.txt w]
 puts $report [format "%-24s %10.2f um" "partition width"  $partition_width]
 puts $report [format "%-24s %10.2f um" "partition height" $partition_height]
 puts $report [format "%-24s %10.2f um" "spine"            $spine_height]
-puts $report [format "%-24s %10.2f um" "channel"          $channel_width]
+puts $report [format "%-24s %10.2f um" "channel"          [expr {$east_x - $west_x - $partition_width}]]
 puts $report [format "%-24s %10.2f um" "margin x"         $margin_x]
 puts $report [format "%-24s %10.2f um" "margin y"         $margin_y]
 puts $report [format "%-24s %10.2f um" "die width"        $die_width]

@@ -281,9 +281,12 @@ foreach row [$block getRows] {
 }
 puts "spare groups: $logic_seeds at the logic, [expr {[llength $seeds] - $logic_seeds}] more along the rows"
 
+# A group seeded at the logic holds all eight kinds of gate. A group
+# along the rows holds four, the first or the second half of the list
+# in turn, so that its neighbours hold the rest.
 set instance_count [llength [$block getInsts]]
 set spare_count    [expr {int(ceil(0.019 * $instance_count / (1 - 0.019)))}]
-set group_size     [expr {max(4, int(ceil(double($spare_count) / [llength $seeds])))}]
+set group_size     [expr {max(8, int(ceil(double($spare_count) / [llength $seeds])))}]
 set tie_master     [[ord::get_db] findMaster sg13g2_tielo]
 
 set group 0
@@ -294,8 +297,15 @@ foreach seed $seeds {
   $tie setPlacementStatus PLACED
   set tie_net [odb::dbNet_create $block "spare_${group}_low"]
   [$tie findITerm L_LO] connect $tie_net
-  for {set index 0} {$index < $group_size} {incr index} {
-    set master [[ord::get_db] findMaster [lindex $spare_masters [expr {$index % [llength $spare_masters]}]]]
+  if {$group < $logic_seeds} {
+    set first 0
+    set size  $group_size
+  } else {
+    set first [expr {4 * ($group % 2)}]
+    set size  4
+  }
+  for {set index 0} {$index < $size} {incr index} {
+    set master [[ord::get_db] findMaster [lindex $spare_masters [expr {($first + $index) % [llength $spare_masters]}]]]
     set spare [odb::dbInst_create $block $master "spare_${group}_$index"]
     $spare setLocation $x $y
     $spare setPlacementStatus PLACED
