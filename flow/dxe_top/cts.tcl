@@ -196,7 +196,9 @@ source flow/dxe_top/clock_report.tcl
 # another 0.2 ns later against the partition pins (run 017: top flops
 # 4.40 to 4.98 ns, partition registers 4.11 to 4.49 ns, flat skew
 # 0.872 ns). Each partition pin gets repeaters ahead of it until its
-# latest registers lie 0.35 ns after the top flops' mean.
+# latest registers lie 0.15 ns after the top flops' mean. More would
+# cost the pattern and frame inputs their hold, which no repair reaches
+# (sign-off run 017: +0.095 ns at u_ch3/frm_dbi[18], fast corner).
 proc top_flop_mean {} {
   sta::worst_slack_cmd max
   lassign [::clock_arrival::measure core_clk] name pins means
@@ -235,7 +237,7 @@ proc delay_partition_clocks {lag} {
   close $report
   puts [read [open $build/reports/cts_partition_delay.txt]]
 }
-delay_partition_clocks 0.35
+delay_partition_clocks 0.15
 
 # ------------------------------------------------------------
 # Port B clock of the log macros in memory BIST
