@@ -108,7 +108,30 @@ another pin; the skew grew by 5 ps. The own layout checks
 (``check_physical``, ``check-scan-shift``) were not run on this partition's
 final database; their figures in the README are run 015's.
 
-5. Open
+5. Sign-off on the Final GDS
+============================
+
+The partition's limits no longer run the density deck, since fill
+density is judged over the top's GDS, which holds the four partitions as
+drawn. The whole run was repeated on the GDS with the 7 um fill keep-out,
+the one the top is built with (``signoff run signoff/dxe_channel.toml -j 7
+--record``, into ``build/signoff/dxe_channel``, 3,180 s with DRC the
+longest check).
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3179 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS dxe_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The outline goals read 2,650,480 um2 of die (2,651,000 allowed) and an
+aspect of 1.4971 (1.49 to 1.51). Setup, hold, power and IR are as in
+section 4, since the database is the same. This is the partition's first
+SIGNOFF PASS.
+
+6. Open
 =======
 
 - The top of run 017 was built on run 015's views; the next top is built
@@ -116,8 +139,6 @@ final database; their figures in the README are run 015's.
   TOP_CHANNEL_VIEWS=build/dxe_channel/final_views`` after this partition
   is rebuilt in ``build/dxe_channel``, or the whole ``make signoff``).
 - The own physical and scan shift checks on this final database.
-- The TopMetal2 density, which the partition cannot meet without the top's
-  grid (pending row ``dxe_channel:drc:rule/TM2.c``).
 - After this run the partition's GDS stage keeps the routing fill 7 um
   from the outline (commit b5067c2, for the top's fill spacing markers of
   run 017), and this partition's GDS was rebuilt with it in

@@ -44,8 +44,9 @@ means that the stage did not produce the figure.
          routed views
    017   dxe_top, on the routed       sign-off    -0.524   -4.46     0.037    0         6     4711.68 x 3141.12
          views throughout
-   018   dxe_channel, clock repeaters sign-off    +0.059   0.00      0.024    0         1     51.3% routed
-         for far spares
+   018   dxe_channel, clock repeaters sign-off    +0.059   0.00      0.024    0         0     51.3% routed
+         for far spares; PASS on the
+         final GDS
    ===== ============================ =========== ======== ========= ======== ========= ===== =================
 
 The pictures of the placed levels are ``dxe_channel_place.png`` and

@@ -5,6 +5,7 @@ dxe_channel,bench_peak_start_ns,2516
 dxe_channel,cell_area_um2,722908
 dxe_channel,core_area_um2,2.57893e+06
 dxe_channel,die_area_um2,2.65048e+06
+dxe_channel,die_aspect,1.49711
 dxe_channel,excepted_endpoints,0
 dxe_channel,exceptions,7
 dxe_channel,hold_slack_ns,0.024495
