@@ -1,0 +1,123 @@
+==================
+Static IR Drop Map
+==================
+
+The supply grid of each level was analysed for static IR drop at 1.25
+times the power of the peak workload, on both rails. The partition
+``dxe_channel`` takes its supply from the top's TopMetal2 straps where
+they cross its TopMetal1 pins, and the top ``dxe_top`` from three
+TopMetal2 taps per rail on each of its north and south edges. The drops
+of the two levels add, so the specification's 2% of 1.2 V (24.0 mV) is
+judged on their sum. The figures below were made on partition run 018
+(``build/dxe_channel``) and on top run 017 (``build/dxe_top_final``)
+with partition run 015 (``build/dxe_channel_015``) inside, on which run
+017 was built. They will be made again on the final runs.
+
+1. Method
+=========
+
+The analysis is the project's own check ``scripts/check_ir.tcl``
+(``make check-ir``), which gives each instance 1.25 times its power
+under the workload record ``build/checks/activity/workload.saif``, reads
+the extracted parasitics and sets the grid's resistances from the tech
+LEF. Each partition instance of the top draws the power of the
+partition's own analysis. ``flow/reports/ir_map.py`` (``make ir-map``)
+reads the check's report and node voltages and the level's sign-off
+``report.json``, and writes ``build/reports/LEVEL/ir_map.txt`` and
+``ir_map.png``. It analyses nothing again.
+
+The sessions were run as follows, at 2 threads:
+
+.. code-block:: text
+
+   make check-ir CHECK_BUILD=build/probe_reports CHECK_THREADS=2 \
+     CHECK_TOP_BUILD=build/dxe_top_final CHECK_CHANNEL_BUILD=build/dxe_channel_015 \
+     CHECK_ACTIVITY=build/checks/activity/workload.saif
+   LEVEL=dxe_channel ODB=build/dxe_channel/6_final.odb ... openroad scripts/check_ir.tcl
+
+The last command is the partition session of ``check-ir`` alone, with
+the target's other inputs, on run 018, because the target always goes
+on to the top.
+
+2. Results
+==========
+
+The check's drop of each rail is the worst of the analysis, to three
+significant figures. The place is that of the worst node in the check's
+voltage file. The sign-off figure is the ``ir`` check of the sign-off
+command at the workload itself, with its own limit for the level.
+
+.. table:: Static IR drop at 1.25 times the workload power
+
+   ============ ==== ===== ================ ======================================= ====================================
+   Level        Run  Rail  Drop at 1.25x    Worst node, um                          Sign-off at the workload
+   ============ ==== ===== ================ ======================================= ====================================
+   dxe_channel  018  VDD   3.10 mV, 0.258%  ``FILLER_340_2693`` (1302.96, 1300.32)  1.35 mV, 0.113% (limit 0.6%) at
+                                                                                    ``clkbuf_leaf_149_core_clk_regs``
+                                                                                    (1309.2, 1299.81)
+   dxe_channel  018  VSS   3.17 mV, 0.264%  ``FILLER_340_2492`` (1206.72, 1296.54)  1.39 mV, 0.116% (limit 0.6%) at
+                                                                                    ``input14308`` (1190.85, 1296.33)
+   dxe_channel  015  VDD   3.10 mV, 0.258%  as run 018                              as run 018
+   dxe_channel  015  VSS   3.18 mV, 0.265%  as run 018                              as run 018
+   dxe_top      017  VDD   11.40 mV, 0.950% ``FILLER_386_3832`` (1869.84, 1493.10)  7.31 mV, 0.609% (limit 1%) at
+                                                                                    ``hold14192`` (1872.2, 1492.78)
+   dxe_top      017  VSS   14.50 mV, 1.208% ``delaybuf_171_core_clk``               9.00 mV, 0.750% (limit 1%) at
+                                            (1856.40, 1496.49)                      ``delaybuf_171_core_clk``
+                                                                                    (1856.4, 1496.49)
+   ============ ==== ===== ================ ======================================= ====================================
+
+The sign-off figures of run 018 are read from
+``build/signoff/dxe_channel/report.json``, whose run was made on the
+same database (``build/dxe_channel/6_final.odb``); those of run 015 from
+its whole run in ``build/signoff_channel``, and those of run 017 from
+``build/signoff_top``. The check finds about 2.3 times the sign-off's
+drop at the partition and 1.6 times at the top, more than the 1.25
+times of the power. At the partition the sign-off holds every TopMetal1
+supply pin at the supply over its whole shape, where the check feeds
+the pins only at the straps' crossings, every 32 um; how much of the
+difference comes from this was not traced.
+
+The check judges the sum of the top's drop and the partition's inside
+it against the specification's limit:
+
+.. table:: Both levels together at 1.25 times, top run 017 with partition run 015
+
+   ===== ========= =============== ================ ========== ======
+   Rail  Top, mV   Partition, mV   Sum              Limit      Result
+   ===== ========= =============== ================ ========== ======
+   VDD   11.40     3.10            14.50 mV, 1.208% 24.0 mV    pass
+   VSS   14.50     3.18            17.68 mV, 1.473% 24.0 mV    pass
+   ===== ========= =============== ================ ========== ======
+
+The power analysed was 97.05 mW for partition run 018 (77.64 mW at the
+workload) and 413.23 mW for the top (330.58 mW at the workload, each
+partition instance at 77.62 mW, run 015's). The worst drop of the top
+on both rails lies in the spine at about (1860, 1495), the same place
+as the sign-off's.
+
+3. Pictures
+===========
+
+Each picture shows VDD on the left and VSS on the right. Each pixel has
+the colour of the largest drop among the nodes inside it, from no drop
+(blue) to the level's worst (red), on one scale for both rails. Grey
+pixels hold no node, which covers the macros, and the worst node of
+each rail is crossed in black.
+
+.. figure:: ir_map_dxe_channel.png
+
+   Partition ``dxe_channel``, run 018, scale 0 to 3.17 mV. The four
+   shadow SRAMs are on the west side.
+
+.. figure:: ir_map_dxe_top.png
+
+   Top ``dxe_top``, run 017, scale 0 to 14.54 mV. The partitions and the
+   log SRAMs are grey. The drop of the partitions' own grids is in the
+   partition's map, not here.
+
+4. Not Covered
+==============
+
+The drop is static only. The partition's map is of run 018 alone,
+while the top's sum is taken with run 015's partition, on which run 017
+was built, so the sum of run 018's partition inside a top was not made.
