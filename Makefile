@@ -154,6 +154,7 @@ clean-channel:
 include flow/dxe_top/top.mk
 -include flow/dxe_channel/backend.mk
 include scripts/checks.mk
+include scripts/bist_netlist.mk
 include flow/reports/reports.mk
 -include model/model.mk
 include flow/handoff/handoff.mk
