@@ -525,6 +525,47 @@ their ports. The top does not hold ``mbist_en`` as the partition's own
 ``func`` constraints do, so the BIST paths inside the partitions are timed in
 ``func`` too, at the same period.
 
+The SDC counts every port budget from ``at_mean_arrival``, the register
+whose clock arrives nearest the mean arrival over the registers. Sign-off
+takes that mean at the top, where the partitions are timing views and the
+SRAMs are macros, so it counts the top's own flip-flops only (2,999 on
+``core_clk``, 445 on ``host_clk`` and 172 on ``tck``). In the flat design the
+22,364 flip-flops of the partitions and the SRAM clock pins would count too,
+and the reference would move into a partition's clock tree. The session
+therefore holds those clock pins at 0 by case analysis while the SDC is read,
+and releases them before any path is timed. The reference register and the
+mean of each clock are printed as figures. A reference inside a partition,
+or a clock without one once the tree is built, stops the session with ERROR.
+
+The effect on the top of run 017 with the partition of run 015 at the fast
+corner (``func``) is given in the following table. Sign-off's own reference,
+``u_merge.g_channel[3].u_buffer.slot1_word[118]``, lies 0.2 ps from the new
+one in sign-off's timing of the top (mean 2.238 ns with its own extraction).
+
+.. table:: Port reference of core_clk, runs 017 and 015, fast corner
+
+   ============= ================================================ ======== =========
+   Registers     Reference register                               Mean, ns Hold, ns
+   ============= ================================================ ======== =========
+   all, flat     ``u_ch1/u_shadow.g_bank[3].bank_valid[55]``      2.273    -0.116
+   top only      ``u_fail_map.g_line[3].u_line.count[15]``        2.347    -0.045
+   ============= ================================================ ======== =========
+
+The session also scales the capacitance of both SPEF files by the corner's
+factor, 1.12 at the slow corner and 0.88 at the fast one, as sign-off scales
+its nominal extraction. With the scale the worst fast hold of the same pair
+reads -0.036 ns (TNS -0.283 ns), at ``u_ch3/u_align.current_dbi[18]``.
+
+Note that OpenSTA removes no clock reconvergence pessimism between a
+reference pin and the capturing register, so a port path carries the early
+and late difference of the clock path that the two share (0.118 ns up to
+``clkbuf_0_core_clk`` on the worst path, from ``ch3_frm_dbi[18]``). Sign-off
+at the top has the
+same limit, but there the partition's own clock tree lies inside the view's
+hold check, which the 5% cell delay derate does not reach. The flat session
+derates that tree as well, so its port hold slack into a partition is the
+lower of the two.
+
 The items of a session are given in the following table.
 
 .. table:: Flat timing items

@@ -84,12 +84,39 @@ foreach instance $partition_instances {
 # Parasitics
 # ------------------------------------------------------------
 
+# Sign-off scales the nominal extraction's capacitance by 1.12 at the
+# slow corner and 0.88 at the fast one, and so does this session.
+proc scaled_spef {spef level} {
+  global corner report
+  array set scale {slow 1.12 fast 0.88}
+  set scaled [file dirname $report]/${level}_$corner.spef
+  set input  [open $spef r]
+  set output [open $scaled w]
+  set found 0
+  while {[gets $input line] >= 0} {
+    if {$line eq "*C_UNIT 1 PF"} {
+      set line "*C_UNIT $scale($corner) PF"
+      incr found
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+  if {$found != 1} {
+    finish ERROR "$spef has no line *C_UNIT 1 PF to scale"
+  }
+  return $scaled
+}
+
 # The top's own nets first, then each partition instance's nets under
 # its path.
-read_quietly "read_spef [file tail $::env(TOP_SPEF)]" { read_spef $::env(TOP_SPEF) }
+set top_spef     [scaled_spef $::env(TOP_SPEF) dxe_top]
+set channel_spef [scaled_spef $::env(CHANNEL_SPEF) dxe_channel]
+read_quietly "read_spef [file tail $::env(TOP_SPEF)]" { read_spef $top_spef }
 foreach instance $spef_instances {
-  read_quietly "read_spef -path $instance" { read_spef -path $instance $::env(CHANNEL_SPEF) }
+  read_quietly "read_spef -path $instance" { read_spef -path $instance $channel_spef }
 }
+file delete $top_spef $channel_spef
 
 set annotation [captured report_parasitic_annotation { report_parasitic_annotation -report_unannotated }]
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
@@ -125,9 +152,48 @@ figure unloaded_outputs $open_outputs
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled      1
 set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] ? $::env(CLOCK_TREE_BUILT) : 1}]
+
+# The SDC counts port budgets from at_mean_arrival. Sign-off takes that
+# mean at the top, where the partitions are timing views and the SRAMs
+# are macros, so only the top's own registers count. The clock pins of
+# the others are held at 0 while the SDC is read and released after it,
+# so that the reference does not move into a partition's clock tree.
+# set_disable_timing would leave the net arc into each pin, and the
+# clock with it.
+set hidden_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  set owner [lindex [split [get_full_name $pin] /] 0]
+  if {$owner in $partition_instances ||
+      [string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend hidden_clock_pins $pin
+  }
+}
+if {![llength $hidden_clock_pins]} {
+  finish ERROR "no partition or SRAM clock pins to leave out of the port reference"
+}
+
+set_case_analysis 0 $hidden_clock_pins
 foreach sdc $sdcs {
   read_quietly "read_sdc $sdc" { read_sdc $sdc }
 }
+set references {}
+if {$::clock_tree_built} {
+  foreach clock {core_clk host_clk tck} {
+    set pin [array names ::clock_arrival::chosen $clock,*]
+    if {[llength $pin] != 1} {
+      finish ERROR "[llength $pin] port references for $clock"
+    }
+    set pin [string range [lindex $pin 0] [string length $clock,] end]
+    if {[lindex [split $pin /] 0] in $partition_instances} {
+      finish ERROR "port reference of $clock inside a partition ($pin)"
+    }
+    lappend references $clock $pin [mean_clock_arrival $clock]
+  }
+}
+unset_case_analysis $hidden_clock_pins
 
 set parasitics [expr {[info exists ::env(ESTIMATE)] && $::env(ESTIMATE) ? "placement estimate" : "extracted"}]
 set clocks     [expr {$::clock_tree_built ? "propagated" : "ideal"}]
+foreach {clock pin mean} $references {
+  figure "reference $clock" [format "%.3f ns mean, %s" $mean $pin]
+}
