@@ -2,9 +2,9 @@
 .. constraints.rst    Channel partition constraints and floorplan
 .. ============================================================
 
-==========================================
+========================================
 Vizela-DXE Channel Partition Constraints
-==========================================
+========================================
 
 1. Channel Partition Clocks and Modes
 =====================================
@@ -75,10 +75,10 @@ inputs 0.136 ns short of hold at the fast corner, on the partition's views
 and the flow's port reference, and the least share is 0 ns from run 011
 on, so that the partition holds with or without a top buffer. Sign-off of
 the routed top of run 010 read that path at +0.036 ns, and failed the top's
-electrical check on the missing buffers (2,613 ports), so the top is still
-to buffer these ports. From run 014 it does: each such port drives the
-partition pin through a top buffer a few um from the pin, which only adds
-delay to the share, so the least share of 0 ns stays a safe bound and the
+electrical check on 2,613 ports with no top buffer, among them all 2,464
+pattern and frame ports, so the top is still to buffer these ports. From
+run 014 it does: each such port drives the partition pin through a top
+buffer a few um from the pin, which only adds delay to the share, so the least share of 0 ns stays a safe bound and the
 greatest (0.5 ns) holds the buffer and its short wire. The comment in
 ``sdc/dxe_channel_ports.sdc`` still reads that no top cell lies between; it
 is to be brought in line at the partition's next full rebuild, since any

@@ -190,26 +190,31 @@ Wp and height Hp, a spine of height S, a channel c between the partitions of
 a row and margins mx and my at the die edges, the die is 2Wp + c + 2mx wide
 and 2Hp + S + 2my high. A 3:2 outline then needs c + 2mx = 1.5S + 3my. The
 flow takes Wp and Hp from the partition's abstract, fixes S, c and my, and
-derives mx. The sizes for the planned partition are given in the following
-table.
+derives mx. The sizes for the planned partition, and as built on the final
+partition of run 008, are given in the following table.
 
 .. table:: Outline
 
-   ============================ ============
-   Quantity                     Value
-   ============================ ============
-   Partition, Wp x Hp           1800 x 1200 um
-   Spine, S                     400 um
-   Channel, c                   40 um
-   North and south margin, my   40 um
-   East and west margin, mx     340 um
-   Die                          4320 x 2880 um
-   Core                         30 um inside the die
-   ============================ ============
+   ============================ ================ ==================================
+   Quantity                     Planned          As built
+   ============================ ================ ==================================
+   Partition, Wp x Hp           1800 x 1200 um   1992.00 x 1330.56 um
+   Spine, S                     400 um           400 um, 396.90 um between the rows
+   Channel, c                   40 um            39.84 um
+   North and south margin, my   40 um            41.52 um north, 41.58 um south
+   East and west margin, mx     340 um           343.84 um, 343.68 um west and
+                                                 344.16 um east after snapping
+   Die                          4320 x 2880 um   4711.68 x 3141.12 um
+   Core                         30 um inside     30.24 um inside, 33.96 um at the
+                                the die          north edge
+   ============================ ================ ==================================
 
-The core stops 30 um inside the die edge. The supply ring lies in that strip.
-Partition and macro origins are placed on the site and row grid, which moves
-them by less than one row from the figures above.
+The core stops about 30 um inside the die edge. The supply ring lies in that
+strip. Partition and macro origins are placed on the site and row grid, which
+moves them by less than one row from the derived figures. The east column is
+set back to the site below rather than the nearest one, so that the channel
+stays within 40 um. Up to run 017 it was rounded to the nearest site, which
+placed ``u_ch1`` and ``u_ch3`` at x = 2376.00 um and made the channel 40.32 um.
 
 6.2 Macros
 ----------
@@ -220,17 +225,20 @@ partition, with its ``pat_`` and ``frm_`` pins, faces the die edge and its
 inner edge faces the spine.
 
 The four log macros are single macros along the north side of the spine, 30 um
-below the north partitions, with their pins facing south into the logic band.
-Gaps between them are centred on the west and east partitions' inner-edge
-pins and on the channel mouth (about x = 1.24, 2.16 and 3.08 mm), so no net
-of a partition has to pass a macro, which blocks Metal1 to Metal4. For a
-685.49 um macro the gaps are 234 um wide. Log word bits 32k to 32k+31 are in
-macro k, counted from the west. Rows are cut 4.8 um beside every macro and
-7.56 um above and below it, and a placement blockage 12 um deep keeps cells
-off the log macros' pin edge. That cut leaves no row between the north
-partitions' outer edge and the core's edge, so from run 014 one row is made
-back over each partition's width, one row off its outer edge (north and
-south), for the pattern and frame port buffers (section 6.3).
+below the north partitions before snapping to the row grid (33.49 um as
+built), with their pins facing south into the logic band. Gaps between them
+are centred on the west and east partitions' inner-edge pins and on the
+channel mouth (x = 1.340, 2.356 and 3.372 mm), so no net of a partition has to
+pass a macro, which blocks Metal1 to Metal4. The gap centres are 1016 um apart,
+so for a 685.49 um macro the gaps are about 330 um wide (330.19 um at the
+partitions' pins and 330.67 um at the channel mouth after snapping to the site
+grid). Log word bits 32k to 32k+31 are in macro k, counted from the west.
+Rows are cut 4.8 um beside every macro and 7.56 um above and below it, and a
+placement blockage 12 um deep keeps cells off the log macros' pin edge. That
+cut leaves no row between the north partitions' outer edge and the core's
+edge, so from run 014 one row is made back over each partition's width, one
+row off its outer edge (north and south), for the pattern and frame port
+buffers (section 6.3).
 
 The merge and the configuration decoder are placed at the spine centre by
 the placer, the drain logic at the east end and the stop-on-fail stage and
@@ -243,12 +251,12 @@ keeps logic out of it, while repair buffers may still be placed there.
 
 Each channel's pattern and frame ports are placed at the die edge straight
 above the partition pin they drive (Metal2, north edge for channels 0 and 1,
-south edge for channels 2 and 3). From run 014 each of these 2,613 ports
+south edge for channels 2 and 3). From run 014 each of these 2,464 ports
 drives its partition pin through a top buffer (sg13g2_buf_1, ``portbuf_N``)
 in the row beside the partition's outer edge, which the buffers fill to
-about 63%; a port that also feeds top logic (the configuration decode) has
-all its loads behind that buffer. The remaining ports are on Metal3 as given
-in the following table.
+about 59% (616 buffers of 1.92 um over 1992 um); a port that also feeds top
+logic (the configuration decode) has all its loads behind that buffer. The
+remaining ports are on Metal3 as given in the following table.
 
 .. table:: Pin sides
 

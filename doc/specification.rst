@@ -662,12 +662,14 @@ buffers, spare cells and decap.
    Core outline, 3:2            width sqrt(1.5 x area), height width / 1.5    1.790 x 1.193 mm
    Die outline, planned         core and a 5 um margin on each side           1.80 x 1.20 mm
    Cell area, ORFS synthesis    before scan, clock tree and repair            473,000 um2
-   Die outline, final           same derivation, placed cell area             *set at the first placement*
+   Die outline, final           routed cell area of run 006 at 51.3%          1.992 x 1.331 mm
    ============================ ============================================= ============================
 
 The cell area of the ORFS synthesis is already 93% of the estimate, which
 includes scan, clock tree, repair buffers, spare cells and decap. The final
-outline is therefore derived again from the placed cell area.
+outline is therefore derived again from the measured cell area. The outline
+set from the placed area left the routed partition at 55.9%, so from run 008
+the die is 1992.00 x 1330.56 um, set from the routed cell area.
 
 The four shadow SRAMs are stacked in one column along the west edge of the
 core, in orientation R0, with a keep-out of 10 um on their west, east and
@@ -714,8 +716,15 @@ table.
    my               pin stubs and the edge supply straps               0.04 mm
    mx               (1.5 x 0.40 + 3 x 0.04 - 0.04) / 2                 0.34 mm
    Die              2 x 1.80 + 0.04 + 0.68 by 2 x 1.20 + 0.40 + 0.08   4.32 x 2.88 mm
-   Die, final       same derivation with the final partition die       *set at the first placement*
+   Wp x Hp, final   partition die from run 008 (section 6.1)           1.992 x 1.331 mm
+   Die, final       1.5 x height by 2 x 1.33056 + 0.40 + 0.08          4.712 x 3.141 mm
+   mx, final        (4.712 - 2 x 1.992 - 0.04) / 2                     0.344 mm
    ================ ================================================== ============================
+
+The final die is 4711.68 x 3141.12 um. The flow snaps every origin to the
+site and row grid and sets the east column back to the site below, so the
+channel between the partitions of a row is 39.84 um. Up to run 017 the east
+column was rounded to the nearest site, which made the channel 40.32 um.
 
 The planned positions of the partitions and the log SRAMs are given in the
 following table, in die coordinates.
@@ -735,17 +744,59 @@ following table, in die coordinates.
    Log SRAM 3   R0          3.197 to 3.883   1.400 to 1.620
    ============ =========== ================ ================
 
-The spine holds the four log SRAMs as single macros along its north side, 20
-um below the north row, with their pins facing south toward the logic band. A
-continuous row of four macros would be 2.74 mm long and would cover the spine
-centre and the inner-edge pins of one north partition, and nothing crosses a
-macro north to south below Metal5. The macros are therefore spread with gaps
-centred on x = 1.24 and 3.08 mm (the inner-edge pins of ``u_ch0`` and
-``u_ch1``) and on x = 2.16 mm (the mouth of the north channel). Gap centres
-0.92 mm apart, less one macro width, give gaps of 235 um. After a 20 um
-keep-out on each side, a gap leaves 195 um, about 400 tracks on each of Metal2
-and Metal4 for the 175 inner-edge nets of a partition and its clock branch.
-The two end macros leave 0.437 mm at each end of the spine.
+The positions as built by the floorplan stage after run 017 are given in the
+following table, as lower-left and upper-right corners in die coordinates.
+Run 017 had ``u_ch1`` and ``u_ch3`` one site further east (x = 2376.00 um)
+and ``u_log3`` at x = 3537.12 um.
+
+.. table:: Top placement as built
+
+   ================== =========== ===================== =====================
+   Instance           Orientation Lower left, um        Upper right, um
+   ================== =========== ===================== =====================
+   ``u_ch0``          R0          343.68, 1769.04       2335.68, 3099.60
+   ``u_ch1``          R0          2375.52, 1769.04      4367.52, 3099.60
+   ``u_ch2``          MX          343.68, 41.58         2335.68, 1372.14
+   ``u_ch3``          MX          2375.52, 41.58        4367.52, 1372.14
+   ``u_log0.u_macro`` R0          489.12, 1515.78       1174.61, 1735.55
+   ``u_log1.u_macro`` R0          1504.80, 1515.78      2190.29, 1735.55
+   ``u_log2.u_macro`` R0          2520.96, 1515.78      3206.45, 1735.55
+   ``u_log3.u_macro`` R0          3536.64, 1515.78      4222.13, 1735.55
+   ================== =========== ===================== =====================
+
+The spine holds the four log SRAMs as single macros along its north side,
+with their pins facing south toward the logic band. The plan put them 20 um
+below the north row. As built they are placed 30 um below it and then snapped
+to the row grid, which leaves 33.49 um. A continuous row of four macros would
+be 2.74 mm long and would cover the spine centre and the inner-edge pins of
+one north partition, and nothing crosses a macro north to south below Metal5.
+The macros are therefore spread with gaps centred on the inner-edge pins of
+the west and east partitions and on the mouth of the north channel.
+
+In the plan the gap centres lay at x = 1.24, 2.16 and 3.08 mm, 0.92 mm apart,
+which less one macro width gave gaps of 235 um. After a 20 um keep-out on each
+side, such a gap left 195 um, about 400 tracks on each of Metal2 and Metal4
+for the 175 inner-edge nets of a partition and its clock branch. On the final
+partitions the gap centres are half a partition width plus half the 40 um
+channel apart (1016 um), which less one macro width (685.49 um) gives gaps of
+about 330 um. The gaps as built are given in the following table.
+
+.. table:: Log SRAM gaps as built
+
+   ================ ===================== =========== ===========================
+   Gap              Edges, x (um)         Width       Centred on
+   ================ ===================== =========== ===========================
+   log 0 to log 1   1174.61 to 1504.80    330.19 um   west partitions' pins
+                                                      (x = 1339.68 um)
+   log 1 to log 2   2190.29 to 2520.96    330.67 um   channel mouth
+                                                      (x = 2355.60 um)
+   log 2 to log 3   3206.45 to 3536.64    330.19 um   east partitions' pins
+                                                      (x = 3371.52 um)
+   ================ ===================== =========== ===========================
+
+Rows stop 4.8 um beside each macro, and a gap of 330 um holds about 690
+tracks on each of Metal2 and Metal4. The end macros leave 489.12 um at the
+west end of the spine and 489.55 um at the east end.
 
 The merge and the configuration decoder sit at the spine centre. Channel 0's
 command word is routed from the north edge down the north channel to the
@@ -766,9 +817,10 @@ grid. No signal is routed above Metal5 at either level.
 ``core_clk`` enters on the west edge at the southwest corner. A buffered trunk
 runs north through the west margin to the west end of the spine, and east
 along the spine to its centre. From there a balanced tree reaches the four
-partition clock pins, each about 0.92 mm away at the centre of an inner edge,
-and the spine logic. The top's tree takes the internal insertion delay of each
-partition from its timing view.
+partition clock pins at the centres of the inner edges, each about 1.02 mm
+east or west of the spine centre as built (0.92 mm in the plan), and the spine
+logic. The top's tree takes the internal insertion delay of each partition
+from its timing view.
 
 The insertion delay must be at most 5.1 ns and the skew at most 0.8 ns to
 every flip-flop, partitions included. The planned split is given in the
@@ -811,9 +863,13 @@ meet the TopMetal1 pins of the partitions. TopMetal1 straps run north to south
 in the spine, the channels and the east and west margins. The top's own cells
 and the log SRAMs get Metal1 rails and Metal5 straps as in the partition.
 Supply enters from the chip grid through three TopMetal2 taps per rail on the
-north edge and three on the south edge. The taps of each edge sit at the west
-margin, the channel and the east margin (x of about 0.17, 2.16 and 4.15 mm),
-where the TopMetal1 columns start.
+north edge and three on the south edge. The taps of each edge sit in the west
+margin, at the channel and in the east margin, where the TopMetal1 columns
+start. The margin taps lie midway between the core edge and the partitions,
+and the middle tap on the core's centre line, which falls in the channel. As
+built they are at x = 186.96, 2355.84 and 4524.48 um (about 0.17, 2.16 and
+4.15 mm in the plan). Run 017, with the east partitions one site further east,
+had its east taps at x = 4524.72 um.
 
 The static IR-drop limit of 2% per rail applies at 1.25 times the power of the
 workload, which is four channels of back-to-back random reads and writes. The
