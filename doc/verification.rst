@@ -556,15 +556,18 @@ factor, 1.12 at the slow corner and 0.88 at the fast one, as sign-off scales
 its nominal extraction. With the scale the worst fast hold of the same pair
 reads -0.036 ns (TNS -0.283 ns), at ``u_ch3/u_align.current_dbi[18]``.
 
-Note that OpenSTA removes no clock reconvergence pessimism between a
-reference pin and the capturing register, so a port path carries the early
-and late difference of the clock path that the two share (0.118 ns up to
-``clkbuf_0_core_clk`` on the worst path, from ``ch3_frm_dbi[18]``). Sign-off
-at the top has the
-same limit, but there the partition's own clock tree lies inside the view's
-hold check, which the 5% cell delay derate does not reach. The flat session
-derates that tree as well, so its port hold slack into a partition is the
-lower of the two.
+OpenSTA removes no clock reconvergence pessimism between a reference pin
+and the capturing register, so a port path carries the late and early
+difference of the clock path that the two share (0.118 ns up to
+``clkbuf_0_core_clk`` on the worst path, from ``ch3_frm_dbi[18]``). The
+external register that the reference stands for has no part of that path,
+so the check gives each hold path from an input port the late less the early
+arrival at the last pin shared by the reference's and the capturing
+register's clock paths, as the timer does between two registers. The credit
+is reported with the slack before it. On the same pair at the fast corner the
+20 port paths below zero got up to 0.138 ns, and the worst hold left was
+-0.019 ns on register paths into ``u_tap_bridge.snapshot``, whose line select
+was registered after run 017.
 
 The items of a session are given in the following table.
 

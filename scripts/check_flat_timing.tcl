@@ -74,6 +74,54 @@ figure multiple_clocks [expr {[regexp {There are (\d+) register} $multiple -> co
 # Setup and hold
 # ------------------------------------------------------------
 
+# A port's input delay counts from its reference register's clock pin,
+# and OpenSTA removes no reconvergence pessimism between that pin and the
+# capturing register: the clock path the two share is taken late at one
+# and early at the other. A hold path from an input port gets back the
+# late less the early arrival at the last pin of the shared path, as a
+# path between two registers does.
+# the pins of the late clock path from the clock's source to a pin (the
+# path lists them from the pin back)
+proc clock_path {pin clock} {
+  set iterator [[lindex [$pin vertices] 0] path_iterator rise max]
+  set pins {}
+  while {[$iterator has_next]} {
+    set path [$iterator next]
+    if {![regexp {^\S+ \S+ \S+ (\S+) [v^] \(clock (?:prop|ideal)\)} [$path tag] -> name]} continue
+    if {$name ne $clock} continue
+    set pins [lreverse [lmap step [$path pins] {get_full_name $step}]]
+    break
+  }
+  $iterator finish
+  return $pins
+}
+
+proc reconvergence_credit {reference capture clock} {
+  set reference_path [clock_path $reference $clock]
+  set capture_path   [clock_path $capture $clock]
+  if {![llength $reference_path] || ![llength $capture_path]} {
+    finish ERROR "no $clock path to [get_full_name $reference] or [get_full_name $capture]"
+  }
+  set shared ""
+  foreach one $reference_path other $capture_path {
+    if {$one ne $other} break
+    set shared $one
+  }
+  if {$shared eq "" || [string first / $shared] < 0} { return [list 0.0 none] }
+  set vertex [lindex [[get_pins $shared] vertices] 0]
+  set late  [dict values [dict filter [::clock_arrival::edges $vertex rise max] key "$clock *"]]
+  set early [dict values [dict filter [::clock_arrival::edges $vertex rise min] key "$clock *"]]
+  if {![llength $late] || ![llength $early]} {
+    finish ERROR "no $clock arrival at $shared"
+  }
+  return [list [sta::time_sta_ui [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$early]}]] $shared]
+}
+
+set reference_pin [dict create]
+foreach {clock pin mean} $references {
+  dict set reference_pin $clock [get_pins $pin]
+}
+
 set paths [file rootname $report]_paths.rpt
 set file [open $paths w]
 close $file
@@ -83,6 +131,43 @@ foreach {side label} {max setup min hold} {
   if {$worst eq "INF" || $worst > 1e20} {
     judge ${label}_slack 0 "no $label check" ">= 0"
     continue
+  }
+  if {$label eq "hold" && $worst < 0.0} {
+    figure "hold before credit" [format "%.3f ns, TNS %.3f ns" $worst $total]
+    set endpoint_slack [dict create]
+    set credited 0
+    set largest 0.0
+    foreach path_end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 100000 \
+                        -endpoint_path_count 5 -sort_by_slack] {
+      set slack [get_property $path_end slack]
+      set start [get_property $path_end startpoint]
+      if {[llength [get_ports -quiet [get_full_name $start]]]} {
+        set clock [get_full_name [get_property $path_end startpoint_clock]]
+        if {![dict exists $reference_pin $clock]} {
+          finish ERROR "no reference pin for $clock at [get_full_name $start]"
+        }
+        set endpoint [get_property $path_end endpoint]
+        set capture [get_pins -of_objects [get_cells -of_objects $endpoint] -filter "is_clock == 1"]
+        if {[llength $capture] != 1} {
+          finish ERROR "no single clock pin at [get_full_name $endpoint]"
+        }
+        lassign [reconvergence_credit [dict get $reference_pin $clock] $capture $clock] credit shared
+        set slack [expr {$slack + $credit}]
+        set largest [expr {max($largest, $credit)}]
+        incr credited
+      }
+      set name [get_full_name [get_property $path_end endpoint]]
+      if {![dict exists $endpoint_slack $name] || $slack < [dict get $endpoint_slack $name]} {
+        dict set endpoint_slack $name $slack
+      }
+    }
+    set slacks [dict values $endpoint_slack]
+    set worst [tcl::mathfunc::min {*}$slacks]
+    dict for {name slack} $endpoint_slack {
+      if {$slack == $worst} { figure "hold worst, credited" [format "%7.3f %s" $slack $name]; break }
+    }
+    set total [tcl::mathop::+ 0.0 {*}[lmap slack $slacks {expr {min(0.0, $slack)}}]]
+    figure "hold credit" [format "%d port paths, up to %.3f ns" $credited $largest]
   }
   judge ${label}_slack [expr {$worst >= 0.0}] \
     [format "%.3f ns, TNS %.3f ns" $worst $total] ">= 0"
