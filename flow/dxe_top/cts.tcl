@@ -252,9 +252,11 @@ delay_partition_clocks 0.15
 # and the chain left without loads is removed. Func and scan_shift hold
 # the mux at A0 (host_clk), so this changes only mbist.
 #
-# The copy that clocks the macro aims port B 0.25 ns ahead of the BIST
+# The copy that clocks the macro aims port B 1.0 ns ahead of the BIST
 # registers' mean, and a copy that clocks only registers (the b_dout
-# capture registers among them) aims them at that mean. The delay after
+# capture registers among them) aims them at that mean: the read takes
+# 6.94 ns from B_CLK at the slow corner and about 1.6 ns of wire to the
+# b_dout registers. The delay after
 # each copy is counted from its A0 input, mux included: in run 017 it
 # was counted from the output of whichever copy gave the least, which
 # left the mux (0.51 ns into a long wire) out, and port B took core_clk
@@ -329,7 +331,7 @@ proc feed_port_b_clocks {cluster_size} {
     regexp {^(u_log\d)\.} $macro -> log
     set muxes {}
     foreach inst [$block getInsts] {
-      if {[regexp "^(clone_\\d+_)?${log}\\.u_b_clk_mux\\.u_cell\$" [$inst getName]]} { lappend muxes $inst }
+      if {[regexp "^(clone_\\w+_)?${log}\\.u_b_clk_mux\\.u_cell\$" [$inst getName]]} { lappend muxes $inst }
     }
     if {![llength $muxes]} { error "port B feed: no clock mux for $macro" }
     set old_time [slow_clock_time [sta::find_pin "[[lindex $muxes 0] getName]/A1"] core_clk max]
@@ -354,7 +356,7 @@ proc feed_port_b_clocks {cluster_size} {
       }
       if {$macro_pin ne ""} {
         set after [expr {[slow_clock_time [sta::find_pin $macro_pin] host_clk max] - $at_mux}]
-        set target [expr {$bist_mean - 0.25 - $after}]
+        set target [expr {$bist_mean - 1.0 - $after}]
         set aim "macro"
       } elseif {[llength $register_times]} {
         set after [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times] - $at_mux}]
@@ -395,7 +397,7 @@ proc feed_port_b_clocks {cluster_size} {
   while {$again} {
     set again 0
     foreach inst [$block getInsts] {
-      if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]]} continue
+      if {![regexp {^(clkbuf|delaybuf)_|^clone_\d+_u_log\d\.u_b_clk_mux} [$inst getName]]} continue
       set output ""
       foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set output $iterm } }
       if {$output eq ""} continue
@@ -407,9 +409,51 @@ proc feed_port_b_clocks {cluster_size} {
       set again 1
     }
   }
-  puts $feed_report "tree buffers removed with no load left: $removed"
+  puts $feed_report "tree buffers and mux copies removed with no load left: $removed"
   close $feed_report
 }
+# Each macro's B_CLK and B_BIST_CLK get a mux of their own beside the
+# macro, from the same A0 and select nets as the wrapper's mux, which
+# keeps the b_dout registers. The builder's tree after the wrapper's
+# mux took 0.8 ns (run 019, first attempt), so port B could not be
+# clocked ahead of those registers by the read's need.
+proc split_macro_clock_muxes {} {
+  global block dbu
+  set split 0
+  foreach name [lsort [lmap cell [get_cells -hierarchical *u_log?.u_macro] {get_full_name $cell}]] {
+    set macro [$block findInst $name]
+    regexp {^(u_log\d)\.} [$macro getName] -> log
+    set original [$block findInst "${log}.u_b_clk_mux.u_cell"]
+    if {$original eq "NULL"} { error "macro clock mux: no ${log}.u_b_clk_mux.u_cell" }
+    set mux  [odb::dbInst_create $block [$original getMaster] "clone_macro_${log}.u_b_clk_mux.u_cell"]
+    set net  [odb::dbNet_create $block "${log}.b_clk_macro"]
+    $net setSigType CLOCK
+    foreach pin {A0 S} {
+      [$mux findITerm $pin] connect [[$original findITerm $pin] getNet]
+    }
+    [$mux findITerm A1] connect [[$original findITerm A1] getNet]
+    [$mux findITerm X] connect $net
+    foreach pin {B_CLK B_BIST_CLK} {
+      set iterm [$macro findITerm $pin]
+      if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+      $iterm connect $net
+    }
+    set clock_pin [$macro findITerm B_CLK]
+    lassign [$clock_pin getAvgXY] found px py
+    set box [$macro getBBox]
+    if {$py - [$box yMin] < [$box yMax] - $py} {
+      set y [expr {[$box yMin] - round(10.0 * $dbu)}]
+    } else {
+      set y [expr {[$box yMax] + round(10.0 * $dbu)}]
+    }
+    $mux setLocation $px $y
+    $mux setPlacementStatus PLACED
+    incr split
+  }
+  puts "macro clock muxes added: $split"
+}
+split_macro_clock_muxes
+
 feed_port_b_clocks $cluster_size
 puts [read [open $build/reports/cts_port_b_feed.txt]]
 estimate_parasitics -placement

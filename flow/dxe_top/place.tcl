@@ -26,78 +26,39 @@ set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_slgcp_1 */sg13g2_sighold *
 global_placement -density 0.60 -timing_driven -routability_driven
 
 # ------------------------------------------------------------
-# Log read data registers
+# Log read data buffers
 # ------------------------------------------------------------
 
-# Each b_dout register is moved under its macro's B_DOUT pin, just past
-# the halo. The read data leaves the macro 6.94 ns after B_CLK at the
-# slow corner, and timing-driven placement had put these registers
-# where their loads are, 1.6 ns of repeaters away (mbist -1.180 ns and
-# 80 fF on B_DOUT against 64, run 017). The placer's repair buffers
-# between the pin and the register are removed first.
-proc read_data_path {pin} {
-  set buffers {}
-  set net [$pin getNet]
-  while 1 {
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
-    }
-    if {[llength $loads] != 1} {
-      error "[[$pin getInst] getName]/[[$pin getMTerm] getName] reaches [llength $loads] loads on [$net getName]"
-    }
-    set load [lindex $loads 0]
-    if {![regexp {^sg13g2_buf_} [[$load getMaster] getName]]} break
-    lappend buffers [$load getName]
-    set net [[$load findITerm X] getNet]
-  }
-  if {![string match "*b_dout*" [$load getName]]} {
-    error "[[$pin getInst] getName]/[[$pin getMTerm] getName] reaches [$load getName], not its read data register"
-  }
-  return [list $buffers [$load getName]]
-}
-
-set log_macros [lmap cell [get_cells -hierarchical *u_log?.u_macro] {$block findInst [get_full_name $cell]}]
-set placer_buffers {}
-foreach macro $log_macros {
+# Each B_DOUT pin drives a buffer just past the halo below it. The
+# pins carried up to 80 fF against the SRAM's 64 fF in run 017. Moving
+# the b_dout registers to the pins instead doubled their nets' length
+# (the registers feed both the drain and the BIST) and left the spine
+# too congested to route (run 019, first attempt).
+set read_buffers 0
+foreach cell [get_cells -hierarchical *u_log?.u_macro] {
+  set macro [$block findInst [get_full_name $cell]]
+  set box   [$macro getBBox]
   for {set bit 0} {$bit < 32} {incr bit} {
     set pin [$macro findITerm "B_DOUT\[$bit\]"]
     if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
       error "[$macro getName]/B_DOUT\[$bit\] is not connected"
     }
-    lappend placer_buffers {*}[lindex [read_data_path $pin] 0]
-  }
-}
-if {[llength $placer_buffers]} {
-  remove_buffers {*}$placer_buffers
-}
-puts "repair buffers removed from the log read data: [llength $placer_buffers]"
-
-set moved 0
-foreach macro $log_macros {
-  set box [$macro getBBox]
-  for {set bit 0} {$bit < 32} {incr bit} {
-    set pin [$macro findITerm "B_DOUT\[$bit\]"]
-    lassign [read_data_path $pin] buffers name
-    if {[llength $buffers]} {
-      error "[$macro getName]/B_DOUT\[$bit\] still passes [join $buffers {, }]"
-    }
-    set register [$block findInst $name]
     lassign [$pin getAvgXY] found px py
     if {$py - [$box yMin] < [$box yMax] - $py} {
-      set y [expr {[$box yMin] - round(10.0 * $dbu)}]
+      set y [expr {([$box yMin] - 10.0 * $dbu) / $dbu}]
     } else {
-      set y [expr {[$box yMax] + round(10.0 * $dbu)}]
+      set y [expr {([$box yMax] + 10.0 * $dbu) / $dbu}]
     }
-    $register setLocation [expr {$px - [[$register getMaster] getWidth] / 2}] $y
-    $register setPlacementStatus PLACED
-    incr moved
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [[$pin getNet] getName] \
+      -location [list [expr {double($px) / $dbu}] $y] \
+      -buffer_name "readbuf_$read_buffers" -net_name "readnet_$read_buffers"
+    incr read_buffers
   }
 }
-if {$moved != 128} {
-  error "moved $moved read data registers, expected 128"
+if {$read_buffers != 128} {
+  error "$read_buffers read data buffers, expected 128"
 }
-puts "log read data registers placed at their macro pins: $moved"
+puts "log read data buffers at the macro pins: $read_buffers"
 
 # ------------------------------------------------------------
 # Scan chains
