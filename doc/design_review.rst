@@ -9,22 +9,19 @@ Vizela-DXE Design Review
 1. Review
 =========
 
-Before design work, the plan was reviewed by reviewers who had no part in it
-and were given only the requirements and the plan. Their task was to break it.
-They worked concrete cases through it step by step, recomputed its budgets,
-and reported only faults that they could show with a failing case. The plan
-was fixed for every finding, and the fixes are part of the Vizela-DXE
-Specification. Rows 1 to 11 are the findings of that review. Rows 12 to 17
-came from a second reading of the fixed plan. Rows 15 and 17 were found not to
-hold when the RTL was written, because the port budgets count from the mean
-clock arrival at the registers (Vizela-DXE Specification, section 3.1). Their
-fixes were withdrawn.
+Before design work, the plan was reviewed against the requirements alone.
+Each finding is a concrete case worked step by step through the plan, or a
+budget recomputed, that shows a fault with a failing case. The plan was fixed
+for every finding, and the fixes are part of the Vizela-DXE Specification.
+Rows 1 to 11 are the findings of that review. Rows 12 to 17 came from a second
+reading of the fixed plan. Rows 15 and 17 were found not to hold when the RTL
+was written, because the port budgets count from the mean clock arrival at the
+registers (Vizela-DXE Specification, section 3.1). Their fixes were withdrawn.
 
 Tests are runs of the top-level testbench, selected with ``+test=NAME``, and
 runs are flow or sign-off runs. The status column says "passes" where every
-covering test passes on the RTL (bench at commit fc9b8e4), and "planned"
-where the covering run needs a stage of the flow beyond placement that is not
-built yet. A later change of the
+covering test passes on the RTL (bench at commit fc9b8e4), and names the
+run that covers a finding where a layout run is needed. A later change of the
 architecture is reviewed in the same way and added to this table.
 
 2. Findings
@@ -81,8 +78,9 @@ The findings are listed in the following table.
      -
      - top placement and global route (no overflow at the gaps, partition
        clock pin latencies within the skew split)
-     - placed (run 003); the global route overflows at the spine centre,
-       open
+     - passes: no overflow at the gaps from run 010 on (global route of
+       runs 017 and 019), partition clock pins within 0.07 ns of each
+       other at the slow corner (run 019, tree stage)
    * - 4
      - Reset of one domain corrupts the log pointers. A core reset during a
        drain sets the write pointer to 0 with six Gray bits changing at once,
@@ -112,7 +110,9 @@ The findings are listed in the following table.
      - ``tap_bist``
      - mbist-mode timing at the slow corner, BIST simulation on the
        final netlist
-     - test passes; runs planned
+     - test passes; BIST on the routed netlists passes and fails on
+       stuck cells (top 017 with partition 018); mbist timing missed by
+       -1.180 ns in run 017, port B clocked by its own mux from run 019
    * - 6
      - Entering or leaving ``mbist`` during traffic. The macros forbid any
        access one cycle before and after a BIST enable change. BIST started
@@ -138,7 +138,9 @@ The findings are listed in the following table.
        logic and every partition, timed as ordinary paths.
      - ``reset_core`` (first command and first CFG packet after reset)
      - reset distribution timing in every mode
-     - test passes; run planned
+     - passes: reset paths met in func and mbist at sign-off (run 017,
+       worst recovery +4.31 ns), and held by the tester in scan_shift from
+       run 019
    * - 8
      - Configuration writes against reads in flight. When a read at cycle C
        with read DBI on is followed by a CFG packet at C+1 that turns DBI
@@ -211,7 +213,8 @@ The findings are listed in the following table.
        a ``host_clk`` edge.
      - ``reset_core``, ``reset_host``
      - crossing check at sign-off
-     - tests pass; check planned
+     - passes: sign-off crossings check at both levels (top run 017,
+       partition run 018)
    * - 14
      - Absolute times wrap. A timing table of absolute device-clock times
        wraps in a long run, and an old entry then looks like a future time,
@@ -237,7 +240,8 @@ The findings are listed in the following table.
      -
      - sign-off timing of the output path at the slow corner (setup) and
        the fast corner (hold), with propagated clocks
-     - planned
+     - holds: ``sof_stop`` setup +3.608 ns at the slow corner and hold
+       +0.327 ns at the fast corner (sign-off, run 017, both trees built)
    * - 16
      - Two fail events in one cycle. An illegal command and a miscompare
        that leave the partition in the same cycle would share one record,
@@ -263,4 +267,6 @@ The findings are listed in the following table.
      -
      - sign-off timing of the input paths at the slow corner (setup) and
        the fast corner (hold), with propagated clocks, at both levels
-     - planned
+     - holds: pattern and frame inputs met setup by +1.187 ns at the slow
+       corner and hold by +0.095 ns at the fast corner (sign-off, run 017,
+       both trees built), and the partition's own inputs at its run 018
