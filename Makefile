@@ -187,6 +187,5 @@ signoff:
 	  CHECK_TOP_ODB=$(TOP_BUILD)/6_final.odb XPROP_NETLIST="$(SIGNOFF_NETLISTS)" \
 	  BIST_TAP_NETLIST="$(SIGNOFF_NETLISTS)" || status=1; \
 	$(MAKE) check-bist-tap-netlist check-bist-tap-netlist-bad || status=1; \
-	$(MAKE) check-drc-macros check-drc-macros-bad || status=1; \
 	$(MAKE) spare-map ir-map || status=1; \
 	exit $$status

@@ -907,7 +907,8 @@ checks gave the following (record 017, section 4).
                          (311.3 um at (333, 338)); spares 1.88%, decap 3.12%
    check-ir              fails on VSS (2.142%); VDD 1.114%
    check-drc-macros      passes: 16,384 off-grid markers, each inside a kit
-                         SRAM; its bad case fails (section 5.12)
+                         SRAM; its bad case fails (removed after run 019,
+                         section 5.12)
    ===================== ===================================================
 
 The bad case of the scan shift check, ``tests/cases/scan_links_swapped.tcl``,
@@ -920,20 +921,11 @@ partition.
 5.12 DRC Markers Inside the Kit's SRAMs
 ---------------------------------------
 
-At the top, sign-off's DRC reads the kit's 512x64 SRAMs inside the
-partitions as drawn layout, where the partition's own run takes them as the
-kit's black boxes. Its ``metal1_pin_Offgrid`` markers stand in
-``signoff/pending`` as a ``tool:`` item, and ``scripts/check_drc_macros``
-stands in for the rule: it reads the top run's marker file
-(``drc/back.lyrdb``), the partitions' places in the top's DEF and the SRAMs'
-places in the partition's DEF, with the SRAM's size from the kit's LEF, and
-passes when every marker of the rule lies inside one of those SRAMs. A
-missing file, a rule absent from the marker file, an item without a value
-or a placement orientation it does not handle stops it with ERROR. The bad
-case, ``tests/cases/drc_offgrid_in_spine.lyrdb``, adds one marker inside an
-SRAM and one at the die centre in the spine; the check must fail on the
-latter. ``make check-drc-macros`` reads ``build/signoff/dxe_top`` unless
-``CHECK_DRC_MARKERS`` names another run. On run 017 it passed on all 16,384
-markers, 1,024 inside each of the 16 SRAMs, and with ``--rule TM1Fil.c`` it
-failed on all 262 of that rule's markers, which lie at the partitions'
-edges.
+Up to run 017 the top's DRC read the kit's 512x64 SRAMs inside the
+partitions as drawn layout, and ``scripts/check_drc_macros`` stood in for
+their ``metal1_pin_Offgrid`` markers. Sign-off takes a hardened block as a
+black box once an earlier run in which its DRC and LVS passed on the same
+GDS is found. The partition's whole run passed on its final GDS (run 018),
+and the top's DRC of run 019's layout reads the partitions as black boxes
+with no such marker, so the check, its bad case and the pending row were
+removed.

@@ -72,3 +72,129 @@ and the pins got buffers instead. The partition clock pins were first to
 be set 0.35 ns late, which was cut to 0.15 ns before the tree stage ran,
 since the pattern and frame inputs get no hold repair (sign-off 017:
 +0.095 ns at the fast corner).
+
+3. Results
+==========
+
+The top was built with ``make -o channel-views top-backend
+TOP_CHANNEL_VIEWS=build/dxe_channel/final_views`` at 8 threads, on the
+routed views of partition run 018 (commit 314f9c3 and the two fixes to the
+tree stage after it). Stage times: place 314 s, tree 429 s, global route
+836 s, detailed route 2,890 s, eco 11,464 s, finish 113 s, GDS 899 s. The
+eco stage's detailed route spent about 45 minutes in one worker at 90% of
+an iteration with 28 violations before it converged to none.
+
+.. table:: Top stage figures, runs 017 and 019 (each stage's own)
+
+   ======================================= ======================== ========================
+   Figure                                  Run 017                  Run 019
+   ======================================= ======================== ========================
+   global route overflow                   0                        0
+   global route wire length                3,045,456 um             3,149,424 um
+   global route, after repair, setup       +0.344 ns                -0.159 ns
+   with ``scan_en`` 0
+   eco, extraction before repair, setup    -1.336 ns                -0.440 ns
+   with ``scan_en`` 0
+   eco, after its round, setup with        -0.524 ns                -0.025 ns
+   ``scan_en`` 0
+   eco, after its round, hold fast         +0.037 ns                -0.106 ns
+   edge-port hold misses before repair,    0                        65
+   fast (first 1,000 paths)
+   detailed route markers, antenna nets    0, 1                     0, 2
+   spare cells at placement                484 (2.14%), 121 groups  1,548 (6.59%), 266 groups
+   ======================================= ======================== ========================
+
+The tree stage fed each macro's own port B mux from a ``core_clk`` tree net
+about 1.0 ns ahead of the BIST registers' mean of 3.776 ns (estimate at
+the tree), with 0.17 to 0.19 ns after the mux, and the wrapper's mux that
+keeps the ``b_dout`` registers 0.5 to 0.8 ns before them. The partition
+clock pins each got two or three ``sg13g2_buf_8`` repeaters.
+
+The final database's clock report (flow extraction, unscaled) puts the top
+flops at 3.922 to 4.482 ns and the partitions' latest registers at 4.222
+to 4.460 ns at the slow corner.
+
+The hold misses left are on the pattern and frame inputs into the
+partitions at the fast corner, which the flow leaves unrepaired because the
+one row beside each partition's outer edge holds their port buffers. They
+come from the partition clock pins set 0.15 ns after the top flops' mean
+for the flat skew: in run 017 the same inputs had +0.095 ns at sign-off.
+
+4. Sign-off
+===========
+
+A DRC run on the layout of this run's route stage (the same grid, fill and
+partition GDS; ``build/dxe_top_019r``, ``signoff run signoff/dxe_top.toml
+-D build=build/dxe_top_019r --only drc -j 4``, 4,144 s) read:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 4144 s
+           fail pending/rule/TV1.b: nothing fails under the pending row dxe_top:drc:rule/TV1.b: remove the row
+           note: black boxes, not checked inside: dxe_channel (passed in build/signoff/dxe_channel/report.json)
+           note: nothing fails under the pending row dxe_top:drc:rule/metal1_pin_Offgrid in signoff 1.6d: remove the row if its fault is mended
+
+So TV1.b is met with the log grid over its pins only, and with the
+partition's whole run passing on the same GDS the partitions are black
+boxes at the top, which ends the off-grid markers inside the kit's SRAMs.
+Both pending rows are removed. The whole top sign-off of this run was not
+made in this session (it takes about 107 minutes); the timing checks alone
+were started on the final database and are given in section 5 where they
+finished.
+
+5. Timing at Sign-off
+=====================
+
+The sign-off's timing checks on the final database (``signoff run
+signoff/dxe_top.toml --only slack,electrical,clocks -j 8``, into
+``build/signoff_top_019_timing``) read 56 of 60 slack items passing:
+
+.. code-block:: text
+
+   fail hold/func/fast_1p32V_m40C: -0.001748 ns, ch0_frm_dbi[18] to u_ch0/frm_dbi[18]; 3 of 10180 endpoints miss
+   fail hold/scan_shift/fast_1p32V_m40C: -0.001748 ns, ch0_frm_dbi[18] to u_ch0/frm_dbi[18]; 3 of 10171 endpoints miss
+   fail setup/mbist/slow_1p08V_125C: -0.064524 ns, u_log1.u_macro/B_DOUT[30] to u_log1.b_dout[30]$_DFF_P_/D; 2 of 10211 endpoints miss
+   fail hold/mbist/fast_1p32V_m40C: -0.000363 ns, u_tap.snap_line[1]$_DFFE_PN0P_/Q to u_tap.dr[1]$_DFF_PN0_/D; 1 of 10024 endpoints miss
+   FAIL  electrical   28 of 29 items passed
+           fail pending/*: nothing fails under the pending row dxe_top:electrical: remove the row
+
+The following table compares the misses with run 017.
+
+.. table:: Sign-off timing, runs 017 and 019
+
+   ===================================== ======================= ==========================
+   Item                                  Run 017                 Run 019
+   ===================================== ======================= ==========================
+   func setup, slow                      -0.524 ns (32 ends)     met
+   mbist setup, slow                     -1.180 ns (81 ends)     -0.065 ns (2 ends)
+   scan_shift recovery and setup, slow   -0.648 ns (1,646 ends)  met
+   hold, fast (worst mode)               +0.037 ns               -0.002 ns (3 ends)
+   electrical                            8 B_DOUT loads over     met (row removed)
+                                         64 fF
+   ===================================== ======================= ==========================
+
+The worst mbist read (``u_log1``) has port B clocked 0.38 ns ahead of its
+``b_dout`` register (3.85 against 4.23 ns), 6.94 ns from ``B_CLK`` to
+``B_DOUT`` and 1.37 ns from the pin buffer to the register: the 1.0 ns
+aimed at the tree stage shrank after routing, and the register still lies
+far from the macro. The hold misses are the cost of the partition clock
+pins' 0.15 ns delay on unrepaired input nets. Both stand in
+``signoff/pending``. The clocks check had not finished when this record
+was written; the whole sign-off run, the own layout checks on this
+database and the flat skew are not yet read.
+
+6. Open
+=======
+
+- Whole top sign-off on this database (``signoff run signoff/dxe_top.toml
+  -j 8 --record --out build/signoff/dxe_top``), with the pending file as
+  committed (slack only; levels, LVS inside, electrical, TV1.b and the
+  off-grid rows removed on the evidence above).
+- mbist read into ``b_dout``: clock port B earlier at the final tree, or
+  place the ``b_dout`` registers nearer the macro without moving their
+  loads (for example a placement region along the macro's pin edge wide
+  enough for their fanout).
+- Input hold at the fast corner: slower port buffers on the few tight
+  pattern and frame nets, or a smaller partition clock delay.
+- Own checks on this database: flat timing and skew, clock tree, physical
+  (spare reach), IR, scan shift of the top, BIST on the netlists.

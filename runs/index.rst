@@ -47,6 +47,9 @@ means that the stage did not produce the figure.
    018   dxe_channel, clock repeaters sign-off    +0.059   0.00      0.024    0         0     51.3% routed
          for far spares; PASS on the
          final GDS
+   019   dxe_top, fixes by class      sign-off    -0.065   -0.086    -0.002   0         0     4711.68 x 3141.12
+         (timing checks and DRC
+         only)
    ===== ============================ =========== ======== ========= ======== ========= ===== =================
 
 The pictures of the placed levels are ``dxe_channel_place.png`` and

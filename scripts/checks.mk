@@ -261,25 +261,6 @@ check-ir-bad:
 	  $(CHECK_OPENROAD) scripts/check_ir.tcl) \
 	$(call check_bad,$(CHECK_BUILD)/bad/ir.txt,^FAIL VDD_drop)
 
-# ------------------------------------------------------------
-# DRC markers inside the kit's SRAMs
-# ------------------------------------------------------------
-
-# Stands in for the sign-off's metal1_pin_Offgrid item at the top, which
-# the command reads inside the kit's SRAMs in the partitions (a tool:
-# row in signoff/pending): every such marker of the top's whole run must
-# lie inside one of those SRAMs.
-CHECK_DRC_MARKERS ?= build/signoff/dxe_top/drc/back.lyrdb
-
-.PHONY: check-drc-macros check-drc-macros-bad
-check-drc-macros:
-	scripts/check_drc_macros --markers $(CHECK_DRC_MARKERS) --top-def $(CHECK_TOP_BUILD)/6_final.def \
-	  --partition-def $(CHECK_CHANNEL_BUILD)/6_final.def
-
-check-drc-macros-bad:
-	scripts/check_drc_macros --bad --markers $(CHECK_DRC_MARKERS) --top-def $(CHECK_TOP_BUILD)/6_final.def \
-	  --partition-def $(CHECK_CHANNEL_BUILD)/6_final.def
-
 .PHONY: checks-layout
 checks-layout: check-flat-timing check-flat-timing-bad check-clock-tree check-clock-tree-bad \
                check-physical check-physical-bad check-activity check-ir check-ir-bad

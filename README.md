@@ -16,24 +16,23 @@ access port).
 
 ![Routed top level, run 017](runs/dxe_top_route.png)
 
-**Status: not signed off.** Both levels have filled GDS and a whole
-sign-off run. The partition of run 018 adds clock repeaters for the spare
-flip-flops far from their tree buffers and signs off `SIGNOFF OPEN`: 27
-checks pass, setup +0.059 ns and hold +0.024 ns in every mode, clock slew
-81.8 ps; its one open item is the global TopMetal2 density, the top's
-layer. The top of run 017, built throughout on the routed views of
-partition run 015, had its first whole run: `SIGNOFF FAIL`, 24 checks
-passing, the DRC failing on 6 rules found there first (fill spacing at the
-western partitions' edges, met since by the partition's fill keep-out;
-TopVia1 spacing in the spine; and off-grid pins inside the kit's SRAMs, a
-`tool:` item) and the clocks check only on a
-pending row that no longer failed. Its misses are setup in
-func (-0.524 ns, the TAP bridge's fail-map line select), in mbist
-(-1.180 ns, the log macros' port B reads) and in scan_shift (reset
-recovery -0.648 ns, from -3.248 ns in run 014), the load on 8 log macro
-data outputs, and the open partition inside (levels, LVS inside). Hold is
-met in every mode and corner. The next top is built on partition 018's
-views. RTL is frozen at commit efc3289 (section "RTL freeze").
+**Status: not signed off.** The partition signs off: its whole run on the
+GDS that the top is built with reads `SIGNOFF PASS`, 29 checks (run 018,
+sign-off of 2026-12-22, with the specification's new outline goals and no
+density deck at the partition). The top of run 017 read `SIGNOFF FAIL`
+(24 checks passing; misses in func, mbist and scan_shift setup, the load on
+8 log macro outputs, TopVia1 spacing, and the partition inside, then OPEN).
+Top run 019 carries a fix for each of these (record 019) and is routed
+with GDS; its whole sign-off run is still to be made. Its sign-off timing
+(`--only slack,electrical,clocks`) meets func and scan_shift and misses
+mbist setup by 0.065 ns (2 log read endpoints) and fast hold by 0.002 ns
+(3 pattern and frame inputs); electrical passes. The top's DRC on the
+layout of its route stage passes but for the two pending rows, which no
+longer fail and are removed: TopVia1 spacing is met, and the partitions
+are black boxes now that the partition's run passes on their GDS.
+RTL is frozen at commit efc3289,
+with one change since, the TAP bridge's registered line select (record
+019_tap_bridge_select).
 
 ## Targets and measured results
 
@@ -49,9 +48,9 @@ Each figure names the run that made it; the run records are in `runs/`.
 | Partition setup, hold | 0 ns or better, every mode and corner | setup +0.059 ns, hold +0.024 ns (sign-off, every mode and corner); run 015: +0.060 ns and +0.021 ns | 018 |
 | Partition clock insertion, skew | 2.0 ns, 0.35 ns | 1.953 ns, 0.312 ns (slow, sign-off figures); clock slew 81.8 ps (run 015: 150.7 ps on a far spare flip-flop, a miss) | 018 |
 | Top placed setup slack | -0.43 ns or better (slow corner) | 0.00 ns (worst path +0.44 ns) | 003 |
-| Top setup, hold | 0 ns or better, every mode and corner | hold met in every mode and corner (+0.037 ns); setup: func -0.524 ns (TAP bridge line select), mbist -1.180 ns (log macros' port B reads), scan_shift reset recovery -0.648 ns and setup -0.416 ns (sign-off, run 017); run 014: func -0.735 ns, mbist -4.170 ns, scan_shift recovery -3.248 ns | 017 |
-| Top outline | 3:2, channels 40 um or less | 4711.68 x 3141.12 um, 40 um channels, 81.6% with macros (sign-off) | 017 |
-| Insertion and skew to every flop | 5.1 ns, 0.8 ns | flat across both final levels (own check): insertion 4.982 ns, skew 0.872 ns at the slow corner, a miss (top registers 4.40 to 4.98 ns, partition registers 4.11 to 4.49 ns); 2.656 ns and 0.373 ns at the fast corner | 017 with 015, own check |
+| Top setup, hold | 0 ns or better, every mode and corner | sign-off timing checks (`--only`), run 019: func and scan_shift met; mbist setup -0.065 ns (2 endpoints, u_log1 B_DOUT[30]); hold -0.002 ns at the fast corner (3 pattern and frame inputs) and -0.0004 ns in mbist; run 017: func -0.524 ns, mbist -1.180 ns, scan_shift recovery -0.648 ns | 019 |
+| Top outline | 3:2, channels 40 um or less | 4711.68 x 3141.12 um (aspect 1.500, 14,800,000 um2 allowed), 39.84 um channels from run 019 (40.32 um up to run 017) | 019 |
+| Insertion and skew to every flop | 5.1 ns, 0.8 ns | flat across both final levels (own check, slow corner): insertion 4.908 ns, skew 0.731 ns (top registers 4.26 to 4.91 ns, partition registers 4.18 to 4.76 ns); run 017: 0.872 ns, a miss | 019 with 018, own check |
 | Spare cells | 1.5% of instances, 150 um reach | partition 2.59%, reach 135.9 um (015); top 1.88%, reach 311.3 um at (333, 338), a miss (017; run 014: 569.6 um) | 015, 017, own check |
 | Decap | 3% of cell area | partition 3.31% (015), top 3.12% (017), final databases | 015, 017, own check |
 | Static IR drop | 2% at 1.25 x workload power | both final levels at 1.25x (own check): VDD 1.114%, VSS 2.142%, a miss (run 014: 1.584%); sign-off at the workload: partition 0.116% (018), top 0.750% (017, within its 1% share) | 018, 017, own check |
@@ -83,13 +82,11 @@ extra rules. The levels check reads the partition's whole run named by
 `-D channel_signoff=FOLDER` (default `build/signoff/dxe_channel`, where
 `make channel-signoff` and `make signoff` write it).
 
-One item is the command's own (`tool:` in `signoff/pending`): at the top,
-the DRC reads the kit's 512x64 SRAMs inside the partitions as drawn
-layout, where the partition's run takes them as the kit's black boxes, and
-all 16,384 off-grid markers of `metal1_pin_Offgrid` lie inside those 16
-macros (read from the marker file against the placements, record 017).
-`make check-drc-macros` stands in for it (doc/verification.rst, section
-5.12) and passes on run 017; its bad case fails.
+No item is the command's own. Up to run 017 the top's DRC read the kit's
+SRAMs inside the partitions as drawn layout and found off-grid pins there;
+once the partition's whole run passed on its GDS (run 018), the top takes
+the partitions as black boxes, and that row and the own check that stood
+in for it are removed (record 019).
 
 The project's own short checks cover what the command does not measure,
 each with a bad case that must fail (doc/verification.rst, section 5):
@@ -129,6 +126,8 @@ KLayout, Rumur (for `make model` only) and the IHP SG13G2 PDK (`PDK_ROOT`).
 | `make checks-layout` | the project's own layout checks and their bad cases |
 | `make signoff` | both levels to GDS, the sign-off command at each, and every own check |
 | `make handoff` | both levels' final databases, then their hand-off views (GDS, LEF, Liberty at three corners, Verilog, CDL, SPEF, SDC by mode) and their read-back, in `build/handoff/` |
+| `make check-bist-tap-netlist` | memory BIST and TAP on both routed netlists, with the stuck-cell runs that must fail (`-bad`) |
+| `make spare-map`, `make ir-map` | spare-cell map and IR map of both levels, from the final databases and `check-ir` |
 | `make model` | the Murphi models of the command protocol and the table pipeline |
 | `bash .ci/run` | what CI runs |
 
@@ -152,32 +151,19 @@ content of its inputs changes.
 
 In the order they are to be taken:
 
-- Top on partition run 018's views: the partition is rebuilt in
-  `build/dxe_channel` from this commit (its close stage adds the spare
-  clock repeaters), then the top throughout, with the fixes below.
-- Top DRC (run 017, main rules): TV1.b, pairs of TopVia1 cuts 0.18 um
-  apart in the power grid beside u_log3's macro, apparently from two via
-  arrays at one crossing, not yet traced to the grid stage. The fill
-  spacing rules (M2Fil.c to M4Fil.c, TM1Fil.c) at the western partitions'
-  edges are met from commit b5067c2, whose partition fill keeps 7 um from
-  the outline: the DRC of run 017's layout with the rebuilt partition GDS
-  (`--only drc`) found none of them (record 017).
-- Top mbist: the log macros' port B reads (-1.180 ns). The tree's copy of
-  each port B clock mux is fed from the end of a delay chain, so port B
-  takes core_clk 0.7 ns after the `b_dout` registers, and the SRAM takes
-  6.94 ns from clock to `B_DOUT` at the slow corner; `B_DOUT` also carries
-  up to 80 fF against the SRAM's 64 fF.
-- Top func: the TAP bridge's fail-map line select into its snapshot
-  (-0.524 ns), through `sg13g2_buf_1` fanout stages and a hold delay cell.
-- Top scan_shift: reset recovery -0.648 ns (1,646 endpoints) and setup
-  -0.416 ns into `u_ch1/core_rst_n`, under the 8.5 ns bound. The reset's
-  input delay is set against a register's clock pin (`at_mean_arrival`),
-  and the bound keeps that pin's clock arrival despite
-  `-ignore_clock_latency`, so the tree has about 4.3 ns of the 8.5.
-- Own checks on run 017 with partition 015: flat skew 0.872 ns at the slow
-  corner (0.8 allowed), static IR on VSS 2.142% (2% allowed), top spare
-  reach 311.3 um at (333, 338), flat hold -0.116 ns at the input ports
-  into the partitions (the flat session's input delay reference lies
-  inside another partition).
-- Sign-off TM2.c at the partition: the global TopMetal2 density belongs to
-  the top's grid and is met only at the top.
+- Whole top sign-off of run 019 (`signoff run signoff/dxe_top.toml -j 8
+  --record --out build/signoff/dxe_top`, about 107 minutes), with
+  `signoff/pending` as committed: only the slack row stands.
+- Top mbist read into `b_dout` (-0.065 ns, 2 endpoints): port B is clocked
+  0.38 ns ahead of the register after routing (1.0 ns aimed at the tree),
+  and the register lies 1.37 ns of wire from the macro's pin buffer.
+- Top hold at the fast corner (-0.002 ns, 3 pattern and frame inputs into
+  `u_ch0`): the partition clock pins are 0.15 ns late for the flat skew and
+  these nets get no hold repair; slower port buffers on the tight nets.
+- Own checks on run 019 with partition 018: flat skew passes (0.731 ns);
+  flat timing, physical (spare reach), IR, the top's scan shift and the
+  netlist BIST runs are still to be run on this database. The flat
+  timing check now credits the reference pin's shared clock path (doc
+  verification, section 5.5).
+- Release 1.0 follows a whole `SIGNOFF PASS` at both levels and `make
+  signoff` from a clean checkout.
