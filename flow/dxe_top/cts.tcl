@@ -273,6 +273,29 @@ proc slow_clock_time {pin clock side} {
   return [sta::time_sta_ui [tcl::mathfunc::$side {*}$times]]
 }
 
+# tree buffers and mux copies left driving nothing
+proc remove_loadless_clock_cells {} {
+  global block
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(clkbuf|delaybuf)_|^clone_\d+_u_log\d\.u_b_clk_mux} [$inst getName]]} continue
+      set output ""
+      foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set output $iterm } }
+      if {$output eq ""} continue
+      set net [$output getNet]
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} { odb::dbNet_destroy $net }
+      incr removed
+      set again 1
+    }
+  }
+  return $removed
+}
+
 # sink pins below a clock net, through the tree's buffers
 proc clock_sinks {driver} {
   set sinks {}
@@ -345,6 +368,14 @@ proc feed_port_b_clocks {cluster_size} {
       set at_mux [slow_clock_time [sta::find_pin "[$mux getName]/A0"] host_clk max]
       if {$at_mux eq ""} { error "port B feed: no host_clk arrival at [$mux getName]/A0" }
       set sinks [clock_sinks [$mux findITerm X]]
+      if {![llength $sinks]} {
+        # the wrapper's mux, when the builder's copy had taken its loads
+        set a1 [$mux findITerm A1]
+        if {[$a1 getNet] ne "NULL"} { $a1 disconnect }
+        $a1 connect [[$mux findITerm A0] getNet]
+        lappend targets "[$mux getName] drives nothing, A1 tied to A0"
+        continue
+      }
       set macro_pin ""
       set register_times {}
       foreach sink $sinks {
@@ -391,25 +422,7 @@ proc feed_port_b_clocks {cluster_size} {
       $macro $old_time [join $targets "; "] [join $chosen "; "]]
   }
 
-  # tree buffers left driving nothing
-  set removed 0
-  set again 1
-  while {$again} {
-    set again 0
-    foreach inst [$block getInsts] {
-      if {![regexp {^(clkbuf|delaybuf)_|^clone_\d+_u_log\d\.u_b_clk_mux} [$inst getName]]} continue
-      set output ""
-      foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set output $iterm } }
-      if {$output eq ""} continue
-      set net [$output getNet]
-      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
-      odb::dbInst_destroy $inst
-      if {$net ne "NULL"} { odb::dbNet_destroy $net }
-      incr removed
-      set again 1
-    }
-  }
-  puts $feed_report "tree buffers and mux copies removed with no load left: $removed"
+  puts $feed_report "tree buffers and mux copies removed with no load left: [remove_loadless_clock_cells]"
   close $feed_report
 }
 # Each macro's B_CLK and B_BIST_CLK get a mux of their own beside the
@@ -453,6 +466,7 @@ proc split_macro_clock_muxes {} {
   puts "macro clock muxes added: $split"
 }
 split_macro_clock_muxes
+puts "clock cells left without a load: [remove_loadless_clock_cells]"
 
 feed_port_b_clocks $cluster_size
 puts [read [open $build/reports/cts_port_b_feed.txt]]
