@@ -930,11 +930,13 @@ holds for each. The changes are not yet built into a top (record 019).
      - none needed
    * - Top DRC, TV1.b
      - 10 markers, TopVia1 cut pairs 0.18 um apart beside ``u_log3`` (017)
-     - the log SRAM grid spans the SRAMs' supply pins only
+     - the log SRAM grid spans the SRAMs' supply pins only; no marker in
+       the DRC of run 019's route-stage layout
    * - Top DRC, ``metal1_pin_Offgrid``
      - 16,384 markers, all inside the kit's 512x64 SRAMs in the partitions
-       (017), a ``tool:`` item
-     - ``make check-drc-macros`` stands in and passes on run 017
+       (017)
+     - the partitions are black boxes at the top once their own run passes
+       on the same GDS (018); no marker in run 019's DRC
    * - Top ``mbist`` setup
      - -1.180 ns on 81 endpoints, the log SRAMs' port B reads into
        ``u_log*.b_dout``, where port B took ``core_clk`` 0.7 ns after those
