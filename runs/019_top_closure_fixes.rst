@@ -179,9 +179,21 @@ The worst mbist read (``u_log1``) has port B clocked 0.38 ns ahead of its
 aimed at the tree stage shrank after routing, and the register still lies
 far from the macro. The hold misses are the cost of the partition clock
 pins' 0.15 ns delay on unrepaired input nets. Both stand in
-``signoff/pending``. The clocks check had not finished when this record
-was written; the whole sign-off run, the own layout checks on this
-database and the flat skew are not yet read.
+``signoff/pending``.
+
+The clocks check passed 30 of 33 items and failed clock slew at the
+typical corner in every mode: 256.4 ps against 150 ps on 13 ``tck``
+register pins of ``u_tap`` (worst ``u_tap.bist_run_req``), where one
+``tck`` leaf buffer drives TAP registers far apart (run 017: 123.8 ps). It
+stands in ``signoff/pending`` too.
+
+The own checks run on this database with partition 018: the clock tree
+check passes at the slow corner (insertion 4.908 ns, skew 0.731 ns, top
+flops 4.258 to 4.908 ns, partition registers 4.176 to 4.762 ns; run 017:
+0.872 ns), and the physical check passes at both levels (top spares 1,548
+of 26,737 instances, 5.79%, reach 129.1 um; decap 3.05%; run 017: reach
+311.3 um). Flat timing, IR, the top's scan shift and the netlist BIST runs
+were not run on it.
 
 6. Open
 =======
@@ -196,5 +208,6 @@ database and the flat skew are not yet read.
   enough for their fanout).
 - Input hold at the fast corner: slower port buffers on the few tight
   pattern and frame nets, or a smaller partition clock delay.
-- Own checks on this database: flat timing and skew, clock tree, physical
-  (spare reach), IR, scan shift of the top, BIST on the netlists.
+- Clock slew on the ``tck`` leaf at ``u_tap`` (256.4 ps, 13 pins).
+- Own checks on this database: flat timing, IR, scan shift of the top,
+  BIST on the netlists.

@@ -26,7 +26,8 @@ Top run 019 carries a fix for each of these (record 019) and is routed
 with GDS; its whole sign-off run is still to be made. Its sign-off timing
 (`--only slack,electrical,clocks`) meets func and scan_shift and misses
 mbist setup by 0.065 ns (2 log read endpoints) and fast hold by 0.002 ns
-(3 pattern and frame inputs); electrical passes. The top's DRC on the
+(3 pattern and frame inputs); electrical passes; clock slew misses on 13
+`tck` pins of the TAP (256.4 ps against 150). The top's DRC on the
 layout of its route stage passes but for the two pending rows, which no
 longer fail and are removed: TopVia1 spacing is met, and the partitions
 are black boxes now that the partition's run passes on their GDS.
@@ -51,7 +52,7 @@ Each figure names the run that made it; the run records are in `runs/`.
 | Top setup, hold | 0 ns or better, every mode and corner | sign-off timing checks (`--only`), run 019: func and scan_shift met; mbist setup -0.065 ns (2 endpoints, u_log1 B_DOUT[30]); hold -0.002 ns at the fast corner (3 pattern and frame inputs) and -0.0004 ns in mbist; run 017: func -0.524 ns, mbist -1.180 ns, scan_shift recovery -0.648 ns | 019 |
 | Top outline | 3:2, channels 40 um or less | 4711.68 x 3141.12 um (aspect 1.500, 14,800,000 um2 allowed), 39.84 um channels from run 019 (40.32 um up to run 017) | 019 |
 | Insertion and skew to every flop | 5.1 ns, 0.8 ns | flat across both final levels (own check, slow corner): insertion 4.908 ns, skew 0.731 ns (top registers 4.26 to 4.91 ns, partition registers 4.18 to 4.76 ns); run 017: 0.872 ns, a miss | 019 with 018, own check |
-| Spare cells | 1.5% of instances, 150 um reach | partition 2.59%, reach 135.9 um (015); top 1.88%, reach 311.3 um at (333, 338), a miss (017; run 014: 569.6 um) | 015, 017, own check |
+| Spare cells | 1.5% of instances, 150 um reach | partition 2.59%, reach 135.9 um (018); top 5.79%, reach 129.1 um, groups along every row (019; run 017: 311.3 um, a miss) | 018, 019, own check |
 | Decap | 3% of cell area | partition 3.31% (015), top 3.12% (017), final databases | 015, 017, own check |
 | Static IR drop | 2% at 1.25 x workload power | both final levels at 1.25x (own check): VDD 1.114%, VSS 2.142%, a miss (run 014: 1.584%); sign-off at the workload: partition 0.116% (018), top 0.750% (017, within its 1% share) | 018, 017, own check |
 | Power | | partition 75.96 mW at the workload (018); top 323.49 mW with each partition at run 015's 75.92 mW (017) | 018, 017 |
@@ -153,15 +154,16 @@ In the order they are to be taken:
 
 - Whole top sign-off of run 019 (`signoff run signoff/dxe_top.toml -j 8
   --record --out build/signoff/dxe_top`, about 107 minutes), with
-  `signoff/pending` as committed: only the slack row stands.
+  `signoff/pending` as committed: the slack and clocks rows stand.
 - Top mbist read into `b_dout` (-0.065 ns, 2 endpoints): port B is clocked
   0.38 ns ahead of the register after routing (1.0 ns aimed at the tree),
   and the register lies 1.37 ns of wire from the macro's pin buffer.
 - Top hold at the fast corner (-0.002 ns, 3 pattern and frame inputs into
   `u_ch0`): the partition clock pins are 0.15 ns late for the flat skew and
   these nets get no hold repair; slower port buffers on the tight nets.
-- Own checks on run 019 with partition 018: flat skew passes (0.731 ns);
-  flat timing, physical (spare reach), IR, the top's scan shift and the
+- Top clock slew on the `tck` leaf at `u_tap` (256.4 ps, 13 pins).
+- Own checks on run 019 with partition 018: flat skew (0.731 ns) and the
+  physical check (top spare reach 129.1 um) pass; flat timing, IR, the top's scan shift and the
   netlist BIST runs are still to be run on this database. The flat
   timing check now credits the reference pin's shared clock path (doc
   verification, section 5.5).
