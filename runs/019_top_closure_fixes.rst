@@ -192,8 +192,10 @@ check passes at the slow corner (insertion 4.908 ns, skew 0.731 ns, top
 flops 4.258 to 4.908 ns, partition registers 4.176 to 4.762 ns; run 017:
 0.872 ns), and the physical check passes at both levels (top spares 1,548
 of 26,737 instances, 5.79%, reach 129.1 um; decap 3.05%; run 017: reach
-311.3 um). Flat timing, IR, the top's scan shift and the netlist BIST runs
-were not run on it.
+311.3 um). The top's scan shift check passes through all 40 chains
+and 25,522 of 25,522 scan flip-flops (``make check-scan-shift-top`` on both
+final databases). Flat timing, IR and the netlist BIST runs were not run on
+it.
 
 6. Open
 =======
@@ -209,5 +211,4 @@ were not run on it.
 - Input hold at the fast corner: slower port buffers on the few tight
   pattern and frame nets, or a smaller partition clock delay.
 - Clock slew on the ``tck`` leaf at ``u_tap`` (256.4 ps, 13 pins).
-- Own checks on this database: flat timing, IR, scan shift of the top,
-  BIST on the netlists.
+- Own checks on this database: flat timing, IR, BIST on the netlists.
