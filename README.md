@@ -164,8 +164,8 @@ In the order they are to be taken:
 - Top clock slew on the `tck` leaf at `u_tap` (256.4 ps, 13 pins).
 - Own checks on run 019 with partition 018: flat skew (0.731 ns) and the
   physical check (top spare reach 129.1 um) pass, and the scan shift through
-  all 40 chains (25,522 flip-flops); flat timing, IR, the top's scan shift and the
-  netlist BIST runs are still to be run on this database. The flat
+  all 40 chains (25,522 flip-flops); flat timing, IR and the netlist BIST
+  runs are still to be run on this database. The flat
   timing check now credits the reference pin's shared clock path (doc
   verification, section 5.5).
 - Release 1.0 follows a whole `SIGNOFF PASS` at both levels and `make
