@@ -371,9 +371,11 @@ following table.
    global                           repair on it, antenna repair
    top-route      route.odb         detailed route from the saved global route,
                                     antenna round, extraction
-   top-eco        eco.odb           repair on the scaled extraction where it still
-                                    misses, full detailed route from the guides,
-                                    antenna round
+   top-eco        eco.odb           repair on the scaled extraction, then an ECO
+                                    route of the nets at new, moved or resized
+                                    cells (a full route from the guides where
+                                    partition obstructions are laid), antenna
+                                    rounds
    top-finish     6_final.odb       fill cells, final netlist, DEF, SPEF, reports
    top-gds        6_final.gds       GDS with the partitions' and macros' layouts
    ============== ================= ================================================
@@ -382,9 +384,15 @@ After the tree builder, the tree stage mends what sign-off found in runs
 010 and 012: it joins the open inputs of the builder's copies of clock
 gates and muxes, splits any tree buffer over a fanout of 8, puts repeaters
 on the branch of any sink more than 450 um from the driver of an upper tree
-net, and feeds each log macro's port B clock mux (``core_clk`` side) from
-the tree buffer whose arrival puts port B 0.25 ns ahead of the BIST
-registers, removing the delay chain that the builder had put there. Every
+net, gives the registers of a clock net that lie more than 250 um from
+its driver (where one lies beyond 500 um) a buffer of their own for each
+group within 150 um, with repeaters on the way (the ``tck`` tree, from
+run 020), delays the partition clock pins until their latest registers
+lie 0.15 ns after the top flops' mean, and gives each log macro's port B
+a clock mux of its own beside it, fed (``core_clk`` side) from the tree
+buffer whose arrival puts port B 1.6 ns ahead of the BIST registers' mean
+(1.0 ns in run 019), removing the delay chain that the builder had put
+there. Every
 ``repair_design`` runs with ``scan_mode`` freed of its case analysis and with
 slew and load margins of 50% and 20%. Setup and hold are repaired as func
 times them and then as mbist does, with the port B muxes held at 1 and the
@@ -399,6 +407,24 @@ The eco stage sets a placement estimate, scaled by 1.12 and 0.88 as the
 extraction is, before it reads the route stage's SPEF, so that the nets
 that its repair splits or moves are timed with a wire. A second repair
 round on the stage's own extraction is a setting of the stage.
+
+From run 020 the eco stage routes as an ECO on the routed database, as
+long as it lays no partition obstruction: the cells that its repair
+leaves as they were are locked through the detailed placement, only the
+nets at new, moved, flipped or resized cells lose their wires, and a pin
+left without an access point (DRT-1231) has its net's wires removed too
+before the route runs again. Run 019's eco stage removed every signal
+wire and routed from the guides; it took 11,464 s.
+
+The pattern and frame inputs get no hold buffers, since the one row
+beside each partition's outer edge holds their port buffers. From run
+020, the global route and eco stages make a port buffer
+``sg13g2_dlygate4sd2_1`` (3.84 um against 1.92) where its input's hold at
+the fast corner is under the stage's margin, as long as its setup at the
+slow corner keeps 0.5 ns; sign-off run 019 missed that hold by 0.002 ns
+on 3 inputs. The timing-driven placement leaves those ports' nets
+unbuffered (they are dont_touch through it), so that each meets its own
+port buffer.
 
 Every stage must read the routed partition's views. Run 016 placed and
 routed the top on the views written after the partition's tree (``make

@@ -180,6 +180,103 @@ proc repeat_far_sinks {} {
 }
 repeat_far_sinks
 
+# ------------------------------------------------------------
+# Clock nets whose registers span the die
+# ------------------------------------------------------------
+
+# The tck tree clocks about 50 registers, spread between the TAP, its
+# bridge and the reset synchronizers 1.4 mm apart, and the builder's
+# leaf nets each took registers from several of those places: sign-off
+# run 019 found a clock slew of 256.4 ps at the typical corner (150 ps
+# allowed) on 13 TAP registers, and a development run of the tree put
+# four tck leaf nets' registers 791 to 1,370 um from their buffer. On a
+# leaf net with a register more than 500 um from its driver, the
+# registers beyond 250 um are grouped with those within 150 um of each
+# other, and each group gets a buffer at its centre, with repeaters
+# every 500 um or so on the way to it. Clock gates, inverters, buffers
+# and macros on such a net stay on it.
+proc split_far_leaves {} {
+  global block dbu
+  set groups_made 0
+  set repeaters 0
+  foreach net [$block getNets] {
+    set driver ""
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+      set master [[$iterm getInst] getMaster]
+      # clock gates, buffers, inverters and macros stay where they are
+      if {[$master isSequential] && ![regexp {lgcp} [$master getName]]} { lappend registers $iterm }
+    }
+    if {$driver eq "" || ![llength $registers]} continue
+    if {![regexp {^(clkbuf|delaybuf|clksplit|clkrepeat)_} [[$driver getInst] getName]]} continue
+    lassign [$driver getAvgXY] found dx dy
+    set far {}
+    set farthest 0.0
+    foreach iterm $registers {
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {(abs($x - $dx) + abs($y - $dy)) / double($dbu)}]
+      set farthest [expr {max($farthest, $distance)}]
+      if {$distance > 250.0} { lappend far [list $x $y $iterm] }
+    }
+    if {$farthest <= 500.0} continue
+    set net_name [$net getName]
+    while {[llength $far]} {
+      lassign [lindex $far 0] x0 y0
+      set group {}
+      set rest {}
+      foreach sink $far {
+        lassign $sink x y
+        if {(abs($x - $x0) + abs($y - $y0)) / double($dbu) <= 150.0} { lappend group $sink } else { lappend rest $sink }
+      }
+      set far $rest
+      set xs 0
+      set ys 0
+      set pins {}
+      foreach sink $group {
+        lassign $sink x y iterm
+        incr xs $x
+        incr ys $y
+        lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+      set cx [expr {$xs / double([llength $group])}]
+      set cy [expr {$ys / double([llength $group])}]
+      set name "clkleaf_$groups_made"
+      insert_buffer -buffer_cell sg13g2_buf_8 -net $net_name -load_pins $pins \
+        -location [list [expr {$cx / $dbu}] [expr {$cy / $dbu}]] -buffer_name $name -net_name "${name}_net"
+      incr groups_made
+      # repeaters from the group's buffer back toward the driver, each
+      # found as the driver of the last one's net
+      set distance [expr {(abs($cx - $dx) + abs($cy - $dy)) / double($dbu)}]
+      set count [expr {int(ceil($distance / 500.0)) - 1}]
+      set load_iterm [lindex [lindex $group 0] 2]
+      for {set step $count} {$step >= 0} {incr step -1} {
+        set driver_inst ""
+        foreach iterm [[$load_iterm getNet] getITerms] {
+          if {[$iterm isOutputSignal]} { set driver_inst [$iterm getInst] }
+        }
+        if {$driver_inst eq "" || [$driver_inst getName] eq [[$driver getInst] getName]} {
+          error "clock leaf buffer for $net_name was not inserted"
+        }
+        set load_iterm [$driver_inst findITerm A]
+        if {$step == 0} break
+        set fraction [expr {double($step) / ($count + 1)}]
+        set rx [expr {($dx + $fraction * ($cx - $dx)) / double($dbu)}]
+        set ry [expr {($dy + $fraction * ($cy - $dy)) / double($dbu)}]
+        set repeater "clkleafrep_$repeaters"
+        set load [sta::find_pin "[[$load_iterm getInst] getName]/A"]
+        insert_buffer -buffer_cell sg13g2_buf_8 -net $net_name -load_pins [list $load] \
+          -location [list $rx $ry] -buffer_name $repeater -net_name "${repeater}_net"
+        incr repeaters
+      }
+      puts [format "clock leaf %s: %d registers %.0f um from its driver get %s and %d repeaters" \
+        $net_name [llength $group] $distance $name $count]
+    }
+  }
+  puts "clock leaf groups split off: $groups_made, repeaters: $repeaters"
+}
+split_far_leaves
+
 set ::clock_tree_built 1
 read_top_sdc
 estimate_parasitics -placement
@@ -252,11 +349,16 @@ delay_partition_clocks 0.15
 # and the chain left without loads is removed. Func and scan_shift hold
 # the mux at A0 (host_clk), so this changes only mbist.
 #
-# The copy that clocks the macro aims port B 1.0 ns ahead of the BIST
+# The copy that clocks the macro aims port B 1.6 ns ahead of the BIST
 # registers' mean, and a copy that clocks only registers (the b_dout
 # capture registers among them) aims them at that mean: the read takes
 # 6.94 ns from B_CLK at the slow corner and about 1.6 ns of wire to the
-# b_dout registers. The delay after
+# b_dout registers. Run 019 aimed 1.0 ns, of which sign-off found 0.38
+# ns between B_CLK and the b_dout register (mbist setup -0.065 ns at
+# u_log1.b_dout[30]): the capture clock's early derate and the routed
+# tree took the rest. Port B's BIST inputs had 3.42 ns of setup slack
+# or more at the tree with 1.0 ns (development run on the partition's
+# clock-tree views), so the 0.6 ns more comes out of them. The delay after
 # each copy is counted from its A0 input, mux included: in run 017 it
 # was counted from the output of whichever copy gave the least, which
 # left the mux (0.51 ns into a long wire) out, and port B took core_clk
@@ -317,6 +419,7 @@ proc clock_sinks {driver} {
   return $sinks
 }
 
+set ::port_b_lead 1.6
 proc feed_port_b_clocks {cluster_size} {
   global block dbu build
   # arrivals are read after a timing update
@@ -387,7 +490,7 @@ proc feed_port_b_clocks {cluster_size} {
       }
       if {$macro_pin ne ""} {
         set after [expr {[slow_clock_time [sta::find_pin $macro_pin] host_clk max] - $at_mux}]
-        set target [expr {$bist_mean - 1.0 - $after}]
+        set target [expr {$bist_mean - $::port_b_lead - $after}]
         set aim "macro"
       } elseif {[llength $register_times]} {
         set after [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times] - $at_mux}]
@@ -471,6 +574,7 @@ puts "clock cells left without a load: [remove_loadless_clock_cells]"
 feed_port_b_clocks $cluster_size
 puts [read [open $build/reports/cts_port_b_feed.txt]]
 estimate_parasitics -placement
+
 
 write_clock_report $build/reports/cts_clock_pre_repair.txt
 

@@ -173,8 +173,9 @@ set_case_analysis 0 [get_ports scan_en]
 set setup_func [sta::time_sta_ui [sta::worst_slack_scene slow max]]
 unset_case_analysis [get_ports scan_en]
 set setup_shift [shift_setup_slack]
-# The obstructions need every route again, so the first round runs
-# whatever the slack.
+# The first round runs whatever the slack: the flow's extraction is
+# not scaled as sign-off's, and laid obstructions need every route
+# again.
 set repair 1
 set decision [format "%-8s setup slow %7.3f with scan_en 0, %7.3f with scan_mode 1; hold misses off the edge ports: slow %s, fast %s; edge-port hold misses (first 1000 paths): slow %d, fast %d; first round %s" \
   decision $setup_func $setup_shift \
@@ -183,12 +184,17 @@ set decision [format "%-8s setup slow %7.3f with scan_en 0, %7.3f with scan_mode
   $edge_slow $edge_fast [expr {$repair ? "yes" : "no"}]]
 puts $decision
 
-# One round: repair on the parasitics read, then the full detailed route
-# from the guides. Returns the number of nets routed again.
+# One round: repair on the parasitics read, then the detailed route.
+# Where the partition obstructions were laid, every signal wire is
+# removed and the route starts again from the guides. Otherwise the
+# round is an ECO on the routed database: the cells that the repair
+# left as they were are locked through the detailed placement, so that
+# only new and resized cells move, and only the nets at a new, moved,
+# flipped or resized cell lose their wires. Returns the number of nets
+# routed again.
 proc repair_round {} {
-  global block drc_report hold_margin markers
+  global block drc_report hold_margin markers obstructions
   global_route -start_incremental
-
 
   set cells [dict create]
   foreach inst [$block getInsts] {
@@ -205,15 +211,29 @@ proc repair_round {} {
   repair_in_mbist -setup -setup_margin 0.05 -skip_buffer_removal -repair_tns 100
   repair_in_shift -setup -setup_margin 0.05 -skip_buffer_removal -repair_tns 100
   # as after the tree, the nets between the edge pins and the partitions
-  # get no hold buffers
+  # get no hold buffers; their port buffers become delay cells where
+  # hold is short
   set edge_nets [edge_port_nets]
   set_dont_touch $edge_nets
   repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
   repair_in_mbist -hold -hold_margin $hold_margin -skip_buffer_removal
   unset_dont_touch $edge_nets
+  slow_edge_port_buffers $hold_margin
   # No mirroring here: optimize_mirroring flipped 10,289 routed cells
   # in run 010, whose wires then missed their pins (DRT-1231).
+  set locked {}
+  if {$obstructions == 0} {
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $cells $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+      if {[dict get $cells $name] ne [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} continue
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  puts "cells locked through the detailed placement: [llength $locked]"
   set_dont_touch [get_cells spare_*]
 
   # Every net at a new, moved, flipped or resized cell is counted; the
@@ -233,31 +253,63 @@ proc repair_round {} {
   global_route -end_incremental
   global_connect
 
+  if {$obstructions > 0} {
+    # Antennas are repaired on the global route, ahead of the detailed
+    # route.
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+    global_connect
 
-  # Antennas are repaired on the global route, ahead of the detailed
-  # route.
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-  global_connect
-
-  # The detailed route starts again from the guides, with every signal
-  # wire removed. An incremental route on the routed top did not
-  # complete in runs 009 and 010: it ran over 40 minutes in the fifth
-  # iteration without an end, or stopped with DRT-1231 (a pin without
-  # access point) on a new pin at each attempt, and its fourth attempt
-  # began with 253,878 violations. The full route converged in the route
-  # stage (seven iterations, about 50 minutes).
-  set unrouted 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr unrouted
+    # The detailed route starts again from the guides, with every
+    # signal wire removed. An incremental route on the routed top did
+    # not complete in runs 009 and 010: it ran over 40 minutes in the
+    # fifth iteration without an end, or stopped with DRT-1231 (a pin
+    # without access point) on a new pin at each attempt, after
+    # optimize_mirroring had flipped routed cells.
+    set unrouted 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr unrouted
+      }
+    }
+    puts "signal nets unrouted for the detailed route: $unrouted"
+    file delete $drc_report
+    detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
+  } else {
+    # The touched nets lose their wires; the router keeps the rest. A
+    # pin left without an access point (DRT-1231), which can also fall
+    # on a net the repair did not touch, has its net's wires removed as
+    # well, and the route runs again, three times at most. The
+    # antennas of the new wires are the next section's.
+    set unrouted 0
+    dict for {name net} $touched {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr unrouted
+      }
+    }
+    puts "signal nets unrouted for the detailed route: $unrouted"
+    for {set attempt 1} {1} {incr attempt} {
+      file delete $drc_report
+      if {![catch {detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1} message]} break
+      if {$attempt >= 3 || ![string match *DRT-1231* $message]} { error "eco detailed route: $message" }
+      set freed 0
+      foreach token [regexp -all -inline {[^\s(),]+/[^\s(),.]+} $message] {
+        set slash [string last / $token]
+        set inst [$block findInst [string range $token 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm [string range $token [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set wire [[$iterm getNet] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr freed }
+      }
+      if {!$freed} { error "eco detailed route: no net found in: $message" }
+      puts "eco detailed route, attempt $attempt: DRT-1231, $freed more nets unrouted"
     }
   }
-  puts "signal nets unrouted for the detailed route: $unrouted"
-  file delete $drc_report
-  detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
   if {[file exists $drc_report]} {
     set markers [llength [regexp -all -inline -line {^\s*violation type:} [read [open $drc_report]]]]
   }

@@ -23,7 +23,15 @@ set_route_adjustments
 # the platform's dont-use cells
 set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_slgcp_1 */sg13g2_sighold */sg13g2_dfrbp_2}]
 
+# The timing-driven passes keep the buffers that their repair inserts.
+# The pattern and frame ports are left to their own port buffers
+# (below), which must meet the ports' nets unbuffered: with the
+# partition's clock-tree views, the first pass buffered the net of
+# ch0_pat_wdata[5], a port that also feeds the configuration decode.
+set port_nets [get_nets {ch*_pat_* ch*_frm_*}]
+set_dont_touch $port_nets
 global_placement -density 0.60 -timing_driven -routability_driven
+unset_dont_touch $port_nets
 
 # ------------------------------------------------------------
 # Log read data buffers

@@ -202,9 +202,10 @@ set_dont_touch $edge_nets
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
 repair_in_mbist -hold -hold_margin $hold_margin -skip_buffer_removal
+unset_dont_touch $edge_nets
+slow_edge_port_buffers $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/route_congestion_hold.rpt
-unset_dont_touch $edge_nets
 check_placement -verbose
 
 estimate_parasitics -global_routing

@@ -308,3 +308,51 @@ proc edge_port_nets {} {
   }
   return $nets
 }
+
+# The hold of a pattern or frame input into a partition rests on its
+# port buffer, since the one row beside the partition's outer edge has
+# no room for hold buffers. Sign-off run 019 missed it by 0.002 ns at
+# the fast corner on 3 such inputs (ch0_frm_dbi[18] into u_ch0). Where
+# an input's hold at the fast corner is under the margin, its port
+# buffer becomes sg13g2_dlygate4sd2_1 (3.84 against 1.92 um wide), which
+# gave one input 0.09 ns more hold for 0.20 ns of setup (development run
+# on the partition's clock-tree views), provided that the input's setup
+# at the slow corner keeps 0.5 ns after the swap; otherwise the swap is
+# undone. Returns the number of buffers swapped.
+# Path objects are dropped before the netlist changes: one held across
+# replace_cell crashed the next search.
+proc edge_slack {pin delay scene} {
+  set paths [find_timing_paths -through $pin -path_delay $delay -scenes $scene]
+  set slack [expr {[llength $paths] ? [sta::time_sta_ui [[lindex $paths 0] slack]] : 1e30}]
+  unset paths
+  return $slack
+}
+
+proc slow_edge_port_buffers {margin} {
+  set block [ord::get_db_block]
+  set delay_cell [get_lib_cells */sg13g2_dlygate4sd2_1]
+  if {![llength $delay_cell]} { error "edge port buffers: no sg13g2_dlygate4sd2_1" }
+  set swapped 0
+  set kept 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^portbuf_\d+$} [$inst getName]]} continue
+    if {[[$inst getMaster] getName] ne "sg13g2_buf_1"} continue
+    set pin [get_pins "[$inst getName]/X"]
+    set before [edge_slack $pin min fast]
+    if {$before >= $margin} continue
+    replace_cell [get_cells [$inst getName]] [lindex $delay_cell 0]
+    set setup_slack [edge_slack $pin max slow]
+    set hold_slack  [edge_slack $pin min fast]
+    if {$setup_slack < 0.5} {
+      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */sg13g2_buf_1] 0]
+      incr kept
+      puts [format "edge port buffer %s kept: hold %.3f ns, setup after a swap %.3f ns" [$inst getName] $before $setup_slack]
+      continue
+    }
+    puts [format "edge port buffer %s to a delay cell: hold %.3f -> %.3f ns, setup %.3f ns" \
+      [$inst getName] $before $hold_slack $setup_slack]
+    incr swapped
+  }
+  puts "edge port buffers made delay cells: $swapped, kept for setup: $kept"
+  return $swapped
+}
