@@ -384,14 +384,14 @@ After the tree builder, the tree stage mends what sign-off found in runs
 010 and 012: it joins the open inputs of the builder's copies of clock
 gates and muxes, splits any tree buffer over a fanout of 8, puts repeaters
 on the branch of any sink more than 450 um from the driver of an upper tree
-net, gives the registers of a clock net that lie more than 250 um from
-its driver (where one lies beyond 500 um) a buffer of their own for each
-group within 150 um, with repeaters on the way (the ``tck`` tree, from
-run 020), delays the partition clock pins until their latest registers
+net, gives the registers of a ``tck`` tree net that lie more than 250 um
+from its driver (where one lies beyond 500 um) a buffer of their own for
+each group within 150 um, with repeaters on the way (from run 020), delays the partition clock pins until their latest registers
 lie 0.15 ns after the top flops' mean, and gives each log macro's port B
 a clock mux of its own beside it, fed (``core_clk`` side) from the tree
 buffer whose arrival puts port B 1.6 ns ahead of the BIST registers' mean
-(1.0 ns in run 019), removing the delay chain that the builder had put
+(1.0 ns in run 019), or from the earliest tree buffer within 700 um where
+none is in time, removing the delay chain that the builder had put
 there. Every
 ``repair_design`` runs with ``scan_mode`` freed of its case analysis and with
 slew and load margins of 50% and 20%. Setup and hold are repaired as func

@@ -194,7 +194,10 @@ repeat_far_sinks
 # registers beyond 250 um are grouped with those within 150 um of each
 # other, and each group gets a buffer at its centre, with repeaters
 # every 500 um or so on the way to it. Clock gates, inverters, buffers
-# and macros on such a net stay on it.
+# and macros on such a net stay on it. The core_clk and host_clk trees
+# are left alone, since a register moved onto buffers of its own there
+# would arrive 0.2 ns late against the flat skew target; their slew
+# passed sign-off in run 019.
 proc split_far_leaves {} {
   global block dbu
   set groups_made 0
@@ -208,7 +211,7 @@ proc split_far_leaves {} {
       # clock gates, buffers, inverters and macros stay where they are
       if {[$master isSequential] && ![regexp {lgcp} [$master getName]]} { lappend registers $iterm }
     }
-    if {$driver eq "" || ![llength $registers]} continue
+    if {$driver eq "" || ![llength $registers] || ![string match *tck* [$net getName]]} continue
     if {![regexp {^(clkbuf|delaybuf|clksplit|clkrepeat)_} [[$driver getInst] getName]]} continue
     lassign [$driver getAvgXY] found dx dy
     set far {}
@@ -511,9 +514,19 @@ proc feed_port_b_clocks {cluster_size} {
         }
         if {$best ne ""} break
       }
+      # Where none is in time, the earliest within 700 um serves: left
+      # on the builder's chain, u_log3's port B took core_clk about 1.8
+      # ns after the BIST registers' mean at the first tree of run 020.
       if {$best eq ""} {
-        puts $feed_report "[$mux getName]: no tree buffer within 700 um arrives by [format %.3f $target] ns; left as built"
-        continue
+        foreach candidate $candidates {
+          lassign $candidate time x y net loads
+          if {$loads + [llength $muxes] > $cluster_size} continue
+          if {hypot($x - $mx, $y - $my) > 700.0 * $dbu} continue
+          if {$best eq "" || $time < [lindex $best 0]} { set best $candidate }
+        }
+        if {$best eq ""} { error "port B feed: no tree buffer within 700 um of [$mux getName]" }
+        puts $feed_report [format "%s: no tree buffer within 700 um arrives by %.3f ns; the earliest, at %.3f ns, serves" \
+          [$mux getName] $target [lindex $best 0]]
       }
       set a1 [$mux findITerm A1]
       if {[$a1 getNet] ne "NULL"} { $a1 disconnect }
