@@ -32,7 +32,7 @@ TOP_OPENROAD := $(TOP_ENV) openroad -no_init -no_splash -threads $(TOP_THREADS) 
 # Each stage checks its own inputs' content, so the targets are phony
 # and only order the stages.
 .PHONY: top-synth top-floorplan top-scan top-pdn top-place top-png top
-.PHONY: top-cts top-route-global top-route top-eco top-finish top-gds top-route-png top-backend
+.PHONY: top-cts top-route-global top-route top-eco top-eco-final top-finish top-gds top-route-png top-backend
 
 top-synth:
 	@$(TOP_STAGE) synth $(TOP_BUILD) $(TOP_BUILD)/synth.v $(TOP_RTL) $(TOP_VIEWS) \
@@ -92,8 +92,15 @@ top-eco: top-route
 	  $(TOP_BACKEND) $(TOP_FLOW)/eco.tcl -- \
 	  $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl
 
-top-finish: top-eco
-	@$(TOP_STAGE) finish $(TOP_BUILD) $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/eco.odb $(TOP_BACKEND) \
+# A last repair round on the eco stage's own extraction, routing only
+# the nets that it changes.
+top-eco-final: top-eco
+	@$(TOP_STAGE) eco_final $(TOP_BUILD) $(TOP_BUILD)/eco_final.odb $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.spef \
+	  $(TOP_BACKEND) $(TOP_FLOW)/eco_final.tcl -- \
+	  $(TOP_OPENROAD) $(TOP_FLOW)/eco_final.tcl
+
+top-finish: top-eco-final
+	@$(TOP_STAGE) finish $(TOP_BUILD) $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/eco_final.odb $(TOP_BACKEND) \
 	  $(TOP_FLOW)/finish.tcl $(TOP_FLOW)/clock_report.tcl -- \
 	  $(TOP_OPENROAD) $(TOP_FLOW)/finish.tcl
 

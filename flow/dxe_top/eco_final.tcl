@@ -1,0 +1,220 @@
+# ============================================================
+# eco_final.tcl    Last repair round on the routed dxe_top
+# ============================================================
+
+# The eco stage repairs on the route stage's extraction and estimates
+# the nets that it changes from placement. In run 020 it met func setup
+# at +0.058 ns on that estimate, and its own extraction then read
+# -0.328 ns on 5 endpoints (u_merge.last_grant[0] into
+# u_log_write.log_data[57], through sg13g2_buf_1 stages at 187 and 207
+# fF). This stage repairs once more on the eco stage's extraction and
+# routes only the nets that the repair changes.
+
+source flow/dxe_top/setup.tcl
+
+read_backend_stage eco
+set ::clock_tree_built 1
+read_top_sdc
+
+set block [ord::get_db_block]
+
+set_clock_layers
+set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_slgcp_1 */sg13g2_sighold */sg13g2_dfrbp_2}]
+set_route_adjustments
+
+# ------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------
+
+# The eco stage wrote its SPEF after renaming each net named like an
+# instance, so the same names are taken here first.
+proc rename_instance_nets {} {
+  global block
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} continue
+    set new_name ${name}_net
+    while {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} {
+      append new_name _
+    }
+    $net rename $new_name
+  }
+}
+rename_instance_nets
+
+# extraction scaled as sign-off scales it, placement estimate for the
+# nets that the repair changes
+proc read_scaled_spef {spef} {
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set scaled [file rootname $spef]_$corner.spef
+    set input  [open $spef r]
+    set output [open $scaled w]
+    while {[gets $input line] >= 0} {
+      if {[string match {\*C_UNIT 1 PF} $line]} {
+        set line "*C_UNIT $scale PF"
+      }
+      puts $output $line
+    }
+    close $input
+    close $output
+    read_spef -corner $corner $scaled
+  }
+}
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  set_wire_rc -corner $corner -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * $scale}]
+}
+estimate_parasitics -placement
+read_scaled_spef $build/eco.spef
+
+proc slack_summary {label} {
+  set_case_analysis 0 [get_ports scan_en]
+  set func [sta::time_sta_ui [sta::worst_slack_scene slow max]]
+  unset_case_analysis [get_ports scan_en]
+  format "%-8s setup slow %7.3f with scan_en 0, %7.3f with scan_mode 1; hold slow %7.3f, fast %7.3f" $label \
+    $func [shift_setup_slack] \
+    [sta::time_sta_ui [sta::worst_slack_scene slow min]] \
+    [sta::time_sta_ui [sta::worst_slack_scene fast min]]
+}
+set before [slack_summary before]
+puts $before
+
+# ------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------
+
+# A wider setup margin than the eco stage's 0.05 ns, since its estimate
+# of the changed nets came out 0.39 ns short.
+set setup_margin 0.15
+set hold_margin  0.06
+
+set cells [dict create]
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
+global_route -start_incremental
+unset_dont_touch [get_cells spare_*]
+repair_design_all_modes
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+repair_in_mbist -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns 100
+repair_in_shift -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns 100
+set edge_nets [edge_port_nets]
+set_dont_touch $edge_nets
+repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
+repair_in_mbist -hold -hold_margin $hold_margin -skip_buffer_removal
+unset_dont_touch $edge_nets
+slow_edge_port_buffers $hold_margin
+
+# only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict get $cells $name] ne [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+set_dont_touch [get_cells spare_*]
+
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  if {[dict exists $cells $name] && [dict get $cells $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
+puts "cells locked through the detailed placement: [llength $locked]"
+puts "nets at changed cells: [dict size $touched]"
+global_route -end_incremental
+global_connect
+
+# ------------------------------------------------------------
+# ECO route
+# ------------------------------------------------------------
+
+set drc_report $build/reports/eco_final_drc.rpt
+set freed 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr freed
+  }
+}
+puts "wires removed on changed nets (the rest went with the incremental global route): $freed"
+
+proc eco_route {} {
+  global block drc_report
+  for {set attempt 1} {1} {incr attempt} {
+    file delete $drc_report
+    if {![catch {detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1} message]} break
+    if {$attempt >= 3 || ![string match *1231* $message]} { error "eco route: $message" }
+    set freed 0
+    foreach token [regexp -all -inline {[^\s(),]+/[^\s(),.]+} $message] {
+      set slash [string last / $token]
+      set inst [$block findInst [string range $token 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} continue
+      set iterm [$inst findITerm [string range $token [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      set wire [[$iterm getNet] getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr freed }
+    }
+    if {!$freed} { error "eco route: no net found in: $message" }
+    puts "eco route, attempt $attempt: DRT-1231, $freed more nets unrouted"
+  }
+  set markers 0
+  if {[file exists $drc_report]} {
+    set markers [llength [regexp -all -inline -line {^\s*violation type:} [read [open $drc_report]]]]
+  }
+  return $markers
+}
+set markers [eco_route]
+
+# antenna rounds, as in the eco stage
+set antennas_routed [check_antennas -report_file $build/reports/eco_final_antenna_first.rpt]
+set antennas $antennas_routed
+for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  global_connect
+  set markers [eco_route]
+  set antennas [check_antennas -report_file $build/reports/eco_final_antenna_$round.rpt]
+  puts "antenna round $round: $antennas nets left"
+}
+
+# ------------------------------------------------------------
+# Checks and database
+# ------------------------------------------------------------
+
+check_placement -verbose
+check_macros
+check_supplies 0
+set antennas [check_antennas -report_file $build/reports/eco_final_antenna.rpt]
+write_stage eco_final
+if {![design_is_routed]} {
+  error "dxe_top has unrouted nets after the final repair"
+}
+
+rename_instance_nets
+set_lef_cut_resistances
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/eco_final.spef
+read_scaled_spef $build/eco_final.spef
+set after [slack_summary after]
+puts $after
+
+set file [open $build/reports/eco_final_summary.txt w]
+puts $file $before
+puts $file $after
+puts $file [format "%-24s %8d" "nets routed again" [dict size $touched]]
+puts $file [format "%-24s %8d" "drc markers" $markers]
+puts $file [format "%-24s %8d" "antenna nets before" $antennas_routed]
+puts $file [format "%-24s %8d" "antenna violations" $antennas]
+close $file
