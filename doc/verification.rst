@@ -600,6 +600,13 @@ SRAM feed nets the names of their driving cells (342 nets in the clock tree
 database), so a final SPEF of the partition stops this check until those nets
 are renamed.
 
+A driver whose net is extracted in pieces is an error too, except a tie cell
+of a spare group. The first final database of run 020 had two such tie nets
+(``spare_46_low`` and ``spare_175_low``), each joined only through a cell
+pin, and the session counts them as ``partial_tie_nets``, since a tie cell
+starts no timed path. Sign-off's parasitics check failed the same two nets,
+which the top's last repair stage routes again.
+
 The bad case, ``tests/cases/flat_timing_bad.tcl``, reads no SPEF for
 ``u_ch2``, and the check must stop on drivers without parasitics.
 

@@ -126,9 +126,10 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
 
 # Outputs that drive no net, such as those of spare cells and unused
 # SRAM ports, have nothing to annotate.
+set partial_start [string first "partially unannotated drivers" $annotation]
 set missing {}
 set open_outputs 0
-foreach line [regexp -all -inline -line {^ \S+$} $annotation] {
+foreach line [regexp -all -inline -line {^ \S+$} [string range $annotation 0 $partial_start]] {
   set name [string trim $line]
   set pin  [get_pins -quiet $name]
   if {[llength $pin]} {
@@ -140,10 +141,30 @@ foreach line [regexp -all -inline -line {^ \S+$} $annotation] {
   }
   lappend missing $name
 }
-if {[llength $missing] || $partial > 0} {
-  finish ERROR "[expr {[llength $missing] + $partial}] drivers without parasitics, first [lindex $missing 0]"
+
+# A spare group's tie net can be extracted in two pieces where its wire
+# passes through a cell pin (run 020: spare_175 and spare_46). A tie
+# cell drives a constant and starts no timed path, so such a net counts
+# apart; any other partial driver is an error.
+set partial_ties 0
+set partial_names [regexp -all -inline -line {^ \S+$} [string range $annotation $partial_start end]]
+if {[llength $partial_names] != $partial} {
+  finish ERROR "report_parasitic_annotation lists [llength $partial_names] of $partial partial drivers"
+}
+foreach line $partial_names {
+  set name [string trim $line]
+  set pin  [get_pins -quiet $name]
+  if {[llength $pin] && [regexp {^sg13g2_tie(lo|hi)$} [get_property [get_lib_cells -of_objects [$pin instance]] name]]} {
+    incr partial_ties
+    continue
+  }
+  lappend missing $name
+}
+if {[llength $missing]} {
+  finish ERROR "[llength $missing] drivers without parasitics, first [lindex $missing 0]"
 }
 figure unloaded_outputs $open_outputs
+figure partial_tie_nets $partial_ties
 
 # ------------------------------------------------------------
 # Constraints

@@ -140,6 +140,21 @@ global_connect
 # ECO route
 # ------------------------------------------------------------
 
+# The spare groups' tie nets are routed again too: in the first pass of
+# this stage the extraction left spare_46_low and spare_175_low in two
+# pieces each (sign-off: parasitics partial on both, LVS clean). Routed
+# again, four tie nets came out so in run 020; the cause is open.
+set tie_nets 0
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_\d+_tie$} [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    dict set touched [[$iterm getNet] getName] [$iterm getNet]
+    incr tie_nets
+  }
+}
+puts "spare tie nets routed again: $tie_nets"
+
 set drc_report $build/reports/eco_final_drc.rpt
 set freed 0
 dict for {name net} $touched {
