@@ -911,11 +911,11 @@ The block has the following limitations.
 12. Open Items
 ==============
 
-The block is not signed off. Top run 017 ended ``SIGNOFF FAIL`` (24 checks
-passed, DRC and a stale clocks row failed) and partition run 018 ended
-``SIGNOFF OPEN``. The open items are given in the following table, in the
-order in which they are to be taken, with the change that the repository
-holds for each. The changes are not yet built into a top (record 019).
+The block is not signed off. Both levels were rebuilt in run 020 from the
+committed files. The partition's whole run reads ``SIGNOFF PASS`` (29
+checks), and so does its release run (30 checks). The top of run 020 meets
+every sign-off timing check (setup +0.153 ns, hold +0.061 ns, clock slew
+met). The open items are given in the following table.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -923,70 +923,26 @@ holds for each. The changes are not yet built into a top (record 019).
 
    * - Item
      - Figure and run
-     - Change in the repository
-   * - Top built on partition run 018's views
-     - run 017 was built on run 015's views. The partition is rebuilt from
-       the current commit, then the top throughout.
-     - none needed
-   * - Top DRC, TV1.b
-     - 10 markers, TopVia1 cut pairs 0.18 um apart beside ``u_log3`` (017)
-     - the log SRAM grid spans the SRAMs' supply pins only; no marker in
-       the DRC of run 019's route-stage layout
-   * - Top DRC, ``metal1_pin_Offgrid``
-     - 16,384 markers, all inside the kit's 512x64 SRAMs in the partitions
-       (017)
-     - the partitions are black boxes at the top once their own run passes
-       on the same GDS (018); no marker in run 019's DRC
-   * - Top ``mbist`` setup
-     - -1.180 ns on 81 endpoints, the log SRAMs' port B reads into
-       ``u_log*.b_dout``, where port B took ``core_clk`` 0.7 ns after those
-       registers (017)
-     - ``b_dout`` registers placed at the SRAM pins, and the port B feed
-       counted from the clock multiplexer's input
-   * - Top electrical
-     - load on 8 log SRAM ``B_DOUT`` pins, up to 79.98 fF against 64 fF (017)
-     - the same ``b_dout`` placement
-   * - Top ``func`` setup
-     - -0.524 ns on 32 endpoints, the TAP bridge's fail-map line select into
-       its snapshot (017)
-     - the selected line is registered (``fmap_selected``), and the snapshot
-       loads one edge later (record 019)
-   * - Top ``scan_shift``
-     - reset recovery -0.648 ns on 1,646 endpoints, setup -0.416 ns into
-       ``u_ch1/core_rst_n`` (017)
-     - ``core_rst_n`` and ``host_rst_n`` held at 1 by case analysis in
-       ``scan_shift`` (section 6.3)
-   * - Flat clock skew
-     - 0.872 ns against 0.8 ns, slow corner (017 with 015, own check)
-     - partition clock pin repeaters (section 5.2)
-   * - Static IR drop, own check
-     - VSS 2.142% against 2% at 1.25 times the workload (017 with 015)
-     - the check reads the technology LEF's grid resistances (section 7.3)
-   * - Top spare reach
-     - 311.3 um at (333, 338) against 150 um (017, own check)
-     - spare groups also seeded along the rows (section 10.1)
-   * - Flat hold at the input ports
-     - -0.116 ns into ``u_ch3/u_align.current_dbi[18]``, fast corner (017
-       with 015, own check)
-     - the flat session takes its port reference from the top's registers
-       only, as sign-off does
-   * - Top levels and LVS inside
-     - the partition inside counts once its own whole run passes. Runs 015
-       and 018 ended ``OPEN`` on the global TopMetal2 density (TM2.c),
-       which belongs to the top's grid
-     - the partition's limits leave fill density to the top's GDS
-   * - Partition own checks on run 018
-     - ``check-physical`` and ``check-scan-shift`` were not run on run 018's
-       final database, and the figures given are run 015's
-     - none, to be run
-   * - Channel width
-     - 40.32 um between the partitions of a row, against at most 40 um (017,
-       floorplan report), because both partition origins are snapped to the
-       0.48 um site grid, the west one down and the east one up
-     - none yet
-   * - Spare-cell map
-     - no hand-off file lists the spare groups, which are read from the
-       final DEF by name
-     - none yet
+     - State
+   * - Top sign-off, parasitics
+     - 4 of 26,685 nets, tie nets of spare groups, extracted in pieces while
+       LVS is clean (020)
+     - cause not found; routing the tie nets again turned 2 such nets into
+       4 (record 020)
+   * - Top whole sign-off
+     - not complete when this table was written (020)
+     - see the README
+   * - Flat setup, own check
+     - -0.223 ns in func and mbist at the slow corner, inside ``u_ch2``
+       (``u_arrival_queue.head_sel[0]`` to ``u_align.lane_data[175]``), which
+       the partition's own sign-off times at +0.064 ns (020)
+     - cause not found; the flat session reads 3 to 6% more load on the
+       path's nets
+   * - Flat hold, own check
+     - -0.004 ns at the fast corner into ``u_ch1``'s configuration
+       ``write_addr[0]`` from the top, after the port credit (020)
+     - open
+   * - Release 1.0
+     - waits for both levels to read ``SIGNOFF PASS``
+     - the partition's release run passes (020)
 
-The last two items are not yet in the README or in ``signoff/pending``.

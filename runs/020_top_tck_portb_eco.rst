@@ -128,7 +128,7 @@ about 1.4 ns. At the tree, before repair, the worst mbist read into a
 development run with 1.0 ns.
 
 Sign-off's timing checks (``--only slack,electrical,clocks``) on the
-first pass and on the final database read:
+first pass and on the last repair stage's database read:
 
 .. table:: Sign-off timing, runs 019 and 020
 
@@ -145,3 +145,52 @@ first pass and on the final database read:
    clocks                                slew 256.4 ps on 13     met                     met
                                          ``tck`` pins
    ===================================== ======================= ======================= =======================
+
+Sign-off's parasitics check, in a whole run on the last repair stage's
+first database, failed on two tie nets of spare groups (``spare_46_low``
+and ``spare_175_low``): the extraction left the piece that holds a spare
+cell's tied inputs without a resistor to the tie cell's piece, while LVS of
+the same layout was clean. The last repair stage then routed all 272 tie
+nets again, and four came out so (``spare_46_low``, ``spare_171_low``,
+``spare_175_low``, ``spare_183_low``, ``--only parasitics``). The cause is
+not found, and the item stands in ``signoff/pending``. That whole run was
+stopped, and a whole run was started on the final database.
+
+5. Own checks
+=============
+
+The own checks ran on the final databases of both levels (partition run
+018 rebuilt, top run 020) with ``make checks-layout``,
+``check-scan-shift-top``, ``check-bist-tap-netlist`` and their bad cases.
+
+.. table:: Own checks on run 020
+
+   ============================== ================================================ =========
+   Check                          Result                                           Verdict
+   ============================== ================================================ =========
+   flat timing, slow              setup -0.223 ns in func and mbist (TNS -11.55 ns,    FAIL
+                                  u_ch2 ``u_arrival_queue.head_sel[0]`` to
+                                  ``u_align.lane_data[175]``), +0.691 ns in
+                                  scan_shift; hold +0.127 ns
+   flat timing, fast              setup +2.596 ns; hold -0.004 ns after the        FAIL
+                                  port credit (``u_ch1`` configuration
+                                  ``write_addr[0]``), every mode
+   clock tree, slow and fast      insertion 4.812 ns, skew 0.754 ns (slow)         PASS
+   physical                       partition 2.59%, reach 135.9 um; top 5.83%,      PASS
+                                  reach 127.6 um, decap 3.06%                     
+   static IR at 1.25x             VDD 1.317%, VSS 1.481% of 1.2 V (top 12.70 and   PASS
+                                  14.60 mV, partition 3.10 and 3.17 mV)           
+   scan shift                     partition 8 chains, 5,515 flip-flops; top 40     PASS
+                                  chains, 25,522 flip-flops
+   BIST and TAP, final netlists   pass; stuck-cell runs fail on exactly their      PASS
+                                  SRAMs
+   ============================== ================================================ =========
+
+Every bad case failed as it must. The flat setup miss lies inside the
+partition, whose own sign-off times the same path at +0.064 ns. In the flat
+session its data path takes 7.930 ns against 7.682, each net carrying 3 to
+6% more load (``head_sel[0]/Q``: 78.6 against 74.0 fF), with the flow's and
+with sign-off's extraction of the partition alike; the cause is not found.
+The session gave the first final database's two split tie nets an ERROR,
+and it now counts partial tie nets apart (``partial_tie_nets``, 4 here),
+since a tie cell starts no timed path.

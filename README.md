@@ -14,26 +14,24 @@ SRAMs of 512x64), hardened once and placed four times, and the top
 `dxe_top` (four log SRAMs of 512x32, memory BIST and an IEEE 1149.1 test
 access port).
 
-![Routed top level, run 017](runs/dxe_top_route.png)
+![Routed top level, run 020](runs/dxe_top_route.png)
 
-**Status: not signed off.** The partition signs off: its whole run on the
-GDS that the top is built with reads `SIGNOFF PASS`, 29 checks (run 018,
-sign-off of 2026-12-22, with the specification's new outline goals and no
-density deck at the partition). The top of run 017 read `SIGNOFF FAIL`
-(24 checks passing; misses in func, mbist and scan_shift setup, the load on
-8 log macro outputs, TopVia1 spacing, and the partition inside, then OPEN).
-Top run 019 carries a fix for each of these (record 019) and is routed
-with GDS; its whole sign-off run is still to be made. Its sign-off timing
-(`--only slack,electrical,clocks`) meets func and scan_shift and misses
-mbist setup by 0.065 ns (2 log read endpoints) and fast hold by 0.002 ns
-(3 pattern and frame inputs); electrical passes; clock slew misses on 13
-`tck` pins of the TAP (256.4 ps against 150). The top's DRC on the
-layout of its route stage passes but for the two pending rows, which no
-longer fail and are removed: TopVia1 spacing is met, and the partitions
-are black boxes now that the partition's run passes on their GDS.
-RTL is frozen at commit efc3289,
-with one change since, the TAP bridge's registered line select (record
-019_tap_bridge_select).
+**Status: not signed off.** Both levels were rebuilt from the committed
+files on a new machine (run 020, commit 0a2b2ce and the README after it).
+The partition reproduced run 018 exactly and signs off: its whole run
+reads `SIGNOFF PASS`, 29 checks, and a release run (`--release`) reads
+`SIGNOFF PASS`, 30 checks. The top of run 020 meets every sign-off timing
+check (`--only slack,electrical,clocks` on its final database: setup
++0.153 ns, hold +0.061 ns in every mode and corner, clock slew met); run
+019's misses (mbist read -0.065 ns, fast input hold -0.002 ns, `tck`
+slew 256.4 ps) are closed (record 020). Sign-off's parasitics check fails
+on 4 of 26,685 nets, tie nets of spare groups that the extraction finds
+in pieces while LVS is clean; it stands in `signoff/pending`. The top's
+whole sign-off run on this database was not complete at this commit. Among the own checks,
+flat timing misses setup by 0.223 ns on one partition-internal path in
+`u_ch2` that the partition's own sign-off times at +0.064 ns (see Sign-off).
+RTL is frozen at commit efc3289, with one change since, the TAP bridge's
+registered line select (record 019_tap_bridge_select).
 
 ## Targets and measured results
 
@@ -46,21 +44,21 @@ Each figure names the run that made it; the run records are in `runs/`.
 | Partition size | 34,000 cells at most (17,000 estimate) | 25,920 logic cells, 40,784 placed with buffers, spares, decap and ties | 018 |
 | Top size | 22,000 cells at most (11,000 estimate) | 13,608 logic cells (sign-off size check) | 001 |
 | Partition utilization | 52%, outline 3:2 | 51.3% routed (sign-off), 52.2% (own check, run 015), 1992.00 x 1330.56 um | 018, 015 |
-| Partition setup, hold | 0 ns or better, every mode and corner | setup +0.059 ns, hold +0.024 ns (sign-off, every mode and corner); run 015: +0.060 ns and +0.021 ns | 018 |
+| Partition setup, hold | 0 ns or better, every mode and corner | setup +0.059 ns, hold +0.024 ns (sign-off, every mode and corner; run 018, and run 020's rebuild with equal figures) | 018, 020 |
 | Partition clock insertion, skew | 2.0 ns, 0.35 ns | 1.953 ns, 0.312 ns (slow, sign-off figures); clock slew 81.8 ps (run 015: 150.7 ps on a far spare flip-flop, a miss) | 018 |
 | Top placed setup slack | -0.43 ns or better (slow corner) | 0.00 ns (worst path +0.44 ns) | 003 |
-| Top setup, hold | 0 ns or better, every mode and corner | sign-off timing checks (`--only`), run 019: func and scan_shift met; mbist setup -0.065 ns (2 endpoints, u_log1 B_DOUT[30]); hold -0.002 ns at the fast corner (3 pattern and frame inputs) and -0.0004 ns in mbist; run 017: func -0.524 ns, mbist -1.180 ns, scan_shift recovery -0.648 ns | 019 |
-| Top outline | 3:2, channels 40 um or less | 4711.68 x 3141.12 um (aspect 1.500, 14,800,000 um2 allowed), 39.84 um channels from run 019 (40.32 um up to run 017) | 019 |
-| Insertion and skew to every flop | 5.1 ns, 0.8 ns | flat across both final levels (own check, slow corner): insertion 4.908 ns, skew 0.731 ns (top registers 4.26 to 4.91 ns, partition registers 4.18 to 4.76 ns); run 017: 0.872 ns, a miss | 019 with 018, own check |
-| Spare cells | 1.5% of instances, 150 um reach | partition 2.59%, reach 135.9 um (018); top 5.79%, reach 129.1 um, groups along every row (019; run 017: 311.3 um, a miss) | 018, 019, own check |
-| Decap | 3% of cell area | partition 3.31% (015), top 3.12% (017), final databases | 015, 017, own check |
-| Static IR drop | 2% at 1.25 x workload power | both final levels at 1.25x (own check): VDD 1.114%, VSS 2.142%, a miss (run 014: 1.584%); sign-off at the workload: partition 0.116% (018), top 0.750% (017, within its 1% share) | 018, 017, own check |
-| Power | | partition 75.96 mW at the workload (018); top 323.49 mW with each partition at run 015's 75.92 mW (017) | 018, 017 |
-| DRC, LVS, antenna | zero errors | partition: LVS, routing and antenna clean, DRC clean but for the global TopMetal2 density (the top's layer) (018); top: routing and antenna clean, LVS of the top clean (the partition inside counts once its own run passes; it is OPEN), DRC on the main rules: 6 rules broken (fill spacing at the western partitions' edges, met since with the partition's fill keep-out, `--only drc`; TopVia1 spacing; off-grid pins inside the kit's SRAMs, a `tool:` item) | 018, 017 |
+| Top setup, hold | 0 ns or better, every mode and corner | sign-off timing checks on the final database: setup +0.153 ns, hold +0.061 ns, every mode and corner (run 020); run 019: mbist -0.065 ns, fast hold -0.002 ns; run 017: func -0.524 ns, mbist -1.180 ns, scan_shift recovery -0.648 ns | 020 |
+| Top outline | 3:2, channels 40 um or less | 4711.68 x 3141.12 um (aspect 1.500, 14,800,000 um2 allowed), 39.84 um channels from run 019 (40.32 um up to run 017) | 019, 020 |
+| Insertion and skew to every flop | 5.1 ns, 0.8 ns | flat across both final levels (own check, slow corner): insertion 4.812 ns, skew 0.754 ns (run 020); run 019: 4.908 and 0.731 ns; run 017: 0.872 ns, a miss | 020 with 018, own check |
+| Spare cells | 1.5% of instances, 150 um reach | partition 2.59%, reach 135.9 um (018); top 5.83% (1,556 of 26,675), reach 127.6 um (020; run 017: 311.3 um, a miss) | 018, 020, own check |
+| Decap | 3% of cell area | partition 3.31% (018), top 3.06% (020), final databases | 018, 020, own check |
+| Static IR drop | 2% at 1.25 x workload power | both final levels at 1.25x (own check, run 020): VDD 1.317%, VSS 1.481%; run 017: VSS 2.142%, a miss; sign-off at the workload: partition 0.116% (018), top not yet read (020) | 018, 020, own check |
+| Power | | partition 75.96 mW at the workload (018, 020); top 331.92 mW (own IR check's workload figure) with each partition at 75.96 mW (020) | 018, 020 |
+| DRC, LVS, antenna | zero errors | partition: DRC, LVS, routing and antenna clean (sign-off PASS, 018 and its rebuild in 020); top: LVS clean with the partitions and SRAMs as black boxes, routing and antenna clean, parasitics fail on 4 spare tie nets; DRC not complete at this commit (020) | 018, 020 |
 | Coverage | 90% lines and branches | top 99.6% lines, 98.4% branches; partition 100% | bench, 008 |
 | Mutants | 26 of 30, 14 of 20 control | top 28 of 30 and 19 of 20 (010); partition 30 of 30 and 20 of 20, with the stuck-cell SRAM models (008, 011) | bench, 010, 011 |
-| Memory BIST and TAP | pass in simulation on the final netlist | pass on both final netlists (own check, `check-bist-tap`); sign-off's gate-level benches, tap_bist with stuck SRAM cells included, pass on the top's final netlist (24 of 24) | 017 with 015, own check |
-| Scan shift | every chain shifts | partition: 8 of 8 chains, 5,515 of 5,515 flip-flops (own check, 015); top with the partitions: 40 chains, 25,504 of 25,504 flip-flops (own check, `check-scan-shift-top`, 017 with 015); runs 011 and 013 stopped chains 0, 1, 3 and 5 at spare flip-flops with their reset tied low | 015, 017, own check |
+| Memory BIST and TAP | pass in simulation on the final netlist | pass on both final netlists of run 020 (own check, `check-bist-tap-netlist`), and the three stuck-cell runs fail on exactly their SRAMs; sign-off's gate-level benches pass on the top's final netlist (24 of 24, 020) | 020, own check |
+| Scan shift | every chain shifts | partition: 8 of 8 chains, 5,515 of 5,515 flip-flops (own check, 020 on 018's rebuild); top with the partitions: 40 chains, 25,522 of 25,522 flip-flops (own check, `check-scan-shift-top`, 020); runs 011 and 013 stopped chains 0, 1, 3 and 5 at spare flip-flops with their reset tied low | 020, own check |
 
 ## Sign-off
 
@@ -70,12 +68,10 @@ It is a tool that this project needs, and only `SIGNOFF PASS` at both
 levels signs the design off. The specification's limits are in
 `signoff/*.limits.toml` and are not edited. Each miss of a whole run stands
 in `signoff/pending` with its figure and reason. The partition's whole
-runs are recorded in runs 006, 008, 011, 013, 015 and 018. Run 018's
-verdict is `SIGNOFF OPEN`, its one open item the TopMetal2 density. The
-top's first whole run (run 017, 107 minutes at `-j 8`) read `SIGNOFF
-FAIL`: its DRC, run there for the first time, broke 6 rules, and its
-clocks check failed only on a pending row that no longer failed; the rows
-now stand as that run found them. The top's configuration runs
+runs are recorded in runs 006, 008, 011, 013, 015, 018 and 020; runs 018
+and 020 (the same layout, rebuilt) read `SIGNOFF PASS`. The top's whole
+runs are recorded in runs 017 (`SIGNOFF FAIL`, its DRC broke 6 rules) and
+020 (not complete at this commit). The top's configuration runs
 the kit's main DRC rules without the extra ones (`[decks] extra_rules =
 false`), as the release bars do over 10,000 cells: the extra deck alone
 ran for two hours at 14 GB on run 012's GDS. The partition's runs keep the
@@ -98,6 +94,14 @@ utilization, spare cells and decap, and the static IR drop of both levels
 at 1.25 times the workload power. `make channel-check` holds the placed
 partition to its floorplan and scan targets. `make signoff` builds both
 levels to GDS from a clean checkout and runs the command and all of these.
+On run 020's databases every own check passes but flat timing, which
+misses setup by 0.223 ns in func and mbist at the slow corner on one path
+inside `u_ch2` (`u_arrival_queue.head_sel[0]` to `u_align.lane_data[175]`).
+The partition's own sign-off times that path at +0.064 ns; in the flat
+session its data path is 0.25 ns slower, with 3 to 6% more load on each
+net, and the cause is not yet found (record 020). From a clean checkout on
+this machine the partition took 53 minutes to GDS and the top about 2
+hours 20 minutes (run 020).
 
 ## RTL freeze
 
