@@ -168,8 +168,8 @@ The own checks ran on the final databases of both levels (partition run
    ============================== ================================================ =========
    Check                          Result                                           Verdict
    ============================== ================================================ =========
-   flat timing, slow              setup -0.223 ns in func and mbist (TNS -11.55 ns,    FAIL
-                                  u_ch2 ``u_arrival_queue.head_sel[0]`` to
+   flat timing, slow              setup -0.223 ns in func and mbist (TNS -11.55    FAIL
+                                  ns, u_ch2 ``u_arrival_queue.head_sel[0]`` to
                                   ``u_align.lane_data[175]``), +0.691 ns in
                                   scan_shift; hold +0.127 ns
    flat timing, fast              setup +2.596 ns; hold -0.004 ns after the        FAIL
