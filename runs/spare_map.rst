@@ -5,12 +5,13 @@ Spare-Cell Map
 The spare cells of both levels stand in groups spread over the rows.
 The partition ``dxe_channel`` places 72 groups over its open rows and 16
 in the channels below its shadow SRAMs, each of 12 spare cells and 4 tie
-cells. The top ``dxe_top`` seeds its groups at its logic cells, so that
-every cell lies within 130 um of a seed at placement, each of 4 spare
-cells and 1 tie cell. The figures below were made by ``make spare-map``
-on partition run 018 (``build/dxe_channel/6_final.odb``) and on top run
-017 (``build/dxe_top_final/6_final.odb``), which was built on partition
-run 015. They will be made again on the final runs.
+cells. The top ``dxe_top`` seeds its groups at its logic cells and along
+every row. A group at the logic holds 8 spare cells and a group along a
+row 4 of those 8 kinds in turn, each with 1 tie cell. The figures below were
+made by ``make spare-map`` on the final databases of run 020
+(``build/dxe_channel/6_final.odb``, partition run 018 rebuilt, and
+``build/dxe_top/6_final.odb``). Run 017's top figures are kept for
+comparison.
 
 1. Method
 =========
@@ -31,32 +32,32 @@ its centre to the nearest group's place.
 The specification asks for spares of at least 1.5% of the instances and
 every cell within 150 um of a group. The two levels gave:
 
-.. table:: Spare cells, partition run 018 and top run 017
+.. table:: Spare cells, run 020 (top run 017 for comparison)
 
-   ========================= ======================== ========================
-   Figure                    dxe_channel, run 018     dxe_top, run 017
-   ========================= ======================== ========================
-   groups                    88                       121
-   spare cells               1,056                    484
-   instances                 40,784                   25,781
-   share (1.5% or more)      2.59%                    1.88%
-   reach (150 um at most)    135.9 um                 311.3 um, a miss
-   farthest cell             see below                ``wire13975``
-   its place, um             (1835.0, 818.4)          (332.9, 338.3)
-   nearest group             29                       74
-   ========================= ======================== ========================
+   ========================= ===================== ===================== =====================
+   Figure                    dxe_channel, run 020  dxe_top, run 020      dxe_top, run 017
+   ========================= ===================== ===================== =====================
+   groups                    88                    272                   121
+   spare cells               1,056                 1,556                 484
+   instances                 40,784                26,675                25,781
+   share (1.5% or more)      2.59%                 5.83%                 1.88%
+   reach (150 um at most)    135.9 um              127.6 um              311.3 um, a miss
+   farthest cell             see below             ``hold15484``         ``wire13975``
+   its place, um             (1835.0, 818.4)       (2197.7, 1619.7)      (332.9, 338.3)
+   nearest group             29                    1                     74
+   ========================= ===================== ===================== =====================
 
 The partition's farthest cell is
-``u_command_path.col_wdata[78]$_DFF_P__2576``. Two cells of the top lie
-beyond 150 um: ``wire13975`` (311.3 um) and ``portbuf_50711353`` at
-(492.2, 3105.3), 150.1 um from group 94. Both are buffers of the
-margins, added by the repair and port buffering after the groups were
-seeded. The top's placement now also seeds groups along the rows every
-40 um, which this run predates.
+``u_command_path.col_wdata[78]$_DFF_P__2576``. No cell of either level of
+run 020 lies beyond 150 um. In run 017 two cells of the top did, both
+buffers of the margins added after the groups were seeded, which led to
+the groups along the rows (run 019).
 
-Every group of a level holds the same cells, except that the flip-flop
-of the partition's 16 SRAM channel groups was made a scan flip-flop by
-the scan stage, which runs after the floorplan that places them:
+Every group of the partition holds the same cells, except that the
+flip-flop of its 16 SRAM channel groups was made a scan flip-flop by the
+scan stage, which runs after the floorplan that places them. The top's
+groups at the logic hold the eight kinds below, and those along the rows
+four of them in turn:
 
 .. table:: Cells of one group
 
@@ -67,7 +68,8 @@ the scan stage, which runs after the floorplan that places them:
                  ``a21oi_1``, ``o21ai_1``, ``mux2_1``,            ``tiehi`` (1)
                  ``xor2_1``, ``buf_4``, ``dfrbpq_1``
                  (``sdfrbpq_1`` in groups 1000 to 1015)
-   dxe_top       ``nand2_1``, ``nor2_1``, ``inv_1``, ``buf_1``    ``tielo`` (1)
+   dxe_top       ``nand2_1``, ``nor2_1``, ``inv_1``, ``buf_1``,   ``tielo`` (1)
+                 ``a21oi_1``, ``o21ai_1``, ``mux2_1``, ``xor2_1``
    ============= ================================================ ====================
 
 The masters carry the kit's ``sg13g2_`` prefix. Each ``spare_map.txt``
@@ -82,9 +84,9 @@ lists every group; a few rows of each are:
    dxe_channel   29     1932.7    912.9     12     4
    dxe_channel   1000   132.8     58.6      12     4
    dxe_channel   1015   731.8     863.7     12     4
-   dxe_top       0      3311.6    1515.4    4      1
-   dxe_top       74     400.1     34.4      4      1
-   dxe_top       120    332.1     1842.0    4      1
+   dxe_top       0      3290.4    1521.0    8      1
+   dxe_top       120    290.6     103.2     4      1
+   dxe_top       271    4512.7    3071.2    4      1
    ============= ====== ========= ========= ====== =====
 
 3. Pictures
@@ -97,18 +99,16 @@ and the farthest cell is crossed in blue.
 
 .. figure:: spare_map_dxe_channel.png
 
-   Partition ``dxe_channel``, run 018, 1992.00 x 1330.56 um. The four
+   Partition ``dxe_channel``, run 020 (run 018 rebuilt), 1992.00 x 1330.56 um. The four
    shadow SRAMs are on the west side.
 
 .. figure:: spare_map_dxe_top.png
 
-   Top ``dxe_top``, run 017, 4711.68 x 3141.12 um. The four partition
-   instances and the four log SRAMs are the macros. The blue cross in
-   the southwest is ``wire13975``.
+   Top ``dxe_top``, run 020, 4711.68 x 3141.12 um. The four partition
+   instances and the four log SRAMs are the macros.
 
 4. Not Covered
 ==============
 
 The map reads the databases only. Whether a spare can be reached by
-routing for an ECO is not assessed, and the counts of the final runs
-are still to be made.
+routing for an ECO is not assessed.
