@@ -24,19 +24,15 @@ were linked with the partition's final netlist.
    ============ ===== ================================= ======= ==========
    Level        Run   Netlist                           Cells   Flip-flops
    ============ ===== ================================= ======= ==========
-   dxe_channel  018   ``build/dxe_channel/6_final.v``   144,926 5,587
-   dxe_top      017   ``build/dxe_top_final/6_final.v`` 207,363 3,616
+   dxe_channel  020   ``build/dxe_channel/6_final.v``   144,926 5,587
+   dxe_top      020   ``build/dxe_top/6_final.v``       208,000 3,634
    ============ ===== ================================= ======= ==========
 
-The cell counts include fill and decap cells. Top run 017 was placed and
-routed on the views of partition run 015, but is linked here with the
-netlist of partition run 018, the partition's final run. Both partition
-runs have the same abstract and ports (record 018). They differ only in
-the close stage, which in run 018 adds clock repeaters for the far spare
-flip-flops and repairs timing again. As a cross-check, the passing run was repeated with partition run
-015's netlist (``build/dxe_channel_015/6_final.v``). These netlists will
-be replaced by the next runs of both levels (the top on partition run
-018's views), and the runs below must then be repeated.
+The cell counts include fill and decap cells (the top's rounded). Both
+netlists are those of run 020, in which partition run 018 was rebuilt
+with equal sign-off figures and the top was built on its views. The runs
+were first made on top run 017 with partition run 018, with the same
+results and cycle counts.
 
 2. Simulation Set-up
 ====================
@@ -85,7 +81,7 @@ Every run compiled in about 35 s and simulated 80.2 us, three at a time
 on three cores. Each ``-bad`` target passed, because the bench failed
 BIST on exactly the SRAMs with stuck cells and on nothing else.
 
-.. table:: Gate-level runs, top run 017 with partition run 018
+.. table:: Gate-level runs, run 020 (wall times of the run 017 pair)
 
    ======================================= ================== ========================== ======= =========
    Target                                  SRAM models        SRAMs failed by BIST       Bench   Wall time
@@ -173,8 +169,7 @@ BIST on exactly its SRAMs, with the same cycle counts as the netlists.
 - The partition was simulated only inside the top, as its four
   instances, because the TAP and the BIST controller are at the top.
 - The runs are zero-delay. Timing in the mbist mode is left to static
-  timing, where top run 017 misses setup by 1.180 ns on the log macros'
-  port B reads (record 017).
+  timing, which sign-off meets in run 020 (record 020).
 - The stuck-cell models' second session (stuck 0 at address 0 in the
   other SRAMs) is not reached, because the bench runs BIST once.
 - Only the first and last fail map line of each channel was read
