@@ -930,8 +930,9 @@ met). The open items are given in the following table.
      - cause not found; routing the tie nets again turned 2 such nets into
        4 (record 020)
    * - Top whole sign-off
-     - not complete when this table was written (020)
-     - see the README
+     - ``SIGNOFF OPEN``, 29 checks passing (DRC, LVS, levels, timing, IR),
+       parasitics open (020)
+     - the parasitics item above
    * - Flat setup, own check
      - -0.223 ns in func and mbist at the slow corner, inside ``u_ch2``
        (``u_arrival_queue.head_sel[0]`` to ``u_align.lane_data[175]``), which

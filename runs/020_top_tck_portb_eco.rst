@@ -128,7 +128,7 @@ about 1.4 ns. At the tree, before repair, the worst mbist read into a
 development run with 1.0 ns.
 
 Sign-off's timing checks (``--only slack,electrical,clocks``) on the
-first pass and on the last repair stage's database read:
+first pass and on the last repair stage's first database read:
 
 .. table:: Sign-off timing, runs 019 and 020
 
@@ -154,7 +154,26 @@ the same layout was clean. The last repair stage then routed all 272 tie
 nets again, and four came out so (``spare_46_low``, ``spare_171_low``,
 ``spare_175_low``, ``spare_183_low``, ``--only parasitics``). The cause is
 not found, and the item stands in ``signoff/pending``. That whole run was
-stopped, and a whole run was started on the final database.
+stopped.
+
+The whole top run on the final database (``signoff run
+signoff/dxe_top.toml -j 10 --record``, about 50 minutes, DRC 2,212 s) read:
+
+.. code-block:: text
+
+   OPEN  parasitics   0 of 3 items passed, 141 s
+   PASS  slack        60 of 60 items passed
+   PASS  clocks       33 of 33 items passed
+   PASS  ir           2 of 2 items passed (VSS 0.753%, VDD 0.658%, at most 1%)
+   PASS  lvs          11 of 11 items passed, 941 s
+   PASS  drc          3 of 3 items passed, 2212 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   figures: ... power_mw=324.82 setup_slack_ns=0.15399 hold_slack_ns=0.060584 die_aspect=1.5
+   SIGNOFF OPEN dxe_top (not signed off): 29 passed; open: parasitics
+
+The final database came from the last repair stage with the tie nets
+routed again (setup +0.154 ns against +0.153 ns on its first database).
 
 5. Own checks
 =============

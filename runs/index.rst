@@ -50,7 +50,7 @@ means that the stage did not produce the figure.
    019   dxe_top, fixes by class      sign-off    -0.065   -0.086    -0.002   0         0     4711.68 x 3141.12
          (timing checks and DRC
          only)
-   020   both rebuilt; dxe_top tck    sign-off    +0.153   0.00      0.061    0         --    4711.68 x 3141.12
+   020   both rebuilt; dxe_top tck    sign-off    +0.154   0.00      0.061    0         0     4711.68 x 3141.12
          tree, port B lead, ECO
          route, last repair stage
    ===== ============================ =========== ======== ========= ======== ========= ===== =================
@@ -73,6 +73,6 @@ in ``func`` and its hold figure the eco stage's own (func hold met at
 sign-off). The overflow of run 005 is that of the global route at placement. Run 015's figures are
 sign-off's (first whole run). Run 016's are the route stage's own on the
 global route's estimate with ``scan_en`` at 0; its eco stage is in its
-record. Run 020's are sign-off's timing checks on the final database
-(worst setup and hold of every mode). Runs 017 and 018 are sign-off's (017: func setup and its TNS, the
+record. Run 020's are sign-off's, from its whole run on the top's final
+database (``SIGNOFF OPEN``, parasitics open). Runs 017 and 018 are sign-off's (017: func setup and its TNS, the
 worst hold of every mode).

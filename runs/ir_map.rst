@@ -8,10 +8,9 @@ times the power of the peak workload, on both rails. The partition
 they cross its TopMetal1 pins, and the top ``dxe_top`` from three
 TopMetal2 taps per rail on each of its north and south edges. The drops
 of the two levels add, so the specification's 2% of 1.2 V (24.0 mV) is
-judged on their sum. The figures below were made on partition run 018
-(``build/dxe_channel``) and on top run 017 (``build/dxe_top_final``)
-with partition run 015 (``build/dxe_channel_015``) inside, on which run
-017 was built. They will be made again on the final runs.
+judged on their sum. The figures below were made on the final databases
+of run 020 (``build/dxe_channel``, partition run 018 rebuilt, and
+``build/dxe_top``). Top run 017's figures are kept for comparison.
 
 1. Method
 =========
@@ -52,13 +51,16 @@ command at the workload itself, with its own limit for the level.
    ============ ==== ===== ================ ======================================= ====================================
    Level        Run  Rail  Drop at 1.25x    Worst node, um                          Sign-off at the workload
    ============ ==== ===== ================ ======================================= ====================================
-   dxe_channel  018  VDD   3.10 mV, 0.258%  ``FILLER_340_2693`` (1302.96, 1300.32)  1.35 mV, 0.113% (limit 0.6%) at
+   dxe_channel  020  VDD   3.10 mV, 0.258%  ``FILLER_340_2693`` (1302.96, 1300.32)  1.35 mV, 0.113% (limit 0.6%) at
                                                                                     ``clkbuf_leaf_149_core_clk_regs``
                                                                                     (1309.2, 1299.81)
-   dxe_channel  018  VSS   3.17 mV, 0.264%  ``FILLER_340_2492`` (1206.72, 1296.54)  1.39 mV, 0.116% (limit 0.6%) at
+   dxe_channel  020  VSS   3.17 mV, 0.264%  ``FILLER_340_2492`` (1206.72, 1296.54)  1.39 mV, 0.116% (limit 0.6%) at
                                                                                     ``input14308`` (1190.85, 1296.33)
-   dxe_channel  015  VDD   3.10 mV, 0.258%  as run 018                              as run 018
-   dxe_channel  015  VSS   3.18 mV, 0.265%  as run 018                              as run 018
+   dxe_top      020  VDD   12.70 mV, 1.058% ``delaybuf_102_core_clk``               7.90 mV, 0.658% (limit 1%) at
+                                            (2770.32, 1492.59)                      ``delaybuf_102_core_clk``
+                                                                                    (2770.32, 1492.59)
+   dxe_top      020  VSS   14.60 mV, 1.217% ``hold14515`` (2827.40, 1496.67)        9.04 mV, 0.753% (limit 1%) at
+                                                                                    ``hold14515`` (2827.4, 1496.67)
    dxe_top      017  VDD   11.40 mV, 0.950% ``FILLER_386_3832`` (1869.84, 1493.10)  7.31 mV, 0.609% (limit 1%) at
                                                                                     ``hold14192`` (1872.2, 1492.78)
    dxe_top      017  VSS   14.50 mV, 1.208% ``delaybuf_171_core_clk``               9.00 mV, 0.750% (limit 1%) at
@@ -66,11 +68,10 @@ command at the workload itself, with its own limit for the level.
                                                                                     (1856.4, 1496.49)
    ============ ==== ===== ================ ======================================= ====================================
 
-The sign-off figures of run 018 are read from
-``build/signoff/dxe_channel/report.json``, whose run was made on the
-same database (``build/dxe_channel/6_final.odb``); those of run 015 from
-its whole run in ``build/signoff_channel``, and those of run 017 from
-``build/signoff_top``. The check finds about 2.3 times the sign-off's
+The sign-off figures of run 020 are read from
+``build/signoff/dxe_channel/report.json`` and
+``build/signoff/dxe_top/report.json``, whose runs were made on the same
+databases; those of run 017 from its whole run in ``build/signoff_top``. The check finds about 2.3 times the sign-off's
 drop at the partition and 1.6 times at the top, more than the 1.25
 times of the power. At the partition the sign-off holds every TopMetal1
 supply pin at the supply over its whole shape, where the check feeds
@@ -80,20 +81,19 @@ difference comes from this was not traced.
 The check judges the sum of the top's drop and the partition's inside
 it against the specification's limit:
 
-.. table:: Both levels together at 1.25 times, top run 017 with partition run 015
+.. table:: Both levels together at 1.25 times, run 020
 
    ===== ========= =============== ================ ========== ======
    Rail  Top, mV   Partition, mV   Sum              Limit      Result
    ===== ========= =============== ================ ========== ======
-   VDD   11.40     3.10            14.50 mV, 1.208% 24.0 mV    pass
-   VSS   14.50     3.18            17.68 mV, 1.473% 24.0 mV    pass
+   VDD   12.70     3.10            15.80 mV, 1.317% 24.0 mV    pass
+   VSS   14.60     3.17            17.77 mV, 1.481% 24.0 mV    pass
    ===== ========= =============== ================ ========== ======
 
-The power analysed was 97.05 mW for partition run 018 (77.64 mW at the
-workload) and 413.23 mW for the top (330.58 mW at the workload, each
-partition instance at 77.62 mW, run 015's). The worst drop of the top
-on both rails lies in the spine at about (1860, 1495), the same place
-as the sign-off's.
+The power analysed was 97.07 mW for the partition (77.66 mW at the
+workload) and 414.90 mW for the top (331.92 mW at the workload). The
+worst drop of the top on both rails lies in the spine at about
+(2800, 1495), the same place as the sign-off's.
 
 3. Pictures
 ===========
@@ -106,18 +106,16 @@ each rail is crossed in black.
 
 .. figure:: ir_map_dxe_channel.png
 
-   Partition ``dxe_channel``, run 018, scale 0 to 3.17 mV. The four
+   Partition ``dxe_channel``, run 020 (run 018 rebuilt), scale 0 to 3.17 mV. The four
    shadow SRAMs are on the west side.
 
 .. figure:: ir_map_dxe_top.png
 
-   Top ``dxe_top``, run 017, scale 0 to 14.54 mV. The partitions and the
+   Top ``dxe_top``, run 020, scale 0 to 14.60 mV. The partitions and the
    log SRAMs are grey. The drop of the partitions' own grids is in the
    partition's map, not here.
 
 4. Not Covered
 ==============
 
-The drop is static only. The partition's map is of run 018 alone,
-while the top's sum is taken with run 015's partition, on which run 017
-was built, so the sum of run 018's partition inside a top was not made.
+The drop is static only.

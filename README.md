@@ -27,7 +27,7 @@ check (`--only slack,electrical,clocks` on its final database: setup
 slew 256.4 ps) are closed (record 020). Sign-off's parasitics check fails
 on 4 of 26,685 nets, tie nets of spare groups that the extraction finds
 in pieces while LVS is clean; it stands in `signoff/pending`. The top's
-whole sign-off run on this database was not complete at this commit. Among the own checks,
+whole sign-off run on this database reads `SIGNOFF OPEN`: 29 checks pass, DRC, LVS, levels and IR among them, and parasitics is the one open item. Among the own checks,
 flat timing misses setup by 0.223 ns on one partition-internal path in
 `u_ch2` that the partition's own sign-off times at +0.064 ns (see Sign-off).
 RTL is frozen at commit efc3289, with one change since, the TAP bridge's
@@ -52,9 +52,9 @@ Each figure names the run that made it; the run records are in `runs/`.
 | Insertion and skew to every flop | 5.1 ns, 0.8 ns | flat across both final levels (own check, slow corner): insertion 4.812 ns, skew 0.754 ns (run 020); run 019: 4.908 and 0.731 ns; run 017: 0.872 ns, a miss | 020 with 018, own check |
 | Spare cells | 1.5% of instances, 150 um reach | partition 2.59%, reach 135.9 um (018); top 5.83% (1,556 of 26,675), reach 127.6 um (020; run 017: 311.3 um, a miss) | 018, 020, own check |
 | Decap | 3% of cell area | partition 3.31% (018), top 3.06% (020), final databases | 018, 020, own check |
-| Static IR drop | 2% at 1.25 x workload power | both final levels at 1.25x (own check, run 020): VDD 1.317%, VSS 1.481%; run 017: VSS 2.142%, a miss; sign-off at the workload: partition 0.116% (018), top not yet read (020) | 018, 020, own check |
-| Power | | partition 75.96 mW at the workload (018, 020); top 331.92 mW (own IR check's workload figure) with each partition at 75.96 mW (020) | 018, 020 |
-| DRC, LVS, antenna | zero errors | partition: DRC, LVS, routing and antenna clean (sign-off PASS, 018 and its rebuild in 020); top: LVS clean with the partitions and SRAMs as black boxes, routing and antenna clean, parasitics fail on 4 spare tie nets; DRC not complete at this commit (020) | 018, 020 |
+| Static IR drop | 2% at 1.25 x workload power | both final levels at 1.25x (own check, run 020): VDD 1.317%, VSS 1.481%; run 017: VSS 2.142%, a miss; sign-off at the workload: partition 0.116% (018), top 0.753% on VSS, 0.658% on VDD (020, within its 1% share) | 018, 020, own check |
+| Power | | partition 75.96 mW at the workload (018, 020); top 324.82 mW (sign-off) with each partition at 75.96 mW (020) | 018, 020 |
+| DRC, LVS, antenna | zero errors | partition: DRC, LVS, routing and antenna clean (sign-off PASS, 018 and its rebuild in 020); top: LVS clean with the partitions and SRAMs as black boxes, routing and antenna clean, DRC clean on the main rules, parasitics open on 4 spare tie nets (020) | 018, 020 |
 | Coverage | 90% lines and branches | top 99.6% lines, 98.4% branches; partition 100% | bench, 008 |
 | Mutants | 26 of 30, 14 of 20 control | top 28 of 30 and 19 of 20 (010); partition 30 of 30 and 20 of 20, with the stuck-cell SRAM models (008, 011) | bench, 010, 011 |
 | Memory BIST and TAP | pass in simulation on the final netlist | pass on both final netlists of run 020 (own check, `check-bist-tap-netlist`), and the three stuck-cell runs fail on exactly their SRAMs; sign-off's gate-level benches pass on the top's final netlist (24 of 24, 020) | 020, own check |
@@ -71,7 +71,7 @@ in `signoff/pending` with its figure and reason. The partition's whole
 runs are recorded in runs 006, 008, 011, 013, 015, 018 and 020; runs 018
 and 020 (the same layout, rebuilt) read `SIGNOFF PASS`. The top's whole
 runs are recorded in runs 017 (`SIGNOFF FAIL`, its DRC broke 6 rules) and
-020 (not complete at this commit). The top's configuration runs
+020 (`SIGNOFF OPEN`, 29 checks passing, parasitics open). The top's configuration runs
 the kit's main DRC rules without the extra ones (`[decks] extra_rules =
 false`), as the release bars do over 10,000 cells: the extra deck alone
 ran for two hours at 14 GB on run 012's GDS. The partition's runs keep the
