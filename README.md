@@ -20,16 +20,18 @@ access port).
 files on a new machine (run 020, commit 0a2b2ce and the README after it).
 The partition reproduced run 018 exactly and signs off: its whole run
 reads `SIGNOFF PASS`, 29 checks, and a release run (`--release`) reads
-`SIGNOFF PASS`, 30 checks. The top of run 020 meets every sign-off timing
-check (`--only slack,electrical,clocks` on its final database: setup
-+0.153 ns, hold +0.061 ns in every mode and corner, clock slew met); run
-019's misses (mbist read -0.065 ns, fast input hold -0.002 ns, `tck`
-slew 256.4 ps) are closed (record 020). Sign-off's parasitics check fails
-on 4 of 26,685 nets, tie nets of spare groups that the extraction finds
-in pieces while LVS is clean; it stands in `signoff/pending`. The top's
-whole sign-off run on this database reads `SIGNOFF OPEN`: 29 checks pass, DRC, LVS, levels and IR among them, and parasitics is the one open item. Among the own checks,
-flat timing misses setup by 0.223 ns on one partition-internal path in
-`u_ch2` that the partition's own sign-off times at +0.064 ns (see Sign-off).
+`SIGNOFF PASS`, 30 checks. The top of run 020 reads `SIGNOFF OPEN` in its whole
+sign-off run on its final database: 29 checks pass, among them DRC, LVS,
+levels, IR and timing (setup +0.154 ns, hold +0.061 ns in every mode and
+corner, clock slew met), and the parasitics check is the one open item.
+It finds 4 of 26,685 nets, all tie nets of spare groups, extracted in
+pieces while LVS is clean; the row stands in `signoff/pending` and its
+cause is not found. Run 019's misses (mbist read -0.065 ns, fast input
+hold -0.002 ns, `tck` slew 256.4 ps) are closed (record 020). Among the
+own checks, flat timing misses setup by 0.223 ns on one path inside
+`u_ch2` that the partition's own sign-off times at +0.064 ns, and hold by
+0.004 ns at the fast corner into `u_ch1` (see Sign-off). Release 1.0 is
+not made, since the top is not signed off.
 RTL is frozen at commit efc3289, with one change since, the TAP bridge's
 registered line select (record 019_tap_bridge_select).
 
@@ -96,7 +98,9 @@ partition to its floorplan and scan targets. `make signoff` builds both
 levels to GDS from a clean checkout and runs the command and all of these.
 On run 020's databases every own check passes but flat timing, which
 misses setup by 0.223 ns in func and mbist at the slow corner on one path
-inside `u_ch2` (`u_arrival_queue.head_sel[0]` to `u_align.lane_data[175]`).
+inside `u_ch2` (`u_arrival_queue.head_sel[0]` to `u_align.lane_data[175]`)
+and hold by 0.004 ns at the fast corner into `u_ch1`'s configuration
+`write_addr[0]`.
 The partition's own sign-off times that path at +0.064 ns; in the flat
 session its data path is 0.25 ns slower, with 3 to 6% more load on each
 net, and the cause is not yet found (record 020). From a clean checkout on
