@@ -115,6 +115,17 @@ $(CHANNEL_VIEWS)/dxe_channel.lef: $(CHANNEL_KEYS)/views.key
 $(CHANNEL_VIEWS)/dxe_channel_slow.lib $(CHANNEL_VIEWS)/dxe_channel_typ.lib \
 $(CHANNEL_VIEWS)/dxe_channel_fast.lib: $(CHANNEL_VIEWS)/dxe_channel.lef
 
+.PHONY: check-spef-pieces-bad
+# The top's last repair stage gives a spare cell whose tied inputs an
+# extraction leaves apart from its tie cell a tie of its own; the check
+# behind it must find the split net of its bad case.
+check-spef-pieces-bad:
+	@rc=0; out=$$(python3 flow/common/spef_pieces.py tests/cases/spef_split_net.spef) || rc=$$?; \
+	if [ $$rc -ne 1 ] || ! echo "$$out" | grep -q "^net spare_1_low pieces 2$$" \
+	    || ! echo "$$out" | grep -q "^  piece 2: spare_1_2/A1 spare_1_2/A2$$"; then \
+	  echo "$$out"; echo "check-spef-pieces-bad: the check passed or misread a split net (status $$rc)"; exit 1; fi
+	@echo "check-spef-pieces-bad: the check found the split net, as it must"
+
 # The checker must fail on a settings file that breaks two targets.
 .PHONY: channel-check-bad
 channel-check-bad: $(CHANNEL_BUILD)/3_place.odb

@@ -205,6 +205,128 @@ for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
 }
 
 # ------------------------------------------------------------
+# Tie nets extracted in pieces
+# ------------------------------------------------------------
+
+# In run 020 sign-off's extraction left four spare tie nets in two
+# pieces each (spare_46_low, spare_171_low, spare_175_low,
+# spare_183_low) while LVS of the same layout was clean. The extractor
+# orders each net's wires into a tree from its driver; at these nets it
+# began a second tree at a spare cell's pin, so the piece with that
+# cell's inputs had no resistor to the tie. Routing the four nets again
+# in the same surroundings gave the same wires and the same pieces (a
+# trial on run 020's eco_final database). Here each piece without the
+# driver gets a tie cell of its own, placed beside its cells, and its
+# pins a net of their own; the extraction runs again after each round,
+# in a session of its own, until no net is in pieces.
+proc extraction_pieces {round} {
+  global build
+  set db   $build/eco_final_pieces.odb
+  set spef $build/eco_final_pieces.spef
+  write_db $db
+  exec env DB=$db SPEF=$spef openroad -no_init -no_splash -threads 1 -exit \
+    flow/dxe_top/pieces_extract.tcl >$build/logs/eco_final_pieces_$round.log 2>@1
+  file delete $db
+  set status [catch {exec python3 flow/common/spef_pieces.py $spef} out options]
+  if {$status && [lindex [dict get $options -errorcode] 0] ne "CHILDSTATUS"} {
+    error "pieces check did not run: $out"
+  }
+  if {$status && [lindex [dict get $options -errorcode] 2] != 1} {
+    error "pieces check failed to read $spef: $out"
+  }
+  regsub {\n?child process exited abnormally$} $out "" out
+  if {![regexp -line {^nets (\d+) split (\d+)$} $out -> nets split]} {
+    error "pieces check gave no summary: $out"
+  }
+  set detached {}
+  foreach line [split $out \n] {
+    if {[regexp {^net (\S+) pieces \d+$} $line -> net]} continue
+    if {[regexp {^  piece \d+ driver: } $line]} continue
+    if {[regexp {^  piece \d+: (.*)$} $line -> pins]} {
+      lappend detached [list $net $pins]
+    } elseif {![regexp {^nets } $line]} {
+      error "pieces check line not understood: $line"
+    }
+  }
+  puts "extraction pieces, round $round: $nets nets, $split in pieces, [llength $detached] pieces without the driver"
+  return $detached
+}
+
+proc tie_detached_piece {net_name pins} {
+  global block
+  set net [$block findNet $net_name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq "" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+    error "$net_name is extracted in pieces and is not driven by a tie cell"
+  }
+  set old_tie [$driver getInst]
+  set index 1
+  while {[$block findInst [$old_tie getName]_$index] ne "NULL" || [$block findNet ${net_name}_$index] ne "NULL"} {
+    incr index
+  }
+  set tie     [odb::dbInst_create $block [$old_tie getMaster] [$old_tie getName]_$index]
+  set new_net [odb::dbNet_create $block ${net_name}_$index]
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    set slash [string last / $pin]
+    set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} { error "pieces check names an unknown instance: $pin" }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] ne $net} { error "pieces check names a pin not on $net_name: $pin" }
+    $iterm disconnect
+    $iterm connect $new_net
+    set box [$inst getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [$box yMin]
+  }
+  $tie setLocation [expr {int([::tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([::tcl::mathop::+ {*}$ys] / [llength $ys])}]
+  $tie setPlacementStatus PLACED
+  [$tie findITerm [[$driver getMTerm] getName]] connect $new_net
+  puts "[$tie getName] drives [llength $pins] pins of $net_name, now ${net_name}_$index"
+  return [list $tie $net $new_net]
+}
+
+set tie_pieces 0
+for {set round 1} {1} {incr round} {
+  set detached [extraction_pieces $round]
+  if {![llength $detached]} break
+  if {$round > 3} {
+    error "nets still extracted in pieces after 3 rounds: [lsort -unique [lmap piece $detached {lindex $piece 0}]]"
+  }
+  global_route -start_incremental
+  set new_ties {}
+  set nets {}
+  unset_dont_touch [get_cells spare_*]
+  foreach piece $detached {
+    lassign [tie_detached_piece {*}$piece] tie old_net new_net
+    lappend new_ties $tie
+    lappend nets $old_net $new_net
+    incr tie_pieces
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $new_ties $inst] >= 0 || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  set_dont_touch [get_cells spare_*]
+  global_connect
+  global_route -end_incremental
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  set markers [eco_route]
+}
+file delete $build/eco_final_pieces.spef
+
+# ------------------------------------------------------------
 # Checks and database
 # ------------------------------------------------------------
 
@@ -229,6 +351,7 @@ set file [open $build/reports/eco_final_summary.txt w]
 puts $file $before
 puts $file $after
 puts $file [format "%-24s %8d" "nets routed again" [dict size $touched]]
+puts $file [format "%-24s %8d" "tie pieces tied apart" $tie_pieces]
 puts $file [format "%-24s %8d" "drc markers" $markers]
 puts $file [format "%-24s %8d" "antenna nets before" $antennas_routed]
 puts $file [format "%-24s %8d" "antenna violations" $antennas]
