@@ -315,8 +315,10 @@ for {set round 1} {1} {incr round} {
   }
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
-  set_dont_touch [get_cells spare_*]
+  # global_connect passes over dont_touch cells, so the new ties get
+  # their supplies first
   global_connect
+  set_dont_touch [get_cells spare_*]
   global_route -end_incremental
   foreach net $nets {
     set wire [$net getWire]
