@@ -517,8 +517,13 @@ with ``u_ch0`` to ``u_ch3`` as instances of ``dxe_channel``. It reads the
 top's SPEF, then the partition's SPEF once for each instance (``read_spef
 -path``), and then the SDC of one mode. A session is run for each mode
 (``func``, ``scan_shift``, ``mbist``) and each corner (slow, fast), with the
-kit's Liberty of that corner for the cells and both SRAMs and the clocks
-propagated. The top's mode constraints serve unchanged, because they name top
+Liberty of that corner that sign-off reads and the clocks propagated: the
+flow platform's standard cells (revision 0.1.3) and the kit's SRAM views.
+Up to run 020 the session read the kit's own standard-cell Liberty
+(revision 0.1.4), whose pin capacitances are larger: on run 020 it timed a
+path inside ``u_ch2`` at -0.223 ns that the partition's sign-off times at
++0.064 ns, and the partition's sign-off session reading revision 0.1.4
+gave -0.231 ns on that path (record 021, section 3). The top's mode constraints serve unchanged, because they name top
 ports and top cells only, and the partition's ports become nets inside the
 flat design. Case analysis on ``scan_mode`` reaches the partitions through
 their ports. The top does not hold ``mbist_en`` as the partition's own
