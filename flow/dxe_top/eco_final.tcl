@@ -193,17 +193,6 @@ proc eco_route {} {
 }
 set markers [eco_route]
 
-# antenna rounds, as in the eco stage
-set antennas_routed [check_antennas -report_file $build/reports/eco_final_antenna_first.rpt]
-set antennas $antennas_routed
-for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-  global_connect
-  set markers [eco_route]
-  set antennas [check_antennas -report_file $build/reports/eco_final_antenna_$round.rpt]
-  puts "antenna round $round: $antennas nets left"
-}
-
 # ------------------------------------------------------------
 # Tie nets extracted in pieces
 # ------------------------------------------------------------
@@ -325,6 +314,26 @@ for {set round 1} {1} {incr round} {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
   set markers [eco_route]
+}
+file delete $build/eco_final_pieces.spef
+
+# antenna rounds, as in the eco stage
+set antennas_routed [check_antennas -report_file $build/reports/eco_final_antenna_first.rpt]
+set antennas $antennas_routed
+for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  global_connect
+  set markers [eco_route]
+  set antennas [check_antennas -report_file $build/reports/eco_final_antenna_$round.rpt]
+  puts "antenna round $round: $antennas nets left"
+}
+
+# The antenna rounds route again; the extraction is checked once more.
+# In the first run 021 the antenna rounds came before the ties, and the
+# tie round's route left 2 nets over the antenna ratio (816 against 200
+# on u_cfg_decode.packet_data[10]'s net).
+if {[llength [extraction_pieces last]]} {
+  error "nets extracted in pieces after the antenna rounds"
 }
 file delete $build/eco_final_pieces.spef
 
