@@ -79,8 +79,9 @@ The findings are listed in the following table.
      - top placement and global route (no overflow at the gaps, partition
        clock pin latencies within the skew split)
      - passes: no overflow at the gaps from run 010 on (global route of
-       runs 017 and 019), partition clock pins within 0.07 ns of each
-       other at the slow corner (run 019, tree stage)
+       runs 017, 019 and 020; run 021 reuses run 020's global route),
+       partition clock pins within 0.07 ns of each other at the slow
+       corner (run 019, tree stage)
    * - 4
      - Reset of one domain corrupts the log pointers. A core reset during a
        drain sets the write pointer to 0 with six Gray bits changing at once,
@@ -110,9 +111,12 @@ The findings are listed in the following table.
      - ``tap_bist``
      - mbist-mode timing at the slow corner, BIST simulation on the
        final netlist
-     - test passes; BIST on the routed netlists passes and fails on
-       stuck cells (top 017 with partition 018); mbist timing missed by
-       -1.180 ns in run 017, port B clocked by its own mux from run 019
+     - passes: test passes; BIST on the final netlists passes and fails
+       on stuck cells (top 020 with partition 018); mbist timing met at
+       sign-off from run 020, with the worst port B read into a
+       ``b_dout`` register at +0.289 ns (``u_log1.b_dout[15]``, slow
+       corner, release run of top 021); run 017 had missed it by -1.180
+       ns
    * - 6
      - Entering or leaving ``mbist`` during traffic. The macros forbid any
        access one cycle before and after a BIST enable change. BIST started
@@ -138,9 +142,10 @@ The findings are listed in the following table.
        logic and every partition, timed as ordinary paths.
      - ``reset_core`` (first command and first CFG packet after reset)
      - reset distribution timing in every mode
-     - passes: reset paths met in func and mbist at sign-off (run 017,
-       worst recovery +4.31 ns), and held by the tester in scan_shift from
-       run 019
+     - passes: reset paths met in func and mbist at sign-off (run 021,
+       worst recovery +0.641 ns at the slow corner, into
+       ``u_merge.g_channel[3].u_buffer``; run 017: +4.31 ns), and held by
+       the tester in scan_shift from run 019
    * - 8
      - Configuration writes against reads in flight. When a read at cycle C
        with read DBI on is followed by a CFG packet at C+1 that turns DBI
@@ -213,8 +218,8 @@ The findings are listed in the following table.
        a ``host_clk`` edge.
      - ``reset_core``, ``reset_host``
      - crossing check at sign-off
-     - passes: sign-off crossings check at both levels (top run 017,
-       partition run 018)
+     - passes: sign-off crossings check at both levels (top run 021,
+       partition run 018 and its rebuilds in runs 020 and 021)
    * - 14
      - Absolute times wrap. A timing table of absolute device-clock times
        wraps in a long run, and an old entry then looks like a future time,
@@ -240,8 +245,9 @@ The findings are listed in the following table.
      -
      - sign-off timing of the output path at the slow corner (setup) and
        the fast corner (hold), with propagated clocks
-     - holds: ``sof_stop`` setup +3.608 ns at the slow corner and hold
-       +0.327 ns at the fast corner (sign-off, run 017, both trees built)
+     - holds: ``sof_stop`` setup +3.306 ns at the slow corner and hold
+       +0.406 ns at the fast corner (sign-off, release run of top 021, both
+       trees built; run 017: +3.608 and +0.327 ns)
    * - 16
      - Two fail events in one cycle. An illegal command and a miscompare
        that leave the partition in the same cycle would share one record,
@@ -267,6 +273,8 @@ The findings are listed in the following table.
      -
      - sign-off timing of the input paths at the slow corner (setup) and
        the fast corner (hold), with propagated clocks, at both levels
-     - holds: pattern and frame inputs met setup by +1.187 ns at the slow
-       corner and hold by +0.095 ns at the fast corner (sign-off, run 017,
-       both trees built), and the partition's own inputs at its run 018
+     - holds: pattern and frame inputs met setup by +1.140 ns at the slow
+       corner (``ch2_pat_wdata[4]``) and hold by +0.087 ns at the fast
+       corner (``ch1_frm_dbi[18]``) (sign-off, release run of top 021, both
+       trees built; run 017: +1.187 and +0.095 ns), and the partition's own
+       inputs at its run 018

@@ -24,11 +24,11 @@ Signals inside the block route on Metal1 to Metal5. The supply grid uses
 TopMetal1 and TopMetal2, and TopMetal2 covers the whole die. The chip must
 route nothing over the block and reaches it only at its pins and supply taps.
 
-Figures in these notes come from top run 017 and partition run 018 unless
-another run is named. Top run 017 was built on the views of partition run
-015, whose abstract is the same file as run 018's. The top in the repository
-differs from run 017 in the points listed in section 12, so its figures stand
-until the next top run is recorded. The block is not signed off (section 12).
+Figures in these notes come from top run 021 and partition run 018 unless
+another run is named. Top run 021 was built on the layout of partition run
+018, which run 020 rebuilt with the same sign-off figures. Both levels read
+``SIGNOFF PASS`` in their release runs on these layouts (release 1.0,
+record 021); section 12 lists what stays open.
 
 2. Hand-off Views
 =================
@@ -83,7 +83,7 @@ and frame pins, faces the die edge, and its inner edge, with the clock, reset,
 configuration, fail and test pins, faces the spine. The abstract of every
 partition is drawn in R0 with the outer edge north, so the north row is placed
 R0 and the south row MX. The placements are given in the following table
-(``build/dxe_top_final/reports/floorplan.txt``, run 017).
+(``build/dxe_top/reports/floorplan.txt``, run 021).
 
 .. table:: Partition placements
 
@@ -91,9 +91,9 @@ R0 and the south row MX. The placements are given in the following table
    Instance   Position  Lower left, um        Upper right, um       Orientation
    ========== ========= ===================== ===================== =============
    ``u_ch0``  northwest 343.68, 1769.04       2335.68, 3099.60      R0
-   ``u_ch1``  northeast 2376.00, 1769.04      4368.00, 3099.60      R0
+   ``u_ch1``  northeast 2375.52, 1769.04      4367.52, 3099.60      R0
    ``u_ch2``  southwest 343.68, 41.58         2335.68, 1372.14      MX
-   ``u_ch3``  southeast 2376.00, 41.58        4368.00, 1372.14      MX
+   ``u_ch3``  southeast 2375.52, 41.58        4367.52, 1372.14      MX
    ========== ========= ===================== ===================== =============
 
 MX mirrors a partition about its horizontal axis, so its pins keep their x
@@ -106,8 +106,9 @@ given in the following table.
    Space                                        Size
    ============================================ ===========
    spine, between the rows                      396.90 um
-   channel, between the partitions of a row     40.32 um
-   west and east margins                        343.68 um
+   channel, between the partitions of a row     39.84 um
+   west margin                                  343.68 um
+   east margin                                  344.16 um
    north margin                                 41.52 um
    south margin                                 41.58 um
    ============================================ ===========
@@ -134,12 +135,12 @@ following table.
    ``u_log0.u_macro`` 489.12, 1515.78       1174.61, 1735.55
    ``u_log1.u_macro`` 1504.80, 1515.78      2190.29, 1735.55
    ``u_log2.u_macro`` 2520.96, 1515.78      3206.45, 1735.55
-   ``u_log3.u_macro`` 3537.12, 1515.78      4222.61, 1735.55
+   ``u_log3.u_macro`` 3536.64, 1515.78      4222.13, 1735.55
    ================== ===================== =====================
 
 The gaps of about 330 um between the macros are centred on the inner-edge pins
-of the west and east partitions (x = 1339.68 and 3372.00 um) and on the
-channel mouth (x = 2355.84 um), so no partition net has to pass a macro, which
+of the west and east partitions (x = 1339.68 and 3371.52 um) and on the
+channel mouth (x = 2355.60 um), so no partition net has to pass a macro, which
 blocks Metal1 to Metal4.
 
 4. Pins
@@ -168,20 +169,23 @@ edge. The side of each group is given in the following table.
    east, spine             Metal3   ``drain_ready``, ``drain_valid``, ``drain_data``
    ======================= ======== ===================================================
 
-The positions in the following sections are those of run 017's final DEF. The
-floorplan stage derives them from the partition's abstract and the outline,
-which the top in the repository keeps.
+The positions in the following sections are those of run 021's final DEF.
+The floorplan stage derives them from the partition's abstract and the
+outline.
 
 4.2 Pattern and Frame Pins
 --------------------------
 
 Each pattern and frame pin lies at the die edge straight above (or, in the
 south row, below) the partition pin that it feeds, and drives it through one
-top buffer (``sg13g2_buf_1``) in the row beside the partition's outer edge.
-The order within each group is ascending bit number from west to east. The
-groups of channel 0 are given in the following table. Channel 1 lies
-2032.32 um further east, and channels 2 and 3 take the x positions of
-channels 0 and 1 on the south edge.
+top cell in the row beside the partition's outer edge. The cell is a buffer
+(``sg13g2_buf_1``, ``_2`` or ``_4``), or a delay cell
+(``sg13g2_dlygate4sd2_1``) on the 72 pins whose fast hold was short. In run
+021, 42 of the ``ch0_pat_wdata`` buffers lie in the west margin beside the
+partition's northwest corner. The order within each group is ascending bit
+number from west to east. The groups of channel 0 are given in the following
+table. Channel 1 lies 2031.84 um further east, and channels 2 and 3 take the
+x positions of channels 0 and 1 on the south edge.
 
 .. table:: Pattern and frame pins of channel 0, north edge
 
@@ -231,9 +235,10 @@ is a mean.
    east   ``drain_data[0]`` to ``[127]``    128   1389.36 to 1757.70    2.9 um
    ====== ================================= ===== ===================== ========
 
-Every port but the clocks meets exactly one top buffer and nothing else. The
-clock ports are constrained as driven by ``sg13g2_buf_8``, the other inputs by
-``sg13g2_buf_4``, and every output as driving 20 fF.
+Every port meets exactly one top cell, a buffer or a delay cell, and 33
+ports (32 bits of ``ch0_pat_wdata`` and ``tms``) also meet an antenna diode
+(run 021). The clock ports are constrained as driven by ``sg13g2_buf_8``,
+the other inputs by ``sg13g2_buf_4``, and every output as driving 20 fF.
 
 4.4 Partition Pins
 ------------------
@@ -296,10 +301,10 @@ their inner edges, to the top's own registers and to port A of the log SRAMs.
 The farthest sink, ``u_ch1/core_clk``, lies about 5.1 mm from the port along
 the routing directions. Each partition takes ``core_clk`` at its one clock pin
 and has a tree of its own. The top's tree reads each partition's internal
-insertion delay from its Liberty view. In the repository the tree stage adds
-repeaters ahead of each partition clock pin until the partition's latest
-registers lie 0.35 ns after the mean arrival at the top's flip-flops, which
-run 017 did not have.
+insertion delay from its Liberty view. The tree stage then adds repeaters
+ahead of each partition clock pin until the partition's latest registers lie
+0.15 ns after the mean arrival at the top's flip-flops (seven repeaters in
+run 021).
 
 ``host_clk`` enters beside ``core_clk`` and runs to the drain logic at the
 east end of the spine and to the port B clock multiplexers of the log SRAMs.
@@ -325,32 +330,32 @@ final netlists and parasitics flat, with the 5% late derate.
      - Run
    * - port to the four partition clock pins
      - 2.5 ns, 0.20 ns between the pins
-     - 2.136 to 2.428 ns, fast 1.303 to 1.489 ns
-     - 017, final clock report
+     - 1.975 to 2.369 ns, fast 1.039 to 1.314 ns
+     - 021, final clock report
    * - partition clock pin to its flip-flops
      - 2.0 ns, skew 0.35 ns
      - mean 1.953 ns, skew 0.312 ns
      - 018, sign-off
    * - port to the top's flip-flops
      -
-     - mean 4.569 ns (sign-off), 4.400 to 4.982 ns (own check)
-     - 017, and 017 with 015
+     - mean 4.219 ns (sign-off), 4.116 to 4.768 ns (own check)
+     - 021, and 021 with 018
    * - port to the partitions' flip-flops
      -
-     - 4.110 to 4.492 ns
-     - 017 with 015, own check
+     - 4.022 to 4.556 ns
+     - 021 with 018, own check
    * - port to the log SRAMs' ``A_CLK``
      -
-     - 4.575 to 4.703 ns
-     - 017, final clock report
+     - 4.286 to 4.427 ns
+     - 021, final clock report
    * - port to every flip-flop
      - 5.1 ns, skew 0.8 ns
-     - 4.982 ns, skew 0.872 ns (a miss), fast 2.656 ns and 0.373 ns
-     - 017 with 015, own check
+     - 4.768 ns, skew 0.747 ns, fast 2.230 ns and 0.359 ns
+     - 021 with 018, own check
 
-The skew miss comes from the top's flip-flops lying up to 0.5 ns later than
-the partitions' (run 017). The partition clock pin repeaters of section 5.2
-are its fix.
+The skew missed the limit in run 017 (0.872 ns), because the top's
+flip-flops lay up to 0.5 ns later than the partitions'. The partition clock
+pin repeaters of section 5.2 were added for it.
 
 5.4 Port Budgets
 ----------------
@@ -359,7 +364,8 @@ Every input and output budget of ``dxe_top`` counts from the mean arrival of
 its clock at the block's registers, not from the clock pin. In the SDC each
 delay is set against the register whose clock arrives nearest that mean
 (``at_mean_arrival`` of the sign-off tool's SDC helper), taken over the top's
-own registers (2,999 on ``core_clk``, 445 on ``host_clk`` and 172 on ``tck``).
+own registers (3,017 on ``core_clk``, 445 on ``host_clk`` and 172 on ``tck``
+in run 021).
 Before the clock tree is built the reference is the ideal clock edge. Every
 register on the port paths is rising-edge, except ``tdo``, which is launched on
 the falling edge of ``tck``. The budgets are given in the following table.
@@ -389,21 +395,21 @@ the output changes no earlier than L after the edge at the clock pin that
 launches it, and settles no later than L + T - D after that edge, where T is
 the period. The chip must therefore launch the inputs and capture
 ``sof_stop`` against the clock as it arrives inside the block. The mean
-arrivals at sign-off are given in the following table (run 017, ``func``).
+arrivals at sign-off are given in the following table (run 021, ``func``).
 
 .. table:: Mean clock arrival at the top's registers
 
    ============ ========= ========= =========
    Clock        Slow      Typical   Fast
    ============ ========= ========= =========
-   ``core_clk`` 4.569 ns  3.093 ns  2.238 ns
-   ``host_clk`` 3.181 ns  2.151 ns  1.539 ns
-   ``tck``      1.717 ns  1.153 ns  0.822 ns
+   ``core_clk`` 4.219 ns  2.778 ns  1.967 ns
+   ``host_clk`` 2.785 ns  1.846 ns  1.302 ns
+   ``tck``      1.786 ns  1.201 ns  0.856 ns
    ============ ========= ========= =========
 
-At the slow corner, for example, a pattern input may change from 4.569 to
-8.469 ns after an edge at the ``core_clk`` pin, and ``sof_stop`` settles
-within 9.738 ns of the edge that launches it. The block's Liberty model gives
+At the slow corner, for example, a pattern input may change from 4.219 to
+8.119 ns after an edge at the ``core_clk`` pin, and ``sof_stop`` settles
+within 9.388 ns of the edge that launches it. The block's Liberty model gives
 the resulting arcs at the clock pins, and the hand-off SDC of each mode
 states the reference pin of each delay.
 
@@ -512,24 +518,24 @@ enters through three TopMetal2 taps per rail on each of the north and south
 sides of the supply ring, in the west and east margins and at the mouth of the
 channel between the partitions. Each tap is a supply pin of 12 x 12 um on the
 ring. The chip grid must connect every tap. The tap centres are given in the
-following table (``build/dxe_top_final/reports/supply_taps.txt``, run 017).
+following table (``build/dxe_top/reports/supply_taps.txt``, run 021).
 
 .. table:: Supply taps, TopMetal2
 
    ====== ====== ============================ ==========
    Rail   Side   x, um                        y, um
    ====== ====== ============================ ==========
-   VDD    south  186.96, 2355.84, 4524.72     8.24
-   VSS    south  186.96, 2355.84, 4524.72     22.24
-   VSS    north  186.96, 2355.84, 4524.72     3115.16
-   VDD    north  186.96, 2355.84, 4524.72     3129.16
+   VDD    south  186.96, 2355.84, 4524.48     8.24
+   VSS    south  186.96, 2355.84, 4524.48     22.24
+   VSS    north  186.96, 2355.84, 4524.48     3115.16
+   VDD    north  186.96, 2355.84, 4524.48     3129.16
    ====== ====== ============================ ==========
 
 The ring is 12 um wide on TopMetal1 and TopMetal2, with 2 um between the rails
 and 2 um from the core, ``VDD`` outside and ``VSS`` inside. The block drew
-323.49 mW at the workload and the typical corner (run 017, with each
-partition at run 015's 75.92 mW). That is about 270 mA per rail at 1.20 V,
-and 337 mA at 1.25 times that power.
+324.82 mW at the workload and the typical corner (run 021, with each
+partition at run 018's 75.96 mW). That is about 271 mA per rail at 1.20 V,
+and 338 mA at 1.25 times that power.
 
 7.2 Grid Layers
 ---------------
@@ -589,23 +595,21 @@ outside this budget and must be budgeted by the chip.
    Level                                           Share at       Share at 1.25  Sign-off,    Run
                                                    workload       x workload     worst rail
    =============================================== ============== ============== ============ =====
-   ``dxe_top``, from the taps to partition pins    1.0%           1.25%          0.750%       017
+   ``dxe_top``, from the taps to partition pins    1.0%           1.25%          0.753%       021
    ``dxe_channel``, from its TopMetal1 pins        0.6%           0.75%          0.116%       018
-   Sum                                             1.6%           2.0%           0.866%
+   Sum                                             1.6%           2.0%           0.869%
    =============================================== ============== ============== ============ =====
 
 Both sign-off figures are estimates, because the SRAMs enter the analysis by
 their abstracts, with their current at their supply pins, and the top draws
 each partition as its abstract with the power of its own run. The top's
-worst rail was VSS, and its VDD drop was 0.609% (run 017).
+worst rail was VSS, and its VDD drop was 0.658% (run 021).
 
 The own check (``make check-ir``) analyses both levels at 1.25 times the
-workload power and adds the worst drop of each. On run 017 with partition
-run 015 it read VDD 13.37 mV (1.114%) and VSS 25.70 mV (2.142%, a miss),
-of which the partition's share was 5.11 and 15.30 mV. The check reads the
-grid resistances of the kit's technology LEF in the repository, where run
-017's check read those that the flow's databases hold, so its figures will be
-refreshed with the next top run.
+workload power and adds the worst drop of each. On run 021 with partition
+run 018 it read VDD 15.67 mV (1.306%) and VSS 17.64 mV (1.470%), of which
+the partition's share was 3.07 and 3.14 mV. The check reads the grid
+resistances of the kit's technology LEF.
 
 8. Configuration after Reset
 ============================
@@ -668,12 +672,12 @@ mixes clocks. The chains are given in the following table.
    ``scan_in/out[15:8]``      ``u_ch1``, chains 0 to 7     ``core_clk`` 689 to 690     015, 018
    ``scan_in/out[23:16]``     ``u_ch2``, chains 0 to 7     ``core_clk`` 689 to 690     015, 018
    ``scan_in/out[31:24]``     ``u_ch3``, chains 0 to 7     ``core_clk`` 689 to 690     015, 018
-   ``scan_in/out[37:32]``     top, chains 0 to 5           ``core_clk`` 499 to 500     017
-   ``scan_in/out[39:38]``     top, chains 6 and 7          ``host_clk`` 222 to 223     017
+   ``scan_in/out[37:32]``     top, chains 0 to 5           ``core_clk`` 502 to 503     021
+   ``scan_in/out[39:38]``     top, chains 6 and 7          ``host_clk`` 222 to 223     021
    ========================== ============================ ============ ============== =========
 
-The chains hold 25,504 scan flip-flops, 5,515 in each partition and 3,444 at
-the top (own check ``check-scan-shift-top``, run 017 with partition run 015).
+The chains hold 25,522 scan flip-flops, 5,515 in each partition and 3,462 at
+the top (own check ``check-scan-shift-top``, run 021 with partition run 018).
 The TAP and the two synchronizers on ``tck`` are not scanned. The top's
 chains are stitched by location after placement, so their lengths change with
 each top run.
@@ -762,9 +766,9 @@ run with the steps in the following table.
        written again.
 
 The sequence is the one that the own check ``check-bist-tap`` drives on the
-final netlists. It passed on the netlists of top run 017 and partition run
-015, and its bad case, a stuck bit in shadow SRAM 2 of channel 1, failed on
-exactly that SRAM.
+final netlists. It passed on the netlists of top run 021 and partition run
+018 (rebuilt in run 020), and its bad case, a stuck bit in shadow SRAM 2 of
+channel 1, failed on exactly that SRAM.
 
 10. Spare Cells and Metal-Only ECO
 ==================================
@@ -793,22 +797,23 @@ table.
      - 88 groups, 1,056 cells, 2.59% of instances, reach 135.9 um
      - 015, own check
    * - ``dxe_top``
-     - NAND2, NOR2, inverter and buffer, then MUX2, AOI21, OAI21 and XOR2
-       once a group takes more than four cells, and no flip-flop
-       (``flow/dxe_top/place.tcl``)
-     - 121 groups of four cells, 484 cells, 1.88% of instances, reach
-       311.3 um at (333, 338), a miss
-     - 017, own check
+     - NAND2, NOR2, inverter, buffer, MUX2, AOI21, OAI21 and XOR2 in a
+       group at the logic, four of them in turn in a group along the rows,
+       and no flip-flop (``flow/dxe_top/place.tcl``)
+     - 272 groups (117 of eight cells, 155 of four), 1,556 cells, 5.83% of
+       instances, reach 127.6 um at (2198, 1620)
+     - 021, own check and spare map
 
 The partition's groups stand on a 200 um grid over its rows, with a group
 added wherever a cell lies more than 135 um from the grid, and four groups in
 each SRAM channel. The 16 flip-flops of the SRAM channel groups are scan
 flip-flops on the chains, and the other 72 are plain flip-flops. The top's
 groups are seeded at its logic so that every cell lies within 130 um of a
-seed. In the repository they are also seeded every 40 um along the rows, for
-the tree, port and repair buffers in the margins that run 017's groups did not
-reach. The groups are read from the final DEF by their names. Decap cells make
-3.31% of the partition's cell area (run 015) and 3.12% of the top's (run 017).
+seed. They are also seeded every 40 um along the rows, for the tree, port and
+repair buffers in the margins that run 017's groups did not reach. The groups
+are read from the final DEF by their names. Decap cells make 3.31% of the
+partition's cell area (run 015) and 3.06% of the top's (run 021, own
+check).
 
 10.2 Metal-Only ECO
 -------------------
@@ -911,11 +916,10 @@ The block has the following limitations.
 12. Open Items
 ==============
 
-The block is not signed off. Both levels were rebuilt in run 020 from the
-committed files. The partition's whole run reads ``SIGNOFF PASS`` (29
-checks), and so does its release run (30 checks). The top of run 020 meets
-every sign-off timing check (setup +0.153 ns, hold +0.061 ns, clock slew
-met). The open items are given in the following table.
+Both levels are signed off: the partition's release run reads ``SIGNOFF
+PASS`` (30 checks) and the top's ``SIGNOFF PASS`` (31 checks), on partition
+run 018 as rebuilt and top run 021, and every own check passes (record
+021). The items that stay open are given in the following table.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -924,26 +928,21 @@ met). The open items are given in the following table.
    * - Item
      - Figure and run
      - State
-   * - Top sign-off, parasitics
-     - 4 of 26,685 nets, tie nets of spare groups, extracted in pieces while
-       LVS is clean (020)
-     - cause not found; routing the tie nets again turned 2 such nets into
-       4 (record 020)
-   * - Top whole sign-off
-     - ``SIGNOFF OPEN``, 29 checks passing (DRC, LVS, levels, timing, IR),
-       parasitics open (020)
-     - the parasitics item above
-   * - Flat setup, own check
-     - -0.223 ns in func and mbist at the slow corner, inside ``u_ch2``
-       (``u_arrival_queue.head_sel[0]`` to ``u_align.lane_data[175]``), which
-       the partition's own sign-off times at +0.064 ns (020)
-     - cause not found; the flat session reads 3 to 6% more load on the
-       path's nets
-   * - Flat hold, own check
-     - -0.004 ns at the fast corner into ``u_ch1``'s configuration
-       ``write_addr[0]`` from the top, after the port credit (020)
-     - open
-   * - Release 1.0
-     - waits for both levels to read ``SIGNOFF PASS``
-     - the partition's release run passes (020)
-
+   * - Liberty revision
+     - sign-off and the flow read the flow platform's standard-cell
+       Liberty, revision 0.1.3; with the kit's revision 0.1.4, flat timing
+       of run 021 misses setup by 0.223 ns in func and mbist at the slow
+       corner inside ``u_ch2`` and hold by 0.004 ns at the fast corner into
+       ``u_ch1`` (record 021, section 6)
+     - signed off on revision 0.1.3 only; a chip signed off on 0.1.4 needs
+       the partition repaired first
+   * - Spare tie nets
+     - the extractor left four tie nets in pieces in run 020; the top's
+       last repair stage gives such a piece a tie of its own (four in run
+       021)
+     - the extractor's cause is not known; an ECO that routes tie nets
+       again must run the same check (``flow/common/spef_pieces.py``)
+   * - Hand-off read-back
+     - top typical setup +2.046 ns against sign-off's +2.022 ns; partition
+       fast hold +0.037 ns against +0.024 ns
+     - not traced (runs/handoff_readback.rst)

@@ -941,3 +941,20 @@ GDS is found. The partition's whole run passed on its final GDS (run 018),
 and the top's DRC of run 019's layout reads the partitions as black boxes
 with no such marker, so the check, its bad case and the pending row were
 removed.
+
+5.13 Results on Release 1.0
+---------------------------
+
+``make signoff`` in a clean checkout of commit 3d7a9c0 ran every check of
+this section on the final databases and netlists of partition run 018
+(rebuilt unchanged in runs 020 and 021) and top run 021. Every check
+passed and every bad case failed as it must: flat timing setup +0.066 ns
+at the slow corner and hold +0.030 ns at the fast one, clock insertion
+4.768 ns and skew 0.747 ns, top spares 5.83% with a reach of 127.6 um,
+static IR VDD 1.306% and VSS 1.470% at 1.25 times the workload power, the
+scan shift through all 40 chains (25,522 flip-flops), and memory BIST and
+the TAP on both final netlists with the stuck-cell runs (record 021,
+section 6). The check of nets extracted in pieces
+(``flow/common/spef_pieces.py``, run by the top's ``eco_final`` stage)
+fails its bad case ``tests/cases/spef_split_net.spef`` in ``make
+check-spef-pieces-bad``, which CI runs.

@@ -174,3 +174,15 @@ BIST on exactly its SRAMs, with the same cycle counts as the netlists.
   other SRAMs) is not reached, because the bench runs BIST once.
 - Only the first and last fail map line of each channel was read
   (``--all-lines`` reads all 64).
+
+Run 021
+=======
+
+The clean checkout's ``make signoff`` of release 1.0 ran
+``check-bist-tap-netlist`` and its three bad cases on the final netlists
+of partition run 018 (as rebuilt) and top run 021. The passing run gave
+the same counts as run 020 (BIST enable high for 5,141 core cycles, 5,120
+BIST operations on each of 20 SRAMs; 2,005 ``tck`` cycles after
+``trst_n``, 46 IR and 47 DR scans, 1,152 ``tck`` cycles from ``BIST_RUN``
+to the last of 25 ``BIST_STATUS`` reads), and each stuck-cell run failed
+on exactly its SRAMs (``shadow_bit``, ``shadow_cells``, ``log_cells``).

@@ -53,11 +53,14 @@ means that the stage did not produce the figure.
    020   both rebuilt; dxe_top tck    sign-off    +0.154   0.00      0.061    0         0     4711.68 x 3141.12
          tree, port B lead, ECO
          route, last repair stage
+   021   dxe_top, spare ties          release     +0.154   0.00      0.061    0         0     4711.68 x 3141.12
+         extracted whole; PASS at
+         both levels
    ===== ============================ =========== ======== ========= ======== ========= ===== =================
 
 The pictures of the placed levels are ``dxe_channel_place.png`` and
 ``dxe_top_place.png``; those of the routed levels are
-``dxe_channel_route.png`` (run 018) and ``dxe_top_route.png`` (run 020,
+``dxe_channel_route.png`` (run 018) and ``dxe_top_route.png`` (run 021,
 the partitions shown by their abstracts); ``dxe_top_place.png`` is run 016's. Each is written by the flow's picture target
 (``make channel-png``, ``make top-png``, ``make channel-route-png``, ``make top-route-png``) and
 reduced to 900 pixels with ImageMagick (``convert -resize 900x -colors 64``).
@@ -74,5 +77,6 @@ sign-off). The overflow of run 005 is that of the global route at placement. Run
 sign-off's (first whole run). Run 016's are the route stage's own on the
 global route's estimate with ``scan_en`` at 0; its eco stage is in its
 record. Run 020's are sign-off's, from its whole run on the top's final
-database (``SIGNOFF OPEN``, parasitics open). Runs 017 and 018 are sign-off's (017: func setup and its TNS, the
+database (``SIGNOFF OPEN``, parasitics open). Run 021's are sign-off's, from
+the top's release run (``SIGNOFF PASS``). Runs 017 and 018 are sign-off's (017: func setup and its TNS, the
 worst hold of every mode).

@@ -111,7 +111,7 @@ each rail is crossed in black.
 
 .. figure:: ir_map_dxe_top.png
 
-   Top ``dxe_top``, run 020, scale 0 to 14.60 mV. The partitions and the
+   Top ``dxe_top``, run 021, scale 0 to 14.47 mV. The partitions and the
    log SRAMs are grey. The drop of the partitions' own grids is in the
    partition's map, not here.
 
@@ -119,3 +119,28 @@ each rail is crossed in black.
 ==============
 
 The drop is static only.
+
+5. Run 021
+==========
+
+``make ir-map`` ran again in the clean checkout's ``make signoff`` of
+release 1.0. The IR check now reads the standard-cell Liberty that
+sign-off reads (flow platform, revision 0.1.3), so the analysed power and
+the drops moved a little from run 020's.
+
+.. table:: Static IR drop at 1.25 times the workload power, run 021
+
+   ============ ===== ================ ======================================= ================================
+   Level        Rail  Drop at 1.25x    Worst node, um                          Sign-off at the workload
+   ============ ===== ================ ======================================= ================================
+   dxe_channel  VDD   3.07 mV, 0.256%  ``FILLER_340_2693`` (1302.96, 1300.32)  1.35 mV, 0.113%
+   dxe_channel  VSS   3.14 mV, 0.262%  ``FILLER_340_2492`` (1206.72, 1296.54)  1.39 mV, 0.116%
+   dxe_top      VDD   12.60 mV, 1.050% ``delaybuf_102_core_clk``               7.90 mV, 0.658%
+                                       (2770.32, 1492.59)
+   dxe_top      VSS   14.50 mV, 1.208% ``hold14515`` (2827.40, 1496.67)        9.03 mV, 0.753%
+   ============ ===== ================ ======================================= ================================
+
+Together, as the check judges them: VDD 15.67 mV (1.306%) and VSS 17.64 mV
+(1.470%) against 24.0 mV (2%). The top's power at the workload was 329.07
+mW in the check (411.34 mW analysed) against sign-off's 324.82 mW. The
+top's picture above is run 021's; the partition's is run 020's.

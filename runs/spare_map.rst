@@ -104,7 +104,7 @@ and the farthest cell is crossed in blue.
 
 .. figure:: spare_map_dxe_top.png
 
-   Top ``dxe_top``, run 020, 4711.68 x 3141.12 um. The four partition
+   Top ``dxe_top``, run 021, 4711.68 x 3141.12 um. The four partition
    instances and the four log SRAMs are the macros.
 
 4. Not Covered
@@ -112,3 +112,16 @@ and the farthest cell is crossed in blue.
 
 The map reads the databases only. Whether a spare can be reached by
 routing for an ECO is not assessed.
+
+5. Run 021
+==========
+
+``make spare-map`` ran again in the clean checkout's ``make signoff`` of
+release 1.0, on partition run 018 (as rebuilt) and top run 021. The
+partition's map is unchanged (1,056 spares of 40,784 instances, 2.59%, 88
+groups, reach 135.9 um). The top's counts are those of run 020 (1,556
+spares of 26,684 instances, 5.83%, 272 groups, reach 127.6 um); four of
+its groups (46, 171, 175 and 183) have a second tie cell,
+``spare_GROUP_tie_1``, which the last repair stage added so that the
+extraction takes each tie net whole (record 021). The top's picture above
+is run 021's.
