@@ -63,9 +63,10 @@ following table.
    * - ``dxe_top_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - SPEF
      - extracted parasitics, capacitance scaled for each corner
-   * - ``dxe_top_func.sdc``, ``_scan_shift.sdc``, ``_mbist.sdc``
+   * - ``dxe_top_func_slow.sdc`` and the other eight
      - SDC
-     - constraints of each mode (section 5.4)
+     - constraints of each mode (func, scan_shift, mbist) at each corner
+       (slow, typ, fast), section 5.4
 
 For RTL simulation of the chip, the block is simulated from its RTL with the
 PDK's SRAM models (``sg13g2_sram``) and standard-cell models, since the
@@ -365,7 +366,9 @@ its clock at the block's registers, not from the clock pin. In the SDC each
 delay is set against the register whose clock arrives nearest that mean
 (``at_mean_arrival`` of the sign-off tool's SDC helper), taken over the top's
 own registers (3,017 on ``core_clk``, 445 on ``host_clk`` and 172 on ``tck``
-in run 021).
+in run 021). The register is chosen at each corner, and at the three corners
+it is not the same register, so the hand-off gives one SDC file for each mode
+and corner, each naming the register that sign-off chose there (run 022).
 Before the clock tree is built the reference is the ideal clock edge. Every
 register on the port paths is rising-edge, except ``tdo``, which is launched on
 the falling edge of ``tck``. The budgets are given in the following table.
@@ -942,7 +945,4 @@ run 018 as rebuilt and top run 021, and every own check passes (record
        021)
      - the extractor's cause is not known; an ECO that routes tie nets
        again must run the same check (``flow/common/spef_pieces.py``)
-   * - Hand-off read-back
-     - top typical setup +2.046 ns against sign-off's +2.022 ns; partition
-       fast hold +0.037 ns against +0.024 ns
-     - not traced (runs/handoff_readback.rst)
+

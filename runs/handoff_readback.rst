@@ -5,32 +5,33 @@ Hand-off Views of Partition 018, Top 021
 1. Views
 ========
 
-The hand-off views of release 1.0 were written by ``make handoff
+The hand-off views of release 1.0 were first written by ``make handoff
 HANDOFF_THREADS=4`` in a clean checkout of commit 3d7a9c0, whose
 ``build/`` linked to the build folder of run 021. Its first steps, ``make
 channel-backend`` and ``make top-backend``, found every stage of both
 levels up to date (their content keys matched), so the views come from
 the final databases of partition run 018 (rebuilt unchanged in runs 020
 and 021) and top run 021. The views and their read-back took about 14
-minutes. Up to run 017 the views had been written with ``make
-handoff-views`` from databases that stood in other folders; the first
-edition of this record gave those figures. The following table lists
-what each level received.
+minutes. This edition's views were written again by ``make handoff-views
+HANDOFF_THREADS=3`` on the same databases (run 022), after the
+constraint files were split by corner (section 2.1), which took about 20
+minutes. The following table lists what each level received.
 
 .. table:: Hand-off views of each level
 
-   ===================== ====================================================
-   File                  Contents
-   ===================== ====================================================
-   ``LEVEL.gds``         copy of the level's filled ``6_final.gds``
-   ``LEVEL.lef``         abstract (``write_abstract_lef -bloat_occupied_layers``)
-   ``LEVEL_CORNER.lib``  timing model at slow, typ and fast, one session each
-   ``LEVEL.v``           netlist without fill, decap and tap cells
-   ``LEVEL.cdl``         LVS netlist with VDD and VSS, every cell included
-   ``LEVEL_CORNER.spef`` parasitics at slow, typ and fast
-   ``LEVEL_MODE.sdc``    constraints of func, scan_shift and mbist, resolved
-   ``readback.txt``      read-back report
-   ===================== ====================================================
+   ========================= ================================================
+   File                      Contents
+   ========================= ================================================
+   ``LEVEL.gds``             copy of the level's filled ``6_final.gds``
+   ``LEVEL.lef``             abstract (``write_abstract_lef -bloat_occupied_layers``)
+   ``LEVEL_CORNER.lib``      timing model at slow, typ and fast, one session each
+   ``LEVEL.v``               netlist without fill, decap and tap cells
+   ``LEVEL.cdl``             LVS netlist with VDD and VSS, every cell included
+   ``LEVEL_CORNER.spef``     parasitics at slow, typ and fast
+   ``LEVEL_MODE_CORNER.sdc`` constraints of func, scan_shift and mbist at each
+                             corner, resolved
+   ``readback.txt``          read-back report
+   ========================= ================================================
 
 The timing models are written from the func constraints with
 ``::timing_view`` set, which leaves the clock ports undriven. The top's
@@ -46,9 +47,11 @@ its unit line (``*C_UNIT 1.12 PF`` at slow, ``0.88`` at fast). The
 database holds the cut resistances of the platform's ``setRC.tcl``
 (2 ohm for Via1 to Via4), a tenth of those in the kit's technology LEF
 (20 ohm), so every cut is set to the LEF's value before extraction, as
-sign-off does. The SDC files are written by ``write_sdc`` after the
-sign-off files of each mode are read on the slow extraction, so every
-port budget names the register clock pin that it counts from.
+sign-off does. The SDC files are written by ``write_sdc``, in one session
+for each mode and corner, after the sign-off files of the mode are read
+on that corner's extraction. Every port budget then names the register
+clock pin that it counts from, and that pin is the one that sign-off
+chose at the same corner (section 2.1).
 
 2. Read-back
 ============
@@ -57,8 +60,8 @@ Each view was read into fresh OpenROAD sessions: the level's LEF after
 the kit's, its three Liberty models, and its LVS netlist against the
 kit's CDL subcircuits (and the partition's at the top). The Verilog
 netlist was then linked with the cells' LEF and Liberty, the partition's
-views included at the top, once for each mode with that mode's SDC, and
-with all three SPEF files in func. The following table gives the counts
+views included at the top, once for each mode and corner, with that
+mode's and corner's SDC and the corner's SPEF. The following table gives the counts
 from ``readback.txt``.
 
 .. table:: Read-back of partition run 018 and top run 021
@@ -79,23 +82,12 @@ from ``readback.txt``.
    Clocks in every mode's SDC         core_clk          core_clk, host_clk,
                                                         tck
    Drivers without parasitics         1,580 unloaded    1,952 unloaded
-   Setup slack, slow (func)           +0.059 ns         +0.154 ns
-   Setup slack, typ (func)            +2.532 ns         +2.046 ns
-   Hold slack, fast (func)            +0.037 ns         +0.061 ns
    ================================== ================= =================
 
 Every LEF, Liberty, Verilog, SDC and SPEF file was read with no warning,
 both netlists linked with no missing cell, and every driver that has a
 load is annotated. The drivers without parasitics are clock tree dummy
-loads and spare cells, whose outputs drive no net. The slow setup slack
-and the fast hold slack of the top are those of sign-off (release run of
-top 021: +0.154 ns and +0.061 ns in func); the typical setup slack is
-+2.046 ns here and +2.022 ns in sign-off, which reads the partitions'
-final views and the typical SRAM view of its own choosing, and this
-difference was not traced. The partition's slow setup slack is that of
-sign-off (+0.059 ns); its fast hold slack reads +0.037 ns here against
-sign-off's +0.024 ns in func, as in the first edition, and that
-difference was not traced either. The write of each LVS netlist gave 144 warnings
+loads and spare cells, whose outputs drive no net. The write of each LVS netlist gave 144 warnings
 (``ODB-0284``), one for each inner subcircuit of the SRAM's CDL, which
 has no master in the database.
 
@@ -110,6 +102,50 @@ edition, on the views of partition run 018):
 
    FAIL  Liberty dxe_channel_fast.lib: cannot read file build/handoff_test/bad_channel/dxe_channel_fast.lib.
    FAIL  dxe_channel.cdl: 1 cells without a subcircuit, first sg13g2_inv_9
+
+2.1 Constraints by Corner
+-------------------------
+
+The port budgets count from the register clock pin nearest the mean
+clock arrival, which the sign-off's SDC helper chooses in each session.
+Sign-off times one corner a session, so it chooses a pin at each corner.
+In the partition's func mode the pin is ``u_command_path.col_wdata[93]``
+at the slow corner, ``u_align.lane_data[230]`` at the typical corner and
+``u_command_path.u_timing_table.g_type[2].g_bank[4].u_entry.earliest[7]``
+at the fast corner. Up to the first edition of this record, each mode had
+one SDC file written on the slow extraction, and its read-back loaded
+all three corners. Every corner then counted from the slow corner's pin.
+At the fast corner that pin's clock arrives 12 ps after sign-off's, so
+the worst input hold path (``pat_wdata[155]`` into
+``u_command_path.sample_wdata[155]``) read +0.037 ns against sign-off's
++0.024 ns. The top's typical setup read +2.046 ns against +2.022 ns and
+equals sign-off's with the files split by corner, so it is taken to have
+had the same cause; its paths were not compared one by one. The hand-off now writes one SDC file for each mode
+and corner, and reads each back in a session with that corner alone.
+
+The following table compares the worst slack of each read-back session
+(``readback.txt`` of run 022) with the worst slack of the release run's
+``sta.tsv`` for the same mode and corner (partition 018 and top 021).
+Every figure equals sign-off's to the picosecond.
+
+.. table:: Worst slack of the read-back against sign-off, ns
+
+   ========== ====== ============= ============= ============= =============
+   Mode       Corner dxe_channel   dxe_channel   dxe_top       dxe_top
+                     setup         hold          setup         hold
+   ========== ====== ============= ============= ============= =============
+   func       slow   +0.059        +0.176        +0.154        +0.232
+   func       typ    +2.537        +0.094        +2.022        +0.131
+   func       fast   +2.883        +0.024        +2.596        +0.061
+   scan_shift slow   +19.016       +0.176        +0.813        +0.232
+   scan_shift typ    +20.472       +0.094        +2.461        +0.131
+   scan_shift fast   +21.307       +0.024        +2.596        +0.061
+   mbist      slow   +0.059        +0.176        +0.154        +0.232
+   mbist      typ    +2.537        +0.094        +2.024        +0.131
+   mbist      fast   +2.883        +0.024        +2.596        +0.061
+   ========== ====== ============= ============= ============= =============
+
+The hold figures include the reset's removal checks, as sign-off's do.
 
 3. Not Checked
 ==============

@@ -23,8 +23,8 @@ define handoff_step
 endef
 
 # $(call handoff_level,LEVEL,DATABASE,VARIABLES) writes every view of
-# one level. Each corner's timing model and each mode's SDC is written
-# in a session of its own.
+# one level. Each corner's timing model and each mode's SDC at each
+# corner is written in a session of its own.
 define handoff_level
 	@rm -rf $(HANDOFF_OUT)/$(1)
 	@mkdir -p $(HANDOFF_OUT)/$(1)/logs
@@ -34,21 +34,21 @@ define handoff_level
 	$(call handoff_step,$(1),timing_models,for corner in slow typ fast; do \
 	  env LEVEL=$(1) DATABASE=$(2) OUT=$(HANDOFF_OUT)/$(1) THREADS=$(HANDOFF_THREADS) CORNER=$$corner $(3) \
 	  $(HANDOFF_OPENROAD) $(HANDOFF_FLOW)/timing_model.tcl || exit 1; done)
-	$(call handoff_step,$(1),sdc,for mode in func scan_shift mbist; do \
-	  env LEVEL=$(1) DATABASE=$(2) OUT=$(HANDOFF_OUT)/$(1) THREADS=$(HANDOFF_THREADS) MODE=$$mode $(3) \
-	  $(HANDOFF_OPENROAD) $(HANDOFF_FLOW)/mode_sdc.tcl || exit 1; done)
+	$(call handoff_step,$(1),sdc,for mode in func scan_shift mbist; do for corner in slow typ fast; do \
+	  env LEVEL=$(1) DATABASE=$(2) OUT=$(HANDOFF_OUT)/$(1) THREADS=$(HANDOFF_THREADS) MODE=$$mode CORNER=$$corner $(3) \
+	  $(HANDOFF_OPENROAD) $(HANDOFF_FLOW)/mode_sdc.tcl || exit 1; done; done)
 endef
 
 # $(call handoff_readback,LEVEL,VARIABLES) reads the views back into
 # fresh sessions: the abstract, the models and the LVS netlist, then
-# the netlist linked in each mode.
+# the netlist linked in each mode at each corner.
 define handoff_readback
 	@rm -f $(HANDOFF_OUT)/$(1)/readback.txt
 	$(call handoff_step,$(1),readback,env LEVEL=$(1) OUT=$(HANDOFF_OUT)/$(1) THREADS=$(HANDOFF_THREADS) STEP=views $(2) \
 	  $(HANDOFF_OPENROAD) $(HANDOFF_FLOW)/readback.tcl && \
-	  for mode in func scan_shift mbist; do \
-	  env LEVEL=$(1) OUT=$(HANDOFF_OUT)/$(1) THREADS=$(HANDOFF_THREADS) STEP=netlist MODE=$$mode $(2) \
-	  $(HANDOFF_OPENROAD) $(HANDOFF_FLOW)/readback.tcl || exit 1; done)
+	  for mode in func scan_shift mbist; do for corner in slow typ fast; do \
+	  env LEVEL=$(1) OUT=$(HANDOFF_OUT)/$(1) THREADS=$(HANDOFF_THREADS) STEP=netlist MODE=$$mode CORNER=$$corner $(2) \
+	  $(HANDOFF_OPENROAD) $(HANDOFF_FLOW)/readback.tcl || exit 1; done; done)
 endef
 
 HANDOFF_SCRIPTS := $(HANDOFF_FLOW)/setup.tcl $(HANDOFF_FLOW)/views.tcl $(HANDOFF_FLOW)/timing_model.tcl \

@@ -44,7 +44,7 @@ proc read_step {label script} {
 }
 
 note ""
-note "$level, $step[expr {$step eq "netlist" ? " $::env(MODE)" : ""}]"
+note "$level, $step[expr {$step eq "netlist" ? " $::env(MODE) $::env(CORNER)" : ""}]"
 note [string repeat - 60]
 
 # ------------------------------------------------------------
@@ -150,14 +150,9 @@ if {$step eq "views"} {
 # ------------------------------------------------------------
 
 if {$step eq "netlist"} {
-  set mode $::env(MODE)
-  set corners [expr {$mode eq "func" ? {slow typ fast} : {slow}}]
-  define_corners {*}$corners
-  foreach corner $corners {
-    foreach lib [level_libraries $corner] {
-      read_step "Liberty [file tail $lib] ($corner)" [list read_liberty -corner $corner $lib]
-    }
-  }
+  set mode   $::env(MODE)
+  set corner $::env(CORNER)
+  read_corner $corner
   foreach lef [level_lefs] {
     read_step "LEF [file tail $lef]" [list read_lef $lef]
   }
@@ -173,39 +168,33 @@ if {$step eq "netlist"} {
       note [format "    %6d %s" $count $kind]
     }
 
-    read_step "SDC ${level}_$mode.sdc" [list read_sdc $out/${level}_$mode.sdc]
+    read_step "SDC ${level}_${mode}_$corner.sdc" [list read_sdc $out/${level}_${mode}_$corner.sdc]
     note [format "    %d clocks: %s" [llength [all_clocks]] [join [lmap clock [all_clocks] { get_name $clock }] {, }]]
+    read_step "SPEF ${level}_$corner.spef" [list read_spef $out/${level}_$corner.spef]
 
-    if {$mode eq "func"} {
-      foreach corner $corners {
-        read_step "SPEF ${level}_$corner.spef" [list read_spef -corner $corner $out/${level}_$corner.spef]
-      }
-      # Clock tree dummy loads and spare cells drive no net, so only
-      # drivers with a load count as missing parasitics.
-      utl::redirectStringBegin
-      report_parasitic_annotation -report_unannotated
-      set annotation [utl::redirectStringEnd]
-      set unloaded 0
-      set loaded {}
-      foreach line [split $annotation \n] {
-        set name [string trim $line]
-        if {$name eq "" || [string match Found* $name] || [string match {\[*} $name]} continue
-        set net [get_nets -quiet -of_objects [get_pins $name]]
-        if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
-          lappend loaded $name
-        } else {
-          incr unloaded
-        }
-      }
-      note [format "    parasitics missing on %d loaded drivers, %d unloaded drivers skipped" [llength $loaded] $unloaded]
-      if {[llength $loaded]} {
-        fault "[llength $loaded] loaded drivers without parasitics, first [lindex $loaded 0]"
-      }
-      foreach {corner kind} {slow max typ max fast min} {
-        note [format "    %-5s %s slack %8.3f ns" $corner [expr {$kind eq "max" ? "setup" : "hold "}] \
-          [sta::time_sta_ui [sta::worst_slack_scene $corner $kind]]]
+    # Clock tree dummy loads and spare cells drive no net, so only
+    # drivers with a load count as missing parasitics.
+    utl::redirectStringBegin
+    report_parasitic_annotation -report_unannotated
+    set annotation [utl::redirectStringEnd]
+    set unloaded 0
+    set loaded {}
+    foreach line [split $annotation \n] {
+      set name [string trim $line]
+      if {$name eq "" || [string match Found* $name] || [string match {\[*} $name]} continue
+      set net [get_nets -quiet -of_objects [get_pins $name]]
+      if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+        lappend loaded $name
+      } else {
+        incr unloaded
       }
     }
+    note [format "    parasitics missing on %d loaded drivers, %d unloaded drivers skipped" [llength $loaded] $unloaded]
+    if {[llength $loaded]} {
+      fault "[llength $loaded] loaded drivers without parasitics, first [lindex $loaded 0]"
+    }
+    note [format "    %-10s %-5s setup slack %8.3f ns, hold slack %8.3f ns" $mode $corner \
+      [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
   }
 }
 

@@ -146,7 +146,7 @@ KLayout, Rumur (for `make model` only) and the IHP SG13G2 PDK (`PDK_ROOT`).
 | `make checks` | the project's own simulations and their bad cases |
 | `make checks-layout` | the project's own layout checks and their bad cases |
 | `make signoff` | both levels to GDS, the sign-off command at each, and every own check |
-| `make handoff` | both levels' final databases, then their hand-off views (GDS, LEF, Liberty at three corners, Verilog, CDL, SPEF, SDC by mode) and their read-back, in `build/handoff/` |
+| `make handoff` | both levels' final databases, then their hand-off views (GDS, LEF, Liberty at three corners, Verilog, CDL, SPEF, SDC by mode and corner) and their read-back, in `build/handoff/` |
 | `make check-bist-tap-netlist` | memory BIST and TAP on both routed netlists, with the stuck-cell runs that must fail (`-bad`) |
 | `make spare-map`, `make ir-map` | spare-cell map and IR map of both levels, from the final databases and `check-ir` |
 | `make model` | the Murphi models of the command protocol and the table pipeline |
@@ -180,7 +180,8 @@ contains:
 - the flow that rebuilds both levels to GDS from these files (`make
   channel-backend`, `make top-backend`) and the hand-off views (`make
   handoff`: GDS, LEF, Liberty at three corners, Verilog, CDL, SPEF at
-  three corners, SDC of each mode, read back; runs/handoff_readback.rst);
+  three corners, SDC of each mode at each corner, read back;
+  runs/handoff_readback.rst);
 - the layouts of partition run 018 (rebuilt with equal figures in runs 020
   and 021) and top run 021, each reading `SIGNOFF PASS` in a release run;
 - the own checks and their bad cases, the spare-cell map
@@ -209,10 +210,6 @@ Verdicts: `dxe_channel` `SIGNOFF PASS` (30 checks, release run);
   piece a tie cell of its own and checks the extraction again (record
   021). The cause inside the extractor is not known, so a later route can
   meet it again; the stage then repairs it or stops.
-- Hand-off read-back: the top's typical setup slack reads +2.046 ns in the
-  read-back session and +2.022 ns in sign-off, and the partition's fast
-  hold +0.037 ns against +0.024 ns; neither difference was traced
-  (runs/handoff_readback.rst).
 - Mutants: the top's draw leaves survivors 2 and 16 of 30 and control
   survivor 92 of 20 (sign-off mutants check, 93.3% and 95.0% against 26 of
   30 and 14 of 20); their tests were not strengthened in this release.
