@@ -362,6 +362,29 @@ each stuck at 0) survived only on the kit's models.
                                     (build/bench_channel_faults).
    ================================ =============================================
 
+The three survivors of the top's release run (record 021: mutant 2,
+``host_clear_ack``; mutant 16, BIST address bit 4; control mutant 92, the
+arrival queue of channel 1) were traced again in run 022. A copy of the
+bench, not kept in the repository, placed the unmutated design beside the
+mutated one and compared every output at each falling clock edge. All 12
+runs at seeds 1 and 2 with each of the three mutants on, and with none,
+passed, and no output differed. For mutant 92 the copy's BIST was started
+with reads issued in every cycle, so that the mutant's take fired in
+channel 1 (at edge 28,529), and no output differed either. No stronger
+test was written, because no port that the specification defines changes
+under these mutants. A new run could not have been added in any case,
+since the bench already has the 12 runs that the sign-off command allows.
+
+One case outside the specification shows mutant 2. With ``core_clk``
+stopped low through a core reset and a host reset inside it, the register
+keeps its old value until the clock restarts, and the drain side finishes
+its handshake about two core cycles later. With ``host_clk`` at 20, 30
+and 40 ns ``drain_valid`` still rose at the same time as without the
+mutant, and at 60 ns it rose one ``host_clk`` cycle later. The
+specification sets ``host_clk`` at 20 ns and bounds neither a stopped
+``core_clk`` nor the time from a reset to the first ``drain_valid``, so
+the bench does not test it.
+
 The reference model standing in place of the design and gate-level
 simulation (the gatesim check) were not run on this tree. The partition is
 tested only where it stands in the top, through its instances ``u_ch0`` to
