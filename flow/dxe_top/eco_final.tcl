@@ -317,6 +317,19 @@ for {set round 1} {1} {incr round} {
 }
 file delete $build/eco_final_pieces.spef
 
+# The partition's abstract has no antenna values, so no check counted
+# the top's wire into a partition input against a gate. The stricter
+# antenna deck read 511 and 453 on u_ch1's scan_in[0] and scan_in[2] in
+# run 021. Each input gets the gate of the smallest cell that the
+# partition puts at a port (sg13g2_dlygate4sd3_1, 0.1092 um2), which
+# counts an input with a larger buffer or its own diode too strictly.
+set partition [[ord::get_db] findMaster dxe_channel]
+foreach mterm [$partition getMTerms] {
+  if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ni {SIGNAL CLOCK}} continue
+  if {[$mterm hasDefaultAntennaModel]} continue
+  [$mterm createDefaultAntennaModel] addGateAreaEntry 0.1092
+}
+
 # antenna rounds, as in the eco stage
 set antennas_routed [check_antennas -report_file $build/reports/eco_final_antenna_first.rpt]
 set antennas $antennas_routed
