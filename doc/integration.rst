@@ -24,11 +24,17 @@ Signals inside the block route on Metal1 to Metal5. The supply grid uses
 TopMetal1 and TopMetal2, and TopMetal2 covers the whole die. The chip must
 route nothing over the block and reaches it only at its pins and supply taps.
 
-Figures in these notes come from top run 021 and partition run 018 unless
-another run is named. Top run 021 was built on the layout of partition run
-018, which run 020 rebuilt with the same sign-off figures. Both levels read
-``SIGNOFF PASS`` in their release runs on these layouts (release 1.0,
-record 021); section 12 lists what stays open.
+Figures in these notes come from top run 021 or 022 and partition run 018
+unless another run is named. Top run 021 was built on the layout of
+partition run 018, which run 020 rebuilt with the same sign-off figures.
+Top run 022 ran run 021's last repair stage again, which routed 342 nets
+again and put antenna diodes on six nets (record 022). Its sign-off
+figures that differ from run 021's are setup (+0.135 ns against +0.154 ns),
+clock skew (0.644 ns against 0.641 ns) and the instance count (26,688
+against 26,684). Figures named run 021 below were not all measured again
+on run 022. Both levels read ``SIGNOFF PASS`` in their release runs on the
+layouts of release 1.1 (partition 018, top 022); section 12 lists what
+stays open.
 
 2. Hand-off Views
 =================
@@ -351,8 +357,8 @@ final netlists and parasitics flat, with the 5% late derate.
      - 021, final clock report
    * - port to every flip-flop
      - 5.1 ns, skew 0.8 ns
-     - 4.768 ns, skew 0.747 ns, fast 2.230 ns and 0.359 ns
-     - 021 with 018, own check
+     - 4.766 ns, skew 0.744 ns, fast 2.229 ns and 0.358 ns
+     - 022 with 018, own check
 
 The skew missed the limit in run 017 (0.872 ns), because the top's
 flip-flops lay up to 0.5 ns later than the partitions'. The partition clock
@@ -804,8 +810,8 @@ table.
        group at the logic, four of them in turn in a group along the rows,
        and no flip-flop (``flow/dxe_top/place.tcl``)
      - 272 groups (117 of eight cells, 155 of four), 1,556 cells, 5.83% of
-       instances, reach 127.6 um at (2198, 1620)
-     - 021, own check and spare map
+       26,688 instances, reach 127.6 um at (2198, 1620)
+     - 022, own check and spare map
 
 The partition's groups stand on a 200 um grid over its rows, with a group
 added wherever a cell lies more than 135 um from the grid, and four groups in
@@ -815,7 +821,7 @@ groups are seeded at its logic so that every cell lies within 130 um of a
 seed. They are also seeded every 40 um along the rows, for the tree, port and
 repair buffers in the margins that run 017's groups did not reach. The groups
 are read from the final DEF by their names. Decap cells make 3.31% of the
-partition's cell area (run 015) and 3.06% of the top's (run 021, own
+partition's cell area (run 015) and 3.06% of the top's (run 022, own
 check).
 
 10.2 Metal-Only ECO
@@ -920,9 +926,10 @@ The block has the following limitations.
 ==============
 
 Both levels are signed off: the partition's release run reads ``SIGNOFF
-PASS`` (30 checks) and the top's ``SIGNOFF PASS`` (31 checks), on partition
-run 018 as rebuilt and top run 021, and every own check passes (record
-021). The items that stay open are given in the following table.
+PASS`` (30 checks, release run 021) and the top's ``SIGNOFF PASS`` (31
+checks, release run 022), on partition run 018 as rebuilt and top run 022,
+and every own check passes (records 021 and 022). The items that stay open
+are given in the following table.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -939,6 +946,14 @@ run 018 as rebuilt and top run 021, and every own check passes (record
        ``u_ch1`` (record 021, section 6)
      - signed off on revision 0.1.3 only; a chip signed off on 0.1.4 needs
        the partition repaired first
+   * - Antennas inside the log SRAMs
+     - the kit's antenna deck, with a diode counted only on the layers that
+       join it, marks two gates inside ``u_log2``'s SRAM above the
+       address pins at 245.0 and 232.1 and five more SRAM gates at 206.8
+       to 215.3, against a limit of 200 (record 022, run 022); the SRAM
+       alone reads under 200, and sign-off's antenna check passes
+     - no repair made; the SRAM's LEF gate area does not describe these
+       gates, so the top's antenna repair does not count them
    * - Spare tie nets
      - the extractor left four tie nets in pieces in run 020; the top's
        last repair stage gives such a piece a tie of its own (four in run

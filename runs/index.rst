@@ -56,11 +56,14 @@ means that the stage did not produce the figure.
    021   dxe_top, spare ties          release     +0.154   0.00      0.061    0         0     4711.68 x 3141.12
          extracted whole; PASS at
          both levels
+   022   dxe_top, partition input     release     +0.135   0.00      0.061    0         0     4711.68 x 3141.12
+         antennas; rebuild from an
+         empty build folder
    ===== ============================ =========== ======== ========= ======== ========= ===== =================
 
 The pictures of the placed levels are ``dxe_channel_place.png`` and
 ``dxe_top_place.png``; those of the routed levels are
-``dxe_channel_route.png`` (run 018) and ``dxe_top_route.png`` (run 021,
+``dxe_channel_route.png`` (run 018) and ``dxe_top_route.png`` (run 022,
 the partitions shown by their abstracts); ``dxe_top_place.png`` is run 016's. Each is written by the flow's picture target
 (``make channel-png``, ``make top-png``, ``make channel-route-png``, ``make top-route-png``) and
 reduced to 900 pixels with ImageMagick (``convert -resize 900x -colors 64``).
@@ -78,5 +81,5 @@ sign-off's (first whole run). Run 016's are the route stage's own on the
 global route's estimate with ``scan_en`` at 0; its eco stage is in its
 record. Run 020's are sign-off's, from its whole run on the top's final
 database (``SIGNOFF OPEN``, parasitics open). Run 021's are sign-off's, from
-the top's release run (``SIGNOFF PASS``). Runs 017 and 018 are sign-off's (017: func setup and its TNS, the
+the top's release run (``SIGNOFF PASS``), as are run 022's. Runs 017 and 018 are sign-off's (017: func setup and its TNS, the
 worst hold of every mode).

@@ -14,20 +14,18 @@ SRAMs of 512x64), hardened once and placed four times, and the top
 `dxe_top` (four log SRAMs of 512x32, memory BIST and an IEEE 1149.1 test
 access port).
 
-![Routed top level, run 021](runs/dxe_top_route.png)
+![Routed top level, run 022](runs/dxe_top_route.png)
 
-**Status: signed off, release 1.0.** Both levels read `SIGNOFF PASS` in
-their release runs (`signoff run --release`) on the layouts of run 021:
-the partition with 30 checks, the top with 31, every mode and corner met
-(top setup +0.154 ns, hold +0.061 ns; partition setup +0.059 ns, hold
-+0.024 ns), DRC, LVS, parasitics, antenna, IR and levels passing. `make
-signoff` from a clean checkout at commit 3d7a9c0 gave the same verdicts;
-its own checks are in the Sign-off section. Run 020's last sign-off item,
-four spare tie nets extracted in pieces, is closed in run 021 (record
-021), and run 020's two flat-timing misses are traced to a Liberty
-revision that sign-off does not read (see Known weaknesses).
-RTL is frozen at commit efc3289, with one change since, the TAP bridge's
-registered line select (record 019_tap_bridge_select).
+**Status: signed off, release 1.1.** Both levels read `SIGNOFF PASS` in
+their release runs (`signoff run --release`): the partition of run 018
+with 30 checks (release run 021), the top of run 022 with 31, every mode
+and corner met (top setup +0.135 ns, hold +0.061 ns; partition setup
++0.059 ns, hold +0.024 ns), DRC, LVS, parasitics, antenna, IR and levels
+passing, and every own check passes. Run 022 repaired two partition
+inputs whose top wires the kit's antenna deck, read strictly, put at
+ratios of 511 and 453 (record 022); release 1.0 (run 021) is otherwise
+unchanged. RTL is frozen at commit efc3289, with one change since, the
+TAP bridge's registered line select (record 019_tap_bridge_select).
 
 ## Targets and measured results
 
@@ -38,23 +36,23 @@ Each figure names the run that made it; the run records are in `runs/`.
 | Core clock | 116.7 MHz (8.569 ns) | constrained at 8.569 ns in every mode | SDC, sign-off `sdc` check |
 | Throughput per channel | 29.87 Gb/s or more | 29.875 Gb/s, every channel | sign-off bench, 006 |
 | Partition size | 34,000 cells at most (17,000 estimate) | 25,920 logic cells, 40,784 placed with buffers, spares, decap and ties | 018 |
-| Top size | 22,000 cells at most (11,000 estimate) | 13,553 logic cells, 26,684 placed with buffers, spares, decap and ties (sign-off) | 021 |
+| Top size | 22,000 cells at most (11,000 estimate) | 13,553 logic cells, 26,688 placed with buffers, spares, decap, ties and diodes (sign-off) | 022 |
 | Partition utilization | 52%, outline 3:2 | 51.3% routed (sign-off), 52.2% (own check, run 015), 1992.00 x 1330.56 um | 018, 015 |
 | Partition setup, hold | 0 ns or better, every mode and corner | setup +0.059 ns, hold +0.024 ns (sign-off, every mode and corner; run 018, reproduced in runs 020 and 021, release run 021) | 018, 021 |
 | Partition clock insertion, skew | 2.0 ns, 0.35 ns | 1.953 ns, 0.312 ns (slow, sign-off figures); clock slew 81.8 ps (run 015: 150.7 ps on a far spare flip-flop, a miss) | 018 |
 | Top placed setup slack | -0.43 ns or better (slow corner) | 0.00 ns (worst path +0.44 ns) | 003 |
-| Top setup, hold | 0 ns or better, every mode and corner | setup +0.154 ns, hold +0.061 ns, every mode and corner (sign-off, release run 021); run 019: mbist -0.065 ns, fast hold -0.002 ns; run 017: func -0.524 ns, mbist -1.180 ns, scan_shift recovery -0.648 ns | 021 |
+| Top setup, hold | 0 ns or better, every mode and corner | setup +0.135 ns, hold +0.061 ns, every mode and corner (sign-off, release run 022; run 021: +0.154 ns); run 019: mbist -0.065 ns, fast hold -0.002 ns; run 017: func -0.524 ns, mbist -1.180 ns, scan_shift recovery -0.648 ns | 022 |
 | Top outline | 3:2, channels 40 um or less | 4711.68 x 3141.12 um (aspect 1.500, 14,800,000 um2 allowed), 39.84 um channels from run 019 (40.32 um up to run 017) | 019, 020 |
-| Insertion and skew to every flop | 5.1 ns, 0.8 ns | flat across both final levels (own check, slow corner): insertion 4.768 ns, skew 0.747 ns (run 021); sign-off at the top: latency 4.223 ns, skew 0.641 ns, clock slew 141.3 ps (021); run 017: 0.872 ns, a miss | 021 with 018, own check |
-| Spare cells | 1.5% of instances, 150 um reach | partition 2.59%, reach 135.9 um (018); top 5.83% (1,556 of 26,684), reach 127.6 um (021; run 017: 311.3 um, a miss) | 018, 021, own check |
-| Decap | 3% of cell area | partition 3.31% (018), top 3.06% (021), final databases | 018, 021, own check |
-| Static IR drop | 2% at 1.25 x workload power | both final levels at 1.25x (own check, run 021): VDD 1.306%, VSS 1.470%; run 017: VSS 2.142%, a miss; sign-off at the workload: partition 0.116% (018), top 0.753% on VSS, 0.658% on VDD (021, within its 1% share) | 018, 021, own check |
-| Power | | partition 75.96 mW at the workload (018, 021); top 324.82 mW (sign-off) with each partition at 75.96 mW (021) | 018, 021 |
-| DRC, LVS, antenna | zero errors | both levels: DRC, LVS, parasitics, routing and antenna clean (sign-off release runs, 021); the top reads the partitions and its SRAMs as black boxes, the partition its SRAMs | 018, 021 |
-| Coverage | 90% lines and branches | top 99.6% lines, 98.4% branches (sign-off, release run 021); partition 100% (008) | bench, 008, 021 |
-| Mutants | 26 of 30, 14 of 20 control | top 28 of 30 and 19 of 20 (010, and release run 021); partition 30 of 30 and 20 of 20, with the stuck-cell SRAM models (008, 011) | bench, 010, 011 |
-| Memory BIST and TAP | pass in simulation on the final netlist | pass on both final netlists of run 021 (own check, `check-bist-tap-netlist`), and the three stuck-cell runs fail on exactly their SRAMs; sign-off's gate-level benches pass on the top's final netlist (24 of 24, 021) | 021, own check |
-| Scan shift | every chain shifts | partition: 8 of 8 chains, 5,515 of 5,515 flip-flops; top with the partitions: 40 chains, 25,522 of 25,522 flip-flops (own checks, 021); runs 011 and 013 stopped chains 0, 1, 3 and 5 at spare flip-flops with their reset tied low | 021, own check |
+| Insertion and skew to every flop | 5.1 ns, 0.8 ns | flat across both final levels (own check, slow corner): insertion 4.766 ns, skew 0.744 ns (run 022); sign-off at the top: latency 4.223 ns, skew 0.644 ns, clock slew 141.3 ps (022); run 017: 0.872 ns, a miss | 022 with 018, own check |
+| Spare cells | 1.5% of instances, 150 um reach | partition 2.59%, reach 135.9 um (018); top 5.83% (1,556 of 26,688), reach 127.6 um (022; run 017: 311.3 um, a miss) | 018, 022, own check |
+| Decap | 3% of cell area | partition 3.31% (018), top 3.06% (022), final databases | 018, 022, own check |
+| Static IR drop | 2% at 1.25 x workload power | both final levels at 1.25x (own check, run 022): VDD 1.306%, VSS 1.470%; run 017: VSS 2.142%, a miss; sign-off at the workload: partition 0.116% (018), top 0.753% on VSS, 0.658% on VDD (022), within its 1% share | 018, 022, own check |
+| Power | | partition 75.96 mW at the workload (018, 021); top 324.82 mW (sign-off) with each partition at 75.96 mW (022) | 018, 022 |
+| DRC, LVS, antenna | zero errors | both levels: DRC, LVS, parasitics, routing and antenna clean (sign-off release runs, partition 021, top 022); the top reads the partitions and its SRAMs as black boxes, the partition its SRAMs. The kit's antenna deck read strictly (diodes only where joined from below) marks two gates inside `u_log2`'s SRAM at 245.0 and 232.1 (record 022, a listed weakness) | 018, 022 |
+| Coverage | 90% lines and branches | top 99.6% lines, 98.4% branches (sign-off, release run 022); partition 100% (008) | bench, 008, 022 |
+| Mutants | 26 of 30, 14 of 20 control | top 28 of 30 and 19 of 20 (010, and release runs 021 and 022); partition 30 of 30 and 20 of 20, with the stuck-cell SRAM models (008, 011) | bench, 010, 011 |
+| Memory BIST and TAP | pass in simulation on the final netlist | pass on both final netlists of run 022 (own check, `check-bist-tap-netlist`), and the three stuck-cell runs fail on exactly their SRAMs; sign-off's gate-level benches pass on the top's final netlist (24 of 24, 022) | 022, own check |
+| Scan shift | every chain shifts | partition: 8 of 8 chains, 5,515 of 5,515 flip-flops; top with the partitions: 40 chains, 25,522 of 25,522 flip-flops (own checks, 022); runs 011 and 013 stopped chains 0, 1, 3 and 5 at spare flip-flops with their reset tied low | 022, own check |
 
 ## Sign-off
 
@@ -204,6 +202,14 @@ Verdicts: `dxe_channel` `SIGNOFF PASS` (30 checks, release run);
   `u_ch1`'s configuration `write_addr[0]`; with revision 0.1.3, as
   sign-off reads it, the same sessions pass (setup +0.066 ns). The design
   is signed off on revision 0.1.3 only (record 021, section 3).
+- Antennas inside the log SRAMs. The kit's antenna deck, read strictly
+  (a diode counts only on the layers that already join it), marks two
+  gates inside `u_log2`'s SRAM above its address pins at ratios of 245.0
+  and 232.1, and five more SRAM gates at 206.8 to 215.3, against 200. The
+  SRAM alone reads under 200 in the same deck, so the top's short wires at
+  those pins add the rest; the SRAM's LEF gate area does not describe
+  these gates, and the top's antenna repair does not count them. No
+  repair was made (record 022). Sign-off's antenna check passes.
 - Spare tie nets. The extractor that sign-off runs orders each net's wires
   into a tree and left four spare tie nets in pieces where several wires
   and vias meet at one point; the last repair stage now gives each such
