@@ -104,8 +104,9 @@ whose clock arrives 12 ps before that of the slow corner's choice,
 ``u_command_path.col_wdata[93]``. The hand-off had written one SDC file
 for each mode on the slow extraction. It now writes one for each mode and
 corner, and reads each back with that corner alone. On the views of
-partition 018 and top 021 all 18 worst slacks of the read-back equal
-sign-off's (runs/handoff_readback.rst, section 2.1).
+partition 018 and of top run 021, and again of top run 022, all 18 worst
+slacks of the read-back equal those of the release runs
+(runs/handoff_readback.rst, section 2.1).
 
 5. Surviving Mutants
 ====================
@@ -163,4 +164,4 @@ passed, with their bad cases failing as they must. Flat timing read setup
 +0.066 ns and hold +0.176 ns at the slow corner and +0.030 ns at the fast
 one, as in run 021. Clock insertion and skew to every flip-flop read
 4.766 ns and 0.744 ns at the slow corner (run 021: 4.768 ns and 0.747
-ns). The spare, decap, IR and scan shift figures are run 021's.
+ns). The spare, decap, IR and scan shift figures equal run 021's.

@@ -186,3 +186,13 @@ BIST operations on each of 20 SRAMs; 2,005 ``tck`` cycles after
 ``trst_n``, 46 IR and 47 DR scans, 1,152 ``tck`` cycles from ``BIST_RUN``
 to the last of 25 ``BIST_STATUS`` reads), and each stuck-cell run failed
 on exactly its SRAMs (``shadow_bit``, ``shadow_cells``, ``log_cells``).
+
+Run 022
+=======
+
+``check-bist-tap-netlist`` and its three bad cases ran again on the final
+netlists of partition run 018 and top run 022 (record 022), with the same
+counts as run 021 (BIST enable high for 5,141 core cycles, 5,120 BIST
+operations on each of 20 SRAMs; 2,005 ``tck`` cycles after ``trst_n``,
+1,152 ``tck`` cycles from ``BIST_RUN`` to the last of 25 ``BIST_STATUS``
+reads), and each stuck-cell run failed on exactly its SRAMs.

@@ -1,5 +1,5 @@
 ========================================
-Hand-off Views of Partition 018, Top 021
+Hand-off Views of Partition 018, Top 022
 ========================================
 
 1. Views
@@ -12,10 +12,11 @@ channel-backend`` and ``make top-backend``, found every stage of both
 levels up to date (their content keys matched), so the views come from
 the final databases of partition run 018 (rebuilt unchanged in runs 020
 and 021) and top run 021. The views and their read-back took about 14
-minutes. This edition's views were written again by ``make handoff-views
-HANDOFF_THREADS=3`` on the same databases (run 022), after the
-constraint files were split by corner (section 2.1), which took about 20
-minutes. The following table lists what each level received.
+minutes. This edition's views were written by ``make handoff-views
+HANDOFF_THREADS=3`` after the constraint files were split by corner
+(section 2.1), first on the same databases and then on top run 022, whose
+last repair stage had run again (record 022). Each of the two took about
+10 minutes. The following table lists what each level received.
 
 .. table:: Hand-off views of each level
 
@@ -38,8 +39,8 @@ The timing models are written from the func constraints with
 constraints had no such switch, so ``sdc/dxe_top_modes.tcl`` leaves
 out the ``sg13g2_buf_8`` driver of ``core_clk``, ``host_clk`` and ``tck``
 when it is set. The top's models and netlist read the partition's
-hand-off views, and top run 021 was built on the final views of the same
-partition.
+hand-off views, and top runs 021 and 022 were built on the final views
+of the same partition.
 
 The parasitics follow the sign-off extraction. The kit's nominal rules
 are run once, and each corner's file carries the capacitance scale in
@@ -64,10 +65,10 @@ views included at the top, once for each mode and corner, with that
 mode's and corner's SDC and the corner's SPEF. The following table gives the counts
 from ``readback.txt``.
 
-.. table:: Read-back of partition run 018 and top run 021
+.. table:: Read-back of partition run 018 and top run 022
 
    ================================== ================= =================
-   Item                               dxe_channel (018) dxe_top (021)
+   Item                               dxe_channel (018) dxe_top (022)
    ================================== ================= =================
    LEF macro size, um                 1992.00 x 1330.56 4711.68 x 3141.12
    LEF signal pins, obstructions      791, 6            2686, 7
@@ -75,8 +76,8 @@ from ``readback.txt``.
    Liberty arc sets, arcs (each)      1451, 2900        5197, 10390
    Liberty setup, hold checks         662, 662          2511, 2507
    Liberty clock-to-output arc sets   125               171
-   CDL instances, cells               144,930, 55       208,084, 57
-   Netlist instances                  40,788            26,692
+   CDL instances, cells               144,930, 55       208,085, 57
+   Netlist instances                  40,788            26,696
    Netlist macros                     4 SRAM 512x64     4 SRAM 512x32,
                                                         4 dxe_channel
    Clocks in every mode's SDC         core_clk          core_clk, host_clk,
@@ -125,8 +126,11 @@ and corner, and reads each back in a session with that corner alone.
 
 The following table compares the worst slack of each read-back session
 (``readback.txt`` of run 022) with the worst slack of the release run's
-``sta.tsv`` for the same mode and corner (partition 018 and top 021).
-Every figure equals sign-off's to the picosecond.
+``sta.tsv`` for the same mode and corner (partition 018, release run of
+record 021, and top 022, release run of record 022).
+Every figure equals sign-off's to the picosecond. The first read-back with
+the files split by corner, on top run 021's views, equalled that run's
+release figures in the same way (setup +0.154 ns at the slow corner).
 
 .. table:: Worst slack of the read-back against sign-off, ns
 
@@ -134,14 +138,14 @@ Every figure equals sign-off's to the picosecond.
    Mode       Corner dxe_channel   dxe_channel   dxe_top       dxe_top
                      setup         hold          setup         hold
    ========== ====== ============= ============= ============= =============
-   func       slow   +0.059        +0.176        +0.154        +0.232
-   func       typ    +2.537        +0.094        +2.022        +0.131
+   func       slow   +0.059        +0.176        +0.135        +0.233
+   func       typ    +2.537        +0.094        +2.022        +0.130
    func       fast   +2.883        +0.024        +2.596        +0.061
-   scan_shift slow   +19.016       +0.176        +0.813        +0.232
-   scan_shift typ    +20.472       +0.094        +2.461        +0.131
+   scan_shift slow   +19.016       +0.176        +0.813        +0.233
+   scan_shift typ    +20.472       +0.094        +2.461        +0.130
    scan_shift fast   +21.307       +0.024        +2.596        +0.061
-   mbist      slow   +0.059        +0.176        +0.154        +0.232
-   mbist      typ    +2.537        +0.094        +2.024        +0.131
+   mbist      slow   +0.059        +0.176        +0.135        +0.233
+   mbist      typ    +2.537        +0.094        +2.024        +0.130
    mbist      fast   +2.883        +0.024        +2.596        +0.061
    ========== ====== ============= ============= ============= =============
 

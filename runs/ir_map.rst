@@ -144,3 +144,13 @@ Together, as the check judges them: VDD 15.67 mV (1.306%) and VSS 17.64 mV
 (1.470%) against 24.0 mV (2%). The top's power at the workload was 329.07
 mW in the check (411.34 mW analysed) against sign-off's 324.82 mW. The
 top's picture above is run 021's; the partition's is run 020's.
+
+6. Run 022
+==========
+
+``make ir-map`` ran again on top run 022 (record 022) and gave run 021's
+figures: top VDD 12.60 mV and VSS 14.50 mV at 1.25 times the workload
+power, partition VDD 3.07 mV and VSS 3.14 mV, together 15.67 mV (1.306%)
+and 17.64 mV (1.470%). Sign-off's release run of record 022 read 0.753%
+on VSS and 0.658% on VDD at the workload. The pictures above were not
+made again.

@@ -125,3 +125,12 @@ its groups (46, 171, 175 and 183) have a second tie cell,
 ``spare_GROUP_tie_1``, which the last repair stage added so that the
 extraction takes each tie net whole (record 021). The top's picture above
 is run 021's.
+
+6. Run 022
+==========
+
+``make spare-map`` ran again on top run 022, whose last repair stage had
+run again with antenna diodes on six nets (record 022). The top's map is
+unchanged apart from the instance count: 1,556 spares of 26,688
+instances (5.83%), 272 groups, reach 127.6 um. The pictures above were
+not made again.
