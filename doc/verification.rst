@@ -981,3 +981,14 @@ section 6). The check of nets extracted in pieces
 (``flow/common/spef_pieces.py``, run by the top's ``eco_final`` stage)
 fails its bad case ``tests/cases/spef_split_net.spef`` in ``make
 check-spef-pieces-bad``, which CI runs.
+
+5.14 Results on Release 1.1
+---------------------------
+
+The checks of this section ran twice on partition run 018 and top run
+022: once on the cached build and once on a rebuild from an empty build
+folder (record 022, sections 6 and 7). Both printed the same lines.
+Every check passed and every bad case failed as it must, with the
+figures of section 5.13 except clock insertion and skew to every
+flip-flop (4.766 ns and 0.744 ns at the slow corner) and the top's
+instance count (1,556 spares of 26,688 instances, 5.83%).

@@ -165,3 +165,74 @@ passed, with their bad cases failing as they must. Flat timing read setup
 one, as in run 021. Clock insertion and skew to every flip-flop read
 4.766 ns and 0.744 ns at the slow corner (run 021: 4.768 ns and 0.747
 ns). The spare, decap, IR and scan shift figures equal run 021's.
+
+7. Rebuild from an Empty Build Folder
+=====================================
+
+Both levels were built again from a clean clone whose ``build/`` linked
+to an empty folder, at 8 threads, with the steps of ``make signoff`` run
+as follows. The top's build began once the partition's final views
+existed, with the partition's sign-off beside it, and the top's sign-off
+ran beside the own checks. The clone was at commit 0e440b8 (the last of release 1.0)
+until the top's build started, and was brought to commit fc456ff while
+the top's route stage ran, before its ``eco_final`` stage (the change of
+section 2). The partition's route was stopped once ten minutes in, by a mistake in the
+script that ran the steps, and started again; the times below are those
+of the complete stages.
+
+.. code-block:: sh
+
+   make channel-backend
+   signoff run signoff/dxe_channel.toml -j 5 &
+   make top-backend TOP_CHANNEL_VIEWS=build/dxe_channel/final_views
+   signoff run signoff/dxe_top.toml -j 6 &
+   make checks checks-layout check-scan-shift-top CHECK_CHANNEL_ODB=... CHECK_TOP_ODB=... \
+     XPROP_NETLIST=... BIST_TAP_NETLIST=...
+   make check-bist-tap-netlist check-bist-tap-netlist-bad
+   make spare-map ir-map
+   make handoff-views HANDOFF_THREADS=3
+
+.. table:: Stage times from an empty build folder, 8 threads
+
+   ============================== ============================================
+   Level                          Stages
+   ============================== ============================================
+   ``dxe_channel``, 54 minutes    synthesis 31 s, floorplan, scan and grid
+                                  8 s, placement 315 s, tree 72 s, route
+                                  1,120 s, close 1,412 s, finish 69 s, GDS
+                                  138 s, views 97 s
+   ``dxe_top``, 2 hours 15        synthesis 14 s, floorplan, scan and grid
+   minutes                        19 s, placement 223 s, tree 179 s, global
+                                  route 599 s, route 1,949 s, eco 3,165 s,
+                                  ``eco_final`` 1,349 s, finish 86 s, GDS
+                                  about 8 minutes
+   ============================== ============================================
+
+Every result equals that of the cached build. The partition's final
+netlist, abstract and three timing views are the same byte for byte, and
+its GDS differs only in 208 date records. The
+top's route and ``eco_final`` extractions are the same apart from their
+date lines, its final netlist is the same byte for byte, its GDS differs
+only in date records, and its ``eco_final`` summary is the same. The
+hand-off views written from the rebuilt databases are the same as those
+of section 4, GDS dates aside, and so is their read-back report.
+
+The partition's sign-off read ``SIGNOFF PASS`` with 30 checks (25
+minutes) and the top's ``SIGNOFF PASS`` with 31 (38 minutes, DRC 2,279
+s), each with the figures of its release run (top setup +0.135 ns, hold
++0.061 ns, power 324.82 mW). The own checks printed the same lines and
+figures as on the cached build (section 6), every check passing and
+every bad case failing as it must.
+
+8. Not Checked
+==============
+
+- The stricter antenna deck is not one of the project's checks; it was
+  run by hand, with the command line from the sign-off command's notes,
+  and its two remaining marks above 220 inside ``u_log2``'s SRAM were
+  not repaired.
+- The rebuild's steps were run by a script rather than by ``make signoff``
+  itself, so that independent steps could run side by side. The steps and
+  their arguments are those of the ``signoff`` target.
+- The kit's standard-cell Liberty revision 0.1.4 was not timed on run 022
+  (record 021 gives run 021's figures with it).

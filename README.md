@@ -24,7 +24,8 @@ and corner met (top setup +0.135 ns, hold +0.061 ns; partition setup
 passing, and every own check passes. Run 022 repaired two partition
 inputs whose top wires the kit's antenna deck, read strictly, put at
 ratios of 511 and 453 (record 022); release 1.0 (run 021) is otherwise
-unchanged. RTL is frozen at commit efc3289, with one change since, the
+unchanged. Both levels built again from an empty `build/` gave the same
+layouts and verdicts (record 022, section 7). RTL is frozen at commit efc3289, with one change since, the
 TAP bridge's registered line select (record 019_tap_bridge_select).
 
 ## Targets and measured results
@@ -70,23 +71,25 @@ extra rules. The levels check reads the partition's run named by `-D
 channel_signoff=FOLDER` (default `build/signoff/dxe_channel`, where `make
 channel-signoff` and `make signoff` write it).
 
-The sign-off runs of release 1.0 are given in the following table.
+The sign-off runs of release 1.1 are given in the following table.
 
 | Run | Command | Verdict |
 |---|---|---|
-| partition, release | `signoff run signoff/dxe_channel.toml --release -j 6 --out build/signoff_release/dxe_channel` | `SIGNOFF PASS`, 30 checks |
-| top, release | `signoff run signoff/dxe_top.toml --release -j 6 -D channel_signoff=build/signoff_release/dxe_channel --out build/signoff_release/dxe_top` | `SIGNOFF PASS`, 31 checks (DRC 2,067 s) |
-| both, `make signoff` in a clean checkout of 3d7a9c0 | `make signoff` | partition `SIGNOFF PASS`, 30 checks; top `SIGNOFF PASS`, 31 checks; own checks below |
+| partition, release (record 021) | `signoff run signoff/dxe_channel.toml --release -j 6 --out build/signoff_release/dxe_channel` | `SIGNOFF PASS`, 30 checks |
+| top, release (record 022) | `signoff run signoff/dxe_top.toml --release -j 5 -D channel_signoff=build/signoff_release/dxe_channel --out build/signoff_022/dxe_top` | `SIGNOFF PASS`, 31 checks (DRC 2,062 s) |
+| top, record (record 022) | the same with `--record -j 4 --out build/signoff_022_record/dxe_top` | `SIGNOFF PASS`, 30 checks; wrote the top's rows of `runs/signoff.csv` |
+| both, from an empty `build/` (record 022) | the steps of `make signoff` in a clean checkout | partition `SIGNOFF PASS`, 30 checks; top `SIGNOFF PASS`, 31 checks; own checks below |
 
-The clean checkout's `build/` linked to the build folder of run 021, so
-`make signoff` found every stage of both levels up to date by its
-content keys and rebuilt nothing before the sign-off runs and the own
-checks. The last build of both levels from an empty `build/` was run 020
-(partition 53 minutes, top about 2 hours 20 minutes, 8 threads); run 021
-ran the top's last three stages again (`eco_final` 1,210 s, finish 88 s,
-GDS 520 s). The top's figures in `runs/signoff.csv` are run 020's; run
-021's lie within the 2% that the record check allows (sign-off's `record`
-check passed in every run above).
+For release 1.1 both levels were built again from a clean checkout
+whose `build/` linked to an empty folder (record 022, section 7): the
+partition in 54 minutes and the top in 2 hours 15 minutes at 8 threads,
+with the steps of `make signoff` run partly side by side. The rebuilt
+partition's netlist and views and the top's final netlist are the same
+byte for byte as those of the cached build, and its extractions and the
+GDS files of both levels differ only in their dates. Both sign-off runs gave
+the release runs' figures, and every own check passed with the figures
+below. The top's rows of `runs/signoff.csv` are run 022's, written by the
+record run.
 
 The project's own short checks cover what the command does not measure,
 each with a bad case that must fail (doc/verification.rst, section 5):
@@ -97,16 +100,16 @@ utilization, spare cells and decap, and the static IR drop of both levels
 at 1.25 times the workload power. `make channel-check` holds the placed
 partition to its floorplan and scan targets, and `make
 check-spef-pieces-bad` the top's check of nets extracted in pieces. On run
-021's databases, in the clean checkout's `make signoff`:
+022's databases (partition 018), as `make signoff` runs them:
 
 - flat timing across both levels, every mode: setup +0.066 ns at the slow
   corner (func and mbist; scan_shift +0.813 ns), hold +0.176 ns slow and
   +0.030 ns fast; passes (run 020 read -0.223 ns and -0.004 ns with the
   kit's Liberty revision 0.1.4, see Known weaknesses);
-- clock insertion and skew to every flip-flop: 4.768 ns and 0.747 ns at
-  the slow corner, 2.230 ns and 0.359 ns at the fast one; passes;
+- clock insertion and skew to every flip-flop: 4.766 ns and 0.744 ns at
+  the slow corner, 2.229 ns and 0.358 ns at the fast one; passes;
 - physical: partition 2.59% spares, reach 135.9 um, decap 3.31%,
-  utilization 52.2%; top 5.83% spares (1,556 of 26,684), reach 127.6 um,
+  utilization 52.2%; top 5.83% spares (1,556 of 26,688), reach 127.6 um,
   decap 3.06%; passes;
 - static IR at 1.25 times the workload power: VDD 1.306%, VSS 1.470% of
   1.20 V (top and partition added); passes;
@@ -166,10 +169,13 @@ content of its inputs changes.
 | `runs/` | run table, run records and layout pictures |
 | `scripts/`, `tests/` | own checks and their test cases |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 3d7a9c0 with the records that follow it, and
-contains:
+Release 1.1 is commit fc456ff with the records that follow it. It differs
+from release 1.0 (commit 3d7a9c0) in the top's last repair stage, which
+now counts the top's wires into the partition's inputs against a gate
+(record 022), and in the hand-off constraints, written for each mode and
+corner. It contains:
 
 - the RTL of both levels, frozen at efc3289 with the TAP bridge's
   registered line select (record 019_tap_bridge_select);
@@ -181,15 +187,15 @@ contains:
   three corners, SDC of each mode at each corner, read back;
   runs/handoff_readback.rst);
 - the layouts of partition run 018 (rebuilt with equal figures in runs 020
-  and 021) and top run 021, each reading `SIGNOFF PASS` in a release run;
+  to 022) and top run 022, each reading `SIGNOFF PASS` in a release run;
 - the own checks and their bad cases, the spare-cell map
   (runs/spare_map.rst), the IR map (runs/ir_map.rst) and the BIST and TAP
   runs on the final netlists (runs/bist_netlist.rst);
 - the integration notes (doc/integration.rst) and the run records
   (`runs/`).
 
-Verdicts: `dxe_channel` `SIGNOFF PASS` (30 checks, release run);
-`dxe_top` `SIGNOFF PASS` (31 checks, release run).
+Verdicts: `dxe_channel` `SIGNOFF PASS` (30 checks, release run of record
+021); `dxe_top` `SIGNOFF PASS` (31 checks, release run of record 022).
 
 ## Known weaknesses
 
