@@ -75,7 +75,7 @@ blocked.
 
 Every input and output delay is set against the mean clock arrival at the
 registers of its clock, through ``at_mean_arrival`` of the sign-off tool's
-SDC helper. Before the tree this is the ideal clock edge. Every minimum delay
+SDC procedures. Before the tree this is the ideal clock edge. Every minimum delay
 is 0. The maximum delays are given in the following table.
 
 .. table:: Maximum port delays

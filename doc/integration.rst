@@ -370,7 +370,7 @@ pin repeaters of section 5.2 were added for it.
 Every input and output budget of ``dxe_top`` counts from the mean arrival of
 its clock at the block's registers, not from the clock pin. In the SDC each
 delay is set against the register whose clock arrives nearest that mean
-(``at_mean_arrival`` of the sign-off tool's SDC helper), taken over the top's
+(``at_mean_arrival`` of the sign-off tool's SDC procedures), taken over the top's
 own registers (3,017 on ``core_clk``, 445 on ``host_clk`` and 172 on ``tck``
 in run 021). The register is chosen at each corner, and at the three corners
 it is not the same register, so the hand-off gives one SDC file for each mode

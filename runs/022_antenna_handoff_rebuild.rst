@@ -96,7 +96,7 @@ cannot count them, and no repair was tried.
 The hand-off read-back of release 1.0 differed from sign-off in two
 figures (partition fast hold +0.037 ns against +0.024 ns, top typical
 setup +2.046 ns against +2.022 ns). The port budgets count from the
-register nearest the mean clock arrival, which the sign-off's SDC helper
+register nearest the mean clock arrival, which the sign-off command's SDC procedure (``at_mean_arrival``)
 chooses in each session, and sign-off times each corner in a session of
 its own. At the partition's fast corner it chose
 ``u_command_path.u_timing_table.g_type[2].g_bank[4].u_entry.earliest[7]``,

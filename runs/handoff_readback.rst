@@ -108,7 +108,7 @@ edition, on the views of partition run 018):
 -------------------------
 
 The port budgets count from the register clock pin nearest the mean
-clock arrival, which the sign-off's SDC helper chooses in each session.
+clock arrival, which the sign-off command's SDC procedure (``at_mean_arrival``) chooses in each session.
 Sign-off times one corner a session, so it chooses a pin at each corner.
 In the partition's func mode the pin is ``u_command_path.col_wdata[93]``
 at the slow corner, ``u_align.lane_data[230]`` at the typical corner and
