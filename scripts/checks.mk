@@ -109,9 +109,9 @@ CHECK_TOP_SPEF_fast     := $(CHECK_ESTIMATES)/dxe_top.spef
 endif
 
 CHECK_KIT      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-# standard cells from the flow platform, as sign-off and the flow read
-# them (revision 0.1.3; the kit's libs.ref holds 0.1.4), SRAMs from the kit
-CHECK_TYP_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+# standard cells and SRAMs from the kit, as sign-off and the flow read
+# them (standard cells revision 0.1.4)
+CHECK_TYP_LIBS := $(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                   $(CHECK_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
                   $(CHECK_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
 CHECK_OPENROAD := openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit

@@ -18,15 +18,12 @@ set cell_corner(fast) fast_1p32V_m40C
 set sram_corner(slow) slow_1p08V_125C
 set sram_corner(fast) fast_1p32V_m55C
 
-# The Liberty that sign-off and the flow read. Standard cells: the flow
-# platform's copy, revision 0.1.3; the kit's libs.ref holds 0.1.4, whose
-# larger pin capacitances made this session read 0.29 ns less setup
-# slack than sign-off on a path inside a partition (run 020: -0.223 ns
-# against +0.064 ns). SRAMs: the kit's files, the same bytes as the
-# copies that sign-off reads (it mends the platform's 1P max_capacitance
-# of "6.4e-14" to the kit's 0.064).
+# The Liberty that sign-off and the flow read: the kit's files,
+# standard cells at revision 0.1.4. SRAMs: the same bytes as the copies
+# that sign-off reads (it mends the platform's 1P max_capacitance of
+# "6.4e-14" to the kit's 0.064).
 set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set libs     [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_corner($corner).lib]
+set libs     [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib]
 foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
   lappend libs $kit/sg13g2_sram/lib/${sram}_$sram_corner($corner).lib
 }

@@ -14,6 +14,27 @@ ir_drop_pct = 1.0              # top share of 1.6% at workload power, 2% at 1.25
 max_delay_ns = 8.5             # crossings and asynchronous inputs
 
 # ------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------
+
+# Standard cells are timed with the kit's own Liberty, revision 0.1.4,
+# at every corner; the flow platform's copy is revision 0.1.3.
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib  = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib  = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib  = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
+
+# ------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------
 

@@ -4,6 +4,8 @@
 
 set platform_dir $::env(PLATFORM_DIR)
 set sram_views   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+# Standard cells: the kit's Liberty (revision 0.1.4), as sign-off reads it
+set cell_libs    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 set_thread_count $::env(THREADS)
 
 # ------------------------------------------------------------
@@ -22,7 +24,7 @@ proc read_libraries {macros {corners {slow fast}}} {
 
   define_corners {*}$corners
   foreach corner $corners {
-    read_liberty -corner $corner $::platform_dir/lib/$cells($corner).lib
+    read_liberty -corner $corner $::cell_libs/$cells($corner).lib
     foreach macro $macros {
       read_liberty -corner $corner $::sram_views/lib/${macro}_$rams($corner).lib
     }

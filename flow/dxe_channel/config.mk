@@ -30,6 +30,13 @@ export ADDITIONAL_SLOW_LIBS = $(sram_views)/lib/$(sram)_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(sram_views)/lib/$(sram)_fast_1p32V_m55C.lib
 export ADDITIONAL_TYP_LIBS  = $(sram_views)/lib/$(sram)_typ_1p20V_25C.lib
 
+# Standard cells: the kit's Liberty (revision 0.1.4), as sign-off reads
+# it, in place of the platform's copy (revision 0.1.3)
+cell_libs := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+export SLOW_LIB_FILES = $(cell_libs)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(cell_libs)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES  = $(cell_libs)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+
 # ------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------

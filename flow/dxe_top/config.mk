@@ -36,6 +36,13 @@ export ADDITIONAL_TYP_LIBS  = $(TOP_CHANNEL_VIEWS)/dxe_channel_typ.lib \
 export ADDITIONAL_FAST_LIBS = $(TOP_CHANNEL_VIEWS)/dxe_channel_fast.lib \
                               $(SRAM_DIR)/lib/$(SRAM_LOG)_fast_1p32V_m55C.lib
 
+# Standard cells: the kit's Liberty (revision 0.1.4), as sign-off reads
+# it, in place of the platform's copy (revision 0.1.3)
+cell_libs := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+export SLOW_LIB_FILES = $(cell_libs)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(cell_libs)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES  = $(cell_libs)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+
 # map at the slow corner
 export CORNERS   = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)

@@ -5,6 +5,8 @@
 set build    $::env(TOP_BUILD)
 set views    $::env(TOP_CHANNEL_VIEWS)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+# Standard cells: the kit's Liberty (revision 0.1.4), as sign-off reads it
+set cell_libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_log RM_IHPSG13_2P_512x32_c2_bm_bist
 set flow_sdc sdc/dxe_top_func.sdc
@@ -26,8 +28,8 @@ proc read_top_lefs {} {
 # Timing at the top uses the slow corner alone, with the partitions by
 # their slow Liberty view.
 proc read_top_libs {} {
-  global platform sram_dir sram_log views
-  read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  global cell_libs platform sram_dir sram_log views
+  read_liberty $cell_libs/sg13g2_stdcell_slow_1p08V_125C.lib
   read_liberty $sram_dir/lib/${sram_log}_slow_1p08V_125C.lib
   read_liberty $views/dxe_channel_slow.lib
 }
@@ -42,13 +44,13 @@ proc read_stage {name} {
 # From the clock tree on, hold is repaired at the fast corner, so the
 # slow and fast views are read into one session.
 proc read_top_corners {} {
-  global platform sram_dir sram_log views
+  global cell_libs platform sram_dir sram_log views
   define_corners slow fast
   foreach {corner cells rams} {
     slow sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C
     fast sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C
   } {
-    read_liberty -corner $corner $platform/lib/$cells.lib
+    read_liberty -corner $corner $cell_libs/$cells.lib
     read_liberty -corner $corner $sram_dir/lib/${sram_log}_$rams.lib
     read_liberty -corner $corner $views/dxe_channel_$corner.lib
   }

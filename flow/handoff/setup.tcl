@@ -5,6 +5,8 @@
 set level     $::env(LEVEL)
 set out       $::env(OUT)
 set platform  $::env(FLOW_HOME)/platforms/ihp-sg13g2
+# Standard cells: the kit's Liberty (revision 0.1.4), as sign-off reads it
+set cell_libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 set sram_dir  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set_thread_count $::env(THREADS)
@@ -55,8 +57,8 @@ array set cap_scale {
 }
 
 proc level_libraries {corner} {
-  global platform sram_dir sram level cell_lib sram_lib
-  set libs [list $platform/lib/$cell_lib($corner).lib $sram_dir/lib/${sram}_$sram_lib($corner).lib]
+  global cell_libs sram_dir sram level cell_lib sram_lib
+  set libs [list $cell_libs/$cell_lib($corner).lib $sram_dir/lib/${sram}_$sram_lib($corner).lib]
   if {$level eq "dxe_top"} {
     lappend libs $::env(PARTITION_VIEWS)/dxe_channel_$corner.lib
   }
