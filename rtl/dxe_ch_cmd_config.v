@@ -9,6 +9,9 @@ module dxe_ch_cmd_config #(
   input  wire        clk,
   input  wire        rst_n,
 
+  // memory BIST hold, registered at the partition's input
+  input  wire        hold,
+
   // register write bus
   input  wire        cfg_we,
   input  wire [4:0]  cfg_addr,
@@ -109,11 +112,14 @@ module dxe_ch_cmd_config #(
   wire        span_bad    = (span_value < SPAN_MIN) | (span_value > SPAN_MAX);
   wire        refuse      = write_valid & (write_rl | write_dqsck) & span_bad;
 
+  // A refused write gives its record unless it was sampled while BIST
+  // holds the channel; the record stage does not gate it again.
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       refused_valid <= 1'b0;
     end else begin
-      refused_valid <= refuse;
+      refused_valid <= refuse & !hold;
     end
   end
 

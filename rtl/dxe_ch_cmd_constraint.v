@@ -73,6 +73,7 @@ module dxe_ch_cmd_constraint (
 
   // A column command adds its own burst time, 8 or 16 clocks.
   wire       column        = read | write;
+  wire       activation    = activate | refresh_bank;
   wire       any_precharge = precharge | precharge_all;
   wire [4:0] offset        = {column & burst32, column & ~burst32, stamp};
   wire [9:0] t_precharge   = precharge_all ? t_rpab : t_rp;
@@ -81,8 +82,9 @@ module dxe_ch_cmd_constraint (
   // Four-activate window
   // ------------------------------------------------------------
 
-  // Expiries of the last three ACTs. The oldest bounds the ACT
-  // after the current one, so it is written into the ACT entries.
+  // Expiries of the last three activations, ACT or REFPB. The oldest
+  // bounds the activation after the current one, so it is written into
+  // the ACT and REFPB entries.
   reg  [9:0]  window_newest;
   reg  [9:0]  window_middle;
   reg  [9:0]  window_oldest;
@@ -122,7 +124,7 @@ module dxe_ch_cmd_constraint (
       window_newest <= 10'd0;
       window_middle <= 10'd0;
       window_oldest <= 10'd0;
-    end else if (valid && activate) begin
+    end else if (valid && activation) begin
       window_newest <= newest_next;
       window_middle <= newest_aged;
       window_oldest <= middle_aged;
@@ -145,14 +147,19 @@ module dxe_ch_cmd_constraint (
                                                RULE_RFCAB;
   wire [10:0] act_sum        = {6'd0, offset} + {1'b0, act_param};
 
-  wire [10:0] act_own        = activate ? window_limit : act_sum;
-  wire [3:0]  act_own_rule   = activate ? RULE_FAW     : act_rule;
-  wire [10:0] act_other      = !activate ? act_sum      :
-                               faw_binds ? window_limit :
-                                           rrd_limit;
-  wire [3:0]  act_other_rule = !activate ? act_rule     :
-                               faw_binds ? RULE_FAW     :
-                                           RULE_RRD;
+  // An activation, ACT or REFPB, holds the next activation of another
+  // bank by t_rrd or by the four-activate window, whichever ends later
+  // (rule 7 on a tie).
+  wire [10:0] activation_other      = faw_binds ? window_limit : rrd_limit;
+  wire [3:0]  activation_other_rule = faw_binds ? RULE_FAW     : RULE_RRD;
+
+  // After a REFPB, an ACT to its own bank waits for t_rfcpb and for the
+  // four-activate window (rule 8 on a tie).
+  wire        act_own_faw    = activate | (refresh_bank & (window_limit >= act_sum));
+  wire [10:0] act_own        = act_own_faw ? window_limit : act_sum;
+  wire [3:0]  act_own_rule   = act_own_faw ? RULE_FAW     : act_rule;
+  wire [10:0] act_other      = activation ? activation_other      : act_sum;
+  wire [3:0]  act_other_rule = activation ? activation_other_rule : act_rule;
 
   // ------------------------------------------------------------
   // RD and WR entries
@@ -214,13 +221,27 @@ module dxe_ch_cmd_constraint (
                                                   RULE_RFCPB;
   wire [10:0] refpb_sum         = {6'd0, offset} + {1'b0, refpb_param};
 
-  wire [9:0]  refpb_other_param = precharge_all ? t_rpab       :
-                                  refresh_bank  ? t_pbr2pbr    :
-                                                  t_rfcab;
-  wire [3:0]  refpb_other_rule  = precharge_all ? RULE_RP      :
-                                  refresh_bank  ? RULE_PBR2PBR :
-                                                  RULE_RFCAB;
-  wire [10:0] refpb_other_sum   = {6'd0, offset} + {1'b0, refpb_other_param};
+  wire [9:0]  refpb_other_param    = precharge_all ? t_rpab       :
+                                     refresh_bank  ? t_pbr2pbr    :
+                                                     t_rfcab;
+  wire [3:0]  refpb_other_sum_rule = precharge_all ? RULE_RP      :
+                                     refresh_bank  ? RULE_PBR2PBR :
+                                                     RULE_RFCAB;
+  wire [10:0] refpb_other_sum      = {6'd0, offset} + {1'b0, refpb_other_param};
+
+  // A REFPB is an activation: an ACT holds the REFPB of another bank by
+  // t_rrd and the window, and of its own bank by the window; a REFPB
+  // holds every REFPB by the window as well (rule 8 on a tie).
+  wire        refpb_own_faw     = activate | (refresh_bank & (window_limit >= refpb_sum));
+  wire [10:0] refpb_own         = refpb_own_faw ? window_limit : refpb_sum;
+  wire [3:0]  refpb_own_rule    = refpb_own_faw ? RULE_FAW     : refpb_rule;
+  wire        refpb_other_faw   = refresh_bank & (window_limit >= refpb_other_sum);
+  wire [10:0] refpb_other       = activate        ? activation_other      :
+                                  refpb_other_faw ? window_limit          :
+                                                    refpb_other_sum;
+  wire [3:0]  refpb_other_rule  = activate        ? activation_other_rule :
+                                  refpb_other_faw ? RULE_FAW              :
+                                                    refpb_other_sum_rule;
 
   // ------------------------------------------------------------
   // Constraint register
@@ -238,12 +259,12 @@ module dxe_ch_cmd_constraint (
       own_en[1]   <= valid & (activate | column | refresh_bank | refresh_all);
       own_en[2]   <= valid & (activate | column | refresh_bank | refresh_all);
       own_en[3]   <= valid & (activate | column | refresh_bank | refresh_all);
-      own_en[4]   <= valid & (any_precharge | refresh_bank | refresh_all);
-      other_en[0] <= valid & (activate | precharge_all | refresh_all);
+      own_en[4]   <= valid & (activate | any_precharge | refresh_bank | refresh_all);
+      other_en[0] <= valid & (activate | precharge_all | refresh_bank | refresh_all);
       other_en[1] <= valid & (column | refresh_all);
       other_en[2] <= valid & (column | refresh_all);
       other_en[3] <= valid & refresh_all;
-      other_en[4] <= valid & (precharge_all | refresh_bank | refresh_all);
+      other_en[4] <= valid & (activate | precharge_all | refresh_bank | refresh_all);
       all_bank_en <= valid & (any_precharge | refresh_bank | refresh_all);
     end
   end
@@ -251,10 +272,10 @@ module dxe_ch_cmd_constraint (
   // RD, WR and PRE entries take one value for every bank, only
   // their enables differ.
   always @(posedge clk) begin
-    own_limit      <= {refpb_sum, pre_sum, write_sum, read_sum, act_own};
-    other_limit    <= {refpb_other_sum, pre_sum, write_sum, read_sum, act_other};
-    own_rule       <= {refpb_rule, pre_rule, write_rule, read_rule, act_own_rule};
-    other_rule     <= {refpb_other_rule, pre_rule, write_rule, read_rule, act_other_rule};
+    own_limit      <= {refpb_own, pre_sum, write_sum, read_sum, act_own};
+    other_limit    <= {refpb_other, pre_sum, write_sum, read_sum, act_other};
+    own_rule       <= {refpb_own_rule, pre_rule, write_rule, read_rule, act_own_rule};
+    other_rule     <= {refpb_other_rule , pre_rule, write_rule, read_rule, act_other_rule};
     // the REFAB entry takes the ACT value of every other command
     all_bank_limit <= act_sum;
     all_bank_rule  <= act_rule;

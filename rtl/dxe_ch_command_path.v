@@ -114,6 +114,7 @@ module dxe_ch_command_path #(
   ) u_config (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
+    .hold          (mbist_hold),
     .cfg_we        (cfg_we),
     .cfg_addr      (cfg_addr),
     .cfg_data      (cfg_data),

@@ -48,11 +48,17 @@ module dxe_ch_data_fail_record (
   // Events of the cycle
   // ------------------------------------------------------------
 
-  wire ev_miscompare = miscompare & !hold;
-  wire ev_illegal    = ill_valid & !hold;
+  // Each event is decided once, where it is taken: a command and an
+  // overdue report at the command path's accept, a refused write at the
+  // register bus, a compare at the arrival queue's take, all with the
+  // hold of that cycle. An event taken before the hold rose gives its
+  // record here whatever the hold is now. An overflow is decided in
+  // this cycle.
+  wire ev_miscompare = miscompare;
+  wire ev_illegal    = ill_valid;
   wire ev_overflow   = overflow & !hold;
-  wire ev_refused    = refused_valid & !hold;
-  wire ev_overdue    = overdue_valid & !hold;
+  wire ev_refused    = refused_valid;
+  wire ev_overdue    = overdue_valid;
   wire ev_any        = ev_miscompare | ev_illegal | ev_overflow | ev_refused | ev_overdue;
 
   // the bank field serves an overdue refresh when no command is flagged
@@ -94,7 +100,7 @@ module dxe_ch_data_fail_record (
       fail_valid    <= ev_any;
       fail_record   <= record;
       fail_dq       <= {16{ev_miscompare}} & mc_dq;
-      fail_compared <= compared & !hold;
+      fail_compared <= compared;
       sof_fail      <= ev_any & stop_en;
     end
   end

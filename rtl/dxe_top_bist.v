@@ -196,14 +196,17 @@ module dxe_top_bist (
             state      <= STATE_RELEASE;
             wait_count <= 5'd7;
             log_clear  <= 1'b1;
-            hold_level <= 1'b0;
           end
         end
 
-        // A drain side still in reset takes the release when it comes out.
+        // The channels are released in the cycle that lets the write side
+        // take records again, so that the reports that waited through BIST
+        // are logged. A drain side still in reset takes the release when
+        // it comes out.
         STATE_RELEASE: begin
           if (waited) begin
             state      <= STATE_IDLE;
+            hold_level <= 1'b0;
             drain_stop <= 1'b0;
             done       <= 1'b1;
           end
