@@ -211,7 +211,12 @@ proc repair_round {round} {
     }
   }
   puts "round $round: nets routed again after repair: [dict size $touched]"
-  global_route -end_incremental
+  # The routed wires already fill some tiles past the global router's
+  # capacity, so the second round's incremental route can end with a few
+  # tiles over (GRT-0116, run 023). The detailed router settles them, and
+  # its markers are counted below.
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $reports/5_close_congestion_round$round.rpt
   global_connect
 
   detailed_route -output_drc $drt_report -drc_report_iter_step 5 -verbose 1
