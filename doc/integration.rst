@@ -496,7 +496,9 @@ The power-up sequence is given in the following table.
      - Send the first command or CFG packet at edge R+4 or later. Earlier
        inputs are ignored.
    * - 5
-     - Release ``trst_n`` at any time. Five TCK cycles with ``tms`` high also
+     - Release ``trst_n`` at any time. After ``trst_n`` rises, the TAP stays
+       in Test-Logic-Reset for the first two rising ``tck`` edges, so ``tms``
+       must be held high for them. Five TCK cycles with ``tms`` high also
        reset the TAP.
 
 After reset every bank is closed in the model and no timing constraint is
@@ -641,10 +643,11 @@ on channel 0, in the following sequence.
        writes usually needed are the DQS delay ``t_dqsck`` measured for each
        device and the DQ mask.
    * - 2
-     - Write ``t_rl`` and ``t_dqsck`` in an order that keeps every
-       intermediate pair inside the covered range. A write outside it is
-       refused, leaves the register as it was and gives a record with
-       ``ev_cfg_refused`` (Interface Description, section 8.3).
+     - Write ``t_rl`` and ``t_dqsck`` so that every intermediate pair stays
+       inside the covered range, with a third write to an intermediate value
+       where neither order does. A write outside it is refused, leaves the
+       register as it was and gives a record with ``ev_cfg_refused``
+       (Interface Description, section 8.3).
    * - 3
      - Start the traffic of each channel at edge P+4 or later, where P is the
        edge of the last packet. Commands sampled before P+4 are checked with
@@ -770,14 +773,26 @@ run with the steps in the following table.
    * - 5
      - Read ``pass`` and the fail bit of each SRAM (section 9.3).
    * - 6
-     - Precharge every bank before the next read. The log is empty and every
-       shadow valid bit is clear, so no burst is compared until it is
+     - Precharge every bank before the next read. BIST releases the channels
+       and the drain together when it sets ``done``, eight cycles after it
+       issues the clear of the log write pointer. The log is then empty and
+       every shadow valid bit is clear, so no burst is compared until it is
        written again.
 
 The sequence is the one that the own check ``check-bist-tap`` drives on the
 final netlists. It passed on the netlists of top run 021 and partition run
 018 (rebuilt in run 020), and its bad case, a stuck bit in shadow SRAM 2 of
 channel 1, failed on exactly that SRAM.
+
+Banks that fell overdue during BIST are reported after it and logged like any
+other record. BIST is longer than the reset ``ref_limit`` of 4,100 cycles, so
+at power-up, with no refresh sent, the four channels report all 32 banks
+together right after BIST, one bank per channel and cycle. These reports meet
+one log write per cycle and a buffer of two records per channel, so about
+half of them are dropped and counted (17 of 32 in the own check
+``check-bist-tap``, drop counters 4, 4, 4 and 5). A CFG packet that raises
+``ref_limit`` above the length of BIST before BIST_RUN keeps the banks from
+falling overdue during it.
 
 10. Spare Cells and Metal-Only ECO
 ==================================

@@ -136,7 +136,15 @@ names unchanged.
 A ``cfg_`` write sampled at partition edge E applies to every command sampled
 at ``pat_`` from edge E+1. ``fail_valid``, ``fail_record``, ``fail_dq``,
 ``fail_compared`` and ``sof_fail`` change together, one register stage after
-the compare (section 6.6).
+the compare (section 6.6). ``fail_record`` and ``fail_dq`` are zero while
+``fail_valid`` is low.
+
+A command or frame sampled at an edge at which ``mbist_hold`` is high is
+ignored, and every command sampled earlier takes full effect and gives its
+record. A burst whose last frame was sampled earlier is compared as usual,
+with its record and ``fail_compared``. A ``cfg_`` write applies or is refused
+whatever ``mbist_hold`` is, but a refused write sampled at an edge at which
+``mbist_hold`` is high gives no record.
 
 5. Command Stream
 =================
@@ -211,8 +219,9 @@ registers of table 8, in device clocks.
    ==== =============== ============== =========== =====================
    Code From            To             Scope       Minimum distance
    ==== =============== ============== =========== =====================
-   7    ACT             ACT            other bank  t_rrd
-   8    ACT             ACT            5th in row  t_faw from the 1st
+   7    ACT             ACT, REFPB     other bank  t_rrd
+   7    REFPB           ACT            other bank  t_rrd
+   8    ACT, REFPB      ACT, REFPB     5th in row  t_faw from the 1st
    9    PRE, PREA       ACT            same bank   t_rp (PREA: t_rpab)
    10   ACT             RD, WR, MWR    same bank   t_rcd
    11   ACT             PRE, PREA      same bank   t_ras
@@ -228,14 +237,16 @@ registers of table 8, in device clocks.
    9    PRE, PREA       REFPB, REFAB   same bank   t_rp (PREA: t_rpab)
    ==== =============== ============== =========== =====================
 
-BT is the burst time of the earlier command. Rule 8 counts every ACT, legal
-or not, and is kept in the ACT entries: each ACT raises the ACT entry of every
-bank to the time of the third ACT before it plus the ``t_faw`` in force
-when that ACT was sampled. At the reset
-values ``4*t_rrd`` exceeds ``t_faw``, so rule 8 is reported only after a
-flagged ACT or with ``t_rrd`` set lower. The bank state rules are given
-in the following table. They are checked before the timing rules, and the
-lowest code is reported.
+BT is the burst time of the earlier command. ACT and REFPB are both
+activations. Rule 8 counts every activation, legal or not, and is kept in the
+ACT and REFPB entries: each activation raises the ACT and REFPB entries of
+every bank to the time of the third activation before it plus the ``t_faw``
+in force when that earlier activation was sampled. At the reset values no
+two legal activations are closer than ``t_rrd``, and ``4*t_rrd`` exceeds
+``t_faw``, so rule 8 is reported only after a flagged activation or with the
+timing registers changed. The bank state rules are given in the following
+table. They are checked before the timing rules, and the lowest code is
+reported.
 
 .. table:: State rules
 
@@ -254,28 +265,35 @@ PRE to a closed bank is legal and has no effect on the bank state or the
 timing model. PREA acts only on the banks that it closes, for its checks and
 for the constraints it writes, so a PREA with every bank closed has no effect.
 When a PREA is early for several banks, the rule of the lowest-numbered early
-bank is reported, and ``il_bank`` is the PREA's own bank field. REFAB is
-checked against one channel-wide entry, which equals the latest entry of all
-banks. Every command, legal or not, updates the bank state: ACT opens the bank
-at ``pat_row``, PRE closes it and PREA closes every bank. After reset every
-bank is closed and no constraint is pending.
+bank is reported, and ``il_bank`` is the PREA's own bank field. Every
+command, legal or not, updates the bank state: ACT opens the bank at
+``pat_row``, PRE closes it and PREA closes every bank. After reset every bank
+is closed and no constraint is pending.
 
 When two rules set an entry to the same time in one command, the lower code
-is kept (``t_rrd`` against ``t_faw`` gives 7, ``t_rfcpb`` against
-``t_pbr2pbr`` on the same bank gives 17). Between commands, an entry takes
-the rule of a new constraint only when that constraint ends strictly later.
-Entries count up to 1023 device clocks from the start of the current core
-cycle, so a constraint that ends more than 1,031 device clocks after its
-command's cycle start is shortened to that bound. A change of ``t_faw``
-applies to ACT commands sampled after it.
+is kept (``t_rrd`` against ``t_faw`` gives 7, ``t_faw`` against ``t_rfcpb``
+or ``t_pbr2pbr`` after a REFPB gives 8, ``t_rfcpb`` against ``t_pbr2pbr`` on
+the same bank gives 17). Between commands, an entry takes the rule of a new
+constraint only when that constraint ends strictly later. Entries count up to
+1023 device clocks from the start of the current core cycle, so a constraint
+that ends more than 1,031 device clocks after its command's cycle start is
+shortened to that bound. A change of ``t_faw`` applies to the windows that
+start at activations sampled after it.
 
 A refresh is overdue when a bank has had no REFPB to it and no REFAB for
 ``ref_limit`` core cycles. Every REFPB and REFAB counts, legal or not, and the
-count runs from reset, also while BIST holds the channel. A write of
-``ref_limit`` applies at once. Overdue banks are reported one per cycle,
-lowest first, each once until its next refresh. A report waits while BIST
-holds the channel and in a cycle whose record carries an illegal command,
-since both use the ``il_bank`` field.
+count runs from reset, also while BIST holds the channel. The report of a bank
+is due in the record after edge S + ``ref_limit`` + 3, where S is the edge at
+which its last REFPB or REFAB was sampled, or R+2 after reset (section 13). A
+``ref_limit`` of 0 acts as 1. A write of ``ref_limit`` counts for the records
+from four edges after the edge E at which the partition samples it. Overdue
+banks are reported one per cycle, lowest first, each once until its next
+refresh. A bank refreshed while its report waits is still reported.
+
+A report waits in a cycle whose record carries an illegal command, since both
+use the ``il_bank`` field. It also waits while BIST holds the channel: a
+report that would be in the record after edge T waits when ``mbist_hold`` is
+sampled high at edge T-2.
 
 5.4 Same-Address and Same-Resource Cases
 -----------------------------------------
@@ -346,9 +364,9 @@ before the compare, and the DBI bit itself must equal 1 exactly when the
 expected byte has more than four bits set. The DBI bit of a byte is not
 checked when all eight of its lines are masked. Every beat that lies in a
 frame with ``frm_valid`` low fails on every unmasked line, its DBI bits are
-not checked, and the record sets ``mc_nodata``. A wrong DBI bit fails its beat
-in ``mc_beats`` and sets its byte in ``mc_dbi``, but is not a DQ line fail by
-itself.
+not checked, and the record sets ``mc_nodata``. With every DQ line masked,
+such a beat does not fail. A wrong DBI bit fails its beat in ``mc_beats`` and
+sets its byte in ``mc_dbi``, but is not a DQ line fail by itself.
 
 A burst fails when any beat fails. Its record gives the failing beats
 (``mc_beats``), the failing DQ lines (``mc_dq``, also on ``fail_dq``), and the
@@ -361,6 +379,8 @@ One record is formed in each cycle that has at least one event: a miscompare,
 an illegal command, a queue overflow, a refused configuration write or an
 overdue refresh. Events of the same cycle share one record, each with its own
 flag and fields. ``sof_fail`` is high with the record when ``stop_en`` is set.
+A record uses the ``stop_en`` in force in the cycle before it, so a write of
+``control`` sampled at partition edge E governs the records from edge E+2.
 
 6.6 Stop-on-Fail Latency
 ------------------------
@@ -444,8 +464,8 @@ ignored on write. A write to an address not in the table is ignored.
    0x01 t_rp       10    17      PRE to ACT or refresh, same bank
    0x02 t_rpab     10    20      PREA to ACT or refresh
    0x03 t_ras      10    40      ACT to PRE, same bank
-   0x04 t_rrd      10    10      ACT to ACT, other bank
-   0x05 t_faw      10    38      four-activate window
+   0x04 t_rrd      10    10      ACT to ACT or REFPB, either order, other bank
+   0x05 t_faw      10    38      four-activate window, ACT and REFPB
    0x06 t_ccd      10    0       column to column, beyond the burst time
    0x07 t_rtw      10    18      RD to WR, beyond the burst time
    0x08 t_wtr      10    21      WR to RD, beyond the burst time
@@ -538,9 +558,10 @@ own.
 
 The test access port follows the IEEE 1149.1 state machine with a 4-bit
 instruction register, which captures 0101. ``trst_n`` and five TCK cycles with
-``tms`` high both reset it, selecting IDCODE. There is no boundary-scan
-register. The instructions are given in the following table; unlisted codes
-select BYPASS.
+``tms`` high both reset it, selecting IDCODE. After ``trst_n`` rises, the TAP
+stays in Test-Logic-Reset for the first two rising ``tck`` edges, so ``tms``
+must be held high for them. There is no boundary-scan register. The
+instructions are given in the following table; unlisted codes select BYPASS.
 
 .. table:: TAP instructions
 
@@ -563,9 +584,10 @@ select BYPASS.
    ==== ============ ====== ===== =============================================
 
 BIST_RUN and CLEAR capture 0, FMAP_SEL captures the selected line, and
-``tdo`` is 0 outside the Shift states. BIST_STATUS bit 19+J is the log SRAM
-that holds bits [32J+31:32J] of the log word. The STATUS occupancy is the
-write side's count of the log.
+``tdo`` is 0 outside the Shift states. BIST_STATUS reads 0 from a core reset
+until BIST starts. BIST_STATUS bit 19+J is the log SRAM that holds bits
+[32J+31:32J] of the log word. The STATUS occupancy is the write side's count
+of the log.
 
 Read registers are copied from the core domain after each Update-IR and each
 Update-DR. A read register captured before its copy is ready reads 0. The host must keep at least six TCK cycles in Run-Test/Idle
@@ -586,13 +608,19 @@ counters wrap.
 ===============
 
 BIST_RUN starts a March C- test of all 20 SRAMs: ⇑(w0); ⇑(r0,w1); ⇑(r1,w0);
-⇓(r0,w1); ⇓(r1,w0); ⇑(r0), with all-zero and all-one backgrounds. While BIST
-runs, the channels ignore commands and frames, give no records, and the drain
-offers no word. Each macro is idle for one cycle before and after its BIST
-enable changes. When BIST ends, the log is empty and every shadow valid bit
-is clear; the timing model and bank state are kept, and the pattern must
-precharge all banks before further reads. BIST_STATUS gives done, pass and a
-fail bit for each SRAM. BIST takes less than 6,000 core cycles.
+⇓(r0,w1); ⇓(r1,w0); ⇑(r0), with all-zero and all-one backgrounds. A BIST_RUN
+write while BIST runs is ignored. While BIST runs, the channels ignore
+commands and frames (section 4), overdue reports wait (section 5.3), and the
+drain offers no word. A word offered when BIST starts is withdrawn:
+``drain_valid`` falls without a transfer. Each macro is idle for one cycle
+before and after its BIST enable changes.
+
+When BIST ends, the log is empty and every shadow valid bit is clear. The
+timing model and bank state are kept, and the pattern must precharge all
+banks before further reads. The channels are released only when the log
+takes records again, so the reports of banks that fell overdue during BIST
+are given after it and logged like any other record. BIST_STATUS gives done,
+pass and a fail bit for each SRAM. BIST takes less than 6,000 core cycles.
 
 13. Resets
 ==========

@@ -43,7 +43,7 @@ device clocks.
    t_rp           17           2                2
    t_rpab         20           3                3
    t_ras          40           3                3
-   t_rrd          10           1                3
+   t_rrd          10           2                3
    t_faw          38           7                8
    t_ccd          0            0                0
    t_rtw          18           1                1
@@ -57,11 +57,12 @@ device clocks.
    Clocks/cycle   8            1                2
    ============== ============ ================ ==============
 
-With one command per clock, t_faw must exceed four ACTs plus the command
-that meets the window, so it is 7 in the first model. In the second, 8 is
-the least t_faw that a fifth ACT one cycle after the fourth can break, t_rrd
-of 3 is broken across a cycle boundary from either stamp, and t_wtr of 0
-lets a read follow a write in the next cycle.
+With one command per clock, 2 is the least t_rrd that the next command can
+break, and t_faw must exceed four activations plus the command that meets
+the window, so it is 7 in the first model. In the second, 8 is the least
+t_faw that a fifth activation one cycle after the fourth can break, t_rrd
+of 3 is broken across a cycle boundary from either stamp and ties t_rfcpb,
+and t_wtr of 0 lets a read follow a write in the next cycle.
 
 2. Command Protocol Model
 =========================
@@ -77,15 +78,17 @@ command, forms its verdict and rule, and passes both on to the device.
 
 The checker holds the engine's state: for each bank an entry for ACT, RD,
 WR, PRE and REFPB, one REFAB entry for the channel, each with the device
-clocks remaining and the rule that set it, the last three ACT times of the
-four-activate window, and the bank states. Entries count down every device
-clock and stop at zero, where their rule is dropped.
+clocks remaining and the rule that set it, the expiries of the last three
+activations (ACT or REFPB) for the four-activate window, and the bank
+states. Entries count down every device clock and stop at zero, where their
+rule is dropped.
 
 The device holds the rules in another form. It keeps, for each class of
 earlier command, the clocks since the latest one (ACT, closing PRE, closing
 PREA, RD and WR by burst length, REFPB by bank, REFAB, and the last four
-ACTs), and judges a command against every rule of the timing rules table
-(section 5.3) over that whole history, legal commands and illegal ones.
+activations), and judges a command against every rule of the timing rules
+table (section 5.3) over that whole history, legal commands and illegal
+ones.
 
 2.2 Checks
 ----------
@@ -172,13 +175,12 @@ The following table gives the last runs of ``make model`` (Rumur
    ================= ========= ========== ============ ========= ========
    Model             State     States     Rules fired  Run time  Result
    ================= ========= ========== ============ ========= ========
-   command_protocol  224 bits  3,531,612  5,003,115    111 s     pass
-   table_pipeline    360 bits  210,979    8,650,139    133 s     pass
+   command_protocol  224 bits  3,833,074  5,432,815    82 s      pass
+   table_pipeline    360 bits  425,692    17,453,372   165 s     pass
    ================= ========= ========== ============ ========= ========
 
-Over the last three runs on the build machine the run times were 111 to
-114 s and 114 to 133 s, and ``make model`` took 4.5 minutes with
-translation and compilation.
+Over the last four runs the run times were 79 to 82 s and 159 to 165 s, and
+``make model`` took 4.3 minutes with translation and compilation.
 
 The liveness check takes about half of the first model's run. The second
 model has no liveness property, because Rumur's liveness pass on an earlier
@@ -194,11 +196,18 @@ checks catch the kind of error they are meant for. The copies are not kept.
    ================= ============================================= =================================================
    Model             Fault                                         Error reported
    ================= ============================================= =================================================
-   command_protocol  WR to RD distance from the later burst time   checker accepted a command that a rule forbids
-   command_protocol  entry overwritten instead of keep-the-later   checker reported a timing rule that does not bind
+   command_protocol  WR to RD distance from the later burst time   checker reported a timing rule that does not bind
+   command_protocol  entry overwritten instead of keep-the-later   checker accepted a command that a rule forbids
+   command_protocol  REFPB not an activation                       checker accepted a command that a rule forbids
+   command_protocol  REFPB outside the four-activate window        checker reported a timing rule that does not bind
    table_pipeline    raise without the stamp                       verdict differs from the reference
    table_pipeline    four-activate fold from the second slot       reported rule differs from the reference
    table_pipeline    reads one stage ahead of writes               read sees another valid bit than the reference
+   table_pipeline    REFPB not an activation                       verdict differs from the reference
+   table_pipeline    ACT does not hold REFPB of another bank       verdict differs from the reference
+   table_pipeline    t_rrd also between two REFPBs                 verdict differs from the reference
+   table_pipeline    window not raised into the REFPB entries      verdict differs from the reference
+   table_pipeline    window raised after t_rfcpb by a REFPB        reported rule differs from the reference
    ================= ============================================= =================================================
 
 5. Findings
@@ -228,9 +237,9 @@ second way, the checker flagged legal commands.
 
 The window was first checked on its own, after the ACT entry.
 
-- After ACT B1 at 0, ACT B0 at 1, ACT B1 at 2 (rule 2), ACT B0 at 3 (rule
-  2) and PRE B1 at 4 (rule 11), ACT B1 at 5 was reported with rule 9, which
-  ends at 6, while rule 8 ends at 7.
+- After ACT B1 at 0, ACT B0 at 1 (rule 7), ACT B1 at 2 (rule 2), ACT B0 at
+  3 (rule 2) and PRE B1 at 4 (rule 11), ACT B1 at 5 was reported with rule
+  9, which ends at 6, while rule 8 ends at 7.
 
 5.3 Banks of PREA and REFAB
 ---------------------------
@@ -268,9 +277,16 @@ models were written. Both models hold them.
 - A PRE to a closed bank is no operation. It is not checked and changes no
   entry. PREA acts only on the open banks, and with every bank closed it is
   no operation.
-- Every ACT, legal or not, counts in the four-activate window. Rule 8 is
-  kept in the ACT entries. Each ACT raises the ACT entry of every bank to
-  the time of the ACT three before it plus t_faw.
+- ACT and REFPB are both bank activations. An activation holds an ACT to
+  another bank by t_rrd (rule 7), and an ACT holds a REFPB to another bank
+  by t_rrd as well. A REFPB after a REFPB is held by t_pbr2pbr (rule 19)
+  and not by t_rrd, and an ACT after a REFPB to its own bank by t_rfcpb
+  (rule 17) and not by t_rrd.
+- Every activation, legal or not, counts in the four-activate window, and
+  rule 8 is kept in the ACT and REFPB entries. Each activation raises the
+  ACT and REFPB entries of every bank to the time of the third activation
+  before it plus t_faw, so a fifth activation inside t_faw of the first of
+  four is flagged with rule 8 unless a later rule binds.
 - PREA is checked against the PRE entries of the banks that it closes. The
   lowest-numbered bank whose entry is early gives the rule, which keeps the
   verdict a priority pick rather than a compare of eight entries. The models
@@ -293,9 +309,13 @@ models were written. Both models hold them.
 - In a cycle where a second half and an ACT of the same bank meet, the
   second half goes first. A read's second half sees the valid bits before
   the clear, and the ACT leaves a write's second half unknown.
-- An entry must hold stamp plus the longest distance less one cycle. In
-  the engine that is 7 + 16 + 1023 - 8 = 1038 clocks (BL32 with t_wr, t_rtw
-  or t_wtr at 1023), so an entry needs 11 bits. The window needs 1022.
+- An entry holds at most 1023 clocks from the next cycle start, in 10 bits.
+  A constraint can end 7 + 16 + 1023 = 1046 clocks after its command's
+  cycle start (BL32 with t_wr, t_rtw or t_wtr at 1023). One that ends more
+  than 1,031 clocks after it is shortened to that bound, as the Vizela-DXE
+  Interface Description states in section 5.3, so at such settings a
+  command up to 15 clocks early is accepted. The window needs at most 1022
+  and is never shortened.
 
 7. What the Models Leave Out
 ============================
@@ -310,6 +330,8 @@ bits and order. They leave out the following:
 - reset, memory BIST and the clearing of the valid bits when BIST ends
 - more than two banks and more than one parameter set, which the directed
   cases of section 8 partly make up for
+- the shortening of a constraint to the entry's range, because the models'
+  entries hold every distance. The entry width case of section 8 covers it.
 - in the pipeline model, rules 1 and 6, which the decoder settles before
   the loop, and BL32 masked writes, which were cut to keep the run under
   five minutes. A BL32 masked write differs from a BL32 write only in
@@ -327,9 +349,9 @@ half first. The cases are listed in the following table.
 
 .. table:: Directed cases
 
-   ==================================== ========= ========================================
+   ==================================== ========= ============================================
    File                                 Finding   Expected outcome
-   ==================================== ========= ========================================
+   ==================================== ========= ============================================
    precharge_closed_then_act.txt        5.1       ACT after PRE to a closed bank is legal
    precharge_closed_in_refresh.txt      5.1       PRE to a refreshing closed bank is legal
    precharge_all_closed_then_act.txt    5.1       ACT after PREA with all banks closed
@@ -337,14 +359,21 @@ half first. The cases are listed in the following table.
    precharge_all_other_bank.txt         5.3       PREA flagged by another bank, rule 11
    precharge_all_binding_rule.txt       5.3       PREA reports the lowest early bank, 11
    refresh_all_after_refpb.txt          5.3       REFAB flagged by another bank, rule 17
-   refresh_rule_tie.txt                 6         tie of rules 17 and 19 reports 17
    act_after_bl32_write.txt             5.4       read after the ACT compares no half
    act_after_bl32_read.txt              5.4       read before the ACT compares half 0
-   entry_width_write_to_precharge.txt   6         PRE 1038 clocks on is still illegal
-   ==================================== ========= ========================================
+   refresh_rule_tie.txt                 6         tie of rules 17 and 19 reports 17
+   refpb_after_act_other_bank.txt       6         REFPB inside t_rrd of an ACT, rule 7
+   act_after_refpb_other_bank.txt       6         ACT inside t_rrd of a REFPB, rule 7
+   refpb_pair_no_rrd.txt                6         REFPB after REFPB inside t_rrd is legal
+   faw_refpb_in_window.txt              6         REFPB counts in the window, rule 8
+   faw_fifth_refpb.txt                  6         REFPB as the fifth activation, rule 8
+   refpb_then_act_window_tie.txt        6         tie of rules 8 and 17 reports 8
+   entry_width_write_to_precharge.txt   6         WR holds PRE 1,031 clocks from its cycle
+   ==================================== ========= ============================================
 
-The PRE cases of 5.1 and the REFAB case of 5.3 repeat model traces. The
-four-activate case uses five banks, because with one command per cycle the
-window cannot meet the other rules on two banks at the reset values, and the
-PREA rule case and the entry width case are worked by hand from the
-decisions.
+The PRE cases of 5.1 and the REFAB case of 5.3 repeat model traces, and
+the t_rrd, REFPB pair and tie cases of activations follow traces of the
+seeded faults of section 4. The four-activate cases use five banks,
+because with one command per cycle the window cannot meet the other rules
+on two banks at the reset values. The other cases are worked by hand from
+the decisions, with the registers that their ``config`` lines set.

@@ -270,9 +270,10 @@ sample stage, outside the loop, and the verdict never feeds it. Each column
 command adds its own burst time (8 device clocks for BL16, 16 for BL32) to
 the constraints that it writes.
 
-The four-activate window keeps the remaining time of the last four ACT
-commands. The refresh tracking counts core cycles since the last REFPB or
-REFAB of each bank against ``ref_limit``.
+The four-activate window keeps the remaining time of the last three
+activations (ACT or REFPB), the oldest of which bounds the next activation.
+The refresh tracking counts core cycles since the last REFPB or REFAB of each
+bank against ``ref_limit``.
 
 3.3 Shadow, Read Path and Arrival Queue
 ---------------------------------------
@@ -967,16 +968,19 @@ table, with the core cycles of each step.
      - Switch ``bist_mode`` back to ``host_clk``.
      - 4
    * - 8
-     - Clear the log write pointer and release the channels, then release
-       the drain and set ``done``.
+     - Issue the clear of the log write pointer. Eight cycles later, release
+       the channels and the drain together and set ``done``.
      - 8
    * - Total
      -
      - 5,192
 
 The idle steps give every macro at least two idle cycles on each side of a
-change of its BIST enable or of its port B clock. If ``host_clk`` stops while
-``host_rst_n`` is high, BIST waits in step 1 with ``busy`` set.
+change of its BIST enable or of its port B clock. The log write side drops
+records until the drain is released, so the channels are released with it.
+Banks that fell overdue during BIST are then reported and logged like any
+other record. If ``host_clk`` stops while ``host_rst_n`` is high, BIST waits
+in step 1 with ``busy`` set.
 
 Memory BIST and the TAP must pass in simulation on the final netlist.
 

@@ -16,7 +16,7 @@ const
   T_RP       : 2;
   T_RPAB     : 3;
   T_RAS      : 3;
-  T_RRD      : 1;
+  T_RRD      : 2;
   T_FAW      : 7;
   T_CCD      : 0;
   T_RTW      : 1;
@@ -81,9 +81,9 @@ var
   open        : array [bank_t] of boolean;
 
   -- device
-  device      : array [bank_t] of device_bank_t;
-  since_refab : clocks_t;
-  act_age     : array [1..4] of clocks_t;
+  device         : array [bank_t] of device_bank_t;
+  since_refab    : clocks_t;
+  activation_age : array [1..4] of clocks_t;
 
 -- ------------------------------------------------------------
 -- Common functions
@@ -151,6 +151,29 @@ begin
   end;
 end;
 
+-- An activation, ACT or REFPB, holds the next activation of another bank by
+-- t_rrd, except a REFPB after a REFPB, and every bank by the window.
+procedure Activate(b : bank_t; refresh : boolean);
+begin
+  for o : bank_t do
+    if o != b then
+      Raise(table[o][K_ACT], T_RRD, 7);
+      if !refresh then
+        Raise(table[o][K_REFPB], T_RRD, 7);
+      end;
+    end;
+  end;
+  if window[1] > 0 then
+    for o : bank_t do
+      Raise(table[o][K_ACT], window[1], 8);
+      Raise(table[o][K_REFPB], window[1], 8);
+    end;
+  end;
+  window[1] := window[2];
+  window[2] := window[3];
+  window[3] := T_FAW;
+end;
+
 procedure Close(b : bank_t; distance : clocks_t);
 begin
   Raise(table[b][K_ACT], distance, 9);
@@ -178,22 +201,10 @@ begin
     elsif table[bus.bank][K_ACT].remaining > 0 then
       Flag(flagged, reported, table[bus.bank][K_ACT].code);
     end;
-    for o : bank_t do
-      if o != bus.bank then
-        Raise(table[o][K_ACT], T_RRD, 7);
-      end;
-    end;
-    if window[1] > 0 then
-      for o : bank_t do
-        Raise(table[o][K_ACT], window[1], 8);
-      end;
-    end;
+    Activate(bus.bank, false);
     Raise(table[bus.bank][K_RD], T_RCD, 10);
     Raise(table[bus.bank][K_WR], T_RCD, 10);
     Raise(table[bus.bank][K_PRE], T_RAS, 11);
-    window[1] := window[2];
-    window[2] := window[3];
-    window[3] := T_FAW;
     open[bus.bank] := true;
 
   case RD, WR, MWR:
@@ -248,6 +259,7 @@ begin
     elsif table[bus.bank][K_REFPB].remaining > 0 then
       Flag(flagged, reported, table[bus.bank][K_REFPB].code);
     end;
+    Activate(bus.bank, true);
     for k : kind_t do
       Raise(table[bus.bank][k], T_RFCPB, 17);
     end;
@@ -343,9 +355,10 @@ begin
     for o : bank_t do
       if o != bus.bank then
         Need(device[o].since_act, T_RRD, 7, late, binding);
+        Need(device[o].since_refpb, T_RRD, 7, late, binding);
       end;
     end;
-    Need(act_age[4], T_FAW, 8, late, binding);
+    Need(activation_age[4], T_FAW, 8, late, binding);
     Need(device[bus.bank].since_pre, T_RP, 9, late, binding);
     Need(device[bus.bank].since_prea, T_RPAB, 9, late, binding);
     Need(device[bus.bank].since_refpb, T_RFCPB, 17, late, binding);
@@ -399,6 +412,12 @@ begin
     if device[bus.bank].open then
       state_rule := 4;
     end;
+    for o : bank_t do
+      if o != bus.bank then
+        Need(device[o].since_act, T_RRD, 7, late, binding);
+      end;
+    end;
+    Need(activation_age[4], T_FAW, 8, late, binding);
     NeedRefresh(bus.bank, late, binding);
     for o : bank_t do
       Need(device[o].since_refpb, T_PBR2PBR, 19, late, binding);
@@ -418,6 +437,14 @@ begin
   endswitch;
 end;
 
+procedure Activated();
+begin
+  activation_age[4] := activation_age[3];
+  activation_age[3] := activation_age[2];
+  activation_age[2] := activation_age[1];
+  activation_age[1] := 0;
+end;
+
 procedure Perform();
 begin
   switch bus.command
@@ -425,10 +452,7 @@ begin
   case ACT:
     device[bus.bank].open := true;
     device[bus.bank].since_act := 0;
-    act_age[4] := act_age[3];
-    act_age[3] := act_age[2];
-    act_age[2] := act_age[1];
-    act_age[1] := 0;
+    Activated();
 
   case RD:
     device[bus.bank].since_rd[bus.length] := 0;
@@ -452,6 +476,7 @@ begin
 
   case REFPB:
     device[bus.bank].since_refpb := 0;
+    Activated();
 
   case REFAB:
     since_refab := 0;
@@ -497,7 +522,7 @@ begin
   end;
   since_refab := SPAN;
   for i : 1..4 do
-    act_age[i] := SPAN;
+    activation_age[i] := SPAN;
   end;
 end;
 
@@ -611,7 +636,8 @@ begin
   end;
 
   -- Each age stops at the longest distance read from it (t_ras for ACT,
-  -- t_rtw and t_wr beyond the burst, t_rfcpb for REFPB).
+  -- t_rtw and t_wr beyond the burst, t_rfcpb for REFPB). Both t_ras and
+  -- t_rfcpb must stay at or above t_rrd.
   for b : bank_t do
     device[b].since_act := Older(device[b].since_act, T_RAS);
     device[b].since_pre := Older(device[b].since_pre, T_RP);
@@ -624,7 +650,7 @@ begin
   end;
   since_refab := Older(since_refab, T_RFCAB);
   for i : 1..4 do
-    act_age[i] := Older(act_age[i], T_FAW);
+    activation_age[i] := Older(activation_age[i], T_FAW);
   end;
 
   issued := false;

@@ -256,6 +256,7 @@ begin
     for o : bank_t do
       if o != r.bank then
         Bind(history[o].act, T_RRD, history[o].act, 7, late, first, binding);
+        Bind(history[o].refpb, T_RRD, history[o].refpb, 7, late, first, binding);
       end;
     end;
     Bind(acts[4], T_FAW, acts[1], 8, late, first, binding);
@@ -300,6 +301,12 @@ begin
 
   case REFPB:
     if ref_open[r.bank] then state := 4; end;
+    for o : bank_t do
+      if o != r.bank then
+        Bind(history[o].act, T_RRD, history[o].act, 7, late, first, binding);
+      end;
+    end;
+    Bind(acts[4], T_FAW, acts[1], 8, late, first, binding);
     Closed(r.bank, late, first, binding);
     for o : bank_t do
       Bind(history[o].refpb, T_PBR2PBR, history[o].refpb, 19, late, first, binding);
@@ -327,6 +334,18 @@ begin
   end;
 end;
 
+procedure Activated(t : time_t);
+begin
+  for i := 4 to 2 by -1 do
+    if isundefined(acts[i - 1]) then
+      undefine acts[i];
+    else
+      acts[i] := acts[i - 1];
+    end;
+  end;
+  acts[1] := t;
+end;
+
 procedure Remember(r : request_t);
 var
   t : time_t;
@@ -335,14 +354,7 @@ begin
   switch r.command
   case ACT:
     history[r.bank].act := t;
-    for i := 4 to 2 by -1 do
-      if isundefined(acts[i - 1]) then
-        undefine acts[i];
-      else
-        acts[i] := acts[i - 1];
-      end;
-    end;
-    acts[1] := t;
+    Activated(t);
     ref_open[r.bank] := true;
   case RD:
     history[r.bank].rd[r.length] := t;
@@ -362,6 +374,7 @@ begin
     end;
   case REFPB:
     history[r.bank].refpb := t;
+    Activated(t);
   case REFAB:
     refab := t;
   endswitch;
@@ -418,7 +431,8 @@ begin
 end;
 
 -- Each time is kept for the longest distance read from it (t_ras for ACT,
--- t_rtw and t_wr beyond the burst, t_rfcpb for REFPB).
+-- t_rtw and t_wr beyond the burst, t_rfcpb for REFPB). Both t_ras and
+-- t_rfcpb must stay at or above t_rrd.
 procedure Tick();
 begin
   now := now + CYCLE;
@@ -510,6 +524,27 @@ begin
   open[b] := false;
 end;
 
+-- An activation, ACT or REFPB, holds the next activation of another bank by
+-- t_rrd, except a REFPB after a REFPB, and every bank by the window.
+procedure Activate(b : bank_t; s : stamp_t; faw : remaining_t; refresh : boolean);
+begin
+  for o : bank_t do
+    if o != b then
+      Raise(table[o][K_ACT], s + T_RRD, 7);
+      if !refresh then
+        Raise(table[o][K_REFPB], s + T_RRD, 7);
+      end;
+    end;
+  end;
+  for o : bank_t do
+    Raise(table[o][K_ACT], faw, 8);
+    Raise(table[o][K_REFPB], faw, 8);
+  end;
+  window[1] := window[2];
+  window[2] := window[3];
+  window[3] := Reduce(s + T_FAW);
+end;
+
 procedure Loop(var r : request_t; var captured : captured_t);
 var
   s      : stamp_t;
@@ -558,20 +593,10 @@ begin
 
   switch r.command
   case ACT:
-    for o : bank_t do
-      if o != r.bank then
-        Raise(table[o][K_ACT], s + T_RRD, 7);
-      end;
-    end;
-    for o : bank_t do
-      Raise(table[o][K_ACT], faw, 8);
-    end;
+    Activate(r.bank, s, faw, false);
     Raise(table[r.bank][K_RD], s + T_RCD, 10);
     Raise(table[r.bank][K_WR], s + T_RCD, 10);
     Raise(table[r.bank][K_PRE], s + T_RAS, 11);
-    window[1] := window[2];
-    window[2] := window[3];
-    window[3] := Reduce(s + T_FAW);
     open[r.bank] := true;
   case RD:
     for o : bank_t do
@@ -596,6 +621,7 @@ begin
       end;
     end;
   case REFPB:
+    Activate(r.bank, s, faw, true);
     for k : kind_t do
       Raise(table[r.bank][k], s + T_RFCPB, 17);
     end;
