@@ -102,6 +102,8 @@ package dxe_model_pkg;
     longint       edge_max;
     bit           stop;
     bit           optional;
+    bit           logged;
+    bit           dropped;
   } record_t;
 
   function automatic int popcount8(logic [7:0] value);
@@ -140,8 +142,8 @@ package dxe_model_pkg;
     longint       refab_entry;
     int           refab_rule;
 
-    // end of the four-activate window of each of the last four ACTs, with the
-    // t_faw in force when that ACT was sampled
+    // end of the four-activate window of each of the last four activations
+    // (ACT or REFPB), with the t_faw in force when each was sampled
     longint       act_window [$];
 
     // constraints of the command being processed
@@ -164,7 +166,8 @@ package dxe_model_pkg;
     int           busy_most;
 
     longint       refresh_edge [8];
-    bit           overdue_sent [8];
+    bit           expired [8];
+    bit           pending [8];
     bit [31:0]    compared;
 
     // records under construction, by the edge at which the top samples them
@@ -178,6 +181,10 @@ package dxe_model_pkg;
     // verdict of the last command, read by directed tests
     bit           last_illegal;
     int unsigned  last_rule_ok;
+
+    // core edges at which BIST holds the channel
+    longint       hold_from;
+    longint       hold_until;
 
     function new(int index, int aq_depth);
       this.index    = index;
@@ -200,8 +207,9 @@ package dxe_model_pkg;
       for (int b = 0; b < 8; b++) begin
         bank_open[b]    = 0;
         bank_row[b]     = 0;
-        refresh_edge[b] = base_edge;
-        overdue_sent[b] = 0;
+        refresh_edge[b] = base_edge - 2;
+        expired[b]      = 0;
+        pending[b]      = 0;
         for (int c = 0; c < 5; c++) begin
           entry[b][c]      = LONG_AGO;
           entry_rule[b][c] = 0;
@@ -224,15 +232,12 @@ package dxe_model_pkg;
       for (int i = 0; i < expected.size(); i++) expected[i].optional = 1;
       last_illegal   = 0;
       last_rule_ok   = 0;
+      hold_from      = 0;
+      hold_until     = 0;
     endfunction
 
-    // BIST leaves the timing model, the bank state and the refresh counts as they were
-    function void clear_after_bist();
-      valid          = '0;
-      second_pending = 0;
-      queue.delete();
-      holds.delete();
-      drafts.delete();
+    function bit held(longint k);
+      return k >= hold_from && k < hold_until;
     endfunction
 
     function bit dbi_enabled();
@@ -264,6 +269,8 @@ package dxe_model_pkg;
         item.edge_max    = edge_max;
         item.stop        = stop_enabled();
         item.optional    = 0;
+        item.logged      = 0;
+        item.dropped     = 0;
       end
       item.bits    |= bits;
       item.rule_ok |= rule_ok;
@@ -285,6 +292,16 @@ package dxe_model_pkg;
       end
     endfunction
 
+    // the merge's fate of a record, written into its expected copy
+    function void mark(longint sample_edge, bit dropped);
+      for (int i = expected.size() - 1; i >= 0; i--)
+        if (expected[i].sample_edge == sample_edge) begin
+          if (dropped) expected[i].dropped = 1;
+          else expected[i].logged = 1;
+          return;
+        end
+    endfunction
+
     // ------------------------------------------------------------
     // Configuration writes
     // ------------------------------------------------------------
@@ -299,7 +316,9 @@ package dxe_model_pkg;
       return (2 * t_rl + t_dqsck >= 33) && (2 * (7 + t_rl) + t_dqsck <= a_max);
     endfunction
 
-    // a write applies at P+4, and a refused one is sampled by the top at P+6
+    // A write applies at P+4, and a refused one is sampled by the top at P+6.
+    // The partition takes the write at P+3, and a refusal taken there while
+    // BIST holds the channel gives no record.
     function void apply_writes(longint k);
       while (cfg_edge.size() > 0 && cfg_edge[0] <= k) begin
         int          addr = cfg_addr.pop_front();
@@ -313,7 +332,7 @@ package dxe_model_pkg;
             logic [93:0] bits = '0;
             bits[EV_CFG] = 1;
             bits[93:89]  = addr[4:0];
-            add_event(k + 2, bits, 0, k + 2, k + 2);
+            if (!held(k - 1)) add_event(k + 2, bits, 0, k + 2, k + 2);
           end else begin
             regs[addr] = value;
           end
@@ -352,6 +371,23 @@ package dxe_model_pkg;
       if (offered[0][5] && offer[0][5] > refab_entry) begin
         refab_entry = offer[0][5];
         refab_rule  = offer_rule[0][5];
+      end
+    endfunction
+
+    // An ACT and a REFPB are both bank activations. Each holds the next
+    // activation of another bank by t_rrd, except a REFPB after a REFPB, and
+    // the fifth activation of every bank by the window of the first of four.
+    function void activation(longint t, int bank, bit refresh);
+      for (int b = 0; b < 8; b++)
+        if (b != bank) begin
+          propose(b, COL_ACT, t + regs[REG_T_RRD], 7);
+          if (!refresh) propose(b, COL_REFPB, t + regs[REG_T_RRD], 7);
+        end
+      act_window.push_back(t + regs[REG_T_FAW]);
+      if (act_window.size() > 4) void'(act_window.pop_front());
+      if (act_window.size() == 4) begin
+        propose_all_banks(COL_ACT, act_window[0], 8);
+        propose_all_banks(COL_REFPB, act_window[0], 8);
       end
     endfunction
 
@@ -493,11 +529,7 @@ package dxe_model_pkg;
       offer_limit = 8 * k + 1031;
       case (cmd)
         CMD_ACT: begin
-          for (int b = 0; b < 8; b++)
-            if (b != bank) propose(b, COL_ACT, t + regs[REG_T_RRD], 7);
-          act_window.push_back(t + regs[REG_T_FAW]);
-          if (act_window.size() > 4) void'(act_window.pop_front());
-          if (act_window.size() == 4) propose_all_banks(COL_ACT, act_window[0], 8);
+          activation(t, bank, 0);
           propose(bank, COL_RD, t + regs[REG_T_RCD], 10);
           propose(bank, COL_WR, t + regs[REG_T_RCD], 10);
           propose(bank, COL_PRE, t + regs[REG_T_RAS], 11);
@@ -533,16 +565,17 @@ package dxe_model_pkg;
             end
         end
         CMD_REFPB: begin
+          activation(t, bank, 1);
           for (int c = 0; c < 6; c++) propose(bank, c, t + regs[REG_T_RFCPB], 17);
           propose_all_banks(COL_REFPB, t + regs[REG_T_PBR2PBR], 19);
           refresh_edge[bank] = k;
-          overdue_sent[bank] = 0;
+          expired[bank]      = 0;
         end
         CMD_REFAB: begin
           for (int c = 0; c < 6; c++) propose_all_banks(c, t + regs[REG_T_RFCAB], 18);
           for (int b = 0; b < 8; b++) begin
             refresh_edge[b] = k;
-            overdue_sent[b] = 0;
+            expired[b]      = 0;
           end
         end
         default: ;
@@ -648,19 +681,26 @@ package dxe_model_pkg;
     // Refresh watch
     // ------------------------------------------------------------
 
-    function void watch_refresh(longint k);
-      if (drafts.exists(k + 4) && drafts[k + 4].bits[EV_ILLEGAL]) return;
-      for (int b = 0; b < 8; b++) begin
-        if (!overdue_sent[b] && k - refresh_edge[b] >= regs[REG_REF_LIMIT]) begin
+    // A bank falls due once per refresh, ref_limit edges after it (0 counts
+    // as 1), and stays pending until it is reported, also across a later
+    // refresh. The report of edge k is sampled by the top at k+4.
+    function void watch_refresh(longint k, bit waits);
+      longint limit = (regs[REG_REF_LIMIT] == 0) ? 1 : regs[REG_REF_LIMIT];
+      for (int b = 0; b < 8; b++)
+        if (!expired[b] && k - refresh_edge[b] >= limit) begin
+          expired[b] = 1;
+          pending[b] = 1;
+        end
+      if (waits || (drafts.exists(k + 4) && drafts[k + 4].bits[EV_ILLEGAL])) return;
+      for (int b = 0; b < 8; b++)
+        if (pending[b]) begin
           logic [93:0] bits = '0;
           bits[EV_OVERDUE] = 1;
           bits[74:72]      = b[2:0];
-          overdue_sent[b]  = 1;
-          // the count boundary is open by a few cycles either way
-          add_event(k + 4, bits, 0, k, k + 10);
+          pending[b]       = 0;
+          add_event(k + 4, bits, 0, k + 4, k + 4);
           break;
         end
-      end
     endfunction
 
     // ------------------------------------------------------------
@@ -671,14 +711,29 @@ package dxe_model_pkg;
                        bit pat_bl32, logic [255:0] wdata, logic [31:0] wmask,
                        logic [255:0] fdata, logic [31:0] fdbi, bit fvalid);
       apply_writes(k);
-      if (second_pending) begin
-        write_burst(second_addr, wdata, wmask, second_masked);
+
+      // BIST hold. Commands and frames are ignored, the queue is emptied and
+      // every burst becomes unknown, while the timing model, bank state and
+      // refresh counts are kept.
+      if (held(k)) begin
+        valid          = '0;
         second_pending = 0;
+        queue.delete();
+        holds.delete();
+      end else begin
+        if (second_pending) begin
+          write_burst(second_addr, wdata, wmask, second_masked);
+          second_pending = 0;
+        end
+        if (pat_valid) command(k, cmd, stamp, bank, row, col, pat_bl32, wdata, wmask);
+        compare(k, fdata, fdbi, fvalid);
       end
-      if (pat_valid) command(k, cmd, stamp, bank, row, col, pat_bl32, wdata, wmask);
-      compare(k, fdata, fdbi, fvalid);
       count_busy(k);
-      watch_refresh(k);
+
+      // A report is taken one stage after the command of its cycle, so it
+      // meets the hold one edge earlier. Events taken before the hold still
+      // give their records.
+      watch_refresh(k, held(k + 1));
       flush(k);
     endfunction
 
@@ -692,7 +747,7 @@ endpackage
 
 module dxe_model #(
   parameter int AQ_DEPTH    = 3,
-  parameter int BIST_CYCLES = 3000
+  parameter int BIST_CYCLES = 5192
 ) (
   input  wire         core_clk,
   input  wire         host_clk,
@@ -773,6 +828,13 @@ module dxe_model #(
 
   localparam int EDGE_LIMIT = 1 << 18;
 
+  // The BIST_RUN request reaches the partitions' hold register at the fifth
+  // core edge after the first one that follows Update-DR: two synchronizer
+  // stages, the start pulse, the controller and the top register of the
+  // BIST bus. The log write side and the packet decoder stop one edge
+  // earlier, and BIST_STATUS shows busy one edge before that.
+  localparam int HOLD_DELAY = 5;
+
   // ------------------------------------------------------------
   // Port bundles
   // ------------------------------------------------------------
@@ -818,10 +880,12 @@ module dxe_model #(
   bit [15:0]    fmap_count [64];
   bit           fmap_sticky [64];
 
-  // BIST
+  // BIST, with hold_edge the first edge at which the channels are held
+  bit           bist_started;
+  longint       hold_edge;
   bit           bist_busy;
   bit           bist_done;
-  int           bist_left;
+  bit           log_stopped;
   int           bist_start_seen;
   int           clear_seen;
 
@@ -840,9 +904,11 @@ module dxe_model #(
     read_pointer    = 0;
     sof_next        = 0;
     sof_q           = 0;
+    bist_started    = 0;
+    hold_edge       = 0;
     bist_busy       = 0;
     bist_done       = 0;
-    bist_left       = 0;
+    log_stopped     = 0;
     bist_start_seen = 0;
     clear_seen      = 0;
     bist_start_request = 0;
@@ -874,9 +940,10 @@ module dxe_model #(
     read_pointer  = 0;
     sof_next      = 0;
     sof_q         = 0;
+    bist_started  = 0;
     bist_busy     = 0;
     bist_done     = 0;
-    bist_left     = 0;
+    log_stopped   = 0;
   endfunction
 
   // expected stop of the edge k, 0, 1, or 2 for open
@@ -897,7 +964,12 @@ module dxe_model #(
   endfunction
 
   function automatic bit log_blocked();
-    return !host_rst_n || bist_busy;
+    return !host_rst_n || log_stopped;
+  endfunction
+
+  // the BIST run in edges, from hold_edge + offset
+  function automatic bit bist_window(longint k, int offset);
+    return bist_started && k >= hold_edge + offset && k < hold_edge + offset + BIST_CYCLES;
   endfunction
 
   // ------------------------------------------------------------
@@ -935,40 +1007,39 @@ module dxe_model #(
       end
       if (bist_start_seen != bist_start_request) begin
         bist_start_seen = bist_start_request;
-        if (!bist_busy) begin
-          bist_busy = 1;
-          bist_done = 0;
-          bist_left = BIST_CYCLES;
-        end
-      end
-
-      if (!bist_busy) begin
-        // configuration packets from channel 0
-        if (pat_valid[0] && pat_cmd[0] == CMD_CFG) begin
-          for (int c = 0; c < 4; c++)
-            if (pat_wdata[0][24 + c])
-              channel[c].post_write(edge_count + 4, pat_wdata[0][20:16], pat_wdata[0][15:0]);
-        end
-
-        for (int c = 0; c < 4; c++) begin
-          automatic int previous = channel[c].expected.size();
-          channel[c].step(edge_count, pat_valid[c], pat_cmd[c], pat_stamp[c], pat_bank[c], pat_row[c],
-                          pat_col[c], pat_bl32[c], pat_wdata[c], pat_wmask[c],
-                          frm_data[c], frm_dbi[c], frm_valid[c]);
-          for (int i = previous; i < channel[c].expected.size(); i++) note_stop(channel[c].expected[i]);
-        end
-      end else begin
-        bist_left--;
-        if (bist_left <= 0) begin
-          bist_busy     = 0;
-          bist_done     = 1;
-          write_pointer = 0;
-          read_pointer  = 0;
+        if (!bist_busy && !(bist_started && edge_count < hold_edge)) begin
+          bist_started = 1;
+          hold_edge    = edge_count + HOLD_DELAY;
           for (int c = 0; c < 4; c++) begin
-            channel[c].clear_after_bist();
-            buffer[c].delete();
+            channel[c].hold_from  = hold_edge;
+            channel[c].hold_until = hold_edge + BIST_CYCLES;
           end
         end
+      end
+      bist_busy   = bist_window(edge_count, -2);
+      log_stopped = bist_window(edge_count, -1);
+      if (bist_busy) bist_done = 0;
+      else if (bist_started && edge_count >= hold_edge - 2 + BIST_CYCLES) bist_done = 1;
+
+      // records in the log that the host has not taken yet may be lost when BIST empties it
+      if (bist_started && edge_count == hold_edge - 1)
+        for (int c = 0; c < 4; c++)
+          foreach (channel[c].expected[i])
+            if (channel[c].expected[i].logged) channel[c].expected[i].optional = 1;
+
+      // configuration packets from channel 0
+      if (pat_valid[0] && pat_cmd[0] == CMD_CFG && !bist_window(edge_count, -1)) begin
+        for (int c = 0; c < 4; c++)
+          if (pat_wdata[0][24 + c])
+            channel[c].post_write(edge_count + 4, pat_wdata[0][20:16], pat_wdata[0][15:0]);
+      end
+
+      for (int c = 0; c < 4; c++) begin
+        automatic int previous = channel[c].expected.size();
+        channel[c].step(edge_count, pat_valid[c], pat_cmd[c], pat_stamp[c], pat_bank[c], pat_row[c],
+                        pat_col[c], pat_bl32[c], pat_wdata[c], pat_wmask[c],
+                        frm_data[c], frm_dbi[c], frm_valid[c]);
+        for (int i = previous; i < channel[c].expected.size(); i++) note_stop(channel[c].expected[i]);
       end
 
       // merge: one log write, then the records of this edge
@@ -983,9 +1054,11 @@ module dxe_model #(
           turn = (picked + 1) % 4;
           if (log_blocked() || write_pointer - read_pointer >= 512) begin
             if (drops[picked] != 16'hffff) drops[picked]++;
+            channel[picked].mark(item.sample_edge, 1);
           end else begin
             log_mem[write_pointer % 512] = {picked[1:0], 32'(item.sample_edge - base_edge), item.bits};
             write_pointer++;
+            channel[picked].mark(item.sample_edge, 0);
           end
         end
       end
@@ -1001,6 +1074,7 @@ module dxe_model #(
               end
           if (buffer[c].size() >= 2) begin
             if (drops[c] != 16'hffff) drops[c]++;
+            channel[c].mark(item.sample_edge, 1);
           end else begin
             buffer[c].push_back(item);
           end
@@ -1037,7 +1111,7 @@ module dxe_model #(
       seen_pointer[1] = 0;
     end else begin
       automatic bit ready_now = drain_ready;
-      if (in_reset || bist_busy) begin
+      if (in_reset || log_stopped) begin
         drain_valid_q   = 0;
         seen_pointer[0] = 0;
         seen_pointer[1] = 0;
@@ -1150,7 +1224,8 @@ module dxe_model #(
         end
         TAP_UPDATE_DR: begin
           case (instruction)
-            4'h2: if (dr_shift[0]) bist_start_request++;
+            // taken by the core edges after this one, as through the synchronizer
+            4'h2: if (dr_shift[0]) bist_start_request <= bist_start_request + 1;
             4'h4: fmap_select = dr_shift[5:0];
             4'h7: if (dr_shift[0]) clear_request++;
             default: ;

@@ -100,6 +100,23 @@ module dxe_tb_tap (
     move(0);
   endtask
 
+  // a data scan left in Pause-DR, and its Update-DR later; the update
+  // acts at the third rising tck after the call's first falling one
+  task automatic scan_dr_to_pause(input int width, input bit [255:0] data_in);
+    bit unused;
+    move(1);
+    move(0);
+    move(0);
+    for (int i = 0; i < width; i++) step(i == width - 1, data_in[i], unused);
+    move(0);
+  endtask
+
+  task automatic update_from_pause();
+    move(1);
+    move(1);
+    move(0);
+  endtask
+
   task automatic skip_shift(input bit instruction);
     move(1);
     if (instruction) move(1);

@@ -40,6 +40,15 @@ package dxe_tb_pkg;
     longint edge_max;
   } window_t;
 
+  // a record that a directed test names, judged on the drained word alone
+  typedef struct {
+    logic [93:0] mask;
+    logic [93:0] value;
+    bit          present;
+    bit          seen;
+    string       what;
+  } required_t;
+
   // one step of a timing-rule case, in device clocks from its start
   typedef struct {
     int offset;
@@ -110,6 +119,7 @@ package dxe_tb_pkg;
     int           drained [4];
     window_t      windows [$];
     int           sof_demand [longint];
+    required_t    required [longint];
 
     function new(string run_name, int seed);
       this.run_name = run_name;
@@ -369,6 +379,73 @@ package dxe_tb_pkg;
       return bits;
     endfunction
 
+    function logic [93:0] illegal_fields(int cmd, int bank, int rule, int stamp, int col);
+      logic [93:0] bits = '0;
+      bits[EV_ILLEGAL] = 1;
+      bits[71:68]      = cmd[3:0];
+      bits[74:72]      = bank[2:0];
+      bits[79:75]      = rule[4:0];
+      bits[82:80]      = stamp[2:0];
+      bits[88:83]      = col[9:4];
+      return bits;
+    endfunction
+
+    function logic [93:0] overdue_fields(int bank);
+      logic [93:0] bits = '0;
+      bits[EV_OVERDUE] = 1;
+      bits[74:72]      = bank[2:0];
+      return bits;
+    endfunction
+
+    // ------------------------------------------------------------
+    // Records named by directed tests
+    // ------------------------------------------------------------
+
+    function longint required_key(int c, longint sample_edge);
+      return (sample_edge << 2) | longint'(c);
+    endfunction
+
+    function void require_record(int c, longint sample_edge, logic [93:0] mask, logic [93:0] value,
+                                 string what);
+      required_t item;
+      item.mask    = mask;
+      item.value   = value;
+      item.present = 1;
+      item.seen    = 0;
+      item.what    = what;
+      required[required_key(c, sample_edge)] = item;
+    endfunction
+
+    function void forbid_record(int c, longint sample_edge, string what);
+      required_t item;
+      item.mask    = '0;
+      item.value   = '0;
+      item.present = 0;
+      item.seen    = 0;
+      item.what    = what;
+      required[required_key(c, sample_edge)] = item;
+    endfunction
+
+    function void check_required(int c, longint sample_edge, logic [93:0] bits);
+      longint key = required_key(c, sample_edge);
+      if (!required.exists(key)) return;
+      if (!required[key].present)
+        fail($sformatf("%s: channel %0d gave record %h at edge %0d", required[key].what, c, bits, sample_edge));
+      if ((bits & required[key].mask) != (required[key].value & required[key].mask))
+        fail($sformatf("%s: channel %0d gave record %h at edge %0d, it must be %h under %h", required[key].what,
+                       c, bits, sample_edge, required[key].value, required[key].mask));
+      required[key].seen = 1;
+    endfunction
+
+    // once the log is empty, every named record must have been drained
+    function void settle_required();
+      foreach (required[key])
+        if (required[key].present && !required[key].seen)
+          fail($sformatf("%s: channel %0d gave no record at edge %0d", required[key].what, int'(key & 3),
+                         key >>> 2));
+      required.delete();
+    endfunction
+
     // ------------------------------------------------------------
     // Compare cases, same on every channel with its own DQ line
     // ------------------------------------------------------------
@@ -447,6 +524,7 @@ package dxe_tb_pkg;
       int          c           = word[127:126];
       longint      sample_edge = longint'(word[125:94]) + base_edge;
       logic [93:0] bits        = word[93:0];
+      check_required(c, sample_edge, bits);
       forever begin
         record_t head;
         if (channel[c].expected.size() == 0)
@@ -467,7 +545,7 @@ package dxe_tb_pkg;
         end
         if (head.optional) begin
           void'(channel[c].expected.pop_front());
-        end else if (drain_mode[c] == LOSSY) begin
+        end else if (drain_mode[c] == LOSSY || head.dropped) begin
           void'(channel[c].expected.pop_front());
           lost[c]++;
         end else begin
@@ -484,7 +562,7 @@ package dxe_tb_pkg;
         while (channel[c].expected.size() > 0) begin
           record_t head = channel[c].expected.pop_front();
           if (head.optional) continue;
-          if (drain_mode[c] == STRICT)
+          if (drain_mode[c] == STRICT && !head.dropped)
             fail($sformatf("record %h of channel %0d for edge %0d was never drained", head.bits, c,
                            head.sample_edge));
           lost[c]++;
@@ -728,8 +806,8 @@ module dxe_top_tb;
     .scan_out      (scan_out)
   );
 
-  // the model sees the same ports, and its BIST is shortened to clear early
-  dxe_model #(.BIST_CYCLES(2000)) model (
+  // the model sees the same ports
+  dxe_model model (
     .core_clk      (core_clk),
     .host_clk      (host_clk),
     .core_rst_n    (core_rst_n),
@@ -778,6 +856,8 @@ module dxe_top_tb;
 
   stimulus      stim;
   longint       edge_count;
+  realtime      edge_time;
+  realtime      edge_period;
 
   function automatic void fail(string reason);
     stim.fail(reason);
@@ -797,6 +877,8 @@ module dxe_top_tb;
 
   always @(posedge core_clk) begin
     edge_count++;
+    edge_period = $realtime - edge_time;
+    edge_time   = $realtime;
     stim.edge_count = edge_count;
     stim.base_edge  = model.base_edge;
     #1;
@@ -919,7 +1001,7 @@ module dxe_top_tb;
         fail($sformatf("sof_stop is %0b after edge %0d, the model gives %0d", sof_stop, k, expect_value));
       if (stim.sof_demand.exists(k)) begin
         if (sof_stop != stim.sof_demand[k][0])
-          fail($sformatf("sof_stop is %0b after edge %0d, the N+5 assertion needs %0d", sof_stop, k,
+          fail($sformatf("sof_stop is %0b after edge %0d, the test demands %0d", sof_stop, k,
                          stim.sof_demand[k]));
         stim.sof_demand.delete(k);
       end
@@ -986,6 +1068,8 @@ module dxe_top_tb;
   localparam int TAP_SCAN  = 4;
   localparam int TAP_PAUSE = 5;
   localparam int TAP_SKIP  = 6;
+  localparam int TAP_PARK  = 7;
+  localparam int TAP_FIRE  = 8;
 
   bit           tap_busy     = 0;
   int           tap_kind;
@@ -1020,6 +1104,17 @@ module dxe_top_tb;
         tap.idle(2);
       end
       TAP_SKIP: tap.skip_shift(tap_argument[0]);
+      TAP_PARK: begin
+        bit [3:0] captured;
+        tap.scan_ir(tap_argument[3:0], captured);
+        if (captured != 4'b0101) fail($sformatf("instruction register captured %b", captured));
+        tap.idle(2);
+        tap.scan_dr_to_pause(tap_width(tap_argument[3:0]), tap_in);
+      end
+      TAP_FIRE: begin
+        tap.update_from_pause();
+        tap.idle(2);
+      end
       default:  tap.reset_logic();
     endcase
     if (tap.stray) fail("tdo was high outside the Shift states");
@@ -1181,6 +1276,7 @@ module dxe_top_tb;
 
   task automatic finish_test();
     drain_all();
+    stim.settle_required();
     check_status("end of run", 0);
     check_compared("end of run");
     foreach (stim.windows[i]) begin
@@ -1226,6 +1322,88 @@ module dxe_top_tb;
       tick();
     end
     tick(4);
+  endtask
+
+  // a CLEAR, so that the drop counters and the fail map start from 0
+  task automatic clear_counts();
+    tap_write(IR_CLEAR, 1);
+    tap_idle(4);
+    for (int c = 0; c < 4; c++) stim.lost[c] = 0;
+  endtask
+
+  // the model's record sampled at an edge, whatever became of it later
+  function automatic void expect_model_record(int c, longint sample_edge, logic [93:0] bits, string what);
+    foreach (model.channel[c].expected[i])
+      if (model.channel[c].expected[i].sample_edge == sample_edge) begin
+        if (model.channel[c].expected[i].bits != bits)
+          fail($sformatf("%s: the model's record of channel %0d at edge %0d is %h, meant %h", what, c,
+                         sample_edge, model.channel[c].expected[i].bits, bits));
+        return;
+      end
+    fail($sformatf("%s: the model forms no record of channel %0d at edge %0d", what, c, sample_edge));
+  endfunction
+
+  function automatic void expect_drops(bit [127:0] status, int c, int count, string what);
+    if (status[16*c +: 16] != count)
+      fail($sformatf("%s: drop counter of channel %0d reads %0d, expected %0d", what, c, status[16*c +: 16],
+                     count));
+  endfunction
+
+  // ------------------------------------------------------------
+  // BIST started at a planned edge
+  // ------------------------------------------------------------
+
+  // BIST_RUN is shifted and left in Pause-DR. Its Update-DR then takes
+  // effect on a rising tck that lies at least 1 ns from every core edge,
+  // so the edge at which the channels are held is known in advance.
+  realtime      tck_fall;
+  realtime      fire_fall;
+
+  always @(negedge tck) tck_fall = $realtime;
+
+  task automatic park_bist();
+    bit [255:0] unused;
+    tap_op(TAP_PARK, IR_BIST_RUN, 256'(1), unused);
+  endtask
+
+  // first edge of the hold, for an update at least 'lead' core cycles from now
+  function automatic longint plan_bist(int lead);
+    realtime fall = tck_fall;
+    while (fall < edge_time + lead * edge_period) fall += 40.0;
+    forever begin
+      realtime update   = fall + 100.0;
+      longint  first    = edge_count + longint'($floor((update - edge_time) / edge_period)) + 1;
+      realtime previous = edge_time + (first - 1 - edge_count) * edge_period;
+      if (update - previous > 1.0 && previous + edge_period - update > 1.0) begin
+        fire_fall = fall;
+        $display("BIST planned to hold the channels from edge %0d", first + model.HOLD_DELAY);
+        return first + model.HOLD_DELAY;
+      end
+      fall += 40.0;
+    end
+  endfunction
+
+  task automatic fire_bist();
+    bit [255:0] unused;
+    #(fire_fall - $realtime - 5.0);
+    tap_op(TAP_FIRE, 0, '0, unused);
+  endtask
+
+  // The drain stops two edges before the hold. The word on offer may then
+  // be withdrawn, and none may be offered until the release.
+  task automatic hold_drain(input longint hold);
+    hold_exempt = 1;
+    wait_edge(hold + 20);
+    drain_forbidden = 1;
+  endtask
+
+  task automatic wait_bist(input longint hold);
+    bit [127:0] value;
+    wait_edge(hold + model.BIST_CYCLES - 4);
+    drain_forbidden = 0;
+    tap_read(IR_BIST_STATUS, value);
+    if (value[22:0] != 23'b110) fail($sformatf("BIST status reads %b after a planned run", value[22:0]));
+    hold_exempt = 0;
   endtask
 
 
@@ -1331,11 +1509,14 @@ module dxe_top_tb;
   // Steps before the last set the state up. The last is the probe, placed 'early' device
   // clocks before its offset (broken) and then, after a fresh start, at its offset (met).
   // A scenario shifts its banks by its index, so that every bank of every channel is probed.
+  // The probe's record is also named, so the drained word is judged against the scenario.
   task automatic boundary(input scenario item, input int rotation);
     for (int variant = 0; variant < (item.met_too ? 2 : 1); variant++) begin
       int     stamp0 = -1;
       int     last   = item.steps.size() - 1;
       longint t0;
+      longint probe;
+      string  what   = $sformatf("%s %s", item.name, variant == 0 ? "broken" : "met");
       for (int stamp = 7; stamp >= 0 && stamp0 < 0; stamp--) begin
         bit clash = 0;
         for (int i = 0; i <= last; i++)
@@ -1351,6 +1532,7 @@ module dxe_top_tb;
       t0 = now_time() + 8 + stamp0;
       for (int i = 0; i <= last; i++) begin
         longint t = t0 + item.steps[i].offset - ((i == last && variant == 0) ? item.early : 0);
+        probe = t;
         wait_edge(t >>> 3);
         for (int c = 0; c < 4; c++) begin
           int bank = (item.steps[i].bank + c + (item.rotate ? rotation : 0)) % 8;
@@ -1362,8 +1544,16 @@ module dxe_top_tb;
         end
         tick();
       end
-      expect_all(4'hf, variant == 0 ? item.rule : 0,
-                 $sformatf("%s %s", item.name, variant == 0 ? "broken" : "met"));
+      expect_all(4'hf, variant == 0 ? item.rule : 0, what);
+      for (int c = 0; c < 4; c++) begin
+        int bank = (item.steps[last].bank + c + (item.rotate ? rotation : 0)) % 8;
+        if (variant == 0 && item.rule != 0)
+          stim.require_record(c, (probe >>> 3) + 4, '1,
+                              stim.illegal_fields(item.steps[last].cmd, bank, item.rule, int'(probe & 7),
+                                                  item.steps[last].col), what);
+        else
+          stim.forbid_record(c, (probe >>> 3) + 4, what);
+      end
     end
   endtask
 
@@ -1413,6 +1603,28 @@ module dxe_top_tb;
     add("REFAB to ACT, t_rfcab",   '{at_step(0, CMD_REFAB), at_step(262, CMD_ACT, 3)}, 18);
     add("REFAB to REFPB, t_rfcab", '{at_step(0, CMD_REFAB), at_step(262, CMD_REFPB, 5)}, 18);
     add("REFPB other bank",        '{at_step(0, CMD_REFPB), at_step(84, CMD_REFPB, 1)}, 19);
+
+    // REFPB as a bank activation, against ACT and in the four-activate window
+    add_set("ACT to REFPB, t_rrd", '{setting(REG_T_RRD, 11)},
+            '{at_step(0, CMD_ACT, 6), at_step(11, CMD_REFPB, 0)}, 7, 3);
+    add_set("REFPB to ACT, t_rrd", '{setting(REG_T_RRD, 11)},
+            '{at_step(0, CMD_REFPB, 0), at_step(11, CMD_ACT, 6)}, 7, 3);
+    add_set("fifth activation a REFPB, t_faw", '{setting(REG_T_RRD, 8)},
+            '{at_step(0, CMD_ACT, 0), at_step(8, CMD_ACT, 1), at_step(16, CMD_ACT, 2), at_step(24, CMD_ACT, 3),
+              at_step(38, CMD_REFPB, 4)}, 8);
+    add_set("fifth activation after a REFPB", '{setting(REG_T_RRD, 8)},
+            '{at_step(0, CMD_REFPB, 0), at_step(8, CMD_ACT, 1), at_step(16, CMD_ACT, 2), at_step(24, CMD_ACT, 3),
+              at_step(38, CMD_ACT, 4)}, 8);
+    add_set("five REFPBs, t_faw", '{setting(REG_T_PBR2PBR, 8)},
+            '{at_step(0, CMD_REFPB, 0), at_step(8, CMD_REFPB, 1), at_step(16, CMD_REFPB, 2),
+              at_step(24, CMD_REFPB, 3), at_step(38, CMD_REFPB, 4)}, 8);
+    add_set("ACT after REFPB of its bank, t_faw", '{setting(REG_T_RRD, 8), setting(REG_T_RFCPB, 10)},
+            '{at_step(0, CMD_ACT, 1), at_step(8, CMD_ACT, 2), at_step(16, CMD_ACT, 3), at_step(24, CMD_REFPB, 0),
+              at_step(38, CMD_ACT, 0)}, 8);
+    add_set("REFPB after ACT of its bank, t_faw",
+            '{setting(REG_T_RRD, 8), setting(REG_T_RAS, 8), setting(REG_T_RP, 0)},
+            '{at_step(0, CMD_ACT, 1), at_step(8, CMD_ACT, 2), at_step(16, CMD_ACT, 3), at_step(24, CMD_ACT, 0),
+              at_step(32, CMD_PRE, 0), at_step(38, CMD_REFPB, 0)}, 8);
 
     // state rules, with the lowest code winning
     add("unsupported code",        '{at_step(0, 12)}, 1, 0, 0);
@@ -1487,6 +1699,15 @@ module dxe_top_tb;
               at_step(32, CMD_ACT, 4)}, 7);
     add_set("t_rfcpb tied with t_pbr2pbr", '{setting(REG_T_PBR2PBR, 131)},
             '{at_step(0, CMD_REFPB, 0), at_step(131, CMD_REFPB, 0)}, 17);
+    add_set("REFPB, t_rrd tied with t_faw", '{setting(REG_T_RRD, 8), setting(REG_T_FAW, 32)},
+            '{at_step(0, CMD_ACT, 0), at_step(8, CMD_ACT, 1), at_step(16, CMD_ACT, 2), at_step(24, CMD_ACT, 3),
+              at_step(32, CMD_REFPB, 4)}, 7);
+    add_set("REFPB, t_faw tied with t_pbr2pbr", '{setting(REG_T_PBR2PBR, 8), setting(REG_T_FAW, 32)},
+            '{at_step(0, CMD_REFPB, 0), at_step(8, CMD_REFPB, 1), at_step(16, CMD_REFPB, 2),
+              at_step(24, CMD_REFPB, 3), at_step(32, CMD_REFPB, 4)}, 8);
+    add_set("ACT, t_faw tied with t_rfcpb", '{setting(REG_T_RRD, 8), setting(REG_T_RFCPB, 14)},
+            '{at_step(0, CMD_ACT, 1), at_step(8, CMD_ACT, 2), at_step(16, CMD_ACT, 3), at_step(24, CMD_REFPB, 0),
+              at_step(38, CMD_ACT, 0)}, 8);
     add("t_wtr tied with a later t_rcd", '{at_step(0, CMD_ACT, 1), at_step(17, CMD_WR, 1), at_step(29, CMD_ACT, 0),
                                           at_step(46, CMD_RD, 0)}, 14);
 
@@ -2447,6 +2668,62 @@ module dxe_top_tb;
       issue_read(c, 0, 'h030, 0, 2);
     end
     tick(20);
+    reports_after_release();
+  endtask
+
+  // Channel 2 only: banks refreshed 300 cycles apart and ref_limit set so that they fall
+  // overdue 1,500 to 3,600 cycles into BIST. The reports wait for the release at H+5192
+  // and leave on consecutive edges from H+5191, sampled from H+5195, and all eight are
+  // logged, since the log takes records again at the release. A REFAB at the release
+  // leaves the seven reports that still wait.
+  task automatic reports_after_release();
+    longint     hold;
+    longint     first_refresh;
+    longint     released;
+    bit [127:0] status;
+    ready_percent = 100;
+    for (int c = 0; c < 4; c++) issue(c, CMD_PREA, 0, 0, 0, 0, 0);
+    tick(6);
+    drain_all();
+    clear_counts();
+    for (int b = 0; b < 8; b++) begin
+      if (b == 0) first_refresh = next_edge();
+      else wait_edge(first_refresh + 300 * b);
+      issue(2, CMD_REFPB, b, 0, 0, 0, 0);
+      tick();
+      expect_rule(2, 0, "staggered REFPB before BIST");
+    end
+    park_bist();
+    hold = plan_bist(40);
+    void'(cfg(4'b0100, REG_REF_LIMIT, int'(hold + 1500 - first_refresh)));
+    tick();
+    released = hold + model.BIST_CYCLES;
+    for (int b = 0; b < 8; b++) begin
+      stim.require_record(2, released + 3 + b, '1, stim.overdue_fields(b),
+                          $sformatf("bank %0d overdue during BIST", b));
+      stim.sof_demand[released + 4 + b] = 1;
+    end
+    stim.sof_demand[released + 12] = 0;
+    fork
+      fire_bist();
+      hold_drain(hold);
+    join
+    fork
+      wait_bist(hold);
+      begin
+        wait_edge(released);
+        issue(2, CMD_REFAB, 0, 0, 0, 0, 0);
+        tick();
+        expect_rule(2, 0, "REFAB at the release");
+      end
+    join
+    drain_all();
+    stim.settle_required();
+    tap_read(IR_STATUS, status);
+    for (int c = 0; c < 4; c++) expect_drops(status, c, 0, "reports that waited through BIST");
+    check_status("after the reports that waited through BIST", 0);
+    void'(cfg(4'hf, REG_REF_LIMIT, 16'hffff));
+    tick();
   endtask
 
   // ============================================================
@@ -2567,6 +2844,102 @@ module dxe_top_tb;
       issue_read(c, 3, 'h030, 0, 2);
     end
     tick(14);
+    commands_at_hold();
+  endtask
+
+  // Commands and compares on the edges before the BIST hold take full effect and give
+  // their records, which reach the top after the log has stopped and are dropped and
+  // counted: an illegal ACT at H-2 (channel 0) and at H-1 (channel 1), and on every
+  // channel a failing burst compared at H-1. A failing burst due at H and the ACTs
+  // sampled at H are ignored.
+  task automatic commands_at_hold();
+    longint      hold;
+    bit [127:0]  previous;
+    bit [127:0]  value;
+    logic [93:0] bits;
+    for (int c = 0; c < 4; c++) issue(c, CMD_PREA, 0, 0, 0, 0, 0);
+    tick(6);
+    open_banks(4'hf, 3, 1, 'h3300);
+    fill_bursts(4'hf, 3, 0, 2);
+    drain_all();
+    clear_counts();
+    tap_read(IR_COMPARED, previous);
+    park_bist();
+    hold = plan_bist(60);
+    fork
+      fire_bist();
+      begin
+        wait_edge(hold - 4);
+        for (int c = 0; c < 4; c++) begin
+          flip(c, 0, 2, c + 4);
+          issue_read(c, 3, 'h000, 0, 0);
+        end
+        tick();
+        for (int c = 0; c < 4; c++) begin
+          flip(c, 0, 5, c + 8);
+          issue_read(c, 3, 'h010, 0, 0);
+        end
+        tick();
+        issue(0, CMD_ACT, 3, 'h3a00, 0, 0, 2);
+        tick();
+        expect_rule(0, 2, "ACT two edges before the hold");
+        issue(1, CMD_ACT, 3, 'h3b01, 0, 0, 5);
+        tick();
+        expect_rule(1, 2, "ACT one edge before the hold");
+        for (int c = 0; c < 4; c++) issue(c, CMD_ACT, 5, 'h3c00, 0, 0, 0);
+        tick();
+        wait_edge(hold + 4);
+        bits = stim.illegal_fields(CMD_ACT, 3, 2, 2, 0);
+        expect_model_record(0, hold + 2, bits, "ACT two edges before the hold");
+        for (int c = 0; c < 4; c++) begin
+          bits = stim.miscompare_fields(3, 'h3300 + c, 0, 0, 0, 16'h0004, 16'(1 << (c + 4)), 2'b00, 0);
+          if (c == 1) bits |= stim.illegal_fields(CMD_ACT, 3, 2, 5, 0);
+          expect_model_record(c, hold + 3, bits, "burst compared one edge before the hold");
+        end
+        stim.sof_demand[hold + 3] = 1;
+        stim.sof_demand[hold + 4] = 1;
+        stim.sof_demand[hold + 5] = 0;
+        hold_drain(hold);
+      end
+    join
+    wait_bist(hold);
+    drain_all();
+    tap_read(IR_STATUS, value);
+    for (int c = 0; c < 4; c++) expect_drops(value, c, c == 0 ? 2 : 1, "records of the edges before the hold");
+    check_status("after the commands at the hold", 0);
+    tap_read(IR_COMPARED, value);
+    for (int c = 0; c < 4; c++)
+      if (value[32*c +: 32] - previous[32*c +: 32] != 1)
+        fail($sformatf("channel %0d compared %0d bursts around the hold, one was due before it", c,
+                       value[32*c +: 32] - previous[32*c +: 32]));
+    check_compared("after the commands at the hold");
+    for (int c = 0; c < 4; c++) begin
+      check_fmap(16 * c + c + 4, "line of the burst compared before the hold");
+      check_fmap(16 * c + c + 8, "line of the burst due at the hold");
+      if (model.fmap_count[16 * c + c + 4] != 1 || model.fmap_count[16 * c + c + 8] != 0)
+        fail("the model's fail map does not count the burst before the hold alone");
+    end
+
+    // after the release: bank 5 stayed closed, and bank 3 holds the row of the ACT at the hold
+    for (int c = 0; c < 4; c++) begin
+      stim.require_record(c, next_edge() + 4, '1, stim.illegal_fields(CMD_RD, 5, 3, 1, 'h020),
+                          "RD of the bank whose ACT came at the hold");
+      issue_read(c, 5, 'h020, 0, 1);
+    end
+    tick(5);
+    for (int c = 0; c < 2; c++) issue_write(c, CMD_WR, 3, 'h040, 0, 0, random512(), '0);
+    tick(6);
+    for (int c = 0; c < 2; c++) begin
+      longint n = (stim.arrival(c, next_edge(), 2) + 15) / 16;
+      stim.require_record(c, n + 4, '1,
+                          stim.miscompare_fields(3, c == 0 ? 'h3a00 : 'h3b01, 4, 0, 0, 16'h0002, 16'h0100, 2'b00, 0),
+                          "read of the row opened before the hold");
+      flip(c, 0, 1, 8);
+      issue_read(c, 3, 'h040, 0, 2);
+    end
+    tick(14);
+    drain_all();
+    stim.settle_required();
   endtask
 
   // ============================================================
@@ -2669,6 +3042,54 @@ module dxe_top_tb;
     end
     if (!overdue_checked) fail("the long run ended before bank 7 fell overdue");
     $display("refresh: %0d iterations over %0d device clocks", iteration, now_time() - long_start);
+    overdue_at_hold();
+  endtask
+
+  // Channel 0 only: REFAB 70 edges before the hold with ref_limit 62, so banks 0 to 7 fall
+  // due at H-8 to H-1. Bank 6 is taken at H-2, the last report before the hold, and its
+  // record is sampled at H+2, where the log is already stopped, so it is dropped and
+  // counted. Bank 7 waits and is logged after the release. Banks 2 to 5 are dropped too,
+  // and banks 0 and 1 reach the log, which BIST empties.
+  task automatic overdue_at_hold();
+    longint     hold;
+    bit [127:0] status;
+    for (int c = 0; c < 4; c++) issue(c, CMD_PREA, 0, 0, 0, 0, 0);
+    tick();
+    void'(cfg(4'hf, REG_REF_LIMIT, 16'hffff));
+    tick(40);
+    drain_all();
+    clear_counts();
+    park_bist();
+    hold = plan_bist(420);
+    stim.require_record(0, hold + model.BIST_CYCLES + 3, '1, stim.overdue_fields(7),
+                        "bank 7 overdue, waiting through BIST");
+    fork
+      fire_bist();
+      begin
+        // the reports that ref_limit 62 gives at once are drained long before BIST
+        wait_edge(hold - 400);
+        void'(cfg(4'b0001, REG_REF_LIMIT, 62));
+        tick();
+        wait_edge(hold - 70);
+        issue(0, CMD_REFAB, 0, 0, 0, 0, 0);
+        tick();
+        expect_rule(0, 0, "REFAB 70 edges before the hold");
+        wait_edge(hold + 3);
+        expect_model_record(0, hold + 2, stim.overdue_fields(6), "bank 6 overdue, taken before the hold");
+        stim.sof_demand[hold + 3] = 1;
+        stim.sof_demand[hold + 4] = 0;
+        hold_drain(hold);
+      end
+    join
+    wait_bist(hold);
+    drain_all();
+    stim.settle_required();
+    tap_read(IR_STATUS, status);
+    expect_drops(status, 0, 5, "reports of banks 2 to 6 at the hold");
+    for (int c = 1; c < 4; c++) expect_drops(status, c, 0, "reports at the hold");
+    check_status("after the reports at the hold", 0);
+    void'(cfg(4'hf, REG_REF_LIMIT, 16'hffff));
+    tick();
   endtask
 
   // ============================================================
@@ -2695,6 +3116,9 @@ module dxe_top_tb;
 
   initial begin
     edge_count         = 0;
+    edge_time          = 0;
+    edge_period        = 0;
+    tck_fall           = 0;
     host_edges         = 0;
     sof_checking       = 0;
     sof_quiet_until    = -1;
