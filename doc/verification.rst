@@ -49,6 +49,12 @@ seed 1 read the address-0 faults in the wrong SRAMs. The bench cannot plant the 
 check refuses a ``bind`` into the kit's models as reaching inside the design,
 and the kit's models are read before the bench's files.
 
+The directed cases of the BIST hold start BIST at a planned edge. The bench
+shifts a 1 into BIST_RUN and leaves it in Pause-DR, then passes Update-DR
+on a ``tck`` edge that lies at least 1 ns from every core edge, so that the
+first edge at which the channels are held (H, section 2) is known in
+advance. The other BIST starts are plain TAP writes.
+
 The checks made in every run are given in the following table.
 
 .. table:: Checks
@@ -56,10 +62,14 @@ The checks made in every run are given in the following table.
    ================== ==========================================================
    Output             Check
    ================== ==========================================================
-   ``sof_stop``       every cycle, against the model's stop edges, and 0 while
+   ``sof_stop``       every cycle, against the model's stop edges and the
+                      values that a directed case demands, and 0 while
                       ``core_rst_n`` is low
    drained words      each word against the next record of its channel: every
-                      field, the rule code and the stamp
+                      field, the rule code and the stamp. Where a directed
+                      case names a record for an edge, it must be drained
+                      with the fields given, and where the case forbids
+                      one, no word of that edge may be drained.
    ``drain_data``     held while ``drain_valid`` is high and ``drain_ready`` low
    ``drain_valid``    low in host reset, within three ``host_clk`` cycles of a
                       core reset, and while BIST runs
@@ -85,9 +95,23 @@ the expected bursts in read order and the refresh counts. For each event it
 forms the record that the top samples, with the edge of that sample. It is
 cycle-accurate where the Interface Description fixes the cycle: the record of
 an illegal command (C+4), of a miscompare (N+4, with N the compare edge), of
-a refused write (P+6), the stop edge after each of them, the effect edge P+4
-of a configuration packet and the first accepted edge R+4 after a core
-reset. The cycle counter of the stamps is 0 at R+4.
+a refused write (P+6) and of an overdue report (after edge
+S + ``ref_limit`` + 3, with S the edge of the bank's last REFPB or REFAB, or
+R+2 after reset), the stop edge after each of them, the effect edge P+4 of a configuration
+packet and the first accepted edge R+4 after a core reset. The cycle counter
+of the stamps is 0 at R+4. An ACT and a REFPB are both bank activations for
+``t_rrd`` (rule 7, except between two REFPBs) and for the four-activate window
+(rule 8), and where two rules bind at the same clock the lower code is
+reported.
+
+The model holds the channels for memory BIST from edge H, five edges after
+the first core edge that follows the Update-DR of BIST_RUN, for the 5,192
+cycles of the run. Commands and frames sampled from H to H+5191 are ignored,
+the arrival queue is emptied and every shadow burst becomes unknown, while
+the timing table, the bank state and the refresh counts are kept. Every event
+taken before H gives its record, and overdue reports wait from H-1. From H-1
+to H+5190 configuration packets are ignored and every record that reaches the
+log write side is dropped and counted.
 
 The model also contains a concrete merge, log, drain, TAP and BIST, so that
 it can stand in place of the design. The bench does not take the model's
@@ -104,26 +128,37 @@ as given in the following table.
    ================================= ======================================================
    Case                              Check
    ================================= ======================================================
-   edge of an overdue record         any edge from k to k+10, where k is the edge at which
-                                     the bank has gone ``ref_limit`` cycles without
-                                     refresh, and ``sof_stop`` one edge after the drained
-                                     stamp
    drops in the merge                in the runs that can drop, a drained word may skip
                                      records of its channel, and the skipped records must
                                      equal the drop counter; elsewhere no record may be
                                      missing
    log capacity when full            the first 512 to 516 records are kept, since words
                                      read ahead by the drain side have left the log
-   records at a core reset or BIST   may be drained or lost, but after the third
-                                     ``host_clk`` edge of the reset, or once BIST is busy,
-                                     no old word may be drained
+   records at a core reset           may be drained or lost, but after the third
+                                     ``host_clk`` edge of the reset no old word may be
+                                     drained
+   records at BIST                   a record in the log at H-1 may be drained or lost,
+                                     since BIST empties the log. A record that reaches the
+                                     log write side from H-1 to H+5190 is lost and must be
+                                     in the drop counter, and none may be drained while BIST
+                                     runs. Where BIST is started by a plain TAP write,
+                                     every record waiting at the start may be drained or
+                                     lost.
+   start of the BIST hold            the RTL's delay of five edges to H is checked
+                                     exactly, where the Interface Description allows up
+                                     to eight core cycles
    ``pat_wmask`` bit order           bit 2j covers DQ[7:0] of beat j and bit 2j+1
                                      DQ[15:8], as for ``frm_dbi``
-   ``t_faw`` changed in a window     the window of each ACT ends at its own time plus the
-                                     ``t_faw`` in force when it was sampled
-   bursts compared at BIST start     the count may exceed the model's by the reads in
-                                     flight (at most 8), and the model then takes the
-                                     value read
+   ``t_faw`` changed in a window     the window of each activation (ACT or REFPB) ends at
+                                     its own time plus the ``t_faw`` in force when it was
+                                     sampled
+   bursts compared at BIST start     a burst compared before H counts in COMPARED and the
+                                     fail map and gives its record, and one due at H or
+                                     later is not compared. At a planned start the count
+                                     is checked exactly. Where BIST is started by a plain
+                                     TAP write, the count may exceed the model's by the
+                                     reads in flight (at most 8), and the model then takes
+                                     the value read.
    ================================= ======================================================
 
 3. Runs
@@ -162,10 +197,16 @@ Design Review, section 2, that each answers.
        between banks on every bank, state rules 1 to 6 and the lowest code,
        PREA on closed banks and the lowest early bank, both tie rules, a
        constraint shortened to 1,031 clocks, a ``t_faw`` of 200 and a PRE in
-       the core cycle after the ACT of its bank, on every bank.
+       the core cycle after the ACT of its bank, on every bank. REFPB as an
+       activation: ACT then REFPB and REFPB then ACT inside ``t_rrd``, a
+       REFPB as the fifth activation in ``t_faw``, five REFPBs, an ACT or
+       REFPB after an activation of its own bank in the window, and the ties
+       of ``t_rrd`` with ``t_faw``, ``t_faw`` with ``t_pbr2pbr`` and ``t_faw``
+       with ``t_rfcpb``.
      - 2, 16
-     - Each probe gives the rule code intended, in the model and in the
-       drained record.
+     - Each probe gives the rule code intended in the model. The word
+       drained for a broken probe carries its rule, bank, stamp and burst,
+       and a met probe gives no word.
    * - ``compare``
      - BL16 and BL32 reads, wrapped starts C[3:2] = 1 to 3, BL32 with C[4] = 1,
        bursts straddling two frames, read DBI with wrong DBI bits over right
@@ -231,31 +272,49 @@ Design Review, section 2, that each answers.
        the 64 fail-map lines, drops, and CLEAR. BIST started through the TAP
        in mid-traffic with records waiting and the drain running, ``trst_n``
        during BIST, a CFG packet during BIST, then reads without precharge
-       and traffic after PREA.
+       and traffic after PREA. Channel 2's banks refreshed 300 cycles apart,
+       with ``ref_limit`` set so that they fall overdue 1,500 to 3,600 cycles
+       into a BIST started at a planned edge, and a REFAB at the release.
      - 5, 6
      - IDCODE 0x1D4E0001. Each stuck-cell run ends done, without pass, with
        a fail bit for exactly the SRAMs that have a stuck cell. The BIST in
        mid-traffic shows busy and then 110 (done, pass, no SRAM fail) within
        6,000 cycles, so every fail bit set before has cleared. No word during
        BIST, log empty after it, reads after it not compared, no false fail,
-       and ``t_rcd`` unchanged by the ignored packet.
+       and ``t_rcd`` unchanged by the ignored packet. All eight overdue
+       reports are drained, sampled at H+5195 to H+5202 with ``sof_stop``
+       after each, and every drop counter reads 0.
    * - ``shadow``
      - MWR to an unwritten burst, MWR over a full write, a read in the next
        legal cycle after a write, a BL32 write whose second half comes under
        an ACT of another bank, an illegal write after a read, ACT of one bank
        beside another, an ACT in the cycle after a BL32 write to its bank,
-       and an illegal ACT to an open bank.
-     - 12
+       and an illegal ACT to an open bank. Then a BIST started at a planned
+       edge, with an illegal ACT at H-2 on channel 0 and at H-1 on channel 1,
+       and on every channel a failing burst compared at H-1, another due at
+       H and an ACT to bank 5 at H.
+     - 6, 12
      - Reads of bursts not fully written since ACT are not compared, merged
        data compares clean, and injected fails on valid bursts are reported.
+       Around the hold, the records of H-2 and H-1 are formed and dropped
+       (drop counters 2, 1, 1 and 1), ``sof_stop`` reads 1, 1 and 0 after
+       H+3 to H+5, and COMPARED and the fail map count the burst of H-1
+       alone. After the release bank 5 is closed (RD gives rule 3), and on
+       channels 0 and 1 bank 3 holds the row of the illegal ACT before the
+       hold.
    * - ``refresh``
      - REFPB to an open bank and REFAB with a bank open, overdue reports one
        bank at a time and again after a refresh, then a run of 150,000
        device clocks of REFAB, ACT, PRE and REFPB at their earliest times and
-       one clock early.
-     - 14
+       one clock early. Then on channel 0 a REFAB 70 edges before a BIST
+       started at a planned edge, with ``ref_limit`` 62, so that banks 0 to 7
+       fall due at H-8 to H-1.
+     - 6, 14
      - The rules hold past 2^17 device clocks, each overdue bank is reported
-       once per refresh, and bank 7 falls overdue once in the long run.
+       once per refresh, and bank 7 falls overdue once in the long run. Bank
+       6's report, taken at H-2, gives ``sof_stop`` after H+3 and is dropped,
+       bank 7's report waits and is drained after the release (sampled at
+       H+5195), and the drop counter reads exactly 5.
    * - ``random``
      - 3,000 cycles of random legal and illegal commands on four channels,
        BL16 and BL32, wrapped starts, masked writes, random faults, and CFG
@@ -267,65 +326,58 @@ Design Review, section 2, that each answers.
 4. Results
 ==========
 
-The sign-off command's bench, coverage and mutant checks were run with
-Verilator 5.046 on the RTL of commit efc3289 with the bench that adds ``+sram_faults``, for ``dxe_top`` with ``--out
-build/bench_top_2`` and for the ``dxe_channel`` partition, tested where it
-stands as ``u_ch0``, with ``--out build/bench_channel_2``. The further runs of
-the bench binary of ``build/bench_top_2`` are in ``build/bench_extra``. The
-results are given in the following table.
+The sign-off command's bench, coverage and mutant checks (``signoff run
+--only lock,design,bench,coverage,mutants``) were run with Verilator 5.046 on
+commit e32c8bd, for ``dxe_top`` and for the ``dxe_channel`` partition, which is
+tested where it stands as ``u_ch0`` to ``u_ch3``. Both configurations name the
+stuck-cell SRAM models, and ``tap_bist`` runs with ``+sram_faults``. The rows
+of commit efc3289 come from further runs of that commit's bench binary and
+were not repeated. The results are given in the following table.
 
 .. table:: Results
 
-   ==================== ============================================== =======================
-   Check                Result                                         Run
-   ==================== ============================================== =======================
-   bench, top           12 of 12 runs pass, 4.9 s of processor time    build/bench_top_2
-   bench, partition     12 of 12 runs pass, 5.1 s of processor time    build/bench_channel_2
-   ``channel_gbps``     29.875 on every channel (goal 29.87)           build/bench_top_2
-   coverage, top        99.6 % of lines (1,009 of 1,013) and 98.4 %    build/bench_top_2
-                        of branches (495 of 503)
-   coverage, partition  100 % of 490 lines and of 225 branches         build/bench_channel_2
-   mutants, top         27 of 30 caught, and 19 of 20 in control logic build/bench_top_2
-   mutants, partition   29 of 30 caught, and 20 of 20 in control logic build/bench_channel_2
-   random seeds         ``random`` with seeds 1 to 30 passes           build/bench_extra
-   other core periods   7.5, 10 and 12.3 ns pass for ``workload``,     build/bench_extra
+   ==================== ============================================== =======
+   Check                Result                                         Commit
+   ==================== ============================================== =======
+   bench, top           12 of 12 runs pass, 3.7 s of simulation        e32c8bd
+   bench, partition     12 of 12 runs pass, 5.6 s of simulation        e32c8bd
+   ``channel_gbps``     29.875 on every channel (goal 29.87)           e32c8bd
+   coverage, top        99.61 % of lines (1,022 of 1,026) and 98.45 %  e32c8bd
+                        of branches (509 of 517)
+   coverage, partition  100 % of 496 lines and of 237 branches         e32c8bd
+   mutants, top         28 of 30 caught, and 20 of 20 in control logic e32c8bd
+   mutants, partition   30 of 30 caught, and 20 of 20 in control logic e32c8bd
+   random seeds         ``random`` with seeds 1 to 30 passes           efc3289
+   other core periods   7.5, 10 and 12.3 ns pass for ``workload``,     efc3289
                         ``compare``, ``config``, ``queue`` and
                         ``random``
-   start values         all 12 runs pass from all-one and from random  build/bench_extra
+   start values         all 12 runs pass from all-one and from random  efc3289
                         start values (``+verilator+rand+reset+1`` and
                         ``+2``)
-   stuck-cell check     ``tap_bist`` with ``+sram_faults`` on the       build/bench_extra
+   stuck-cell check     ``tap_bist`` with ``+sram_faults`` on the       efc3289
                         kit's models fails at the first BIST, as it
                         must
-   ==================== ============================================== =======================
+   ==================== ============================================== =======
 
-The lines not covered are the reset bypass of ``scan_mode``, the default
-state of the BIST controller and the saturation of a drop counter, which
-needs 65,536 drops.
+The lines not covered are the default state of the BIST controller and the
+saturation of a drop counter, which needs 65,536 drops. The branches not
+covered are those two and the reset bypasses of ``scan_mode``.
 
-The figures above were made on the kit's SRAM models, before the
-sign-off configurations named the stuck-cell models. The trial that led to
-naming them ran bench, gatesim and mutants with copies of both
-configurations, with ``tap_bist`` as ``+test=tap_bist +sram_faults``: bench
-and gatesim passed (the channel's 24 gate-level runs and the top's 12 on
-its synthesized netlist; the top's final netlist did not exist yet). The
-mutants caught with each set of models are given in the following table.
+On the RTL before commit ba1112a, ``timing_rules``, ``refresh``, ``shadow``
+and ``tap_bist`` each fail in their cases of the BIST hold or of REFPB as an
+activation, first at a ``sof_stop`` check. ``random`` passes on that RTL as
+well, because its stimulus takes legal times from the model.
 
-.. table:: Mutants caught, by SRAM model
-
-   ==================== ========================= =========================
-   SRAM models          dxe_top                   dxe_channel
-   ==================== ========================= =========================
-   kit                  27 of 30, 19 of 20        29 of 30, 20 of 20
-                        (build/bench_top_2)       (build/bench_channel_2)
-   stuck cells          28 of 30, 19 of 20        30 of 30, 20 of 20
-                        (build/bench_top_faults)  (build/bench_channel_faults)
-   ==================== ========================= =========================
+On the kit's fault-free SRAM models no BIST fail bit ever sets, so two
+mutants survive there: the partition's ``u_bist_collar.clear`` and the top's
+``u_ch3.u_bist_collar.bist_men``, each stuck at 0. The stuck-cell run of
+``tap_bist`` catches both, which is why the configurations name the
+stuck-cell models. Control mutant 92, in which the arrival queue of channel 1
+takes a burst while the BIST hold is high, is caught by ``shadow``, where a
+failing burst due at H must be neither compared nor counted.
 
 The surviving mutants are given in the following table, with the reason that
-no port check catches them. The two that the stuck-cell models catch (the channel's
-``u_bist_collar.clear`` and the top's ``u_ch3.u_bist_collar.bist_men``,
-each stuck at 0) survived only on the kit's models.
+no port check catches them.
 
 .. table:: Surviving mutants
 
@@ -346,34 +398,17 @@ each stuck at 0) survived only on the kit's models.
                                     then, and the address is set to 0 when the
                                     March starts, so no model, faulty or not,
                                     can show it.
-   top, BIST memory enable of       The SRAMs of channel 3 are never accessed,
-   channel 3 held at 0              and BIST passes on fault-free models. The
-                                    stuck-cell run catches it
-                                    (build/bench_top_faults).
-   top, arrival queue of channel 1  A burst can still be taken in the first
-   takes a burst during the BIST    cycles of the hold, but the fail record
-   hold                             drops every event and the compared pulse
-                                    while the hold is high. The hold lasts the
-                                    whole BIST and the queue is empty before it
-                                    ends, so no timing of a read around the
-                                    hold shows it at a port.
-   partition, clear of the sticky   The fail bits never set on fault-free
-   BIST fail bits held inactive     models. The stuck-cell run catches it
-                                    (build/bench_channel_faults).
    ================================ =============================================
 
-The three survivors of the top's release run (record 021: mutant 2,
-``host_clear_ack``; mutant 16, BIST address bit 4; control mutant 92, the
-arrival queue of channel 1) were traced again in run 022. A copy of the
-bench, not kept in the repository, placed the unmutated design beside the
-mutated one and compared every output at each falling clock edge. All 12
-runs at seeds 1 and 2 with each of the three mutants on, and with none,
-passed, and no output differed. For mutant 92 the copy's BIST was started
-with reads issued in every cycle, so that the mutant's take fired in
-channel 1 (at edge 28,529), and no output differed either. No stronger
-test was written, because no port that the specification defines changes
-under these mutants. A new run could not have been added in any case,
-since the bench already has the 12 runs that the sign-off command allows.
+Both survivors (mutant 2, ``host_clear_ack``, and mutant 16, BIST address
+bit 4) were traced on the RTL of run 022. A copy of the bench, not kept in
+the repository, placed the unmutated design beside the mutated one and
+compared every output at each falling clock edge. All 12 runs at seeds 1 and
+2 with each mutant on, and with none, passed, and no output differed. No
+stronger test was written, because no port that the specification defines
+changes under these mutants. A new run could not have been added in any
+case, since the bench already has the 12 runs that the sign-off command
+allows.
 
 One case outside the specification shows mutant 2. With ``core_clk``
 stopped low through a core reset and a host reset inside it, the register
@@ -385,10 +420,37 @@ specification sets ``host_clk`` at 20 ns and bounds neither a stopped
 ``core_clk`` nor the time from a reset to the first ``drain_valid``, so
 the bench does not test it.
 
+The known gaps of the bench are given in the following table.
+
+.. table:: Known gaps
+
+   ============================ =================================================
+   Gap                          Consequence
+   ============================ =================================================
+   records of events taken      The log write side stops at H-1, so these
+   just before the BIST hold    records are always dropped at the top. Their
+                                contents are checked against the model only.
+                                At the ports the checks are the exact
+                                ``sof_stop`` edge, the drop counters, COMPARED
+                                and the fail map.
+   start of the BIST hold       The delay to H was measured on the RTL. A
+                                design that met the Interface Description's
+                                bound with another delay would fail the planned
+                                BIST cases.
+   length of BIST               The 5,192 cycles assume that the drain
+                                acknowledges within the first 32 cycles. No run
+                                starts BIST with the host side in reset.
+   refresh count after reset    The model counts from R+2 after a core reset,
+                                but no run has a report timed from that start.
+   protocol case files          The case files of ``tests/cases`` listed by the
+                                Vizela-DXE Command Side Protocol Models are
+                                read by no make target and no run of the bench.
+   ============================ =================================================
+
 The reference model standing in place of the design and gate-level
-simulation (the gatesim check) were not run on this tree. The partition is
-tested only where it stands in the top, through its instances ``u_ch0`` to
-``u_ch3``.
+simulation (the gatesim check) were not run on commit e32c8bd. The
+partition is tested only where it stands in the top, through its instances
+``u_ch0`` to ``u_ch3``.
 
 5. Project Checks
 =================
