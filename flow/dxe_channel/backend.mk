@@ -12,7 +12,8 @@ channel_inputs_route       := $(CHANNEL_BUILD)/4_cts.odb $(CHANNEL_FLOW)/route.t
                               flow/common/spare_cells.tcl
 channel_inputs_close       := $(CHANNEL_BUILD)/5_route.odb $(CHANNEL_FLOW)/route_names.tcl $(CHANNEL_FLOW)/route_close.tcl \
                               $(CHANNEL_COMMON)
-channel_inputs_finish      := $(CHANNEL_BUILD)/5_close.odb $(CHANNEL_FLOW)/finish.tcl $(CHANNEL_COMMON)
+channel_inputs_guard       := $(CHANNEL_BUILD)/5_close.odb $(CHANNEL_FLOW)/route_guard.tcl $(CHANNEL_COMMON)
+channel_inputs_finish      := $(CHANNEL_BUILD)/5_guard.odb $(CHANNEL_FLOW)/finish.tcl $(CHANNEL_COMMON)
 channel_inputs_gds         := $(CHANNEL_BUILD)/6_final.def $(CHANNEL_FLOW)/gds.py $(CHANNEL_GDS_INPUTS)
 channel_inputs_final_views := $(CHANNEL_BUILD)/6_final.odb $(CHANNEL_FLOW)/backend_views.tcl flow/common/cut_resistance.tcl $(CHANNEL_COMMON)
 channel_inputs_route_image := $(CHANNEL_BUILD)/6_final.odb $(CHANNEL_FLOW)/route_image.tcl
@@ -37,6 +38,13 @@ $(CHANNEL_BUILD)/5_route.spef: $(CHANNEL_BUILD)/5_route.odb
 $(CHANNEL_BUILD)/5_close.odb: $(CHANNEL_KEYS)/close.key
 	$(call channel_stage,close,( $(CHANNEL_OPENROAD) $(CHANNEL_FLOW)/route_names.tcl && \
 	  $(CHANNEL_OPENROAD) $(CHANNEL_FLOW)/route_close.tcl ))
+
+$(CHANNEL_BUILD)/5_close.spef: $(CHANNEL_BUILD)/5_close.odb
+
+# One more repair round, in a session of its own, where hold is under
+# the guard that covers sign-off's choice of port reference.
+$(CHANNEL_BUILD)/5_guard.odb: $(CHANNEL_KEYS)/guard.key
+	$(call channel_stage,guard,$(CHANNEL_OPENROAD) $(CHANNEL_FLOW)/route_guard.tcl)
 
 $(CHANNEL_BUILD)/6_final.odb: $(CHANNEL_KEYS)/finish.key
 	$(call channel_stage,finish,$(CHANNEL_OPENROAD) $(CHANNEL_FLOW)/finish.tcl)
@@ -94,11 +102,12 @@ $(CHANNEL_FINAL_VIEWS)/dxe_channel_fast.lib: $(CHANNEL_FINAL_VIEWS)/dxe_channel.
 channel-signoff: $(CHANNEL_BUILD)/6_final.odb $(CHANNEL_BUILD)/6_final.gds signoff/dxe_channel.toml
 	signoff run signoff/dxe_channel.toml -j $(CHANNEL_THREADS)
 
-.PHONY: channel-cts channel-route channel-close channel-finish channel-gds channel-final-views
+.PHONY: channel-cts channel-route channel-close channel-guard channel-finish channel-gds channel-final-views
 .PHONY: channel-route-png channel-backend channel-cts-views
 channel-cts:         $(CHANNEL_BUILD)/4_cts.odb
 channel-route:       $(CHANNEL_BUILD)/5_route.odb
 channel-close:       $(CHANNEL_BUILD)/5_close.odb
+channel-guard:       $(CHANNEL_BUILD)/5_guard.odb
 channel-finish:      $(CHANNEL_BUILD)/6_final.odb
 channel-gds:         $(CHANNEL_BUILD)/6_final.gds
 channel-final-views: $(CHANNEL_FINAL_VIEWS)/dxe_channel.lef

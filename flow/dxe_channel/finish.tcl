@@ -8,7 +8,7 @@ set build   $::env(BUILD)
 set reports $build/reports
 
 read_libraries $sram_master
-read_db $build/5_close.odb
+read_db $build/5_guard.odb
 
 # ------------------------------------------------------------
 # Filler cells
