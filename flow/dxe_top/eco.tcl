@@ -231,7 +231,36 @@ proc repair_round {} {
       lappend locked $inst
     }
   }
-  detailed_placement
+  # A new or resized cell can find no gap among the locked cells of a
+  # full row (portbuf_118611814 beside a partition, DPL-0036, run 023).
+  # The locked cells within 20 um and three rows of each cell that the
+  # placer names are then freed, and the placement runs once more.
+  utl::redirectStringBegin
+  set failed [catch {detailed_placement} message]
+  set output [utl::redirectStringEnd]
+  puts -nonewline $output
+  if {$failed} {
+    set dbu   [$block getDbUnitsPerMicron]
+    set reach [expr {round(20.0 * $dbu)}]
+    set rows  [expr {3 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+    set freed 0
+    foreach {line name} [regexp -all -inline -line {DPL-0035\]\s+(\S+)\s*$} $output] {
+      set stuck [$block findInst $name]
+      if {$stuck eq "NULL"} { error "detailed placement after repair: $message" }
+      lassign [$stuck getLocation] x y
+      foreach inst $locked {
+        if {[$inst getPlacementStatus] ne "LOCKED"} continue
+        lassign [$inst getLocation] ix iy
+        if {abs($ix - $x) <= $reach && abs($iy - $y) <= $rows} {
+          $inst setPlacementStatus PLACED
+          incr freed
+        }
+      }
+    }
+    if {!$freed} { error "detailed placement after repair: $message" }
+    puts "cells freed beside cells without a place: $freed"
+    detailed_placement
+  }
   foreach inst $locked { $inst setPlacementStatus PLACED }
   puts "cells locked through the detailed placement: [llength $locked]"
   set_dont_touch [get_cells spare_*]
