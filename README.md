@@ -122,13 +122,15 @@ check-spef-pieces-bad` the top's check of nets extracted in pieces. On run
 
 ## RTL freeze
 
-The RTL is frozen at commit efc3289, the last change being one BIST
-background register for each shadow SRAM (run 005). A later RTL change
-needs a reason from a report, a review or a failing test, recorded in
-`runs/`. The partition's outline is set at 1992.00 x 1330.56 um (51.1%
-routed utilization, run 008; doc/constraints.rst, section 4.1). The top's
-outline follows from it: 4711.68 x 3141.12 um from run 010 on, 81.6% of
-its core under cells and macros in runs 014 and 017.
+The RTL was frozen at commit efc3289, the last change then being one BIST
+background register for each shadow SRAM (run 005). Two changes have come
+since, each with a reason from a failing test: the TAP bridge's registered
+line select (record 019_tap_bridge_select) and the three repairs of commit
+ba1112a (record 023): the channels released together with the log drain
+after BIST, every event decided once where the channel takes it, and REFPB
+counted as a bank activation for `t_rrd` and `t_faw`. The partition's
+outline is set at 1992.00 x 1330.56 um (doc/constraints.rst, section 4.1).
+The top's outline follows from it: 4711.68 x 3141.12 um from run 010 on.
 
 ## Building
 
@@ -199,33 +201,48 @@ Verdicts: `dxe_channel` `SIGNOFF PASS` (30 checks, release run of record
 
 ## Known weaknesses
 
-- Liberty revision. Sign-off and the flow read the flow platform's
-  standard-cell Liberty, revision 0.1.3; the kit's own `libs.ref` holds
-  revision 0.1.4, whose pin capacitances are larger. Timed flat with
-  revision 0.1.4, run 021 misses setup by 0.223 ns (TNS -11.56 ns) in func
-  and mbist at the slow corner inside `u_ch2` (`u_arrival_queue.head_sel[0]`
-  to `u_align.lane_data[175]`) and hold by 0.004 ns at the fast corner into
-  `u_ch1`'s configuration `write_addr[0]`; with revision 0.1.3, as
-  sign-off reads it, the same sessions pass (setup +0.066 ns). The design
-  is signed off on revision 0.1.3 only (record 021, section 3).
+- Reports at power-up BIST. BIST is longer than the reset `ref_limit` of
+  4,100 cycles, so at power-up, with no refresh sent, every bank of every
+  channel falls overdue during it, and the four channels report their 32
+  banks together right after the release. The log takes one record a
+  cycle and each channel buffers two, so about half are dropped and
+  counted (17 of 32 in `check-bist-tap` on the RTL, drop counters 4, 4, 4
+  and 5). A CFG packet that raises `ref_limit` above the length of BIST
+  before BIST_RUN avoids it (Integration Notes, section 9.4); that advice
+  was not simulated.
+- Records at the BIST hold. The records of events taken in the two cycles
+  before the hold reach the top after its log write side has stopped, so
+  they are always dropped and counted there; their contents are checked
+  only against the reference model (doc/verification.rst, section 4).
 - Antennas inside the log SRAMs. The kit's antenna deck, read strictly
-  (a diode counts only on the layers that already join it), marks two
+  (a diode counts only on the layers that already join it), marked two
   gates inside `u_log2`'s SRAM above its address pins at ratios of 245.0
-  and 232.1, and five more SRAM gates at 206.8 to 215.3, against 200. The
-  SRAM alone reads under 200 in the same deck, so the top's short wires at
-  those pins add the rest; the SRAM's LEF gate area does not describe
-  these gates, and the top's antenna repair does not count them. No
-  repair was made (record 022). Sign-off's antenna check passes.
+  and 232.1 on run 022's GDS, and five more SRAM gates at 206.8 to 215.3,
+  against 200. The SRAM alone reads under 200 in the same deck, so the
+  top's short wires at those pins add the rest; the SRAM's LEF gate area
+  does not describe these gates, and the top's antenna repair does not
+  count them. No repair was made. On run 023 the deck was run on the
+  partition's GDS only (one gate at 201.4, under the 220 that may stand).
+  Sign-off's antenna check passes at both levels.
 - Spare tie nets. The extractor that sign-off runs orders each net's wires
   into a tree and left four spare tie nets in pieces where several wires
   and vias meet at one point; the last repair stage now gives each such
   piece a tie cell of its own and checks the extraction again (record
   021). The cause inside the extractor is not known, so a later route can
   meet it again; the stage then repairs it or stops.
-- Mutants: the top's draw leaves survivors 2 and 16 of 30 and control
-  survivor 92 of 20 (sign-off mutants check, 93.3% and 95.0% against 26 of
-  30 and 14 of 20). Traced with a bench copy that compared every output
-  with the unmutated design, none of them changed a port in the 12 runs at
-  two seeds, so no stronger test was written (doc/verification.rst,
-  section 4). Mutant 2 shows only with `core_clk` stopped through a core
-  reset and `host_clk` at 60 ns, outside the specification.
+- Mutants: the top's draw leaves survivors 2 and 16 of 30 (sign-off
+  mutants check, 93.3% against 26 of 30; control 20 of 20). Traced with a
+  bench copy that compared every output with the unmutated design,
+  neither changed a port in the 12 runs at two seeds, so no stronger test
+  was written (doc/verification.rst, section 4). Mutant 2 shows only with
+  `core_clk` stopped through a core reset and `host_clk` at 60 ns, outside
+  the specification.
+- Protocol cases. The case files in `tests/cases/*.txt` that the protocol
+  models document lists are not read by any make target or bench; they
+  were replayed by hand through the command path on the RTL of commit
+  ba1112a.
+- Run 023's partition close stage. Its database is the second-round
+  database of an attempt that stopped in a third round, taken as the
+  output of the committed two-round stage, which writes the same design
+  (record 023, section 2). Both levels were not built again from an empty
+  folder after commit ba1112a.
