@@ -100,3 +100,86 @@ the clock tree, in a build folder of its own. Neither is a result.
   ns late. The hold repair then put fourteen delay cells on a BIST
   counter path, which missed setup by 3.39 ns. The run on the final views
   did not meet this (section 4).
+
+4. Top
+======
+
+The top was built with ``make top-backend
+TOP_CHANNEL_VIEWS=build/dxe_channel/final_views`` at 8 threads on the
+guarded partition's views. The stage times and slacks are given in the
+following table. Setup figures with ``scan_en`` free include the shift
+paths that sign-off holds by case analysis.
+
+.. table:: Top stages, run 023
+
+   ============== ======== ================================================
+   Stage          Time     Result
+   ============== ======== ================================================
+   placement      200 s    81.1% of the core under cells and macros
+   clock tree     121 s    insertion 3.751 ns, spread 0.336 ns with the
+                           partitions (slow)
+   global route   412 s    after repair: setup +0.136 ns with ``scan_en``
+                           low, hold +0.271 ns slow, +0.120 ns fast
+   route          1,629 s  0 markers
+   eco            4,530 s  extracted before: setup -1.377 ns with
+                           ``scan_en`` low, hold -0.026 ns fast; after one
+                           round: hold +0.054 ns fast, 821 nets rerouted,
+                           29 antenna nets repaired, 0 markers
+   eco_final      995 s    setup -0.242 to +0.002 ns, hold fast +0.059 ns,
+                           389 nets rerouted, 2 tie pieces tied apart,
+                           9 antenna nets repaired, 0 markers
+   finish, GDS    543 s
+   ============== ======== ================================================
+
+The eco stage stopped once in its detailed placement (DPL-0036): a new
+port-side buffer, ``portbuf_118611814``, found no gap among the locked
+cells of the full row beside a partition. The stage now frees the locked
+cells within 20 um and three rows of each cell that the placer names and
+places again (commit 85c7c70), which freed 17 cells.
+
+5. Sign-off
+===========
+
+Both levels were signed off with the limits that name the kit's Liberty
+0.1.4 at every corner. The runs are given in the following table.
+
+.. list-table:: Sign-off runs, run 023
+   :header-rows: 1
+   :widths: 40 34 26
+
+   * - Run
+     - Folder
+     - Verdict
+   * - partition, ``--record``, -j 4
+     - ``build/signoff/dxe_channel``
+     - ``SIGNOFF PASS``, 29 checks
+   * - partition, ``--release``, -j 4
+     - ``build/signoff_release/dxe_channel``
+     - ``SIGNOFF PASS``, 30 checks
+   * - top, ``--record --only bench,size,placement,routing,power,slack,exceptions``, -j 5
+     - ``build/signoff_023_record/dxe_top``
+     - 7 passed, 15 figures written
+   * - top, ``--release``, -j 6
+     - ``build/signoff_023/dxe_top``
+     - RELEASE_VERDICT
+
+The main figures against release 1.1 are given in the following table.
+
+.. table:: Sign-off figures, release 1.1 and run 023
+
+   ============================ ====================== ======================
+   Figure                       Release 1.1            Run 023
+   ============================ ====================== ======================
+   partition setup, hold        +0.059, +0.024 ns      +0.051, +0.021 ns
+   partition power (workload)   75.96 mW               77.11 mW
+   partition cells (size check) --                     25,270
+   partition IR, VSS and VDD    0.116%                 0.127%, 0.104%
+   top setup, hold              +0.135, +0.061 ns      +0.002, +0.059 ns
+   top power (workload)         324.82 mW              329.43 mW
+   top cells (size check)       13,553                 13,668
+   top wire length              --                     2,749,800 um
+   ============================ ====================== ======================
+
+The top's worst setup path, ``u_merge.g_channel[1].u_buffer.fill[1]`` to
+``u_log_write.log_data[89]`` in func and mbist at the slow corner, meets
+by 1.6 ps. The stage's own extraction read +2 ps there.
