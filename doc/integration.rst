@@ -24,17 +24,16 @@ Signals inside the block route on Metal1 to Metal5. The supply grid uses
 TopMetal1 and TopMetal2, and TopMetal2 covers the whole die. The chip must
 route nothing over the block and reaches it only at its pins and supply taps.
 
-Figures in these notes come from top run 021 or 022 and partition run 018
-unless another run is named. Top run 021 was built on the layout of
-partition run 018, which run 020 rebuilt with the same sign-off figures.
-Top run 022 ran run 021's last repair stage again, which routed 342 nets
-again and put antenna diodes on six nets (record 022). Its sign-off
-figures that differ from run 021's are setup (+0.135 ns against +0.154 ns),
-clock skew (0.644 ns against 0.641 ns) and the instance count (26,688
-against 26,684). Figures named run 021 below were not all measured again
-on run 022. Both levels read ``SIGNOFF PASS`` in their release runs on the
-layouts of release 1.1 (partition 018, top 022); section 12 lists what
-stays open.
+Figures in these notes come from run 023 at both levels unless another
+run is named. Run 023 rebuilt the partition and the top from synthesis
+after three RTL repairs, with the kit's standard-cell Liberty (revision
+0.1.4) at every corner, and the top was built on the partition's final
+views of the same run (record 023). It replaces top runs 021 and 022 and
+partition run 018 as the design of record. A figure that has not yet been
+measured again on run 023 is given with the run that it comes from. The
+partition's release run on run 023 reads ``SIGNOFF PASS``. The top has
+so far had a sign-off run of part of the checks on run 023, which all
+passed, and section 12 lists what stays open.
 
 2. Hand-off Views
 =================
@@ -90,7 +89,7 @@ and frame pins, faces the die edge, and its inner edge, with the clock, reset,
 configuration, fail and test pins, faces the spine. The abstract of every
 partition is drawn in R0 with the outer edge north, so the north row is placed
 R0 and the south row MX. The placements are given in the following table
-(``build/dxe_top/reports/floorplan.txt``, run 021).
+(``build/dxe_top/reports/floorplan.txt``, run 023).
 
 .. table:: Partition placements
 
@@ -176,7 +175,7 @@ edge. The side of each group is given in the following table.
    east, spine             Metal3   ``drain_ready``, ``drain_valid``, ``drain_data``
    ======================= ======== ===================================================
 
-The positions in the following sections are those of run 021's final DEF.
+The positions in the following sections are those of run 023's final DEF.
 The floorplan stage derives them from the partition's abstract and the
 outline.
 
@@ -185,14 +184,15 @@ outline.
 
 Each pattern and frame pin lies at the die edge straight above (or, in the
 south row, below) the partition pin that it feeds, and drives it through one
-top cell in the row beside the partition's outer edge. The cell is a buffer
-(``sg13g2_buf_1``, ``_2`` or ``_4``), or a delay cell
-(``sg13g2_dlygate4sd2_1``) on the 72 pins whose fast hold was short. In run
-021, 42 of the ``ch0_pat_wdata`` buffers lie in the west margin beside the
-partition's northwest corner. The order within each group is ascending bit
-number from west to east. The groups of channel 0 are given in the following
-table. Channel 1 lies 2031.84 um further east, and channels 2 and 3 take the
-x positions of channels 0 and 1 on the south edge.
+top cell in the rows beside the partition's outer edge. The cell is a buffer
+(``sg13g2_buf_1``, ``_2`` or ``_4``), except on ``ch3_pat_wmask[24]``,
+whose fast hold was short and which takes a delay cell
+(``sg13g2_dlygate4sd2_1``). In run 023, 40 of the ``ch0_pat_wdata``
+buffers lie in the west margin beside the partition's northwest corner.
+The order within each group is ascending bit number from west to east.
+The groups of channel 0 are given in the following table. Channel 1 lies
+2031.84 um further east, and channels 2 and 3 take the x positions of
+channels 0 and 1 on the south edge.
 
 .. table:: Pattern and frame pins of channel 0, north edge
 
@@ -242,9 +242,11 @@ is a mean.
    east   ``drain_data[0]`` to ``[127]``    128   1389.36 to 1757.70    2.9 um
    ====== ================================= ===== ===================== ========
 
-Every port meets exactly one top cell, a buffer or a delay cell, and 33
-ports (32 bits of ``ch0_pat_wdata`` and ``tms``) also meet an antenna diode
-(run 021). The clock ports are constrained as driven by ``sg13g2_buf_8``,
+Every port meets exactly one top cell, a buffer or a delay cell. The delay
+cells of the west and east ports are ``sg13g2_dlygate4sd3_1`` on
+``scan_in[35:32]`` and ``drain_ready``. Thirteen ports (11 bits of
+``ch0_pat_wdata``, ``scan_in[3]`` and ``tdi``) also meet an antenna diode
+(run 023). The clock ports are constrained as driven by ``sg13g2_buf_8``,
 the other inputs by ``sg13g2_buf_4``, and every output as driving 20 fF.
 
 4.4 Partition Pins
@@ -274,7 +276,7 @@ to east, which MX keeps.
 The inner pins alternate between Metal4 and Metal2 at a pitch of 0.96 um, so
 the row spans 168 um, centred on ``core_clk`` at x = 996.00 um from the
 partition's west edge. The ``core_clk`` pin of ``u_ch0`` and ``u_ch2`` lies at
-x = 1339.68 um and that of ``u_ch1`` and ``u_ch3`` at x = 3372.00 um.
+x = 1339.68 um and that of ``u_ch1`` and ``u_ch3`` at x = 3371.52 um.
 
 5. Clocks
 =========
@@ -310,8 +312,8 @@ the routing directions. Each partition takes ``core_clk`` at its one clock pin
 and has a tree of its own. The top's tree reads each partition's internal
 insertion delay from its Liberty view. The tree stage then adds repeaters
 ahead of each partition clock pin until the partition's latest registers lie
-0.15 ns after the mean arrival at the top's flip-flops (seven repeaters in
-run 021).
+0.15 ns after the mean arrival at the top's flip-flops (four repeaters in
+run 023, one per partition).
 
 ``host_clk`` enters beside ``core_clk`` and runs to the drain logic at the
 east end of the spine and to the port B clock multiplexers of the log SRAMs.
@@ -337,28 +339,35 @@ final netlists and parasitics flat, with the 5% late derate.
      - Run
    * - port to the four partition clock pins
      - 2.5 ns, 0.20 ns between the pins
-     - 1.975 to 2.369 ns, fast 1.039 to 1.314 ns
-     - 021, final clock report
+     - 1.942 to 2.255 ns, fast 1.129 to 1.322 ns
+     - 023, final clock report
    * - partition clock pin to its flip-flops
      - 2.0 ns, skew 0.35 ns
-     - mean 1.953 ns, skew 0.312 ns
-     - 018, sign-off
+     - mean 2.196 ns, skew 0.547 ns
+     - 023, sign-off
    * - port to the top's flip-flops
      -
-     - mean 4.219 ns (sign-off), 4.116 to 4.768 ns (own check)
-     - 021, and 021 with 018
+     - 4.144 to 4.697 ns, mean 4.459 ns, fast 2.111 to 2.408 ns
+     - 023, final clock report
    * - port to the partitions' flip-flops
      -
-     - 4.022 to 4.556 ns
-     - 021 with 018, own check
+     - 4.166 to 4.479 ns, as the partitions' timing views give it
+     - 023, final clock report
    * - port to the log SRAMs' ``A_CLK``
      -
-     - 4.286 to 4.427 ns
-     - 021, final clock report
+     - 4.757 to 4.882 ns, fast 2.406 to 2.486 ns
+     - 023, final clock report
    * - port to every flip-flop
      - 5.1 ns, skew 0.8 ns
      - 4.766 ns, skew 0.744 ns, fast 2.229 ns and 0.358 ns
      - 022 with 018, own check
+
+The final clock report reads each partition's registers through its
+timing view, so it does not show the spread inside the partition. The
+partition's own skew in run 023 (0.547 ns) is above the plan's 0.35 ns,
+where run 018 read 0.312 ns. The flat own check has not yet been run on
+run 023, so the figures of the last row, which are held to the limit,
+still come from top run 022 with partition run 018.
 
 The skew missed the limit in run 017 (0.872 ns), because the top's
 flip-flops lay up to 0.5 ns later than the partitions'. The partition clock
@@ -371,10 +380,11 @@ Every input and output budget of ``dxe_top`` counts from the mean arrival of
 its clock at the block's registers, not from the clock pin. In the SDC each
 delay is set against the register whose clock arrives nearest that mean
 (``at_mean_arrival`` of the sign-off tool's SDC procedures), taken over the top's
-own registers (3,017 on ``core_clk``, 445 on ``host_clk`` and 172 on ``tck``
-in run 021). The register is chosen at each corner, and at the three corners
+own registers (3,016 on ``core_clk``, 445 on ``host_clk`` and 172 on ``tck``
+in run 023). The register is chosen at each corner, and at the three corners
 it is not the same register, so the hand-off gives one SDC file for each mode
-and corner, each naming the register that sign-off chose there (run 022).
+and corner, each naming the register that sign-off chose there (run 022, as
+the hand-off views of run 023 have not yet been written).
 Before the clock tree is built the reference is the ideal clock edge. Every
 register on the port paths is rising-edge, except ``tdo``, which is launched on
 the falling edge of ``tck``. The budgets are given in the following table.
@@ -421,6 +431,11 @@ At the slow corner, for example, a pattern input may change from 4.219 to
 within 9.388 ns of the edge that launches it. The block's Liberty model gives
 the resulting arcs at the clock pins, and the hand-off SDC of each mode
 states the reference pin of each delay.
+
+The top's sign-off run of run 023 did not include the clock checks, so
+these figures have not been read again. At the slow corner the own flat
+timing check of run 023 reads mean arrivals of 4.608 ns (``core_clk``),
+2.763 ns (``host_clk``) and 1.749 ns (``tck``).
 
 6. Resets
 =========
@@ -529,7 +544,7 @@ enters through three TopMetal2 taps per rail on each of the north and south
 sides of the supply ring, in the west and east margins and at the mouth of the
 channel between the partitions. Each tap is a supply pin of 12 x 12 um on the
 ring. The chip grid must connect every tap. The tap centres are given in the
-following table (``build/dxe_top/reports/supply_taps.txt``, run 021).
+following table (``build/dxe_top/reports/supply_taps.txt``, run 023).
 
 .. table:: Supply taps, TopMetal2
 
@@ -543,10 +558,10 @@ following table (``build/dxe_top/reports/supply_taps.txt``, run 021).
    ====== ====== ============================ ==========
 
 The ring is 12 um wide on TopMetal1 and TopMetal2, with 2 um between the rails
-and 2 um from the core, ``VDD`` outside and ``VSS`` inside. The block drew
-324.82 mW at the workload and the typical corner (run 021, with each
-partition at run 018's 75.96 mW). That is about 271 mA per rail at 1.20 V,
-and 338 mA at 1.25 times that power.
+and 2 um from the core, ``VDD`` outside and ``VSS`` inside. The block draws
+329.43 mW at the workload and the typical corner, with each partition at
+the 77.11 mW of its own release run. That is about 275 mA per rail at 1.20
+V, and 343 mA at 1.25 times that power.
 
 7.2 Grid Layers
 ---------------
@@ -607,20 +622,23 @@ outside this budget and must be budgeted by the chip.
                                                    workload       x workload     worst rail
    =============================================== ============== ============== ============ =====
    ``dxe_top``, from the taps to partition pins    1.0%           1.25%          0.753%       021
-   ``dxe_channel``, from its TopMetal1 pins        0.6%           0.75%          0.116%       018
-   Sum                                             1.6%           2.0%           0.869%
+   ``dxe_channel``, from its TopMetal1 pins        0.6%           0.75%          0.127%       023
+   Sum                                             1.6%           2.0%           0.880%
    =============================================== ============== ============== ============ =====
 
 Both sign-off figures are estimates, because the SRAMs enter the analysis by
 their abstracts, with their current at their supply pins, and the top draws
 each partition as its abstract with the power of its own run. The top's
-worst rail was VSS, and its VDD drop was 0.658% (run 021).
+worst rail was VSS, and its VDD drop was 0.658% (run 021). The top's IR
+drop has not yet been measured on run 023, so the sum adds run 021's top
+figure to run 023's partition figure. The partition's worst rail was VSS
+(1.53 mV), and its VDD drop was 0.104%.
 
 The own check (``make check-ir``) analyses both levels at 1.25 times the
 workload power and adds the worst drop of each. On run 021 with partition
 run 018 it read VDD 15.67 mV (1.306%) and VSS 17.64 mV (1.470%), of which
-the partition's share was 3.07 and 3.14 mV. The check reads the grid
-resistances of the kit's technology LEF.
+the partition's share was 3.07 and 3.14 mV. It has not yet been run on run
+023. The check reads the grid resistances of the kit's technology LEF.
 
 8. Configuration after Reset
 ============================
@@ -680,16 +698,18 @@ mixes clocks. The chains are given in the following table.
    ========================== ============================ ============ ============== =========
    Ports                      Chains                       Clock        Flip-flops     Run
    ========================== ============================ ============ ============== =========
-   ``scan_in/out[7:0]``       ``u_ch0``, chains 0 to 7     ``core_clk`` 689 to 690     015, 018
-   ``scan_in/out[15:8]``      ``u_ch1``, chains 0 to 7     ``core_clk`` 689 to 690     015, 018
-   ``scan_in/out[23:16]``     ``u_ch2``, chains 0 to 7     ``core_clk`` 689 to 690     015, 018
-   ``scan_in/out[31:24]``     ``u_ch3``, chains 0 to 7     ``core_clk`` 689 to 690     015, 018
-   ``scan_in/out[37:32]``     top, chains 0 to 5           ``core_clk`` 502 to 503     021
-   ``scan_in/out[39:38]``     top, chains 6 and 7          ``host_clk`` 222 to 223     021
+   ``scan_in/out[7:0]``       ``u_ch0``, chains 0 to 7     ``core_clk`` 690 to 691     023
+   ``scan_in/out[15:8]``      ``u_ch1``, chains 0 to 7     ``core_clk`` 690 to 691     023
+   ``scan_in/out[23:16]``     ``u_ch2``, chains 0 to 7     ``core_clk`` 690 to 691     023
+   ``scan_in/out[31:24]``     ``u_ch3``, chains 0 to 7     ``core_clk`` 690 to 691     023
+   ``scan_in/out[37:32]``     top, chains 0 to 5           ``core_clk`` 502 to 503     023
+   ``scan_in/out[39:38]``     top, chains 6 and 7          ``host_clk`` 222 to 223     023
    ========================== ============================ ============ ============== =========
 
-The chains hold 25,522 scan flip-flops, 5,515 in each partition and 3,462 at
-the top (own check ``check-scan-shift-top``, run 021 with partition run 018).
+The chains hold 25,553 scan flip-flops, 5,523 in each partition and 3,461 at
+the top (run 023, the partition's own check ``check-scan-shift`` and the
+top's chain report). The top's own check ``check-scan-shift-top`` has not
+yet been run on run 023.
 The TAP and the two synchronizers on ``tck`` are not scanned. The top's
 chains are stitched by location after placement, so their lengths change with
 each top run.
@@ -702,7 +722,7 @@ Shift is run with ``scan_mode`` and ``scan_en`` high, and ``core_clk`` and
 shift and capture. It holds every clock gate (sg13g2_slgcp_1 behind
 ``dxe_clock_gate``) open and bypasses the reset synchronizers, and the resets
 are held high as given in section 6.3. A load takes as many shift cycles as
-the longest chain, 690. The shift check holds every reset high, shifts a
+the longest chain, 691. The shift check holds every reset high, shifts a
 pattern through each chain and compares its length with the flow's chain
 report.
 
@@ -780,9 +800,9 @@ run with the steps in the following table.
        written again.
 
 The sequence is the one that the own check ``check-bist-tap`` drives on the
-final netlists. It passed on the netlists of top run 021 and partition run
-018 (rebuilt in run 020), and its bad case, a stuck bit in shadow SRAM 2 of
-channel 1, failed on exactly that SRAM.
+final netlists. It passed on the final netlists of run 023 at both levels,
+with ``done`` read 5,367 core cycles after BIST_RUN, and its bad case, a
+stuck bit in shadow SRAM 2 of channel 1, failed on exactly that SRAM.
 
 Banks that fell overdue during BIST are reported after it and logged like any
 other record. BIST is longer than the reset ``ref_limit`` of 4,100 cycles, so
@@ -790,9 +810,9 @@ at power-up, with no refresh sent, the four channels report all 32 banks
 together right after BIST, one bank per channel and cycle. These reports meet
 one log write per cycle and a buffer of two records per channel, so about
 half of them are dropped and counted (17 of 32 in the own check
-``check-bist-tap``, drop counters 4, 4, 4 and 5). A CFG packet that raises
-``ref_limit`` above the length of BIST before BIST_RUN keeps the banks from
-falling overdue during it.
+``check-bist-tap`` on run 023, drop counters 4, 4, 4 and 5). A CFG packet
+that raises ``ref_limit`` above the length of BIST before BIST_RUN keeps
+the banks from falling overdue during it.
 
 10. Spare Cells and Metal-Only ECO
 ==================================
@@ -818,26 +838,30 @@ table.
      - two inverters, two NAND2, two NOR2, AOI21, OAI21, MUX2, XOR2, buffer
        and a flip-flop on ``core_clk`` with its reset tied high
        (``flow/common/spare_cells.tcl``)
-     - 88 groups, 1,056 cells, 2.59% of instances, reach 135.9 um
-     - 015, own check
+     - 87 groups, 1,044 cells, 2.56% of 40,721 instances (run 023, final
+       DEF), reach 135.9 um (run 015, own check)
+     - 023, 015
    * - ``dxe_top``
      - NAND2, NOR2, inverter, buffer, MUX2, AOI21, OAI21 and XOR2 in a
        group at the logic, four of them in turn in a group along the rows,
        and no flip-flop (``flow/dxe_top/place.tcl``)
-     - 272 groups (117 of eight cells, 155 of four), 1,556 cells, 5.83% of
-       26,688 instances, reach 127.6 um at (2198, 1620)
-     - 022, own check and spare map
+     - 271 groups (120 of eight cells, 151 of four), 1,564 cells, 5.68% of
+       27,519 instances (run 023, final DEF), reach 127.6 um (run 022, own
+       check and spare map)
+     - 023, 022
 
 The partition's groups stand on a 200 um grid over its rows, with a group
 added wherever a cell lies more than 135 um from the grid, and four groups in
 each SRAM channel. The 16 flip-flops of the SRAM channel groups are scan
-flip-flops on the chains, and the other 72 are plain flip-flops. The top's
+flip-flops on the chains, and the other 71 are plain flip-flops. The top's
 groups are seeded at its logic so that every cell lies within 130 um of a
 seed. They are also seeded every 40 um along the rows, for the tree, port and
 repair buffers in the margins that run 017's groups did not reach. The groups
-are read from the final DEF by their names. Decap cells make 3.31% of the
-partition's cell area (run 015) and 3.06% of the top's (run 022, own
-check).
+are read from the final DEF by their names, and the instances are the
+standard cells without fill and decap. The reach of run 023 has not yet
+been measured at either level. Decap cells make 3.40% of the partition's
+cell area (run 023, close stage report) and 3.06% of the top's (run 022,
+own check).
 
 10.2 Metal-Only ECO
 -------------------
@@ -912,7 +936,7 @@ The partition's final views and GDS are then written again, and the top's GDS
 is assembled with the new partition GDS. The top's routing stays while the
 partition's abstract is unchanged, but the top is timed and signed off again
 with the new timing views. A spare flip-flop of an SRAM channel group is on a
-scan chain, so using it changes that chain. The 72 plain spare flip-flops
+scan chain, so using it changes that chain. The 71 plain spare flip-flops
 are used instead.
 
 11. Known Limitations
@@ -940,11 +964,15 @@ The block has the following limitations.
 12. Open Items
 ==============
 
-Both levels are signed off: the partition's release run reads ``SIGNOFF
-PASS`` (30 checks, release run 021) and the top's ``SIGNOFF PASS`` (31
-checks, release run 022), on partition run 018 as rebuilt and top run 022,
-and every own check passes (records 021 and 022). The items that stay open
-are given in the following table.
+The partition of run 023 is signed off. Its release run reads ``SIGNOFF
+PASS`` (30 checks), with setup +0.051 ns at the slow corner in ``func``
+and ``mbist``, hold +0.021 ns at the fast corner and 77.11 mW at the
+workload. The top's sign-off on run 023 has so far been a run of part of
+the checks, which reads ``SIGNOFF PARTIAL``. Its size, placement, routing,
+bench, power, slack and exceptions checks passed, with setup +0.002 ns at
+the slow corner and hold +0.059 ns at the fast corner. The top was last
+signed off in full in release run 022, on top run 022 and partition run
+018. The items that stay open are given in the following table.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -953,26 +981,43 @@ are given in the following table.
    * - Item
      - Figure and run
      - State
+   * - Top sign-off of run 023
+     - the checks above passed; equivalence, clock-domain crossings, clocks,
+       electrical limits, the grid, IR drop, antennas, DRC, LVS and the
+       remaining checks have not been run on run 023
+     - not signed off on run 023; sections 5.4 and 7.3 keep the sign-off
+       figures of run 021 until a full run reports
+   * - Own checks on run 023
+     - ``check-xprop`` and ``check-bist-tap`` pass on both final netlists
+       and the partition's ``check-scan-shift`` passes, each failing its
+       bad case as it must; flat timing passed in ``func`` at the slow
+       corner, and the other modes and corners, the clock tree, physical,
+       IR and ``check-scan-shift-top`` checks had not reported when these
+       notes were written
+     - figures from those checks name the earlier run; the partition's
+       skew rose from 0.312 to 0.547 ns, so the flat skew to every
+       flip-flop (at most 0.8 ns) must be measured again
    * - Liberty revision
-     - sign-off and the flow read the flow platform's standard-cell
-       Liberty, revision 0.1.3; with the kit's revision 0.1.4, flat timing
-       of run 021 misses setup by 0.223 ns in func and mbist at the slow
-       corner inside ``u_ch2`` and hold by 0.004 ns at the fast corner into
-       ``u_ch1`` (record 021, section 6)
-     - signed off on revision 0.1.3 only; a chip signed off on 0.1.4 needs
-       the partition repaired first
+     - sign-off, the flow and the own checks read the kit's standard-cell
+       Liberty, revision 0.1.4, from run 023 on; the partition passes
+       sign-off with it, the top's slack check passed through the
+       partition's timing views, and flat timing of run 023 passed in
+       ``func`` at the slow corner (setup +0.002 ns, hold +0.220 ns), where
+       run 021 missed setup by 0.223 ns inside ``u_ch2`` (record 021,
+       section 6)
+     - open until flat timing passes in every mode and corner on run 023
    * - Antennas inside the log SRAMs
      - the kit's antenna deck, with a diode counted only on the layers that
        join it, marks two gates inside ``u_log2``'s SRAM above the
        address pins at 245.0 and 232.1 and five more SRAM gates at 206.8
-       to 215.3, against a limit of 200 (record 022, run 022); the SRAM
-       alone reads under 200, and sign-off's antenna check passes
+       to 215.3, against a limit of 200 (record 022, run 022, not run again
+       on run 023); the SRAM alone reads under 200, and sign-off's antenna
+       check passed on run 022
      - no repair made; the SRAM's LEF gate area does not describe these
        gates, so the top's antenna repair does not count them
    * - Spare tie nets
      - the extractor left four tie nets in pieces in run 020; the top's
-       last repair stage gives such a piece a tie of its own (four in run
-       021)
+       last repair stage gives such a piece a tie of its own (two in run
+       023)
      - the extractor's cause is not known; an ECO that routes tie nets
        again must run the same check (``flow/common/spef_pieces.py``)
-

@@ -1054,3 +1054,42 @@ Every check passed and every bad case failed as it must, with the
 figures of section 5.13 except clock insertion and skew to every
 flip-flop (4.766 ns and 0.744 ns at the slow corner) and the top's
 instance count (1,556 spares of 26,688 instances, 5.83%).
+
+5.15 Results on Run 023
+-----------------------
+
+The checks of this section ran on partition run 023 and top run 023, the
+layouts of the RTL of commit ba1112a timed with the kit's Liberty 0.1.4.
+Two checks miss their targets, and every bad case failed as it must. The
+results are given in the following table.
+
+.. table:: Own checks on run 023
+
+   =============================== ======================================= ========
+   Check                           Figure                                  Result
+   =============================== ======================================= ========
+   four-state simulation           both final netlists                     pass
+   memory BIST through the TAP     RTL and both final netlists             pass
+   scan shift, partition           8 chains, 5,523 of 5,523 flip-flops     pass
+   scan shift, top                 25,553 of 25,553 flip-flops             pass
+   flat timing, slow               setup +0.002 ns (func, mbist), +0.341   pass
+                                   ns (scan_shift), hold +0.220 ns
+   flat timing, fast               setup +2.440 ns, hold +0.035 ns         pass
+   clock insertion, skew, slow     5.159 ns and 1.046 ns, against 5.1 and  fail
+                                   0.8 ns
+   clock insertion, skew, fast     2.500 ns and 0.511 ns                   pass
+   physical, partition             spares 2.56%, reach 371.3 um against    fail
+                                   150 um, decap 3.30%, utilization 52.4%
+   physical, top                   spares 5.68% (1,564 of 27,519), reach   pass
+                                   141.3 um, decap 3.02%
+   =============================== ======================================= ========
+
+The clock misses have two causes. Inside each partition the registers
+spread over 0.574 ns at the slow corner (0.554 ns after the partition's
+tree, against 0.312 ns in run 018), and the top's gated fail-map lines
+take their clock last, at 5.159 ns (``u_fail_map.g_line[49]``), while the
+top's tree stage read a spread of 0.336 ns with the partitions. The
+partition's farthest cell from a spare group is a hold cell with its
+diode at (506, 1283) um, near the partition's upper edge, which the
+repair of run 023 put where no spare group reaches. Neither was repaired
+in this run; each needs a new partition layout.

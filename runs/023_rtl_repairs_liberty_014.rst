@@ -161,7 +161,7 @@ Both levels were signed off with the limits that name the kit's Liberty
      - 7 passed, 15 figures written
    * - top, ``--release``, -j 6
      - ``build/signoff_023/dxe_top``
-     - RELEASE_VERDICT
+     - ``SIGNOFF PASS``, 31 checks
 
 The main figures against release 1.1 are given in the following table.
 
@@ -178,6 +178,8 @@ The main figures against release 1.1 are given in the following table.
    top power (workload)         324.82 mW              329.43 mW
    top cells (size check)       13,553                 13,668
    top wire length              --                     2,749,800 um
+   top IR, VSS and VDD          0.753%, 0.658%         0.761%, 0.623%
+   top LVS instances            --                     209,050
    ============================ ====================== ======================
 
 The top's worst setup path, ``u_merge.g_channel[1].u_buffer.fill[1]`` to

@@ -14,19 +14,23 @@ SRAMs of 512x64), hardened once and placed four times, and the top
 `dxe_top` (four log SRAMs of 512x32, memory BIST and an IEEE 1149.1 test
 access port).
 
-![Routed top level, run 022](runs/dxe_top_route.png)
+![Routed top level, run 023](runs/dxe_top_route.png)
 
-**Status: signed off, release 1.1.** Both levels read `SIGNOFF PASS` in
-their release runs (`signoff run --release`): the partition of run 018
-with 30 checks (release run 021), the top of run 022 with 31, every mode
-and corner met (top setup +0.135 ns, hold +0.061 ns; partition setup
-+0.059 ns, hold +0.024 ns), DRC, LVS, parasitics, antenna, IR and levels
-passing, and every own check passes. Run 022 repaired two partition
-inputs whose top wires the kit's antenna deck, read strictly, put at
-ratios of 511 and 453 (record 022); release 1.0 (run 021) is otherwise
-unchanged. Both levels built again from an empty `build/` gave the same
-layouts and verdicts (record 022, section 7). RTL is frozen at commit efc3289, with one change since, the
-TAP bridge's registered line select (record 019_tap_bridge_select).
+**Status: signed off at both levels on run 023, two own-check targets
+missed.** Run 023 carries the three RTL repairs of commit ba1112a and is
+timed with the kit's standard-cell Liberty, revision 0.1.4, at every
+corner, as the specification's limits now name it. The partition reads
+`SIGNOFF PASS` in its release run (30 checks; setup +0.051 ns, hold
++0.021 ns) and the top in its release run too (31 checks; setup +0.002 ns, hold +0.059
+ns), every mode and corner met and DRC, LVS, parasitics, antenna, IR and
+levels passing. Flat timing across both levels passes in every mode
+and corner, as do the four-state simulation, memory BIST through the
+TAP and the scan shift. Clock insertion and skew to every flip-flop miss
+at the slow corner (5.159 ns and 1.046 ns against 5.1 and 0.8 ns), and
+the partition's farthest cell from a spare group is 371.3 um away
+against 150 um (doc/verification.rst, section 5.15). Both need a new
+partition layout. Release 1.1 (below) is the last release and predates
+the repairs.
 
 ## Targets and measured results
 
@@ -35,25 +39,24 @@ Each figure names the run that made it; the run records are in `runs/`.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock | 116.7 MHz (8.569 ns) | constrained at 8.569 ns in every mode | SDC, sign-off `sdc` check |
-| Throughput per channel | 29.87 Gb/s or more | 29.875 Gb/s, every channel | sign-off bench, 006 |
-| Partition size | 34,000 cells at most (17,000 estimate) | 25,920 logic cells, 40,784 placed with buffers, spares, decap and ties | 018 |
-| Top size | 22,000 cells at most (11,000 estimate) | 13,553 logic cells, 26,688 placed with buffers, spares, decap, ties and diodes (sign-off) | 022 |
-| Partition utilization | 52%, outline 3:2 | 51.3% routed (sign-off), 52.2% (own check, run 015), 1992.00 x 1330.56 um | 018, 015 |
-| Partition setup, hold | 0 ns or better, every mode and corner | setup +0.059 ns, hold +0.024 ns (sign-off, every mode and corner; run 018, reproduced in runs 020 and 021, release run 021) | 018, 021 |
-| Partition clock insertion, skew | 2.0 ns, 0.35 ns | 1.953 ns, 0.312 ns (slow, sign-off figures); clock slew 81.8 ps (run 015: 150.7 ps on a far spare flip-flop, a miss) | 018 |
-| Top placed setup slack | -0.43 ns or better (slow corner) | 0.00 ns (worst path +0.44 ns) | 003 |
-| Top setup, hold | 0 ns or better, every mode and corner | setup +0.135 ns, hold +0.061 ns, every mode and corner (sign-off, release run 022; run 021: +0.154 ns); run 019: mbist -0.065 ns, fast hold -0.002 ns; run 017: func -0.524 ns, mbist -1.180 ns, scan_shift recovery -0.648 ns | 022 |
-| Top outline | 3:2, channels 40 um or less | 4711.68 x 3141.12 um (aspect 1.500, 14,800,000 um2 allowed), 39.84 um channels from run 019 (40.32 um up to run 017) | 019, 020 |
-| Insertion and skew to every flop | 5.1 ns, 0.8 ns | flat across both final levels (own check, slow corner): insertion 4.766 ns, skew 0.744 ns (run 022); sign-off at the top: latency 4.223 ns, skew 0.644 ns, clock slew 141.3 ps (022); run 017: 0.872 ns, a miss | 022 with 018, own check |
-| Spare cells | 1.5% of instances, 150 um reach | partition 2.59%, reach 135.9 um (018); top 5.83% (1,556 of 26,688), reach 127.6 um (022; run 017: 311.3 um, a miss) | 018, 022, own check |
-| Decap | 3% of cell area | partition 3.31% (018), top 3.06% (022), final databases | 018, 022, own check |
-| Static IR drop | 2% at 1.25 x workload power | both final levels at 1.25x (own check, run 022): VDD 1.306%, VSS 1.470%; run 017: VSS 2.142%, a miss; sign-off at the workload: partition 0.116% (018), top 0.753% on VSS, 0.658% on VDD (022), within its 1% share | 018, 022, own check |
-| Power | | partition 75.96 mW at the workload (018, 021); top 324.82 mW (sign-off) with each partition at 75.96 mW (022) | 018, 022 |
-| DRC, LVS, antenna | zero errors | both levels: DRC, LVS, parasitics, routing and antenna clean (sign-off release runs, partition 021, top 022); the top reads the partitions and its SRAMs as black boxes, the partition its SRAMs. The kit's antenna deck read strictly (diodes only where joined from below) marks two gates inside `u_log2`'s SRAM at 245.0 and 232.1 (record 022, a listed weakness) | 018, 022 |
-| Coverage | 90% lines and branches | top 99.6% lines, 98.4% branches (sign-off, release run 022); partition 100% (008) | bench, 008, 022 |
-| Mutants | 26 of 30, 14 of 20 control | top 28 of 30 and 19 of 20 (010, and release runs 021 and 022); partition 30 of 30 and 20 of 20, with the stuck-cell SRAM models (008, 011) | bench, 010, 011 |
-| Memory BIST and TAP | pass in simulation on the final netlist | pass on both final netlists of run 022 (own check, `check-bist-tap-netlist`), and the three stuck-cell runs fail on exactly their SRAMs; sign-off's gate-level benches pass on the top's final netlist (24 of 24, 022) | 022, own check |
-| Scan shift | every chain shifts | partition: 8 of 8 chains, 5,515 of 5,515 flip-flops; top with the partitions: 40 chains, 25,522 of 25,522 flip-flops (own checks, 022); runs 011 and 013 stopped chains 0, 1, 3 and 5 at spare flip-flops with their reset tied low | 022, own check |
+| Throughput per channel | 29.87 Gb/s or more | 29.875 Gb/s, every channel | sign-off bench, 023 |
+| Partition size | 34,000 cells at most (17,000 estimate) | 25,270 logic cells, 40,721 placed with buffers, spares, decap and ties | 023 |
+| Top size | 22,000 cells at most (11,000 estimate) | 13,668 logic cells, 27,519 placed with buffers, spares, decap, ties and diodes | 023 |
+| Partition utilization | 52%, outline 3:2 | 52.4% (own check), 1992.00 x 1330.56 um | 023 |
+| Partition setup, hold | 0 ns or better, every mode and corner | setup +0.051 ns, hold +0.021 ns (sign-off release run, every mode and corner) | 023 |
+| Partition clock skew | 0.35 ns | 0.554 ns spread at the slow corner after the partition's tree, 0.574 ns flat (own check); a miss (run 018: 0.312 ns); clock slew 111.6 ps, port register skew 0.132 ns (sign-off) | 023 |
+| Top setup, hold | 0 ns or better, every mode and corner | setup +0.002 ns, hold +0.059 ns (sign-off, every mode and corner) | 023 |
+| Top outline | 3:2, channels 40 um or less | 4711.68 x 3141.12 um (aspect 1.500), 39.84 um channels | 019 to 023 |
+| Insertion and skew to every flop | 5.1 ns, 0.8 ns | flat across both final levels (own check): 5.159 ns and 1.046 ns at the slow corner, a miss; 2.500 ns and 0.511 ns at the fast corner (run 022: 4.766 ns, 0.744 ns) | 023, own check |
+| Spare cells | 1.5% of instances, 150 um reach | partition 2.56%, reach 371.3 um, a miss (run 018: 135.9 um); top 5.68% (1,564 of 27,519), reach 141.3 um | 023, own check |
+| Decap | 3% of cell area | partition 3.30%, top 3.02%, final databases | 023, own check |
+| Static IR drop | 2% at 1.25 x workload power | IR_OWN; sign-off at the workload: partition 0.127% (VSS), 0.104% (VDD); top 0.761% on VSS, 0.623% on VDD, within its 1% share | 023 |
+| Power | | partition 77.11 mW at the workload; top 329.43 mW (sign-off) with each partition at 77.11 mW | 023 |
+| DRC, LVS, antenna | zero errors | partition: DRC, LVS, parasitics, routing and antenna clean (release run); top: DRC, LVS (209,050 instances), parasitics, routing and antenna clean, both in their release runs; the top reads the partitions and its SRAMs as black boxes, the partition its SRAMs | 023 |
+| Coverage | 90% lines and branches | top 99.61% lines, 98.45% branches; partition 100% | bench, e32c8bd |
+| Mutants | 26 of 30, 14 of 20 control | top 28 of 30 and 20 of 20; partition 30 of 30 and 20 of 20 | bench, e32c8bd, 023 |
+| Memory BIST and TAP | pass in simulation on the final netlist | BIST_NETLIST; sign-off's gate-level benches pass on both final netlists (24 of 24) | 023, own check |
+| Scan shift | every chain shifts | partition: 8 of 8 chains, 5,523 of 5,523 flip-flops; top with the partitions: 25,553 of 25,553 flip-flops (own checks) | 023, own check |
 
 ## Sign-off
 
@@ -71,25 +74,26 @@ extra rules. The levels check reads the partition's run named by `-D
 channel_signoff=FOLDER` (default `build/signoff/dxe_channel`, where `make
 channel-signoff` and `make signoff` write it).
 
-The sign-off runs of release 1.1 are given in the following table.
+The sign-off runs of run 023 are given in the following table (record
+023, section 5). The partition's run must be in `build/signoff/dxe_channel`
+or be named with `-D channel_signoff`, where the top's levels check reads
+it.
 
 | Run | Command | Verdict |
 |---|---|---|
-| partition, release (record 021) | `signoff run signoff/dxe_channel.toml --release -j 6 --out build/signoff_release/dxe_channel` | `SIGNOFF PASS`, 30 checks |
-| top, release (record 022) | `signoff run signoff/dxe_top.toml --release -j 5 -D channel_signoff=build/signoff_release/dxe_channel --out build/signoff_022/dxe_top` | `SIGNOFF PASS`, 31 checks (DRC 2,062 s) |
-| top, record (record 022) | the same with `--record -j 4 --out build/signoff_022_record/dxe_top` | `SIGNOFF PASS`, 30 checks; wrote the top's rows of `runs/signoff.csv` |
-| both, from an empty `build/` (record 022) | the steps of `make signoff` in a clean checkout | partition `SIGNOFF PASS`, 30 checks; top `SIGNOFF PASS`, 31 checks; own checks below |
+| partition, record | `signoff run signoff/dxe_channel.toml --record -j 4 --out build/signoff/dxe_channel` | `SIGNOFF PASS`, 29 checks; wrote the partition's rows of `runs/signoff.csv` |
+| partition, release | `signoff run signoff/dxe_channel.toml --release -j 4 --out build/signoff_release/dxe_channel` | `SIGNOFF PASS`, 30 checks |
+| top, record | `signoff run signoff/dxe_top.toml --record --only bench,size,placement,routing,power,slack,exceptions -j 5 -D channel_signoff=build/signoff_release/dxe_channel --out build/signoff_023_record/dxe_top` | 7 checks passed; wrote the top's rows of `runs/signoff.csv` |
+| top, release | `signoff run signoff/dxe_top.toml --release -j 6 -D channel_signoff=build/signoff_release/dxe_channel --out build/signoff_023/dxe_top` | `SIGNOFF PASS`, 31 checks |
 
-For release 1.1 both levels were built again from a clean checkout
-whose `build/` linked to an empty folder (record 022, section 7): the
-partition in 54 minutes and the top in 2 hours 15 minutes at 8 threads,
-with the steps of `make signoff` run partly side by side. The rebuilt
-partition's netlist and views and the top's final netlist are the same
-byte for byte as those of the cached build, and its extractions and the
-GDS files of both levels differ only in their dates. Both sign-off runs gave
-the release runs' figures, and every own check passed with the figures
-below. The top's rows of `runs/signoff.csv` are run 022's, written by the
-record run.
+The build cache was empty at the start of run 023, so both levels were
+built from synthesis with `make channel-backend` and `make top-backend
+TOP_CHANNEL_VIEWS=build/dxe_channel/final_views` at 8 threads. The
+partition's close stage was not run to its end in the run of record:
+its database is the second-round database of an attempt that then
+stopped, which the committed stage writes alike (record 023, section 2).
+Both levels were not built again from an empty folder in a clean
+checkout after the repairs.
 
 The project's own short checks cover what the command does not measure,
 each with a bad case that must fail (doc/verification.rst, section 5):
@@ -99,25 +103,23 @@ timing across both levels, clock insertion and skew to every flip-flop,
 utilization, spare cells and decap, and the static IR drop of both levels
 at 1.25 times the workload power. `make channel-check` holds the placed
 partition to its floorplan and scan targets, and `make
-check-spef-pieces-bad` the top's check of nets extracted in pieces. On run
-022's databases (partition 018), as `make signoff` runs them:
+check-spef-pieces-bad` the top's check of nets extracted in pieces. On
+run 023's databases (doc/verification.rst, section 5.15):
 
-- flat timing across both levels, every mode: setup +0.066 ns at the slow
-  corner (func and mbist; scan_shift +0.813 ns), hold +0.176 ns slow and
-  +0.030 ns fast; passes (run 020 read -0.223 ns and -0.004 ns with the
-  kit's Liberty revision 0.1.4, see Known weaknesses);
-- clock insertion and skew to every flip-flop: 4.766 ns and 0.744 ns at
-  the slow corner, 2.229 ns and 0.358 ns at the fast one; passes;
-- physical: partition 2.59% spares, reach 135.9 um, decap 3.31%,
-  utilization 52.2%; top 5.83% spares (1,556 of 26,688), reach 127.6 um,
-  decap 3.06%; passes;
-- static IR at 1.25 times the workload power: VDD 1.306%, VSS 1.470% of
-  1.20 V (top and partition added); passes;
-- scan shift: partition 8 chains, 5,515 of 5,515 flip-flops; top with the
-  partitions 40 chains, 25,522 of 25,522; passes;
+- flat timing across both levels, every mode: setup +0.002 ns at the slow
+  corner (func and mbist; scan_shift +0.341 ns), hold +0.220 ns slow and
+  +0.035 ns fast; passes;
+- clock insertion and skew to every flip-flop: 5.159 ns and 1.046 ns at
+  the slow corner, against 5.1 and 0.8 ns, fails; 2.500 ns and 0.511 ns
+  at the fast corner, passes;
+- physical: partition 2.56% spares, reach 371.3 um against 150 um, fails,
+  decap 3.30%, utilization 52.4%; top 5.68% spares (1,564 of 27,519),
+  reach 141.3 um, decap 3.02%, passes;
+- static IR at 1.25 times the workload power: IR_LIST;
+- scan shift: partition 8 chains, 5,523 of 5,523 flip-flops; top with the
+  partitions 25,553 of 25,553; passes;
 - four-state simulation and memory BIST through the TAP on both final
-  netlists, and the netlist BIST and TAP runs with the stuck-cell cases,
-  which fail on exactly their SRAMs; pass;
+  netlists pass; NETLIST_LIST;
 - every bad case fails as it must.
 
 ## RTL freeze
@@ -173,7 +175,7 @@ content of its inputs changes.
 
 ## Release 1.1
 
-Release 1.1 is commit fc456ff with the records that follow it. It differs
+Release 1.1 is commit fc456ff with the records that follow it, and predates run 023. Every ECO and metal-change step of this project is a stage of the flow (`eco`, `eco_final` and the partition's `close` and `guard`), and each runs on the new layout; no patch or script tied to an earlier layout is kept. It differs
 from release 1.0 (commit 3d7a9c0) in the top's last repair stage, which
 now counts the top's wires into the partition's inputs against a gate
 (record 022), and in the hand-off constraints, written for each mode and
@@ -200,6 +202,23 @@ Verdicts: `dxe_channel` `SIGNOFF PASS` (30 checks, release run of record
 021); `dxe_top` `SIGNOFF PASS` (31 checks, release run of record 022).
 
 ## Known weaknesses
+
+- Clock insertion and skew to every flip-flop (run 023). Flat across both
+  final levels at the slow corner, the latest flip-flop takes its clock
+  at 5.159 ns (a gated fail-map line of the top) and the spread is 1.046
+  ns, against 5.1 and 0.8 ns. The partition's own tree spreads its
+  registers over 0.554 ns (0.312 ns in run 018), and the top's fail-map
+  lines came out 0.3 ns later than its tree stage read. Sign-off's clock
+  checks, which hold port register skew and slew, pass. A new partition
+  tree is needed; it was not built in this run.
+- Spare reach in the partition (run 023). A hold cell and its diode near
+  the partition's upper edge at (506, 1283) um stand 371.3 um from the
+  nearest of the 87 spare groups, against 150 um; in run 018 the farthest
+  cell was 135.9 um away. The groups are set by the floorplan, so only a
+  new partition layout can mend it.
+- Thin top setup (run 023). The top meets setup by 1.6 ps at the slow
+  corner, on `u_merge.g_channel[1].u_buffer.fill[1]` to
+  `u_log_write.log_data[89]`.
 
 - Reports at power-up BIST. BIST is longer than the reset `ref_limit` of
   4,100 cycles, so at power-up, with no refresh sent, every bank of every
