@@ -30,10 +30,9 @@ after three RTL repairs, with the kit's standard-cell Liberty (revision
 0.1.4) at every corner, and the top was built on the partition's final
 views of the same run (record 023). It replaces top runs 021 and 022 and
 partition run 018 as the design of record. A figure that has not yet been
-measured again on run 023 is given with the run that it comes from. The
-partition's release run on run 023 reads ``SIGNOFF PASS``. The top has
-so far had a sign-off run of part of the checks on run 023, which all
-passed, and section 12 lists what stays open.
+measured again on run 023 is given with the run that it comes from. Both
+levels' release runs on run 023 read ``SIGNOFF PASS``, and section 12
+lists what stays open.
 
 2. Hand-off Views
 =================
@@ -359,15 +358,16 @@ final netlists and parasitics flat, with the 5% late derate.
      - 023, final clock report
    * - port to every flip-flop
      - 5.1 ns, skew 0.8 ns
-     - 4.766 ns, skew 0.744 ns, fast 2.229 ns and 0.358 ns
-     - 022 with 018, own check
+     - 5.159 ns, skew 1.046 ns, a miss; fast 2.500 ns and 0.511 ns
+     - 023, own check
 
 The final clock report reads each partition's registers through its
 timing view, so it does not show the spread inside the partition. The
 partition's own skew in run 023 (0.547 ns) is above the plan's 0.35 ns,
-where run 018 read 0.312 ns. The flat own check has not yet been run on
-run 023, so the figures of the last row, which are held to the limit,
-still come from top run 022 with partition run 018.
+where run 018 read 0.312 ns. Flat across both levels the partitions'
+registers spread over 0.574 ns at the slow corner, and the top's gated
+fail-map lines take their clock last (5.159 ns at ``u_fail_map.g_line[49]``),
+so the last row misses its limit (section 12).
 
 The skew missed the limit in run 017 (0.872 ns), because the top's
 flip-flops lay up to 0.5 ns later than the partitions'. The partition clock
@@ -414,28 +414,24 @@ the output changes no earlier than L after the edge at the clock pin that
 launches it, and settles no later than L + T - D after that edge, where T is
 the period. The chip must therefore launch the inputs and capture
 ``sof_stop`` against the clock as it arrives inside the block. The mean
-arrivals at sign-off are given in the following table (run 021, ``func``).
+arrivals at sign-off are given in the following table (run 023, ``func``).
 
 .. table:: Mean clock arrival at the top's registers
 
    ============ ========= ========= =========
    Clock        Slow      Typical   Fast
    ============ ========= ========= =========
-   ``core_clk`` 4.219 ns  2.778 ns  1.967 ns
-   ``host_clk`` 2.785 ns  1.846 ns  1.302 ns
-   ``tck``      1.786 ns  1.201 ns  0.856 ns
+   ``core_clk`` 4.608 ns  3.082 ns  2.213 ns
+   ``host_clk`` 2.763 ns  1.857 ns  1.322 ns
+   ``tck``      1.749 ns  1.178 ns  0.841 ns
    ============ ========= ========= =========
 
-At the slow corner, for example, a pattern input may change from 4.219 to
-8.119 ns after an edge at the ``core_clk`` pin, and ``sof_stop`` settles
-within 9.388 ns of the edge that launches it. The block's Liberty model gives
+At the slow corner, for example, a pattern input may change from 4.608 to
+8.508 ns after an edge at the ``core_clk`` pin, and ``sof_stop`` settles
+within 9.777 ns of the edge that launches it. The block's Liberty model gives
 the resulting arcs at the clock pins, and the hand-off SDC of each mode
 states the reference pin of each delay.
 
-The top's sign-off run of run 023 did not include the clock checks, so
-these figures have not been read again. At the slow corner the own flat
-timing check of run 023 reads mean arrivals of 4.608 ns (``core_clk``),
-2.763 ns (``host_clk``) and 1.749 ns (``tck``).
 
 6. Resets
 =========
@@ -621,17 +617,15 @@ outside this budget and must be budgeted by the chip.
    Level                                           Share at       Share at 1.25  Sign-off,    Run
                                                    workload       x workload     worst rail
    =============================================== ============== ============== ============ =====
-   ``dxe_top``, from the taps to partition pins    1.0%           1.25%          0.753%       021
+   ``dxe_top``, from the taps to partition pins    1.0%           1.25%          0.761%       023
    ``dxe_channel``, from its TopMetal1 pins        0.6%           0.75%          0.127%       023
-   Sum                                             1.6%           2.0%           0.880%
+   Sum                                             1.6%           2.0%           0.888%
    =============================================== ============== ============== ============ =====
 
 Both sign-off figures are estimates, because the SRAMs enter the analysis by
 their abstracts, with their current at their supply pins, and the top draws
 each partition as its abstract with the power of its own run. The top's
-worst rail was VSS, and its VDD drop was 0.658% (run 021). The top's IR
-drop has not yet been measured on run 023, so the sum adds run 021's top
-figure to run 023's partition figure. The partition's worst rail was VSS
+worst rail was VSS, and its VDD drop was 0.623%. The partition's worst rail was VSS
 (1.53 mV), and its VDD drop was 0.104%.
 
 The own check (``make check-ir``) analyses both levels at 1.25 times the
@@ -839,16 +833,15 @@ table.
        and a flip-flop on ``core_clk`` with its reset tied high
        (``flow/common/spare_cells.tcl``)
      - 87 groups, 1,044 cells, 2.56% of 40,721 instances (run 023, final
-       DEF), reach 135.9 um (run 015, own check)
-     - 023, 015
+       DEF), reach 371.3 um, a miss (own check)
+     - 023
    * - ``dxe_top``
      - NAND2, NOR2, inverter, buffer, MUX2, AOI21, OAI21 and XOR2 in a
        group at the logic, four of them in turn in a group along the rows,
        and no flip-flop (``flow/dxe_top/place.tcl``)
      - 271 groups (120 of eight cells, 151 of four), 1,564 cells, 5.68% of
-       27,519 instances (run 023, final DEF), reach 127.6 um (run 022, own
-       check and spare map)
-     - 023, 022
+       27,519 instances (run 023, final DEF), reach 141.3 um (own check)
+     - 023
 
 The partition's groups stand on a 200 um grid over its rows, with a group
 added wherever a cell lies more than 135 um from the grid, and four groups in
@@ -858,10 +851,11 @@ groups are seeded at its logic so that every cell lies within 130 um of a
 seed. They are also seeded every 40 um along the rows, for the tree, port and
 repair buffers in the margins that run 017's groups did not reach. The groups
 are read from the final DEF by their names, and the instances are the
-standard cells without fill and decap. The reach of run 023 has not yet
-been measured at either level. Decap cells make 3.40% of the partition's
-cell area (run 023, close stage report) and 3.06% of the top's (run 022,
-own check).
+standard cells without fill and decap. In run 023 the partition's
+farthest cell, a hold cell near its upper edge at (506, 1283) um, lies
+371.3 um from a group, a miss of the 150 um target (section 12). Decap
+cells make 3.30% of the partition's cell area and 3.02% of the top's (own
+check).
 
 10.2 Metal-Only ECO
 -------------------
@@ -964,15 +958,15 @@ The block has the following limitations.
 12. Open Items
 ==============
 
-The partition of run 023 is signed off. Its release run reads ``SIGNOFF
-PASS`` (30 checks), with setup +0.051 ns at the slow corner in ``func``
-and ``mbist``, hold +0.021 ns at the fast corner and 77.11 mW at the
-workload. The top's sign-off on run 023 has so far been a run of part of
-the checks, which reads ``SIGNOFF PARTIAL``. Its size, placement, routing,
-bench, power, slack and exceptions checks passed, with setup +0.002 ns at
-the slow corner and hold +0.059 ns at the fast corner. The top was last
-signed off in full in release run 022, on top run 022 and partition run
-018. The items that stay open are given in the following table.
+Both levels of run 023 are signed off. The partition's release run reads
+``SIGNOFF PASS`` (30 checks), with setup +0.051 ns at the slow corner in
+``func`` and ``mbist``, hold +0.021 ns at the fast corner and 77.11 mW at
+the workload. The top's release run reads ``SIGNOFF PASS`` (31 checks),
+with setup +0.002 ns at the slow corner, hold +0.059 ns at the fast corner
+and 329.43 mW at the workload. Sign-off and the flow read the kit's
+standard-cell Liberty, revision 0.1.4, at every corner, and flat timing
+across both levels passes in every mode and corner. The items that stay
+open are given in the following table.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -981,31 +975,19 @@ signed off in full in release run 022, on top run 022 and partition run
    * - Item
      - Figure and run
      - State
-   * - Top sign-off of run 023
-     - the checks above passed; equivalence, clock-domain crossings, clocks,
-       electrical limits, the grid, IR drop, antennas, DRC, LVS and the
-       remaining checks have not been run on run 023
-     - not signed off on run 023; sections 5.4 and 7.3 keep the sign-off
-       figures of run 021 until a full run reports
-   * - Own checks on run 023
-     - ``check-xprop`` and ``check-bist-tap`` pass on both final netlists
-       and the partition's ``check-scan-shift`` passes, each failing its
-       bad case as it must; flat timing passed in ``func`` at the slow
-       corner, and the other modes and corners, the clock tree, physical,
-       IR and ``check-scan-shift-top`` checks had not reported when these
-       notes were written
-     - figures from those checks name the earlier run; the partition's
-       skew rose from 0.312 to 0.547 ns, so the flat skew to every
-       flip-flop (at most 0.8 ns) must be measured again
-   * - Liberty revision
-     - sign-off, the flow and the own checks read the kit's standard-cell
-       Liberty, revision 0.1.4, from run 023 on; the partition passes
-       sign-off with it, the top's slack check passed through the
-       partition's timing views, and flat timing of run 023 passed in
-       ``func`` at the slow corner (setup +0.002 ns, hold +0.220 ns), where
-       run 021 missed setup by 0.223 ns inside ``u_ch2`` (record 021,
-       section 6)
-     - open until flat timing passes in every mode and corner on run 023
+   * - Clock insertion and skew to every flip-flop
+     - 5.159 ns and 1.046 ns at the slow corner against 5.1 and 0.8 ns
+       (own check, run 023); the partition's registers spread over 0.574
+       ns and the top's gated fail-map lines take their clock last
+     - a miss; a new partition tree is needed
+   * - Spare reach in the partition
+     - a hold cell near the partition's upper edge stands 371.3 um from
+       the nearest spare group, against 150 um (own check, run 023)
+     - a miss; the spare groups are set by the partition's floorplan
+   * - Thin top setup
+     - +0.002 ns at the slow corner on ``u_merge.g_channel[1]`` into
+       ``u_log_write.log_data[89]`` (sign-off, run 023)
+     - met; a chip-level derate or a later ECO near this path has no margin
    * - Antennas inside the log SRAMs
      - the kit's antenna deck, with a diode counted only on the layers that
        join it, marks two gates inside ``u_log2``'s SRAM above the
