@@ -629,10 +629,9 @@ worst rail was VSS, and its VDD drop was 0.623%. The partition's worst rail was 
 (1.53 mV), and its VDD drop was 0.104%.
 
 The own check (``make check-ir``) analyses both levels at 1.25 times the
-workload power and adds the worst drop of each. On run 021 with partition
-run 018 it read VDD 15.67 mV (1.306%) and VSS 17.64 mV (1.470%), of which
-the partition's share was 3.07 and 3.14 mV. It has not yet been run on run
-023. The check reads the grid resistances of the kit's technology LEF.
+workload power and adds the worst drop of each. On run 023 it read VDD
+14.45 mV (1.204%) and VSS 18.05 mV (1.504%), of which the partition's share
+was 2.85 and 3.45 mV. The check reads the grid resistances of the kit's technology LEF.
 
 8. Configuration after Reset
 ============================

@@ -1082,6 +1082,9 @@ results are given in the following table.
                                    150 um, decap 3.30%, utilization 52.4%
    physical, top                   spares 5.68% (1,564 of 27,519), reach   pass
                                    141.3 um, decap 3.02%
+   static IR at 1.25 x workload    VDD 1.204%, VSS 1.504% (both levels)    pass
+   BIST and TAP, netlist runs      pass; three stuck-cell cases fail on    pass
+                                   exactly their SRAMs
    =============================== ======================================= ========
 
 The clock misses have two causes. Inside each partition the registers

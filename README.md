@@ -50,12 +50,12 @@ Each figure names the run that made it; the run records are in `runs/`.
 | Insertion and skew to every flop | 5.1 ns, 0.8 ns | flat across both final levels (own check): 5.159 ns and 1.046 ns at the slow corner, a miss; 2.500 ns and 0.511 ns at the fast corner (run 022: 4.766 ns, 0.744 ns) | 023, own check |
 | Spare cells | 1.5% of instances, 150 um reach | partition 2.56%, reach 371.3 um, a miss (run 018: 135.9 um); top 5.68% (1,564 of 27,519), reach 141.3 um | 023, own check |
 | Decap | 3% of cell area | partition 3.30%, top 3.02%, final databases | 023, own check |
-| Static IR drop | 2% at 1.25 x workload power | IR_OWN; sign-off at the workload: partition 0.127% (VSS), 0.104% (VDD); top 0.761% on VSS, 0.623% on VDD, within its 1% share | 023 |
+| Static IR drop | 2% at 1.25 x workload power | both final levels at 1.25x (own check): VDD 1.204%, VSS 1.504%; sign-off at the workload: partition 0.127% (VSS), 0.104% (VDD); top 0.761% on VSS, 0.623% on VDD, within its 1% share | 023 |
 | Power | | partition 77.11 mW at the workload; top 329.43 mW (sign-off) with each partition at 77.11 mW | 023 |
 | DRC, LVS, antenna | zero errors | partition: DRC, LVS, parasitics, routing and antenna clean (release run); top: DRC, LVS (209,050 instances), parasitics, routing and antenna clean, both in their release runs; the top reads the partitions and its SRAMs as black boxes, the partition its SRAMs | 023 |
 | Coverage | 90% lines and branches | top 99.61% lines, 98.45% branches; partition 100% | bench, e32c8bd |
 | Mutants | 26 of 30, 14 of 20 control | top 28 of 30 and 20 of 20; partition 30 of 30 and 20 of 20 | bench, e32c8bd, 023 |
-| Memory BIST and TAP | pass in simulation on the final netlist | BIST_NETLIST; sign-off's gate-level benches pass on both final netlists (24 of 24) | 023, own check |
+| Memory BIST and TAP | pass in simulation on the final netlist | pass on both final netlists of run 023 (own check, `check-bist-tap-netlist`), and the three stuck-cell runs fail on exactly their SRAMs; sign-off's gate-level benches pass on both final netlists (24 of 24) | 023, own check |
 | Scan shift | every chain shifts | partition: 8 of 8 chains, 5,523 of 5,523 flip-flops; top with the partitions: 25,553 of 25,553 flip-flops (own checks) | 023, own check |
 
 ## Sign-off
@@ -115,11 +115,13 @@ run 023's databases (doc/verification.rst, section 5.15):
 - physical: partition 2.56% spares, reach 371.3 um against 150 um, fails,
   decap 3.30%, utilization 52.4%; top 5.68% spares (1,564 of 27,519),
   reach 141.3 um, decap 3.02%, passes;
-- static IR at 1.25 times the workload power: IR_LIST;
+- static IR at 1.25 times the workload power: VDD 1.204%, VSS 1.504% of
+  1.20 V (top and partition added); passes;
 - scan shift: partition 8 chains, 5,523 of 5,523 flip-flops; top with the
   partitions 25,553 of 25,553; passes;
 - four-state simulation and memory BIST through the TAP on both final
-  netlists pass; NETLIST_LIST;
+  netlists pass, and the netlist BIST and TAP runs with the stuck-cell
+  cases fail on exactly their SRAMs;
 - every bad case fails as it must.
 
 ## RTL freeze
