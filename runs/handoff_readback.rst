@@ -151,6 +151,32 @@ release figures in the same way (setup +0.154 ns at the slow corner).
 
 The hold figures include the reset's removal checks, as sign-off's do.
 
+2.2 Run 023
+-----------
+
+The hand-off of run 023 (``make handoff`` on partition and top run 023,
+with the kit's Liberty 0.1.4) was read back in the same way. Every figure
+equals the worst of sign-off's setup, recovery and output setup items, and
+of its hold, removal and output hold items, in the release runs of record
+023, to the picosecond. The figures are given in the following table.
+
+.. table:: Worst slack of the read-back of run 023, ns
+
+   ========== ====== ============= ============= ============= =============
+   Mode       Corner dxe_channel   dxe_channel   dxe_top       dxe_top
+                     setup         hold          setup         hold
+   ========== ====== ============= ============= ============= =============
+   func       slow   +0.051        +0.214        +0.002        +0.241
+   func       typ    +2.097        +0.100        +2.110        +0.127
+   func       fast   +2.818        +0.021        +2.440        +0.059
+   scan_shift slow   +18.188       +0.214        +0.341        +0.241
+   scan_shift typ    +20.013       +0.100        +2.287        +0.127
+   scan_shift fast   +21.068       +0.021        +2.440        +0.059
+   mbist      slow   +0.051        +0.214        +0.002        +0.241
+   mbist      typ    +2.097        +0.100        +2.106        +0.127
+   mbist      fast   +2.818        +0.021        +2.440        +0.059
+   ========== ====== ============= ============= ============= =============
+
 3. Not Checked
 ==============
 
