@@ -383,8 +383,8 @@ delay is set against the register whose clock arrives nearest that mean
 own registers (3,016 on ``core_clk``, 445 on ``host_clk`` and 172 on ``tck``
 in run 023). The register is chosen at each corner, and at the three corners
 it is not the same register, so the hand-off gives one SDC file for each mode
-and corner, each naming the register that sign-off chose there (run 022, as
-the hand-off views of run 023 have not yet been written).
+and corner, each naming the register that sign-off chose there (run 023,
+runs/handoff_readback.rst).
 Before the clock tree is built the reference is the ideal clock edge. Every
 register on the port paths is rising-edge, except ``tdo``, which is launched on
 the falling edge of ``tck``. The budgets are given in the following table.
