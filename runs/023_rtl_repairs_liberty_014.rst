@@ -185,3 +185,33 @@ The main figures against release 1.1 are given in the following table.
 The top's worst setup path, ``u_merge.g_channel[1].u_buffer.fill[1]`` to
 ``u_log_write.log_data[89]`` in func and mbist at the slow corner, meets
 by 1.6 ps. The stage's own extraction read +2 ps there.
+
+6. Own Checks and Hand-off
+==========================
+
+The own checks ran on the final databases of both levels, with the
+results of doc/verification.rst, section 5.15. Flat timing passes in
+every mode and corner, as do the four-state simulation, memory BIST
+through the TAP on the RTL and on both netlists, the scan shift, the top's
+physical check and the static IR drop (VDD 1.204%, VSS 1.504% at 1.25
+times the workload). Two checks fail, and every bad case failed as it
+must.
+
+- Clock insertion and skew to every flip-flop at the slow corner: 5.159
+  ns and 1.046 ns, against 5.1 and 0.8 ns. The partition's registers
+  spread over 0.574 ns, and the latest flip-flops are the top's gated
+  fail-map line 49.
+- The partition's spare reach: 371.3 um, against 150 um, at a hold cell
+  and its diode near the partition's upper edge.
+
+Neither was repaired. Each needs a new partition layout, which did not
+fit in this run. ``make checks`` stopped at the first failing check, so
+the remaining layout checks were run with ``make -k`` and the activity
+and IR checks after them.
+
+The hand-off views of both levels were written and read back (``make
+handoff``); every slack equals the release runs' (runs/handoff_readback.rst,
+section 2.2). The kit's antenna deck, read strictly, was run on the
+partition's GDS only, at 2 threads: one gate reads 201.4, under the 220
+that may stand. The spare-cell map and IR map records (runs/spare_map.rst,
+runs/ir_map.rst) were not made again for run 023.
