@@ -137,8 +137,93 @@ proc channel_mouth {sram} {
 }
 puts "SRAM clock pins moved ahead of the delay chain: [early_macro_clock sram_clock channel_mouth]"
 
-# Port budgets move to the mean register arrival once the tree exists.
+# ------------------------------------------------------------
+# Gated branches
+# ------------------------------------------------------------
+
+# The builder balances the trees behind the clock gates against the
+# free branches coarsely. In run 023 the registers behind the arrival
+# queue's read gate, the shadow's capture gate and the compare gate
+# took their clock up to 0.43 ns before the partition's mean at the
+# slow corner (sign-off skew 0.547 ns, against the plan's 0.35 ns). Each
+# leaf net whose registers arrive more than balance_tolerance before
+# the mean gets a buffer ahead of its registers, one a round, until it
+# lies within the tolerance. Late leaves are left as they are. This
+# runs before the SDC is read again, whose port budgets refer to the
+# register nearest the mean as it stands after the balance.
+set balance_tolerance 0.10
+set balance_rounds    8
 set ::clock_tree_built 1
+
+# The builder places its buffers over the blocked column too, and the
+# legalizer moves them out by up to 870 um. In a trial of this stage
+# the registers behind the arrival queue's read gate took their clock
+# 0.2 ns earlier after legalization than before it, which undid their
+# balance. The tree is legalized before its arrivals are measured.
+if {[catch {detailed_placement -max_displacement {1000 500}} message]} {
+  write_db $build/4_cts_failed.odb
+  error "detailed placement of the tree: $message"
+}
+estimate_parasitics -placement
+
+proc balance_early_leaves {tolerance rounds} {
+  global reports
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set report [open $reports/4_cts_balance.txt w]
+  puts $report [format "%-6s %-48s %6s %9s %9s" round leaf_net loads mean_ns leaf_ns]
+  set added 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    lassign [::clock_arrival::measure core_clk] name pins means
+    if {![dict exists $means slow]} {
+      error "clock balance: no slow core_clk arrival at the registers"
+    }
+    set mean [sta::time_sta_ui [dict get $means slow]]
+    set leaves [dict create]
+    dict for {pin corners} $pins {
+      if {![dict exists $corners slow]} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      dict lappend leaves [[$iterm getNet] getName] \
+        [list $pin [sta::time_sta_ui [dict get $corners slow]] $iterm]
+    }
+    set early 0
+    dict for {net_name loads} $leaves {
+      set sum 0.0
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach load $loads {
+        lassign $load pin time iterm
+        lassign [$iterm getAvgXY] found x y
+        set sum   [expr {$sum + $time}]
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set count [llength $loads]
+      set leaf_mean [expr {$sum / $count}]
+      if {$leaf_mean >= $mean - $tolerance} continue
+      set name "clkbalance_${round}_$early"
+      insert_buffer -buffer_cell sg13g2_buf_8 -net $net_name \
+        -load_pins [lmap load $loads { lindex $load 0 }] \
+        -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]] \
+        -buffer_name $name -net_name ${name}_net
+      puts $report [format "%-6d %-48s %6d %9.3f %9.3f" $round $net_name $count $mean $leaf_mean]
+      incr early
+    }
+    incr added $early
+    if {$early == 0} break
+    estimate_parasitics -placement
+  }
+  puts $report "buffers added ahead of early leaves: $added in $round rounds"
+  close $report
+  if {$round == $rounds} {
+    error "clock balance: leaves still early after $rounds rounds ($reports/4_cts_balance.txt)"
+  }
+  return $added
+}
+puts "clock balance buffers: [balance_early_leaves $balance_tolerance $balance_rounds]"
+
+# Port budgets move to the mean register arrival once the tree exists.
 read_constraints sdc/dxe_channel_flow.sdc
 estimate_parasitics -placement
 

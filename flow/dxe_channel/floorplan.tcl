@@ -121,6 +121,35 @@ foreach sram $srams {
 }
 puts "SRAM channel spare groups: [expr {$group - 1000}]"
 
+# The strip above the column stays empty until routing, when hold
+# repair puts delay cells there behind the write-data pins on the
+# north edge (run 023: a hold cell 370 um from the nearest group). Its
+# middle row gets groups of its own, one every strip_spare_pitch, so
+# that every point of the strip lies within the spare reach of one.
+set column_top [tcl::mathfunc::max {*}[lmap sram $srams { [$sram getBBox] yMax }]]
+set strip_rows {}
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  if {[$row_box yMin] < $column_top || [$row_box xMin] >= $column_edge} continue
+  lappend strip_rows [list [$row_box yMin] $row]
+}
+set strip_rows [lmap pair [lsort -integer -index 0 $strip_rows] { lindex $pair 1 }]
+if {![llength $strip_rows]} {
+  error "no rows in the strip above the SRAM column"
+}
+set row  [lindex $strip_rows [expr {[llength $strip_rows] / 2}]]
+set site_width [[$row getSite] getWidth]
+set origin [[$row getBBox] xMin]
+set step [ord::microns_to_dbu $strip_spare_pitch]
+set strip_first $group
+for {set x [expr {[$core xMin] + $step / 2}]} {$x < $column_edge} {incr x $step} {
+  set x [expr {$origin + (($x - $origin) / $site_width) * $site_width}]
+  add_spare_group $group $x [[$row getBBox] yMin] $clock_net $row
+  incr group
+}
+puts "strip spare groups: [expr {$group - $strip_first}] on the row at\
+  [ord::dbu_to_microns [[$row getBBox] yMin]] um"
+
 # Nothing below Metal5 crosses an SRAM, and Metal5 runs east to west,
 # so a net between two channels must go round the column. Hard
 # blockages keep every other cell out of the column, its channels and

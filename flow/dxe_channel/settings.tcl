@@ -45,6 +45,7 @@ set place_density         0.60
 set scan_chains           8
 set spare_pitch           200.0
 set spare_reach           150.0
+set strip_spare_pitch     150.0
 set spare_fraction        0.015
 set decap_fraction        0.03
 set decap_route_fraction  0.034
