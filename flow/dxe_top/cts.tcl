@@ -280,6 +280,142 @@ proc split_far_leaves {} {
 }
 split_far_leaves
 
+# ------------------------------------------------------------
+# Trunk from the clock port
+# ------------------------------------------------------------
+
+# core_clk enters at the die's southwest corner. No top wire crosses a
+# partition, so the trunk to the tree's root runs 3.5 mm: north through
+# the west channel, then east along the spine. The builder's wire
+# repair, which estimates clock wires at Metal5's resistance, left it
+# as two repeaters, the first 900 um east of the port in the strip
+# under u_ch2, the second driving a route of about 3.4 mm round u_ch2:
+# extracted, that stage took 0.785 ns at the slow corner (run 023), in
+# every register's insertion (flat 5.159 ns, against 5.1). The trunk's
+# repeaters are placed anew along the route it must take: the first
+# beside the port, then one every trunk_piece um or less along the west
+# channel and the spine below the log macros, the last left at the
+# fork where the builder put it. Pieces of about 1.2 mm gave the
+# least delay in an estimate from run 023's extracted trunk (0.6 ns of
+# wire over 3.4 mm): a repeater costs 0.10 to 0.15 ns.
+set trunk_piece 1200.0
+
+proc repeat_clock_trunk {port piece} {
+  global block dbu
+  set bterm [$block findBTerm $port]
+  set box [$bterm getBBox]
+  set x0 [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y0 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+
+  # The trunk: buffers, each the only load of the net before it
+  set buffers {}
+  set net [$bterm getNet]
+  while {1} {
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
+    lappend buffers $inst
+    set net [[$inst findITerm X] getNet]
+  }
+  if {[llength $buffers] < 2} {
+    error "clock trunk: expected two repeaters or more after $port, found [llength $buffers]"
+  }
+  # The last repeater stays where the builder put it, at the fork of
+  # the tree's first branches, so that every branch gains alike.
+  lassign [[lindex $buffers end] getLocation] xe ye
+  set xe [expr {$xe / double($dbu)}]
+  set ye [expr {$ye / double($dbu)}]
+
+  # The west channel and the spine, from the partitions and log macros
+  set core [$block getCoreArea]
+  set mid_y [expr {([$core yMin] + [$core yMax]) / 2}]
+  set west_edge ""
+  set spine_low ""
+  set macro_low ""
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set b [$inst getBBox]
+    if {$master eq "dxe_channel"} {
+      set west_edge [expr {$west_edge eq "" ? [$b xMin] : min($west_edge, [$b xMin])}]
+      if {[$b yMax] < $mid_y} {
+        set spine_low [expr {$spine_low eq "" ? [$b yMax] : max($spine_low, [$b yMax])}]
+      }
+    } elseif {[string match RM_IHPSG13_2P_* $master]} {
+      set macro_low [expr {$macro_low eq "" ? [$b yMin] : min($macro_low, [$b yMin])}]
+    }
+  }
+  if {$west_edge eq "" || $spine_low eq "" || $macro_low eq ""} {
+    error "clock trunk: partitions or log macros not found"
+  }
+  set west_x  [expr {([$core xMin] + $west_edge) / 2.0 / $dbu}]
+  set spine_y [expr {($spine_low + $macro_low) / 2.0 / $dbu}]
+  set path [list [list $x0 $y0] [list $west_x $y0] [list $west_x $spine_y] \
+    [list $xe $spine_y] [list $xe $ye]]
+
+  set legs {}
+  set length 0.0
+  foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+    set leg [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    lappend legs [list $from $to $leg]
+    set length [expr {$length + $leg}]
+  }
+  proc point_at {legs distance} {
+    foreach leg $legs {
+      lassign $leg from to size
+      if {$distance <= $size || $leg eq [lindex $legs end]} {
+        set t [expr {$size > 0 ? min(1.0, $distance / $size) : 0.0}]
+        return [list [expr {[lindex $from 0] + $t * ([lindex $to 0] - [lindex $from 0])}] \
+                     [expr {[lindex $from 1] + $t * ([lindex $to 1] - [lindex $from 1])}]]
+      }
+      set distance [expr {$distance - $size}]
+    }
+  }
+
+  # First repeater beside the port, the last at the fork, the
+  # others in between.
+  set first [lindex $buffers 0]
+  set last  [lindex $buffers end]
+  set middle [lrange $buffers 1 end-1]
+  set start 50.0
+  set pieces [expr {max(int(ceil(($length - $start) / $piece)), [llength $middle] + 1)}]
+  set step [expr {($length - $start) / $pieces}]
+  set places {}
+  for {set k 1} {$k < $pieces} {incr k} {
+    lappend places [point_at $legs [expr {$start + $k * $step}]]
+  }
+  proc put {inst point} {
+    global dbu
+    $inst setLocation [expr {round([lindex $point 0] * $dbu)}] [expr {round([lindex $point 1] * $dbu)}]
+    $inst setPlacementStatus PLACED
+  }
+  put $first [point_at $legs $start]
+  # Existing middle repeaters take the first places; new ones the rest,
+  # each inserted ahead of the last repeater, from the end backwards.
+  set index 0
+  foreach inst $middle {
+    put $inst [lindex $places $index]
+    incr index
+  }
+  set added 0
+  # insert_buffer appends a number to the names it is given, so each
+  # new repeater is found as the driver of the pin it was put ahead of.
+  set next [$last findITerm A]
+  for {set k [expr {[llength $places] - 1}]} {$k >= $index} {incr k -1} {
+    set name "clktrunk_$k"
+    lassign [lindex $places $k] x y
+    insert_buffer -buffer_cell sg13g2_buf_16 \
+      -load_pins [list [sta::find_pin "[[$next getInst] getName]/[[$next getMTerm] getName]"]] \
+      -location [list $x $y] -buffer_name $name -net_name "${name}_net"
+    set next [[[[$next getNet] getFirstOutput] getInst] findITerm A]
+    incr added
+  }
+  puts [format "clock trunk from %s: %.0f um by the west channel (x %.0f) and the spine (y %.0f),\
+    %d repeaters moved, %d added, pieces of %.0f um" $port $length $west_x $spine_y \
+    [llength $buffers] $added $step]
+}
+repeat_clock_trunk core_clk $trunk_piece
+
 set ::clock_tree_built 1
 read_top_sdc
 estimate_parasitics -placement
