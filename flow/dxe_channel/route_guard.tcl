@@ -115,6 +115,32 @@ proc hold_buffers {guard} {
   return $count
 }
 
+# repair_timing stops where its estimate of the nets it touched meets
+# setup. On the scan enable tree that estimate read +0.004 ns where the
+# extraction then read -0.012 ns (run 024, scan_en into the scan enable
+# pins through a chain of sg13g2_buf_1). Each sg13g2_buf_1 on a path
+# from scan_en or scan_mode under the setup margin becomes an
+# sg13g2_buf_2. Those ports have no hold check (sign-off holds them by
+# case analysis, the flow's SDC sets a false path), so a faster tree
+# costs no hold.
+proc strengthen_scan_enable {margin} {
+  set strong [[ord::get_db] findMaster sg13g2_buf_2]
+  set swapped [dict create]
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max $margin \
+                      -from [get_ports {scan_en scan_mode}] -group_path_count 1000 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      set cell [$pin instance]
+      if {$cell eq "NULL" || [get_full_name $cell] eq ""} continue
+      set inst [sta::sta_to_db_inst $cell]
+      if {$inst eq "NULL" || [[$inst getMaster] getName] ne "sg13g2_buf_1"} continue
+      if {[dict exists $swapped [$inst getName]]} continue
+      $inst swapMaster $strong
+      dict set swapped [$inst getName] 1
+    }
+  }
+  return [dict size $swapped]
+}
+
 proc add_gate_diodes {report pass} {
   global block
   set master [[ord::get_db] findMaster sg13g2_antennanp]
@@ -149,9 +175,17 @@ if {$needed} {
     dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
 
-  if {[sta::worst_slack_scene slow max] < 0} {
+  # The port budgets' reference register is chosen when the SDC is
+  # read, so this session can read setup below the close stage's on the
+  # same extraction: run 024 read -0.059 ns on scan_en into the scan
+  # enable tree, where the close stage had read +0.031 ns. One repair
+  # call left -0.012 ns, so repair is called again, up to three times,
+  # while setup is missed.
+  for {set call 0} {$call < 3 && [sta::worst_slack_scene slow max] < 0} {incr call} {
     repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns 100
+    puts [slack_summary "setup $call"]
   }
+  puts "guard round: scan enable buffers made stronger: [strengthen_scan_enable $setup_margin]"
   puts "guard round: hold buffers [hold_buffers $hold_guard]"
   detailed_placement -max_displacement {1000 500}
 
