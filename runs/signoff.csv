@@ -2,19 +2,19 @@ name,figure,value
 dxe_channel,bench_channel_gbps,29.8751
 dxe_channel,bench_peak_end_ns,14857
 dxe_channel,bench_peak_start_ns,2516
-dxe_channel,cell_area_um2,727910
+dxe_channel,cell_area_um2,734592
 dxe_channel,core_area_um2,2.57893e+06
 dxe_channel,die_area_um2,2.65048e+06
 dxe_channel,die_aspect,1.49711
 dxe_channel,excepted_endpoints,0
 dxe_channel,exceptions,7
-dxe_channel,hold_slack_ns,0.020835
+dxe_channel,hold_slack_ns,0.020063
 dxe_channel,period_ns,8.569
-dxe_channel,power_mw,77.1119
-dxe_channel,setup_slack_ns,0.050813
+dxe_channel,power_mw,77.4687
+dxe_channel,setup_slack_ns,0.044599
 dxe_channel,synth_cells,27688
-dxe_channel,timed_endpoints,40556
-dxe_channel,wire_length_um,3.12861e+06
+dxe_channel,timed_endpoints,40574
+dxe_channel,wire_length_um,3.12961e+06
 dxe_top,bench_channel_gbps,29.8751
 dxe_top,bench_peak_end_ns,14857
 dxe_top,bench_peak_start_ns,2516
