@@ -234,15 +234,20 @@ proc repair_round {} {
   # A new or resized cell can find no gap among the locked cells of a
   # full row (portbuf_118611814 beside a partition, DPL-0036, run 023).
   # The locked cells within 20 um and three rows of each cell that the
-  # placer names are then freed, and the placement runs once more.
-  utl::redirectStringBegin
-  set failed [catch {detailed_placement} message]
-  set output [utl::redirectStringEnd]
-  puts -nonewline $output
-  if {$failed} {
-    set dbu   [$block getDbUnitsPerMicron]
-    set reach [expr {round(20.0 * $dbu)}]
-    set rows  [expr {3 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+  # placer names are then freed, and the placement runs once more. In
+  # run 024 the second placement named two other port buffers of the
+  # same row, so this repeats, up to four times, with the reach doubled
+  # each time.
+  set dbu   [$block getDbUnitsPerMicron]
+  set rows  [expr {3 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+  set reach [expr {round(20.0 * $dbu)}]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::redirectStringBegin
+    set failed [catch {detailed_placement} message]
+    set output [utl::redirectStringEnd]
+    puts -nonewline $output
+    if {!$failed} break
+    if {$attempt > 4} { error "detailed placement after repair, attempt $attempt: $message" }
     set freed 0
     foreach {line name} [regexp -all -inline -line {DPL-0035\]\s+(\S+)\s*$} $output] {
       set stuck [$block findInst $name]
@@ -258,8 +263,9 @@ proc repair_round {} {
       }
     }
     if {!$freed} { error "detailed placement after repair: $message" }
-    puts "cells freed beside cells without a place: $freed"
-    detailed_placement
+    puts "detailed placement attempt $attempt: cells freed beside cells without a place: $freed\
+      (within [expr {$reach / $dbu}] um)"
+    set reach [expr {2 * $reach}]
   }
   foreach inst $locked { $inst setPlacementStatus PLACED }
   puts "cells locked through the detailed placement: [llength $locked]"
