@@ -148,6 +148,61 @@ read_scaled_spef $build/route.spef
 set before [slack_summary before]
 puts $before
 
+# ------------------------------------------------------------
+# Partition clock pins
+# ------------------------------------------------------------
+
+# The tree stage puts the four partition clock pins within 0.07 ns of
+# each other on its estimate (run 024: 1.499 to 1.572 ns at the slow
+# corner). Routed and extracted they spread over 0.32 ns: flat across
+# both levels, u_ch2's registers took their clock from 3.989 ns and
+# u_ch1's from 4.309 ns, and the skew to every flip-flop read 1.042 ns
+# against 0.8 ns (own check on run 024's routed database). Each pin more
+# than pin_tolerance ahead of the latest, as this extraction reads it,
+# gets sg13g2_buf_8 repeaters ahead of it, one for each pin_step of the
+# gap (the delay of one such repeater at the slow corner in the tree
+# stage, run 024), four at most. The repair round adds them ahead of
+# its repair, places and routes them, and repairs setup and hold
+# around them.
+source flow/dxe_top/clock_report.tcl
+set pin_tolerance 0.05
+set pin_step      0.10
+proc balance_partition_pins {tolerance step} {
+  global block build
+  set dbu [$block getDbUnitsPerMicron]
+  # arrivals are searched only after a timing update
+  sta::worst_slack_cmd max
+  set arrivals [dict create]
+  foreach partition {u_ch0 u_ch1 u_ch2 u_ch3} {
+    dict set arrivals $partition \
+      [sta::time_sta_ui [pin_arrival [sta::find_pin $partition/core_clk] slow max]]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set report [open $build/reports/eco_partition_pins.txt w]
+  set added 0
+  dict for {partition arrival} $arrivals {
+    set gap [expr {$latest - $arrival}]
+    set count [expr {$gap > $tolerance ? min(4, max(1, round($gap / $step))) : 0}]
+    set iterm [[$block findInst $partition] findITerm core_clk]
+    lassign [$iterm getAvgXY] found x y
+    for {set index 0} {$index < $count} {incr index} {
+      set name "clkpin_${partition}_$index"
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list [sta::find_pin $partition/core_clk]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name $name -net_name "${name}_net"
+      lappend ::pin_repeater_names [[[[$iterm getNet] getFirstOutput] getInst] getName]
+    }
+    puts $report [format "%s: clock pin at %.3f ns, %.3f ns before the latest, %d repeaters" \
+      $partition $arrival $gap $count]
+    incr added $count
+  }
+  puts $report "repeaters added ahead of the partition clock pins: $added"
+  close $report
+  puts [read [open $build/reports/eco_partition_pins.txt]]
+  return $added
+}
+set ::pin_repeater_names {}
+
 # Hold is repaired ahead of the detailed route in the route stage. The
 # repair here runs only where the extraction still shows a miss that it
 # can mend: a hold miss on a path from any start but the pattern and
@@ -193,11 +248,16 @@ puts $decision
 # flipped or resized cell lose their wires. Returns the number of nets
 # routed again.
 proc repair_round {} {
-  global block drc_report hold_margin markers obstructions
+  global block drc_report hold_margin markers obstructions pin_tolerance pin_step
   global_route -start_incremental
+  # inside the incremental route, so that the new nets get guides
+  balance_partition_pins $pin_tolerance $pin_step
 
+  # The partition pin repeaters count as new cells, so that their nets
+  # are routed.
   set cells [dict create]
   foreach inst [$block getInsts] {
+    if {[$inst getName] in $::pin_repeater_names} continue
     dict set cells [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
   }
 
