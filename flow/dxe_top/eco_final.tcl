@@ -116,7 +116,39 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
-detailed_placement
+# As in the eco stage: where a new or resized cell finds no gap among
+# the locked cells (portbuf_119012359, DPL-0036, run 024), the locked
+# cells within 20 um and three rows of each named cell are freed and the
+# placement runs again, up to four times, the reach doubled each time.
+set dbu   [$block getDbUnitsPerMicron]
+set rows  [expr {3 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set reach [expr {round(20.0 * $dbu)}]
+for {set attempt 1} {1} {incr attempt} {
+  utl::redirectStringBegin
+  set failed [catch {detailed_placement} message]
+  set output [utl::redirectStringEnd]
+  puts -nonewline $output
+  if {!$failed} break
+  if {$attempt > 4} { error "detailed placement after repair, attempt $attempt: $message" }
+  set freed 0
+  foreach {line name} [regexp -all -inline -line {DPL-0035\]\s+(\S+)\s*$} $output] {
+    set stuck [$block findInst $name]
+    if {$stuck eq "NULL"} { error "detailed placement after repair: $message" }
+    lassign [$stuck getLocation] x y
+    foreach inst $locked {
+      if {[$inst getPlacementStatus] ne "LOCKED"} continue
+      lassign [$inst getLocation] ix iy
+      if {abs($ix - $x) <= $reach && abs($iy - $y) <= $rows} {
+        $inst setPlacementStatus PLACED
+        incr freed
+      }
+    }
+  }
+  if {!$freed} { error "detailed placement after repair: $message" }
+  puts "detailed placement attempt $attempt: cells freed beside cells without a place: $freed\
+    (within [expr {$reach / $dbu}] um)"
+  set reach [expr {2 * $reach}]
+}
 foreach inst $locked { $inst setPlacementStatus PLACED }
 set_dont_touch [get_cells spare_*]
 
