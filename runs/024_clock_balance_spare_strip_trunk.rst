@@ -80,3 +80,50 @@ sign-off mode, so these paths are the flow's own bound.
 The close stage of this run was built by the committed flow in one
 attempt, so the weakness of run 023's close database (a copied attempt)
 no longer applies to the partition.
+
+The partition's sign-off runs and its own checks are given in the
+following table. Sign-off read the register skew at 0.442 ns (run 023:
+0.547 ns) and the mean register arrival at 2.090 ns at the slow corner.
+
+.. table:: Partition sign-off and own checks, run 024
+
+   ============================================ ===============================
+   Run or check                                 Result
+   ============================================ ===============================
+   ``signoff run signoff/dxe_channel.toml``     ``SIGNOFF PASS``, 29 checks;
+   ``--record -j 3 --out                        wrote the partition's rows of
+   build/signoff/dxe_channel``                  ``runs/signoff.csv``
+   ``signoff run signoff/dxe_channel.toml``     ``SIGNOFF PASS``, 30 checks:
+   ``--release -j 4 --out                       setup +0.045 ns, hold +0.020
+   build/signoff_release/dxe_channel``          ns, 77.47 mW, IR 0.104% (VSS)
+                                                and 0.105% (VDD), 25,270 cells,
+                                                clock slew 98.1 ps
+   ``make check-physical`` (partition)          pass: spare reach 139.2 um,
+                                                1,068 spares of 41,020
+                                                (2.60%), 89 groups, decap
+                                                3.30%, utilization 52.7%
+   ``make check-scan-shift``                    pass: 8 chains, 5,529 of 5,529
+                                                flip-flops (six more than run
+                                                023: the strip groups' spare
+                                                flip-flops)
+   kit antenna deck read strictly, partition    largest ratio 200.3, on two
+   GDS, at 1 thread                             gates, under the 220 that may
+                                                stand
+   ============================================ ===============================
+
+3. Top (not finished)
+=====================
+
+The top was built with ``make top-backend
+TOP_CHANNEL_VIEWS=build/dxe_channel/final_views`` at 8 threads. The clock
+tree stage read every flop's insertion at 4.071 ns and the top flops'
+spread at 0.423 ns on its estimate. On the routed database (route stage,
+1,737 s) the flat clock check read insertion 5.031 ns (pass) and skew
+1.042 ns (fail), with the partition clock pins 0.32 ns apart; the eco
+stage now balances those pins (commit c5c26a7; 1, 0, 3 and 2 repeaters).
+After its round the eco stage read setup -0.311 ns with ``scan_en`` low
+and hold +0.012 ns fast. The eco_final stage stopped in DPL-0036 and was
+started again with the retry of commit 9c0c583; the session ended before
+it finished. The top of run 024 is not signed off, and no own check ran
+on its final database. The top of record stays run 023 (its sign-off of
+run 023 used run 023's partition).
