@@ -957,15 +957,17 @@ The block has the following limitations.
 12. Open Items
 ==============
 
-Both levels of run 023 are signed off. The partition's release run reads
-``SIGNOFF PASS`` (30 checks), with setup +0.051 ns at the slow corner in
-``func`` and ``mbist``, hold +0.021 ns at the fast corner and 77.11 mW at
-the workload. The top's release run reads ``SIGNOFF PASS`` (31 checks),
-with setup +0.002 ns at the slow corner, hold +0.059 ns at the fast corner
-and 329.43 mW at the workload. Sign-off and the flow read the kit's
-standard-cell Liberty, revision 0.1.4, at every corner, and flat timing
-across both levels passes in every mode and corner. The items that stay
-open are given in the following table.
+The design is not signed off: no ``make signoff`` run from a clean
+checkout has yet given ``SIGNOFF PASS`` at both levels with every own
+check passing. The last layout of both levels is run 023. Its
+partition's release run reads ``SIGNOFF PASS`` (30 checks), with setup
++0.051 ns at the slow corner, hold +0.021 ns at the fast corner and
+77.11 mW at the workload; its top's release run reads ``SIGNOFF PASS``
+(31 checks), with setup +0.002 ns, hold +0.059 ns and 329.43 mW. Sign-off
+and the flow read the kit's standard-cell Liberty, revision 0.1.4, at
+every corner. Three own-check targets of run 023 are missed and stand in
+``signoff/pending``. The items that stay open are given in the following
+table.
 
 .. list-table:: Open items
    :header-rows: 1

@@ -16,21 +16,23 @@ access port).
 
 ![Routed top level, run 023](runs/dxe_top_route.png)
 
-**Status: signed off at both levels on run 023, two own-check targets
-missed.** Run 023 carries the three RTL repairs of commit ba1112a and is
-timed with the kit's standard-cell Liberty, revision 0.1.4, at every
-corner, as the specification's limits now name it. The partition reads
-`SIGNOFF PASS` in its release run (30 checks; setup +0.051 ns, hold
-+0.021 ns) and the top in its release run too (31 checks; setup +0.002 ns, hold +0.059
-ns), every mode and corner met and DRC, LVS, parasitics, antenna, IR and
-levels passing. Flat timing across both levels passes in every mode
-and corner, as do the four-state simulation, memory BIST through the
-TAP and the scan shift. Clock insertion and skew to every flip-flop miss
-at the slow corner (5.159 ns and 1.046 ns against 5.1 and 0.8 ns), and
-the partition's farthest cell from a spare group is 371.3 um away
-against 150 um (doc/verification.rst, section 5.15). Both need a new
-partition layout. Release 1.1 (below) is the last release and predates
-the repairs.
+**Status: not signed off.** The design is signed off when one `make
+signoff` run from a clean checkout gives `SIGNOFF PASS` at both levels and
+every own check passes; no such run exists yet. The last layout of both
+levels is run 023, which carries the three RTL repairs of commit ba1112a
+and is timed with the kit's standard-cell Liberty, revision 0.1.4, at
+every corner. Its partition and top read `SIGNOFF PASS` in their release
+runs (setup +0.051 and +0.002 ns, hold +0.021 and +0.059 ns), but three
+own-check targets are missed and stand in `signoff/pending`: clock
+insertion and skew to every flip-flop at the slow corner (5.159 ns and
+1.046 ns against 5.1 and 0.8 ns) and the partition's spare reach (371.3
+um against 150 um). Run 023 was not a clean `make signoff` run either
+(see Known weaknesses). The flow has changed since (the partition's clock
+tree and spare groups, the top's clock trunk and repair stages); with it
+the partition reads `SIGNOFF PASS` again in run 024 and meets its spare
+reach (139.2 um), and run 024's top has not yet reached its final
+database. Release 1.1 (below) is the last release and predates the
+repairs.
 
 ## Targets and measured results
 
@@ -65,8 +67,9 @@ The sign-off of this project is the installed `signoff` command (version
 It is a tool that this project needs, and only `SIGNOFF PASS` at both
 levels signs the design off. The specification's limits are in
 `signoff/*.limits.toml` and are not edited. A miss of a whole run stands
-in `signoff/pending` with its figure and reason; the file now holds no
-row. No item is the command's own. The top's configuration runs the kit's
+in `signoff/pending` with its figure and reason, and so does each miss
+of an own check, under the key of its make target; the file now holds
+the three own-check misses of run 023. No item is the command's own. The top's configuration runs the kit's
 main DRC rules without the extra ones (`[decks] extra_rules = false`), as
 the release bars do over 10,000 cells: the extra deck alone ran for two
 hours at 14 GB on run 012's GDS. The partition's whole runs keep the
