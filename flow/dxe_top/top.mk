@@ -32,7 +32,7 @@ TOP_OPENROAD := $(TOP_ENV) openroad -no_init -no_splash -threads $(TOP_THREADS) 
 # Each stage checks its own inputs' content, so the targets are phony
 # and only order the stages.
 .PHONY: top-synth top-floorplan top-scan top-pdn top-place top-png top
-.PHONY: top-cts top-route-global top-route top-eco top-eco-final top-finish top-gds top-route-png top-backend
+.PHONY: top-cts top-route-global top-route top-eco top-eco-final top-eco-slew top-finish top-gds top-route-png top-backend
 
 top-synth:
 	@$(TOP_STAGE) synth $(TOP_BUILD) $(TOP_BUILD)/synth.v $(TOP_RTL) $(TOP_VIEWS) \
@@ -99,8 +99,15 @@ top-eco-final: top-eco
 	  $(TOP_BACKEND) $(TOP_FLOW)/eco_final.tcl -- \
 	  $(TOP_OPENROAD) $(TOP_FLOW)/eco_final.tcl
 
-top-finish: top-eco-final
-	@$(TOP_STAGE) finish $(TOP_BUILD) $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/eco_final.odb $(TOP_BACKEND) \
+# Pins over their slew or capacitance limit on the eco_final stage's
+# extraction, mended on buffer trees and routed again.
+top-eco-slew: top-eco-final
+	@$(TOP_STAGE) eco_slew $(TOP_BUILD) $(TOP_BUILD)/eco_slew.odb $(TOP_BUILD)/eco_final.odb $(TOP_BUILD)/eco_final.spef \
+	  $(TOP_BACKEND) $(TOP_FLOW)/eco_slew.tcl $(TOP_FLOW)/pieces_extract.tcl flow/common/spef_pieces.py -- \
+	  $(TOP_OPENROAD) $(TOP_FLOW)/eco_slew.tcl
+
+top-finish: top-eco-slew
+	@$(TOP_STAGE) finish $(TOP_BUILD) $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/eco_slew.odb $(TOP_BACKEND) \
 	  $(TOP_FLOW)/finish.tcl $(TOP_FLOW)/clock_report.tcl -- \
 	  $(TOP_OPENROAD) $(TOP_FLOW)/finish.tcl
 
