@@ -24,15 +24,13 @@ Signals inside the block route on Metal1 to Metal5. The supply grid uses
 TopMetal1 and TopMetal2, and TopMetal2 covers the whole die. The chip must
 route nothing over the block and reaches it only at its pins and supply taps.
 
-Figures in these notes come from run 023 at both levels unless another
-run is named. Run 023 rebuilt the partition and the top from synthesis
-after three RTL repairs, with the kit's standard-cell Liberty (revision
-0.1.4) at every corner, and the top was built on the partition's final
-views of the same run (record 023). It replaces top runs 021 and 022 and
-partition run 018 as the design of record. A figure that has not yet been
-measured again on run 023 is given with the run that it comes from. Both
-levels' release runs on run 023 read ``SIGNOFF PASS``, and section 12
-lists what stays open.
+Figures in these notes come from run 024 at both levels unless another
+run is named. Run 024 carries the RTL of the three repairs of run 023,
+with a new partition clock tree and spare groups and new top repair
+stages, timed with the kit's standard-cell Liberty (revision 0.1.4) at
+every corner; the top was built on the partition's final views of the
+same run (record 024). Both levels' release runs on run 024 read
+``SIGNOFF PASS``, and section 12 lists what stays open.
 
 2. Hand-off Views
 =================
@@ -88,7 +86,7 @@ and frame pins, faces the die edge, and its inner edge, with the clock, reset,
 configuration, fail and test pins, faces the spine. The abstract of every
 partition is drawn in R0 with the outer edge north, so the north row is placed
 R0 and the south row MX. The placements are given in the following table
-(``build/dxe_top/reports/floorplan.txt``, run 023).
+(``build/dxe_top/reports/floorplan.txt``, run 024).
 
 .. table:: Partition placements
 
@@ -174,7 +172,7 @@ edge. The side of each group is given in the following table.
    east, spine             Metal3   ``drain_ready``, ``drain_valid``, ``drain_data``
    ======================= ======== ===================================================
 
-The positions in the following sections are those of run 023's final DEF.
+The positions in the following sections are those of run 024's final DEF.
 The floorplan stage derives them from the partition's abstract and the
 outline.
 
@@ -184,10 +182,14 @@ outline.
 Each pattern and frame pin lies at the die edge straight above (or, in the
 south row, below) the partition pin that it feeds, and drives it through one
 top cell in the rows beside the partition's outer edge. The cell is a buffer
-(``sg13g2_buf_1``, ``_2`` or ``_4``), except on ``ch3_pat_wmask[24]``,
-whose fast hold was short and which takes a delay cell
-(``sg13g2_dlygate4sd2_1``). In run 023, 40 of the ``ch0_pat_wdata``
-buffers lie in the west margin beside the partition's northwest corner.
+(``sg13g2_buf_1``, ``_2`` or ``_4``), except on 28 ports whose fast hold
+was short and which take a delay cell (``sg13g2_dlygate4sd2_1``) in run
+024. These are ``frm_data[228]``, ``frm_data[255]`` and ``pat_wmask[24]``
+of every channel, ``pat_bl32`` and ``pat_wmask[15]`` of channels 0, 1 and
+3, ``pat_col[4]`` and ``pat_wdata`` bits 178, 239 and 252 of channels 1
+and 3, and ``pat_stamp[1]`` and ``pat_wdata[57]`` of channel 1. In run
+024, 34 of the ``ch0_pat_wdata`` buffers lie in the west margin beside
+the partition's northwest corner.
 The order within each group is ascending bit number from west to east.
 The groups of channel 0 are given in the following table. Channel 1 lies
 2031.84 um further east, and channels 2 and 3 take the x positions of
@@ -243,9 +245,10 @@ is a mean.
 
 Every port meets exactly one top cell, a buffer or a delay cell. The delay
 cells of the west and east ports are ``sg13g2_dlygate4sd3_1`` on
-``scan_in[35:32]`` and ``drain_ready``. Thirteen ports (11 bits of
-``ch0_pat_wdata``, ``scan_in[3]`` and ``tdi``) also meet an antenna diode
-(run 023). The clock ports are constrained as driven by ``sg13g2_buf_8``,
+``scan_in[35:32]`` and ``drain_ready``. Twenty-two ports also meet an
+antenna diode in run 024: 12 bits of ``ch0_pat_wdata``, six bits of
+``ch1_pat_wdata``, ``ch1_pat_wmask[15]`` and ``[24]``, ``ch1_pat_stamp[1]``
+and ``tdi``. The clock ports are constrained as driven by ``sg13g2_buf_8``,
 the other inputs by ``sg13g2_buf_4``, and every output as driving 20 fF.
 
 4.4 Partition Pins
@@ -311,8 +314,14 @@ the routing directions. Each partition takes ``core_clk`` at its one clock pin
 and has a tree of its own. The top's tree reads each partition's internal
 insertion delay from its Liberty view. The tree stage then adds repeaters
 ahead of each partition clock pin until the partition's latest registers lie
-0.15 ns after the mean arrival at the top's flip-flops (four repeaters in
-run 023, one per partition).
+0.15 ns after the mean arrival at the top's flip-flops (five repeaters in
+run 024, one ahead of ``u_ch0``, two each ahead of ``u_ch1`` and ``u_ch3``
+and none ahead of ``u_ch2``). After routing, the repair stage times the
+four pins on the extraction and adds repeaters ahead of each pin that
+arrives more than 0.05 ns before the latest, one for each 0.10 ns of the
+gap (six in run 024, of which one, none, three and two are ahead of
+``u_ch0`` to ``u_ch3``). In run 024 the four pins have 2, 2, 3 and 4
+``sg13g2_buf_8`` repeaters ahead of them in all.
 
 ``host_clk`` enters beside ``core_clk`` and runs to the drain logic at the
 east end of the spine and to the port B clock multiplexers of the log SRAMs.
@@ -338,36 +347,36 @@ final netlists and parasitics flat, with the 5% late derate.
      - Run
    * - port to the four partition clock pins
      - 2.5 ns, 0.20 ns between the pins
-     - 1.942 to 2.255 ns, fast 1.129 to 1.322 ns
-     - 023, final clock report
+     - 2.051 to 2.374 ns, fast 1.056 to 1.260 ns
+     - 024, final clock report
    * - partition clock pin to its flip-flops
      - 2.0 ns, skew 0.35 ns
-     - mean 2.196 ns, skew 0.547 ns
-     - 023, sign-off
+     - mean 2.090 ns, skew 0.442 ns
+     - 024, sign-off
    * - port to the top's flip-flops
      -
-     - 4.144 to 4.697 ns, mean 4.459 ns, fast 2.111 to 2.408 ns
-     - 023, final clock report
+     - 4.074 to 4.619 ns, mean 4.333 ns, fast 1.933 to 2.200 ns
+     - 024, final clock report
    * - port to the partitions' flip-flops
      -
-     - 4.166 to 4.479 ns, as the partitions' timing views give it
-     - 023, final clock report
+     - 4.283 to 4.606 ns, as the partitions' timing views give it
+     - 024, final clock report
    * - port to the log SRAMs' ``A_CLK``
      -
-     - 4.757 to 4.882 ns, fast 2.406 to 2.486 ns
-     - 023, final clock report
+     - 4.608 to 4.866 ns, fast 2.167 to 2.364 ns
+     - 024, final clock report
    * - port to every flip-flop
      - 5.1 ns, skew 0.8 ns
-     - 5.159 ns, skew 1.046 ns, a miss; fast 2.500 ns and 0.511 ns
-     - 023, own check
+     - 5.022 ns, skew 0.694 ns, both met; fast 2.324 ns and 0.297 ns
+     - 024, own check
 
 The final clock report reads each partition's registers through its
 timing view, so it does not show the spread inside the partition. The
-partition's own skew in run 023 (0.547 ns) is above the plan's 0.35 ns,
-where run 018 read 0.312 ns. Flat across both levels the partitions'
-registers spread over 0.574 ns at the slow corner, and the top's gated
-fail-map lines take their clock last (5.159 ns at ``u_fail_map.g_line[49]``),
-so the last row misses its limit (section 12).
+partition's own skew in run 024 (0.442 ns) is above the plan's 0.35 ns,
+where run 018 read 0.312 ns. Flat across both levels in run 024, each
+partition's registers spread over 0.468 ns at the slow corner, and the
+top's gated fail-map lines take their clock last (5.022 ns at
+``u_fail_map.g_line[13]``). The last row meets both its limits.
 
 The skew missed the limit in run 017 (0.872 ns), because the top's
 flip-flops lay up to 0.5 ns later than the partitions'. The partition clock
@@ -381,10 +390,10 @@ its clock at the block's registers, not from the clock pin. In the SDC each
 delay is set against the register whose clock arrives nearest that mean
 (``at_mean_arrival`` of the sign-off tool's SDC procedures), taken over the top's
 own registers (3,016 on ``core_clk``, 445 on ``host_clk`` and 172 on ``tck``
-in run 023). The register is chosen at each corner, and at the three corners
-it is not the same register, so the hand-off gives one SDC file for each mode
-and corner, each naming the register that sign-off chose there (run 023,
-runs/handoff_readback.rst).
+in run 024). The register is chosen at each corner, and at the three corners
+it is not the same register (run 024, sign-off), so the hand-off gives one
+SDC file for each mode and corner, each naming the register that sign-off
+chose there (run 023, runs/handoff_readback.rst).
 Before the clock tree is built the reference is the ideal clock edge. Every
 register on the port paths is rising-edge, except ``tdo``, which is launched on
 the falling edge of ``tck``. The budgets are given in the following table.
@@ -414,21 +423,21 @@ the output changes no earlier than L after the edge at the clock pin that
 launches it, and settles no later than L + T - D after that edge, where T is
 the period. The chip must therefore launch the inputs and capture
 ``sof_stop`` against the clock as it arrives inside the block. The mean
-arrivals at sign-off are given in the following table (run 023, ``func``).
+arrivals at sign-off are given in the following table (run 024, ``func``).
 
 .. table:: Mean clock arrival at the top's registers
 
    ============ ========= ========= =========
    Clock        Slow      Typical   Fast
    ============ ========= ========= =========
-   ``core_clk`` 4.608 ns  3.082 ns  2.213 ns
-   ``host_clk`` 2.763 ns  1.857 ns  1.322 ns
-   ``tck``      1.749 ns  1.178 ns  0.841 ns
+   ``core_clk`` 4.436 ns  2.905 ns  2.055 ns
+   ``host_clk`` 2.968 ns  1.991 ns  1.416 ns
+   ``tck``      1.806 ns  1.200 ns  0.848 ns
    ============ ========= ========= =========
 
-At the slow corner, for example, a pattern input may change from 4.608 to
-8.508 ns after an edge at the ``core_clk`` pin, and ``sof_stop`` settles
-within 9.777 ns of the edge that launches it. The block's Liberty model gives
+At the slow corner, for example, a pattern input may change from 4.436 to
+8.336 ns after an edge at the ``core_clk`` pin, and ``sof_stop`` settles
+within 9.605 ns of the edge that launches it. The block's Liberty model gives
 the resulting arcs at the clock pins, and the hand-off SDC of each mode
 states the reference pin of each delay.
 
@@ -540,7 +549,7 @@ enters through three TopMetal2 taps per rail on each of the north and south
 sides of the supply ring, in the west and east margins and at the mouth of the
 channel between the partitions. Each tap is a supply pin of 12 x 12 um on the
 ring. The chip grid must connect every tap. The tap centres are given in the
-following table (``build/dxe_top/reports/supply_taps.txt``, run 023).
+following table (``build/dxe_top/reports/supply_taps.txt``, run 024).
 
 .. table:: Supply taps, TopMetal2
 
@@ -555,9 +564,9 @@ following table (``build/dxe_top/reports/supply_taps.txt``, run 023).
 
 The ring is 12 um wide on TopMetal1 and TopMetal2, with 2 um between the rails
 and 2 um from the core, ``VDD`` outside and ``VSS`` inside. The block draws
-329.43 mW at the workload and the typical corner, with each partition at
-the 77.11 mW of its own release run. That is about 275 mA per rail at 1.20
-V, and 343 mA at 1.25 times that power.
+331.04 mW at the workload and the typical corner in run 024, with each
+partition at the 77.47 mW of its own release run. That is about 276 mA per
+rail at 1.20 V, and 345 mA at 1.25 times that power.
 
 7.2 Grid Layers
 ---------------
@@ -617,21 +626,21 @@ outside this budget and must be budgeted by the chip.
    Level                                           Share at       Share at 1.25  Sign-off,    Run
                                                    workload       x workload     worst rail
    =============================================== ============== ============== ============ =====
-   ``dxe_top``, from the taps to partition pins    1.0%           1.25%          0.761%       023
-   ``dxe_channel``, from its TopMetal1 pins        0.6%           0.75%          0.127%       023
-   Sum                                             1.6%           2.0%           0.888%
+   ``dxe_top``, from the taps to partition pins    1.0%           1.25%          0.763%       024
+   ``dxe_channel``, from its TopMetal1 pins        0.6%           0.75%          0.105%       024
+   Sum                                             1.6%           2.0%           0.868%
    =============================================== ============== ============== ============ =====
 
 Both sign-off figures are estimates, because the SRAMs enter the analysis by
 their abstracts, with their current at their supply pins, and the top draws
 each partition as its abstract with the power of its own run. The top's
-worst rail was VSS, and its VDD drop was 0.623%. The partition's worst rail was VSS
-(1.53 mV), and its VDD drop was 0.104%.
+worst rail was VSS, and its VDD drop was 0.651%. The partition's worst rail
+was VDD (1.26 mV), and its VSS drop was 0.104%.
 
 The own check (``make check-ir``) analyses both levels at 1.25 times the
-workload power and adds the worst drop of each. On run 023 it read VDD
-14.45 mV (1.204%) and VSS 18.05 mV (1.504%), of which the partition's share
-was 2.85 and 3.45 mV. The check reads the grid resistances of the kit's technology LEF.
+workload power and adds the worst drop of each. On run 024 it read VDD
+15.17 mV (1.264%) and VSS 17.53 mV (1.461%), of which the partition's share
+was 2.87 and 2.83 mV. The check reads the grid resistances of the kit's technology LEF.
 
 8. Configuration after Reset
 ============================
@@ -691,18 +700,18 @@ mixes clocks. The chains are given in the following table.
    ========================== ============================ ============ ============== =========
    Ports                      Chains                       Clock        Flip-flops     Run
    ========================== ============================ ============ ============== =========
-   ``scan_in/out[7:0]``       ``u_ch0``, chains 0 to 7     ``core_clk`` 690 to 691     023
-   ``scan_in/out[15:8]``      ``u_ch1``, chains 0 to 7     ``core_clk`` 690 to 691     023
-   ``scan_in/out[23:16]``     ``u_ch2``, chains 0 to 7     ``core_clk`` 690 to 691     023
-   ``scan_in/out[31:24]``     ``u_ch3``, chains 0 to 7     ``core_clk`` 690 to 691     023
-   ``scan_in/out[37:32]``     top, chains 0 to 5           ``core_clk`` 502 to 503     023
-   ``scan_in/out[39:38]``     top, chains 6 and 7          ``host_clk`` 222 to 223     023
+   ``scan_in/out[7:0]``       ``u_ch0``, chains 0 to 7     ``core_clk`` 691 to 692     024
+   ``scan_in/out[15:8]``      ``u_ch1``, chains 0 to 7     ``core_clk`` 691 to 692     024
+   ``scan_in/out[23:16]``     ``u_ch2``, chains 0 to 7     ``core_clk`` 691 to 692     024
+   ``scan_in/out[31:24]``     ``u_ch3``, chains 0 to 7     ``core_clk`` 691 to 692     024
+   ``scan_in/out[37:32]``     top, chains 0 to 5           ``core_clk`` 502 to 503     024
+   ``scan_in/out[39:38]``     top, chains 6 and 7          ``host_clk`` 222 to 223     024
    ========================== ============================ ============ ============== =========
 
-The chains hold 25,553 scan flip-flops, 5,523 in each partition and 3,461 at
-the top (run 023, the partition's own check ``check-scan-shift`` and the
-top's chain report). The top's own check ``check-scan-shift-top`` has not
-yet been run on run 023.
+The chains hold 25,577 scan flip-flops, 5,529 in each partition and 3,461 at
+the top (run 024, the partition's and the top's chain reports). The own
+checks ``check-scan-shift`` and ``check-scan-shift-top`` passed on the final
+databases of run 024, with every chain as long as its report gives it.
 The TAP and the two synchronizers on ``tck`` are not scanned. The top's
 chains are stitched by location after placement, so their lengths change with
 each top run.
@@ -715,9 +724,9 @@ Shift is run with ``scan_mode`` and ``scan_en`` high, and ``core_clk`` and
 shift and capture. It holds every clock gate (sg13g2_slgcp_1 behind
 ``dxe_clock_gate``) open and bypasses the reset synchronizers, and the resets
 are held high as given in section 6.3. A load takes as many shift cycles as
-the longest chain, 691. The shift check holds every reset high, shifts a
-pattern through each chain and compares its length with the flow's chain
-report.
+the longest chain, 692 in run 024. The shift check holds every reset high,
+shifts a pattern through each chain and compares its length with the flow's
+chain report.
 
 9.3 Test Access Port
 --------------------
@@ -793,7 +802,7 @@ run with the steps in the following table.
        written again.
 
 The sequence is the one that the own check ``check-bist-tap`` drives on the
-final netlists. It passed on the final netlists of run 023 at both levels,
+final netlists. It passed on the final netlists of run 024 at both levels,
 with ``done`` read 5,367 core cycles after BIST_RUN, and its bad case, a
 stuck bit in shadow SRAM 2 of channel 1, failed on exactly that SRAM.
 
@@ -803,7 +812,7 @@ at power-up, with no refresh sent, the four channels report all 32 banks
 together right after BIST, one bank per channel and cycle. These reports meet
 one log write per cycle and a buffer of two records per channel, so about
 half of them are dropped and counted (17 of 32 in the own check
-``check-bist-tap`` on run 023, drop counters 4, 4, 4 and 5). A CFG packet
+``check-bist-tap`` on run 024, drop counters 4, 4, 4 and 5). A CFG packet
 that raises ``ref_limit`` above the length of BIST before BIST_RUN keeps
 the banks from falling overdue during it.
 
@@ -831,30 +840,32 @@ table.
      - two inverters, two NAND2, two NOR2, AOI21, OAI21, MUX2, XOR2, buffer
        and a flip-flop on ``core_clk`` with its reset tied high
        (``flow/common/spare_cells.tcl``)
-     - 87 groups, 1,044 cells, 2.56% of 40,721 instances (run 023, final
-       DEF), reach 371.3 um, a miss (own check)
-     - 023
+     - 89 groups, 1,068 cells, 2.60% of 41,020 instances (run 024, final
+       DEF), reach 139.2 um (own check)
+     - 024
    * - ``dxe_top``
      - NAND2, NOR2, inverter, buffer, MUX2, AOI21, OAI21 and XOR2 in a
        group at the logic, four of them in turn in a group along the rows,
        and no flip-flop (``flow/dxe_top/place.tcl``)
-     - 271 groups (120 of eight cells, 151 of four), 1,564 cells, 5.68% of
-       27,519 instances (run 023, final DEF), reach 141.3 um (own check)
-     - 023
+     - 270 groups (116 of eight cells, 154 of four), 1,544 cells, 5.62% of
+       27,454 instances (run 024, final DEF), reach 127.1 um (own check)
+     - 024
 
 The partition's groups stand on a 200 um grid over its rows, with a group
-added wherever a cell lies more than 135 um from the grid, and four groups in
-each SRAM channel. The 16 flip-flops of the SRAM channel groups are scan
-flip-flops on the chains, and the other 71 are plain flip-flops. The top's
-groups are seeded at its logic so that every cell lies within 130 um of a
-seed. They are also seeded every 40 um along the rows, for the tree, port and
-repair buffers in the margins that run 017's groups did not reach. The groups
-are read from the final DEF by their names, and the instances are the
-standard cells without fill and decap. In run 023 the partition's
-farthest cell, a hold cell near its upper edge at (506, 1283) um, lies
-371.3 um from a group, a miss of the 150 um target (section 12). Decap
-cells make 3.30% of the partition's cell area and 3.02% of the top's (own
-check).
+added wherever a cell lies more than 135 um from the grid, four groups in
+each SRAM channel, and six on the middle row of the strip above the SRAM
+column, one every 150 um. The 22 flip-flops of the SRAM channel and strip
+groups are scan flip-flops on the chains, and the other 67 are plain
+flip-flops (run 024). The top's groups are seeded at its logic so that
+every cell lies within 130 um of a seed. They are also seeded every 40 um
+along the rows, for the tree, port and repair buffers in the margins that
+run 017's groups did not reach. The groups are read from the final DEF by
+their names, and the instances are the standard cells without fill and
+decap. In run 024 the partition's
+farthest cell, at (1832, 1015) um, lies 139.2 um from a group, and the
+top's, at (3190, 1499) um, lies 127.1 um from one, so both meet the 150 um
+target. Decap cells make 3.30% of the partition's cell area and 3.01% of
+the top's (own check, run 024).
 
 10.2 Metal-Only ECO
 -------------------
@@ -928,9 +939,9 @@ changes all four instances.
 The partition's final views and GDS are then written again, and the top's GDS
 is assembled with the new partition GDS. The top's routing stays while the
 partition's abstract is unchanged, but the top is timed and signed off again
-with the new timing views. A spare flip-flop of an SRAM channel group is on a
-scan chain, so using it changes that chain. The 71 plain spare flip-flops
-are used instead.
+with the new timing views. A spare flip-flop of an SRAM channel or strip
+group is on a scan chain, so using it changes that chain. The 67 plain
+spare flip-flops are used instead.
 
 11. Known Limitations
 =====================
@@ -959,15 +970,15 @@ The block has the following limitations.
 
 The design is not signed off: no ``make signoff`` run from a clean
 checkout has yet given ``SIGNOFF PASS`` at both levels with every own
-check passing. The last layout of both levels is run 023. Its
-partition's release run reads ``SIGNOFF PASS`` (30 checks), with setup
-+0.051 ns at the slow corner, hold +0.021 ns at the fast corner and
-77.11 mW at the workload; its top's release run reads ``SIGNOFF PASS``
-(31 checks), with setup +0.002 ns, hold +0.059 ns and 329.43 mW. Sign-off
+check passing. The layout of record is run 024, built stage by stage.
+Its partition's release run reads ``SIGNOFF PASS`` (30 checks), with
+setup +0.045 ns at the slow corner, hold +0.020 ns at the fast corner and
+77.47 mW at the workload; its top's release run reads ``SIGNOFF PASS``
+(31 checks), with setup +0.079 ns, hold +0.062 ns and 331.04 mW. Sign-off
 and the flow read the kit's standard-cell Liberty, revision 0.1.4, at
-every corner. Three own-check targets of run 023 are missed and stand in
-``signoff/pending``. The items that stay open are given in the following
-table.
+every corner, and every own check passes on run 024, so
+``signoff/pending`` holds no row. The items that stay open are given in
+the following table.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -976,31 +987,29 @@ table.
    * - Item
      - Figure and run
      - State
-   * - Clock insertion and skew to every flip-flop
-     - 5.159 ns and 1.046 ns at the slow corner against 5.1 and 0.8 ns
-       (own check, run 023); the partition's registers spread over 0.574
-       ns and the top's gated fail-map lines take their clock last
-     - a miss; a new partition tree is needed
-   * - Spare reach in the partition
-     - a hold cell near the partition's upper edge stands 371.3 um from
-       the nearest spare group, against 150 um (own check, run 023)
-     - a miss; the spare groups are set by the partition's floorplan
+   * - Clean build
+     - run 024 was built stage by stage over two sessions, with stages
+       kept by their input keys
+     - one ``make signoff`` from a clean checkout is still to give its
+       verdicts
    * - Thin top setup
-     - +0.002 ns at the slow corner on ``u_merge.g_channel[1]`` into
-       ``u_log_write.log_data[89]`` (sign-off, run 023)
-     - met; a chip-level derate or a later ECO near this path has no margin
+     - +0.079 ns at the slow corner on ``u_log_write.read_pointer[2]``
+       into ``u_merge.drop_total[16]``, hold +0.062 ns at the fast corner
+       (sign-off, run 024)
+     - met; a chip-level derate or a later ECO near this path has little
+       margin
    * - Antennas inside the log SRAMs
      - the kit's antenna deck, with a diode counted only on the layers that
        join it, marks two gates inside ``u_log2``'s SRAM above the
        address pins at 245.0 and 232.1 and five more SRAM gates at 206.8
        to 215.3, against a limit of 200 (record 022, run 022, not run again
-       on run 023); the SRAM alone reads under 200, and sign-off's antenna
+       on runs 023 and 024); the SRAM alone reads under 200, and sign-off's antenna
        check passed on run 022
      - no repair made; the SRAM's LEF gate area does not describe these
        gates, so the top's antenna repair does not count them
    * - Spare tie nets
      - the extractor left four tie nets in pieces in run 020; the top's
-       last repair stage gives such a piece a tie of its own (two in run
-       023)
+       last repair stage gives such a piece a tie of its own (three in
+       run 024)
      - the extractor's cause is not known; an ECO that routes tie nets
        again must run the same check (``flow/common/spef_pieces.py``)

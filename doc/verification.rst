@@ -1096,3 +1096,41 @@ partition's farthest cell from a spare group is a hold cell with its
 diode at (506, 1283) um, near the partition's upper edge, which the
 repair of run 023 put where no spare group reaches. Neither was repaired
 in this run; each needs a new partition layout.
+
+5.16 Results on Run 024
+-----------------------
+
+The checks of this section ran on partition run 024 and top run 024, the
+layouts of the same RTL with the new partition clock tree and spare
+groups and the top's new repair stages. Every check passed, and every bad
+case failed as it must. The results are given in the following table.
+
+.. table:: Own checks on run 024
+
+   =============================== ======================================= ========
+   Check                           Figure                                  Result
+   =============================== ======================================= ========
+   four-state simulation           both final netlists                     pass
+   memory BIST through the TAP     RTL and both final netlists             pass
+   scan shift, partition           8 chains, 5,529 of 5,529 flip-flops     pass
+   scan shift, top                 25,577 of 25,577 flip-flops             pass
+   flat timing, slow               setup +0.049 ns (func, mbist), +0.444   pass
+                                   ns (scan_shift), hold +0.209 ns
+   flat timing, fast               setup +2.547 ns, hold +0.049 ns         pass
+   clock insertion, skew, slow     5.022 ns and 0.694 ns, against 5.1 and  pass
+                                   0.8 ns
+   clock insertion, skew, fast     2.324 ns and 0.297 ns                   pass
+   physical, partition             spares 2.60%, reach 139.2 um, decap     pass
+                                   3.30%, utilization 52.7%
+   physical, top                   spares 5.62% (1,544 of 27,454), reach   pass
+                                   127.1 um, decap 3.01%
+   static IR at 1.25 x workload    VDD 1.264%, VSS 1.461% (both levels)    pass
+   BIST and TAP, netlist runs      pass; three stuck-cell cases fail on    pass
+                                   exactly their SRAMs
+   =============================== ======================================= ========
+
+The latest flip-flop takes its clock at 5.022 ns
+(``u_fail_map.g_line[13]``) and the earliest at 4.328 ns, a read data
+register of ``u_ch0``'s shadow SRAM. Inside each partition the registers
+spread over 0.468 ns. The partition's farthest cell from a spare group is
+139.2 um away, at (1832, 1015) um.

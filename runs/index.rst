@@ -62,14 +62,17 @@ means that the stage did not produce the figure.
    023   both rebuilt: RTL repairs,   release     +0.002   0.00      0.059    0         0     4711.68 x 3141.12
          kit Liberty 0.1.4,
          partition guard stage
+   024   both: partition tree balance release     +0.079   0.00      0.062    0         0     4711.68 x 3141.12
+         and spare strip, top trunk,
+         pin balance, eco_slew
    ===== ============================ =========== ======== ========= ======== ========= ===== =================
 
 The pictures of the placed levels are ``dxe_channel_place.png`` and
 ``dxe_top_place.png``; those of the routed levels are
-``dxe_channel_route.png`` and ``dxe_top_route.png`` (run 023,
+``dxe_channel_route.png`` and ``dxe_top_route.png`` (run 024,
 the partitions shown by their abstracts); ``dxe_top_place.png`` is run 016's. Each is written by the flow's picture target
 (``make channel-png``, ``make top-png``, ``make channel-route-png``, ``make top-route-png``) and
-reduced to 900 pixels with ImageMagick (``convert -resize 900x -colors 64``; the top's routed picture of run 023 is the flow's own, 900 pixels wide).
+reduced to 900 pixels with ImageMagick (``convert -resize 900x -colors 64``; the top's routed picture of run 024 likewise).
 Figures of runs 006 and 008 on WNS and TNS are sign-off's, on the
 extraction scaled as the sign-off scales it; the DRC column counts
 sign-off's violated rules (run 006: its first whole run). Run 009 stopped

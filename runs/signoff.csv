@@ -18,17 +18,17 @@ dxe_channel,wire_length_um,3.12961e+06
 dxe_top,bench_channel_gbps,29.8751
 dxe_top,bench_peak_end_ns,14857
 dxe_top,bench_peak_start_ns,2516
-dxe_top,cell_area_um2,497545
+dxe_top,cell_area_um2,498229
 dxe_top,core_area_um2,1.43114e+07
 dxe_top,die_area_um2,1.48e+07
 dxe_top,die_aspect,1.5
-dxe_top,excepted_endpoints,2188
+dxe_top,excepted_endpoints,2186
 dxe_top,exceptions,24
-dxe_top,hold_slack_ns,0.059279
+dxe_top,hold_slack_ns,0.061737
 dxe_top,max_delays_ns,8.5
 dxe_top,period_ns,8.569
-dxe_top,power_mw,329.426
-dxe_top,setup_slack_ns,0.001632
+dxe_top,power_mw,331.042
+dxe_top,setup_slack_ns,0.078979
 dxe_top,synth_cells,14510
 dxe_top,timed_endpoints,38394
-dxe_top,wire_length_um,2.74976e+06
+dxe_top,wire_length_um,2.72948e+06
