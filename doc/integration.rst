@@ -393,7 +393,7 @@ own registers (3,016 on ``core_clk``, 445 on ``host_clk`` and 172 on ``tck``
 in run 024). The register is chosen at each corner, and at the three corners
 it is not the same register (run 024, sign-off), so the hand-off gives one
 SDC file for each mode and corner, each naming the register that sign-off
-chose there (run 023, runs/handoff_readback.rst).
+chose there (run 024, runs/handoff_readback.rst, section 2.3).
 Before the clock tree is built the reference is the ideal clock edge. Every
 register on the port paths is rising-edge, except ``tdo``, which is launched on
 the falling edge of ``tck``. The budgets are given in the following table.

@@ -177,6 +177,40 @@ of its hold, removal and output hold items, in the release runs of record
    mbist      fast   +2.818        +0.021        +2.440        +0.059
    ========== ====== ============= ============= ============= =============
 
+2.3 Run 024
+-----------
+
+The hand-off of run 024 (``make handoff`` on partition and top run 024)
+was read back in the same way, with no FAIL line at either level. The
+figures are given in the following table. Those of the top in every mode
+at the slow and fast corners and in func at the typical corner, and the
+partition's func setup at the slow corner and hold at the fast corner,
+were compared with the release runs of record 024 and equal the worst of
+sign-off's setup, recovery and output setup items, or of its hold,
+removal and output hold items, to the picosecond. The other figures were
+not compared.
+
+.. table:: Worst slack of the read-back of run 024, ns
+
+   ========== ====== ============= ============= ============= =============
+   Mode       Corner dxe_channel   dxe_channel   dxe_top       dxe_top
+                     setup         hold          setup         hold
+   ========== ====== ============= ============= ============= =============
+   func       slow   +0.045        +0.209        +0.079        +0.290
+   func       typ    +2.209        +0.096        +2.120        +0.134
+   func       fast   +2.842        +0.020        +2.547        +0.062
+   scan_shift slow   +18.332       +0.209        +0.444        +0.290
+   scan_shift typ    +20.126       +0.096        +2.418        +0.134
+   scan_shift fast   +21.153       +0.020        +2.547        +0.062
+   mbist      slow   +0.045        +0.209        +0.079        +0.290
+   mbist      typ    +2.209        +0.096        +2.127        +0.134
+   mbist      fast   +2.842        +0.020        +2.547        +0.062
+   ========== ====== ============= ============= ============= =============
+
+The top's netlist links 27,454 standard cells, four partitions and four
+log SRAMs, and its LVS netlist holds 208,912 instances, the count that
+sign-off's LVS compared.
+
 3. Not Checked
 ==============
 

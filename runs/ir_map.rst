@@ -106,12 +106,12 @@ each rail is crossed in black.
 
 .. figure:: ir_map_dxe_channel.png
 
-   Partition ``dxe_channel``, run 020 (run 018 rebuilt), scale 0 to 3.17 mV. The four
+   Partition ``dxe_channel``, run 024, scale 0 to 2.87 mV. The four
    shadow SRAMs are on the west side.
 
 .. figure:: ir_map_dxe_top.png
 
-   Top ``dxe_top``, run 021, scale 0 to 14.47 mV. The partitions and the
+   Top ``dxe_top``, run 024, scale 0 to 14.65 mV. The partitions and the
    log SRAMs are grey. The drop of the partitions' own grids is in the
    partition's map, not here.
 
@@ -143,7 +143,7 @@ the drops moved a little from run 020's.
 Together, as the check judges them: VDD 15.67 mV (1.306%) and VSS 17.64 mV
 (1.470%) against 24.0 mV (2%). The top's power at the workload was 329.07
 mW in the check (411.34 mW analysed) against sign-off's 324.82 mW. The
-top's picture above is run 021's; the partition's is run 020's.
+top's picture of run 021 has since been replaced.
 
 6. Run 022
 ==========
@@ -152,5 +152,29 @@ top's picture above is run 021's; the partition's is run 020's.
 figures: top VDD 12.60 mV and VSS 14.50 mV at 1.25 times the workload
 power, partition VDD 3.07 mV and VSS 3.14 mV, together 15.67 mV (1.306%)
 and 17.64 mV (1.470%). Sign-off's release run of record 022 read 0.753%
-on VSS and 0.658% on VDD at the workload. The pictures above were not
-made again.
+on VSS and 0.658% on VDD at the workload. The pictures of run 022 were not
+made.
+
+7. Run 024
+==========
+
+``make ir-map`` ran on the final databases of partition and top run 024,
+after ``check-ir`` on the same databases, with the release runs of record
+024 as the sign-off figures. The pictures of section 3 are from this run.
+The figures are given in the following table.
+
+.. table:: Static IR drop at 1.25 times the workload power, run 024
+
+   ============ ===== ================ ======================================= ================================
+   Level        Rail  Drop at 1.25x    Worst node, um                          Sign-off at the workload
+   ============ ===== ================ ======================================= ================================
+   dxe_channel  VDD   2.87 mV, 0.239%  ``hold16235`` (1302.92, 1308.19)        1.26 mV, 0.105%
+   dxe_channel  VSS   2.83 mV, 0.236%  ``FILLER_82_4107`` (1981.68, 321.30)    1.25 mV, 0.104%
+   dxe_top      VDD   12.30 mV, 1.025% ``delaybuf_162_core_clk``               7.81 mV, 0.651%
+                                       (1753.68, 1500.15)
+   dxe_top      VSS   14.70 mV, 1.225% ``FILLER_387_3615`` (1765.92, 1496.88)  9.16 mV, 0.763%
+   ============ ===== ================ ======================================= ================================
+
+Together, as the check judges them: VDD 15.17 mV (1.264%) and VSS 17.53 mV
+(1.461%) against 24.0 mV (2%). The top's power at the workload was 335.54
+mW in the check (419.43 mW analysed) against sign-off's 331.04 mW.

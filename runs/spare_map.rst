@@ -99,12 +99,12 @@ and the farthest cell is crossed in blue.
 
 .. figure:: spare_map_dxe_channel.png
 
-   Partition ``dxe_channel``, run 020 (run 018 rebuilt), 1992.00 x 1330.56 um. The four
+   Partition ``dxe_channel``, run 024, 1992.00 x 1330.56 um. The four
    shadow SRAMs are on the west side.
 
 .. figure:: spare_map_dxe_top.png
 
-   Top ``dxe_top``, run 021, 4711.68 x 3141.12 um. The four partition
+   Top ``dxe_top``, run 024, 4711.68 x 3141.12 um. The four partition
    instances and the four log SRAMs are the macros.
 
 4. Not Covered
@@ -134,3 +134,27 @@ run again with antenna diodes on six nets (record 022). The top's map is
 unchanged apart from the instance count: 1,556 spares of 26,688
 instances (5.83%), 272 groups, reach 127.6 um. The pictures above were
 not made again.
+
+6. Run 024
+==========
+
+``make spare-map`` ran on the final databases of partition and top run
+024; the pictures of section 3 are from this run. The partition adds six
+groups on the strip above its SRAM column (89 in all). The figures are
+given in the following table.
+
+.. table:: Spare cells, run 024
+
+   ========================= ========================= =========================
+   Figure                    dxe_channel               dxe_top
+   ========================= ========================= =========================
+   groups                    89                        270
+   spare cells, instances    1,068 of 41,020 (2.60%)   1,544 of 27,454 (5.62%)
+   reach (150 um at most)    139.2 um                  127.1 um
+   farthest cell             ``clkbuf_6_27_0_core_clk  ``place8326``
+                             _regs``
+   its place, um             (1832.4, 1014.9)          (3190.3, 1498.8)
+   nearest group             34                        0
+   ========================= ========================= =========================
+
+No cell of either level lies beyond 150 um.
