@@ -247,3 +247,12 @@ the top's own flops set the spread (0.617 ns among them).
 Run 024 was built stage by stage, with stages kept by their keys from
 the session before. It is not the clean ``make signoff`` run that signs
 the design off.
+
+A ``make signoff`` in a fresh clone, with a build folder empty at its
+start, rebuilt the partition with the same reports and sign-off figures
+as this run (``SIGNOFF PASS``, setup +0.045 ns, hold +0.020 ns). Its top
+matched this run's reports up to the eco stage's input (the same
+``before`` and ``decision`` lines), but the eco stage's round read setup
+-3.143 ns against -3.119 ns here (``scan_en`` free), and the eco_final
+stage started from -0.296 ns against -0.311 ns. The top's eco stage does
+not repeat exactly at 8 threads; the cause was not found.

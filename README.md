@@ -255,6 +255,10 @@ Verdicts: `dxe_channel` `SIGNOFF PASS` (30 checks, release run of record
   models document lists are not read by any make target or bench; they
   were replayed by hand through the command path on the RTL of commit
   ba1112a.
+- The top's eco stage does not repeat exactly. Rebuilt from the same
+  inputs at 8 threads in a fresh clone, its round read setup -3.143 ns
+  against run 024's -3.119 ns (`scan_en` free); the stages before it
+  gave the same reports. The cause was not found (record 024, section 6).
 - Run 024 is not a clean build. It was built stage by stage over two
   sessions, with stages kept by their input keys, and not by one `make
   signoff` from a clean checkout.
