@@ -256,3 +256,11 @@ matched this run's reports up to the eco stage's input (the same
 -3.143 ns against -3.119 ns here (``scan_en`` free), and the eco_final
 stage started from -0.296 ns against -0.311 ns. The top's eco stage does
 not repeat exactly at 8 threads; the cause was not found.
+
+That clean run did not finish. Its eco_final stage's detailed route
+came down to 88 violations in four optimization iterations (3,590, 479,
+363, 104, 88), then stayed in the fifth iteration (guides tiles) on one
+thread for over 1 hour 35 minutes with no progress in its log, and was
+stopped. Run 024's own eco_final route converged with 0 markers. So the
+committed flow has not yet built a signed-off top from an empty folder,
+and the design has no clean ``make signoff`` verdict.

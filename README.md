@@ -259,6 +259,9 @@ Verdicts: `dxe_channel` `SIGNOFF PASS` (30 checks, release run of record
   inputs at 8 threads in a fresh clone, its round read setup -3.143 ns
   against run 024's -3.119 ns (`scan_en` free); the stages before it
   gave the same reports. The cause was not found (record 024, section 6).
+  On that different eco database the eco_final stage's detailed route
+  stalled at 88 violations and was stopped, so no `make signoff` from a
+  clean checkout has given a verdict for the top.
 - Run 024 is not a clean build. It was built stage by stage over two
   sessions, with stages kept by their input keys, and not by one `make
   signoff` from a clean checkout.
