@@ -250,6 +250,8 @@ puts $decision
 # stage. A pin left without an access point (DRT-1231), which can also
 # fall on a net the repair did not touch, has its net's wires removed
 # as well, and the route runs again, three times at most.
+# -droute_end_iter names the last iteration, counted from 0: given 5,
+# the router ran iteration 5 as well.
 set route_iterations 5
 set route_passes     6
 
@@ -277,7 +279,7 @@ proc bounded_route {label} {
     for {set attempt 1} {1} {incr attempt} {
       file delete $drc_report
       if {![catch {detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1 \
-                     -droute_end_iter $route_iterations} message]} break
+                     -droute_end_iter [expr {$route_iterations - 1}]} message]} break
       if {$attempt >= 3 || ![string match *DRT-1231* $message]} { error "$label detailed route: $message" }
       set freed 0
       foreach token [regexp -all -inline {[^\s(),]+/[^\s(),.]+} $message] {

@@ -206,6 +206,8 @@ puts "wires removed on changed nets (the rest went with the incremental global r
 # end. The nets that a bounded route leaves in violation lose their
 # wires and are routed again from their guides, route_passes times at
 # most; a violation that then remains stops the stage.
+# -droute_end_iter names the last iteration, counted from 0: given 5,
+# the router ran iteration 5 as well.
 set route_iterations 5
 set route_passes     4
 
@@ -232,7 +234,7 @@ proc eco_route {} {
     for {set attempt 1} {1} {incr attempt} {
       file delete $drc_report
       if {![catch {detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1 \
-                     -droute_end_iter $route_iterations} message]} break
+                     -droute_end_iter [expr {$route_iterations - 1}]} message]} break
       if {$attempt >= 3 || ![string match *1231* $message]} { error "eco route: $message" }
       set freed 0
       foreach token [regexp -all -inline {[^\s(),]+/[^\s(),.]+} $message] {
