@@ -239,80 +239,6 @@ set decision [format "%-8s setup slow %7.3f with scan_en 0, %7.3f with scan_mode
   $edge_slow $edge_fast [expr {$repair ? "yes" : "no"}]]
 puts $decision
 
-# The detailed routes of the ECO round and of the antenna rounds run at
-# most route_iterations iterations (0 to 4). Run 024's first route of
-# this stage came to 359 violations in those and took about 40 more minutes to
-# end; the same stage in a rebuild from an empty build folder took 100
-# more minutes, in iterations of 3 to 11 minutes on one thread that
-# removed a few violations each. The nets that a bounded route leaves in
-# violation lose their wires and are routed again from their guides,
-# route_passes times at most; a violation that then remains stops the
-# stage. A pin left without an access point (DRT-1231), which can also
-# fall on a net the repair did not touch, has its net's wires removed
-# as well, and the route runs again, three times at most.
-# -droute_end_iter names the last iteration, counted from 0: given 5,
-# the router ran iteration 5 as well.
-set route_iterations 5
-set route_passes     6
-
-# signal nets named in a detailed route's violation report
-proc violation_nets {report} {
-  global block
-  set nets [dict create]
-  set file [open $report]
-  set text [read $file]
-  close $file
-  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $name]] }
-    if {$net eq "NULL"} { error "violation report names an unknown net: $name" }
-    if {[$net isSpecial]} continue
-    dict set nets [$net getName] $net
-  }
-  return $nets
-}
-
-# Returns the violations left, which is 0 or an error.
-proc bounded_route {label} {
-  global block drc_report route_iterations route_passes
-  for {set pass 1} {1} {incr pass} {
-    for {set attempt 1} {1} {incr attempt} {
-      file delete $drc_report
-      if {![catch {detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1 \
-                     -droute_end_iter [expr {$route_iterations - 1}]} message]} break
-      if {$attempt >= 3 || ![string match *DRT-1231* $message]} { error "$label detailed route: $message" }
-      set freed 0
-      foreach token [regexp -all -inline {[^\s(),]+/[^\s(),.]+} $message] {
-        set slash [string last / $token]
-        set inst [$block findInst [string range $token 0 [expr {$slash - 1}]]]
-        if {$inst eq "NULL"} continue
-        set iterm [$inst findITerm [string range $token [expr {$slash + 1}] end]]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-        set wire [[$iterm getNet] getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr freed }
-      }
-      if {!$freed} { error "$label detailed route: no net found in: $message" }
-      puts "$label detailed route, attempt $attempt: DRT-1231, $freed more nets unrouted"
-    }
-    if {![file exists $drc_report]} { error "$label detailed route wrote no violation report: $drc_report" }
-    set file [open $drc_report]
-    set markers [llength [regexp -all -inline -line {^\s*violation type:} [read $file]]]
-    close $file
-    if {$markers == 0} { return 0 }
-    if {$pass >= $route_passes} {
-      error "$label detailed route: $markers violations left after $pass bounded routes, see $drc_report"
-    }
-    set nets [violation_nets $drc_report]
-    if {![dict size $nets]} { error "$label detailed route: $markers violations name no signal net, see $drc_report" }
-    dict for {name net} $nets {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    puts "$label detailed route, pass $pass: $markers violations after $route_iterations iterations;\
-      [dict size $nets] nets in them lose their wires and are routed again"
-  }
-}
-
 # One round: repair on the parasitics read, then the detailed route.
 # Where the partition obstructions were laid, every signal wire is
 # removed and the route starts again from the guides. Otherwise the
@@ -447,7 +373,10 @@ proc repair_round {} {
     file delete $drc_report
     detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
   } else {
-    # The touched nets lose their wires; the router keeps the rest. The
+    # The touched nets lose their wires; the router keeps the rest. A
+    # pin left without an access point (DRT-1231), which can also fall
+    # on a net the repair did not touch, has its net's wires removed as
+    # well, and the route runs again, three times at most. The
     # antennas of the new wires are the next section's.
     set unrouted 0
     dict for {name net} $touched {
@@ -458,7 +387,23 @@ proc repair_round {} {
       }
     }
     puts "signal nets unrouted for the detailed route: $unrouted"
-    bounded_route eco
+    for {set attempt 1} {1} {incr attempt} {
+      file delete $drc_report
+      if {![catch {detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1} message]} break
+      if {$attempt >= 3 || ![string match *DRT-1231* $message]} { error "eco detailed route: $message" }
+      set freed 0
+      foreach token [regexp -all -inline {[^\s(),]+/[^\s(),.]+} $message] {
+        set slash [string last / $token]
+        set inst [$block findInst [string range $token 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm [string range $token [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set wire [[$iterm getNet] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr freed }
+      }
+      if {!$freed} { error "eco detailed route: no net found in: $message" }
+      puts "eco detailed route, attempt $attempt: DRT-1231, $freed more nets unrouted"
+    }
   }
   if {[file exists $drc_report]} {
     set markers [llength [regexp -all -inline -line {^\s*violation type:} [read [open $drc_report]]]]
@@ -490,7 +435,11 @@ proc antenna_rounds {label} {
   for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
     global_connect
-    set markers [bounded_route "antenna round $round"]
+    file delete $drc_report
+    detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
+    if {[file exists $drc_report]} {
+      set markers [llength [regexp -all -inline -line {^\s*violation type:} [read [open $drc_report]]]]
+    }
     set antennas [check_antennas -report_file $build/reports/eco_antenna_${label}_$round.rpt]
     puts "antenna round $round after $label: $antennas nets left"
   }
