@@ -198,74 +198,52 @@ dict for {name net} $touched {
 }
 puts "wires removed on changed nets (the rest went with the incremental global route): $freed"
 
-# Each detailed route runs at most route_iterations iterations (0 to 4).
-# In a rebuild from an empty build folder, this stage's route on another
-# eco database (the eco stage does not repeat exactly) held 88
-# violations after its 4th iteration and then ran its 5th, a
-# guides-tiles iteration, on one thread for over 95 minutes without an
-# end. The nets that a bounded route leaves in violation lose their
-# wires and are routed again from their guides, route_passes times at
-# most; a violation that then remains stops the stage.
-# -droute_end_iter names the last iteration, counted from 0: given 5,
-# the router ran iteration 5 as well.
-set route_iterations 5
-set route_passes     4
-
-# signal nets named in a detailed route's violation report
-proc violation_nets {report} {
-  global block
-  set nets [dict create]
-  set file [open $report]
-  set text [read $file]
-  close $file
-  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $name]] }
-    if {$net eq "NULL"} { error "violation report names an unknown net: $name" }
-    if {[$net isSpecial]} continue
-    dict set nets [$net getName] $net
-  }
-  return $nets
-}
+# A detailed route that runs longer than route_limit seconds stops the
+# stage: a watchdog beside it ends the process. In a rebuild from an
+# empty build folder, this stage's route on another eco database (the
+# eco stage does not repeat exactly) held 88 violations after its 4th
+# iteration, all in one spot of 100 x 70 um at u_log2's southeast corner
+# with 71 hold delay cells, and then ran its 5th, a guides-tiles
+# iteration, on one thread for over 95 minutes without an end; it did
+# so again in a second run on the same database. Stopping the route
+# after the 4th iteration and routing again did not end there either:
+# the violations rose with each further route, whether the nets in
+# violation lost their wires first (88, 153, 246, 466 after four
+# routes), every net of the cells within 10 um of them did (88, 317), or
+# those cells were padded and placed again (88, then 487 three
+# iterations in), or nothing was removed (88, 176). Run 024's whole
+# stage took 38 minutes.
+set route_limit 2700
 
 proc eco_route {} {
-  global block drc_report route_iterations route_passes
-  for {set pass 1} {1} {incr pass} {
-    for {set attempt 1} {1} {incr attempt} {
-      file delete $drc_report
-      if {![catch {detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1 \
-                     -droute_end_iter [expr {$route_iterations - 1}]} message]} break
-      if {$attempt >= 3 || ![string match *1231* $message]} { error "eco route: $message" }
-      set freed 0
-      foreach token [regexp -all -inline {[^\s(),]+/[^\s(),.]+} $message] {
-        set slash [string last / $token]
-        set inst [$block findInst [string range $token 0 [expr {$slash - 1}]]]
-        if {$inst eq "NULL"} continue
-        set iterm [$inst findITerm [string range $token [expr {$slash + 1}] end]]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-        set wire [[$iterm getNet] getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr freed }
-      }
-      if {!$freed} { error "eco route: no net found in: $message" }
-      puts "eco route, attempt $attempt: DRT-1231, $freed more nets unrouted"
+  global block drc_report route_limit
+  for {set attempt 1} {1} {incr attempt} {
+    file delete $drc_report
+    set watchdog [exec sh -c "sleep $route_limit; echo 'eco route: over $route_limit s, stopped' >&2; kill -TERM [pid]" &]
+    set failed [catch {detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1} message]
+    exec kill $watchdog
+    if {!$failed} break
+    if {$attempt >= 3 || ![string match *1231* $message]} { error "eco route: $message" }
+    set freed 0
+    foreach token [regexp -all -inline {[^\s(),]+/[^\s(),.]+} $message] {
+      set slash [string last / $token]
+      set inst [$block findInst [string range $token 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} continue
+      set iterm [$inst findITerm [string range $token [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      set wire [[$iterm getNet] getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr freed }
     }
-    if {![file exists $drc_report]} { error "eco route wrote no violation report: $drc_report" }
+    if {!$freed} { error "eco route: no net found in: $message" }
+    puts "eco route, attempt $attempt: DRT-1231, $freed more nets unrouted"
+  }
+  set markers 0
+  if {[file exists $drc_report]} {
     set file [open $drc_report]
     set markers [llength [regexp -all -inline -line {^\s*violation type:} [read $file]]]
     close $file
-    if {$markers == 0} { return 0 }
-    if {$pass >= $route_passes} {
-      error "eco route: $markers violations left after $pass bounded routes, see $drc_report"
-    }
-    set nets [violation_nets $drc_report]
-    if {![dict size $nets]} { error "eco route: $markers violations name no signal net, see $drc_report" }
-    dict for {name net} $nets {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    puts "eco route, pass $pass: $markers violations after $route_iterations iterations;\
-      [dict size $nets] nets in them lose their wires and are routed again"
   }
+  return $markers
 }
 set markers [eco_route]
 
@@ -430,6 +408,9 @@ file delete $build/eco_final_pieces.spef
 # Checks and database
 # ------------------------------------------------------------
 
+if {$markers > 0} {
+  error "the last detailed route left $markers violations, see $drc_report"
+}
 check_placement -verbose
 check_macros
 check_supplies 0
