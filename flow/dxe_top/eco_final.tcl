@@ -199,20 +199,11 @@ dict for {name net} $touched {
 puts "wires removed on changed nets (the rest went with the incremental global route): $freed"
 
 # A detailed route that runs longer than route_limit seconds stops the
-# stage: a watchdog beside it ends the process. In a rebuild from an
-# empty build folder, this stage's route on another eco database (the
-# eco stage does not repeat exactly) held 88 violations after its 4th
-# iteration, all in one spot of 100 x 70 um at u_log2's southeast corner
-# with 71 hold delay cells, and then ran its 5th, a guides-tiles
-# iteration, on one thread for over 95 minutes without an end; it did
-# so again in a second run on the same database. Stopping the route
-# after the 4th iteration and routing again did not end there either:
-# the violations rose with each further route, whether the nets in
-# violation lost their wires first (88, 153, 246, 466 after four
-# routes), every net of the cells within 10 um of them did (88, 317), or
-# those cells were padded and placed again (88, then 487 three
-# iterations in), or nothing was removed (88, 176). Run 024's whole
-# stage took 38 minutes.
+# stage: a watchdog beside it ends the process. On one eco database the
+# route came to 88 violations, all at u_log2's southeast corner, and
+# then ran a guides-tiles iteration on one thread without an end; routing
+# again after a bounded route raised the violations in every way tried
+# (record 025). Run 024's whole stage took 38 minutes.
 set route_limit 2700
 
 proc eco_route {} {

@@ -1,0 +1,89 @@
+==================================================
+Run 025: Clean make signoff, eco_final Route Stall
+==================================================
+
+1. Purpose
+==========
+
+Run 025 is a ``make signoff`` in a fresh clone of the repository, with
+its ``build`` link pointing to an empty folder, at 8 threads. Before it,
+the eco_final stage of the clean run of record 024 (section 6 there) was
+studied on that run's saved eco database. The flow changes are in
+commits 52f4175, 2800a1f, 06f7937 and 4664d1b; only the last two stand.
+
+2. The eco_final Route Stall
+============================
+
+The eco_final stage was run again on the saved eco database of the
+clean run of record 024. Its repair and its detailed route repeated that
+run exactly: the route came to 3,590, 479, 363, 104 and 88 violations in
+iterations 0 to 4, and then ran iteration 5, a guides-tiles iteration,
+on one thread with no progress in its log (22:28 to 22:52, stopped). The
+stall therefore follows from the eco database; the eco_final stage
+itself repeats.
+
+Every violation that the route left lies in one spot of about 100 x 70
+um, at x 3,175 to 3,268 um and y 1,462 to 1,535 um: the southeast corner
+of ``u_log2``'s SRAM (x 2,520 to 3,206 um, y 1,515 to 1,735 um), where
+the channel between ``u_log2`` and ``u_log3`` meets the spine below them.
+In the eco database, the 150 x 120 um round that spot holds 71 hold delay
+cells (``sg13g2_dlygate4sd3_1``), 36 ``sg13g2_buf_8``, the SRAM's tie
+cells and the BIST's fail registers; 37 of the 88 violations were
+Metal5 shorts. The eco stage's own route had its last violations in the
+same spot (its report at iteration 10: (3,206.78, 1,503.50) and near).
+
+Four ways of routing again after iteration 4 were tried on a database
+saved just before the stage's route, each at 4 or 6 threads with five
+iterations a route. None ended; the violations rose with each route:
+
+.. table:: Trials after a bounded route, run 025
+
+   ======================================== ===================================
+   Before each further route                Violations after each route
+   ======================================== ===================================
+   the nets in violation lose their wires   88, 153, 246, 466 (the stage's own
+                                            run of commit 2800a1f)
+   every net of the cells within 10 um of   88, 317
+   a violation loses its wires
+   those cells padded by one site a side,   88, then 487 three iterations into
+   placed again, their nets unrouted        the second route
+   nothing removed                          88, 176
+   ======================================== ===================================
+
+So the bounded route of commits 52f4175 and 2800a1f was taken out of
+both stages again. The eco stage routes unbounded, as in run 024, where
+it ended in both runs that used it. The eco_final stage routes unbounded
+too, with a watchdog beside each detailed route that ends the process
+after 45 minutes (run 024's whole stage took 38), and it now stops if its
+last route left any violation (commit 4664d1b).
+
+The spot is the mouth of a channel between two SRAMs, which the floorplan
+leaves open to the placer; the hold repair fills it. A placement
+blockage or a lower density there would address the cause; it changes
+the top from its placement on and was not tried in this run.
+
+3. Where the eco Stage Departs
+==============================
+
+The eco stage's logs of run 024 and of the clean run of record 024 are
+the same up to the first detailed placement after the repair, which
+failed in both on the same two port buffers. The stage then frees the
+36 locked cells near them and places again; that second placement put
+424 cells in run 024 and 425 in the clean run, and everything after it
+differs.
+
+4. The make signoff Run
+=======================
+
+The run was started at 22:11 on commit 52f4175. Its checkout was moved
+three times while the partition or the top's early stages ran, each time
+before any stage whose script changed had started: to 2800a1f at 22:52
+(partition close running), to 06f7937 at 00:03 and to 4664d1b at 00:17
+(top route running). The partition's scripts are the same in all four
+commits; the top ran every stage on 4664d1b.
+
+Partition: every stage rebuilt, and the partition's sign-off read
+``SIGNOFF PASS`` (29 checks; setup +0.045 ns, hold +0.020 ns, 77.47 mW),
+the figures of run 024.
+
+Top: to be completed.
