@@ -76,11 +76,12 @@ differs.
 =======================
 
 The run was started at 22:11 on commit 52f4175. Its checkout was moved
-three times while the partition or the top's early stages ran, each time
+four times while the partition or the top's early stages ran, each time
 before any stage whose script changed had started: to 2800a1f at 22:52
-(partition close running), to 06f7937 at 00:03 and to 4664d1b at 00:17
-(top route running). The partition's scripts are the same in all four
-commits; the top ran every stage on 4664d1b.
+(partition close running), and to 06f7937 at 00:03, 4664d1b at 00:17
+and 518ba5d at 00:18 (top route running). The partition's scripts and
+the top's up to the route stage are the same in all five commits; the
+top's eco stage and those after it ran on 518ba5d.
 
 Partition: every stage rebuilt, and the partition's sign-off read
 ``SIGNOFF PASS`` (29 checks; setup +0.045 ns, hold +0.020 ns, 77.47 mW),
