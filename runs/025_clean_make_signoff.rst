@@ -8,8 +8,10 @@ Run 025: Clean make signoff, eco_final Route Stall
 Run 025 is a ``make signoff`` in a fresh clone of the repository, with
 its ``build`` link pointing to an empty folder, at 8 threads. Before it,
 the eco_final stage of the clean run of record 024 (section 6 there) was
-studied on that run's saved eco database. The flow changes are in
-commits 52f4175, 2800a1f, 06f7937 and 4664d1b; only the last two stand.
+studied on that run's saved eco database. The flow changes that stand
+are in commits 06f7937, 4664d1b and 518ba5d; those of 52f4175 and
+2800a1f, a bounded detailed route in the eco and eco_final stages, were
+taken back (section 2).
 
 2. The eco_final Route Stall
 ============================
@@ -71,6 +73,24 @@ failed in both on the same two port buffers. The stage then frees the
 36 locked cells near them and places again; that second placement put
 424 cells in run 024 and 425 in the clean run, and everything after it
 differs.
+
+A copy of the stage (commit 518ba5d) that wrote every instance's place,
+orientation, master and status before and after each detailed
+placement was run twice at once on run 024's route database, at 3
+threads each. Both held the same cells before the second placement
+(the same SHA-256 of that list) and came out of it differently: four
+port buffers and a spare cell of the die's north buffer row, at x 2,914
+to 2,923 um, stood up to 6.2 um apart. The detailed placement that
+follows a failed one does not repeat; the first one did, in both.
+
+A change that leaves free, from the first placement on, the locked
+cells within 10 to 20 um of each new or resized cell in its row and the
+rows beside it (3,715 cells) placed in one attempt, alike in both runs
+of the same copy. It moved 942 cells against 377 (largest move 440 um,
+against 229), and its stage, run once at 6 threads on run 024's route
+database, routed 1,984 nets again against 948; its first detailed route
+still had 88 violations after 13 iterations, about 70 minutes in, when it was
+stopped. It is not in the flow.
 
 4. The make signoff Run
 =======================
