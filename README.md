@@ -255,13 +255,16 @@ Verdicts: `dxe_channel` `SIGNOFF PASS` (30 checks, release run of record
   models document lists are not read by any make target or bench; they
   were replayed by hand through the command path on the RTL of commit
   ba1112a.
-- The top's eco stage does not repeat exactly. Rebuilt from the same
-  inputs at 8 threads in a fresh clone, its round read setup -3.143 ns
-  against run 024's -3.119 ns (`scan_en` free); the stages before it
-  gave the same reports. The cause was not found (record 024, section 6).
-  On that different eco database the eco_final stage's detailed route
-  stalled at 88 violations and was stopped, so no `make signoff` from a
-  clean checkout has given a verdict for the top.
+- The top's eco stage does not always repeat. Its detailed placement
+  after a failed one (DPL-0036) placed the same cells differently in two
+  runs from run 024's route database (record 025, section 3). Run 025
+  followed run 024 exactly; the clean run of record 024 did not, and on
+  its eco database the eco_final route stalled at 88 violations, all at
+  `u_log2`'s southeast corner, where hold repair fills the mouth of the
+  channel between `u_log2` and `u_log3`. The eco_final stage now stops
+  after 45 minutes in one route. Freeing the cells near new and resized
+  cells made the placement repeat but moved 942 cells, and was not taken
+  into the flow.
 - Run 024 is not a clean build. It was built stage by stage over two
   sessions, with stages kept by their input keys, and not by one `make
   signoff` from a clean checkout.
