@@ -107,4 +107,82 @@ Partition: every stage rebuilt, and the partition's sign-off read
 ``SIGNOFF PASS`` (29 checks; setup +0.045 ns, hold +0.020 ns, 77.47 mW),
 the figures of run 024.
 
-Top: to be completed.
+Top: every stage rebuilt. The stage times and results are given in the
+following table; each result line is the same as run 024's, and the
+eco stage's log is the same as run 024's up to its timing lines.
+
+.. table:: Top stages, run 025
+
+   ============ ======== ==================================================
+   Stage        Time     Result
+   ============ ======== ==================================================
+   placement    395 s    as run 024
+   clock tree   179 s    as run 024
+   global route 601 s    0 overflow
+   route        1,735 s  0 DRC markers
+   eco          5,329 s  DPL-0036 twice, passed on the third attempt (as
+                         run 024); 948 nets rerouted; round setup -3.119
+                         ns (``scan_en`` free), -0.311 ns (``scan_en``
+                         low)
+   eco_final    2,215 s  setup -0.311 to +0.075 ns, hold fast +0.003 ns; 0
+                         markers, 0 antenna nets
+   eco_slew     240 s    ``wire14126/A`` moved to ``net13998``; setup
+                         +0.079 ns, 0 markers
+   finish, GDS  621 s
+   ============ ======== ==================================================
+
+The final DEF, Verilog netlist and SPEF of both levels are the same as
+run 024's, line for line apart from their date lines. The GDS files
+differ in their headers; they were not compared further.
+
+5. Sign-off
+===========
+
+``make signoff`` ran each level's sign-off at 8 threads, the partition's
+beside the top's back end and the top's beside the own checks. Both
+read the figures of run 024's release runs; the lock check, which
+compares the specification's limits with their source, had no source
+beside the clone and was not applicable, so each level counts one check
+fewer than in run 024. The results are given in the following table.
+
+.. list-table:: Sign-off, run 025
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Level
+     - Result
+   * - ``dxe_channel``
+     - ``SIGNOFF PASS``, 29 checks: setup +0.045 ns, hold +0.020 ns,
+       77.47 mW
+   * - ``dxe_top``
+     - ``SIGNOFF PASS``, 30 checks: setup +0.079 ns, hold +0.062 ns,
+       331.04 mW, IR 0.763% (VSS) and 0.651% (VDD), LVS 208,912
+       instances, DRC clean
+
+6. Own Checks
+=============
+
+The own checks ran on both final databases and netlists of run 025; the
+checks below had passed, and each bad case had failed as it must, when
+this record was written at 03:54, with the last BIST and TAP bad case
+(``shadow_cells``) and the spare and IR maps still running:
+four-state simulation of both netlists, memory BIST through the TAP on
+the RTL and on both netlists, scan shift of the partition and of the
+top, flat timing in every mode at both corners, clock insertion and
+skew at both corners, the physical checks of both levels, static IR at
+1.25 x the workload at both levels, and the ``shadow_bit`` BIST case.
+Their figures are those of run 024 where printed (slow insertion 5.022
+ns, skew 0.694 ns; spare reach 139.2 and 127.1 um). The run's end, and
+so its exit status, was not seen before this record was written.
+
+7. Not Done
+===========
+
+- The eco stage still places differently in some runs (section 3); run
+  025 followed run 024, the clean run of record 024 did not. A run that
+  departs may stall in the eco_final route at ``u_log2``'s southeast
+  corner and then stops after 45 minutes. The cause at that corner, the
+  hold repair in the channel mouth, was not addressed.
+- ``make signoff`` had run 5 h 43 min from the empty folder when this
+  record was written, and had not ended; the design is not called signed
+  off until its end is read.

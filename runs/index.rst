@@ -65,6 +65,9 @@ means that the stage did not produce the figure.
    024   both: partition tree balance release     +0.079   0.00      0.062    0         0     4711.68 x 3141.12
          and spare strip, top trunk,
          pin balance, eco_slew
+   025   both: make signoff from a    sign-off    +0.079   0.00      0.062    0         0     4711.68 x 3141.12
+         clean checkout, layout of
+         run 024 again
    ===== ============================ =========== ======== ========= ======== ========= ===== =================
 
 The pictures of the placed levels are ``dxe_channel_place.png`` and
