@@ -990,10 +990,10 @@ the following table.
    * - Clean build
      - run 024 was built stage by stage over two sessions, with stages
        kept by their input keys
-     - one ``make signoff`` from a clean checkout is still to give its
-       verdicts; in the one tried, the partition read ``SIGNOFF PASS``
-       and the top's eco_final route stalled at 88 violations (record
-       024, section 6)
+     - run 025, a ``make signoff`` from a clean checkout, rebuilt run
+       024's layout and read ``SIGNOFF PASS`` at both levels; the own
+       checks run by the time of its record passed, and its end was not
+       read (record 025)
    * - Thin top setup
      - +0.079 ns at the slow corner on ``u_log_write.read_pointer[2]``
        into ``u_merge.drop_total[16]``, hold +0.062 ns at the fast corner

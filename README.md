@@ -18,7 +18,11 @@ access port).
 
 **Status: not signed off.** The design is signed off when one `make
 signoff` run from a clean checkout gives `SIGNOFF PASS` at both levels and
-every own check passes; no such run has finished yet. The layout of
+every own check passes; no such run has been read to its end yet. Run
+025, a `make signoff` from a clean checkout, rebuilt run 024's layout
+(the same final DEF, netlist and SPEF at both levels) and read `SIGNOFF
+PASS` at both levels; every own check that had run by the time of its
+record passed, and its last steps were still running (record 025). The layout of
 record is run 024 of both levels, built from the RTL of commit ba1112a
 (the three RTL repairs) with the current flow and timed with the kit's
 standard-cell Liberty, revision 0.1.4, at every corner. Both levels read
@@ -266,5 +270,7 @@ Verdicts: `dxe_channel` `SIGNOFF PASS` (30 checks, release run of record
   cells made the placement repeat but moved 942 cells, and was not taken
   into the flow.
 - Run 024 is not a clean build. It was built stage by stage over two
-  sessions, with stages kept by their input keys, and not by one `make
-  signoff` from a clean checkout.
+  sessions. Run 025, from a clean checkout, rebuilt the same layout; its
+  checkout was moved four times before the top's eco stage, each time
+  before any stage whose script changed had started (record 025,
+  section 4), and its end was not read.
