@@ -970,15 +970,15 @@ The block has the following limitations.
 
 The design is not signed off: no ``make signoff`` run from a clean
 checkout has yet given ``SIGNOFF PASS`` at both levels with every own
-check passing. The layout of record is run 024, built stage by stage.
-Its partition's release run reads ``SIGNOFF PASS`` (30 checks), with
-setup +0.045 ns at the slow corner, hold +0.020 ns at the fast corner and
-77.47 mW at the workload; its top's release run reads ``SIGNOFF PASS``
-(31 checks), with setup +0.079 ns, hold +0.062 ns and 331.04 mW. Sign-off
-and the flow read the kit's standard-cell Liberty, revision 0.1.4, at
-every corner, and every own check passes on run 024, so
-``signoff/pending`` holds no row. The items that stay open are given in
-the following table.
+check passing in one uninterrupted run. The layout of record is run 024,
+built stage by stage. Its partition's release run reads ``SIGNOFF PASS``
+(30 checks), with setup +0.045 ns at the slow corner, hold +0.020 ns at
+the fast corner and 77.47 mW at the workload; its top's release run
+reads ``SIGNOFF PASS`` (31 checks), with setup +0.079 ns, hold +0.062 ns
+and 331.04 mW. Sign-off and the flow read the kit's standard-cell
+Liberty, revision 0.1.4, at every corner, and every own check passes on
+run 024, so ``signoff/pending`` holds no row. The items that stay open
+are given in the following table.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -991,9 +991,10 @@ the following table.
      - run 024 was built stage by stage over two sessions, with stages
        kept by their input keys
      - run 025, a ``make signoff`` from a clean checkout, rebuilt run
-       024's layout and read ``SIGNOFF PASS`` at both levels; the own
-       checks run by the time of its record passed, and its end was not
-       read (record 025)
+       024's layout, read ``SIGNOFF PASS`` at both levels and passed
+       every own check, but its checkout moved during the run and its
+       last four steps ran after the session's stop (record 025); run
+       026 repeats it in one run (record 026)
    * - Thin top setup
      - +0.079 ns at the slow corner on ``u_log_write.read_pointer[2]``
        into ``u_merge.drop_total[16]``, hold +0.062 ns at the fast corner

@@ -162,27 +162,39 @@ fewer than in run 024. The results are given in the following table.
 6. Own Checks
 =============
 
-The own checks ran on both final databases and netlists of run 025; the
-checks below had passed, and each bad case had failed as it must, when
-this record was written at 03:54, with the last BIST and TAP bad case
-(``shadow_cells``) and the spare and IR maps still running:
+The own checks ran on both final databases and netlists of run 025:
 four-state simulation of both netlists, memory BIST through the TAP on
 the RTL and on both netlists, scan shift of the partition and of the
 top, flat timing in every mode at both corners, clock insertion and
 skew at both corners, the physical checks of both levels, static IR at
-1.25 x the workload at both levels, and the ``shadow_bit`` BIST case.
-Their figures are those of run 024 where printed (slow insertion 5.022
-ns, skew 0.694 ns; spare reach 139.2 and 127.1 um). The run's end, and
-so its exit status, was not seen before this record was written.
+1.25 x the workload at both levels, and the ``shadow_bit`` BIST case
+on the netlists. Each passed, and each bad case failed as it must. Their
+figures are those of run 024 where printed (slow insertion 5.022 ns,
+skew 0.694 ns).
+
+The make did not end. The session's stop, after 03:59, ended it while
+the netlist BIST case ``shadow_cells`` ran (started 03:52); the log ends
+with that case's command line and gives no exit status. The steps that had
+not run were then run by their own make targets in the same checkout
+and build folder, from 04:36 to 04:47, with nothing else rebuilt:
+``check-bist-tap-netlist-bad-shadow_cells`` and
+``check-bist-tap-netlist-bad-log_cells`` (each failed BIST on exactly
+the SRAMs with stuck cells, as it must, and so passed), then
+``spare-map`` (reach 139.2 um in the partition and 127.1 um at the
+top) and ``ir-map`` (level total at 1.25 x the workload: VDD 15.17 mV,
+1.264%; VSS 17.53 mV, 1.461%; limit 2%). Both make commands exited 0.
 
 7. Not Done
 ===========
 
+- Run 025 is not one uninterrupted ``make signoff``: its checkout was
+  moved four times before the top's eco stage (section 4), and its last
+  four steps ran after the stop, by their own targets. Run 026, a
+  ``make signoff`` in a fresh clone of commit 8a51376 with an empty
+  build folder and no checkout moves, was started at 04:36 to give that
+  run (record 026).
 - The eco stage still places differently in some runs (section 3); run
   025 followed run 024, the clean run of record 024 did not. A run that
   departs may stall in the eco_final route at ``u_log2``'s southeast
   corner and then stops after 45 minutes. The cause at that corner, the
   hold repair in the channel mouth, was not addressed.
-- ``make signoff`` had run 5 h 43 min from the empty folder when this
-  record was written, and had not ended; the design is not called signed
-  off until its end is read.

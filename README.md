@@ -18,21 +18,22 @@ access port).
 
 **Status: not signed off.** The design is signed off when one `make
 signoff` run from a clean checkout gives `SIGNOFF PASS` at both levels and
-every own check passes; no such run has been read to its end yet. Run
-025, a `make signoff` from a clean checkout, rebuilt run 024's layout
-(the same final DEF, netlist and SPEF at both levels) and read `SIGNOFF
-PASS` at both levels; every own check that had run by the time of its
-record passed, and its last steps were still running (record 025). The layout of
-record is run 024 of both levels, built from the RTL of commit ba1112a
-(the three RTL repairs) with the current flow and timed with the kit's
-standard-cell Liberty, revision 0.1.4, at every corner. Both levels read
-`SIGNOFF PASS` in their release runs (partition 30 checks, setup +0.045
-ns, hold +0.020 ns; top 31 checks, setup +0.079 ns, hold +0.062 ns), and
-every own check passes on run 024 (record 024, doc/verification.rst,
-section 5.16), so `signoff/pending` holds no row. Run 024 was built stage
-by stage across two sessions, not by one `make signoff` from a clean
-checkout. Release 1.1 (below) is the last release and predates the
-repairs.
+every own check passes. Run 025, a `make signoff` from a clean checkout,
+rebuilt run 024's layout (the same final DEF, netlist and SPEF at both
+levels), read `SIGNOFF PASS` at both levels, and every own check passed;
+but its checkout was moved four times during the run, and the session's
+stop ended it before its last four steps (two BIST bad cases and two
+maps), which passed when run afterwards by their own targets (record
+025). Run 026, the same command in a fresh clone with no checkout move,
+is running (record 026). The layout of record is run 024 of both levels,
+built from the RTL of commit ba1112a (the three RTL repairs) with the
+current flow and timed with the kit's standard-cell Liberty, revision
+0.1.4, at every corner. Both levels read `SIGNOFF PASS` in their release
+runs (partition 30 checks, setup +0.045 ns, hold +0.020 ns; top 31
+checks, setup +0.079 ns, hold +0.062 ns), and every own check passes on
+run 024 (record 024, doc/verification.rst, section 5.16) and on run 025,
+so `signoff/pending` holds no row. Release 1.1 (below) is the last
+release and predates the repairs.
 
 ## Targets and measured results
 
@@ -270,7 +271,8 @@ Verdicts: `dxe_channel` `SIGNOFF PASS` (30 checks, release run of record
   cells made the placement repeat but moved 942 cells, and was not taken
   into the flow.
 - Run 024 is not a clean build. It was built stage by stage over two
-  sessions. Run 025, from a clean checkout, rebuilt the same layout; its
-  checkout was moved four times before the top's eco stage, each time
-  before any stage whose script changed had started (record 025,
-  section 4), and its end was not read.
+  sessions. Run 025, from a clean checkout, rebuilt the same layout and
+  passed every step, but not as one uninterrupted run: its checkout was
+  moved four times before the top's eco stage, each time before any
+  stage whose script changed had started, and its last four steps ran
+  after the session's stop (record 025, sections 4 and 6).
