@@ -3,6 +3,7 @@
 # ============================================================
 
 source flow/dxe_top/setup.tcl
+source flow/dxe_top/placement_session.tcl
 
 read_backend_stage route
 set ::clock_tree_built 1
@@ -297,15 +298,16 @@ proc repair_round {} {
   # placer names are then freed, and the placement runs once more. In
   # run 024 the second placement named two other port buffers of the
   # same row, so this repeats, up to four times, with the reach doubled
-  # each time.
+  # each time. Each placement runs in a session of its own, since one
+  # that follows a failed one in the same session does not repeat
+  # (placement_session.tcl).
   set dbu   [$block getDbUnitsPerMicron]
   set rows  [expr {3 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
   set reach [expr {round(20.0 * $dbu)}]
   for {set attempt 1} {1} {incr attempt} {
-    utl::redirectStringBegin
-    set failed [catch {detailed_placement} message]
-    set output [utl::redirectStringEnd]
-    puts -nonewline $output
+    lassign [detailed_placement_session] failed output
+    puts $output
+    set message "DPL-0036"
     if {!$failed} break
     if {$attempt > 4} { error "detailed placement after repair, attempt $attempt: $message" }
     set freed 0

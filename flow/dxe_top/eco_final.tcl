@@ -11,6 +11,7 @@
 # routes only the nets that the repair changes.
 
 source flow/dxe_top/setup.tcl
+source flow/dxe_top/placement_session.tcl
 
 read_backend_stage eco
 set ::clock_tree_built 1
@@ -92,9 +93,42 @@ foreach inst [$block getInsts] {
   dict set cells [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 
+# The eco stage's antenna rounds put diodes on nets near the partition
+# and macro pins, and Liberty's fanout limit of 8 counts them as loads;
+# sign-off's fanout check leaves them aside. Buffered for that fanout,
+# such nets took four new buffers into u_log2's southeast corner, where
+# the route of the changed nets then stopped converging (88 violations,
+# clean run of record 024, run 026). A net over the limit only by its
+# diodes is held out of repair_design here; its driver can still be
+# resized for slew and capacitance. Held so, the route of the same
+# eco database came to no violation in eight iterations (record 026).
+proc diode_fanout_nets {limit} {
+  global block
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set loads 0
+    set gates 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      incr loads
+      if {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} { incr gates }
+    }
+    if {$loads > $limit && $gates <= $limit} { lappend nets [$net getName] }
+  }
+  return $nets
+}
+
 global_route -start_incremental
 unset_dont_touch [get_cells spare_*]
+set diode_nets [diode_fanout_nets 8]
+puts "nets over the fanout limit only by antenna diodes, held from repair_design: [llength $diode_nets]"
+if {[llength $diode_nets]} {
+  set diode_nets [get_nets $diode_nets]
+  set_dont_touch $diode_nets
+}
 repair_design_all_modes
+if {[llength $diode_nets]} { unset_dont_touch $diode_nets }
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns 100
 unset_case_analysis [get_ports scan_en]
@@ -119,15 +153,15 @@ foreach inst [$block getInsts] {
 # As in the eco stage: where a new or resized cell finds no gap among
 # the locked cells (portbuf_119012359, DPL-0036, run 024), the locked
 # cells within 20 um and three rows of each named cell are freed and the
-# placement runs again, up to four times, the reach doubled each time.
+# placement runs again, up to four times, the reach doubled each time,
+# each in a session of its own (placement_session.tcl).
 set dbu   [$block getDbUnitsPerMicron]
 set rows  [expr {3 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set reach [expr {round(20.0 * $dbu)}]
 for {set attempt 1} {1} {incr attempt} {
-  utl::redirectStringBegin
-  set failed [catch {detailed_placement} message]
-  set output [utl::redirectStringEnd]
-  puts -nonewline $output
+  lassign [detailed_placement_session] failed output
+  puts $output
+  set message "DPL-0036"
   if {!$failed} break
   if {$attempt > 4} { error "detailed placement after repair, attempt $attempt: $message" }
   set freed 0

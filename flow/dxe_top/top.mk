@@ -68,6 +68,9 @@ top-png: top-place
 # Back end
 # ------------------------------------------------------------
 
+# The eco stages place in sessions of their own (placement_session.tcl).
+TOP_PLACEMENT_SESSION := $(TOP_FLOW)/placement_session.tcl $(TOP_FLOW)/dpl_fresh.tcl
+
 TOP_BACKEND := $(TOP_SDC) $(TOP_VIEWS) $(TOP_FLOW)/setup.tcl flow/common/cut_resistance.tcl
 
 top-cts: top-place
@@ -89,14 +92,14 @@ top-route: top-route-global
 
 top-eco: top-route
 	@$(TOP_STAGE) eco $(TOP_BUILD) $(TOP_BUILD)/eco.odb $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef \
-	  $(TOP_BACKEND) $(TOP_FLOW)/eco.tcl -- \
+	  $(TOP_BACKEND) $(TOP_FLOW)/eco.tcl $(TOP_PLACEMENT_SESSION) -- \
 	  $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl
 
 # A last repair round on the eco stage's own extraction, routing only
 # the nets that it changes.
 top-eco-final: top-eco
 	@$(TOP_STAGE) eco_final $(TOP_BUILD) $(TOP_BUILD)/eco_final.odb $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.spef \
-	  $(TOP_BACKEND) $(TOP_FLOW)/eco_final.tcl -- \
+	  $(TOP_BACKEND) $(TOP_FLOW)/eco_final.tcl $(TOP_PLACEMENT_SESSION) -- \
 	  $(TOP_OPENROAD) $(TOP_FLOW)/eco_final.tcl
 
 # Pins over their slew or capacitance limit on the eco_final stage's
