@@ -96,12 +96,13 @@ foreach inst [$block getInsts] {
 # The eco stage's antenna rounds put diodes on nets near the partition
 # and macro pins, and Liberty's fanout limit of 8 counts them as loads;
 # sign-off's fanout check leaves them aside. Buffered for that fanout,
-# such nets took four new buffers into u_log2's southeast corner, where
-# the route of the changed nets then stopped converging (88 violations,
-# clean run of record 024, run 026). A net over the limit only by its
-# diodes is held out of repair_design here; its driver can still be
-# resized for slew and capacitance. Held so, the route of the same
-# eco database came to no violation in eight iterations (record 026).
+# two such nets put their new buffers into u_log2's southeast corner,
+# two of the four new cells there, where the route of the changed nets
+# then stopped converging (88 violations; clean run of record 024, run
+# 026). A net over the limit only by its diodes is held out of
+# repair_design here; its driver can still be resized for slew and
+# capacitance. Held so, the route of the same eco database came to no
+# violation in eight iterations (record 026).
 proc diode_fanout_nets {limit} {
   global block
   set nets {}
