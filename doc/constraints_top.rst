@@ -416,6 +416,16 @@ left without an access point (DRT-1231) has its net's wires removed too
 before the route runs again. Run 019's eco stage removed every signal
 wire and routed from the guides; it took 11,464 s.
 
+The eco and eco_final stages make each detailed placement of their new and
+resized cells in an OpenROAD session of its own (``placement_session.tcl``
+and ``dpl_fresh.tcl``): a placement that followed a failed one in the same
+session came out in two ways from the same cells (record 026). The
+eco_final stage holds from ``repair_design`` the nets that are over the
+Liberty fanout limit of 8 only by their antenna diodes, which sign-off's
+fanout check leaves aside; buffered, two of them put buffers into the
+crowded corner southeast of ``u_log2``, where the stage's route then did
+not converge (record 026).
+
 The pattern and frame inputs get no hold buffers, since the one row
 beside each partition's outer edge holds their port buffers. From run
 020, the global route and eco stages make a port buffer
@@ -438,7 +448,8 @@ overflowed the spine and the route did not converge (record 016). In a
 build on the routed views throughout, the stage lays no obstruction.
 
 Every stage runs on eight threads (four up to run 014), and a run repeats
-exactly. Timing at placement uses the slow corner, the derates and
+exactly at that count; the eco stage did so only from commit ef2651e on
+(record 026). Timing at placement uses the slow corner, the derates and
 uncertainties above and the partitions' slow Liberty view. Signals route on Metal1 to Metal5. The global
 route at placement, which gives the congestion report, plans Metal2 to Metal5
 and leaves Metal1 to pin access.

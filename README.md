@@ -260,16 +260,23 @@ Verdicts: `dxe_channel` `SIGNOFF PASS` (30 checks, release run of record
   models document lists are not read by any make target or bench; they
   were replayed by hand through the command path on the RTL of commit
   ba1112a.
-- The top's eco stage does not always repeat. Its detailed placement
-  after a failed one (DPL-0036) placed the same cells differently in two
-  runs from run 024's route database (record 025, section 3). Run 025
-  followed run 024 exactly; the clean run of record 024 did not, and on
-  its eco database the eco_final route stalled at 88 violations, all at
-  `u_log2`'s southeast corner, where hold repair fills the mouth of the
-  channel between `u_log2` and `u_log3`. The eco_final stage now stops
-  after 45 minutes in one route. Freeing the cells near new and resized
-  cells made the placement repeat but moved 942 cells, and was not taken
-  into the flow.
+- The flow no longer rebuilds run 024's layout. The top's eco stage came
+  out of its second detailed placement, which followed a failed one in
+  the same session, in two ways from the same cells; run 024 and run 025
+  took one, the clean run of record 024 and run 026 the other. Since
+  commit ef2651e each placement runs in a session of its own and takes
+  the second way every time (record 026, section 3).
+- The crowded corner southeast of `u_log2`. At the route stage the
+  180 x 140 um round there holds 84 hold delay cells and 42
+  `sg13g2_buf_16`, 19 of them delay buffers ahead of the log SRAMs'
+  `A_CLK`: the tree clocks port A after the top flops' mean, and its hold
+  time is 0.338 ns at the fast corner. On the eco database that the flow
+  builds, the eco_final route hung there at 88 violations (clean run of
+  record 024, run 026); holding the nets over the fanout limit only by
+  their antenna diodes out of `repair_design` (commit ef2651e) made it
+  end clean (record 026, section 4; record 027). Clocking port A ahead
+  of the flops would remove the cause; it was not tried. The eco_final
+  stage stops after 45 minutes in one route.
 - Run 024 is not a clean build. It was built stage by stage over two
   sessions. Run 025, from a clean checkout, rebuilt the same layout and
   passed every step, but not as one uninterrupted run: its checkout was
