@@ -68,6 +68,13 @@ means that the stage did not produce the figure.
    025   both: make signoff from a    sign-off    +0.079   0.00      0.062    0         0     4711.68 x 3141.12
          clean checkout, layout of
          run 024 again
+   026   both: make signoff from a    eco_final   --       --        --       --        --    4711.68 x 3141.12
+         clean checkout; top eco
+         placement the other way,
+         eco_final route hung
+   027   dxe_top from run 026's eco   sign-off    +0.153   0.00      0.063    0         0     4711.68 x 3141.12
+         database: session
+         placements, held diode nets
    ===== ============================ =========== ======== ========= ======== ========= ===== =================
 
 The pictures of the placed levels are ``dxe_channel_place.png`` and
@@ -76,6 +83,7 @@ The pictures of the placed levels are ``dxe_channel_place.png`` and
 the partitions shown by their abstracts); ``dxe_top_place.png`` is run 016's. Each is written by the flow's picture target
 (``make channel-png``, ``make top-png``, ``make channel-route-png``, ``make top-route-png``) and
 reduced to 900 pixels with ImageMagick (``convert -resize 900x -colors 64``; the top's routed picture of run 024 likewise).
+``dxe_top_route_027.png`` is run 027's routed top, reduced the same way.
 Figures of runs 006 and 008 on WNS and TNS are sign-off's, on the
 extraction scaled as the sign-off scales it; the DRC column counts
 sign-off's violated rules (run 006: its first whole run). Run 009 stopped
