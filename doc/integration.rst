@@ -970,15 +970,17 @@ The block has the following limitations.
 
 The design is not signed off: no ``make signoff`` run from a clean
 checkout has yet given ``SIGNOFF PASS`` at both levels with every own
-check passing in one uninterrupted run. The layout of record is run 024,
-built stage by stage. Its partition's release run reads ``SIGNOFF PASS``
-(30 checks), with setup +0.045 ns at the slow corner, hold +0.020 ns at
-the fast corner and 77.47 mW at the workload; its top's release run
-reads ``SIGNOFF PASS`` (31 checks), with setup +0.079 ns, hold +0.062 ns
-and 331.04 mW. Sign-off and the flow read the kit's standard-cell
-Liberty, revision 0.1.4, at every corner, and every own check passes on
-run 024, so ``signoff/pending`` holds no row. The items that stay open
-are given in the following table.
+check passing in one run. The layout of record is run 024, built stage
+by stage. Its partition's release run reads ``SIGNOFF PASS`` (30
+checks), with setup +0.045 ns at the slow corner, hold +0.020 ns at the
+fast corner and 77.47 mW at the workload; its top's release run reads
+``SIGNOFF PASS`` (31 checks), with setup +0.079 ns, hold +0.062 ns and
+331.04 mW. Sign-off and the flow read the kit's standard-cell Liberty,
+revision 0.1.4, at every corner, and every own check passes on run 024,
+so ``signoff/pending`` holds no row. The current flow builds a top that
+differs from run 024's in its eco stages (run 027, ``SIGNOFF PASS`` with
+setup +0.153 ns and hold +0.063 ns, every own check passing; record
+027). The items that stay open are given in the following table.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -990,11 +992,11 @@ are given in the following table.
    * - Clean build
      - run 024 was built stage by stage over two sessions, with stages
        kept by their input keys
-     - run 025, a ``make signoff`` from a clean checkout, rebuilt run
-       024's layout, read ``SIGNOFF PASS`` at both levels and passed
-       every own check, but its checkout moved during the run and its
-       last four steps ran after the session's stop (record 025); run
-       026 repeats it in one run (record 026)
+     - run 025 rebuilt run 024's layout from a clean checkout and passed
+       every step, but not in one run (record 025); run 026, from a
+       clean checkout, hung in the top's eco_final route (record 026);
+       the flow since ef2651e was run from the eco database on only
+       (run 027, record 027)
    * - Thin top setup
      - +0.079 ns at the slow corner on ``u_log_write.read_pointer[2]``
        into ``u_merge.drop_total[16]``, hold +0.062 ns at the fast corner

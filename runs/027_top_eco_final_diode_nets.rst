@@ -69,3 +69,40 @@ was not applicable):
   or short; DRC clean; the mutants' survivors 2 and 16 as before.
 
 The partition's sign-off is run 025's (``SIGNOFF PASS``, 29 checks).
+
+5. Own Checks
+=============
+
+The own checks ran on run 027's final databases and netlists (the
+partition's from run 025) with the commands that ``make signoff`` runs
+beside the top's sign-off, from 10:08 to 11:20; both make commands
+exited 0, and every bad case failed as it must:
+
+- four-state simulation of both netlists; memory BIST through the TAP on
+  the RTL and on both netlists, and the stuck-cell cases
+  ``shadow_bit``, ``shadow_cells`` and ``log_cells``, each failing on
+  exactly its SRAMs;
+- scan shift: partition 5,529 of 5,529 flip-flops, top with the
+  partitions 25,577 of 25,577;
+- flat timing in every mode: setup +0.049 ns (func, slow), hold +0.047
+  ns (func, fast);
+- clock insertion and skew to every flip-flop: 5.020 ns and 0.700 ns at
+  the slow corner, 2.318 ns and 0.292 ns at the fast corner (targets 5.1
+  ns and 0.8 ns);
+- physical: spare reach 139.2 um (partition) and 127.1 um (top), target
+  150 um; decap 3.30% and 3.01%;
+- static IR at 1.25 times the workload: VDD 15.17 mV (1.264%), VSS 17.53
+  mV (1.461%), limit 2%;
+- the spare and IR maps were written.
+
+6. Not Done
+===========
+
+- Run 027 is not a clean build: the top's stages up to the eco stage
+  came from the clean run of record 024, and the eco stage of the
+  current flow was not run whole. A ``make signoff`` from a clean
+  checkout of the current flow is the next run.
+- Its layout is not the layout of record, which stays run 024; the
+  README's figures name run 024.
+- The crowded corner southeast of ``u_log2`` remains (record 026,
+  section 4); the eco_final route ended there after eight iterations.

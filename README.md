@@ -18,22 +18,27 @@ access port).
 
 **Status: not signed off.** The design is signed off when one `make
 signoff` run from a clean checkout gives `SIGNOFF PASS` at both levels and
-every own check passes. Run 025, a `make signoff` from a clean checkout,
-rebuilt run 024's layout (the same final DEF, netlist and SPEF at both
-levels), read `SIGNOFF PASS` at both levels, and every own check passed;
-but its checkout was moved four times during the run, and the session's
-stop ended it before its last four steps (two BIST bad cases and two
-maps), which passed when run afterwards by their own targets (record
-025). Run 026, the same command in a fresh clone with no checkout move,
-is running (record 026). The layout of record is run 024 of both levels,
-built from the RTL of commit ba1112a (the three RTL repairs) with the
-current flow and timed with the kit's standard-cell Liberty, revision
-0.1.4, at every corner. Both levels read `SIGNOFF PASS` in their release
-runs (partition 30 checks, setup +0.045 ns, hold +0.020 ns; top 31
-checks, setup +0.079 ns, hold +0.062 ns), and every own check passes on
-run 024 (record 024, doc/verification.rst, section 5.16) and on run 025,
-so `signoff/pending` holds no row. Release 1.1 (below) is the last
-release and predates the repairs.
+every own check passes; no such run has ended on the current flow. Run
+026, a `make signoff` from a clean checkout of commit 8a51376, rebuilt the
+partition (`SIGNOFF PASS`) and hung in the top's eco_final route (record
+026). Since commit ef2651e the eco stages make each detailed placement in
+a session of its own, so that the eco stage repeats, and eco_final holds
+the nets over the fanout limit only by their antenna diodes out of its
+repair. Run 027 took the top from run 026's eco database through that
+flow and read `SIGNOFF PASS` (30 checks; setup +0.153 ns, hold +0.063 ns,
+331.03 mW), and every own check passed on it (record 027); it is a
+development run, not a clean build. The layout of record stays run 024
+of both levels, built from the RTL of commit ba1112a (the three RTL
+repairs) and timed with the kit's standard-cell Liberty, revision 0.1.4,
+at every corner: both levels read `SIGNOFF PASS` in their release runs
+(partition 30 checks, setup +0.045 ns, hold +0.020 ns; top 31 checks,
+setup +0.079 ns, hold +0.062 ns), and every own check passes on it
+(record 024, doc/verification.rst, section 5.16), so `signoff/pending`
+holds no row. Run 025 rebuilt run 024's layout from a clean checkout and
+passed every step, but not in one run (record 025); the current flow's
+eco stage takes run 026's way and so builds run 027's top, not run
+024's. Release 1.1 (below) is the last release and predates the
+repairs.
 
 ## Targets and measured results
 
@@ -277,9 +282,10 @@ Verdicts: `dxe_channel` `SIGNOFF PASS` (30 checks, release run of record
   end clean (record 026, section 4; record 027). Clocking port A ahead
   of the flops would remove the cause; it was not tried. The eco_final
   stage stops after 45 minutes in one route.
-- Run 024 is not a clean build. It was built stage by stage over two
-  sessions. Run 025, from a clean checkout, rebuilt the same layout and
-  passed every step, but not as one uninterrupted run: its checkout was
-  moved four times before the top's eco stage, each time before any
-  stage whose script changed had started, and its last four steps ran
-  after the session's stop (record 025, sections 4 and 6).
+- No clean build of the current flow. Run 024 was built stage by stage
+  over two sessions. Run 025, from a clean checkout, rebuilt the same
+  layout and passed every step, but not as one uninterrupted run: its
+  checkout was moved four times before the top's eco stage, and its
+  last four steps ran after the session's stop (record 025, sections 4
+  and 6). Run 027 ran the current flow's top from the eco database on
+  only, in a development clone (record 027).
