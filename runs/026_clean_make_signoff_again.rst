@@ -49,7 +49,7 @@ the second placement (section 3). The eco_final stage on this database
 repeated the hang studied in record 025, section 2.
 
 At 09:15, 24 minutes into iteration 5 and before the stage's 45-minute
-watchdog had fired, a process kill meant for a trial of this session
+watchdog had fired, a process kill meant for a trial run beside it
 also matched the eco_final stage's script of run 026 and ended it; the
 make went on to the sign-off and own checks of a top without a final
 database, and was stopped at 09:16. Run 026 ends there: the top was not
