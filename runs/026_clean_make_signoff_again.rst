@@ -48,7 +48,7 @@ apart from the date line. Run 024 and run 025 took the other way out of
 the second placement (section 3). The eco_final stage on this database
 repeated the hang studied in record 025, section 2.
 
-At 09:15, 24 minutes into iteration 5 and before the stage's 45-minute
+At 09:15, about 20 minutes into iteration 5 and before the stage's 45-minute
 watchdog had fired, a process kill meant for a trial run beside it
 also matched the eco_final stage's script of run 026 and ended it; the
 make went on to the sign-off and own checks of a top without a final
@@ -98,8 +98,8 @@ place and orientation of every placed cell are read back and checked.
 A test of the procedure on the saved databases gave the same SHA-256
 after the second and the third placement as the new sessions above.
 The eco stage of the current flow therefore takes the way of the clean
-run of record 024 and run 026; its stage was not run whole in this
-session.
+run of record 024 and run 026; its stage was not run whole
+(record 027).
 
 4. The eco_final Hang
 =====================
