@@ -248,12 +248,14 @@ Design Review, section 2, that each answers.
    * - ``reset_core``
      - Core reset alone in mid-traffic with a slow drain and again with a
        fast drain, commands during reset, an illegal command at R+3, then at
-       R+4 a CFG packet, two ACTs and an illegal command.
+       R+4 a CFG packet, two ACTs and an illegal command. Before the second
+       reset COMPARED is read with one instruction scan and two data scans,
+       and after it four clean reads a channel are compared.
      - 4, 7, 13
      - The R+3 command is ignored, the packet and the ACTs take effect,
        ``drain_valid`` is low from the third ``host_clk`` edge to the new
        record, which is the first word drained, and the counters and fail map
-       read 0.
+       read 0. COMPARED then reads 4 on every channel.
    * - ``reset_host``
      - Host reset alone in mid-drain with clean reads running and one record
        formed during the reset, ``drain_ready`` high from the first cycle
@@ -269,12 +271,14 @@ Design Review, section 2, that each answers.
        runs on the stuck-cell models, first with a cell stuck at 1 at
        address 511 in the SRAMs of fail bits 0x56969, then with a cell stuck
        at 0 at address 0 in the other ten. Counts of 1 to 4 on every one of
-       the 64 fail-map lines, drops, and CLEAR. BIST started through the TAP
-       in mid-traffic with records waiting and the drain running, ``trst_n``
-       during BIST, a CFG packet during BIST, then reads without precharge
-       and traffic after PREA. Channel 2's banks refreshed 300 cycles apart,
-       with ``ref_limit`` set so that they fall overdue 1,500 to 3,600 cycles
-       into a BIST started at a planned edge, and a REFAB at the release.
+       the 64 fail-map lines, then a failing read on one channel at a time
+       beside clean reads on the other three, drops, and CLEAR. BIST started
+       through the TAP in mid-traffic with records waiting and the drain
+       running, ``trst_n`` during BIST, a CFG packet during BIST, then reads
+       without precharge and traffic after PREA. Channel 2's banks refreshed
+       300 cycles apart, with ``ref_limit`` set so that they fall overdue
+       1,500 to 3,600 cycles into a BIST started at a planned edge, and a
+       REFAB at the release.
      - 5, 6
      - IDCODE 0x1D4E0001. Each stuck-cell run ends done, without pass, with
        a fail bit for exactly the SRAMs that have a stuck cell. The BIST in
@@ -419,6 +423,23 @@ mutant, and at 60 ns it rose one ``host_clk`` cycle later. The
 specification sets ``host_clk`` at 20 ns and bounds neither a stopped
 ``core_clk`` nor the time from a reset to the first ``drain_valid``, so
 the bench does not test it.
+
+``reset_core`` leaves three TAP updates before its second reset, so that
+the snapshot acknowledge is 1 when the reset comes, and reads COMPARED after
+clean reads that follow it. ``tap_bist`` fails one channel at a time beside
+clean reads on the other three and reads line 9 of each channel. ``make
+check-bench-faults`` applies each of two one-line faults to a copy of the RTL
+and bench under ``build/checks/bench_faults``: the TAP bridge's snapshot
+acknowledge left out of the core reset
+(``tests/cases/bench_snap_ack_no_reset.patch``) and channel 3's fail-map lines
+gated by channel 2's miscompare flag
+(``tests/cases/bench_fail_map_wrong_channel.patch``). It builds the bench in
+Verilator and passes only when the run named for the fault fails, after the
+unpatched bench has passed the same runs. It exits with 2 when a patch does
+not apply, the bench does not build or a run prints nothing, and CI runs it.
+With the faults ``reset_core`` reads COMPARED 0 against the model's 4 and
+``tap_bist`` reads line 57 as 4 against 5. The two cases add 0.7 s to the
+5.1 s of simulation that the 12 runs take.
 
 The known gaps of the bench are given in the following table.
 

@@ -41,6 +41,19 @@ check-bist-tap-bad:
 	scripts/check_bist_tap --bad $(BIST_TAP_NETLIST)
 
 # ------------------------------------------------------------
+# Top testbench against RTL faults
+# ------------------------------------------------------------
+
+# Each fault of tests/cases and the bench runs that must fail on it.
+# The unpatched bench must pass the same runs.
+BENCH_FAULTS := bench_snap_ack_no_reset.patch:reset_core \
+                bench_fail_map_wrong_channel.patch:tap_bist
+
+.PHONY: check-bench-faults
+check-bench-faults:
+	scripts/check_bench_faults --jobs $(CHECK_THREADS) $(BENCH_FAULTS)
+
+# ------------------------------------------------------------
 # Scan shift
 # ------------------------------------------------------------
 
@@ -272,5 +285,5 @@ checks-layout: check-flat-timing check-flat-timing-bad check-clock-tree check-cl
 # ------------------------------------------------------------
 
 .PHONY: checks
-checks: check-xprop check-xprop-bad check-bist-tap check-bist-tap-bad \
+checks: check-xprop check-xprop-bad check-bist-tap check-bist-tap-bad check-bench-faults \
         check-scan-shift check-scan-shift-bad

@@ -1173,13 +1173,20 @@ module dxe_top_tb;
     if (code == IR_FMAP_SEL) fmap_selected = 0;
   endtask
 
-  task automatic check_compared(input string what);
+  // rescans: further data scans of COMPARED after the first, with no new instruction scan
+  task automatic check_compared(input string what, input int rescans = 0);
     bit [127:0] value;
     tap_read(IR_COMPARED, value);
-    for (int c = 0; c < 4; c++)
-      if (value[32*c +: 32] != model.channel[c].compared)
-        fail($sformatf("%s: COMPARED of channel %0d reads %0d, the model counts %0d", what, c,
-                       value[32*c +: 32], model.channel[c].compared));
+    for (int scan = 0; scan <= rescans; scan++) begin
+      if (scan > 0) begin
+        tap_idle(8);
+        tap_dr(128, '0, value);
+      end
+      for (int c = 0; c < 4; c++)
+        if (value[32*c +: 32] != model.channel[c].compared)
+          fail($sformatf("%s: COMPARED of channel %0d reads %0d, the model counts %0d", what, c,
+                         value[32*c +: 32], model.channel[c].compared));
+    end
   endtask
 
   task automatic check_status(input string what, input int occupancy);
@@ -2341,8 +2348,29 @@ module dxe_top_tb;
     check_status("after the first core reset", 0);
     check_fmap(4, "fail map after core reset");
     fill_bursts(4'hf, 0, 0, 16);
+
+    // Three updates leave the snapshot toggles at 1 into the reset. Reads
+    // after it must still return the core's values.
+    check_compared("before the second core reset", 1);
     core_reset_case(100, 400);
     check_compared("after the second core reset");
+
+    // bursts compared after the reset, read back through the TAP
+    fill_bursts(4'hf, 0, 0, 4);
+    begin
+      bit [31:0] earlier [4];
+      for (int c = 0; c < 4; c++) earlier[c] = model.channel[c].compared;
+      for (int n = 0; n < 4; n++) begin
+        for (int c = 0; c < 4; c++) issue_read(c, 0, n << 4, 0, 2);
+        tick();
+      end
+      settle(20);
+      for (int c = 0; c < 4; c++)
+        if (model.channel[c].compared != earlier[c] + 4)
+          fail($sformatf("channel %0d: the model compared %0d of the 4 reads after the reset", c,
+                         model.channel[c].compared - earlier[c]));
+    end
+    check_compared("reads after the second core reset");
   endtask
 
   // ============================================================
@@ -2556,6 +2584,26 @@ module dxe_top_tb;
     for (int line = 0; line < 64; line++) check_fmap(line, "fail map");
     if (model.fmap_count[16 + 3] != 4 || model.fmap_count[16 + 2] != 1)
       fail("the fail map model does not hold the counts the reads were meant to give");
+
+    // one channel failing at a time beside clean reads on the other three, so
+    // that no other channel's record shares the edge of a miscompare
+    begin
+      bit [15:0] earlier [4];
+      for (int c = 0; c < 4; c++) earlier[c] = model.fmap_count[16 * c + 9];
+      for (int n = 0; n < 4; n++) begin
+        for (int c = 0; c < 4; c++) begin
+          if (c == n) flip(c, 0, 6, 9);
+          issue_read(c, 0, 'h050, 0, 2);
+        end
+        tick(12);
+      end
+      settle(20);
+      for (int c = 0; c < 4; c++) begin
+        if (model.fmap_count[16 * c + 9] != earlier[c] + 1)
+          fail($sformatf("the fail map model did not count line %0d once more", 16 * c + 9));
+        check_fmap(16 * c + 9, "fail map, one channel failing");
+      end
+    end
 
     // drops, then CLEAR
     for (int c = 0; c < 4; c++) stim.drain_mode[c] = LOSSY;

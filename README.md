@@ -161,6 +161,7 @@ KLayout, Rumur (for `make model` only) and the IHP SG13G2 PDK (`PDK_ROOT`).
 | `make checks-layout` | the project's own layout checks and their bad cases |
 | `make signoff` | both levels to GDS, the sign-off command at each, and every own check |
 | `make handoff` | both levels' final databases, then their hand-off views (GDS, LEF, Liberty at three corners, Verilog, CDL, SPEF, SDC by mode and corner) and their read-back, in `build/handoff/` |
+| `make check-bench-faults` | the top's testbench with each RTL fault of `tests/cases/bench_*.patch`, where its run must fail, and without, where it must pass |
 | `make check-bist-tap-netlist` | memory BIST and TAP on both routed netlists, with the stuck-cell runs that must fail (`-bad`) |
 | `make spare-map`, `make ir-map` | spare-cell map and IR map of both levels, from the final databases and `check-ir` |
 | `make model` | the Murphi models of the command protocol and the table pipeline |
