@@ -288,7 +288,7 @@ following table.
                                                pins
    TopMetal1    north-south  9 um     30 um    spine, channels and margins
    TopMetal2    east-west    10 um    32 um    whole die, over the partitions
-   ring         both         12 um             TopMetal2 north and south, TopMetal1
+   ring         both         10 um             TopMetal2 north and south, TopMetal1
                                                east and west
    ============ ============ ======== ======== =======================================
 
@@ -368,7 +368,8 @@ following table.
    top-cts        cts.odb           clock trees, tree mending (below), repair of
                                     slew, load, setup and hold
    top-route-     route_global.odb  antenna cells at the partitions, global route,
-   global                           repair on it, antenna repair
+   global                           repair on it, antenna cells at every log
+                                    macro input, antenna repair
    top-route      route.odb         detailed route from the saved global route,
                                     antenna round, extraction
    top-eco        eco.odb           repair on the scaled extraction, then an ECO

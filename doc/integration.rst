@@ -547,9 +547,9 @@ The block has two rails, ``VDD`` (1.20 V nominal) and ``VSS``. The SRAM pins
 ``VDD!`` and ``VDDARRAY!`` are on ``VDD`` and ``VSS!`` on ``VSS``. Supply
 enters through three TopMetal2 taps per rail on each of the north and south
 sides of the supply ring, in the west and east margins and at the mouth of the
-channel between the partitions. Each tap is a supply pin of 12 x 12 um on the
+channel between the partitions. Each tap is a supply pin of 10 x 10 um on the
 ring. The chip grid must connect every tap. The tap centres are given in the
-following table (``build/dxe_top/reports/supply_taps.txt``, run 024).
+following table (``build/dxe_top/reports/supply_taps.txt``, run 028).
 
 .. table:: Supply taps, TopMetal2
 
@@ -557,13 +557,13 @@ following table (``build/dxe_top/reports/supply_taps.txt``, run 024).
    Rail   Side   x, um                        y, um
    ====== ====== ============================ ==========
    VDD    south  186.96, 2355.84, 4524.48     8.24
-   VSS    south  186.96, 2355.84, 4524.48     22.24
-   VSS    north  186.96, 2355.84, 4524.48     3115.16
+   VSS    south  186.96, 2355.84, 4524.48     23.24
+   VSS    north  186.96, 2355.84, 4524.48     3114.16
    VDD    north  186.96, 2355.84, 4524.48     3129.16
    ====== ====== ============================ ==========
 
-The ring is 12 um wide on TopMetal1 and TopMetal2, with 2 um between the rails
-and 2 um from the core, ``VDD`` outside and ``VSS`` inside. The block draws
+The ring is 10 um wide on TopMetal1 and TopMetal2, with 5 um between the rails
+(the kit's TM2.bR spacing beside a wide line) and 2 um from the core, ``VDD`` outside and ``VSS`` inside. The block draws
 331.04 mW at the workload and the typical corner in run 024, with each
 partition at the 77.47 mW of its own release run. That is about 276 mA per
 rail at 1.20 V, and 345 mA at 1.25 times that power.
@@ -586,7 +586,7 @@ over the partitions.
    TopMetal1    north-south  9 um     30 um    spine, channels and margins, left out over
                                                the partitions
    TopMetal2    east-west    10 um    32 um    whole die
-   ring         both         12 um             TopMetal2 north and south, TopMetal1 east
+   ring         both         10 um             TopMetal2 north and south, TopMetal1 east
                                                and west
    ============ ============ ======== ======== ============================================
 

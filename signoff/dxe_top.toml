@@ -174,14 +174,14 @@ workload = "test=workload"
 from_ns  = "peak_start_ns"
 to_ns    = "peak_end_ns"
 sources.VDD = [["TopMetal2",   186.960,     8.240],
-               ["TopMetal2",  4524.720,     8.240],
+               ["TopMetal2",  4524.480,     8.240],
                ["TopMetal2",  2355.840,     8.240],
                ["TopMetal2",   186.960,  3129.160],
-               ["TopMetal2",  4524.720,  3129.160],
+               ["TopMetal2",  4524.480,  3129.160],
                ["TopMetal2",  2355.840,  3129.160]]
-sources.VSS = [["TopMetal2",   186.960,    22.240],
-               ["TopMetal2",  4524.720,    22.240],
-               ["TopMetal2",  2355.840,    22.240],
-               ["TopMetal2",   186.960,  3115.160],
-               ["TopMetal2",  4524.720,  3115.160],
-               ["TopMetal2",  2355.840,  3115.160]]
+sources.VSS = [["TopMetal2",   186.960,    23.240],
+               ["TopMetal2",  4524.480,    23.240],
+               ["TopMetal2",  2355.840,    23.240],
+               ["TopMetal2",   186.960,  3114.160],
+               ["TopMetal2",  4524.480,  3114.160],
+               ["TopMetal2",  2355.840,  3114.160]]

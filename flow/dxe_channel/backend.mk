@@ -14,7 +14,8 @@ channel_inputs_close       := $(CHANNEL_BUILD)/5_route.odb $(CHANNEL_FLOW)/route
                               $(CHANNEL_COMMON)
 channel_inputs_guard       := $(CHANNEL_BUILD)/5_close.odb $(CHANNEL_FLOW)/route_guard.tcl $(CHANNEL_COMMON)
 channel_inputs_finish      := $(CHANNEL_BUILD)/5_guard.odb $(CHANNEL_FLOW)/finish.tcl $(CHANNEL_COMMON)
-channel_inputs_gds         := $(CHANNEL_BUILD)/6_final.def $(CHANNEL_FLOW)/gds.py $(CHANNEL_GDS_INPUTS)
+channel_inputs_gds         := $(CHANNEL_BUILD)/6_final.def $(CHANNEL_FLOW)/gds.py $(CHANNEL_GDS_INPUTS) \
+                              $(CHANNEL_FINAL_VIEWS)/dxe_channel.lef
 channel_inputs_final_views := $(CHANNEL_BUILD)/6_final.odb $(CHANNEL_FLOW)/backend_views.tcl flow/common/cut_resistance.tcl $(CHANNEL_COMMON)
 channel_inputs_route_image := $(CHANNEL_BUILD)/6_final.odb $(CHANNEL_FLOW)/route_image.tcl
 channel_inputs_cts_views   := $(CHANNEL_BUILD)/4_cts.odb $(CHANNEL_FLOW)/cts_views.tcl $(CHANNEL_COMMON)
@@ -60,7 +61,8 @@ $(CHANNEL_BUILD)/6_final.gds: $(CHANNEL_KEYS)/gds.key
 	  -rd in_def=$(CHANNEL_BUILD)/6_final.def -rd out=$@ \
 	  -rd tech=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
 	  -rd cells=$(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
-	  -rd macros=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds)
+	  -rd macros=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+	  -rd abstract=$(CHANNEL_FINAL_VIEWS)/dxe_channel.lef)
 
 $(CHANNEL_BUILD)/reports/dxe_channel_route.png: $(CHANNEL_KEYS)/route_image.key
 	$(call channel_stage,route_image,$(CHANNEL_ENV) QT_QPA_PLATFORM=offscreen \

@@ -3,6 +3,7 @@
 # ============================================================
 
 # klayout -b -r gds.py -rd in_def=DEF -rd out=GDS -rd tech=LYT -rd cells=GDS -rd macros=GDS
+#   -rd abstract=LEF
 
 import os
 import re
@@ -73,6 +74,38 @@ die = top.bbox()
 edge_margin = 2.0
 inside = pya.Region(die).sized(-round(edge_margin / dbu))
 
+# The top routes wherever the partition's abstract has no obstruction,
+# which leaves strips along the outline open on every layer. Fill stays
+# inside each layer's obstruction, 0.5 um back from its edge.
+layer_numbers = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67,
+                 "TopMetal1": 126, "TopMetal2": 134}
+with open(abstract) as lef_file:
+    lef_text = lef_file.read()
+obstruction_text = re.search(r"^\s*OBS\b(.*?)^\s*END\b", lef_text, re.M | re.S)
+if obstruction_text is None:
+    print(f"[ERROR] no OBS section in {abstract}")
+    sys.exit(1)
+obstructed = {}
+layer_name = None
+for line in obstruction_text.group(1).splitlines():
+    words = line.replace(";", " ").split()
+    if not words:
+        continue
+    if words[0] == "LAYER":
+        layer_name = words[1]
+    elif words[0] == "RECT" and layer_name in layer_numbers:
+        x0, y0, x1, y1 = (round(float(value) / dbu) for value in words[1:5])
+        obstructed.setdefault(layer_numbers[layer_name], pya.Region()).insert(pya.Box(x0, y0, x1, y1))
+    elif words[0] != "RECT":
+        print(f"[ERROR] unread line in the abstract's OBS: {line.strip()}")
+        sys.exit(1)
+
+
+def fill_area(layer_number):
+    """Where the top's router can't reach on this layer."""
+    return obstructed.get(layer_number, pya.Region()).merged().sized(-round(0.5 / dbu))
+
+
 srams = [cell.cell_index() for cell in final.each_cell() if cell.name.startswith("RM_IHPSG13_")]
 sram_boxes = pya.Region()
 for instance in top.each_inst():
@@ -133,7 +166,7 @@ def rectangles(width, height, x_pitch, y_pitch, y_origin):
 # already. Over the SRAMs Metal5 is kept sparse, so that the SRAM
 # column stays below the local limit of 75%.
 row_origin = 11.34 + 3.78 / 2 - 0.8
-metal1 = rectangles(2.0, 1.6, 2.6, 3.78, row_origin).inside(inside)
+metal1 = rectangles(2.0, 1.6, 2.6, 3.78, row_origin).inside(inside & fill_area(8))
 metal1 = metal1.not_interacting(shapes_of(8).sized(grid(0.5)) + sram_boxes.sized(grid(0.5)))
 top.shapes(final.layer(8, 22)).insert(metal1)
 print(f"[INFO] fill 8/22: {metal1.count()} shapes")
@@ -167,7 +200,7 @@ for layer_number, sizes, space, keep_out, where in metal_fill:
     filled = final.find_layer(layer_number, 22)
     if filled is not None:
         blocked.insert(top.shapes(filled))
-    region = routing_inside - blocked.sized(grid(keep_out))
+    region = (routing_inside & fill_area(layer_number)) - blocked.sized(grid(keep_out))
     if where == "cells":
         region -= sram_boxes.sized(grid(0.5))
     elif where == "srams":

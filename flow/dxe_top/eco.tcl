@@ -263,7 +263,14 @@ proc repair_round {} {
   }
 
   unset_dont_touch [get_cells spare_*]
+  set diode_nets [diode_fanout_nets 8]
+  puts "nets over the fanout limit only by antenna diodes, held from repair_design: [llength $diode_nets]"
+  if {[llength $diode_nets]} {
+    set diode_nets [get_nets $diode_nets]
+    set_dont_touch $diode_nets
+  }
   repair_design_all_modes
+  if {[llength $diode_nets]} { unset_dont_touch $diode_nets }
   # setup as sign-off times func, with scan_en low, then as mbist and
   # scan_shift do
   set_case_analysis 0 [get_ports scan_en]

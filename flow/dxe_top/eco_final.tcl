@@ -93,33 +93,8 @@ foreach inst [$block getInsts] {
   dict set cells [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 
-# The eco stage's antenna rounds put diodes on nets near the partition
-# and macro pins, and Liberty's fanout limit of 8 counts them as loads;
-# sign-off's fanout check leaves them aside. Buffered for that fanout,
-# two such nets put their new buffers into u_log2's southeast corner,
-# two of the four new cells there, where the route of the changed nets
-# then stopped converging (88 violations; clean run of record 024, run
-# 026). A net over the limit only by its diodes is held out of
-# repair_design here; its driver can still be resized for slew and
-# capacitance. Held so, the route of the same eco database came to no
-# violation in eight iterations (record 026).
-proc diode_fanout_nets {limit} {
-  global block
-  set nets {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-    set loads 0
-    set gates 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      incr loads
-      if {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} { incr gates }
-    }
-    if {$loads > $limit && $gates <= $limit} { lappend nets [$net getName] }
-  }
-  return $nets
-}
-
+# The nets over the fanout limit only by their antenna diodes are held
+# out of repair_design (setup.tcl, diode_fanout_nets).
 global_route -start_incremental
 unset_dont_touch [get_cells spare_*]
 set diode_nets [diode_fanout_nets 8]

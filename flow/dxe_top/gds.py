@@ -167,7 +167,9 @@ with open(in_def) as def_file:
 units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", def_text).group(1))
 first_row = min(float(y) for y in re.findall(r"^ROW \S+ \S+ \S+ (\S+)", def_text, re.M))
 row_origin = first_row / units + 3.78 / 2 - 0.8
-metal1 = rectangles(2.0, 1.6, 2.6, 3.78, row_origin) & outside
+# Whole rectangles only: one cut at the die margin or a partition's
+# keep-out is narrower than Metal1 fill may be (M1Fil.a1).
+metal1 = rectangles(2.0, 1.6, 2.6, 3.78, row_origin).inside(outside)
 metal1 = metal1.not_interacting(shapes_of(8).sized(grid(0.5)) + sram_boxes.sized(grid(0.5)))
 top.shapes(final.layer(8, 22)).insert(metal1)
 print(f"[INFO] fill 8/22: {metal1.count()} shapes")

@@ -32,7 +32,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TopMetal1 are two cuts wide, to keep most Metal2 and Metal4 tracks
 # under a strap free.
 define_pdn_grid -name top -voltage_domains CORE
-add_pdn_ring   -grid top -layers {TopMetal1 TopMetal2} -widths 12.0 -spacings 2.0 \
+
+# The kit's TM2.bR wants 5 um beside a TopMetal2 line wider than 5 um
+# over a run of more than 50 um, so the rails of the ring are 5 um
+# apart. At 10 um wide they still fit in the 30 um between core and die.
+add_pdn_ring   -grid top -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 \
   -core_offsets 2.0
 add_pdn_stripe -grid top -layer Metal1    -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid top -layer TopMetal1 -width 9.0  -pitch 30.0 -offset 10.0 \

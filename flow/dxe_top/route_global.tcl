@@ -224,6 +224,40 @@ puts [read [open $build/reports/route_global_timing.txt]]
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 > $build/reports/route_global_hold_paths.rpt
 
 # ------------------------------------------------------------
+# Antenna cells at the log macros
+# ------------------------------------------------------------
+
+# The macro's LEF gives each input its gate area but not the macro's
+# own wire behind the pin, which takes up to 41% of the ratio, so
+# repair_antennas leaves nets over the limit that the GDS shows. Every
+# input gets a diode in the first row past the keep-out below the pin
+# edge, once the repairs have put their buffers on these nets.
+set keepout_depth [expr {round(12.0 * $dbu)}]
+set macro_diodes 0
+global_route -start_incremental
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getName] ne $sram_log} continue
+  set box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lassign [$iterm getAvgXY] found x y
+    set y [expr {[$box yMin] - $keepout_depth - $row_height}]
+    add_diode "antenna_macro_$macro_diodes" $net [expr {$x - $diode_width / 2}] $y
+    incr macro_diodes
+  }
+}
+global_connect
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/route_congestion_macro_diodes.rpt
+check_placement -verbose
+set file [open $build/reports/route_partition_diodes.txt a]
+puts $file [format "%-32s %6d" "diodes at log macro inputs" $macro_diodes]
+close $file
+puts "antenna cells: $macro_diodes at log macro inputs"
+
+# ------------------------------------------------------------
 # Antennas of the top's own nets
 # ------------------------------------------------------------
 

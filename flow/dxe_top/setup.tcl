@@ -226,6 +226,33 @@ proc check_supplies {{grid 1}} {
 # Repair in every mode
 # ------------------------------------------------------------
 
+# The route_global and eco stages put diodes on nets at the partition
+# and macro pins, and Liberty's fanout limit of 8 counts them as loads;
+# sign-off's fanout check leaves them aside. Buffered for that fanout,
+# two such nets put their new buffers into u_log2's southeast corner,
+# two of the four new cells there, where the route of the changed nets
+# then stopped converging (88 violations; clean run of record 024, run
+# 026). The eco and eco_final stages hold a net that is over the limit
+# only by its diodes out of repair_design; its driver can still be
+# resized for slew and capacitance. Held so, the route of the same eco database came to no
+# violation in eight iterations (record 026).
+proc diode_fanout_nets {limit} {
+  global block
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set loads 0
+    set gates 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      incr loads
+      if {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} { incr gates }
+    }
+    if {$loads > $limit && $gates <= $limit} { lappend nets [$net getName] }
+  }
+  return $nets
+}
+
 # The flow reads the func constraints, which hold scan_mode at 0, and
 # the timer gives a constant net no slew or load to repair. Left so,
 # scan_mode reached the log read clock gates' SCE at 7.5 ns in
