@@ -448,9 +448,9 @@ and removes it afterwards, but the repair of the resulting hold misses
 overflowed the spine and the route did not converge (record 016). In a
 build on the routed views throughout, the stage lays no obstruction.
 
-Every stage runs on eight threads (four up to run 014), and a run repeats
-exactly at that count; the eco stage did so only from commit ef2651e on
-(record 026). Timing at placement uses the slow corner, the derates and
+Every stage runs on twelve threads (four up to run 014, eight from run 015
+to run 027). A run repeated exactly at eight threads, the eco stage only from
+commit ef2651e on (record 026); at twelve threads that has not been run twice. Timing at placement uses the slow corner, the derates and
 uncertainties above and the partitions' slow Liberty view. Signals route on Metal1 to Metal5. The global
 route at placement, which gives the congestion report, plans Metal2 to Metal5
 and leaves Metal1 to pin access.

@@ -9,7 +9,7 @@ TOP_BUILD         ?= build/dxe_top
 TOP_FLOW          := flow/dxe_top
 TOP_CHANNEL_VIEWS ?= build/dxe_channel/views
 TOP_CHANNEL_GDS   ?= build/dxe_channel/6_final.gds
-TOP_THREADS       := 8
+TOP_THREADS       := 12
 
 TOP_RTL ?= $(sort $(wildcard rtl/dxe_top.v rtl/dxe_top_*.v)) \
            $(addprefix rtl/, dxe_sram_log.v dxe_clock_mux.v dxe_clock_gate.v \
