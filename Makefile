@@ -184,10 +184,11 @@ all: channel top
 # each level (the partition's run must be in build/signoff/dxe_channel,
 # where the top's levels check reads it), then the project's own checks on the
 # final netlists and layouts. The partition's sign-off runs beside the
-# top's back end, and the top's sign-off beside the own checks; each of
-# those writes its log under build/logs and prints it when it ends. A
-# failing step does not stop the later ones, and the exit status is 1 if
-# any step failed.
+# top's back end, and the top's sign-off beside the own checks; the kit
+# rules and the strict antenna deck run beside both, four threads each.
+# Each of those writes its log under build/logs and prints it when it
+# ends. A failing step does not stop the later ones, and the exit status
+# is 1 if any step failed.
 SIGNOFF_NETLISTS := $(CHANNEL_BUILD)/6_final.v $(TOP_BUILD)/6_final.v
 SIGNOFF_LOGS     := build/logs
 
@@ -199,10 +200,14 @@ signoff:
 	$(MAKE) top-backend TOP_CHANNEL_VIEWS=$(CHANNEL_FINAL_VIEWS) || status=1; \
 	wait $$channel || status=1; cat $(SIGNOFF_LOGS)/signoff_dxe_channel.log; \
 	signoff run signoff/dxe_top.toml -j $(CHANNEL_THREADS) >$(SIGNOFF_LOGS)/signoff_dxe_top.log 2>&1 & top=$$!; \
+	$(MAKE) -k check-kit-rules check-kit-rules-bad >$(SIGNOFF_LOGS)/check_kit_rules.log 2>&1 & kit_rules=$$!; \
+	$(MAKE) -k check-antenna-strict check-antenna-strict-bad >$(SIGNOFF_LOGS)/check_antenna_strict.log 2>&1 & antenna=$$!; \
 	$(MAKE) -k checks checks-layout check-scan-shift-top CHECK_CHANNEL_ODB=$(CHANNEL_BUILD)/6_final.odb \
 	  CHECK_TOP_ODB=$(TOP_BUILD)/6_final.odb XPROP_NETLIST="$(SIGNOFF_NETLISTS)" \
 	  BIST_TAP_NETLIST="$(SIGNOFF_NETLISTS)" || status=1; \
 	$(MAKE) -k check-bist-tap-netlist check-bist-tap-netlist-bad || status=1; \
 	wait $$top || status=1; cat $(SIGNOFF_LOGS)/signoff_dxe_top.log; \
+	wait $$kit_rules || status=1; cat $(SIGNOFF_LOGS)/check_kit_rules.log; \
+	wait $$antenna || status=1; cat $(SIGNOFF_LOGS)/check_antenna_strict.log; \
 	$(MAKE) spare-map ir-map || status=1; \
 	exit $$status

@@ -1155,3 +1155,138 @@ The latest flip-flop takes its clock at 5.022 ns
 register of ``u_ch0``'s shadow SRAM. Inside each partition the registers
 spread over 0.468 ns. The partition's farthest cell from a spare group is
 139.2 um away, at (1832, 1015) um.
+
+5.17 Kit Rules and Strict Antennas
+----------------------------------
+
+The top's sign-off runs the kit's main DRC deck without the extra deck
+(``sg13g2_maximal.drc``), and on a die of this size it reports neither the
+filler rules nor the recommended rules. Two checks run these rules on the
+final GDS of each level, with fill and the partitions and SRAMs merged in
+(``CHECK_CHANNEL_GDS``, ``CHECK_TOP_GDS``), at four threads each. They end
+with the same PASS, FAIL or ERROR line as the other checks, and run in
+``make signoff`` beside the top's sign-off.
+
+``make check-kit-rules`` makes three runs at each level, given in the
+following table. The decks are read from ``$PDK_ROOT``, and the copies that
+a run needs are written to its folder under ``build/checks/kit_rules``.
+
+.. table:: Kit rule runs
+
+   ========= ================================================== ==============
+   Run       Deck and switches                                  Area
+   ========= ================================================== ==============
+   filler    copy of ``sg13g2_maximal.drc`` holding its head,   whole die
+             the 30 filler rules (``AFil``, ``GFil``,
+             ``M1Fil`` to ``M5Fil``, ``TM1Fil``, ``TM2Fil``)
+             and the layers that they use; flat
+   main      ``ihp-sg13g2.drc``, tables ``activfiller``,        whole die
+             ``gatpolyfiller``, ``metalnfiller``,
+             ``topmetal1filler``, ``topmetal2filler``,
+             ``topmetal2``, ``npnsubstratetie``, ``pad``,
+             ``mim``; ``no_recommended=false``,
+             ``precheck_drc=false``, the other groups off;
+             deep, in the deck's own 500 um tiles over 1 mm2
+   windows   ``sg13g2_maximal.drc`` with ``fillerRules=false``, windows
+             recommended rules on; deep, one thread a clip,
+             four clips at a time
+   ========= ================================================== ==============
+
+The rest of the extra deck took over two hours on the whole top, so it runs
+on windows of 100 um where top-level fill and wiring meet the partitions
+and SRAMs: the die's corners, edge centres and centre, and the corners and
+edge centres of every instance in the top cell that is larger than 50 um
+each way. Each window is cut from the GDS (``Layout.clip``) with 25 um of
+layout round it, more than the 20 um reach of ``LU.a``, and touching clips
+are merged up to 0.056 mm2. The cut edges break width, area and enclosure
+rules, so a marker counts only when its centre lies inside a window, and the
+markers left out are counted in the report. The result file lists the
+windows.
+
+The kit's ``TM2.bR`` is the separation of TopMetal2 from its own parts wider
+than 5 um, and finds no pair of lines that are both wider than 5 um. The main
+run therefore includes a copy of the TopMetal2 table in which the space of
+those wide parts among themselves is added to the rule. Every other table is
+included from the kit unchanged.
+
+The check fails on any marker and lists each rule with its count and its
+first five places. A marker inside a cell that is placed more than once is
+counted at every placement and shown at its first. A run that exits with an
+error, runs past 120 minutes, ends without the deck's closing line, leaves a
+report that cannot be read, or does not declare the rules expected of it
+(among them ``M1Fil.a1``, ``M2Fil.c``, ``TM2.bR`` and ``LU.a``) stops the
+check with ERROR.
+
+``make check-antenna-strict`` runs a copy of the kit's ``antenna.drc``. The
+kit's deck gives each net one diode flag, so a diode or driver that only a
+higher metal joins protects the lower metals too. The copy, written with
+``sed`` at run time, counts a layer's area only while no diode of more than
+0.16 um2 is on the net up to that layer. It runs deep at each level. The
+report gives every gate over a cumulative ratio of 200 with the ratio of each
+layer, and the check groups the gates of a net by those ratios. A ratio up
+to 220 may stand against the deck's limit of 200, so a net above 220 fails
+and one from 200 to 220 is listed as a note. Any marker of
+``Ant.a``, ``Ant.c``, ``Ant.d``, ``Ant.g``, ``Ant.h`` or ``Ant.i`` fails. The
+net is named from the level's database by the instance that holds the gate,
+that instance's nearest input pin and its net, and a gate inside a partition
+is looked up again in the partition's database. The nearest pin is a guide,
+not an extraction. A deck that does not reach ``Ant.i``, or a report that
+cannot be read, stops the check with ERROR.
+
+The bad cases are generated at run time by Python scripts with the
+``klayout`` module, which write small GDS files under ``build/``, and are
+given in the following table.
+
+.. table:: Kit rule and antenna bad cases
+
+   ============================ ========================================== ======================
+   Target                       Layout                                     Must fail on exactly
+   ============================ ========================================== ======================
+   ``check-kit-rules-bad``      Metal1 filler 0.8 um wide; Metal2 filler   ``M1Fil.a1``,
+                                0.3 um from Metal2; two TopMetal2 lines    ``M2Fil.c``,
+                                10 um wide, 2 um apart over 100 um; a      ``TM2.bR``, ``M3.d``
+                                Metal3 island of 0.09 um2
+                                (``tests/cases/kit_rules_bad.py``)
+   ``check-antenna-strict-bad`` three ``sg13g2_inv_1`` from the kit's      the first two nets;
+                                cell GDS, inputs on Metal2 wires of ratio  the third is a note
+                                410 without a diode, 410 with an
+                                ``sg13g2_antennanp`` joined only through
+                                Metal3, and 210
+                                (``tests/cases/antenna_strict_bad.py``)
+   ============================ ========================================== ======================
+
+The kit's own antenna deck passes the second net of the antenna case.
+
+The times measured on the partition's final GDS from the current flow
+(1992.00 x 1330.56 um) are given in the following table, with the top (4711.68 x
+3141.12 um) estimated from them by area, 5.58 times, and the windows by
+their number. A test layout of the top, made of the partition's GDS at the
+four places of the top's placed database and the four log SRAMs, without
+the top's own wiring and fill, was measured too. The machine was shared
+with a top route at twelve threads.
+
+.. table:: Run times at four threads, minutes
+
+   =================== =========== ============== ===========
+   Run                 Partition   Top, estimate  Test layout
+   =================== =========== ============== ===========
+   kit rules, filler   0.5         2.8            1.4
+   kit rules, main     3.2         17.9           9.1
+   kit rules, windows  13.8        24.6           21.5
+   kit rules, in all   17.5        45             32.0
+   strict antennas     14.9        83             15.2
+   =================== =========== ============== ===========
+
+The partition had 41 windows in 18 clips (0.53 mm2), and the test layout 73
+in 49 clips (1.29 mm2). The antenna deck reads the four partitions as one
+cell, so its time on the top follows the top's own nets more than its area,
+and the estimate by area is an upper bound. The kit rules held 2.6 GB at
+most on the partition and 4.4 GB on the test layout.
+
+On the partition's GDS the kit rules found no marker: none of the 30 filler
+rules over the die, none of the main deck's 39 rules, and none inside the 41
+windows (10,332 markers at the clips' cut edges were left out). The strict
+antenna deck found one net over 200 and none over 220: 200.3 at Metal3, on
+two gates of ``u_compare.diff_lines[99]$_DFF_P_``, whose nearest input pin
+``SCD`` is on net ``col_wmask[15]``, so it is a note. Both checks passed.
+The top's GDS was not yet written, so neither check has run on it.

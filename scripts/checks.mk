@@ -276,6 +276,62 @@ check-ir-bad:
 	  $(CHECK_OPENROAD) scripts/check_ir.tcl) \
 	$(call check_bad,$(CHECK_BUILD)/bad/ir.txt,^FAIL VDD_drop)
 
+# ------------------------------------------------------------
+# Kit rules that sign-off leaves out
+# ------------------------------------------------------------
+
+# The final GDS of both levels, fill and partitions merged in
+CHECK_CHANNEL_GDS ?= $(CHECK_CHANNEL_BUILD)/6_final.gds
+CHECK_TOP_GDS     ?= $(CHECK_TOP_BUILD)/6_final.gds
+CHECK_KIT_THREADS := 4
+PYTHON_EXE        ?= python3
+
+# $(call kit_rules,LEVEL,GDS) runs the filler rules and the main deck's
+# filler and recommended tables over the die, and the rest of the extra
+# deck on windows round the die's and the macros' edges.
+kit_rules = $(call check_session,$(CHECK_BUILD)/kit_rules/$(1).txt, \
+              $(PYTHON_EXE) scripts/check_kit_rules --level $(1) --gds $(2) --threads $(CHECK_KIT_THREADS) \
+              --out $(CHECK_BUILD)/kit_rules/$(1) --report $(CHECK_BUILD)/kit_rules/$(1).txt)
+
+.PHONY: check-kit-rules check-kit-rules-bad
+check-kit-rules:
+	@mkdir -p $(CHECK_BUILD)/kit_rules; worst=0; \
+	$(call kit_rules,dxe_channel,$(CHECK_CHANNEL_GDS)) \
+	$(call kit_rules,dxe_top,$(CHECK_TOP_GDS)) \
+	exit $$worst
+
+check-kit-rules-bad:
+	@mkdir -p $(CHECK_BUILD)/bad; worst=0; \
+	$(call check_session,$(CHECK_BUILD)/bad/kit_rules.txt, \
+	  $(PYTHON_EXE) scripts/check_kit_rules --bad --threads $(CHECK_KIT_THREADS) \
+	  --out $(CHECK_BUILD)/bad/kit_rules --report $(CHECK_BUILD)/bad/kit_rules.txt) \
+	exit $$worst
+
+# ------------------------------------------------------------
+# Antennas, diodes counted by layer
+# ------------------------------------------------------------
+
+# The databases name the nets; the top's look-up goes on into the
+# partition for a gate inside it.
+antenna_strict = $(call check_session,$(CHECK_BUILD)/antenna_strict/$(1).txt, \
+                   $(PYTHON_EXE) scripts/check_antenna_strict --level $(1) --gds $(2) --odb $(3) $(4) \
+                   --threads $(CHECK_KIT_THREADS) --out $(CHECK_BUILD)/antenna_strict/$(1) \
+                   --report $(CHECK_BUILD)/antenna_strict/$(1).txt)
+
+.PHONY: check-antenna-strict check-antenna-strict-bad
+check-antenna-strict:
+	@mkdir -p $(CHECK_BUILD)/antenna_strict; worst=0; \
+	$(call antenna_strict,dxe_channel,$(CHECK_CHANNEL_GDS),$(CHECK_CHANNEL_FINAL)) \
+	$(call antenna_strict,dxe_top,$(CHECK_TOP_GDS),$(CHECK_TOP_FINAL),--block dxe_channel=$(CHECK_CHANNEL_FINAL)) \
+	exit $$worst
+
+check-antenna-strict-bad:
+	@mkdir -p $(CHECK_BUILD)/bad; worst=0; \
+	$(call check_session,$(CHECK_BUILD)/bad/antenna_strict.txt, \
+	  $(PYTHON_EXE) scripts/check_antenna_strict --bad --threads $(CHECK_KIT_THREADS) \
+	  --out $(CHECK_BUILD)/bad/antenna_strict --report $(CHECK_BUILD)/bad/antenna_strict.txt) \
+	exit $$worst
+
 .PHONY: checks-layout
 checks-layout: check-flat-timing check-flat-timing-bad check-clock-tree check-clock-tree-bad \
                check-physical check-physical-bad check-activity check-ir check-ir-bad

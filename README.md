@@ -111,8 +111,10 @@ timing across both levels, clock insertion and skew to every flip-flop,
 utilization, spare cells and decap, and the static IR drop of both levels
 at 1.25 times the workload power. `make channel-check` holds the placed
 partition to its floorplan and scan targets, and `make
-check-spef-pieces-bad` the top's check of nets extracted in pieces. On
-run 024's databases (doc/verification.rst, section 5.16):
+check-spef-pieces-bad` the top's check of nets extracted in pieces.
+`make check-kit-rules` runs the kit's DRC rules that sign-off leaves out at the top: filler and recommended rules over each level's final GDS, and the extra deck on windows at the die's and macros' edges.
+`make check-antenna-strict` runs a copy of the kit's antenna deck that counts a diode only from the layer that joins it, and fails a ratio over 220.
+On run 024's databases (doc/verification.rst, section 5.16):
 
 - flat timing across both levels, every mode: setup +0.049 ns at the slow
   corner (func and mbist; scan_shift +0.444 ns), hold +0.209 ns slow and
