@@ -980,7 +980,8 @@ revision 0.1.4, at every corner, and every own check passes on run 024,
 so ``signoff/pending`` holds no row. The current flow builds a top that
 differs from run 024's in its eco stages (run 027, ``SIGNOFF PASS`` with
 setup +0.153 ns and hold +0.063 ns, every own check passing; record
-027). The items that stay open are given in the following table.
+027), and run 028's flow changes its ring, fill and diodes (record 028).
+The items that stay open are given in the following table.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -1003,15 +1004,22 @@ setup +0.153 ns and hold +0.063 ns, every own check passing; record
        (sign-off, run 024)
      - met; a chip-level derate or a later ECO near this path has little
        margin
-   * - Antennas inside the log SRAMs
+   * - Kit rules outside sign-off
+     - on the top's GDS that commit f62d470 builds, the kit's extra and
+       recommended rules break ``M1Fil.a1``, ``M2Fil.c``, ``M3Fil.c``
+       and ``TM2.bR`` (2 markers on the ring), which the top's sign-off
+       does not run
+     - fixed in the flow (commit e60c712); ``make check-kit-rules`` found
+       no marker on run 028's partition and on a GDS of run 028's top
+       route stage; no final top of that flow yet (record 028)
+   * - Antennas at the log SRAMs and long top nets
      - the kit's antenna deck, with a diode counted only on the layers that
-       join it, marks two gates inside ``u_log2``'s SRAM above the
-       address pins at 245.0 and 232.1 and five more SRAM gates at 206.8
-       to 215.3, against a limit of 200 (record 022, run 022, not run again
-       on runs 023 and 024); the SRAM alone reads under 200, and sign-off's antenna
-       check passed on run 022
-     - no repair made; the SRAM's LEF gate area does not describe these
-       gates, so the top's antenna repair does not count them
+       join it, reads 249, 240 and 226 on three ``u_log2`` SRAM address
+       nets of the top that commit f62d470 builds, against 200; on run
+       028's route stage, with a diode at every SRAM input, no SRAM net
+       is over 200, but five top nets are over 220 (622.1 at most)
+     - sign-off's antenna check passes; the flow has no repair that counts
+       diodes by layer (record 028)
    * - Spare tie nets
      - the extractor left four tie nets in pieces in run 020; the top's
        last repair stage gives such a piece a tie of its own (three in

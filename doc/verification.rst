@@ -1289,4 +1289,8 @@ windows (10,332 markers at the clips' cut edges were left out). The strict
 antenna deck found one net over 200 and none over 220: 200.3 at Metal3, on
 two gates of ``u_compare.diff_lines[99]$_DFF_P_``, whose nearest input pin
 ``SCD`` is on net ``col_wmask[15]``, so it is a note. Both checks passed.
-The top's GDS was not yet written, so neither check has run on it.
+The top's final GDS of run 028 was not written in the session of the run. On
+a GDS made from the top's route stage database (record 028, section 5) the
+kit rules found no marker in 51 minutes (73 windows), and the strict antenna
+deck failed 5 nets of the top's own wiring, the largest at 622.1, in 41.9
+minutes.

@@ -75,6 +75,11 @@ means that the stage did not produce the figure.
    027   dxe_top from run 026's eco   sign-off    +0.153   0.00      0.063    0         0     4711.68 x 3141.12
          database: session
          placements, held diode nets
+   028   both, ring 5 um apart,       top route   --       --        --       0         --    4711.68 x 3141.12
+         partition fill in its
+         obstruction, log SRAM
+         diodes (partition signed
+         off, top eco not ended)
    ===== ============================ =========== ======== ========= ======== ========= ===== =================
 
 The pictures of the placed levels are ``dxe_channel_place.png`` and
@@ -83,7 +88,7 @@ The pictures of the placed levels are ``dxe_channel_place.png`` and
 the partitions shown by their abstracts); ``dxe_top_place.png`` is run 016's. Each is written by the flow's picture target
 (``make channel-png``, ``make top-png``, ``make channel-route-png``, ``make top-route-png``) and
 reduced to 900 pixels with ImageMagick (``convert -resize 900x -colors 64``; the top's routed picture of run 024 likewise).
-``dxe_top_route_027.png`` is run 027's routed top, reduced the same way.
+``dxe_top_route_027.png`` is run 027's routed top, reduced the same way. ``dxe_top_ring_corner_028.png`` is the south-west corner of run 028's ring (TopMetal1 and TopMetal2), written from the route stage's database.
 Figures of runs 006 and 008 on WNS and TNS are sign-off's, on the
 extraction scaled as the sign-off scales it; the DRC column counts
 sign-off's violated rules (run 006: its first whole run). Run 009 stopped
@@ -99,4 +104,4 @@ global route's estimate with ``scan_en`` at 0; its eco stage is in its
 record. Run 020's are sign-off's, from its whole run on the top's final
 database (``SIGNOFF OPEN``, parasitics open). Run 021's are sign-off's, from
 the top's release run (``SIGNOFF PASS``), as are run 022's. Runs 017 and 018 are sign-off's (017: func setup and its TNS, the
-worst hold of every mode).
+worst hold of every mode). Run 028's row is the top's route stage (0 routing violations; its DRC is in record 028), and its partition passed sign-off as in runs 024 to 026.

@@ -18,7 +18,15 @@ access port).
 
 **Status: not signed off.** The design is signed off when one `make
 signoff` run from a clean checkout gives `SIGNOFF PASS` at both levels and
-every own check passes; no such run has ended on the current flow. Run
+every own check passes; no such run has ended on the current flow. The
+top's GDS of the layout of record breaks kit rules that the top's
+sign-off does not run (Known weaknesses, "Kit rules outside sign-off").
+Run 028 rebuilt the partition with the flow that fixes them (`SIGNOFF
+PASS`, 30 checks) and took the top to its route stage; its eco stage had
+not ended when the run was recorded (record 028). On a GDS made from that
+route stage the own kit-rule check found no marker, and the strict
+antenna check found no log SRAM net over the limit but failed five nets
+of the top's own wiring (622.1 at most). Run
 026, a `make signoff` from a clean checkout of commit 8a51376, rebuilt the
 partition (`SIGNOFF PASS`) and hung in the top's eco_final route (record
 026). Since commit ef2651e the eco stages make each detailed placement in
@@ -60,7 +68,7 @@ Each figure names the run that made it; the run records are in `runs/`.
 | Decap | 3% of cell area | partition 3.30%, top 3.01%, final databases | 024, own check |
 | Static IR drop | 2% at 1.25 x workload power | both final levels at 1.25x (own check): VDD 1.264%, VSS 1.461%; sign-off at the workload: partition 0.104% (VSS), 0.105% (VDD); top 0.763% on VSS, 0.651% on VDD, within its 1% share | 024 |
 | Power | | partition 77.47 mW at the workload; top 331.04 mW (sign-off) with each partition at 77.47 mW | 024 |
-| DRC, LVS, antenna | zero errors | partition: DRC, LVS, parasitics, routing and antenna clean (release run); top: DRC, LVS (208,912 instances), parasitics, routing and antenna clean, both in their release runs; the top reads the partitions and its SRAMs as black boxes, the partition its SRAMs | 024 |
+| DRC, LVS, antenna | zero errors | partition: DRC, LVS, parasitics, routing and antenna clean (release run); top: DRC, LVS (208,912 instances), parasitics, routing and antenna clean, both in their release runs; the top reads the partitions and its SRAMs as black boxes, the partition its SRAMs. Not met on the top's GDS for the kit rules outside sign-off: M1Fil.a1, M2Fil.c, M3Fil.c, TM2.bR and three strict antenna ratios of 226 to 249 on the top that commit f62d470 builds; the partition passes both own checks (run 028) | 024, 027, 028 |
 | Coverage | 90% lines and branches | top 99.61% lines, 98.45% branches; partition 100% | bench, e32c8bd |
 | Mutants | 26 of 30, 14 of 20 control | top 28 of 30 and 20 of 20; partition 30 of 30 and 20 of 20 | bench, e32c8bd, 024 |
 | Memory BIST and TAP | pass in simulation on the final netlist | pass on both final netlists of run 024 (own check, `check-bist-tap-netlist`), and the three stuck-cell runs fail on exactly their SRAMs; sign-off's gate-level benches pass on both final netlists (24 of 24) | 024, own check |
@@ -79,7 +87,11 @@ no row. No item is the command's own. The top's configuration runs the kit's
 main DRC rules without the extra ones (`[decks] extra_rules = false`), as
 the release bars do over 10,000 cells: the extra deck alone ran for two
 hours at 14 GB on run 012's GDS. The partition's whole runs keep the
-extra rules. The levels check reads the partition's run named by `-D
+extra rules. Neither level's sign-off reports the kit's recommended
+rules (such as `TM2.bR`) or antenna ratios with a diode counted only from
+the layer that joins it; `make check-kit-rules` and `make
+check-antenna-strict` stand in for those at both levels, and a miss of
+theirs is listed under Known weaknesses. The levels check reads the partition's run named by `-D
 channel_signoff=FOLDER` (default `build/signoff/dxe_channel`, where `make
 channel-signoff` and `make signoff` write it).
 
@@ -240,16 +252,29 @@ Verdicts: `dxe_channel` `SIGNOFF PASS` (30 checks, release run of record
   before the hold reach the top after its log write side has stopped, so
   they are always dropped and counted there; their contents are checked
   only against the reference model (doc/verification.rst, section 4).
-- Antennas inside the log SRAMs. The kit's antenna deck, read strictly
-  (a diode counts only on the layers that already join it), marked two
-  gates inside `u_log2`'s SRAM above its address pins at ratios of 245.0
-  and 232.1 on run 022's GDS, and five more SRAM gates at 206.8 to 215.3,
-  against 200. The SRAM alone reads under 200 in the same deck, so the
-  top's short wires at those pins add the rest; the SRAM's LEF gate area
-  does not describe these gates, and the top's antenna repair does not
-  count them. No repair was made. On run 024 the deck was run on the
-  partition's GDS only (largest ratio 200.3, on two gates, under the 220
-  that may stand).
+- Kit rules outside sign-off. The top's sign-off runs the kit's main deck
+  without the extra rules and without the recommended ones. Run on the
+  top's GDS that commit f62d470 builds (run 027's top; run 024's has the
+  same ring and fill code), the kit's decks break these rules:
+  `dxe_top:drc:rule/M1Fil.a1` (Metal1 fill under 1 um wide, at the die
+  margin and the partitions' keep-out), `dxe_top:drc:rule/M2Fil.c` and
+  `dxe_top:drc:rule/M3Fil.c` (partition fill within 0.42 um of top
+  wiring, in the strip along a partition's east edge that its abstract
+  leaves open), and `dxe_top:drc:rule/TM2.bR` (2 markers, the ring's
+  TopMetal2 rails 2 um apart). The flow fixes them since commit e60c712,
+  and `make check-kit-rules` found no marker on the partition of run 028
+  and on a GDS of run 028's top route stage (record 028); no final top
+  of that flow exists yet.
+- Antennas at the log SRAMs. The strict antenna deck (a diode counts only
+  on the layers that already join it) read `u_log2.u_macro/A_ADDR[6]`
+  249, `B_ADDR[6]` 240 and `A_ADDR[8]` 226 against 200 on the top that
+  commit f62d470 builds: the SRAM's own wire behind each pin takes up to
+  41% of the ratio, and its LEF does not state it. Since commit e60c712
+  every log SRAM input has a diode, and on run 028's route stage no SRAM
+  net was over 200. The same check failed five nets of the top's own
+  wiring there (622.1 on Metal4 at `place10136/A`, and 226.8 to 306.6 on
+  Metal3), which the router's antenna check passes; the flow has no
+  repair that counts diodes by layer (record 028, section 5).
   Sign-off's antenna check passes at both levels.
 - Spare tie nets. The extractor that sign-off runs orders each net's wires
   into a tree and left four spare tie nets in pieces where several wires
