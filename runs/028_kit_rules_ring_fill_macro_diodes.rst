@@ -53,6 +53,8 @@ the fixes do not touch before its GDS stage).
   route, a ``sg13g2_antennanp`` below every input of every log SRAM, in
   the first row past the 12 um keep-out, then detailed placement and an
   incremental global route. 1,248 diodes (312 inputs a macro).
+- ``flow/dxe_top/route_global.tcl`` after this run: a diode only where
+  the input's driver stands 50 um or more away (section 4).
 - ``flow/dxe_top/eco.tcl``: the nets over the fanout limit only by their
   diodes are held out of ``repair_design`` there too, as in eco_final.
 - ``flow/dxe_top/top.mk``: the top runs on 12 threads (section 3).
@@ -118,10 +120,27 @@ checks' work. ``signoff run signoff/dxe_channel.toml -j 3`` read
                          inputs; no overflow
    route        4,719 s  0 violations after 9 iterations, 53 antenna
                          nets, 75 diodes, second route to 0 violations
-   eco          running  setup -0.840 ns on the scaled extraction before
+   eco          stopped  setup -0.840 ns on the scaled extraction before
                          its first round, 24 nets held from
-                         ``repair_design``
+                         ``repair_design``; its full route stood at 270,
+                         203, 195, 148, 124 violations after iterations 5
+                         to 9, the last taking 15 minutes on one thread
    ============ ======== ================================================
+
+The eco stage's route violations lay along ``u_log2``'s pin edge: of the
+270 markers after its fifth iteration, 239 stood between y = 1496 and
+1520 um, from the diode row (about 1500 um) to the macro's edge
+(1515.6 um), at both ends of the macro (x = 2500 to 2600 and 3100 to
+3300 um), most on Metal5 (122), then Metal2 (54), Metal3 (48) and Metal4
+(46). The stage was stopped there.
+
+Each log SRAM input has a gate area of 0.2 um2 and the macro's own wire a
+ratio of 72.5 (``ANTENNAMAXAREACAR``), which leaves about 100 um of the
+top's wire under the limit of 200. Commit 59e1fca therefore puts the
+diode only at inputs whose driver stands 50 um or more away (Manhattan):
+527 of the 1,248 inputs on the route stage's database, 721 being driven
+from nearer. The top was started again from route_global with it; that
+run had not ended when this record was written.
 
 The route stage took three times as long as run 026's (1,567 s at 8
 threads). Its first detailed route took 40 minutes in 9 iterations, three
@@ -171,7 +190,12 @@ net by the nearest input pin of the instance that holds the gate.
    ====== ======== ===================== ==========================================================
 
 None of the three log SRAM nets of run 027 is over 200 any more, and no
-other SRAM input is. The five nets pass the router's ``check_antennas``,
+other SRAM input is. The route of ``net10136`` was read from the database:
+from the gate at x = 1858 um it runs on Metal2 and Metal3, with short
+Metal4 jogs, to x = 2502 um, and reaches the driver at x = 2822 um only
+through Metal5 pieces between x = 2502 and 2652 um. Up to Metal4 the
+gate's side holds no diffusion, so about 640 um of lower metal counts
+against one ``sg13g2_buf_1`` input. The five nets pass the router's ``check_antennas``,
 which counts a driver's diffusion on every layer once the net reaches
 it; in the strict deck a driver or diode protects only the layers at and
 above the one that joins it. On the GDS of run 027, after the eco stages,
