@@ -368,8 +368,9 @@ following table.
    top-cts        cts.odb           clock trees, tree mending (below), repair of
                                     slew, load, setup and hold
    top-route-     route_global.odb  antenna cells at the partitions, global route,
-   global                           repair on it, antenna cells at every log
-                                    macro input, antenna repair
+   global                           repair on it, antenna cells at log macro
+                                    inputs driven from 50 um or more away,
+                                    antenna repair
    top-route      route.odb         detailed route from the saved global route,
                                     antenna round, extraction
    top-eco        eco.odb           repair on the scaled extraction, then an ECO

@@ -1017,7 +1017,9 @@ The items that stay open are given in the following table.
        join it, reads 249, 240 and 226 on three ``u_log2`` SRAM address
        nets of the top that commit f62d470 builds, against 200; on run
        028's route stage, with a diode at every SRAM input, no SRAM net
-       is over 200, but five top nets are over 220 (622.1 at most)
+       is over 200, but five top nets are over 220 (622.1 at most); the
+       flow now puts diodes only at SRAM inputs driven from 50 um or more
+       away, not yet checked on a layout
      - sign-off's antenna check passes; the flow has no repair that counts
        diodes by layer (record 028)
    * - Spare tie nets

@@ -269,9 +269,12 @@ Verdicts: `dxe_channel` `SIGNOFF PASS` (30 checks, release run of record
   on the layers that already join it) read `u_log2.u_macro/A_ADDR[6]`
   249, `B_ADDR[6]` 240 and `A_ADDR[8]` 226 against 200 on the top that
   commit f62d470 builds: the SRAM's own wire behind each pin takes up to
-  41% of the ratio, and its LEF does not state it. Since commit e60c712
-  every log SRAM input has a diode, and on run 028's route stage no SRAM
-  net was over 200. The same check failed five nets of the top's own
+  41% of the ratio, and its LEF does not state it. Commit e60c712 put a
+  diode at every log SRAM input, and on run 028's route stage no SRAM net
+  was over 200, but the eco stage's route then stalled between those
+  1,248 diodes and the SRAM pins; since commit 59e1fca only the 527
+  inputs driven from 50 um or more away get one, which no layout has yet
+  been checked with. The same check failed five nets of the top's own
   wiring there (622.1 on Metal4 at `place10136/A`, and 226.8 to 306.6 on
   Metal3), which the router's antenna check passes; the flow has no
   repair that counts diodes by layer (record 028, section 5).
