@@ -139,8 +139,10 @@ ratio of 72.5 (``ANTENNAMAXAREACAR``), which leaves about 100 um of the
 top's wire under the limit of 200. Commit 59e1fca therefore puts the
 diode only at inputs whose driver stands 50 um or more away (Manhattan):
 527 of the 1,248 inputs on the route stage's database, 721 being driven
-from nearer. The top was started again from route_global with it; that
-run had not ended when this record was written.
+from nearer. The top was started again from route_global with it. That
+stage took 798 s and placed 527 diodes at log SRAM inputs (721 inputs
+driven from within 50 um), the partition diodes as before; the run's
+route stage had not ended when this record was written.
 
 The route stage took three times as long as run 026's (1,567 s at 8
 threads). Its first detailed route took 40 minutes in 9 iterations, three
@@ -216,4 +218,4 @@ The south-west corner of the ring on TopMetal1 and TopMetal2 is
 - The channel's first sign-off run of this session was overwritten by a
   second one started by mistake (``make -n signoff`` runs the lines that
   hold ``$(MAKE)``); it was stopped, and the partition's sign-off was run
-  again (section 3).
+  again at 3 threads: ``SIGNOFF PASS``, 30 checks, with the same figures.
