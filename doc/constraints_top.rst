@@ -378,6 +378,14 @@ following table.
                                     cells (a full route from the guides where
                                     partition obstructions are laid), antenna
                                     rounds
+   top-eco-final  eco_final.odb     a last repair round on the eco stage's
+                                    extraction, ECO route of the changed nets
+   top-eco-slew   eco_slew.odb      loads over their slew limit moved within
+                                    their buffer tree, changed nets routed
+   top-antenna    antenna.odb       diodes at gates whose metal joins the
+                                    driver only through a higher metal
+                                    (``antenna_layers.py``), up to three
+                                    rounds, router antenna round
    top-finish     6_final.odb       fill cells, final netlist, DEF, SPEF, reports
    top-gds        6_final.gds       GDS with the partitions' and macros' layouts
    ============== ================= ================================================
@@ -404,6 +412,20 @@ the global route and in the eco stage. That pass sees the reset trees as
 ``scan_shift`` times them, from the ports past the synchronizers under the
 8.5 ns bound, which the func constraints hide. The eco stage repeats its
 antenna round up to three times while a net stays over the ratio.
+
+The antenna stage reads the routed database layer by layer, as the
+strict antenna check (``make check-antenna-strict``) reads the GDS: a
+layer's metal counts against the gates that the metal up to that layer
+joins, unless that metal also joins an output pin or a diode, and a
+gate's ratio is the sum over the layers. ``antenna_layers.py`` reads the
+routed wires, the gate and diffusion areas of the LEF, the metal behind
+each log SRAM input that its LEF states, and each partition's routed net
+behind its pins. Every gate of the top at a ratio of 175 or more gets an
+``sg13g2_antennanp`` beside it (a log SRAM input, in the first row below
+the macro's keep-out); the router routes the changed nets and moves some
+others, so the stage reads and repairs up to three times. Gates inside a
+partition are listed and left. The stage stops on no reading; the strict
+check on the GDS judges.
 
 The eco stage sets a placement estimate, scaled by 1.12 and 0.88 as the
 extraction is, before it reads the route stage's SPEF, so that the nets

@@ -4,7 +4,7 @@
 
 source flow/dxe_top/setup.tcl
 
-read_backend_stage eco_slew
+read_backend_stage antenna
 
 set block [ord::get_db_block]
 

@@ -9,6 +9,7 @@ TOP_BUILD         ?= build/dxe_top
 TOP_FLOW          := flow/dxe_top
 TOP_CHANNEL_VIEWS ?= build/dxe_channel/views
 TOP_CHANNEL_GDS   ?= build/dxe_channel/6_final.gds
+TOP_CHANNEL_ODB   ?= build/dxe_channel/6_final.odb
 TOP_THREADS       := 12
 
 TOP_RTL ?= $(sort $(wildcard rtl/dxe_top.v rtl/dxe_top_*.v)) \
@@ -32,7 +33,7 @@ TOP_OPENROAD := $(TOP_ENV) openroad -no_init -no_splash -threads $(TOP_THREADS) 
 # Each stage checks its own inputs' content, so the targets are phony
 # and only order the stages.
 .PHONY: top-synth top-floorplan top-scan top-pdn top-place top-png top
-.PHONY: top-cts top-route-global top-route top-eco top-eco-final top-eco-slew top-finish top-gds top-route-png top-backend
+.PHONY: top-cts top-route-global top-route top-eco top-eco-final top-eco-slew top-antenna top-finish top-gds top-route-png top-backend
 
 top-synth:
 	@$(TOP_STAGE) synth $(TOP_BUILD) $(TOP_BUILD)/synth.v $(TOP_RTL) $(TOP_VIEWS) \
@@ -109,8 +110,16 @@ top-eco-slew: top-eco-final
 	  $(TOP_BACKEND) $(TOP_FLOW)/eco_slew.tcl $(TOP_FLOW)/pieces_extract.tcl flow/common/spef_pieces.py -- \
 	  $(TOP_OPENROAD) $(TOP_FLOW)/eco_slew.tcl
 
-top-finish: top-eco-slew
-	@$(TOP_STAGE) finish $(TOP_BUILD) $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/eco_slew.odb $(TOP_BACKEND) \
+# Diodes at gates whose metal joins the driver only through a higher
+# metal, read layer by layer with the partitions' nets behind their pins.
+top-antenna: top-eco-slew
+	@$(TOP_STAGE) antenna $(TOP_BUILD) $(TOP_BUILD)/antenna.odb $(TOP_BUILD)/eco_slew.odb $(TOP_CHANNEL_ODB) \
+	  $(TOP_BACKEND) $(TOP_FLOW)/antenna.tcl $(TOP_FLOW)/antenna_layers.py -- \
+	  $(TOP_ENV) TOP_CHANNEL_ODB=$(TOP_CHANNEL_ODB) openroad -no_init -no_splash -threads $(TOP_THREADS) -exit \
+	  $(TOP_FLOW)/antenna.tcl
+
+top-finish: top-antenna
+	@$(TOP_STAGE) finish $(TOP_BUILD) $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/antenna.odb $(TOP_BACKEND) \
 	  $(TOP_FLOW)/finish.tcl $(TOP_FLOW)/clock_report.tcl -- \
 	  $(TOP_OPENROAD) $(TOP_FLOW)/finish.tcl
 
