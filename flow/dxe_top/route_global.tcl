@@ -229,54 +229,14 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 > $buil
 
 # The macro's LEF gives each input its gate area but not the macro's
 # own wire behind the pin, which takes up to 41% of the ratio, so
-# repair_antennas leaves nets over the limit that the GDS shows. An
-# input whose driver stands 50 um or more away gets a diode in the
-# first row past the keep-out below the pin edge, once the repairs have
-# put their buffers on these nets. The gate area of 0.2 um2 leaves about
-# 100 um of wire under the limit. A diode at every input (1,248) filled
-# the pin edge so that the eco stage's route stalled there (run 028).
-set keepout_depth  [expr {round(12.0 * $dbu)}]
-set driver_reach   [expr {round(50.0 * $dbu)}]
-set macro_diodes   0
-set macro_inputs_near 0
-global_route -start_incremental
-foreach macro [$block getInsts] {
-  if {[[$macro getMaster] getName] ne $sram_log} continue
-  set box [$macro getBBox]
-  foreach iterm [$macro getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    lassign [$iterm getAvgXY] found x y
-    set driver ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} { set driver [lrange [$other getAvgXY] 1 2] }
-    }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} { set driver [lrange [$bterm getFirstPinLocation] 1 2] }
-    }
-    if {$driver eq ""} {
-      error "no driver found on [$net getName] at [$macro getName]/[[$iterm getMTerm] getName]"
-    }
-    lassign $driver driver_x driver_y
-    if {abs($driver_x - $x) + abs($driver_y - $y) < $driver_reach} {
-      incr macro_inputs_near
-      continue
-    }
-    set y [expr {[$box yMin] - $keepout_depth - $row_height}]
-    add_diode "antenna_macro_$macro_diodes" $net [expr {$x - $diode_width / 2}] $y
-    incr macro_diodes
-  }
-}
-global_connect
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/route_congestion_macro_diodes.rpt
-check_placement -verbose
-set file [open $build/reports/route_partition_diodes.txt a]
-puts $file [format "%-32s %6d" "diodes at log macro inputs" $macro_diodes]
-puts $file [format "%-32s %6d" "macro inputs driven within 50 um" $macro_inputs_near]
-close $file
-puts "antenna cells: $macro_diodes at log macro inputs ($macro_inputs_near inputs driven within 50 um)"
+# repair_antennas leaves nets over the limit that the GDS shows. Those
+# inputs get their diodes in the antenna stage (antenna.tcl), which
+# counts the wire that the LEF states behind each pin
+# (ANTENNAPARTIALMETALAREA), on the routed database. Placed here, a
+# diode at every input (1,248) or at every input driven from 50 um or
+# more away (527) stalled the eco stage's detailed route at u_log2's
+# corners (run 028: 124 violations after the ninth iteration, and after
+# the tenth and eleventh, of 20 minutes each on one thread).
 
 # ------------------------------------------------------------
 # Antennas of the top's own nets
