@@ -80,6 +80,10 @@ means that the stage did not produce the figure.
          obstruction, log SRAM
          diodes (partition signed
          off, top eco not ended)
+   029   dxe_top: antenna stage by    route       --       --        --       0         --    4711.68 x 3141.12
+         layer, log SRAM diodes
+         removed (eco stalled with
+         527)
    ===== ============================ =========== ======== ========= ======== ========= ===== =================
 
 The pictures of the placed levels are ``dxe_channel_place.png`` and
@@ -104,4 +108,4 @@ global route's estimate with ``scan_en`` at 0; its eco stage is in its
 record. Run 020's are sign-off's, from its whole run on the top's final
 database (``SIGNOFF OPEN``, parasitics open). Run 021's are sign-off's, from
 the top's release run (``SIGNOFF PASS``), as are run 022's. Runs 017 and 018 are sign-off's (017: func setup and its TNS, the
-worst hold of every mode). Run 028's row is the top's route stage (0 routing violations; its DRC is in record 028), and its partition passed sign-off as in runs 024 to 026.
+worst hold of every mode). Run 028's row is the top's route stage (0 routing violations; its DRC is in record 028), and its partition passed sign-off as in runs 024 to 026. Run 029's row is the top's route stage with 527 log SRAM diodes (0 routing violations); its eco stage was stopped (record 029).

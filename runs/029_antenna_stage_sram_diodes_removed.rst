@@ -1,0 +1,131 @@
+=========================================================
+Run 029: Antenna Stage by Layer, Log SRAM Diodes Removed
+=========================================================
+
+1. Purpose
+==========
+
+Run 028 left two things open on the top (record 028, sections 4 to 6):
+the strict antenna deck failed five nets of the top's own wiring on a
+GDS of the route stage, which no flow stage repaired, and the eco
+stage's detailed route had not ended with 1,248 diodes below the log
+SRAMs' pin edges. Run 029 adds a flow stage that reads the routed top
+layer by layer and places diodes where that reading needs them,
+continues the top of run 028 (527 log SRAM diodes) from its saved
+global route, and, when the eco stage's route stalled again, starts
+the top again from the global route without the log SRAM diodes.
+
+2. Changes
+==========
+
+- ``flow/dxe_top/antenna_layers.py`` (new): reads a routed database and
+  sums each gate's antenna ratio layer by layer, as the strict copy of
+  the kit's antenna deck does on the GDS: the metal of a layer counts
+  against the gates that the metal up to that layer joins, unless that
+  metal also joins an output pin or a diode. It reads the routed wires,
+  the gate and diffusion areas of the LEF, the metal behind each log
+  SRAM input that the macro's LEF states (``ANTENNAPARTIALMETALAREA``),
+  and each partition's routed net behind its pins (from the partition's
+  routed database). It runs in ``openroad -python``, in about 10
+  seconds on the top.
+- ``flow/dxe_top/antenna.tcl`` (new stage ``top-antenna``, between
+  eco_slew and finish): reads the eco_slew database with the script,
+  places an ``sg13g2_antennanp`` beside every gate of the top at a ratio
+  of 175 or more (a log SRAM input: in the first row below the macro's
+  12 um keep-out), routes, and reads again, up to three rounds; then the
+  router's own antenna check and repair, and a last reading as the
+  database is written. Gates inside a partition are listed and left.
+  The stage does not stop on what is left; ``make
+  check-antenna-strict`` judges the GDS.
+- ``flow/dxe_top/finish.tcl`` reads ``antenna.odb``; ``top.mk`` passes
+  the partition's routed database (``TOP_CHANNEL_ODB``, default
+  ``build/dxe_channel/6_final.odb``) to the stage as an input.
+- ``flow/dxe_top/route_global.tcl`` (commit 29f6537): no diodes at log
+  SRAM inputs before the global route (section 4).
+
+3. The Layer Reading against the Strict Deck
+============================================
+
+On run 028's route database, from which the GDS of record 028, section
+5 was made, the script (with the partition's routed database of run
+028) gave these ratios beside the strict deck's on that GDS:
+
+.. table:: Layer reading and strict deck, run 028 route stage
+
+   ====================================================== ========= ===========
+   Gate                                                   Script    Strict deck
+   ====================================================== ========= ===========
+   ``place10136/A``                                       626.1     622.1
+   ``u_fail_map.hit[31]`` SCD                             308.0     306.6
+   ``u_fail_map.g_line[9]`` line gate                     292.8     292.8
+   ``u_fail_map.g_line[13]`` line gate GATE               274.6     274.6
+   ``hold15819/A``                                        227.6     226.8
+   ``place9125/A``                                        215.7     215.5
+   ``place9121/A``                                        214.1     214.6
+   ``place10368/A``                                       200.4     200.6
+   ====================================================== ========= ===========
+
+The deck's check names a gate by the nearest input pin of its instance;
+for ``g_line[9]`` it named pin SCE, where the script reads the ratio on
+pin GATE. ``hold15819/A`` sits on a net driven by a partition output:
+without the partition's own wire behind the pin the script read 177.1,
+with it 227.6. The script reads bends of a wire twice (its segments
+overlap there), so it reads a little high; none of the eight differs by
+more than 4.
+
+The stage was tried on that database in a folder of its own, at 3
+threads (``openroad -threads 3``, the stage script as committed in
+4563408): 75 gates at 175 or more before, 24 after the first round (59
+diodes), 20 after the second (6), 18 after the third (2), 0 routing
+markers after each route, then one net of the router's own antenna
+check, repaired. A second pass of the stage over its own result placed
+one diode more and left 16 gates at 175 to 185, all inside the
+partitions (``u_chN/wire11180/A`` 185.0, ``hold17098/A`` 183.7,
+``wire11177/A`` 178.0, ``hold17138/A`` 175.0 in each copy). Each round's
+route also moved other nets: ``place8301/A`` on ``u_log1.b_dout_raw[31]``
+came to 598.5 after the first round from under 150 before, and got its
+diode in the second. The trial's layout was not taken to a GDS.
+
+4. Top with 527 Log SRAM Diodes
+===============================
+
+``make top-backend TOP_CHANNEL_VIEWS=build/dxe_channel/final_views`` at
+12 threads, from run 028's saved global route (527 diodes at log SRAM
+inputs, commit 59e1fca):
+
+.. table:: Top stages, run 029 (first top)
+
+   ============ ========== ================================================
+   Stage        Time       Result
+   ============ ========== ================================================
+   route        2,306 s    0 violations
+   eco          stopped    setup -0.425 ns (``scan_en`` 0), hold -0.093 ns
+                           (fast) on the scaled extraction before its
+                           round; 21 nets held from ``repair_design``;
+                           838 nets routed again; route 14,187, 2,584,
+                           2,296, 410, 305, 215, 211, 209, 192, 168, 124,
+                           124 violations after iterations 0 to 11
+   ============ ========== ================================================
+
+Iterations 10 and 11 took 19 and about 20 minutes, on one thread. Of the
+215 markers after iteration 5, 191 were shorts and 24 spacing; all lay
+at u_log2's two lower corners (x = 2500 to 2600 um and 3100 to 3300 um,
+y = 1480 to 1560 um; the macro's lower edge is at y = 1515.78 um), on
+Metal5 (86), Metal2 (52), Metal4 (42) and Metal3 (35). 25 of the 357 net references in those markers were nets
+with a log SRAM diode, and 30 nets at u_log2's own pins; the rest were
+logic nets through the same corners. Run 028's eco stage with 1,248
+diodes had stalled in the same place (124 violations after iteration
+9). Run 026's eco stage, without log SRAM diodes, ended its route; its
+eco_final route stalled at u_log2's south-east corner, which run 027
+cleared by holding the nets over the fanout limit only by their diodes
+out of ``repair_design`` (records 026 and 027).
+The stage was stopped after iteration 11, and commit 29f6537 removes
+the diodes from the global route stage; the antenna stage gives a log
+SRAM input a diode where the layer reading, with the macro's own wire,
+reaches 175.
+
+5. Top without Log SRAM Diodes
+==============================
+
+``make top-backend TOP_CHANNEL_VIEWS=build/dxe_channel/final_views`` at
+12 threads, from commit 29f6537, from the global route stage on.
