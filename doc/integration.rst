@@ -1017,11 +1017,14 @@ The items that stay open are given in the following table.
        join it, reads 249, 240 and 226 on three ``u_log2`` SRAM address
        nets of the top that commit f62d470 builds, against 200; on run
        028's route stage, with a diode at every SRAM input, no SRAM net
-       is over 200, but five top nets are over 220 (622.1 at most); the
-       flow now puts diodes only at SRAM inputs driven from 50 um or more
-       away, not yet checked on a layout
-     - sign-off's antenna check passes; the flow has no repair that counts
-       diodes by layer (record 028)
+       is over 200, but five top nets are over 220 (622.1 at most), and
+       the eco stage's route stalled at u_log2's lower corners with
+       1,248 and with 527 SRAM diodes (runs 028, 029)
+     - sign-off's antenna check passes; since commits 4563408 and
+       29f6537 the top's antenna stage reads the routed database layer by
+       layer and places diodes at gates and SRAM inputs that reach 175,
+       and no SRAM diode is placed before the global route; no GDS of
+       that flow has been checked yet (record 029)
    * - Spare tie nets
      - the extractor left four tie nets in pieces in run 020; the top's
        last repair stage gives such a piece a tie of its own (three in

@@ -22,11 +22,15 @@ every own check passes; no such run has ended on the current flow. The
 top's GDS of the layout of record breaks kit rules that the top's
 sign-off does not run (Known weaknesses, "Kit rules outside sign-off").
 Run 028 rebuilt the partition with the flow that fixes them (`SIGNOFF
-PASS`, 30 checks) and took the top to its route stage; its eco stage had
-not ended when the run was recorded (record 028). On a GDS made from that
-route stage the own kit-rule check found no marker, and the strict
-antenna check found no log SRAM net over the limit but failed five nets
-of the top's own wiring (622.1 at most). Run
+PASS`, 30 checks) and took the top to its route stage (record 028). On a
+GDS made from that route stage the own kit-rule check found no marker,
+and the strict antenna check found no log SRAM net over the limit but
+failed five nets of the top's own wiring (622.1 at most). The flow's new
+antenna stage reads the routed top layer by layer as that check does and
+places diodes where it needs them (record 029). With diodes at the log
+SRAM inputs before the global route, the eco stage's detailed route
+stalled twice at u_log2's lower corners; the top is being rebuilt from
+its global route without them (run 029). Run
 026, a `make signoff` from a clean checkout of commit 8a51376, rebuilt the
 partition (`SIGNOFF PASS`) and hung in the top's eco_final route (record
 026). Since commit ef2651e the eco stages make each detailed placement in
@@ -271,14 +275,22 @@ Verdicts: `dxe_channel` `SIGNOFF PASS` (30 checks, release run of record
   commit f62d470 builds: the SRAM's own wire behind each pin takes up to
   41% of the ratio, and its LEF does not state it. Commit e60c712 put a
   diode at every log SRAM input, and on run 028's route stage no SRAM net
-  was over 200, but the eco stage's route then stalled between those
-  1,248 diodes and the SRAM pins; since commit 59e1fca only the 527
-  inputs driven from 50 um or more away get one, which no layout has yet
-  been checked with. The same check failed five nets of the top's own
-  wiring there (622.1 on Metal4 at `place10136/A`, and 226.8 to 306.6 on
-  Metal3), which the router's antenna check passes; the flow has no
-  repair that counts diodes by layer (record 028, section 5).
-  Sign-off's antenna check passes at both levels.
+  was over 200, but the eco stage's route then stalled at u_log2's lower
+  corners, with those 1,248 diodes and again with 527 (runs 028 and 029).
+  The same check failed five nets of the top's own wiring there (622.1
+  on Metal4 at `place10136/A`, and 226.8 to 306.6 on Metal3), which the
+  router's antenna check passes. Since commit 4563408 the top's antenna
+  stage reads the routed database layer by layer, with each log SRAM
+  input's own wire from its LEF and the partitions' nets behind their
+  pins, and places a diode at every gate of the top that reaches 175; on
+  run 028's route database it read the five gates within 4 of the strict
+  deck, and a trial of the stage there left no gate of the top at 175 or
+  more (record 029, section 3). Since commit 29f6537 the log SRAM inputs
+  get their diodes only from that stage. No GDS of this flow has been
+  through the strict check yet. Gates inside the partitions reach 185
+  through the top's wire (a trial reading, under the limit), and the
+  stage cannot place diodes there. Sign-off's antenna check passes at
+  both levels.
 - Spare tie nets. The extractor that sign-off runs orders each net's wires
   into a tree and left four spare tie nets in pieces where several wires
   and vias meet at one point; the last repair stage now gives each such
