@@ -1257,6 +1257,23 @@ given in the following table.
 
 The kit's own antenna deck passes the second net of the antenna case.
 
+The top's antenna stage (``flow/dxe_top/antenna.tcl``) places its diodes
+from a reading of the routed database that follows the strict copy layer
+by layer (``flow/dxe_top/antenna_layers.py``, doc/constraints_top.rst).
+``make check-antenna-layers-bad`` builds a routed database of four rows
+(``tests/cases/antenna_layers_case.py``): in each, an ``sg13g2_inv_1``
+drives another over 500 um of Metal2, a ratio of 413.6 on the gate; in
+``row_plain`` the driver joins the wire only through Metal3, in
+``row_joined`` on Metal2, and ``row_late`` and ``row_early`` add a diode
+beside the gate that joins through Metal3 or on Metal2. The check reads
+the database at the stage's flag of 175 and passes only when exactly the
+gates of ``row_plain`` and ``row_late`` are flagged, each at 400 to 430
+(it reads 414.3 on both). With the reading changed to count any diffusion
+on the net for every layer, as the kit's deck does, it flagged no gate and
+the check failed; the unchanged reading passes. On run 028's route
+database the reading gave the five failing gates within 4 of the strict
+deck's ratios on its GDS (record 029, section 3).
+
 The times measured on the partition's final GDS from the current flow
 (1992.00 x 1330.56 um) are given in the following table, with the top (4711.68 x
 3141.12 um) estimated from them by area, 5.58 times, and the windows by

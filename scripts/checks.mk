@@ -332,6 +332,16 @@ check-antenna-strict-bad:
 	  --out $(CHECK_BUILD)/bad/antenna_strict --report $(CHECK_BUILD)/bad/antenna_strict.txt) \
 	exit $$worst
 
+# The antenna stage's layer reading (flow/dxe_top/antenna_layers.py) on
+# routed rows whose gates it must flag or pass
+# (tests/cases/antenna_layers_case.py).
+.PHONY: check-antenna-layers-bad
+check-antenna-layers-bad:
+	@mkdir -p $(CHECK_BUILD)/bad; worst=0; \
+	$(call check_session,$(CHECK_BUILD)/bad/antenna_layers.txt, \
+	  scripts/check_antenna_layers $(CHECK_BUILD)/bad/antenna_layers $(CHECK_BUILD)/bad/antenna_layers.txt) \
+	exit $$worst
+
 .PHONY: checks-layout
 checks-layout: check-flat-timing check-flat-timing-bad check-clock-tree check-clock-tree-bad \
                check-physical check-physical-bad check-activity check-ir check-ir-bad
