@@ -130,6 +130,7 @@ partition to its floorplan and scan targets, and `make
 check-spef-pieces-bad` the top's check of nets extracted in pieces.
 `make check-kit-rules` runs the kit's DRC rules that sign-off leaves out at the top: filler and recommended rules over each level's final GDS, and the extra deck on windows at the die's and macros' edges.
 `make check-antenna-strict` runs a copy of the kit's antenna deck that counts a diode only from the layer that joins it, and fails a ratio over 220.
+`make check-antenna-layers-bad` holds the top's antenna stage's reading of the routed database (the same count, layer by layer) to a routed case whose gates it must flag or pass.
 On run 024's databases (doc/verification.rst, section 5.16):
 
 - flat timing across both levels, every mode: setup +0.049 ns at the slow
