@@ -129,3 +129,75 @@ reaches 175.
 
 ``make top-backend TOP_CHANNEL_VIEWS=build/dxe_channel/final_views`` at
 12 threads, from commit 29f6537, from the global route stage on.
+
+.. table:: Top stages, run 029 (second top)
+
+   ============ ========== ================================================
+   Stage        Time       Result
+   ============ ========== ================================================
+   route_global 739 s      200 diodes at partition inputs, 866 at gates
+                           that partitions drive, none at log SRAM
+                           inputs; no overflow; setup -2.978 ns (slow,
+                           on ``scan_en`` paths), hold +0.036 ns (fast)
+                           after its repairs, as with the SRAM diodes
+   route        2,161 s    0 violations; 41 antenna nets, 61 diodes,
+                           second route to 0 violations; 2 antenna nets
+                           left for the eco stage
+   eco          running    setup -0.288 ns (``scan_en`` 0), hold
+                           -0.103 ns (fast) on the scaled extraction
+                           before its round; 942 nets routed again;
+                           route 14,411, 3,024, 2,615, 631, 430, 375,
+                           324, 253, 243, 194, 151, 135 violations after
+                           iterations 0 to 11
+   ============ ========== ================================================
+
+Without the log SRAM diodes the eco stage's route stalls at the same
+two corners of u_log2: of the 375 markers after iteration 5, 373 lay at
+x = 2500 to 2600 um and 3100 to 3300 um, y = 1460 to 1560 um. Iterations
+9 to 11 took 13, 19 and 8 minutes on one thread. The diodes were
+therefore not the cause. On the route stage's database, the cells in
+the south-east corner (x = 3100 to 3320 um, y = 1440 to 1515 um) cover
+67% of its area (560 cells: 157 buffers, 63 scan flip-flops, 53 hold
+delay cells); the channels between the log SRAMs hold logic at 61% to
+65% of their area, and the band below u_log2 at 52%. u_log2's lower
+corners are the mouths of the channels on each side of it, where the
+macro's 376 pins along its lower edge also come out. Of the net
+references in the markers after iteration 5, 604 were nets that the
+route stage had routed, 69 nets at log SRAM pins, 42 nets that the eco
+repair made, 27 the supplies and 6 clock nets. Runs 024 and 026 ended
+this stage's route in the same floorplan, at 8 threads; run 026's
+eco_final route stalled at the south-east corner. The corners are
+therefore near the limit of what the router clears, and which run
+passes depends on the repair's cells and on the route.
+
+6. Trial: Soft Blockages at the Corners
+=======================================
+
+A trial in a folder of its own put a soft placement blockage of 120 x
+120 um centred on each lower corner of each log SRAM (8 in all) into the
+power grid stage's database, and ran the place, tree, global route,
+route and eco scripts from it at 12 threads. Placement came out with
+the south-east corner of u_log2 at 17% of its area (43% in the flow's
+run, on the placed databases) and the south-west at 11% (36%); the
+channels between u_log1 and u_log2 and between u_log2 and u_log3 at 47%
+and 37% (56% and 54%), and the band below the SRAMs at 41% (37%). The
+global route's demand rose from 366,229 to 426,498 tracks (16%), and
+its timing before repair read setup -10.652 ns and hold -2.183 ns (slow)
+and -1.884 ns (fast), against -2.620, +0.182 and +0.016 ns in the flow's
+run. Its setup repair reached -0.29 ns against a margin of 0.3 ns, and
+its hold repair had 2,633 endpoints to mend; the global route stage had
+run for over 50 minutes when this record was written (the flow's took
+12). Blocking the corners so moves the congestion into timing; the
+trial is not taken into the flow.
+
+7. Not Done
+===========
+
+- The top's eco stage of the second top had not ended when this record
+  was written, and no final top of the current flow exists: no top
+  sign-off, no GDS for the kit rule and strict antenna checks, and the
+  antenna stage has run only as the trial of section 3.
+- The partition was not rebuilt; its sign-off is run 028's.
+- The 12-thread top has not been run twice with the same inputs, so its
+  repeatability at that thread count is not shown.
+- No fix of the crowded corners of u_log2 is in the flow.
