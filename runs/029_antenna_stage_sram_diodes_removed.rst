@@ -152,7 +152,7 @@ reaches 175.
    ============ ========== ================================================
 
 Without the log SRAM diodes the eco stage's route stalls at the same
-two corners of u_log2: of the 375 markers after iteration 5, 373 lay at
+two corners of u_log2: all 375 markers after iteration 5 lay at
 x = 2500 to 2600 um and 3100 to 3300 um, y = 1460 to 1560 um. Iterations
 9 to 11 took 13, 19 and 8 minutes on one thread. The diodes were
 therefore not the cause. On the route stage's database, the cells in
@@ -177,10 +177,12 @@ A trial in a folder of its own put a soft placement blockage of 120 x
 120 um centred on each lower corner of each log SRAM (8 in all) into the
 power grid stage's database, and ran the place, tree, global route,
 route and eco scripts from it at 12 threads. Placement came out with
-the south-east corner of u_log2 at 17% of its area (43% in the flow's
-run, on the placed databases) and the south-west at 11% (36%); the
-channels between u_log1 and u_log2 and between u_log2 and u_log3 at 47%
-and 37% (56% and 54%), and the band below the SRAMs at 41% (37%). The
+cells on 17% of the area round u_log2's south-east corner (x = 3150 to
+3300 um, y = 1440 to 1560 um; 43% in the flow's run, both on the placed
+databases) and 11% round its south-west corner (x = 2450 to 2600 um;
+36%); the channels between u_log1 and u_log2 and between u_log2 and
+u_log3 at 47% and 37% (56% and 54%), and the band below the SRAMs (y =
+1372 to 1516 um) at 41% (37%). The
 global route's demand rose from 366,229 to 426,498 tracks (16%), and
 its timing before repair read setup -10.652 ns and hold -2.183 ns (slow)
 and -1.884 ns (fast), against -2.620, +0.182 and +0.016 ns in the flow's
