@@ -29,8 +29,9 @@ failed five nets of the top's own wiring (622.1 at most). The flow's new
 antenna stage reads the routed top layer by layer as that check does and
 places diodes where it needs them (record 029). With diodes at the log
 SRAM inputs before the global route, the eco stage's detailed route
-stalled twice at u_log2's lower corners; the top is being rebuilt from
-its global route without them (run 029). Run
+stalled twice at u_log2's lower corners; rebuilt from its global route
+without them, it stalled there again, more slowly (run 029, record 029:
+the corners are crowded, see Known weaknesses). Run
 026, a `make signoff` from a clean checkout of commit 8a51376, rebuilt the
 partition (`SIGNOFF PASS`) and hung in the top's eco_final route (record
 026). Since commit ef2651e the eco stages make each detailed placement in
@@ -277,7 +278,8 @@ Verdicts: `dxe_channel` `SIGNOFF PASS` (30 checks, release run of record
   41% of the ratio, and its LEF does not state it. Commit e60c712 put a
   diode at every log SRAM input, and on run 028's route stage no SRAM net
   was over 200, but the eco stage's route then stalled at u_log2's lower
-  corners, with those 1,248 diodes and again with 527 (runs 028 and 029).
+  corners, with those 1,248 diodes, with 527, and without them (runs 028
+  and 029).
   The same check failed five nets of the top's own wiring there (622.1
   on Metal4 at `place10136/A`, and 226.8 to 306.6 on Metal3), which the
   router's antenna check passes. Since commit 4563408 the top's antenna
@@ -325,7 +327,14 @@ Verdicts: `dxe_channel` `SIGNOFF PASS` (30 checks, release run of record
   their antenna diodes out of `repair_design` (commit ef2651e) made it
   end clean (record 026, section 4; record 027). Clocking port A ahead
   of the flops would remove the cause; it was not tried. The eco_final
-  stage stops after 45 minutes in one route.
+  stage stops after 45 minutes in one route. In run 029 the eco stage's
+  own route stalled at both lower corners of `u_log2` (124 violations
+  after eleven iterations with 527 log SRAM diodes; 135 after twelve
+  without them, still falling slowly); on its route database the
+  south-east corner holds cells on 67% of its area. Soft placement
+  blockages over the corners moved the logic out but took the global
+  route's timing from -2.6 to -10.7 ns setup and from +0.18 to -2.18 ns
+  hold before repair, and were not taken (record 029, sections 5 and 6).
 - No clean build of the current flow. Run 024 was built stage by stage
   over two sessions. Run 025, from a clean checkout, rebuilt the same
   layout and passed every step, but not as one uninterrupted run: its
