@@ -74,8 +74,9 @@ overlap there), so it reads a little high; none of the eight differs by
 more than 4.
 
 The stage was tried on that database in a folder of its own, at 3
-threads (``openroad -threads 3``, the stage script as committed in
-4563408): 75 gates at 175 or more before, 24 after the first round (59
+threads (``openroad -threads 3``, with a form of the stage script that
+commit 4563408 completed: the same rounds, without the last reading,
+which the second pass below had): 75 gates at 175 or more before, 24 after the first round (59
 diodes), 20 after the second (6), 18 after the third (2), 0 routing
 markers after each route, then one net of the router's own antenna
 check, repaired. A second pass of the stage over its own result placed
