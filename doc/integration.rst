@@ -1019,7 +1019,8 @@ The items that stay open are given in the following table.
        028's route stage, with a diode at every SRAM input, no SRAM net
        is over 200, but five top nets are over 220 (622.1 at most), and
        the eco stage's route stalled at u_log2's lower corners with
-       1,248 and with 527 SRAM diodes, and without them (runs 028, 029)
+       1,248 and with 527 SRAM diodes, and slowed there without them
+       before it ended clean (runs 028, 029)
      - sign-off's antenna check passes; since commits 4563408 and
        29f6537 the top's antenna stage reads the routed database layer by
        layer and places diodes at gates and SRAM inputs that reach 175,

@@ -148,15 +148,21 @@ reaches 175.
                            -0.103 ns (fast) on the scaled extraction
                            before its round; 942 nets routed again;
                            route 14,411, 3,024, 2,615, 631, 430, 375,
-                           324, 253, 243, 194, 151, 135 violations after
-                           iterations 0 to 11
+                           324, 253, 243, 194, 151, 135, 48, 48, 6
+                           violations after iterations 0 to 14, then 4
+                           to 10, and 0 after iteration 27; 21 antenna
+                           nets, 38 diodes, and a second route (88
+                           violations after its iteration 3) running
+                           when this record was written
    ============ ========== ================================================
 
-Without the log SRAM diodes the eco stage's route stalls at the same
+Without the log SRAM diodes the eco stage's route slowed at the same
 two corners of u_log2: all 375 markers after iteration 5 lay at
 x = 2500 to 2600 um and 3100 to 3300 um, y = 1460 to 1560 um. Iterations
-9 to 11 took 13, 19 and 8 minutes on one thread. The diodes were
-therefore not the cause. On the route stage's database, the cells in
+9 to 11 took 13, 19 and 8 minutes on one thread. It then fell to 48 and
+6, and ended clean after iteration 27, about 1 h 45 min after it began
+(at 124 violations after iteration 11, the route with 527 diodes had
+been stopped). The diodes were therefore not the whole cause. On the route stage's database, the cells in
 the south-east corner (x = 3100 to 3320 um, y = 1440 to 1515 um) cover
 67% of its area (560 cells: 157 buffers, 63 scan flip-flops, 53 hold
 delay cells); the channels between the log SRAMs hold logic at 61% to
@@ -190,14 +196,16 @@ and -1.884 ns (fast), against -2.620, +0.182 and +0.016 ns in the flow's
 run. Its setup repair reached -0.29 ns against a margin of 0.3 ns, and
 its hold repair had 2,633 endpoints to mend; the global route stage had
 run for over 50 minutes when this record was written (the flow's took
-12). Blocking the corners so moves the congestion into timing; the
-trial is not taken into the flow.
+12); it was stopped there after 74 minutes, in its hold repair.
+Blocking the corners so moves the congestion into timing; the trial is
+not taken into the flow.
 
 7. Not Done
 ===========
 
 - The top's eco stage of the second top had not ended when this record
-  was written, and no final top of the current flow exists: no top
+  was written (its first route had ended clean, its antenna round's
+  route was running), and no final top of the current flow exists: no top
   sign-off, no GDS for the kit rule and strict antenna checks, and the
   antenna stage has run only as the trial of section 3.
 - The partition was not rebuilt; its sign-off is run 028's.

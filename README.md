@@ -30,8 +30,9 @@ antenna stage reads the routed top layer by layer as that check does and
 places diodes where it needs them (record 029). With diodes at the log
 SRAM inputs before the global route, the eco stage's detailed route
 stalled twice at u_log2's lower corners; rebuilt from its global route
-without them, it stalled there again, more slowly (run 029, record 029:
-the corners are crowded, see Known weaknesses). Run
+without them, it slowed there too but ended clean after 28 iterations,
+and the top's later stages had not run when run 029 was recorded
+(record 029; the corners are crowded, see Known weaknesses). Run
 026, a `make signoff` from a clean checkout of commit 8a51376, rebuilt the
 partition (`SIGNOFF PASS`) and hung in the top's eco_final route (record
 026). Since commit ef2651e the eco stages make each detailed placement in
@@ -329,8 +330,9 @@ Verdicts: `dxe_channel` `SIGNOFF PASS` (30 checks, release run of record
   of the flops would remove the cause; it was not tried. The eco_final
   stage stops after 45 minutes in one route. In run 029 the eco stage's
   own route stalled at both lower corners of `u_log2` (124 violations
-  after eleven iterations with 527 log SRAM diodes; 135 after twelve
-  without them, still falling slowly); on its route database the
+  after eleven iterations with 527 log SRAM diodes, stopped); without
+  them it reached 135 after twelve and ended clean after 28, about 1 h
+  45 min, mostly on one thread there; on its route database the
   south-east corner holds cells on 67% of its area. Soft placement
   blockages over the corners moved the logic out but took the global
   route's timing from -2.6 to -10.7 ns setup and from +0.18 to -2.18 ns
